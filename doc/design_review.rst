@@ -1,0 +1,162 @@
+=============================
+Southport-FSA design review
+=============================
+
+The plan of Southport-FSA was reviewed before design work began, by reviewers who had no part in
+it and who had only the requirements and the plan. They worked concrete cases through it by hand,
+recomputed its area, pin, timing, power and latency budgets, and reported only faults that they
+could show with a failing case. The figures in the table are their hand calculations. Findings 1
+to 9 are serious and 10 to 18 moderate. All fixes are now part of the specification.
+
+The last column names the testbench runs, protocol models and checks that cover each finding.
+The testbench runs are ``workload``, ``latency``, ``resets``, ``ecc``, ``config``, ``bandwidth``,
+``deadlock``, ``backpressure``, ``restart``, ``window`` and ``random``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 33 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - With all links at full rate and 9,216-byte frames, bank 0 still writes a row every 4
+       cycles while its frame is at the merge head, so the frame leaves at 0.75 beat per cycle.
+       A bank has 512 bits of macro bandwidth per cycle and needs 640.
+     - serious
+     - The bank bandwidth is stated, and a read FIFO of at least 8 rows lets each bank read its
+       released frames ahead of the merge. One idle cycle in four for a long frame from one bank
+       whose link streams is a stated limit.
+     - ``workload``, ``bandwidth``
+   * - 2
+     - One 9,216-byte frame in bank 0, link idle. A pop registered at the top reaches the bank a
+       cycle later and the row returns a cycle after that, so a 4-row FIFO takes about 288
+       cycles for the frame's 144 rows.
+     - serious
+     - The merge pops with a registered pop against a count of the rows that the bank has
+       promised, and the read FIFO of at least 8 rows covers that loop.
+     - ``bandwidth``
+   * - 3
+     - With 72-page frames, plane 0 delivers A1 then B0 and plane 1 delivers B1 then A0. A1 and
+       B1 are held, neither bank has room for A0 or B0, and only a timeout breaks the wait, which
+       does not come if the timebase stops.
+     - serious
+     - The timeout breaks the wait, and the loss of the frame that was waited for is a stated
+       limit. Ticks fall back to the core clock when the timebase stops.
+     - ``deadlock``, with ticks running and with ``ts_rst_n`` held, and the message model
+   * - 4
+     - ``tm_eg_ready`` low for 4,000 cycles. The banks fill, A0 waits behind link 0's credits
+       while A1 is held, A's timer expires, and A0 is later dropped as late.
+     - serious
+     - Timers do not advance while the egress output holds a beat that ``tm_eg_ready`` has not
+       taken.
+     - ``backpressure``
+   * - 5
+     - Both ends reset and A1 arrives before A0, sets the expected number to 1 and is released
+       before A0. If the sender alone resets and its restart frame is overtaken or lost, the new
+       frames are judged against the old numbering and dropped as late.
+     - serious
+     - All frames numbered below 32 in the first pass after a sender reset carry the restart
+       flag. The first flagged arrival sets the expected number to 0 and stores the frame at its
+       slot, and later flagged frames of that restart are stored normally.
+     - ``restart`` and the message model
+   * - 6
+     - WINDOW 16, expected 100. Frame 100 is a jumbo frame on plane 0 and frames 101 to 140 are
+       short on the other planes. 116 to 140 overrun, each later frame overruns or is late, and
+       the timer does not run because nothing is held, so the source is dead for about 16,000
+       frames.
+     - serious
+     - An overrun also runs the timer, and a timeout with nothing held moves the expected number
+       to the newest overrun number less WINDOW - 1.
+     - ``window`` and liveness in the message model
+   * - 7
+     - Bank 0 holds 100 pages with a frame half delivered when ``rst_n`` is asserted. After reset
+       its free map has 128 pages, but the far end still counts 28 credits and cannot send a
+       72-page frame.
+     - serious
+     - ``plN_ready`` is low in reset, and the far end zeroes its credits and abandons its frame.
+       After reset the bank grants all 128 pages and ignores beats until a first beat.
+     - ``resets``
+   * - 8
+     - A flowlet with a frame every 1 us and a gap of 2 us stays on plane 2 after plane 2 is
+       disabled, and its frames are lost. The disabled plane's count stays the least, so the
+       other counts grow without bound and wrap.
+     - serious
+     - A flowlet on a disabled plane moves at its next frame. Counts are brought back by the
+       least among the enabled planes, and a disabled plane's count is held at that least.
+     - ``config``
+   * - 9
+     - The macro columns are 84 + 84 um and 84 + 84 + 42 um. The second is 210 um against a
+       bank 175 um tall, and a bank of 100 x 214 um falls to 45% utilization.
+     - serious
+     - The bank is about 85 x 215 um with the check macro third in one column, and the die
+       estimate is about 365 x 290 um.
+     - floorplan check script, early sign-off run
+   * - 10
+     - Counting the edge from the link pins into the input register, the first latency table
+       reached edge 24 and left no spare.
+     - moderate
+     - The table counts that edge and totals 22 edges, leaving 2 that belong to no unit. The
+       latency is measured from pin cycle to pin cycle.
+     - ``latency``
+   * - 11
+     - The throughput figure counted beats in 8,000 cycles under a per-thousand name, and the
+       frame sizes were free, so short and jumbo frames gave very different answers.
+     - moderate
+     - The figure is normalized to a thousand cycles, the mix is 64, 576 and 1,518 bytes in the
+       ratio 7:4:1, and the run also prints frames per thousand cycles.
+     - ``workload``
+   * - 12
+     - 65-byte frames back to back. One row buffer completes at cycle 4 and the other at cycle
+       5, and the next frame needs the first buffer at cycle 6, so a fixed four-cycle wait for
+       the macros loses a beat while reads hold them.
+     - moderate
+     - A finished row takes the macros at the latest in the last cycle before the next beat
+       needs its buffer.
+     - ``bandwidth``, ``random``
+   * - 13
+     - 15 numbers missing in a row cost 15 timeouts, and new frames overrun meanwhile.
+     - moderate
+     - A timeout moves the expected number to the oldest held frame and counts each number
+       passed over.
+     - ``window``
+   * - 14
+     - An arrival judged against the old expected number while a skip is in the pipeline is
+       written into a slot that now belongs to N + 16, and an arrival into a valid slot
+       overwrites it. Either way up to 72 pages are not returned.
+     - moderate
+     - An arrival into a valid slot is dropped and counted, and the expected number is bypassed
+       from releases and skips to the classification.
+     - ``window`` and the pipeline model
+   * - 15
+     - ``tm_dsc_ready`` rises as reset ends, and the first descriptor reads an unknown valid bit
+       from the flowlet table, so ``tm_spr_*`` carries an unknown plane.
+     - moderate
+     - The table is cleared after reset, one row per cycle, with ``tm_dsc_ready`` low until the
+       clear ends.
+     - ``resets``, the four-state reset simulation, and the scan shift simulation followed by
+       reset and traffic
+   * - 16
+     - Over the west half the band lies between the banks and ``u_reorder``, and about 520
+       read-bus wires turn east there. A 10 um channel has about 450 usable tracks.
+     - moderate
+     - The band is a placement region of the top, 25 to 30 um high from the track count, with
+       the first merge levels at the east ends of banks 1 and 3.
+     - floorplan check script, early sign-off run, global-route overflow in the CI flow run
+   * - 17
+     - The least of four counts, a subtraction, the backlog addition, the choice of the least
+       cost and the length addition add up to about 1.3 ns at the slow corner.
+     - moderate
+     - The loop compares count plus a registered backlog term and adds a precomputed count plus
+       length, and the counts are renormalized outside it.
+     - slow-corner synthesis report, and ``config`` and ``workload`` against the reference model
+   * - 18
+     - One active source with ``tm_eg_ready`` low. Its window fills with in-order frames, and its
+       further frames are dropped as overruns although pages are free.
+     - moderate
+     - The release queues and the order queue take in-order frames out of the window while the
+       egress is held, up to 16 frames for each bank, and the loss beyond them is a stated
+       limit.
+     - ``backpressure``
