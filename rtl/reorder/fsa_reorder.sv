@@ -75,4 +75,353 @@ module fsa_reorder
   output logic [REORDER_EVENTS-1:0] cfg_event
 );
 
+  logic                                 reset_n;
+
+  // input registers
+  logic [PLANES-1:0]                    arrival_valid;
+  logic [PLANES-1:0][SRC_W-1:0]         arrival_source;
+  logic [PLANES-1:0][SEQ_W-1:0]         arrival_seq;
+  logic [PLANES-1:0][PAGE_W-1:0]        arrival_page;
+  logic [PLANES-1:0][LEN_W-1:0]         arrival_len;
+  logic [PLANES-1:0]                    arrival_restart;
+  logic [PLANES-1:0]                    bank_return;
+  logic [PLANES-1:0]                    order_return;
+  logic                                 hold;
+  logic                                 tick;
+  logic                                 config_request;
+  logic                                 config_write;
+  logic [CFG_INDEX_W-1:0]               config_index;
+  logic [CFG_DATA_W-1:0]                config_data;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      arrival_valid <= '0;
+      bank_return <= '0;
+      order_return <= '0;
+      hold <= 1'b0;
+      tick <= 1'b0;
+      config_request <= 1'b0;
+    end else begin
+      arrival_valid <= {arr3_valid, arr2_valid, arr1_valid, arr0_valid};
+      bank_return <= {rel3_credit, rel2_credit, rel1_credit, rel0_credit};
+      order_return <= ord_credit;
+      hold <= ord_hold;
+      tick <= cfg_tick;
+      config_request <= cfg_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    arrival_source <= {arr3_src, arr2_src, arr1_src, arr0_src};
+    arrival_seq <= {arr3_seq, arr2_seq, arr1_seq, arr0_seq};
+    arrival_page <= {arr3_page, arr2_page, arr1_page, arr0_page};
+    arrival_len <= {arr3_len, arr2_len, arr1_len, arr0_len};
+    arrival_restart <= {arr3_restart, arr2_restart, arr1_restart, arr0_restart};
+    config_write <= cfg_write;
+    config_index <= cfg_addr;
+    config_data <= cfg_wdata;
+  end
+
+  // arrival intake
+  logic                                 intake_valid;
+  logic                                 intake_skip;
+  logic [PLANE_W-1:0]                   intake_bank;
+  logic [SRC_W-1:0]                     intake_source;
+  logic [SOURCES-1:0]                   intake_select;
+  logic [SEQ_W-1:0]                     intake_seq;
+  logic [WINDOW-1:0]                    intake_slot;
+  logic [PAGE_W-1:0]                    intake_page;
+  logic [LEN_W-1:0]                     intake_len;
+  logic                                 intake_restart;
+  logic                                 intake_take;
+  logic [PLANES-1:0]                    drop_space;
+  logic [SOURCES-1:0]                   expired;
+
+  fsa_reorder_intake u_intake (
+    .clk             (clk),
+    .rst_n           (reset_n),
+    .arrival_valid   (arrival_valid),
+    .arrival_source  (arrival_source),
+    .arrival_seq     (arrival_seq),
+    .arrival_page    (arrival_page),
+    .arrival_len     (arrival_len),
+    .arrival_restart (arrival_restart),
+    .expired         (expired),
+    .take            (intake_take),
+    .valid           (intake_valid),
+    .skip            (intake_skip),
+    .bank            (intake_bank),
+    .source          (intake_source),
+    .source_select   (intake_select),
+    .seq             (intake_seq),
+    .slot_select     (intake_slot),
+    .page            (intake_page),
+    .len             (intake_len),
+    .restart         (intake_restart)
+  );
+
+  // An arrival of the walking source waits while its slot has not been read, and a second restart
+  // waits for the walk to end.
+  logic                                 walk_block;
+  logic                                 walk_busy;
+  logic [SRC_W-1:0]                     walk_source;
+  logic [WINDOW-1:0]                    walk_pending;
+  logic                                 classify;
+
+  logic                                 yield;
+
+  assign classify = intake_valid && !yield && !(walk_busy && !intake_skip
+                    && (intake_restart || (intake_source == walk_source && |(walk_pending & intake_slot))));
+
+  // per-source window
+  logic                                 arrival_store;
+  logic                                 arrival_drop;
+  logic                                 restart_taken;
+  logic                                 walk_start;
+  logic [WINDOW-1:0]                    walk_slots;
+  logic                                 skip_taken;
+  logic                                 skip_held;
+  logic [WINDOW_W-1:0]                  skip_step;
+  logic [SEQ_W-1:0]                     skip_span;
+  logic [SOURCES-1:0]                   grant;
+  logic [SOURCES-1:0]                   head_valid;
+  logic [SOURCES-1:0][PLANE_W-1:0]      head_bank;
+  logic [PLANE_W-1:0]                   winner_bank;
+  logic [SOURCES-1:0]                   address_select;
+  logic [SEQ_W-1:0]                     address_expected;
+  logic [15:0]                          timeout;
+
+  fsa_reorder_window u_window (
+    .clk              (clk),
+    .rst_n            (reset_n),
+    .scan_en          (scan_en),
+    .op_first         (intake_valid && !yield),
+    .op_valid         (classify),
+    .op_skip          (intake_skip),
+    .op_bank          (intake_bank),
+    .op_source        (intake_select),
+    .op_seq           (intake_seq),
+    .op_slot          (intake_slot),
+    .op_restart       (intake_restart),
+    .drop_space       (drop_space[intake_bank]),
+    .op_take          (intake_take),
+    .arrival_store    (arrival_store),
+    .arrival_drop     (arrival_drop),
+    .restart_taken    (restart_taken),
+    .walk_start       (walk_start),
+    .walk_slots       (walk_slots),
+    .skip_taken       (skip_taken),
+    .skip_held        (skip_held),
+    .skip_step        (skip_step),
+    .skip_span        (skip_span),
+    .grant            (grant),
+    .head_valid       (head_valid),
+    .head_bank        (head_bank),
+    .winner_bank      (winner_bank),
+    .address_select   (address_select),
+    .address_expected (address_expected),
+    .tick             (tick && !hold),
+    .timeout          (timeout),
+    .expired          (expired)
+  );
+
+  // release arbiter
+  // A release and an operation never touch one source in the same cycle. When the source in the
+  // intake register can release, its release goes first and the operation waits a cycle, so that
+  // an arrival is judged against the window as that release leaves it. In the next cycle the
+  // operation goes first and the arbiter passes over its source.
+  logic [PLANES-1:0]                    release_ok;
+  logic [SOURCES-1:0]                   ready;
+  logic [SOURCES-1:0]                   eligible;
+  logic [SOURCES-1:0]                   chosen;
+  logic                                 yielded;
+
+  always_comb begin
+    for (int s = 0; s < SOURCES; s++) begin
+      ready[s] = head_valid[s] && release_ok[head_bank[s]] && !walk_block;
+      eligible[s] = ready[s] && !(intake_valid && intake_select[s]);
+    end
+  end
+
+  assign yield = intake_valid && !intake_skip && !yielded && |(ready & intake_select);
+  assign grant = yield ? intake_select : chosen;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      yielded <= 1'b0;
+    else
+      yielded <= yield;
+  end
+
+  fsa_reorder_arbiter #(
+    .N (SOURCES)
+  ) u_release (
+    .clk     (clk),
+    .rst_n   (reset_n),
+    .request (eligible),
+    .grant   (chosen)
+  );
+
+  // slot store
+  logic                                 walk_read;
+  logic [WINDOW_W-1:0]                  walk_slot;
+  logic [SLOT_MACROS-1:0][63:0]         slot_rows;
+  logic                                 release_valid;
+  logic [PLANE_W-1:0]                   release_bank;
+  logic [SRC_W-1:0]                     release_source;
+  logic [SEQ_W-1:0]                     release_seq;
+  logic [PAGE_W-1:0]                    release_page;
+  logic [LEN_W-1:0]                     release_len;
+
+  fsa_reorder_store u_store (
+    .clk              (clk),
+    .rst_n            (reset_n),
+    .write            (arrival_store),
+    .write_source     (intake_source),
+    .write_slot       (intake_seq[WINDOW_W-1:0]),
+    .write_bank       (intake_bank),
+    .write_page       (intake_page),
+    .write_len        (intake_len),
+    .grant            (grant),
+    .grant_bank       (winner_bank),
+    .address_select   (address_select),
+    .address_expected (address_expected),
+    .walk_read        (walk_read),
+    .walk_source      (walk_source),
+    .walk_slot        (walk_slot),
+    .slot_rows        (slot_rows),
+    .release_valid    (release_valid),
+    .release_bank     (release_bank),
+    .release_source   (release_source),
+    .release_seq      (release_seq),
+    .release_page     (release_page),
+    .release_len      (release_len)
+  );
+
+  // restart walk
+  logic                                 walk_valid;
+  logic [PLANE_W-1:0]                   walk_bank;
+  logic [PAGE_W-1:0]                    walk_page;
+  logic [LEN_W-1:0]                     walk_len;
+  logic                                 walk_ready;
+
+  fsa_reorder_walk u_walk (
+    .clk          (clk),
+    .rst_n        (reset_n),
+    .start        (walk_start),
+    .start_source (intake_source),
+    .start_slots  (walk_slots),
+    .read         (walk_read),
+    .read_source  (walk_source),
+    .read_slot    (walk_slot),
+    .slot_rows    (slot_rows),
+    .block        (walk_block),
+    .busy         (walk_busy),
+    .pending      (walk_pending),
+    .drop_valid   (walk_valid),
+    .drop_bank    (walk_bank),
+    .drop_page    (walk_page),
+    .drop_len     (walk_len),
+    .drop_ready   (walk_ready)
+  );
+
+  // drop queues, credits and output registers
+  logic [PLANES-1:0]                    command_valid;
+  logic [PLANES-1:0]                    command_drop;
+  logic [PLANES-1:0][PAGE_W-1:0]        command_page;
+  logic [PLANES-1:0][LEN_W-1:0]         command_len;
+
+  fsa_reorder_command u_command (
+    .clk            (clk),
+    .rst_n          (reset_n),
+    .arrival_drop   (arrival_drop),
+    .arrival_bank   (intake_bank),
+    .arrival_page   (intake_page),
+    .arrival_len    (intake_len),
+    .walk_valid     (walk_valid),
+    .walk_bank      (walk_bank),
+    .walk_page      (walk_page),
+    .walk_len       (walk_len),
+    .walk_ready     (walk_ready),
+    .grant_valid    (|grant),
+    .grant_bank     (winner_bank),
+    .release_valid  (release_valid),
+    .release_bank   (release_bank),
+    .release_source (release_source),
+    .release_seq    (release_seq),
+    .release_page   (release_page),
+    .release_len    (release_len),
+    .bank_return    (bank_return),
+    .order_return   (order_return),
+    .release_ok     (release_ok),
+    .drop_space     (drop_space),
+    .command_valid  (command_valid),
+    .command_drop   (command_drop),
+    .command_page   (command_page),
+    .command_len    (command_len),
+    .order_valid    (ord_valid),
+    .order_bank     (ord_bank),
+    .order_source   (ord_src),
+    .order_seq      (ord_seq),
+    .order_len      (ord_len)
+  );
+
+  assign {rel3_valid, rel2_valid, rel1_valid, rel0_valid} = command_valid;
+  assign {rel3_drop, rel2_drop, rel1_drop, rel0_drop} = command_drop;
+  assign {rel3_page, rel2_page, rel1_page, rel0_page} = command_page;
+  assign {rel3_len, rel2_len, rel1_len, rel0_len} = command_len;
+
+  // events, registered ahead of the counters
+  logic [1:0]                           event_drops;
+  logic                                 event_skip;
+  logic                                 event_held;
+  logic [WINDOW_W-1:0]                  event_step;
+  logic [SEQ_W-1:0]                     event_span;
+  logic                                 event_restart;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      event_drops <= '0;
+      event_skip <= 1'b0;
+      event_restart <= 1'b0;
+    end else begin
+      event_drops <= 2'(arrival_drop) + 2'(walk_valid && walk_ready);
+      event_skip <= skip_taken;
+      event_restart <= restart_taken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (skip_taken) begin
+      event_held <= skip_held;
+      event_step <= skip_step;
+      event_span <= skip_span;
+    end
+  end
+
+  // configuration registers
+  fsa_reorder_config u_config (
+    .clk       (clk),
+    .rst_n     (reset_n),
+    .request   (config_request),
+    .write     (config_write),
+    .index     (config_index),
+    .data      (config_data),
+    .drops     (event_drops),
+    .skip      (event_skip),
+    .skips     (event_held ? SEQ_W'(event_step) : event_span),
+    .restart   (event_restart),
+    .timeout   (timeout),
+    .ack       (cfg_ack),
+    .read_data (cfg_rdata),
+    .events    (cfg_event)
+  );
+
+  // chain stitched in the layout
+  assign scan_out = 1'b0;
+
 endmodule

@@ -1,0 +1,50 @@
+module fsa_reorder_fifo #(
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 4
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       push,
+  input  logic [WIDTH-1:0]           push_data,
+  input  logic                       pop,
+  output logic [WIDTH-1:0]           head,
+  output logic                       empty,
+  output logic [$clog2(DEPTH+1)-1:0] count
+);
+
+  localparam int POINTER_W = $clog2(DEPTH);
+  localparam int COUNT_W = $clog2(DEPTH + 1);
+
+  logic [DEPTH-1:0][WIDTH-1:0] entries;
+  logic [POINTER_W-1:0]        read_pointer;
+  logic [POINTER_W-1:0]        write_pointer;
+
+  always_ff @(posedge clk) begin
+    if (push)
+      entries[write_pointer] <= push_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_pointer <= '0;
+      write_pointer <= '0;
+      count <= '0;
+    end else begin
+      if (push)
+        write_pointer <= write_pointer + 1'b1;
+      if (pop)
+        read_pointer <= read_pointer + 1'b1;
+      count <= count + COUNT_W'(push) - COUNT_W'(pop);
+    end
+  end
+
+  assign head = entries[read_pointer];
+  assign empty = (count == '0);
+
+  // invariants
+  no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+    push && !pop |-> count < COUNT_W'(DEPTH));
+  no_underflow: assert property (@(posedge clk) disable iff (!rst_n)
+    pop |-> !empty);
+
+endmodule

@@ -1,0 +1,139 @@
+module fsa_reorder_intake
+  import fsa_pkg::*;
+(
+  input  logic                               clk,
+  input  logic                               rst_n,
+
+  // arrivals from the input registers
+  input  logic [PLANES-1:0]                  arrival_valid,
+  input  logic [PLANES-1:0][SRC_W-1:0]       arrival_source,
+  input  logic [PLANES-1:0][SEQ_W-1:0]       arrival_seq,
+  input  logic [PLANES-1:0][PAGE_W-1:0]      arrival_page,
+  input  logic [PLANES-1:0][LEN_W-1:0]       arrival_len,
+  input  logic [PLANES-1:0]                  arrival_restart,
+
+  // sources whose timer has run out
+  input  logic [SOURCES-1:0]                 expired,
+
+  // the held operation is taken this cycle
+  input  logic                               take,
+
+  output logic                               valid,
+  output logic                               skip,
+  output logic [PLANE_W-1:0]                 bank,
+  output logic [SRC_W-1:0]                   source,
+  output logic [SOURCES-1:0]                 source_select,
+  output logic [SEQ_W-1:0]                   seq,
+  output logic [WINDOW-1:0]                  slot_select,
+  output logic [PAGE_W-1:0]                  page,
+  output logic [LEN_W-1:0]                   len,
+  output logic                               restart
+);
+
+  localparam int ENTRY_W = 1 + LEN_W + PAGE_W + SEQ_W + SRC_W;
+  localparam int PATIENCE = 16;
+
+  logic [PLANES-1:0][ENTRY_W-1:0] queue_head;
+  logic [PLANES-1:0]              queue_empty;
+  logic [PLANES-1:0]              pick;
+  logic [PLANES-1:0]              ready;
+  logic                           load;
+  logic                           skip_wanted;
+  logic                           skip_first;
+  logic [SOURCES-1:0]             due;
+  logic [SOURCES-1:0]             due_first;
+  logic [SRC_W-1:0]               due_source;
+  logic [$clog2(PATIENCE)-1:0]    waited;
+  logic [ENTRY_W-1:0]             picked;
+  logic [PLANE_W-1:0]             picked_bank;
+
+  // one queue per bank
+  for (genvar b = 0; b < PLANES; b++) begin : g_queue
+    fsa_reorder_fifo #(
+      .WIDTH (ENTRY_W),
+      .DEPTH (4)
+    ) u_queue (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .push      (arrival_valid[b]),
+      .push_data ({arrival_restart[b], arrival_len[b], arrival_page[b], arrival_seq[b], arrival_source[b]}),
+      .pop       (pick[b]),
+      .head      (queue_head[b]),
+      .empty     (queue_empty[b]),
+      .count     ()
+    );
+  end
+
+  // expired sources, lowest first, except the one already held here
+  assign due = expired & ~(source_select & {SOURCES{valid}});
+
+  always_comb begin
+    due_first = '0;
+    due_source = '0;
+    for (int s = SOURCES - 1; s >= 0; s--) begin
+      if (due[s]) begin
+        due_first = SOURCES'(1) << s;
+        due_source = SRC_W'(s);
+      end
+    end
+  end
+
+  // A skip takes a cycle that no arrival needs, or any cycle once it has waited PATIENCE cycles.
+  assign load = !valid || take;
+  assign skip_wanted = |due;
+  assign skip_first = skip_wanted && (&queue_empty || waited == '1);
+  assign ready = ~queue_empty & {PLANES{load && !skip_first}};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !skip_wanted || (load && skip_first))
+      waited <= '0;
+    else if (waited != '1)
+      waited <= waited + 1'b1;
+  end
+
+  // round robin among banks
+  fsa_reorder_arbiter #(
+    .N (PLANES)
+  ) u_pick (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .request (ready),
+    .grant   (pick)
+  );
+
+  always_comb begin
+    picked = '0;
+    picked_bank = '0;
+    for (int b = 0; b < PLANES; b++) begin
+      if (pick[b]) begin
+        picked = picked | queue_head[b];
+        picked_bank = picked_bank | PLANE_W'(b);
+      end
+    end
+  end
+
+  // intake register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid <= 1'b0;
+      skip <= 1'b0;
+    end else if (load) begin
+      valid <= skip_first || |pick;
+      skip <= skip_first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load && skip_first) begin
+      source <= due_source;
+      source_select <= due_first;
+      restart <= 1'b0;
+    end else if (load && |pick) begin
+      bank <= picked_bank;
+      {restart, len, page, seq, source} <= picked;
+      source_select <= SOURCES'(1) << picked[SRC_W-1:0];
+      slot_select <= WINDOW'(1) << picked[SRC_W +: WINDOW_W];
+    end
+  end
+
+endmodule

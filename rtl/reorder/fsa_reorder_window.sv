@@ -1,0 +1,431 @@
+module fsa_reorder_window
+  import fsa_pkg::*;
+(
+  input  logic                                  clk,
+  input  logic                                  rst_n,
+  input  logic                                  scan_en,
+
+  // operation under classification: an arrival, or a skip of an expired source
+  input  logic                                  op_first,
+  input  logic                                  op_valid,
+  input  logic                                  op_skip,
+  input  logic [PLANE_W-1:0]                    op_bank,
+  input  logic [SOURCES-1:0]                    op_source,
+  input  logic [SEQ_W-1:0]                      op_seq,
+  input  logic [WINDOW-1:0]                     op_slot,
+  input  logic                                  op_restart,
+  input  logic                                  drop_space,
+  output logic                                  op_take,
+  output logic                                  arrival_store,
+  output logic                                  arrival_drop,
+  output logic                                  restart_taken,
+  output logic                                  walk_start,
+  output logic [WINDOW-1:0]                     walk_slots,
+  output logic                                  skip_taken,
+  output logic                                  skip_held,
+  output logic [WINDOW_W-1:0]                   skip_step,
+  output logic [SEQ_W-1:0]                      skip_span,
+
+  // release
+  input  logic [SOURCES-1:0]                    grant,
+  output logic [SOURCES-1:0]                    head_valid,
+  output logic [SOURCES-1:0][PLANE_W-1:0]       head_bank,
+  output logic [PLANE_W-1:0]                    winner_bank,
+  input  logic [SOURCES-1:0]                    address_select,
+  output logic [SEQ_W-1:0]                      address_expected,
+
+  // timeout
+  input  logic                                  tick,
+  input  logic [15:0]                           timeout,
+  output logic [SOURCES-1:0]                    expired
+);
+
+  localparam int TIMER_W = 16;
+  localparam int UPPER_W = SEQ_W - WINDOW_W;
+
+  // per-source state
+  logic [SEQ_W-1:0]                             expected [SOURCES];
+  logic [WINDOW-1:0]                            held [SOURCES];
+  logic [WINDOW-1:0][PLANE_W-1:0]               slot_bank [SOURCES];
+  logic                                         restarting [SOURCES];
+  logic                                         unsync [SOURCES];
+  logic                                         overrun_seen [SOURCES];
+  logic [SEQ_W-1:0]                             newest [SOURCES];
+  logic [TIMER_W-1:0]                           timer [SOURCES];
+
+  logic [SOURCES-1:0]                           waiting;
+  logic [SOURCES-1:0]                           touched;
+  logic [SOURCES-1:0]                           head_check;
+  logic [SOURCES-1:0]                           unsync_check;
+
+  // selected source
+  logic [SEQ_W-1:0]                             selected_expected;
+  logic [WINDOW-1:0]                            selected_held;
+  logic [WINDOW-1:0][PLANE_W-1:0]               selected_bank;
+  logic                                         selected_restarting;
+  logic                                         selected_unsync;
+  logic                                         selected_overrun;
+  logic [SEQ_W-1:0]                             selected_newest;
+  logic                                         selected_head;
+
+  always_comb begin
+    selected_expected = '0;
+    selected_held = '0;
+    selected_bank = '0;
+    selected_restarting = 1'b0;
+    selected_unsync = 1'b0;
+    selected_overrun = 1'b0;
+    selected_newest = '0;
+    selected_head = 1'b0;
+    for (int s = 0; s < SOURCES; s++) begin
+      if (op_source[s]) begin
+        selected_expected = selected_expected | expected[s];
+        selected_held = selected_held | held[s];
+        selected_bank = selected_bank | slot_bank[s];
+        selected_restarting = selected_restarting | restarting[s];
+        selected_unsync = selected_unsync | unsync[s];
+        selected_overrun = selected_overrun | overrun_seen[s];
+        selected_newest = selected_newest | newest[s];
+        selected_head = selected_head | head_valid[s];
+      end
+    end
+  end
+
+  // arrival cases
+  logic [SEQ_W-1:0]  distance_normal;
+  logic [SEQ_W-1:0]  distance;
+  logic [SEQ_W-1:0]  newest_gap;
+  logic              restart_case;
+  logic              fresh;
+  logic              walk_case;
+  logic              in_window;
+  logic              occupied;
+  logic              store;
+  logic              late;
+  logic              overrun;
+  logic              newer;
+  logic              newest_update;
+  logic              at_head;
+  logic              arrival;
+  logic              commit;
+
+  assign distance_normal = op_seq - selected_expected;
+  assign newest_gap = op_seq - selected_newest;
+  assign restart_case = op_restart && !selected_restarting;
+  assign fresh = restart_case || selected_unsync;
+  assign walk_case = restart_case && |selected_held;
+
+  always_comb begin
+    if (restart_case)
+      distance = op_seq;
+    else if (selected_unsync)
+      distance = '0;
+    else
+      distance = distance_normal;
+  end
+
+  assign in_window = (distance >> WINDOW_W) == '0;
+  assign occupied = !fresh && |(selected_held & op_slot);
+  assign store = in_window && !occupied;
+  assign late = distance[SEQ_W-1];
+  assign overrun = !in_window && !late;
+  assign newer = (newest_gap != '0) && !newest_gap[SEQ_W-1];
+  assign newest_update = overrun && (fresh || !selected_overrun || newer);
+  assign at_head = store && (distance == '0);
+
+  // A restart with frames still held is taken in two passes: the first starts the walk that drops
+  // the old frames, and the arrival stays in the intake register to be classified again. An arrival
+  // whose bank has a full drop queue also stays there, whether it would be dropped or not, which
+  // keeps the intake's own loop short.
+  assign arrival = op_valid && !op_skip;
+  assign commit = arrival && !walk_case && drop_space;
+  assign arrival_store = commit && store;
+  assign arrival_drop = commit && !store;
+  assign restart_taken = arrival && restart_case && (walk_case || drop_space);
+  assign walk_start = arrival && walk_case;
+  assign walk_slots = selected_held;
+
+  // skip to the oldest held frame, or past the newest overrun
+  logic [WINDOW-1:0]    from_head;
+  logic [WINDOW-1:0]    later;
+  logic [WINDOW-1:0]    candidates;
+  logic [WINDOW-1:0]    oldest;
+  logic [WINDOW_W-1:0]  oldest_index;
+  logic                 wrapped;
+  logic                 any_held;
+  logic                 skip_live;
+  logic [SEQ_W-1:0]     skip_target;
+  logic [PLANE_W-1:0]   skip_bank;
+  logic                 skip;
+
+  assign from_head = ~((WINDOW'(1) << selected_expected[WINDOW_W-1:0]) - 1'b1);
+  assign later = selected_held & from_head;
+  assign wrapped = (later == '0);
+  assign candidates = wrapped ? selected_held : later;
+  assign any_held = |selected_held;
+
+  always_comb begin
+    oldest = '0;
+    oldest_index = '0;
+    for (int k = WINDOW - 1; k >= 0; k--) begin
+      if (candidates[k]) begin
+        oldest = WINDOW'(1) << k;
+        oldest_index = WINDOW_W'(k);
+      end
+    end
+  end
+
+  always_comb begin
+    skip_bank = '0;
+    for (int k = 0; k < WINDOW; k++) begin
+      if (oldest[k])
+        skip_bank = skip_bank | selected_bank[k];
+    end
+  end
+
+  always_comb begin
+    if (any_held)
+      skip_target = {selected_expected[SEQ_W-1:WINDOW_W] + UPPER_W'(wrapped), oldest_index};
+    else
+      skip_target = selected_newest + 1'b1;
+  end
+
+  assign skip_live = !selected_head && (any_held || selected_overrun);
+  assign skip = op_valid && op_skip && skip_live;
+  assign skip_taken = skip;
+  assign op_take = op_skip ? op_valid : commit;
+
+  // numbers passed over, chosen after the event register
+  assign skip_held = any_held;
+  assign skip_step = oldest_index - selected_expected[WINDOW_W-1:0];
+  assign skip_span = selected_newest + 1'b1 - selected_expected;
+
+  // new state of the selected source
+  logic [SEQ_W-1:0]     class_expected;
+  logic [WINDOW-1:0]    class_held;
+  logic                 class_restarting;
+  logic                 class_overrun;
+  logic                 class_head;
+  logic                 class_head_load;
+  logic [PLANE_W-1:0]   class_head_bank;
+
+  always_comb begin
+    class_expected = selected_expected;
+    class_held = selected_held;
+    class_restarting = selected_restarting;
+    class_overrun = selected_overrun;
+    class_head = selected_head;
+    class_head_load = 1'b0;
+    class_head_bank = op_bank;
+    if (op_skip) begin
+      if (skip_live) begin
+        class_expected = skip_target;
+        class_overrun = 1'b0;
+        class_head = any_held;
+        class_head_load = 1'b1;
+        class_head_bank = skip_bank;
+        if (skip_target >= SEQ_W'(RESTART_SPAN))
+          class_restarting = 1'b0;
+      end
+    end else if (restart_case) begin
+      class_expected = '0;
+      class_held = op_slot & {WINDOW{commit && store}};
+      class_restarting = 1'b1;
+      class_overrun = commit && overrun;
+      class_head = commit && at_head;
+      class_head_load = 1'b1;
+    end else begin
+      if (selected_unsync)
+        class_expected = op_seq;
+      if (store)
+        class_held = selected_held | op_slot;
+      if (overrun)
+        class_overrun = 1'b1;
+      if (at_head) begin
+        class_head = 1'b1;
+        class_head_load = 1'b1;
+      end
+    end
+  end
+
+  // slot bank and newest overrun, written through their own gates
+  logic [WINDOW-1:0][PLANE_W-1:0]  class_bank;
+  logic                            bank_load;
+  logic                            newest_load;
+  logic                            reload;
+
+  always_comb begin
+    for (int k = 0; k < WINDOW; k++)
+      class_bank[k] = op_slot[k] ? op_bank : selected_bank[k];
+  end
+
+  assign bank_load = commit && store;
+  assign newest_load = commit && newest_update;
+
+  // A skip or a restart starts the timer again, even when the restart waits a cycle for drop room,
+  // which keeps the timers off the end of classification. A skip that is no longer due finds the
+  // source not waiting, which reloads the timer anyway.
+  assign reload = op_skip || restart_case;
+
+  // an arrival left in the intake register changes nothing
+  assign touched = op_source & {SOURCES{op_valid && (op_skip || walk_case || commit)}};
+
+  // Each source has four clock gates: the state follows releases and operations, the slot banks
+  // follow stores, the newest overrun follows overruns, and the timer counts ticks. The gated
+  // registers need no hold path, which saves a multiplexer on each of some 6,000 bits.
+  for (genvar s = 0; s < SOURCES; s++) begin : g_source
+    logic                 state_clock;
+    logic                 bank_clock;
+    logic                 newest_clock;
+    logic                 timer_clock;
+    logic [WINDOW-1:0]    head_slot;
+    logic [WINDOW-1:0]    next_slot;
+    logic [SEQ_W-1:0]     step;
+    logic [PLANE_W-1:0]   step_bank;
+    logic                 restart_timer;
+    logic [SEQ_W-1:0]     expected_q;
+    logic [WINDOW-1:0]    held_q;
+    logic                 restarting_q;
+    logic                 unsync_q;
+    logic                 overrun_q;
+    logic                 head_valid_q;
+    logic [PLANE_W-1:0]   head_bank_q;
+    logic [WINDOW-1:0][PLANE_W-1:0] slot_bank_q;
+    logic [SEQ_W-1:0]     newest_q;
+    logic [TIMER_W-1:0]   timer_q;
+    logic                 expired_q;
+
+    assign expected[s] = expected_q;
+    assign held[s] = held_q;
+    assign restarting[s] = restarting_q;
+    assign unsync[s] = unsync_q;
+    assign overrun_seen[s] = overrun_q;
+    assign head_valid[s] = head_valid_q;
+    assign head_bank[s] = head_bank_q;
+    assign slot_bank[s] = slot_bank_q;
+    assign newest[s] = newest_q;
+    assign timer[s] = timer_q;
+    assign expired[s] = expired_q;
+
+    assign head_slot = WINDOW'(1) << expected[s][WINDOW_W-1:0];
+    assign next_slot = {head_slot[WINDOW-2:0], head_slot[WINDOW-1]};
+    assign step = expected[s] + 1'b1;
+    assign waiting[s] = !head_valid[s] && (|held[s] || overrun_seen[s]);
+    assign restart_timer = op_valid && op_source[s] && reload;
+
+    always_comb begin
+      step_bank = '0;
+      for (int k = 0; k < WINDOW; k++) begin
+        if (next_slot[k])
+          step_bank = step_bank | slot_bank[s][k];
+      end
+    end
+
+    fsa_clock_gate u_state_gate (
+      .clk       (clk),
+      .enable    (!rst_n || grant[s] || touched[s]),
+      .scan_en   (scan_en),
+      .gated_clk (state_clock)
+    );
+
+    fsa_clock_gate u_bank_gate (
+      .clk       (clk),
+      .enable    (touched[s] && bank_load),
+      .scan_en   (scan_en),
+      .gated_clk (bank_clock)
+    );
+
+    fsa_clock_gate u_newest_gate (
+      .clk       (clk),
+      .enable    (touched[s] && newest_load),
+      .scan_en   (scan_en),
+      .gated_clk (newest_clock)
+    );
+
+    fsa_clock_gate u_timer_gate (
+      .clk       (clk),
+      .enable    (tick || !waiting[s] || restart_timer),
+      .scan_en   (scan_en),
+      .gated_clk (timer_clock)
+    );
+
+    // The gate opens for a release or an operation, never both, and op_first says which of the two
+    // the source in the intake register gets in this cycle, so the grant drives only the gate.
+    always_ff @(posedge state_clock) begin
+      if (!rst_n) begin
+        expected_q <= '0;
+        held_q <= '0;
+        restarting_q <= 1'b0;
+        unsync_q <= 1'b1;
+        overrun_q <= 1'b0;
+        head_valid_q <= 1'b0;
+        head_bank_q <= '0;
+      end else if (!(op_first && op_source[s])) begin
+        expected_q <= step;
+        held_q <= held[s] & ~head_slot;
+        restarting_q <= restarting[s] && step < SEQ_W'(RESTART_SPAN);
+        overrun_q <= 1'b0;
+        head_valid_q <= |(held[s] & next_slot);
+        head_bank_q <= step_bank;
+      end else begin
+        expected_q <= class_expected;
+        held_q <= class_held;
+        restarting_q <= class_restarting;
+        unsync_q <= unsync[s] && op_skip;
+        overrun_q <= class_overrun;
+        head_valid_q <= class_head;
+        head_bank_q <= class_head_load ? class_head_bank : head_bank[s];
+      end
+    end
+
+    always_ff @(posedge bank_clock) begin
+      slot_bank_q <= class_bank;
+    end
+
+    always_ff @(posedge newest_clock) begin
+      newest_q <= op_seq;
+    end
+
+    always_ff @(posedge timer_clock) begin
+      if (!waiting[s] || restart_timer)
+        timer_q <= '0;
+      else
+        timer_q <= timer[s] + TIMER_W'(timer[s] != '1);
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        expired_q <= 1'b0;
+      else
+        expired_q <= waiting[s] && timer[s] >= timeout && !restart_timer;
+    end
+
+    assign head_check[s] = |(held[s] & head_slot);
+    assign unsync_check[s] = !unsync[s] || (held[s] == '0);
+  end
+
+  // winner of the release arbiter, and its expected number a cycle later
+  always_comb begin
+    winner_bank = '0;
+    address_expected = '0;
+    for (int s = 0; s < SOURCES; s++) begin
+      if (grant[s])
+        winner_bank = winner_bank | head_bank[s];
+      if (address_select[s])
+        address_expected = address_expected | expected[s];
+    end
+  end
+
+  // invariants
+  head_register: assert property (@(posedge clk) disable iff (!rst_n)
+    head_check == head_valid);
+  unsync_empty: assert property (@(posedge clk) disable iff (!rst_n)
+    &unsync_check);
+  one_event: assert property (@(posedge clk) disable iff (!rst_n)
+    (grant & touched) == '0);
+  slot_free: assert property (@(posedge clk) disable iff (!rst_n)
+    arrival_store && !restart_case |-> (selected_held & op_slot) == '0);
+  skip_forward: assert property (@(posedge clk) disable iff (!rst_n)
+    skip |-> (any_held ? skip_step != '0 : skip_span != '0 && !skip_span[SEQ_W-1]));
+
+endmodule
