@@ -76,6 +76,9 @@ module fsa_bank_assembly
   assign chain_page = current_page;
   assign chain_next = next_page;
 
+  page_ready: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    accept && new_page |-> next_valid);
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       synced <= 1'b0;

@@ -55,7 +55,9 @@ module fsa_bank_page_map
 
   // the map loses a reserved page at the next edge, so the search result
   // taken from the old map is dropped for one cycle
-  assign reserve = ~next_valid & found_valid & (|found_any);
+  // a taken page is replaced in the same cycle, because a frame whose last
+  // beat opens a page can be followed at once by the next frame's first beat
+  assign reserve = (~next_valid | take) & found_valid & (|found_any);
 
   always_comb begin
     for (int i = 0; i < PAGES; i++) begin
