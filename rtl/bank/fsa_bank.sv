@@ -33,6 +33,7 @@ module fsa_bank
   input  logic [PAGE_W-1:0]      rel_page,
   input  logic [LEN_W-1:0]       rel_len,
   output logic                   rel_credit,
+  output logic                   rel_drop_credit,
 
   // read bus to merge
   output logic                   rd_avail,
@@ -91,7 +92,6 @@ module fsa_bank
   logic [1:0]             inject;
 
   logic                   command_valid;
-  logic                   command_drop;
   logic [PAGE_W-1:0]      command_page;
   logic [7:0]             command_count;
   logic [1:0]             command_tail;
@@ -105,6 +105,12 @@ module fsa_bank
   logic [3:1]             read_slots;
   logic [PAGE_W-1:0]      link_page;
   logic [PAGE_W-1:0]      link_next;
+  logic                   read_return;
+  logic [PAGE_W-1:0]      read_return_page;
+  logic [PAGE_W-1:0]      drop_page;
+  logic [PAGE_W-1:0]      drop_next;
+  logic                   drop_return;
+  logic [PAGE_W-1:0]      drop_return_page;
   logic                   return_valid;
   logic [PAGE_W-1:0]      return_page;
 
@@ -212,20 +218,20 @@ module fsa_bank
     .write_page   (chain_page),
     .write_next   (chain_next),
     .read_page    (link_page),
-    .read_next    (link_next)
+    .read_next    (link_next),
+    .drop_page    (drop_page),
+    .drop_next    (drop_next)
   );
 
   // release commands
   fsa_bank_release_queue u_release_queue (
     .clk        (clk),
     .reset_n    (reset_n),
-    .push       (release_valid),
-    .push_drop  (release_drop),
+    .push       (release_valid & ~release_drop),
     .push_page  (release_page),
     .push_len   (release_len),
     .take       (command_take),
     .head_valid (command_valid),
-    .head_drop  (command_drop),
     .head_page  (command_page),
     .head_count (command_count),
     .head_tail  (command_tail),
@@ -236,7 +242,6 @@ module fsa_bank
     .clk           (clk),
     .reset_n       (reset_n),
     .command_valid (command_valid),
-    .command_drop  (command_drop),
     .command_page  (command_page),
     .command_count (command_count),
     .command_tail  (command_tail),
@@ -247,9 +252,28 @@ module fsa_bank
     .read_now      (read_now),
     .link_page     (link_page),
     .link_next     (link_next),
-    .return_valid  (return_valid),
-    .return_page   (return_page)
+    .return_valid  (read_return),
+    .return_page   (read_return_page)
   );
+
+  // drop commands, walked apart from the reads so a stalled read fifo never holds them
+  fsa_bank_drop_walker u_drop_walker (
+    .clk          (clk),
+    .reset_n      (reset_n),
+    .push         (release_valid & release_drop),
+    .push_page    (release_page),
+    .push_len     (release_len),
+    .link_page    (drop_page),
+    .link_next    (drop_next),
+    .return_busy  (read_return),
+    .return_valid (drop_return),
+    .return_page  (drop_return_page),
+    .credit       (rel_drop_credit)
+  );
+
+  // one page return per cycle, the sequencer's first
+  assign return_valid = read_return | drop_return;
+  assign return_page = read_return ? read_return_page : drop_return_page;
 
   // one macro access per cycle, a row write or a row read
   assign read_request = read_want & read_space;

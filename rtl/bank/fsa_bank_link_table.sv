@@ -9,7 +9,10 @@ module fsa_bank_link_table
   input  logic [PAGE_W-1:0] write_next,
 
   input  logic [PAGE_W-1:0] read_page,
-  output logic [PAGE_W-1:0] read_next
+  output logic [PAGE_W-1:0] read_next,
+
+  input  logic [PAGE_W-1:0] drop_page,
+  output logic [PAGE_W-1:0] drop_next
 );
 
   logic [PAGE_W-1:0] next_of [PAGES];
@@ -24,5 +27,6 @@ module fsa_bank_link_table
   end
 
   assign read_next = next_of[read_page];
+  assign drop_next = next_of[drop_page];
 
 endmodule

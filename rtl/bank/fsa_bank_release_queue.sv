@@ -5,13 +5,11 @@ module fsa_bank_release_queue
   input  logic              reset_n,
 
   input  logic              push,
-  input  logic              push_drop,
   input  logic [PAGE_W-1:0] push_page,
   input  logic [LEN_W-1:0]  push_len,
 
   input  logic              take,
   output logic              head_valid,
-  output logic              head_drop,
   output logic [PAGE_W-1:0] head_page,
   output logic [7:0]        head_count,
   output logic [1:0]        head_tail,
@@ -21,7 +19,7 @@ module fsa_bank_release_queue
 
   localparam int DEPTH = RELEASE_QUEUE;
   localparam int POINTER_W = $clog2(DEPTH);
-  localparam int ENTRY_W = 1 + PAGE_W + 8 + 2;
+  localparam int ENTRY_W = PAGE_W + 8 + 2;
 
   logic [ENTRY_W-1:0]   entry [DEPTH];
   logic [POINTER_W-1:0] read_pointer;
@@ -38,17 +36,17 @@ module fsa_bank_release_queue
   logic                 leave;
   logic                 advance;
 
-  // rows to read, or pages to walk for a drop, and the last row's beats less one
-  assign rounded_len = {1'b0, push_len} + (push_drop ? (LEN_W+1)'(127) : (LEN_W+1)'(63));
-  assign push_count = push_drop ? 8'(rounded_len >> 7) : 8'(rounded_len >> 6);
+  // rows to read and the last row's beats less one
+  assign rounded_len = {1'b0, push_len} + (LEN_W+1)'(63);
+  assign push_count = 8'(rounded_len >> 6);
   assign push_tail = 2'((push_len - LEN_W'(1)) >> 4);
-  assign push_entry = {push_drop, push_page, push_count, push_tail};
+  assign push_entry = {push_page, push_count, push_tail};
 
   assign empty = used == '0;
   assign bypass = empty & push;
   assign head_entry = empty ? push_entry : entry[read_pointer];
   assign head_valid = ~empty | push;
-  assign {head_drop, head_page, head_count, head_tail} = head_entry;
+  assign {head_page, head_count, head_tail} = head_entry;
 
   assign leave = take & head_valid;
   assign store = push & ~(bypass & take);

@@ -5,7 +5,6 @@ module fsa_bank_sequencer
   input  logic                  reset_n,
 
   input  logic                  command_valid,
-  input  logic                  command_drop,
   input  logic [PAGE_W-1:0]     command_page,
   input  logic [7:0]            command_count,
   input  logic [1:0]            command_tail,
@@ -24,7 +23,6 @@ module fsa_bank_sequencer
 );
 
   logic              active;
-  logic              drop;
   logic [PAGE_W-1:0] page;
   logic              row_bit;
   logic [7:0]        remaining;
@@ -33,32 +31,30 @@ module fsa_bank_sequencer
   logic              last_step;
   logic              page_done;
 
-  assign read_want = active & ~drop;
+  assign read_want = active;
   assign read_address = {page, row_bit};
   assign link_page = page;
 
-  // one row read, or one page dropped, per step
-  assign step = active & (drop | read_now);
+  // one row read per step
+  assign step = active & read_now;
   assign last_step = remaining == 8'd1;
 
   // beats of the row that hold frame data, for the error flags
   for (genvar s = 1; s < 4; s++) begin : g_slot
     assign read_slots[s] = ~last_step | (tail >= 2'(s));
   end
-  assign page_done = drop | row_bit | last_step;
+  assign page_done = row_bit | last_step;
   assign command_take = command_valid & (~active | (step & last_step));
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       active <= 1'b0;
-      drop <= 1'b0;
       page <= '0;
       row_bit <= 1'b0;
       remaining <= '0;
       tail <= '0;
     end else if (command_take) begin
       active <= 1'b1;
-      drop <= command_drop;
       page <= command_page;
       row_bit <= 1'b0;
       remaining <= command_count;
@@ -67,7 +63,7 @@ module fsa_bank_sequencer
       remaining <= remaining - 8'd1;
       if (last_step)
         active <= 1'b0;
-      if (drop | row_bit) begin
+      if (row_bit) begin
         page <= link_next;
         row_bit <= 1'b0;
       end else begin

@@ -33,6 +33,7 @@ package fsa_pkg;
   localparam int ROW_ADDR_W = 8;
   localparam int READ_FIFO_ROWS = 8;
   localparam int RELEASE_QUEUE = 16;
+  localparam int DROP_QUEUE = 8;
 
   // merge order credits per bank
   localparam int ORDER_CREDITS = 16;

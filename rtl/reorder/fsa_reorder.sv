@@ -39,21 +39,25 @@ module fsa_reorder
   output logic [PAGE_W-1:0]         rel0_page,
   output logic [LEN_W-1:0]          rel0_len,
   input  logic                      rel0_credit,
+  input  logic                      rel0_drop_credit,
   output logic                      rel1_valid,
   output logic                      rel1_drop,
   output logic [PAGE_W-1:0]         rel1_page,
   output logic [LEN_W-1:0]          rel1_len,
   input  logic                      rel1_credit,
+  input  logic                      rel1_drop_credit,
   output logic                      rel2_valid,
   output logic                      rel2_drop,
   output logic [PAGE_W-1:0]         rel2_page,
   output logic [LEN_W-1:0]          rel2_len,
   input  logic                      rel2_credit,
+  input  logic                      rel2_drop_credit,
   output logic                      rel3_valid,
   output logic                      rel3_drop,
   output logic [PAGE_W-1:0]         rel3_page,
   output logic [LEN_W-1:0]          rel3_len,
   input  logic                      rel3_credit,
+  input  logic                      rel3_drop_credit,
 
   // release order to merge
   output logic                      ord_valid,
@@ -85,6 +89,7 @@ module fsa_reorder
   logic [PLANES-1:0][LEN_W-1:0]         arrival_len;
   logic [PLANES-1:0]                    arrival_restart;
   logic [PLANES-1:0]                    bank_return;
+  logic [PLANES-1:0]                    drop_return;
   logic [PLANES-1:0]                    order_return;
   logic                                 hold;
   logic                                 tick;
@@ -101,6 +106,7 @@ module fsa_reorder
     if (!reset_n) begin
       arrival_valid <= '0;
       bank_return <= '0;
+      drop_return <= '0;
       order_return <= '0;
       hold <= 1'b0;
       tick <= 1'b0;
@@ -108,6 +114,7 @@ module fsa_reorder
     end else begin
       arrival_valid <= {arr3_valid, arr2_valid, arr1_valid, arr0_valid};
       bank_return <= {rel3_credit, rel2_credit, rel1_credit, rel0_credit};
+      drop_return <= {rel3_drop_credit, rel2_drop_credit, rel1_drop_credit, rel0_drop_credit};
       order_return <= ord_credit;
       hold <= ord_hold;
       tick <= cfg_tick;
@@ -356,6 +363,7 @@ module fsa_reorder
     .release_page   (release_page),
     .release_len    (release_len),
     .bank_return    (bank_return),
+    .drop_return    (drop_return),
     .order_return   (order_return),
     .release_ok     (release_ok),
     .drop_space     (drop_space),

@@ -31,6 +31,7 @@ module fsa_reorder_command
 
   // credits returned
   input  logic [PLANES-1:0]                 bank_return,
+  input  logic [PLANES-1:0]                 drop_return,
   input  logic [PLANES-1:0]                 order_return,
 
   output logic [PLANES-1:0]                 release_ok,
@@ -52,6 +53,7 @@ module fsa_reorder_command
   localparam int DROP_W = PAGE_W + LEN_W;
   localparam int DROP_COUNT_W = $clog2(DROP_DEPTH + 1);
   localparam int CREDIT_W = $clog2(RELEASE_QUEUE + 1);
+  localparam int DROP_CREDIT_W = $clog2(DROP_QUEUE + 1);
 
   logic [PLANES-1:0]                     drop_push;
   logic [PLANES-1:0][DROP_W-1:0]         drop_data;
@@ -64,9 +66,9 @@ module fsa_reorder_command
   logic [PLANES-1:0][CREDIT_W-1:0]       order_credit;
   logic [PLANES-1:0][CREDIT_W-1:0]       bank_next;
   logic [PLANES-1:0][CREDIT_W-1:0]       order_next;
+  logic [PLANES-1:0][DROP_CREDIT_W-1:0]  drop_credit;
   logic [PLANES-1:0]                     taken;
   logic [PLANES-1:0]                     granted;
-  logic [PLANES-1:0]                     bank_free;
   logic [PLANES-1:0]                     drop_none;
   logic [PLANES-1:0]                     release_here;
 
@@ -113,12 +115,12 @@ module fsa_reorder_command
   // credits
   // A grant is charged one cycle late through taken. release_ok is registered for the arbiter's
   // sake and cannot see this cycle's grant, so it asks for two credits after this cycle's charges,
-  // which can leave one credit unused. A drop waiting for a bank holds back that bank's releases.
+  // which can leave one credit unused. Drops spend the credits of the bank's own drop queue, and
+  // a drop waiting for a bank holds back that bank's releases so the command port cannot starve it.
   always_comb begin
     for (int b = 0; b < PLANES; b++) begin
-      bank_free[b] = bank_credit[b] > CREDIT_W'(1) || (bank_credit[b] == CREDIT_W'(1) && !taken[b]);
-      drop_pop[b] = !drop_empty[b] && bank_free[b] && !release_here[b];
-      bank_next[b] = bank_credit[b] - CREDIT_W'(taken[b]) - CREDIT_W'(drop_pop[b]) + CREDIT_W'(bank_return[b]);
+      drop_pop[b] = !drop_empty[b] && drop_credit[b] != '0 && !release_here[b];
+      bank_next[b] = bank_credit[b] - CREDIT_W'(taken[b]) + CREDIT_W'(bank_return[b]);
       order_next[b] = order_credit[b] - CREDIT_W'(taken[b]) + CREDIT_W'(order_return[b]);
       granted[b] = grant_valid && grant_bank == PLANE_W'(b);
       drop_none[b] = !drop_push[b] && (drop_empty[b] || (drop_count[b] == DROP_COUNT_W'(1) && drop_pop[b]));
@@ -131,6 +133,7 @@ module fsa_reorder_command
       release_ok <= '1;
       for (int b = 0; b < PLANES; b++) begin
         bank_credit[b] <= CREDIT_W'(RELEASE_QUEUE);
+        drop_credit[b] <= DROP_CREDIT_W'(DROP_QUEUE);
         order_credit[b] <= CREDIT_W'(ORDER_CREDITS);
       end
     end else begin
@@ -138,6 +141,7 @@ module fsa_reorder_command
       bank_credit <= bank_next;
       order_credit <= order_next;
       for (int b = 0; b < PLANES; b++) begin
+        drop_credit[b] <= drop_credit[b] - DROP_CREDIT_W'(drop_pop[b]) + DROP_CREDIT_W'(drop_return[b]);
         release_ok[b] <= drop_none[b] && bank_next[b] > CREDIT_W'(1) && order_next[b] > CREDIT_W'(1);
       end
     end
@@ -174,18 +178,21 @@ module fsa_reorder_command
   // invariants
   logic [PLANES-1:0] bank_spend_ok;
   logic [PLANES-1:0] order_spend_ok;
+  logic [PLANES-1:0] drop_spend_ok;
   logic [PLANES-1:0] credit_bound;
 
   always_comb begin
     for (int b = 0; b < PLANES; b++) begin
-      bank_spend_ok[b] = bank_credit[b] >= CREDIT_W'(taken[b]) + CREDIT_W'(drop_pop[b]);
+      bank_spend_ok[b] = bank_credit[b] >= CREDIT_W'(taken[b]);
       order_spend_ok[b] = order_credit[b] >= CREDIT_W'(taken[b]);
-      credit_bound[b] = bank_credit[b] <= CREDIT_W'(RELEASE_QUEUE) && order_credit[b] <= CREDIT_W'(ORDER_CREDITS);
+      drop_spend_ok[b] = drop_credit[b] >= DROP_CREDIT_W'(drop_pop[b]);
+      credit_bound[b] = bank_credit[b] <= CREDIT_W'(RELEASE_QUEUE) && order_credit[b] <= CREDIT_W'(ORDER_CREDITS)
+                        && drop_credit[b] <= DROP_CREDIT_W'(DROP_QUEUE);
     end
   end
 
   credits_never_negative: assert property (@(posedge clk) disable iff (!rst_n)
-    &bank_spend_ok && &order_spend_ok);
+    &bank_spend_ok && &order_spend_ok && &drop_spend_ok);
   credits_bounded: assert property (@(posedge clk) disable iff (!rst_n)
     &credit_bound);
   release_with_credit: assert property (@(posedge clk) disable iff (!rst_n)

@@ -28,7 +28,6 @@ module fsa_egress_buffer #(
   logic                 from_input;
   logic                 push;
   logic                 out_load;
-  logic                 out_clk;
 
   // refill from the queue first
   assign take = !out_valid || out_ready;
@@ -83,15 +82,11 @@ module fsa_egress_buffer #(
   end
 
   // output register
-  fsa_clock_gate u_out_gate (
-    .clk       (clk),
-    .enable    (out_load),
-    .scan_en   (scan_en),
-    .gated_clk (out_clk)
-  );
-
-  always_ff @(posedge out_clk) begin
-    out_beat <= from_queue ? entry[read_pointer] : in_beat;
+  // a plain enable, not a clock gate, because the load follows tm_eg_ready straight from its pin
+  always_ff @(posedge clk) begin
+    if (out_load) begin
+      out_beat <= from_queue ? entry[read_pointer] : in_beat;
+    end
   end
 
   overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> occupancy != (POINTER_W + 1)'(ENTRIES));
