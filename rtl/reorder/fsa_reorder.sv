@@ -180,8 +180,10 @@ module fsa_reorder
   logic                                 classify;
 
   logic                                 yield;
+  logic                                 hold_op;
+  logic                                 restart_due;
 
-  assign classify = intake_valid && !yield && !(walk_busy && !intake_skip
+  assign classify = intake_valid && !hold_op && !(walk_busy && !intake_skip
                     && (intake_restart || (intake_source == walk_source && |(walk_pending & intake_slot))));
 
   // per-source window
@@ -206,7 +208,8 @@ module fsa_reorder
     .clk              (clk),
     .rst_n            (reset_n),
     .scan_en          (scan_en),
-    .op_first         (intake_valid && !yield),
+    .op_first         (intake_valid && !hold_op),
+    .op_after_release (yield && !hold_op),
     .op_valid         (classify),
     .op_skip          (intake_skip),
     .op_bank          (intake_bank),
@@ -215,6 +218,7 @@ module fsa_reorder
     .op_slot          (intake_slot),
     .op_restart       (intake_restart),
     .drop_space       (drop_space[intake_bank]),
+    .restart_due      (restart_due),
     .op_take          (intake_take),
     .arrival_store    (arrival_store),
     .arrival_drop     (arrival_drop),
@@ -237,10 +241,11 @@ module fsa_reorder
   );
 
   // release arbiter
-  // A release and an operation never touch one source in the same cycle. When the source in the
-  // intake register can release, its release goes first and the operation waits a cycle, so that
-  // an arrival is judged against the window as that release leaves it. In the next cycle the
-  // operation goes first and the arbiter passes over its source.
+  // When the source in the intake register can release, its release goes first, and an arrival of
+  // that source is classified in the same cycle against the window as the release leaves it. An
+  // arrival that restarts its source waits a cycle instead, because the restart moves the expected
+  // number that the release address is read back from. In the next cycle that arrival goes first
+  // and the arbiter passes over its source.
   logic [PLANES-1:0]                    release_ok;
   logic [SOURCES-1:0]                   ready;
   logic [SOURCES-1:0]                   eligible;
@@ -256,12 +261,13 @@ module fsa_reorder
 
   assign yield = intake_valid && !intake_skip && !yielded && |(ready & intake_select);
   assign grant = yield ? intake_select : chosen;
+  assign hold_op = yield && restart_due;
 
   always_ff @(posedge clk) begin
     if (!reset_n)
       yielded <= 1'b0;
     else
-      yielded <= yield;
+      yielded <= hold_op;
   end
 
   fsa_reorder_arbiter #(

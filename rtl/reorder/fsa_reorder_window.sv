@@ -7,6 +7,7 @@ module fsa_reorder_window
 
   // operation under classification: an arrival, or a skip of an expired source
   input  logic                                  op_first,
+  input  logic                                  op_after_release,
   input  logic                                  op_valid,
   input  logic                                  op_skip,
   input  logic [PLANE_W-1:0]                    op_bank,
@@ -15,6 +16,7 @@ module fsa_reorder_window
   input  logic [WINDOW-1:0]                     op_slot,
   input  logic                                  op_restart,
   input  logic                                  drop_space,
+  output logic                                  restart_due,
   output logic                                  op_take,
   output logic                                  arrival_store,
   output logic                                  arrival_drop,
@@ -42,12 +44,14 @@ module fsa_reorder_window
 
   localparam int TIMER_W = 16;
   localparam int UPPER_W = SEQ_W - WINDOW_W;
+  localparam int SPAN_W = $clog2(RESTART_SPAN);
 
   // per-source state
   logic [SEQ_W-1:0]                             expected [SOURCES];
   logic [WINDOW-1:0]                            held [SOURCES];
   logic [WINDOW-1:0][PLANE_W-1:0]               slot_bank [SOURCES];
   logic                                         restarting [SOURCES];
+  logic [SPAN_W-1:0]                            passed [SOURCES];
   logic                                         unsync [SOURCES];
   logic                                         overrun_seen [SOURCES];
   logic [SEQ_W-1:0]                             newest [SOURCES];
@@ -63,6 +67,7 @@ module fsa_reorder_window
   logic [WINDOW-1:0]                            selected_held;
   logic [WINDOW-1:0][PLANE_W-1:0]               selected_bank;
   logic                                         selected_restarting;
+  logic [SPAN_W-1:0]                            selected_passed;
   logic                                         selected_unsync;
   logic                                         selected_overrun;
   logic [SEQ_W-1:0]                             selected_newest;
@@ -73,6 +78,7 @@ module fsa_reorder_window
     selected_held = '0;
     selected_bank = '0;
     selected_restarting = 1'b0;
+    selected_passed = '0;
     selected_unsync = 1'b0;
     selected_overrun = 1'b0;
     selected_newest = '0;
@@ -83,6 +89,7 @@ module fsa_reorder_window
         selected_held = selected_held | held[s];
         selected_bank = selected_bank | slot_bank[s];
         selected_restarting = selected_restarting | restarting[s];
+        selected_passed = selected_passed | passed[s];
         selected_unsync = selected_unsync | unsync[s];
         selected_overrun = selected_overrun | overrun_seen[s];
         selected_newest = selected_newest | newest[s];
@@ -90,6 +97,38 @@ module fsa_reorder_window
       end
     end
   end
+
+  // An arrival may meet a release of its own source in the same cycle, and is then classified
+  // against the state as that release leaves it.
+  logic [WINDOW-1:0]    selected_slot;
+  logic [WINDOW-1:0]    selected_next;
+  logic [WINDOW-1:0]    base_held;
+  logic                 base_head;
+  logic                 base_overrun;
+  logic                 base_restarting;
+  logic [SPAN_W-1:0]    base_passed;
+
+  assign selected_slot = WINDOW'(1) << selected_expected[WINDOW_W-1:0];
+  assign selected_next = {selected_slot[WINDOW-2:0], selected_slot[WINDOW-1]};
+
+  always_comb begin
+    if (op_after_release) begin
+      base_held = selected_held & ~selected_slot;
+      base_head = |(selected_held & selected_next);
+      base_overrun = 1'b0;
+      base_restarting = selected_restarting && selected_passed != SPAN_W'(RESTART_SPAN - 1);
+      base_passed = selected_passed + 1'b1;
+    end else begin
+      base_held = selected_held;
+      base_head = selected_head;
+      base_overrun = selected_overrun;
+      base_restarting = selected_restarting;
+      base_passed = selected_passed;
+    end
+  end
+
+  // a flagged arrival that will restart its source once a release of the source has gone
+  assign restart_due = op_restart && !(selected_restarting && selected_passed != SPAN_W'(RESTART_SPAN - 1));
 
   // arrival cases
   logic [SEQ_W-1:0]  distance_normal;
@@ -109,9 +148,9 @@ module fsa_reorder_window
   logic              arrival;
   logic              commit;
 
-  assign distance_normal = op_seq - selected_expected;
+  assign distance_normal = op_seq - selected_expected - SEQ_W'(op_after_release);
   assign newest_gap = op_seq - selected_newest;
-  assign restart_case = op_restart && !selected_restarting;
+  assign restart_case = op_restart && !base_restarting;
   assign fresh = restart_case || selected_unsync;
   assign walk_case = restart_case && |selected_held;
 
@@ -125,12 +164,12 @@ module fsa_reorder_window
   end
 
   assign in_window = (distance >> WINDOW_W) == '0;
-  assign occupied = !fresh && |(selected_held & op_slot);
+  assign occupied = !fresh && |(base_held & op_slot);
   assign store = in_window && !occupied;
   assign late = distance[SEQ_W-1];
   assign overrun = !in_window && !late;
   assign newer = (newest_gap != '0) && !newest_gap[SEQ_W-1];
-  assign newest_update = overrun && (fresh || !selected_overrun || newer);
+  assign newest_update = overrun && (fresh || !base_overrun || newer);
   assign at_head = store && (distance == '0);
 
   // A restart with frames still held is taken in two passes: the first starts the walk that drops
@@ -200,21 +239,32 @@ module fsa_reorder_window
   assign skip_step = oldest_index - selected_expected[WINDOW_W-1:0];
   assign skip_span = selected_newest + 1'b1 - selected_expected;
 
+  // Restarting ends once RESTART_SPAN numbers have been released or skipped since it was set.
+  logic [SEQ_W-1:0]     skip_advance;
+  logic [SPAN_W:0]      span_sum;
+  logic                 span_done;
+
+  assign skip_advance = any_held ? SEQ_W'(skip_step) : skip_span;
+  assign span_sum = (SPAN_W+1)'(selected_passed) + (SPAN_W+1)'(skip_advance[SPAN_W-1:0]);
+  assign span_done = span_sum[SPAN_W] || |skip_advance[SEQ_W-1:SPAN_W];
+
   // new state of the selected source
   logic [SEQ_W-1:0]     class_expected;
   logic [WINDOW-1:0]    class_held;
   logic                 class_restarting;
+  logic [SPAN_W-1:0]    class_passed;
   logic                 class_overrun;
   logic                 class_head;
   logic                 class_head_load;
   logic [PLANE_W-1:0]   class_head_bank;
 
   always_comb begin
-    class_expected = selected_expected;
-    class_held = selected_held;
-    class_restarting = selected_restarting;
-    class_overrun = selected_overrun;
-    class_head = selected_head;
+    class_expected = selected_expected + SEQ_W'(op_after_release);
+    class_held = base_held;
+    class_restarting = base_restarting;
+    class_passed = base_passed;
+    class_overrun = base_overrun;
+    class_head = base_head;
     class_head_load = 1'b0;
     class_head_bank = op_bank;
     if (op_skip) begin
@@ -224,21 +274,26 @@ module fsa_reorder_window
         class_head = any_held;
         class_head_load = 1'b1;
         class_head_bank = skip_bank;
-        if (skip_target >= SEQ_W'(RESTART_SPAN))
+        class_passed = span_sum[SPAN_W-1:0];
+        if (span_done)
           class_restarting = 1'b0;
       end
     end else if (restart_case) begin
       class_expected = '0;
       class_held = op_slot & {WINDOW{commit && store}};
       class_restarting = 1'b1;
+      class_passed = '0;
       class_overrun = commit && overrun;
       class_head = commit && at_head;
       class_head_load = 1'b1;
-    end else begin
-      if (selected_unsync)
+    end else if (commit) begin
+      if (selected_unsync) begin
         class_expected = op_seq;
+        class_restarting = 1'b1;
+        class_passed = '0;
+      end
       if (store)
-        class_held = selected_held | op_slot;
+        class_held = base_held | op_slot;
       if (overrun)
         class_overrun = 1'b1;
       if (at_head) begin
@@ -286,6 +341,7 @@ module fsa_reorder_window
     logic [SEQ_W-1:0]     expected_q;
     logic [WINDOW-1:0]    held_q;
     logic                 restarting_q;
+    logic [SPAN_W-1:0]    passed_q;
     logic                 unsync_q;
     logic                 overrun_q;
     logic                 head_valid_q;
@@ -298,6 +354,7 @@ module fsa_reorder_window
     assign expected[s] = expected_q;
     assign held[s] = held_q;
     assign restarting[s] = restarting_q;
+    assign passed[s] = passed_q;
     assign unsync[s] = unsync_q;
     assign overrun_seen[s] = overrun_q;
     assign head_valid[s] = head_valid_q;
@@ -349,13 +406,14 @@ module fsa_reorder_window
       .gated_clk (timer_clock)
     );
 
-    // The gate opens for a release or an operation, never both, and op_first says which of the two
-    // the source in the intake register gets in this cycle, so the grant drives only the gate.
+    // When the gate opens for both a release and an operation, the classification has already
+    // applied the release, so the grant drives only the gate.
     always_ff @(posedge state_clock) begin
       if (!rst_n) begin
         expected_q <= '0;
         held_q <= '0;
         restarting_q <= 1'b0;
+        passed_q <= '0;
         unsync_q <= 1'b1;
         overrun_q <= 1'b0;
         head_valid_q <= 1'b0;
@@ -363,7 +421,8 @@ module fsa_reorder_window
       end else if (!(op_first && op_source[s])) begin
         expected_q <= step;
         held_q <= held[s] & ~head_slot;
-        restarting_q <= restarting[s] && step < SEQ_W'(RESTART_SPAN);
+        restarting_q <= restarting[s] && passed[s] != SPAN_W'(RESTART_SPAN - 1);
+        passed_q <= passed[s] + 1'b1;
         overrun_q <= 1'b0;
         head_valid_q <= |(held[s] & next_slot);
         head_bank_q <= step_bank;
@@ -371,10 +430,14 @@ module fsa_reorder_window
         expected_q <= class_expected;
         held_q <= class_held;
         restarting_q <= class_restarting;
+        passed_q <= class_passed;
         unsync_q <= unsync[s] && op_skip;
         overrun_q <= class_overrun;
         head_valid_q <= class_head;
-        head_bank_q <= class_head_load ? class_head_bank : head_bank[s];
+        if (class_head_load)
+          head_bank_q <= class_head_bank;
+        else if (op_after_release)
+          head_bank_q <= step_bank;
       end
     end
 
@@ -422,9 +485,9 @@ module fsa_reorder_window
   unsync_empty: assert property (@(posedge clk) disable iff (!rst_n)
     &unsync_check);
   one_event: assert property (@(posedge clk) disable iff (!rst_n)
-    (grant & touched) == '0);
+    (grant & touched) == '0 || (op_after_release && grant == op_source && !op_skip && !restart_case));
   slot_free: assert property (@(posedge clk) disable iff (!rst_n)
-    arrival_store && !restart_case |-> (selected_held & op_slot) == '0);
+    arrival_store && !restart_case |-> (base_held & op_slot) == '0);
   skip_forward: assert property (@(posedge clk) disable iff (!rst_n)
     skip |-> (any_held ? skip_step != '0 : skip_span != '0 && !skip_span[SEQ_W-1]));
 
