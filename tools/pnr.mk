@@ -1,0 +1,128 @@
+PNR_LEVELS := fsa_bank fsa_reorder fsa_top
+PNR_BUILD := build/pnr
+PNR_CPUS ?= 0-3
+PNR_TIMEOUT ?= 3600
+
+ifeq ($(PNR_LEVEL),)
+
+.PHONY: pnr $(addprefix pnr-,$(PNR_LEVELS)) $(addprefix floorplan-check-,$(PNR_LEVELS)) floorplan-check-bad
+pnr: $(addprefix pnr-,$(PNR_LEVELS))
+
+# the top places the partitions from their views
+pnr-fsa_bank pnr-fsa_reorder: pnr-%:
+	$(MAKE) --no-print-directory -f tools/pnr.mk PNR_LEVEL=$* place abstract
+
+pnr-fsa_top: pnr-fsa_bank pnr-fsa_reorder
+	$(MAKE) --no-print-directory -f tools/pnr.mk PNR_LEVEL=fsa_top place
+
+$(addprefix floorplan-check-,$(PNR_LEVELS)): floorplan-check-%:
+	$(MAKE) --no-print-directory -f tools/pnr.mk PNR_LEVEL=$* floorplan-check
+
+floorplan-check-bad:
+	$(MAKE) --no-print-directory -f tools/pnr.mk PNR_LEVEL=fsa_bank floorplan-check-bad
+
+else
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_DIR := flow
+include flow/asap7.mk
+include flow/$(PNR_LEVEL).mk
+include flow/$(PNR_LEVEL).check.mk
+
+export NETLIST ?= build/$(PNR_LEVEL)/synth/$(PNR_LEVEL).v
+export SDC_FILE ?= constraints/$(PNR_LEVEL).sdc
+export RESULTS_DIR := $(PNR_BUILD)/$(PNR_LEVEL)
+export FLOORPLAN_TCL := flow/$(PNR_LEVEL).floorplan.tcl
+
+# The stages through placement time the functional mode alone, with scan_en held at 0 as sign-off
+# holds it. Shift paths are hold paths at 10 ns and are repaired with the clock tree.
+export SIGNOFF_MODE ?= func
+
+# repair settings of the router's own
+export PRE_RESIZE_TCL := tools/pnr/resize.tcl
+
+RESULTS := $(RESULTS_DIR)
+SETTINGS := flow/asap7.mk flow/$(PNR_LEVEL).mk flow/open.tcl $(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS)
+LAYPNR = timeout $(PNR_TIMEOUT) taskset -c $(PNR_CPUS) laypnr -no_init -exit -threads $(NUM_CORES)
+
+# Each stage reruns only when the sum of its inputs changes: the .inputs file is rewritten only
+# then, so its time stamp follows the content and not the file dates.
+PNR_STAGES := 1_floorplan 2_grid 3_tap 4_scan 5_global 6_resize 7_detail
+stage_inputs_1_floorplan := flow/floorplan.tcl flow/tracks.tcl $(FLOORPLAN_TCL) $(IO_CONSTRAINTS) $(NETLIST) $(SDC_FILE)
+stage_inputs_2_grid := flow/grid.tcl $(PDN_TCL)
+stage_inputs_3_tap := flow/tap.tcl
+stage_inputs_4_scan := flow/scan.tcl
+stage_inputs_5_global := flow/global.tcl
+stage_inputs_6_resize := flow/resize.tcl $(PRE_RESIZE_TCL)
+stage_inputs_7_detail := flow/detail.tcl
+stage_input_db_2_grid := $(RESULTS)/1_floorplan.odb
+stage_input_db_3_tap := $(RESULTS)/2_grid.odb
+stage_input_db_4_scan := $(RESULTS)/3_tap.odb
+stage_input_db_5_global := $(RESULTS)/4_scan.odb
+stage_input_db_6_resize := $(RESULTS)/5_global.odb
+stage_input_db_7_detail := $(RESULTS)/6_resize.odb
+
+.PHONY: global place abstract floorplan-check floorplan-check-bad script pnr-force
+global: $(RESULTS)/5_global.odb
+place: $(RESULTS)/7_detail.odb $(RESULTS)/reports/timing.rpt $(RESULTS)/layout.png
+
+pnr-force:
+
+define pnr_stage
+$(RESULTS)/$(1).inputs: pnr-force $(stage_input_db_$(1))
+	@mkdir -p $(RESULTS)/logs
+	@sum=$$@.$$$$$$$$; md5sum $(stage_inputs_$(1)) $(stage_input_db_$(1)) $(SETTINGS) > $$$$sum; \
+	  if cmp -s $$$$sum $$@; then rm $$$$sum; else mv $$$$sum $$@; fi
+
+$(RESULTS)/$(1).odb: $(RESULTS)/$(1).inputs
+	INPUT_DB=$(stage_input_db_$(1)) $(LAYPNR) flow/$(word 2,$(subst _, ,$(1))).tcl \
+	  > $(RESULTS)/logs/$(1).log 2>&1 || (tail -20 $(RESULTS)/logs/$(1).log; exit 1)
+	@grep -h '^floorplan:\|^pins:\|^scan:' $(RESULTS)/logs/$(1).log || true
+endef
+$(foreach stage,$(PNR_STAGES),$(eval $(call pnr_stage,$(stage))))
+
+# timing at the slow corner
+$(RESULTS)/reports/timing.rpt: flow/report.tcl $(RESULTS)/7_detail.odb
+	@mkdir -p $(RESULTS)/reports
+	INPUT_DB=$(RESULTS)/7_detail.odb $(LAYPNR) flow/report.tcl > $(RESULTS)/logs/8_report.log 2>&1 \
+	  || (tail -20 $(RESULTS)/logs/8_report.log; exit 1)
+	@grep -h '^report:' $(RESULTS)/logs/8_report.log || true
+
+# partition views for the top, one corner a session, from the constraints without drivers
+abstract: $(RESULTS)/$(DESIGN_NAME).lef $(foreach corner,slow typical fast,$(RESULTS)/$(DESIGN_NAME)_$(corner).lib)
+
+$(RESULTS)/$(DESIGN_NAME).lef: flow/abstract.tcl $(RESULTS)/7_detail.odb
+	INPUT_DB=$(RESULTS)/7_detail.odb CORNER=lef $(LAYPNR) flow/abstract.tcl \
+	  > $(RESULTS)/logs/abstract_lef.log 2>&1 || (tail -20 $(RESULTS)/logs/abstract_lef.log; exit 1)
+
+corner_libs_slow = $(SLOW_LIB_FILES)
+corner_libs_typical = $(TYPICAL_LIB_FILES)
+corner_libs_fast = $(FAST_LIB_FILES)
+$(RESULTS)/$(DESIGN_NAME)_%.lib: flow/abstract.tcl $(RESULTS)/7_detail.odb
+	INPUT_DB=$(RESULTS)/7_detail.odb CORNER=$* SDC_NO_DRIVERS=1 LIB_FILES="$(corner_libs_$*)" $(LAYPNR) flow/abstract.tcl \
+	  > $(RESULTS)/logs/abstract_$*.log 2>&1 || (tail -20 $(RESULTS)/logs/abstract_$*.log; exit 1)
+
+# the picture is drawn by openroad from the DEF
+$(RESULTS)/layout.png: flow/picture.tcl $(RESULTS)/7_detail.odb
+	DEF_FILE=$(RESULTS)/7_detail.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen timeout 600 \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(RESULTS)/logs/picture.log 2>&1 \
+	  || (tail -20 $(RESULTS)/logs/picture.log; exit 1)
+
+floorplan-check: $(RESULTS)/7_detail.odb
+	INPUT_DB=$< timeout 600 laypnr -no_init -exit flow/check_floorplan.tcl \
+	  > $(RESULTS)/logs/check_floorplan.log 2>&1; status=$$?; grep -E '^(PASS|FAIL)' $(RESULTS)/logs/check_floorplan.log; exit $$status
+
+# the check must fail on a bank with a memory turned away from the datapath
+floorplan-check-bad: $(RESULTS)/7_detail.odb
+	INPUT_DB=$< OUTPUT_DB=$(RESULTS)/rotated.odb laypnr -no_init -exit tests/cases/rotated_macro.tcl \
+	  > $(RESULTS)/logs/rotated.log 2>&1
+	if INPUT_DB=$(RESULTS)/rotated.odb timeout 600 laypnr -no_init -exit flow/check_floorplan.tcl \
+	  > $(RESULTS)/logs/check_rotated.log 2>&1; then \
+	  echo "floorplan check passed a rotated macro"; exit 1; fi
+	grep '^FAIL' $(RESULTS)/logs/check_rotated.log
+
+# any script on a stage's database, for a look by hand
+script:
+	INPUT_DB=$(RESULTS)/$(STAGE).odb laypnr -no_init -exit -threads $(NUM_CORES) $(SCRIPT)
+
+endif
