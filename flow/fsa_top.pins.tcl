@@ -1,0 +1,23 @@
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set die_width [micron [$die xMax]]
+
+# link ports under their banks
+foreach bank [instances_of fsa_bank] {
+  regexp {(\d+)$} [$bank getName] -> index
+  set box [$bank getBBox]
+  set_io_pin_constraint -pin_names [port_names pl${index}_*] -region bottom:[micron [$box xMin]]-[micron [$box xMax]]
+}
+
+# traffic manager over the east part, east of the reorder partition
+set reorder_box [[lindex [instances_of fsa_reorder] 0] getBBox]
+set east_start [expr {[micron [$reorder_box xMax]] + $::env(CHANNEL_WIDTH)}]
+set_io_pin_constraint -pin_names [port_names tm_*] -region top:$east_start-$die_width
+
+# clocks and resets on the north, west of the traffic manager
+set_io_pin_constraint -pin_names [port_names {clk rst_n ts_clk ts_rst_n}] -region top:[expr {$east_start - 20}]-$east_start
+
+# scan on the west edge of the merge band, along which the partitions' chains run to them
+set band_bottom [micron [[[lindex [instances_of fsa_bank] 0] getBBox] yMax]]
+set band_top [micron [$reorder_box yMin]]
+set_io_pin_constraint -pin_names [port_names scan_*] -region left:$band_bottom-$band_top
