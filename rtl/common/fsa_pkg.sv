@@ -1,7 +1,7 @@
 package fsa_pkg;
 
   // reorder slots per source: 8, 16 or 32
-  localparam int WINDOW = 16;
+  localparam int WINDOW = 8;
   localparam int WINDOW_W = $clog2(WINDOW);
   localparam int SLOT_MACROS = WINDOW / 4;
 
