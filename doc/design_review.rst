@@ -69,7 +69,7 @@ The testbench runs are ``workload``, ``latency``, ``resets``, ``ecc``, ``config`
        frames.
      - serious
      - An overrun also runs the timer, and a timeout with nothing held moves the expected number
-       to the newest overrun number less WINDOW - 1.
+       past the overruns. The plan's first form of this move was faulty (finding 19).
      - ``window`` and liveness in the message model
    * - 7
      - Bank 0 holds 100 pages with a frame half delivered when ``rst_n`` is asserted. After reset
@@ -91,15 +91,15 @@ The testbench runs are ``workload``, ``latency``, ``resets``, ``ecc``, ``config`
      - The macro columns are 84 + 84 um and 84 + 84 + 42 um. The second is 210 um against a
        bank 175 um tall, and a bank of 100 x 214 um falls to 45% utilization.
      - serious
-     - The bank is about 85 x 215 um with the check macro third in one column, and the die
-       estimate is about 365 x 290 um.
+     - The check macro joins one column, which sets a bank height of about 215 um, and the die
+       estimate grows to match. The trial placement sets the outlines.
      - floorplan check script, early sign-off run
    * - 10
      - Counting the edge from the link pins into the input register, the first latency table
        reached edge 24 and left no spare.
      - moderate
-     - The table counts that edge and totals 22 edges, leaving 2 that belong to no unit. The
-       latency is measured from pin cycle to pin cycle.
+     - The table counts that edge and leaves spare cycles that belong to no unit. The latency is
+       measured from pin cycle to pin cycle.
      - ``latency``
    * - 11
      - The throughput figure counted beats in 8,000 cycles under a per-thousand name, and the
@@ -142,8 +142,8 @@ The testbench runs are ``workload``, ``latency``, ``resets``, ``ecc``, ``config`
      - Over the west half the band lies between the banks and ``u_reorder``, and about 520
        read-bus wires turn east there. A 10 um channel has about 450 usable tracks.
      - moderate
-     - The band is a placement region of the top, 25 to 30 um high from the track count, with
-       the first merge levels at the east ends of banks 1 and 3.
+     - The band is a placement region of the top, sized from the track count, with the first
+       merge levels at the east ends of banks 1 and 3.
      - floorplan check script, early sign-off run, global-route overflow in the CI flow run
    * - 17
      - The least of four counts, a subtraction, the backlog addition, the choice of the least
@@ -159,4 +159,67 @@ The testbench runs are ``workload``, ``latency``, ``resets``, ``ecc``, ``config`
      - The release queues and the order queue take in-order frames out of the window while the
        egress is held, up to 16 frames for each bank, and the loss beyond them is a stated
        limit.
+     - ``backpressure``
+
+
+Architecture changes
+====================
+
+The findings below came after the plan review, from work on the RTL and the protocol models,
+and three of them changed the architecture. Each failing case was shown by a unit test of a
+partition, by the message model or by the testbench, and the figures are from those runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 33 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 19
+     - The fix of finding 6 moves the expected number to the newest overrun less WINDOW - 1.
+       Every number up to the newest overrun N is already sent and lost, so the next in-order
+       frame, N + 1, lies WINDOW past the new expected number and overruns, as does every later
+       one, and each timeout repeats the move. A unit test released 0 of 60 frames after a
+       burst.
+     - serious
+     - A timeout with nothing held moves the expected number past the newest overrun, to N + 1,
+       and counts every number passed over as skipped. The same unit test then released 46 of 60
+       frames.
+     - ``window``. The protocol models still use the plan's form of the rule.
+   * - 20
+     - Found by the message model. The sender resets, so its frames 0 to 31 carry the restart
+       flag, and A5 is delayed in a plane. The receiver resets, A32 to A39 arrive and are
+       released, A32 through the unsynchronized case. A5 then arrives with its flag while the
+       source is not restarting, is taken as a restart and, after a skip, is released after A39.
+       A40 and later overrun.
+     - serious
+     - The unsynchronized case also starts a restart span, and a span ends after 32 numbers
+       counted from its start, in releases and skipped numbers. A5 is then dropped as late and
+       A40 follows A39.
+     - message model, whose variant without the fix ends in an error trace. The testbench case
+       is not yet part of the ``restart`` run.
+   * - 21
+     - Found by the message model. After a sender reset, A0 (flagged) waits behind a full bank
+       while A1 is held, and a timeout skips 0. A1 to A40 are released and the restart span
+       ends. A0 then arrives with its flag, is taken as a new restart, and is released after
+       A40.
+     - moderate
+     - None is possible with a one-bit flag, which cannot tell this frame from the first frame
+       of a second sender reset. Both cases are stated limits: a flagged frame after the span is
+       a new restart, and a sender reset within 32 numbers of the last restart or
+       synchronization is not recognized.
+     - message model, which shows the case when its restart span is cut to the design's rule.
+       The testbench case is not yet part of the ``restart`` run.
+   * - 22
+     - One source with ``tm_eg_ready`` held low for 2,000 cycles. Drops waited behind releases
+       in the bank's single in-order command queue, so the reorder partition's drop queues filled
+       and its intake queues overflowed.
+     - serious
+     - Each bank has a separate drop queue of 8 with its own credit port, and a drop walker
+       returns pages in the cycles in which the read sequencer returns none. Releases run in
+       order among themselves, and so do drops. The same case then gave 159 drops, 65 releases
+       and every credit back.
      - ``backpressure``

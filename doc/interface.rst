@@ -10,7 +10,7 @@ are seen at the top and by the partition timing views.
 
 Ports are sampled and driven at the rising edge of ``clk`` unless the tables give another clock.
 A valid signal without a ready is a one-cycle pulse for each transfer. Sizes that depend on the
-reorder window are given in terms of WINDOW (8, 16 or 32, now 16).
+reorder window are given in terms of WINDOW (8, 16 or 32, now 8).
 
 The budget column gives, for a port of ``fsa_top``, the part of the 941 ps period that the far
 end uses outside the block (its output delay for a block input, its input delay for a block
@@ -87,7 +87,7 @@ Ports of fsa_top
      - out
      - ``clk``
      - 375 ps
-     - descriptor accepted in a cycle with ``tm_dsc_valid`` high
+     - descriptor accepted in a cycle with ``tm_dsc_valid`` high, driven from a register
    * - ``tm_dsc_kind``
      - 2
      - in
@@ -345,7 +345,11 @@ All ports of the bank are on ``clk``, and each data port has a budget of 235 ps.
    * - ``rel_credit``
      - 1
      - out
-     - one pulse when a command leaves the release queue of 16
+     - one pulse when a release command leaves the release queue of 16
+   * - ``rel_drop_credit``
+     - 1
+     - out
+     - one pulse when a drop command leaves the drop queue of 8
    * - ``rd_avail``
      - 1
      - out
@@ -433,6 +437,10 @@ All ports of the reorder partition are on ``clk``, and each data port has a budg
      - 1
      - in
      - release queue credit returned by bank N
+   * - ``relN_drop_credit``
+     - 1
+     - in
+     - drop queue credit returned by bank N
    * - ``ord_valid``
      - 1
      - out
@@ -480,10 +488,11 @@ must carry a length of 64 to 9,216 bytes.
 
 A configuration packet (kind 1, 2 or 3) falls between the descriptors before it and those after
 it. Earlier descriptors are handled with the old settings and later ones with the new. A
-configuration packet is accepted only after the results of all earlier descriptors have left,
-so ``tm_dsc_ready`` can be low while one is offered. ``tm_dsc_ready`` is then low from the cycle
-after the packet is accepted until the cycle in which its result is on ``tm_spr_*``. The reserved
-kind has no effect and returns a result.
+configuration packet is accepted like a frame descriptor, and ``tm_dsc_ready`` does not depend on
+the kind offered. The packet then waits in the intake register until the results of all earlier
+descriptors have left. ``tm_dsc_ready`` is low from the cycle after the packet is accepted, and
+rises again in the cycle in which the packet's result is on ``tm_spr_*``. The reserved kind has
+no effect and returns a result.
 
 Spray results
 -------------
@@ -550,13 +559,31 @@ Release and drop commands
 
 A command on ``relN_*`` is a one-cycle pulse of ``relN_valid``, with ``relN_drop`` at 0 for a
 release and 1 for a drop, and the frame's first page and length from its arrival. Each bank has
-a release queue of 16 commands. The reorder partition holds one credit for each entry, 16 for
-each bank after reset, uses one for each command and gets one back with each pulse of
-``relN_credit``, which the bank sends when a command leaves its queue.
+a release queue of 16 commands and a separate drop queue of 8, each with its own credits.
 
-Commands run strictly in order in each bank. A release reads ceil(len/64) rows, page by page
-along the link table, row {page, 0} then {page, 1}, and returns each page to the free map after
-its last row is read. A drop walks ceil(len/128) pages and returns them without reading.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 22 50
+
+   * - Queue
+     - Entries
+     - Credit returned on
+     - Credits at the reorder partition
+   * - release
+     - 16
+     - ``relN_credit``
+     - 16 for each bank after reset, one used for each release command
+   * - drop
+     - 8
+     - ``relN_drop_credit``
+     - 8 for each bank after reset, one used for each drop command
+
+The bank pulses the credit output when a command leaves its queue. A release reads ceil(len/64)
+rows, page by page along the link table, row {page, 0} then {page, 1}, and returns each page to
+the free map after its last row is read. A drop walks ceil(len/128) pages along the link table
+and returns them without reading, one page in each cycle in which the read sequencer returns
+none. Releases run strictly in order among themselves, and so do drops. Drops never wait behind
+releases, so a held egress cannot stop them.
 
 Order entries
 -------------
@@ -566,7 +593,8 @@ source, sequence number and length of the frame. Drops have none. The merge keep
 an order queue of 64. The reorder partition holds 16 order credits for each bank after reset,
 uses one for each release to that bank and gets one back with each pulse of ``ord_credit[b]``,
 which the merge sends when it has popped the last row of a frame of bank b. A release to bank b
-needs a release credit and an order credit of bank b, and a drop needs a release credit.
+needs a release credit and an order credit of bank b, and a drop to bank b needs a drop credit
+of bank b.
 
 ``ord_hold`` is high, from a register of the top, while the egress output holds a beat with
 ``tm_eg_ready`` low. It stops the reorder timers.
@@ -600,7 +628,7 @@ edges of ``clk``.
 
 Rows are promised and popped in the order of the release commands and, within a frame, in row
 order. The top does not pop more rows than it has seen promised by the rule above. A bank may
-promise a row up to 3 cycles before the row lands in its read FIFO of at least 8 rows. A bank
+promise a row up to 3 cycles before the row lands in its read FIFO of 8 rows. A bank
 whose link is idle delivers a row in each cycle while the merge pops it.
 
 Configuration bus
@@ -706,9 +734,21 @@ reorder partition, each with ``cfg_addr`` = address[3:0].
      - 0
      - restarts taken
 
-RW registers read back what was written. W1C bits are set by events and cleared by writing 1.
-RC registers are 32-bit counters that wrap. Reads do not clear them, and a write of any value
-clears them. An RO register ignores writes.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Access
+     - Meaning
+   * - RW
+     - read and write, reads back what was written
+   * - W1C
+     - read, each bit set by its event and cleared by writing 1 to it
+   * - RC
+     - read, cleared by any write. The register is a 32-bit counter that wraps, and a read does
+       not clear it.
+   * - RO
+     - read only, writes are ignored
 
 Note 1: ``TIMEBASE_STATUS[0]`` follows the timebase and has no reset value. It reads 1 while
 ``ts_clk`` edges have been seen within the last 16 core cycles.
@@ -759,8 +799,9 @@ Reorder rules
 =============
 
 For each source s the reorder engine holds ``expected[s]`` (14 bits), a valid vector of WINDOW
-bits indexed by the sequence number mod WINDOW, ``restarting[s]``, ``unsync[s]`` (set by a core
-reset), ``overrun_seen[s]`` with the newest overrun number, and a timer. An arrival of source s
+bits indexed by the sequence number mod WINDOW, ``restarting[s]`` with ``passed[s]`` (the numbers
+passed since ``restarting[s]`` was set, 5 bits), ``unsync[s]`` (set by a core reset),
+``overrun_seen[s]`` with the newest overrun number, and a timer. An arrival of source s
 with number n and restart flag r has the distance d = (n - expected[s]) mod 2^14. The first row
 whose condition holds applies.
 
@@ -774,11 +815,11 @@ whose condition holds applies.
    * - restart
      - r and not ``restarting[s]``
      - each held frame of s dropped (one DROP each), expected = 0, ``restarting`` = 1,
-       ``unsync`` = 0, ``overrun_seen`` = 0, RESTART + 1, then classified by the rows below
-       against expected 0
+       ``passed`` = 0, ``unsync`` = 0, ``overrun_seen`` = 0, RESTART + 1, then classified by the
+       rows below against expected 0
    * - unsynchronized
      - ``unsync[s]``
-     - expected = n, ``unsync`` = 0, frame stored
+     - expected = n, ``restarting`` = 1, ``passed`` = 0, ``unsync`` = 0, frame stored
    * - in window
      - d < WINDOW, slot empty
      - frame stored, valid bit set
@@ -793,7 +834,17 @@ whose condition holds applies.
      - d >= 8192
      - frame dropped, DROP + 1
 
-``restarting[s]`` clears when the expected number reaches 32 or more after counting up from 0.
+Restart span. Each release of s and each number passed over by a skip of s adds to
+``passed[s]``, and ``restarting[s]`` clears once ``passed[s]`` reaches 32. After a restart this
+is when the expected number reaches 32. While ``restarting[s]`` is set, a flagged frame is
+classified as an ordinary arrival, so a flagged frame of the sender's first pass that arrives
+after the receiver has synchronized on a later number is dropped as late.
+
+The flag is one bit, so two cases cannot be told apart. A flagged frame that arrives after the
+restart span has ended (one skipped by a timeout, for example) is taken as a new restart: the
+held frames are dropped, RESTART is counted and the expected number returns to 0. A sender reset
+within 32 numbers of the previous restart or synchronization is not recognized, and its frames
+are judged against the old numbering.
 
 Release. Each cycle the arbiter picks one source, round robin, among those whose head slot
 (expected mod WINDOW) is valid and whose frame's bank has the credits for a release. It clears
@@ -803,9 +854,8 @@ The same source may win on consecutive cycles.
 Timeout. The timer of s counts the ticks on ``cfg_tick`` that arrive while ``ord_hold`` is low,
 as long as the head slot is empty and the source holds a later frame or has ``overrun_seen``.
 Otherwise it is 0. When it reaches ``REORDER_TIMEOUT``, the expected number moves to the oldest
-held frame, or with none held to the newest overrun number less (WINDOW - 1). SKIP grows by the
-count of numbers passed over, and the timer and ``overrun_seen`` are cleared. After a skip to
-the newest overrun number less (WINDOW - 1), that overrun number is inside the window.
+held frame, or with none held to the newest overrun number plus 1. SKIP grows by the count of
+numbers passed over, and the timer and ``overrun_seen`` are cleared.
 
 
 Requests that meet
@@ -826,7 +876,10 @@ is free, either outcome is correct.
        classified has always taken effect. An arrival of n meeting the release of n - 1 is
        stored at the head. An arrival of n meeting the release that frees the slot of n - WINDOW
        is stored. An arrival of a number that a meeting skip passes over is dropped as late.
-       No frame is both stored and dropped, and no page is lost.
+       No frame is both stored and dropped, and no page is lost. The arrival does not wait
+       for the release. It is classified in the same cycle, so one source sending in order is
+       taken at one arrival per cycle. Only an arrival that restarts its source waits one
+       cycle, and the release goes first.
    * - Two arrivals of one source in one cycle, from two banks
      - The intake takes them one per cycle. Their order is free, and each is classified against
        the state that the first left. Of two arrivals of one number, one is stored and the other
@@ -840,8 +893,15 @@ is free, either outcome is correct.
    * - A page allocated and a page returned in one cycle, in one bank
      - Both take effect and ``FREE_PAGES`` is unchanged. The returned page is not allocated in
        that cycle and can be allocated from the next.
-   * - A credit used and a credit returned in one cycle (release queue or order queue)
+   * - A credit used and a credit returned in one cycle (release queue, drop queue or order
+       queue)
      - Both take effect and the count of credits is unchanged.
+   * - A release and a drop wait for the same bank's command port
+     - The port carries one command a cycle. The drop goes first, and releases to that bank wait
+       until no drop for it is waiting.
+   * - A page returned by the read sequencer and one by the drop walker in one cycle
+     - The read sequencer's page is returned, and the drop walker's waits for the next cycle in
+       which the read sequencer returns none.
    * - A pop and a promise in one cycle
      - Both count. The promise can be popped from its A+2 edge.
    * - Back-to-back descriptors to one flowlet, or to two flowlets of one table row
@@ -863,6 +923,9 @@ is free, either outcome is correct.
      - The bit stays set. Other bits written with 1 are cleared.
    * - ``tm_eg_ready`` falls in the cycle in which a beat is offered
      - The beat holds with its fields until it is taken.
+   * - ``tm_eg_ready`` rises after a hold
+     - The held beat is taken at that edge, and the next beat follows in the next cycle when one
+       is buffered. No beat is repeated or lost.
 
 
 Resets
@@ -893,11 +956,13 @@ is handled as in normal operation.
   first beat follows the credits it needs is accepted, even in the first cycle in which that is
   possible. Beats that do not follow a first beat are ignored.
 - All sources of the reorder engine are unsynchronized, so the first arrival of each sets its
-  expected number. Each bank has 16 release credits and 16 order credits.
+  expected number. Each bank has 16 release credits, 8 drop credits and 16 order credits.
 - Registers hold their reset values and counters are 0.
 
-At the partition ports the same rules hold with the partition's registered ``rst_n``. While a
-bank is in reset, ``pl_ready``, ``pl_credit``, ``arr_valid``, ``rel_credit``, ``rd_avail``,
+At the partition ports the same rules hold with the partition's own ``rst_n``, which the
+partition registers on entry. A partition accepts a request from the second cycle in which
+``rst_n`` is high at its pins, and ignores a request in the first. While a bank is in reset,
+``pl_ready``, ``pl_credit``, ``arr_valid``, ``rel_credit``, ``rel_drop_credit``, ``rd_avail``,
 ``rd_valid``, ``cfg_ack`` and ``cfg_event`` are low. While the reorder partition is in reset,
 ``relN_valid``, ``ord_valid``, ``cfg_ack`` and ``cfg_event`` are low.
 

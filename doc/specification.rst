@@ -96,10 +96,14 @@ the row is finished for a frame of 4n+1 beats, and up to four cycles otherwise.
 
 Release commands wait in a queue of 16 and are taken strictly in order. The read sequencer
 follows the link table, reads the frame's rows, corrects them and pushes them into a read FIFO
-of at least 8 rows. Each page returns to the free map after its last row is read. A drop
-command walks the frame's pages and returns them without reading them. Because a bank reads its
+of 8 rows. Each page returns to the free map after its last row is read. Because a bank reads its
 released frames ahead of the merge, the egress can send one beat per cycle while its frames come
 from several banks.
+
+Drop commands wait in a separate queue of 8, also taken in order. A drop walker follows the link
+table and returns the frame's pages without reading them, one page in each cycle in which the
+read sequencer returns none. Drops therefore never wait behind releases, and a held egress
+cannot stop them.
 
 Reorder engine
 --------------
@@ -116,7 +120,13 @@ release arbiter picks one source, round robin, among those whose head slot is va
 frame's bank has a release credit and an order credit. It reads the slot, clears its valid bit
 and advances the expected number. The same source can be picked on consecutive cycles. The
 release command goes to the frame's bank, and an order entry goes to the egress merge in the
-same cycle. A dropped frame goes to its bank as a drop command.
+same cycle. A dropped frame goes to its bank as a drop command, through a drop queue for each
+bank that spends that bank's drop credits.
+
+An arrival is classified in the same cycle as a release of its own source, against the window
+as that release leaves it, so one source sending in order is taken at one arrival per cycle.
+Only an arrival that restarts its source waits one cycle, because the restart moves the expected
+number from which the release reads its slot.
 
 Egress merge
 ------------
@@ -124,9 +134,12 @@ Egress merge
 The merge keeps an order queue of 64 frames and pops the read FIFO of the bank at its head, one
 row per cycle, against a count of the rows that the bank has promised. A frame from a different
 bank can follow with no idle cycle when its rows are there. The merge is a tree of two registered
-levels (banks 0 and 1, banks 2 and 3, then the final choice) and ends in an output register with
-buffering for the beats in flight when ``tm_eg_ready`` falls. A beat whose row held an
-uncorrectable ECC error is marked with ``tm_eg_err``.
+levels (banks 0 and 1, banks 2 and 3, then the final choice). The first level captures the read
+buses directly, since only one bank of a pair delivers a row in a cycle. The tree ends in an
+output register with a buffer of 6 beats for the beats in flight when ``tm_eg_ready`` falls, and
+the pops stop on a count of the free places. The output register loads through a plain enable
+rather than a clock gate, because its load follows ``tm_eg_ready`` straight from the pin. A beat
+whose row held an uncorrectable ECC error is marked with ``tm_eg_err``.
 
 Configuration
 -------------
@@ -134,12 +147,13 @@ Configuration
 Configuration packets are descriptors of kind write or read on ``tm_dsc_*``, with a register
 address and data. The top decodes them, answers the registers that it holds, and reaches the bank
 and reorder registers over each partition's ``cfg_*`` bus. The result of each packet, with any
-read data, returns on ``tm_spr_*`` in descriptor order. A configuration packet waits for the
-results of all earlier descriptors, and no later descriptor is accepted before its result has
-left. A write has therefore taken effect for all later descriptors. The registers cover plane
-enables, the flowlet gap, the backlog weight, the reorder timeout, ECC error injection, the
-interrupt status and mask, and counters for drops, skips, restarts and ECC errors. ``tm_irq`` is
-a level interrupt.
+read data, returns on ``tm_spr_*`` in descriptor order. A configuration packet is accepted into
+the intake register like a frame and waits there until the results of all earlier descriptors
+have left. ``tm_dsc_ready`` comes from a register that does not depend on the kind offered, and
+it stays low until the packet's result is issued. A write has therefore taken effect for all
+later descriptors. The registers cover plane enables, the flowlet gap, the backlog weight, the
+reorder timeout, ECC error injection, the interrupt status and mask, and counters for drops,
+skips, restarts and ECC errors. ``tm_irq`` is a level interrupt.
 
 
 Special cases
@@ -150,20 +164,28 @@ Restart after a sender reset
 
 The first arrival of a source with the restart flag set, while that source is not already
 restarting, drops the frames that the source holds, sets the expected number to 0 and is then
-classified against it. The source stays restarting until its expected number reaches 32, so the
-later flagged frames of the same restart are stored normally and can arrive in any order. If
-the first flagged frames are lost, the missing numbers are skipped by the timeout.
-
-A second sender reset before the receiver's expected number reaches 32 is not recognized as a
-restart. Frames of the new numbering below the expected number are then dropped as late, and the
-rest are taken as a continuation. In the other direction, a flagged frame that arrives after its
-number has been skipped, once the restart has ended, starts a new restart and drops the frames
-held. It can occur only after a skip, as in the full-banks case below. Both are limits of the
-specification.
+classified against it. The source then stays restarting for a span of 32 numbers, counted from
+its start in releases and skipped numbers, so the later flagged frames of the same restart are
+stored normally and can arrive in any order. After a restart the span ends when the expected
+number reaches 32. If the first flagged frames are lost, the missing numbers are skipped by the
+timeout.
 
 After a core reset of the receiver, the first arrival of each source sets the expected number to
-its sequence number. A frame of that source numbered below it that arrives afterwards is
-dropped as late. This loss is a limit of the specification.
+its sequence number and starts a restart span in the same way. A frame of that source numbered
+below it that arrives afterwards is dropped as late, even when it carries the restart flag of the
+sender's first pass, rather than being taken as a new restart. This loss is a limit of the
+specification.
+
+The restart flag is one bit, so two cases cannot be told apart, and both are limits of the
+specification:
+
+- A flagged frame that arrives after the span has ended (one whose number was skipped by a
+  timeout, for example) is taken as a new restart. The held frames are dropped, a restart is
+  counted and the expected number returns to 0. It can occur only after a skip, as in the
+  full-banks case below.
+- A sender reset within 32 numbers of the previous restart or synchronization is not
+  recognized, and its frames are judged against the old numbering. Those below the expected
+  number are dropped as late, and the rest are taken as a continuation.
 
 Timeouts and skips
 ------------------
@@ -173,8 +195,9 @@ frame or has seen an overrun since its last release. In any other state the time
 timer reaches the programmed timeout (``REORDER_TIMEOUT``), the expected number moves to the
 oldest held frame, each number passed over is counted as skipped, and the timer restarts. A run
 of missing numbers therefore costs one timeout, not one timeout each. With no frame held, the
-expected number moves to the newest overrun number less WINDOW - 1, so that the newest overrun
-number falls inside the window.
+expected number moves past the newest overrun number (to that number plus 1), and every number
+passed over is counted. The frames that overran are lost already, so the first frame that the
+sender sends after them is the next in order.
 
 The timeout must be longer than the largest spread in delivery time between planes for one
 source, or frames still in flight are skipped and then dropped as late. A 9,216-byte frame takes
@@ -197,7 +220,8 @@ Back-pressure from the traffic manager
 While the egress output holds a beat that ``tm_eg_ready`` has not taken, the reorder timers do
 not advance. Back-pressure from the traffic manager therefore never causes a skip, however long
 it lasts. Frames wait in the banks, and the links stop on their page credits when the banks are
-full. No frame is dropped for lack of pages.
+full. No frame is dropped for lack of pages. Drop commands leave through the banks' own drop
+queues, so a held egress does not hold back the pages of dropped frames.
 
 Window full under a held egress
 -------------------------------
@@ -208,7 +232,7 @@ frames for each bank. Once those are used, a source whose window is full has its
 dropped as overruns, even when the banks have free pages. The order queue places of a bank are
 shared by all sources. The specification's limit is that a source loses no frame while fewer
 than WINDOW of its frames wait in its window, and that a single active source loses no frame
-while fewer than 16 + WINDOW of its frames (32 at WINDOW 16) wait for a held egress. Both assume
+while fewer than 16 + WINDOW of its frames (24 at WINDOW 8) wait for a held egress. Both assume
 that the frames find free pages. Frames that wait for page credits on a link are not counted and
 are not dropped.
 
@@ -226,17 +250,18 @@ core clock when the timebase stops, so the timeout breaks the wait even without 
 Long frame from one bank
 ------------------------
 
-A bank has 512 bits of macro bandwidth per cycle, and its link takes 128 of them at full rate.
-A bank whose link streams at full rate can therefore read at most 3 rows in 4 cycles. Frames
-from several banks, or a bank with an idle link, reach one beat per cycle. A long frame from one
-bank whose link streams can see one idle egress cycle in four once the bank's read-ahead is used
-up. This is a limit of the specification.
+A bank's link writes take macro cycles from its reads, so a bank whose link streams at full rate
+reads fewer than one row per cycle (see `Bandwidth budget`_). Frames from several banks, or a
+bank with an idle link, reach one beat per cycle. A long frame from one bank whose link streams
+can see about one idle egress cycle in four once the bank's read-ahead is used up, and more with
+short frames on that link. This is a limit of the specification.
 
 ECC errors
 ----------
 
-A single-bit error in a lane is corrected on read and counted. A double-bit error is counted,
-and the beat that holds the row is marked with ``tm_eg_err``. The frame is delivered with its
+A single-bit error in a lane is corrected on read. A double-bit error is not corrected, and the
+beat that holds the row is marked with ``tm_eg_err``. Errors are counted once for each row read,
+not for each lane. The frame is delivered with its
 length and position unchanged. Rows of dropped frames are not read and report no error.
 
 Disabled planes
@@ -278,22 +303,22 @@ Levels and units
    * - ``fsa_top``
      - top
      - spray engine, egress merge, configuration decode, timebase crossing, reset synchronizers
-     - 13,000
+     - 23,806
      - 1 fakeregfile_128x64
    * - ``fsa_bank``
      - ``u_bank0`` to ``u_bank3``
-     - link receiver, page allocation, row assembly, ECC encode, read sequencer, ECC decode,
-       read FIFO
-     - 21,000 each
+     - link receiver, page allocation, row assembly, ECC encode, read sequencer, drop walker,
+       ECC decode, read FIFO
+     - 22,142 each
      - 4 fakeram_256x128, 1 fakeram_256x64
    * - ``fsa_reorder``
      - ``u_reorder``
-     - arrival intake, window store, head tracking and timeout, release arbiter, drop path
-     - 20,000
+     - arrival intake, window store, head tracking and timeout, release arbiter, drop queues
+     - 30,239
      - WINDOW/4 fakeregfile_128x64
 
-Cell counts are estimates. The design holds 117,000 cells and 25 macros at WINDOW 16. Each
-macro, clock gate (ICGx1_ASAP7_75t_R) and synchronizer is placed behind a wrapper module in
+Cell counts are from synthesis at WINDOW 8 (see `Sizing`_). The design holds 142,613 cells and
+23 macros. Each macro, clock gate (ICGx1_ASAP7_75t_R) and synchronizer is placed behind a wrapper module in
 ``rtl/common``. WINDOW is a constant of the package ``fsa_pkg`` and is not overridden by any module.
 
 
@@ -317,7 +342,7 @@ Memories
      - bank check bits, one per bank, lane l at bits [8l+7:8l]
      - 16.72 x 42.00
    * - fakeregfile_128x64
-     - WINDOW/4
+     - 2 (WINDOW/4)
      - reorder slots, two 32-bit entries a row
      - 8.36 x 33.60
    * - fakeregfile_128x64
@@ -422,62 +447,77 @@ Floorplan
 =========
 
 The four banks are placed in a row along the south edge, ``u_bank0`` in the west, with channels
-of at most 10 um between them. Each bank takes its link on its south edge and sends its read bus
-from its north edge, with the bits in order across its width. Directly above the banks lies the
-merge band, a placement region of the top that spans the die and holds the merge tree.
-``u_reorder`` is placed above the band on the west. The east part above the band holds the spray
-engine with its flowlet table, the configuration decode, the timebase logic and the egress output
-register, under the ``tm_*`` pins on the north edge. Scan pins are on the west edge of each
-level.
+of 4.32 um (two macro halos) between them and a strip of 4.32 um below them for the link ports'
+buffers. Each bank takes its link on its south edge and sends its read bus from its north edge,
+with the bits in order across its width. Directly above the banks lies the merge band, a
+placement region of the top that spans the die and holds the merge tree. ``u_reorder`` is placed
+above the band on the west. The east part above the band holds the spray engine with its flowlet
+table, the configuration decode, the timebase logic and the egress output register, under the
+``tm_*`` pins on the north edge. Scan pins are on the west edge of each level.
+
+Macros stand on a 2.16 um grid, the least common multiple of the row height and the M4 pitch,
+with a halo of 2.16 um. Each partition core has a margin of 2.16 um to its outline, and each
+partition is placed at 56% utilization.
+
+The outlines below come from the trial placement at the slow corner, which was run at WINDOW 16.
+They will be set again from a placement at WINDOW 8 and are fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Level
+     - Outline (um)
+     - Core (um)
+   * - ``fsa_bank``
+     - 95.1 x 220.3
+     - 90.8 x 216.0
+   * - ``fsa_reorder``
+     - 221.3 x 62.6
+     - 217.0 x 58.3
+   * - ``fsa_top``
+     - 399.6 x 321.8
+     - 395.3 x 317.5
 
 Bank
 ----
 
 The bank's macros stand in two columns on its west and east sides, with their pins facing a
 central datapath column. The west column is mirrored. Write data rises from the link on the south
-edge, and read data rises to the north edge. One column holds two fakeram_256x128 and the other
-holds two fakeram_256x128 and the fakeram_256x64, so the taller column is 84 + 84 + 42 = 210 um,
-and the bank is 215 um tall with its margins.
-
-At an average cell of 0.16 um2 the bank's 21,000 cells take 3,360 um2, and its macros take
-6,320 um2. At 56% utilization that needs a core of 17,300 um2, 80 um wide at 215 um. The first
-outline is 85 x 215 um, which holds two macro columns of 16.7 um, their halos and a central
-column of about 40 um. At 56% it leaves room for about 24,000 cells. The width is fixed at RTL
-freeze from the synthesized area, and the height stays at 215 um because the macro column sets
-it.
+edge, and read data rises to the north edge. The west column holds two fakeram_256x128, and the
+east column holds the other two with the fakeram_256x64 between them, the shortest reach to all
+eight lanes. The taller column is 84 + 84 + 42 = 210 um, and with its halos and the macro grid it
+sets the core height of 216.0 um. The core width follows from the synthesized area at 56%.
 
 Reorder partition
 -----------------
 
-The reorder partition's 20,000 cells take 3,200 um2 and its four register files 1,120 um2, so
-at 56% it needs 7,700 um2. The register files are 33.6 um tall, and the partition is about
-200 x 40 um.
+The reorder partition is a flat outline that fits the room above the banks and west of the east
+logic, and its core is never shorter than a slot register file (33.6 um) with its halos. The
+register files stand along its north edge, away from the arrival and command pins on the south
+edge, with their pins facing the middle of the partition, where the window logic sits.
 
 Merge band
 ----------
 
 The band is a region of the top that holds logic, not a channel between partitions, so the
-10 um limit does not apply to it. The first merge level for banks 0 and 1 sits at the east end
-of bank 1, the one for banks 2 and 3 at the east end of bank 3, and the final level at the
-east. Above banks 0 and 1, bank 0's read bus of about 520 wires turns east.
+limit of 10 um on channel width does not apply to it. It holds two regions for the merge's registers. The west one,
+over banks 0 and 1, holds their first level, which captures the two read buses straight from
+the pins. The east one holds the other first level, the order queue and the final level. The
+egress buffer sits under the traffic manager's pins instead.
 
-The horizontal layers give 25.9 tracks per um on M2 (seven tracks in each 270 nm row), 20.8 on M4
-and 15.6 on M6. M2 is taken by cell pins and rails in a placed region, so long wires run on M4
-and M6, which give 36.5 tracks per um. A 10 um channel thus offers about 365 long tracks, and
-about 450 with a share of M2, too few for 520 wires. The 520 wires fill 14.3 um of M4 and M6 at
-full use. At 60% routing use, which leaves room for the merge's local wiring and the M6 straps,
-the band is 24 um, and 25 to 30 um is planned.
+Bank 0's read bus turns east above bank 1, beside that of bank 1, so one read bus crosses the
+width of each bank. The horizontal layers M4 and M6 give 36.5 tracks per um, and half of them are
+left to the bus, the rest going to the merge's own wiring and the M6 straps. A read bus of 516
+wires thus needs 28.3 um, which the macro grid rounds to a band of 30.24 um.
 
 Die
 ---
 
-The die is about 365 x 290 um. Its width is four banks of 85 um and three channels of about
-8 um. Its height is the bank (215 um), the band (28 um), the row of the reorder partition and
-the east logic (40 um) and about 7 um of core margin. The top's own logic (13,000 cells and the
-flowlet table) needs about 4,200 um2 at 56%, against 6,200 um2 east of the reorder partition and
-10,200 um2 of band. The top is thus sized by its wires rather than its cells, and the die as a
-whole is at about 43% utilization. The trial placement replaces these figures, and the outlines
-are fixed at RTL freeze.
+The core width of the top is four banks and three channels. Its height is the port strip, the
+bank, the band and the reorder partition. Both are rounded up to the macro grid, and the core
+margin is 2.16 um, which gives the trial outline above. The top's own logic is sized by its wires
+rather than its cells, and the east part above the band holds it.
 
 Each partition routes signals on M1 to M6 and the top on M1 to M7. Each level has a separate
 clock tree, and the top balances its tree to the partitions' insertion delay as their timing
@@ -494,8 +534,8 @@ partitions' M6 pins and the grid of the top.
 The static IR drop must stay under 3% on each rail. The drops of the levels add along the path
 from the top's straps to a cell in a partition, so the limit is shared as 1.0% inside each
 partition and 1.9% at the top, which leaves 0.1% of margin. The analysis takes 4 mW for each
-fakeram_256x128 and 2 mW for each other macro, which is 18 mW of macro power in each bank, 8 mW
-in the reorder partition at WINDOW 16 and 2 mW at the top.
+fakeram_256x128 and 2 mW for each other macro, which is 18 mW of macro power in each bank, 4 mW
+in the reorder partition at WINDOW 8 and 2 mW at the top.
 
 
 Latency budget
@@ -504,8 +544,8 @@ Latency budget
 The latency of an in-order frame with no other traffic is at most 24 cycles, from the cycle in
 which its last beat is on its plane link to the cycle in which its first beat is on ``tm_eg_*``.
 Each partition input goes to a register and each output comes from one, so each crossing at
-the top is one cycle. The steps below count clock edges, from the edge that captures the last
-link beat (edge 1).
+the top is one cycle. The steps below count clock edges of the design as built, from the edge
+that captures the last link beat (edge 1).
 
 .. list-table::
    :header-rows: 1
@@ -518,32 +558,33 @@ link beat (edge 1).
      - 1
      - 1
    * - bank, input register to arrival at its pins, last row written with it
+     - 2
      - 3
-     - 4
    * - crossing to the reorder input register
      - 1
-     - 5
+     - 4
    * - reorder, intake to release command and order entry at its pins
      - 6
-     - 11
+     - 10
    * - crossing to the bank input register
      - 1
-     - 12
+     - 11
    * - bank, release command to ``rd_avail`` at its pins, first row read issued
      - 2
-     - 14
+     - 13
    * - crossing to the top and pop register
      - 2
-     - 16
+     - 15
    * - crossing to the bank and row in its ``rd_`` output register
      - 2
-     - 18
-   * - merge capture, first level, final level and output register
-     - 4
-     - 22
+     - 17
+   * - merge, first level capturing the read bus, final level and output register
+     - 3
+     - 20
 
-The first beat is on ``tm_eg_*`` in the cycle after edge 22, a latency of 22 cycles. Each unit
-must meet its line. The spare of 2 cycles belongs to no unit.
+The first beat is on ``tm_eg_*`` in the cycle after edge 20, a latency of 20 cycles. The
+``latency`` run of the testbench measures 20 cycles. Each unit must meet its line, and the spare
+of 4 cycles belongs to no unit.
 
 
 Bandwidth budget
@@ -559,10 +600,13 @@ Frames of 65 to 74 bytes are the exception. They take two beats each, so a susta
 them at 400 Gb/s needs up to 1.11 beats per cycle. The egress then holds the excess back through
 the banks and the link credits. This is a limit of the specification.
 
-A bank's five macros move one 512-bit row per cycle. A bank whose frames alone feed the egress
-while its link streams needs 512 bits per cycle for reads and 128 for writes, 640 in all, so it
-reads 3 rows in 4 cycles. When the frames come from all four banks, each bank reads 128 bits per
-cycle on average and writes 128, well inside its 512.
+A bank's five macros move one 512-bit row per cycle, a read or a write. A bank whose frames
+alone feed the egress while its link streams needs 512 bits per cycle for reads and 128 for
+writes, 640 in all. It reads about 3 rows in 4 cycles while its link streams frames of 4n beats,
+and 3 rows in 5 while the link streams back-to-back 65-byte frames (5 beats and 2 rows each). In
+the ``bandwidth`` run a 9,216-byte frame (144 rows) left one bank in 191 cycles while that bank's
+link streamed 1,518-byte frames. When the frames come from all four banks, each bank reads 128
+bits per cycle on average and writes 128, well inside its 512.
 
 The read FIFO depth follows from the pop loop. An entry is reserved when its row is promised by
 ``rd_avail`` at edge A, and the row can be popped from A+2 on and leaves the FIFO at A+4 at the
@@ -580,32 +624,35 @@ rows are there. The workload mix of 64-, 576- and 1,518-byte frames in the ratio
 Sizing
 ======
 
+Each level was synthesized on its own at the slow corner, with its registers kept by name. The
+first estimates are kept for comparison, and the cell limit of each level is twice its estimate.
+
 .. list-table::
    :header-rows: 1
-   :widths: 22 16 22 22 18
+   :widths: 28 24 28 20
 
    * - Level
-     - Cells
-     - Macro area (um2)
-     - Core at 56% (um2)
+     - Estimate
+     - Synthesis at WINDOW 8
      - Cell limit
    * - ``fsa_bank``
      - 21,000
-     - 6,320
-     - 17,300
+     - 22,142
      - 42,000
    * - ``fsa_reorder``
      - 20,000
-     - 1,120
-     - 7,700
+     - 30,239
      - 40,000
    * - ``fsa_top`` own
      - 13,000
-     - 280
-     - 4,200 and the band
+     - 23,806
      - 26,000
 
-The cell limit of each level is twice its estimate.
+Every level is within its cell limit. The estimates are missed at the reorder partition and at
+the top. The reorder partition keeps its state for each of the 64 sources (expected number,
+valid bits, restart span, newest overrun and timer) in flops, and the top keeps the merge's
+order queue of 64 entries and its output buffer in flops. Only the slot entries and the flowlet
+table are in register files.
 
 Window choice
 -------------
@@ -619,27 +666,116 @@ spread of delivery between the planes, which depends on the plane selection poli
 (*Simulation Study of Ultra-Large-Capacity Switch Fabrics Based on the Benes Topology*,
 Chapter 5).
 
-The measured counts of the three runs are filled in here from the first synthesis run.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - WINDOW
+     - ``fsa_reorder`` cells
+     - Total cells
+     - Macros
+   * - 8
+     - 30,239
+     - 142,613
+     - 23
+   * - 16
+     - 35,888
+     - 148,262
+     - 25
+   * - 32
+     - 48,412
+     - 160,786
+     - 29
+
+Only the reorder partition changes with WINDOW. WINDOW 8 comes nearest 117,000 cells and is
+used. The design then holds 16 fakeram_256x128, 4 fakeram_256x64, 2 slot register files and the
+flowlet table, 23 macros in all.
 
 
 Protocol models
 ===============
 
-The sequence and window rules are model-checked in Murphi. The message model covers a sender
-that numbers frames for each destination with restart flags, four planes that deliver in order
-on each plane but in any interleaving, page credits with a bank of about one and a half maximum
-frames, the receiver's window with overruns and timeout skips, and resets at either end, at
-WINDOW 2 with 3-bit sequence numbers. The pipeline model covers the reorder pipeline cycle by
-cycle, with an arrival meeting a release or a skip of the same source in each relative cycle,
-and back-to-back releases of one source. Both check order, no duplicates, no lost pages, no skip
-unless a frame was lost or the banks were full, and no deadlock.
+The sequence and window rules are model-checked in Murphi, at WINDOW 2 with 3-bit sequence
+numbers, the smallest size at which arrivals, releases, overruns and skips of one source
+collide. The late distance scales to 4, the restart span to 4, a bank to 3 pages and a frame to
+1 or 2 pages.
 
-What the models leave out is listed here, with their results, once the models are complete.
+The message model holds one numbered source whose sender numbers frames with restart flags, four
+planes that deliver in order on each plane but interleave freely, page credits, the receiver's
+window with overruns and timeout skips, and resets at either end. The traffic of every other
+source is a frame of 2 pages that can occupy a bank and leave it at any time. It checks that no
+frame arrives without free pages, that every page is accounted for, that frames are released in
+order and once, that a skip passes over a number still in a plane only while a bank is full, and
+that from every state a state with every plane, bank and window empty can be reached.
+
+The pipeline model holds the reorder pipeline cycle by cycle for one source, with an arrival
+meeting a release or a skip of that source in every relative cycle and back-to-back releases.
+After every cycle its state must equal the rules applied one event at a time. Four protections
+make the pipeline match the rules, and the RTL keeps each of them:
+
+- the source state read for classification is bypassed from the write stage, a release and a
+  skip of the same source,
+- a skip of a source waits while the write stage holds an arrival of that source,
+- the arbiter does not pick a source whose restart is in the write stage,
+- a slot read at the edge of a write to the same slot takes the write data.
 
 Results
 -------
 
-The models have not been run yet.
+.. list-table::
+   :header-rows: 1
+   :widths: 28 20 20 14 18
+
+   * - Model
+     - States
+     - Rules fired
+     - Time (s)
+     - Result
+   * - message model
+     - 2,242,410
+     - 13,397,886
+     - 144
+     - no error
+   * - pipeline model
+     - 999,073
+     - 67,936,964
+     - 160
+     - no error
+
+Six variants each clear one protection or rule fix, and each ends in an error trace: the four
+protections above in the pipeline model, and in the message model the restart span started by
+synchronization and a restart span long enough for the frames still in flight. The message
+model found the two restart cases described under `Restart after a sender reset`_, which are
+findings of the design review.
+
+Decisions and omissions
+-----------------------
+
+The models' writer decided the following where the rules left it open:
+
+- A receiver reset clears the ghost order flags, so order is checked between receiver resets.
+- The newest overrun number is kept only while an overrun is pending, and is cleared with it by a
+  release or a skip.
+- A sender resets only after its frames have left the planes, and not while the receiver is
+  still restarting from its previous reset, because at 3 bits an older frame would alias a number
+  of the new pass. The design states the second case as a limit.
+- The sender keeps at most 3 frames in flight, and never sends a number while a frame half the
+  number space older is still in flight.
+- The timeout fires only when no frame in any plane can enter its bank, because the programmed
+  timeout is far longer than the transit of a frame.
+
+The message model leaves out the release queue, the read path and the order credits: a release
+returns its pages and credits at once. It leaves out back-pressure from the traffic manager and
+the timers that stop under it, and a plane holds one frame ahead of its link. A form with two
+numbered sources, deeper plane queues and back-pressure did not finish within five minutes. The
+pipeline model follows the rules without the two restart fixes, which add state written at the
+same stage as the expected number and covered by the same bypass. It takes the restart flush in
+one cycle where the RTL walks the held slots, and it leaves out the arrival queues, the timer
+count, the credits and the configuration registers.
+
+Both models skip, with nothing held, to the newest overrun number less WINDOW - 1, the earlier
+form of the rule. The rule as built, past the newest overrun, is not model-checked. The ``window`` run of
+the testbench covers it.
 
 
 References
