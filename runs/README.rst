@@ -1,0 +1,27 @@
+====
+Runs
+====
+
+Each row is one run of the flow on one level. Setup slack is at the slow corner (SS, 0.63 V,
+100 C) with 5% derates and 28 ps of uncertainty, from estimated wires and ideal clocks until a
+clock tree is built. Hold is not judged before the clock tree. Overflow is the global placement's
+density overflow until global routing runs. Area is the standard-cell area of the placed
+design. A record in this folder gives the cause and the fix for each run that decided something.
+
+.. csv-table::
+   :header-rows: 1
+
+   "run", "level", "commit", "WINDOW", "stage", "WNS (ps)", "TNS (ps)", "hold", "overflow", "DRC", "area (um2)", "record"
+   "1", "all", "bb40800", "8, 16, 32", "synthesis", "see record", "see record", "not run", "not run", "not run", "see record", "`trial synthesis`_"
+   "2", "fsa_bank", "5c89268", "16", "placement", "+34.7", "0", "not run", "3.0%", "not run", "11,483", "`trial placement`_"
+   "2", "fsa_reorder", "5c89268", "16", "placement", "+46.0", "0", "not run", "3.0%", "not run", "7,685", "`trial placement`_"
+   "2", "fsa_top", "5c89268", "16", "placement", "+57.8", "0", "not run", "3.0%", "not run", "104,589 (all)", "`trial placement`_"
+   "3", "fsa_bank", "bb40800", "8", "placement", "+34.7", "0", "not run", "3.0%", "not run", "11,478", "`placement at WINDOW 8`_"
+   "3", "fsa_reorder", "bb40800", "8", "placement", "+63.8", "0", "not run", "3.0%", "not run", "5,927", "`placement at WINDOW 8`_"
+   "3", "fsa_top", "bb40800", "8", "placement", "+78.7", "0", "not run", "3.0%", "not run", "101,428 (all)", "`placement at WINDOW 8`_"
+
+The top's area counts the partitions' outlines as placed blocks.
+
+.. _trial synthesis: 01_trial_synthesis.rst
+.. _trial placement: 02_trial_placement.rst
+.. _placement at WINDOW 8: 03_placement_window8.rst
