@@ -1,0 +1,1910 @@
+module fsa_tb;
+
+  import fsa_pkg::*;
+  import fsa_ref_pkg::*;
+
+  typedef struct {
+    int     source;
+    int     seq;
+    int     generation;
+    int     length;
+    bit     restart;
+    int     plane;
+    longint done_cycle;
+  } frame_t;
+
+  typedef struct {
+    int          kind;
+    int          hash;
+    int          dest;
+    int          length;
+    logic [31:0] tag;
+    int          id;
+    int          now;
+    bit          time_known;
+    logic [47:0] backlog;
+    bit          backlog_steady;
+  } descriptor_t;
+
+  localparam int OUR_CARD = 0;
+  localparam int MAX_FRAME = 9216;
+  localparam int ERROR_LIMIT = 10;
+  localparam int FALLBACK_SILENCE = 16;
+  localparam int ADDR_FREE_PAGES_BANK0 = ADDR_BANK_BASE + BANK_FREE_PAGES;
+
+  // clocks and resets
+  logic clk;
+  logic ts_clk;
+  logic rst_n;
+  logic ts_rst_n;
+  real  period_ns;
+
+  // design ports
+  logic                   scan_en;
+  logic [SCAN_CHAINS-1:0] scan_in;
+  logic [SCAN_CHAINS-1:0] scan_out;
+  logic                   tm_dsc_valid;
+  logic                   tm_dsc_ready;
+  logic [1:0]             tm_dsc_kind;
+  logic [HASH_W-1:0]      tm_dsc_hash;
+  logic [SRC_W-1:0]       tm_dsc_dest;
+  logic [LEN_W-1:0]       tm_dsc_len;
+  logic [TAG_W-1:0]       tm_dsc_tag;
+  logic                   tm_spr_valid;
+  logic [1:0]             tm_spr_kind;
+  logic [PLANE_W-1:0]     tm_spr_plane;
+  logic [SEQ_W-1:0]       tm_spr_seq;
+  logic                   tm_spr_restart;
+  logic [TAG_W-1:0]       tm_spr_tag;
+  logic [BACKLOG_W-1:0]   tm_backlog [PLANES];
+  logic                   tm_eg_valid;
+  logic                   tm_eg_ready;
+  logic [ROW_W-1:0]       tm_eg_data;
+  logic                   tm_eg_first;
+  logic                   tm_eg_last;
+  logic [SRC_W-1:0]       tm_eg_src;
+  logic [SEQ_W-1:0]       tm_eg_seq;
+  logic [LEN_W-1:0]       tm_eg_len;
+  logic                   tm_eg_err;
+  logic                   tm_irq;
+  logic                   link_valid [PLANES];
+  logic                   link_first [PLANES];
+  logic                   link_last [PLANES];
+  logic [BEAT_W-1:0]      link_data [PLANES];
+  logic [SRC_W-1:0]       link_src [PLANES];
+  logic [SEQ_W-1:0]       link_seq [PLANES];
+  logic [LEN_W-1:0]       link_len [PLANES];
+  logic                   link_restart [PLANES];
+  logic                   link_credit [PLANES];
+  logic                   link_ready [PLANES];
+
+  fsa_top dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ts_clk         (ts_clk),
+    .ts_rst_n       (ts_rst_n),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .tm_dsc_valid   (tm_dsc_valid),
+    .tm_dsc_ready   (tm_dsc_ready),
+    .tm_dsc_kind    (tm_dsc_kind),
+    .tm_dsc_hash    (tm_dsc_hash),
+    .tm_dsc_dest    (tm_dsc_dest),
+    .tm_dsc_len     (tm_dsc_len),
+    .tm_dsc_tag     (tm_dsc_tag),
+    .tm_spr_valid   (tm_spr_valid),
+    .tm_spr_kind    (tm_spr_kind),
+    .tm_spr_plane   (tm_spr_plane),
+    .tm_spr_seq     (tm_spr_seq),
+    .tm_spr_restart (tm_spr_restart),
+    .tm_spr_tag     (tm_spr_tag),
+    .tm_backlog0    (tm_backlog[0]),
+    .tm_backlog1    (tm_backlog[1]),
+    .tm_backlog2    (tm_backlog[2]),
+    .tm_backlog3    (tm_backlog[3]),
+    .tm_eg_valid    (tm_eg_valid),
+    .tm_eg_ready    (tm_eg_ready),
+    .tm_eg_data     (tm_eg_data),
+    .tm_eg_first    (tm_eg_first),
+    .tm_eg_last     (tm_eg_last),
+    .tm_eg_src      (tm_eg_src),
+    .tm_eg_seq      (tm_eg_seq),
+    .tm_eg_len      (tm_eg_len),
+    .tm_eg_err      (tm_eg_err),
+    .tm_irq         (tm_irq),
+    .pl0_valid      (link_valid[0]),
+    .pl0_first      (link_first[0]),
+    .pl0_last       (link_last[0]),
+    .pl0_data       (link_data[0]),
+    .pl0_src        (link_src[0]),
+    .pl0_seq        (link_seq[0]),
+    .pl0_len        (link_len[0]),
+    .pl0_restart    (link_restart[0]),
+    .pl0_credit     (link_credit[0]),
+    .pl0_ready      (link_ready[0]),
+    .pl1_valid      (link_valid[1]),
+    .pl1_first      (link_first[1]),
+    .pl1_last       (link_last[1]),
+    .pl1_data       (link_data[1]),
+    .pl1_src        (link_src[1]),
+    .pl1_seq        (link_seq[1]),
+    .pl1_len        (link_len[1]),
+    .pl1_restart    (link_restart[1]),
+    .pl1_credit     (link_credit[1]),
+    .pl1_ready      (link_ready[1]),
+    .pl2_valid      (link_valid[2]),
+    .pl2_first      (link_first[2]),
+    .pl2_last       (link_last[2]),
+    .pl2_data       (link_data[2]),
+    .pl2_src        (link_src[2]),
+    .pl2_seq        (link_seq[2]),
+    .pl2_len        (link_len[2]),
+    .pl2_restart    (link_restart[2]),
+    .pl2_credit     (link_credit[2]),
+    .pl2_ready      (link_ready[2]),
+    .pl3_valid      (link_valid[3]),
+    .pl3_first      (link_first[3]),
+    .pl3_last       (link_last[3]),
+    .pl3_data       (link_data[3]),
+    .pl3_src        (link_src[3]),
+    .pl3_seq        (link_seq[3]),
+    .pl3_len        (link_len[3]),
+    .pl3_restart    (link_restart[3]),
+    .pl3_credit     (link_credit[3]),
+    .pl3_ready      (link_ready[3])
+  );
+
+  // run state
+  string  test_name;
+  longint cycle;
+  longint watchdog_limit;
+  int     errors;
+  int unsigned random_state;
+  bit     core_reset_hold;
+  bit     ts_reset_hold;
+  bit     quiet_check;
+  longint quiet_from;
+  bit     outputs_valid;
+  bit     judge_outputs;
+  bit     xcheck_on;
+  bit     dsc_ready_seen;
+
+  // reference models
+  register_model registers;
+  spray_model    dut_spray;
+  spray_model    source_spray [SOURCES];
+  reorder_model  reorder;
+  bit            reorder_exact;
+
+  // link senders
+  frame_t link_queue [PLANES][$];
+  frame_t link_frame [PLANES];
+  bit     link_busy [PLANES];
+  int     link_beat [PLANES];
+  int     link_credits [PLANES];
+  bit     link_pause [PLANES];
+  int     link_idle_percent [PLANES];
+  bit     stray_beat [PLANES];
+  int     credit_pulses [PLANES];
+  int     link_abandoned;
+
+  // frames on their way to egress
+  frame_t outstanding [longint];
+  int     copies [longint];
+  int     generation [SOURCES];
+  int     epoch_sent;
+  int     epoch_delivered;
+  int     undelivered;
+  int     expected_drops;
+  int     drop_offset;
+
+  // egress checker
+  int     eg_ready_percent;
+  bit     eg_stalled;
+  logic [ROW_W-1:0] eg_stall_data;
+  logic [47:0] eg_stall_side;
+  bit     eg_in_frame;
+  frame_t eg_frame;
+  int     eg_beat;
+  longint eg_first_cycle;
+  longint eg_beats_accepted;
+  longint eg_frames_accepted;
+  int     max_latency;
+  int     last_latency;
+  int     last_span;
+  bit     order_known [SOURCES];
+  int     last_seq [SOURCES];
+  int     last_generation [SOURCES];
+  int     delivered_log [SOURCES][$];
+  longint last_delivery_cycle;
+  longint expected_err [$];
+
+  // descriptor driver
+  descriptor_t dsc_queue [$];
+  descriptor_t dsc_current;
+  bit     dsc_busy;
+  descriptor_t issued [$];
+  int     next_id;
+  logic [31:0] result_tag [int];
+  bit     dsc_traffic;
+  int     dsc_hash_span;
+  int     dsc_max_length;
+  longint dsc_plane_bytes [PLANES];
+  int     watch_hash;
+  int     watch_plane;
+  int     uncertain_choices;
+
+  // backlog inputs
+  int     backlog_value [PLANES];
+  longint backlog_change_cycle;
+
+  // timebase as seen by the bench
+  int     ts_edges;
+  int     ts_edges_seen;
+  int     silent_cycles;
+  int     fallback_phase;
+  int     now_ticks;
+  longint time_unknown_until;
+
+  // sampled outputs for the test process
+  bit     irq_sample;
+
+  // clocks
+  initial begin
+    period_ns = 0.941;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // the timebase runs at 8 ns with no phase relation to clk
+  initial begin
+    ts_clk = 1'b0;
+    #1.37;
+    forever #4.0 ts_clk = ~ts_clk;
+  end
+
+  always @(posedge ts_clk) begin
+    if (ts_rst_n === 1'b1)
+      ts_edges = ts_edges + 1;
+  end
+
+  function automatic int unsigned random_next();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random_next() % (high - low + 1));
+  endfunction
+
+  function automatic int mix_length();
+    int pick;
+    pick = random_range(0, 11);
+    if (pick < 7)
+      return 64;
+    if (pick < 11)
+      return 576;
+    return 1518;
+  endfunction
+
+  function automatic longint frame_key(int source, int seq, int generation_number);
+    return (longint'(generation_number) << 20) | (longint'(source) << SEQ_W) | longint'(seq);
+  endfunction
+
+  task automatic fail(string message);
+    errors++;
+    $display("error: cycle %0d: %s", cycle, message);
+    if (errors >= ERROR_LIMIT)
+      finish_run();
+  endtask
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %s, %0d errors", test_name, errors);
+      $error("%s failed", test_name);
+    end
+    $finish;
+  endtask
+
+  // inputs change at the falling edge and outputs are judged a quarter period later, because
+  // tm_dsc_ready follows tm_dsc_kind through logic
+  always @(negedge clk) begin
+    cycle = cycle + 1;
+    rst_n = !core_reset_hold;
+    ts_rst_n = !ts_reset_hold;
+    if (cycle > watchdog_limit) begin
+      fail($sformatf("watchdog after %0d cycles", watchdog_limit));
+      finish_run();
+    end
+    judge_outputs = outputs_valid && !core_reset_hold;
+    if (tm_dsc_ready === 1'b1 && judge_outputs)
+      dsc_ready_seen = 1;
+    track_ticks();
+    drive_links();
+    drive_backlog();
+    present_descriptor();
+    present_egress_ready();
+
+    #(period_ns / 4.0);
+    check_quiet();
+    if (xcheck_on && cycle >= quiet_from)
+      check_known_outputs();
+    take_descriptor();
+    collect_results();
+    take_egress_beat();
+    irq_sample = (tm_irq === 1'b1);
+    if (reorder_exact)
+      reorder.release_all();
+  end
+
+  task automatic track_ticks();
+    int new_ticks;
+    new_ticks = 0;
+    if (ts_edges != ts_edges_seen) begin
+      new_ticks = ts_edges - ts_edges_seen;
+      ts_edges_seen = ts_edges;
+      silent_cycles = 0;
+    end else begin
+      silent_cycles++;
+      if (silent_cycles > FALLBACK_SILENCE) begin
+        fallback_phase = (fallback_phase + 1) % 17;
+        if (fallback_phase == 0 || fallback_phase == 8)
+          new_ticks = 1;
+        time_unknown_until = cycle + 64;
+      end
+    end
+    for (int k = 0; k < new_ticks; k++) begin
+      now_ticks = (now_ticks + 1) % TIME_SPAN;
+      if (reorder_exact)
+        reorder.tick(eg_stalled);
+    end
+  endtask
+
+  // no port may take a transfer while the core is in reset
+  task automatic check_quiet();
+    if (!quiet_check || cycle < quiet_from)
+      return;
+    if (tm_dsc_ready !== 1'b0)
+      fail("tm_dsc_ready not low in reset");
+    if (tm_spr_valid !== 1'b0)
+      fail("tm_spr_valid not low in reset");
+    if (tm_eg_valid !== 1'b0)
+      fail("tm_eg_valid not low in reset");
+    for (int p = 0; p < PLANES; p++) begin
+      if (link_ready[p] !== 1'b0)
+        fail($sformatf("pl%0d_ready not low in reset", p));
+      if (link_credit[p] !== 1'b0)
+        fail($sformatf("pl%0d_credit in reset", p));
+    end
+  endtask
+
+  // far ends of the plane links
+  task automatic drive_links();
+    for (int p = 0; p < PLANES; p++) begin
+      link_valid[p] = 1'b0;
+      link_first[p] = 1'b0;
+      link_last[p] = 1'b0;
+
+      if (stray_beat[p]) begin
+        stray_beat[p] = 0;
+        link_valid[p] = 1'b1;
+        link_first[p] = 1'b1;
+        link_src[p] = SRC_W'(SOURCES - 1);
+        link_seq[p] = SEQ_W'(12345);
+        link_len[p] = LEN_W'(64);
+        link_restart[p] = 1'b0;
+        link_data[p] = {4{32'hDEAD_BEEF}};
+        continue;
+      end
+
+      if (link_ready[p] !== 1'b1) begin
+        if (link_busy[p]) begin
+          link_busy[p] = 0;
+          link_abandoned++;
+        end
+        link_credits[p] = 0;
+        continue;
+      end
+
+      if (link_credit[p] === 1'b1 && judge_outputs) begin
+        link_credits[p]++;
+        credit_pulses[p]++;
+        if (link_credits[p] > PAGES)
+          fail($sformatf("link %0d holds %0d credits", p, link_credits[p]));
+      end
+
+      if (!link_busy[p] && !link_pause[p] && link_queue[p].size() > 0) begin
+        if (link_credits[p] >= frame_pages(link_queue[p][0].length)) begin
+          link_frame[p] = link_queue[p].pop_front();
+          link_credits[p] -= frame_pages(link_frame[p].length);
+          link_busy[p] = 1;
+          link_beat[p] = 0;
+        end
+      end
+
+      if (!link_busy[p])
+        continue;
+      if (link_beat[p] > 0 && link_idle_percent[p] > 0 && random_range(0, 99) < link_idle_percent[p])
+        continue;
+
+      link_valid[p] = 1'b1;
+      link_first[p] = (link_beat[p] == 0);
+      link_last[p] = (link_beat[p] == link_beats(link_frame[p].length) - 1);
+      link_src[p] = SRC_W'(link_frame[p].source);
+      link_seq[p] = SEQ_W'(link_frame[p].seq);
+      link_len[p] = LEN_W'(link_frame[p].length);
+      link_restart[p] = link_frame[p].restart;
+      for (int i = 0; i < 16; i++)
+        link_data[p][8*i +: 8] = payload_byte(link_frame[p].source, link_frame[p].seq, link_frame[p].generation,
+                                              16 * link_beat[p] + i);
+      link_beat[p]++;
+      if (link_last[p]) begin
+        link_busy[p] = 0;
+        frame_sent(link_frame[p]);
+      end
+    end
+  endtask
+
+  task automatic frame_sent(frame_t frame);
+    longint key;
+    if (core_reset_hold)
+      return;
+    frame.done_cycle = cycle;
+    key = frame_key(frame.source, frame.seq, frame.generation);
+    undelivered++;
+    if (copies.exists(key)) begin
+      copies[key]++;
+    end else begin
+      outstanding[key] = frame;
+      copies[key] = 1;
+    end
+    epoch_sent++;
+    if (reorder_exact)
+      void'(reorder.arrive(frame.source, frame.seq, frame.restart));
+  endtask
+
+  // descriptors and configuration packets
+  task automatic present_descriptor();
+    if (!dsc_busy && dsc_traffic && dsc_queue.size() == 0)
+      queue_frame_descriptor(random_range(0, dsc_hash_span - 1), random_range(0, SOURCES - 1),
+                             random_range(64, dsc_max_length));
+    if (!dsc_busy && dsc_queue.size() > 0 && !core_reset_hold) begin
+      dsc_current = dsc_queue.pop_front();
+      dsc_busy = 1;
+    end
+
+    tm_dsc_valid = dsc_busy;
+    tm_dsc_kind = 2'(dsc_current.kind);
+    tm_dsc_hash = HASH_W'(dsc_current.hash);
+    tm_dsc_dest = SRC_W'(dsc_current.dest);
+    tm_dsc_len = LEN_W'(dsc_current.length);
+    tm_dsc_tag = dsc_current.tag;
+  endtask
+
+  task automatic take_descriptor();
+    if (dsc_busy && tm_dsc_ready === 1'b1 && !core_reset_hold) begin
+      dsc_current.now = now_ticks;
+      dsc_current.time_known = cycle > time_unknown_until;
+      for (int p = 0; p < PLANES; p++)
+        dsc_current.backlog[12*p +: 12] = 12'(backlog_value[p]);
+      dsc_current.backlog_steady = cycle - backlog_change_cycle > 5;
+      issued.push_back(dsc_current);
+      dsc_busy = 0;
+    end
+  endtask
+
+  function automatic int queue_frame_descriptor(int hash, int dest, int length);
+    descriptor_t entry;
+    entry.kind = KIND_FRAME;
+    entry.hash = hash;
+    entry.dest = dest;
+    entry.length = length;
+    entry.tag = random_next();
+    entry.id = next_id++;
+    dsc_queue.push_back(entry);
+    return entry.id;
+  endfunction
+
+  function automatic int queue_config(int kind, int address, logic [31:0] data);
+    descriptor_t entry;
+    entry.kind = kind;
+    entry.hash = address;
+    entry.dest = 0;
+    entry.length = 0;
+    entry.tag = data;
+    entry.id = next_id++;
+    dsc_queue.push_back(entry);
+    return entry.id;
+  endfunction
+
+  task automatic collect_results();
+    descriptor_t entry;
+    logic [31:0] expected;
+    if (tm_spr_valid !== 1'b1 || !judge_outputs)
+      return;
+    if (issued.size() == 0) begin
+      fail("tm_spr result with no descriptor");
+      return;
+    end
+    entry = issued.pop_front();
+    result_tag[entry.id] = tm_spr_tag;
+    if (tm_spr_kind !== 2'(entry.kind))
+      fail($sformatf("result kind %0d, descriptor kind %0d", tm_spr_kind, entry.kind));
+
+    if (entry.kind == KIND_FRAME) begin
+      check_spray(entry);
+      return;
+    end
+
+    if (tm_spr_plane !== 0 || tm_spr_seq !== 0 || tm_spr_restart !== 0)
+      fail($sformatf("configuration result with plane %0d seq %0d restart %0d", tm_spr_plane, tm_spr_seq,
+                     tm_spr_restart));
+    case (entry.kind)
+      KIND_WRITE: begin
+        if (tm_spr_tag !== entry.tag)
+          fail($sformatf("write 0x%02h: result 0x%08h, data 0x%08h", entry.hash, tm_spr_tag, entry.tag));
+        registers.write(entry.hash, entry.tag);
+        dut_spray.plane_enable = registers.plane_enable[3:0];
+        dut_spray.flowlet_gap = registers.flowlet_gap;
+        dut_spray.backlog_shift = registers.backlog_shift;
+        reorder.timeout = registers.timeout_ticks();
+      end
+      KIND_READ: begin
+        if (registers.fixed_value(entry.hash, expected) && tm_spr_tag !== expected)
+          fail($sformatf("read 0x%02h: 0x%08h, expected 0x%08h", entry.hash, tm_spr_tag, expected));
+      end
+      default: begin
+        if (tm_spr_tag !== 0)
+          fail($sformatf("reserved kind result 0x%08h", tm_spr_tag));
+      end
+    endcase
+  endtask
+
+  task automatic check_spray(descriptor_t entry);
+    int backlog [PLANES];
+    int plane;
+    int seq;
+    bit restart;
+    bit exact;
+    bit may_stay;
+    int stay_plane;
+    int observed;
+    for (int p = 0; p < PLANES; p++)
+      backlog[p] = int'(entry.backlog[12*p +: 12]);
+    stay_plane = dut_spray.entry_plane[entry.hash % FLOWLETS];
+    plane = dut_spray.choose(entry.hash, entry.now, entry.time_known, backlog, entry.backlog_steady, exact, may_stay);
+    observed = int'(tm_spr_plane);
+    if ($isunknown(tm_spr_plane)) begin
+      fail("tm_spr_plane unknown");
+    end else if (exact) begin
+      if (observed != plane)
+        fail($sformatf("descriptor %0d hash 0x%04h: plane %0d, reference %0d (counts %0d %0d %0d %0d)", entry.id,
+                       entry.hash, observed, plane, dut_spray.count[0], dut_spray.count[1], dut_spray.count[2],
+                       dut_spray.count[3]));
+    end else begin
+      uncertain_choices++;
+      if (!(may_stay && observed == stay_plane) && !(entry.backlog_steady && observed == dut_spray.least_cost(backlog))
+          && !(!entry.backlog_steady && dut_spray.plane_enable[observed]))
+        fail($sformatf("descriptor %0d hash 0x%04h: plane %0d, reference %0d or stay on %0d (counts %0d %0d %0d %0d)",
+                       entry.id, entry.hash, observed, plane, stay_plane, dut_spray.count[0], dut_spray.count[1],
+                       dut_spray.count[2], dut_spray.count[3]));
+      plane = observed;
+    end
+    dut_spray.commit(entry.hash, entry.length, entry.now, entry.time_known, plane);
+    dut_spray.number(entry.dest, seq, restart);
+    if (tm_spr_seq !== SEQ_W'(seq) || tm_spr_restart !== restart)
+      fail($sformatf("descriptor %0d dest %0d: seq %0d restart %0d, reference %0d %0d", entry.id, entry.dest,
+                     tm_spr_seq, tm_spr_restart, seq, restart));
+    if (tm_spr_tag !== entry.tag)
+      fail($sformatf("descriptor %0d: tag 0x%08h, sent 0x%08h", entry.id, tm_spr_tag, entry.tag));
+    dsc_plane_bytes[observed] += entry.length;
+    if (entry.hash == watch_hash && observed == watch_plane)
+      fail($sformatf("flowlet 0x%04h sent to disabled plane %0d", entry.hash, observed));
+  endtask
+
+  // egress side of the traffic manager
+  task automatic present_egress_ready();
+    tm_eg_ready = (eg_ready_percent >= 100) || (eg_ready_percent > 0 && random_range(0, 99) < eg_ready_percent);
+  endtask
+
+  task automatic take_egress_beat();
+    logic [47:0] side;
+    side = {tm_eg_first, tm_eg_last, tm_eg_err, 5'd0, 2'd0, tm_eg_src, tm_eg_seq, tm_eg_len};
+    if (eg_stalled && (tm_eg_valid !== 1'b1 || tm_eg_data !== eg_stall_data || side !== eg_stall_side))
+      fail("egress beat changed before it was accepted");
+    eg_stalled = (tm_eg_valid === 1'b1) && !tm_eg_ready && judge_outputs;
+    eg_stall_data = tm_eg_data;
+    eg_stall_side = side;
+
+    if (!judge_outputs)
+      return;
+    if ($isunknown(tm_eg_valid))
+      fail("tm_eg_valid unknown");
+    if (tm_eg_valid === 1'b1 && tm_eg_ready)
+      accept_beat();
+  endtask
+
+  task automatic accept_beat();
+    int source;
+    int seq;
+    int length;
+    longint key;
+    bit found;
+    source = int'(tm_eg_src);
+    seq = int'(tm_eg_seq);
+    length = int'(tm_eg_len);
+    eg_beats_accepted++;
+
+    if ($isunknown({tm_eg_first, tm_eg_last, tm_eg_src, tm_eg_seq, tm_eg_len, tm_eg_err})) begin
+      fail("egress beat with unknown control");
+      return;
+    end
+
+    if (!eg_in_frame) begin
+      if (!tm_eg_first) begin
+        fail($sformatf("egress beat of src %0d seq %0d without a first beat", source, seq));
+        return;
+      end
+      found = 0;
+      for (int g = generation[source]; g >= 0 && g >= generation[source] - 3; g--) begin
+        key = frame_key(source, seq, g);
+        if (!outstanding.exists(key) || outstanding[key].length != length)
+          continue;
+        found = 1;
+        for (int i = 8; i < 16; i++)
+          if (tm_eg_data[8*i +: 8] !== payload_byte(source, seq, g, i))
+            found = 0;
+        if (found) begin
+          eg_frame = outstanding[key];
+          break;
+        end
+      end
+      if (!found) begin
+        fail($sformatf("egress frame src %0d seq %0d len %0d matches no frame sent and not yet delivered", source, seq,
+                       length));
+        eg_frame.source = source;
+        eg_frame.seq = seq;
+        eg_frame.length = length;
+        eg_frame.generation = -1;
+      end else begin
+        check_order(eg_frame);
+        last_latency = int'(cycle - eg_frame.done_cycle);
+        if (last_latency > max_latency)
+          max_latency = last_latency;
+      end
+      eg_in_frame = 1;
+      eg_beat = 0;
+      eg_first_cycle = cycle;
+    end else begin
+      if (tm_eg_first)
+        fail($sformatf("first beat inside frame src %0d seq %0d", eg_frame.source, eg_frame.seq));
+      if (source != eg_frame.source || seq != eg_frame.seq || length != eg_frame.length)
+        fail($sformatf("beat %0d of src %0d seq %0d len %0d shows src %0d seq %0d len %0d", eg_beat, eg_frame.source,
+                       eg_frame.seq, eg_frame.length, source, seq, length));
+    end
+
+    if (tm_eg_last !== (eg_beat == egress_beats(eg_frame.length) - 1))
+      fail($sformatf("last flag %0d on beat %0d of a %0d-byte frame", tm_eg_last, eg_beat, eg_frame.length));
+
+    if (tm_eg_err) begin
+      if (expected_err.size() > 0 && expected_err[0] == frame_key(eg_frame.source, eg_frame.seq, eg_beat))
+        void'(expected_err.pop_front());
+      else
+        fail($sformatf("unexpected error flag on beat %0d of src %0d seq %0d", eg_beat, eg_frame.source, eg_frame.seq));
+    end
+
+    if (eg_frame.generation >= 0) begin
+      for (int i = tm_eg_err ? 1 : 0; i < 64; i++) begin
+        int index;
+        index = 64 * eg_beat + i;
+        if (index >= eg_frame.length)
+          break;
+        if (tm_eg_data[8*i +: 8] !== payload_byte(eg_frame.source, eg_frame.seq, eg_frame.generation, index)) begin
+          fail($sformatf("src %0d seq %0d len %0d byte %0d: 0x%02h, sent 0x%02h; %s", eg_frame.source, eg_frame.seq,
+                         eg_frame.length, index, tm_eg_data[8*i +: 8],
+                         payload_byte(eg_frame.source, eg_frame.seq, eg_frame.generation, index),
+                         describe_beat(eg_frame, eg_beat)));
+          break;
+        end
+      end
+    end
+
+    eg_beat++;
+    if (tm_eg_last || eg_beat >= egress_beats(eg_frame.length)) begin
+      eg_in_frame = 0;
+      last_span = int'(cycle - eg_first_cycle) + 1;
+      eg_frames_accepted++;
+      last_delivery_cycle = cycle;
+      if (eg_frame.generation >= 0) begin
+        key = frame_key(eg_frame.source, eg_frame.seq, eg_frame.generation);
+        copies[key]--;
+        undelivered--;
+        if (copies[key] == 0) begin
+          copies.delete(key);
+          outstanding.delete(key);
+        end
+        epoch_delivered++;
+        delivered_log[eg_frame.source].push_back(eg_frame.seq);
+      end
+    end
+  endtask
+
+  // which link beats of a row came out wrong
+  function automatic string describe_beat(frame_t frame, int beat);
+    string text;
+    text = "bad link beats";
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      int bad;
+      bad = 0;
+      for (int i = 16 * quarter; i < 16 * quarter + 16 && 64 * beat + i < frame.length; i++)
+        if (tm_eg_data[8*i +: 8] !== payload_byte(frame.source, frame.seq, frame.generation, 64 * beat + i))
+          bad++;
+      if (bad > 0)
+        text = {text, $sformatf(" %0d (%0d bytes)", 4 * beat + quarter, bad)};
+    end
+    return text;
+  endfunction
+
+  task automatic check_order(frame_t frame);
+    int distance;
+    if (order_known[frame.source]) begin
+      if (frame.generation < last_generation[frame.source]) begin
+        fail($sformatf("src %0d seq %0d of an older numbering after seq %0d", frame.source, frame.seq,
+                       last_seq[frame.source]));
+      end else if (frame.generation == last_generation[frame.source]) begin
+        distance = seq_distance(frame.seq, last_seq[frame.source]);
+        if (distance == 0 || distance >= SEQ_HALF)
+          fail($sformatf("src %0d: seq %0d after seq %0d", frame.source, frame.seq, last_seq[frame.source]));
+      end
+    end
+    order_known[frame.source] = 1;
+    last_seq[frame.source] = frame.seq;
+    last_generation[frame.source] = frame.generation;
+  endtask
+
+  task automatic drive_backlog();
+    for (int p = 0; p < PLANES; p++) begin
+      if (tm_backlog[p] !== BACKLOG_W'(backlog_value[p]))
+        backlog_change_cycle = cycle;
+      tm_backlog[p] = BACKLOG_W'(backlog_value[p]);
+    end
+  endtask
+
+  // test helpers
+  task automatic step(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_until_cycle(longint target);
+    while (cycle < target)
+      @(posedge clk);
+  endtask
+
+  task automatic reset_bench_state();
+    for (int p = 0; p < PLANES; p++) begin
+      link_queue[p].delete();
+      link_busy[p] = 0;
+      link_credits[p] = 0;
+      link_pause[p] = 0;
+      link_idle_percent[p] = 0;
+      stray_beat[p] = 0;
+      backlog_value[p] = 0;
+      dsc_plane_bytes[p] = 0;
+    end
+    for (int s = 0; s < SOURCES; s++) begin
+      generation[s] = 0;
+      order_known[s] = 0;
+      last_seq[s] = 0;
+      last_generation[s] = 0;
+      delivered_log[s].delete();
+      source_spray[s].reset();
+      source_spray[s].flowlet_gap = 0;
+    end
+    outstanding.delete();
+    copies.delete();
+    dsc_queue.delete();
+    issued.delete();
+    result_tag.delete();
+    expected_err.delete();
+  endtask
+
+  // core reset of the design and of every model of its state
+  task automatic core_reset(int length);
+    core_reset_hold = 1;
+    quiet_from = cycle + 8;
+    quiet_check = 1;
+    outstanding.delete();
+    copies.delete();
+    undelivered = 0;
+    expected_drops = 0;
+    drop_offset = 0;
+    dsc_ready_seen = 0;
+    for (int p = 0; p < PLANES; p++)
+      credit_pulses[p] = 0;
+    step(length);
+    quiet_check = 0;
+    dut_spray.reset();
+    registers.reset();
+    reorder.reset();
+    issued.delete();
+    dsc_busy = 0;
+    eg_in_frame = 0;
+    for (int s = 0; s < SOURCES; s++)
+      order_known[s] = 0;
+    epoch_sent = 0;
+    epoch_delivered = 0;
+    outputs_valid = 1;
+    core_reset_hold = 0;
+  endtask
+
+  task automatic wait_ready(int limit);
+    longint deadline;
+    deadline = cycle + limit;
+    while (cycle < deadline) begin
+      bit done;
+      done = dsc_ready_seen;
+      for (int p = 0; p < PLANES; p++)
+        if (credit_pulses[p] < PAGES)
+          done = 0;
+      if (done)
+        return;
+      @(posedge clk);
+    end
+    fail("design not ready after reset: descriptors or credits missing");
+    finish_run();
+  endtask
+
+  task automatic wait_result(int id, int limit, output logic [31:0] value);
+    longint deadline;
+    deadline = cycle + limit;
+    while (!result_tag.exists(id)) begin
+      if (cycle > deadline) begin
+        fail($sformatf("no result for descriptor %0d", id));
+        finish_run();
+      end
+      @(posedge clk);
+    end
+    value = result_tag[id];
+    result_tag.delete(id);
+  endtask
+
+  task automatic cfg_write(int address, logic [31:0] data);
+    logic [31:0] value;
+    wait_result(queue_config(KIND_WRITE, address, data), 4000, value);
+  endtask
+
+  task automatic cfg_read(int address, output logic [31:0] value);
+    wait_result(queue_config(KIND_READ, address, 0), 4000, value);
+  endtask
+
+  task automatic expect_register(int address, logic [31:0] expected, string what);
+    logic [31:0] value;
+    cfg_read(address, value);
+    if (value !== expected)
+      fail($sformatf("%s (0x%02h) reads 0x%08h, expected 0x%08h", what, address, value, expected));
+  endtask
+
+  // frame from a source card, numbered and placed by that card's spray engine
+  task automatic source_frame(int source, int length, output frame_t frame);
+    int backlog [PLANES];
+    for (int p = 0; p < PLANES; p++)
+      backlog[p] = 0;
+    frame.source = source;
+    frame.length = length;
+    frame.generation = generation[source];
+    source_spray[source].spray(random_range(0, FLOWLETS - 1), OUR_CARD, length, cycle / 8, backlog, frame.plane,
+                               frame.seq, frame.restart);
+    link_queue[frame.plane].push_back(frame);
+  endtask
+
+  // frame numbered by its source and placed on a plane by the test
+  task automatic make_frame(int source, int length, int plane, output frame_t frame);
+    frame.source = source;
+    frame.length = length;
+    frame.plane = plane;
+    frame.generation = generation[source];
+    frame.done_cycle = 0;
+    source_spray[source].number(OUR_CARD, frame.seq, frame.restart);
+  endtask
+
+  task automatic directed_frame(int source, int length, int plane, output frame_t frame);
+    make_frame(source, length, plane, frame);
+    link_queue[plane].push_back(frame);
+  endtask
+
+  // counters cleared by a write, with the cleared drops kept
+  task automatic clear_counters();
+    logic [31:0] value;
+    cfg_read(ADDR_DROP_COUNT, value);
+    drop_offset += int'(value);
+    reorder.drop_count -= int'(value);
+    cfg_write(ADDR_DROP_COUNT, 0);
+    cfg_read(ADDR_SKIP_COUNT, value);
+    reorder.skip_count -= int'(value);
+    cfg_write(ADDR_SKIP_COUNT, 0);
+    cfg_read(ADDR_RESTART_COUNT, value);
+    reorder.restart_count -= int'(value);
+    cfg_write(ADDR_RESTART_COUNT, 0);
+  endtask
+
+  // sender reset, numbering and restart flags begin again
+  task automatic sender_reset(int source);
+    generation[source]++;
+    source_spray[source].reset();
+    source_spray[source].flowlet_gap = 0;
+  endtask
+
+  function automatic int links_pending();
+    int count;
+    count = 0;
+    for (int p = 0; p < PLANES; p++)
+      count += link_queue[p].size() + (link_busy[p] ? 1 : 0);
+    return count;
+  endfunction
+
+  task automatic wait_links_empty(int limit);
+    longint deadline;
+    deadline = cycle + limit;
+    while (links_pending() > 0) begin
+      if (cycle > deadline) begin
+        fail($sformatf("links still hold %0d frames", links_pending()));
+        return;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic wait_delivered(int limit);
+    longint deadline;
+    deadline = cycle + limit;
+    while (links_pending() > 0 || undelivered > expected_drops) begin
+      if (cycle > deadline) begin
+        fail($sformatf("%0d frames not delivered, %0d still on links", undelivered - expected_drops, links_pending()));
+        show_undelivered();
+        return;
+      end
+      @(posedge clk);
+    end
+    step(4);
+  endtask
+
+  task automatic show_undelivered();
+    longint key;
+    int shown;
+    shown = 0;
+    if (!copies.last(key))
+      return;
+    do begin
+      $display("  undelivered: src %0d seq %0d generation %0d, %0d copies, sent at cycle %0d", outstanding[key].source,
+               outstanding[key].seq, outstanding[key].generation, copies[key], outstanding[key].done_cycle);
+      shown++;
+    end while (shown < 8 && copies.prev(key));
+  endtask
+
+  task automatic wait_quiet(int cycles, int limit);
+    longint deadline;
+    longint start;
+    deadline = cycle + limit;
+    start = cycle;
+    while (links_pending() > 0 || cycle - last_delivery_cycle < cycles || cycle - start < cycles) begin
+      if (cycle > deadline) begin
+        fail("egress does not go quiet");
+        return;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic wait_descriptors(int limit);
+    longint deadline;
+    deadline = cycle + limit;
+    while (dsc_queue.size() > 0 || dsc_busy || issued.size() > 0) begin
+      if (cycle > deadline) begin
+        fail($sformatf("descriptors without results: %0d queued, %0d waiting for a result, tm_dsc_ready %b",
+                       dsc_queue.size() + dsc_busy, issued.size(), tm_dsc_ready));
+        return;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  // all frames accounted for, every page and credit back
+  task automatic check_accounts(int drops, int skips, int restarts);
+    logic [31:0] value;
+    cfg_read(ADDR_DROP_COUNT, value);
+    if (drops >= 0 && value != drops)
+      fail($sformatf("DROP_COUNT %0d, expected %0d", value, drops));
+    if (int'(value) + drop_offset != undelivered) begin
+      fail($sformatf("%0d frames dropped, but %0d sent and not delivered", int'(value) + drop_offset, undelivered));
+      show_undelivered();
+    end
+    cfg_read(ADDR_SKIP_COUNT, value);
+    $display("accounts: %0d sent, %0d delivered, %0d undelivered, SKIP_COUNT %0d", epoch_sent, epoch_delivered,
+             undelivered, value);
+    if (skips >= 0 && value != skips)
+      fail($sformatf("SKIP_COUNT %0d, expected %0d", value, skips));
+    cfg_read(ADDR_RESTART_COUNT, value);
+    if (restarts >= 0 && value != restarts)
+      fail($sformatf("RESTART_COUNT %0d, expected %0d", value, restarts));
+    check_pages();
+  endtask
+
+  task automatic check_pages();
+    logic [31:0] value;
+    for (int b = 0; b < PLANES; b++) begin
+      cfg_read(bank_address(b, BANK_FREE_PAGES), value);
+      if (value != PAGES)
+        fail($sformatf("bank %0d FREE_PAGES %0d at rest", b, value));
+      if (link_credits[b] != PAGES && !link_busy[b])
+        fail($sformatf("link %0d holds %0d credits at rest", b, link_credits[b]));
+    end
+  endtask
+
+  // the reference's release order and counters against what came out
+  task automatic check_reorder_reference();
+    logic [31:0] value;
+    for (int s = 0; s < SOURCES; s++) begin
+      if (reorder.released[s].size() != delivered_log[s].size()) begin
+        fail($sformatf("src %0d: %0d frames delivered, reference releases %0d", s, delivered_log[s].size(),
+                       reorder.released[s].size()));
+        continue;
+      end
+      for (int k = 0; k < delivered_log[s].size(); k++)
+        if (delivered_log[s][k] != reorder.released[s][k])
+          fail($sformatf("src %0d frame %0d: seq %0d, reference %0d", s, k, delivered_log[s][k], reorder.released[s][k]));
+    end
+    cfg_read(ADDR_DROP_COUNT, value);
+    if (value != reorder.drop_count)
+      fail($sformatf("DROP_COUNT %0d, reference %0d", value, reorder.drop_count));
+    cfg_read(ADDR_SKIP_COUNT, value);
+    if (value != reorder.skip_count)
+      fail($sformatf("SKIP_COUNT %0d, reference %0d", value, reorder.skip_count));
+    cfg_read(ADDR_RESTART_COUNT, value);
+    if (value != reorder.restart_count)
+      fail($sformatf("RESTART_COUNT %0d, reference %0d", value, reorder.restart_count));
+  endtask
+
+  // keep every link offered from the 64 source cards
+  task automatic feed_links(int depth, ref int next_source, input bit mixed);
+    frame_t frame;
+    int guard;
+    guard = 0;
+    while (guard < 64) begin
+      int shortest;
+      shortest = link_queue[0].size();
+      for (int p = 1; p < PLANES; p++)
+        if (link_queue[p].size() < shortest)
+          shortest = link_queue[p].size();
+      if (shortest >= depth)
+        break;
+      source_frame(next_source, mixed ? mix_length() : random_range(64, 2048), frame);
+      next_source = (next_source + 1) % SOURCES;
+      guard++;
+    end
+  endtask
+
+  // runs
+  task automatic run_workload();
+    longint window_end;
+    longint beats_before;
+    longint frames_before;
+    int next_source;
+    next_source = 0;
+    dsc_traffic = 1;
+    dsc_hash_span = 4096;
+    dsc_max_length = 1518;
+
+    eg_ready_percent = 100;
+    repeat (2000) begin
+      feed_links(3, next_source, 1);
+      step(1);
+    end
+    eg_ready_percent = 0;
+    repeat (4000) begin
+      feed_links(3, next_source, 1);
+      step(1);
+    end
+    eg_ready_percent = 100;
+    beats_before = eg_beats_accepted;
+    frames_before = eg_frames_accepted;
+    window_end = cycle + 8000;
+    while (cycle < window_end) begin
+      feed_links(3, next_source, 1);
+      step(1);
+    end
+    $display("FIGURE egress_beats_per_kcycle %0d", (eg_beats_accepted - beats_before) * 1000 / 8000);
+    $display("FIGURE egress_frames_per_kcycle %0d", (eg_frames_accepted - frames_before) * 1000 / 8000);
+
+    dsc_traffic = 0;
+    wait_descriptors(2000);
+    wait_delivered(20000);
+    check_accounts(0, 0, SOURCES);
+  endtask
+
+  task automatic run_latency();
+    int lengths [4];
+    frame_t frame;
+    lengths[0] = 64;
+    lengths[1] = 65;
+    lengths[2] = 1518;
+    lengths[3] = 9216;
+    eg_ready_percent = 100;
+    max_latency = 0;
+    for (int p = 0; p < PLANES; p++) begin
+      foreach (lengths[k]) begin
+        directed_frame(5, lengths[k], p, frame);
+        wait_delivered(3000);
+        $display("latency plane %0d length %0d: %0d cycles", p, lengths[k], last_latency);
+        step(20);
+      end
+    end
+    $display("FIGURE eg_latency_cycles %0d", max_latency);
+    check_accounts(0, 0, 1);
+  endtask
+
+  task automatic send_short_burst(int sources, int frames_each);
+    frame_t frame;
+    for (int k = 0; k < frames_each; k++)
+      for (int s = 0; s < sources; s++)
+        source_frame(s, 64, frame);
+  endtask
+
+  task automatic run_resets();
+    frame_t frame;
+    logic [31:0] value;
+    int id;
+    int lost_before;
+
+    // core reset in mid-traffic, sources past their restart span
+    dsc_traffic = 1;
+    dsc_hash_span = 64;
+    dsc_max_length = 2048;
+    eg_ready_percent = 100;
+    send_short_burst(8, 40);
+    wait_delivered(6000);
+    for (int k = 0; k < 20; k++)
+      for (int s = 0; s < 8; s++)
+        source_frame(s, (k % 3 == 0) ? 1518 : 64, frame);
+    step(150);
+    core_reset(12);
+    for (int p = 0; p < PLANES; p++)
+      stray_beat[p] = 1;
+    void'(queue_frame_descriptor(7, 3, 100));
+    id = queue_config(KIND_READ, ADDR_PLANE_ENABLE, 0);
+    wait_result(id, 2000, value);
+    if (value != 32'hF)
+      fail($sformatf("PLANE_ENABLE read after reset 0x%08h", value));
+    wait_ready(1000);
+    cfg_write(ADDR_REORDER_TIMEOUT, 100);
+    dsc_traffic = 0;
+    wait_descriptors(2000);
+    wait_quiet(1500, 20000);
+    check_accounts(-1, -1, -1);
+    expected_drops = undelivered;
+
+    // timebase reset alone in mid-traffic, with no loss allowed
+    dsc_traffic = 1;
+    for (int k = 0; k < WINDOW - 2; k++)
+      for (int s = 8; s < 16; s++)
+        source_frame(s, (k % 4 == 0) ? 576 : 64, frame);
+    step(100);
+    ts_reset_hold = 1;
+    step(60);
+    expect_register(ADDR_TIMEBASE_STATUS, 0, "TIMEBASE_STATUS in timebase reset");
+    step(100);
+    ts_reset_hold = 0;
+    for (int p = 0; p < PLANES; p++)
+      directed_frame(16 + p, 64, p, frame);
+    cfg_read(ADDR_FREE_PAGES_BANK0, value);
+    step(200);
+    expect_register(ADDR_TIMEBASE_STATUS, 1, "TIMEBASE_STATUS after timebase reset");
+    dsc_traffic = 0;
+    wait_descriptors(2000);
+    wait_delivered(20000);
+    check_accounts(-1, -1, -1);
+
+    // a core reset with pages held and a frame on the link, then jumbo frames on every link
+    eg_ready_percent = 0;
+    directed_frame(30, 9216, 0, frame);
+    directed_frame(30, 1518, 0, frame);
+    directed_frame(30, 1518, 0, frame);
+    directed_frame(30, 576, 0, frame);
+    wait_links_empty(3000);
+    step(30);
+    cfg_read(ADDR_FREE_PAGES_BANK0, value);
+    $display("bank 0 holds %0d pages before the core reset", PAGES - value);
+    if (PAGES - value < 90)
+      fail($sformatf("only %0d pages held before the core reset", PAGES - value));
+    directed_frame(31, 1518, 0, frame);
+    lost_before = link_abandoned;
+    while (!(link_busy[0] && link_beat[0] > 40))
+      step(1);
+    core_reset(10);
+    eg_ready_percent = 100;
+    wait_ready(1000);
+    if (link_abandoned == lost_before)
+      fail("the frame on link 0 was not abandoned in reset");
+    for (int p = 0; p < PLANES; p++)
+      directed_frame(40 + p, 9216, p, frame);
+    wait_delivered(8000);
+    check_accounts(0, 0, 4);
+  endtask
+
+  task automatic run_ecc();
+    frame_t frame;
+    eg_ready_percent = 100;
+    expect_register(ADDR_IRQ_STATUS, 0, "IRQ_STATUS");
+    for (int b = 0; b < PLANES; b++) begin
+      // single error, corrected
+      cfg_write(bank_address(b, BANK_ECC_INJECT), 1);
+      directed_frame(8 + b, 576, b, frame);
+      wait_delivered(3000);
+      expect_register(bank_address(b, BANK_ECC_CORRECTED), 1, "ECC_CORRECTED");
+      expect_register(bank_address(b, BANK_ECC_UNCORRECTABLE), 0, "ECC_UNCORRECTABLE");
+      expect_register(bank_address(b, BANK_ECC_INJECT), 0, "ECC_INJECT after use");
+
+      // double error, flagged on the first beat
+      cfg_write(bank_address(b, BANK_ECC_INJECT), (b == 3) ? 3 : 2);
+      directed_frame(8 + b, 576, b, frame);
+      expected_err.push_back(frame_key(frame.source, frame.seq, 0));
+      wait_delivered(3000);
+      expect_register(bank_address(b, BANK_ECC_CORRECTED), 1, "ECC_CORRECTED");
+      expect_register(bank_address(b, BANK_ECC_UNCORRECTABLE), 1, "ECC_UNCORRECTABLE");
+      if (expected_err.size() > 0)
+        fail($sformatf("bank %0d: no error flag on the double error", b));
+      expected_err.delete();
+
+      // the counters clear on a write
+      cfg_write(bank_address(b, BANK_ECC_CORRECTED), 0);
+      cfg_write(bank_address(b, BANK_ECC_UNCORRECTABLE), 32'h1234);
+      expect_register(bank_address(b, BANK_ECC_CORRECTED), 0, "ECC_CORRECTED after clear");
+      expect_register(bank_address(b, BANK_ECC_UNCORRECTABLE), 0, "ECC_UNCORRECTABLE after clear");
+    end
+
+    // interrupt
+    step(4);
+    if (irq_sample)
+      fail("tm_irq with IRQ_MASK clear");
+    expect_register(ADDR_IRQ_STATUS, 32'h1C, "IRQ_STATUS after ECC events");
+    cfg_write(ADDR_IRQ_MASK, 32'h10);
+    step(4);
+    if (!irq_sample)
+      fail("no tm_irq for an uncorrectable error with its mask bit set");
+    cfg_write(ADDR_IRQ_STATUS, 32'h10);
+    step(4);
+    if (irq_sample)
+      fail("tm_irq after its status bit was cleared");
+    cfg_write(ADDR_IRQ_MASK, 32'h08);
+    step(4);
+    if (!irq_sample)
+      fail("no tm_irq for a corrected error with its mask bit set");
+    cfg_write(ADDR_IRQ_STATUS, 32'h1F);
+    step(4);
+    if (irq_sample)
+      fail("tm_irq after IRQ_STATUS was cleared");
+    expect_register(ADDR_IRQ_STATUS, 0, "IRQ_STATUS after clear");
+    check_accounts(0, 0, 4);
+  endtask
+
+  task automatic run_config();
+    frame_t frame;
+    logic [31:0] value;
+    int unmapped [8];
+    int id;
+    longint bytes_before [PLANES];
+    longint total;
+
+    // reset values
+    expect_register(ADDR_PLANE_ENABLE, 32'hF, "PLANE_ENABLE");
+    expect_register(ADDR_FLOWLET_GAP, 64, "FLOWLET_GAP");
+    expect_register(ADDR_BACKLOG_SHIFT, 6, "BACKLOG_SHIFT");
+    expect_register(ADDR_IRQ_STATUS, 0, "IRQ_STATUS");
+    expect_register(ADDR_IRQ_MASK, 0, "IRQ_MASK");
+    expect_register(ADDR_TIMEBASE_STATUS, 1, "TIMEBASE_STATUS");
+    for (int b = 0; b < PLANES; b++) begin
+      expect_register(bank_address(b, BANK_ECC_INJECT), 0, "ECC_INJECT");
+      expect_register(bank_address(b, BANK_ECC_CORRECTED), 0, "ECC_CORRECTED");
+      expect_register(bank_address(b, BANK_ECC_UNCORRECTABLE), 0, "ECC_UNCORRECTABLE");
+      expect_register(bank_address(b, BANK_FREE_PAGES), PAGES, "FREE_PAGES");
+    end
+    expect_register(ADDR_REORDER_TIMEOUT, 1024, "REORDER_TIMEOUT");
+    expect_register(ADDR_DROP_COUNT, 0, "DROP_COUNT");
+    expect_register(ADDR_SKIP_COUNT, 0, "SKIP_COUNT");
+    expect_register(ADDR_RESTART_COUNT, 0, "RESTART_COUNT");
+
+    // everything below runs with traffic on both sides
+    dsc_traffic = 1;
+    dsc_hash_span = 256;
+    dsc_max_length = 9216;
+    eg_ready_percent = 80;
+    send_short_burst(16, 6);
+
+    // unmapped addresses and the reserved kind
+    unmapped[0] = 'h06;
+    unmapped[1] = 'h3F;
+    unmapped[2] = 'h44;
+    unmapped[3] = 'h5F;
+    unmapped[4] = 'h7C;
+    unmapped[5] = 'h84;
+    unmapped[6] = 'hC0;
+    unmapped[7] = 'hFF;
+    foreach (unmapped[k]) begin
+      cfg_write(unmapped[k], 32'hFFFF_FFFF);
+      expect_register(unmapped[k], 0, "unmapped address");
+    end
+    id = queue_config(KIND_RESERVED, ADDR_PLANE_ENABLE, 32'h5);
+    wait_result(id, 2000, value);
+
+    // read and write registers, with reserved bits
+    cfg_write(ADDR_FLOWLET_GAP, 32'hFFFF_FFFF);
+    expect_register(ADDR_FLOWLET_GAP, 32'h1FFF, "FLOWLET_GAP");
+    cfg_write(ADDR_BACKLOG_SHIFT, 32'hFFFF_FFF3);
+    expect_register(ADDR_BACKLOG_SHIFT, 3, "BACKLOG_SHIFT");
+    cfg_write(ADDR_IRQ_MASK, 32'hFFFF_FFE5);
+    expect_register(ADDR_IRQ_MASK, 5, "IRQ_MASK");
+    cfg_write(ADDR_IRQ_MASK, 0);
+    cfg_write(ADDR_REORDER_TIMEOUT, 32'hFFFF_2000);
+    expect_register(ADDR_REORDER_TIMEOUT, 32'h2000, "REORDER_TIMEOUT");
+    cfg_write(ADDR_PLANE_ENABLE, 32'hFFFF_FFF5);
+    expect_register(ADDR_PLANE_ENABLE, 5, "PLANE_ENABLE");
+    cfg_write(ADDR_PLANE_ENABLE, 32'hF);
+    cfg_write(ADDR_TIMEBASE_STATUS, 0);
+    expect_register(ADDR_TIMEBASE_STATUS, 1, "TIMEBASE_STATUS after a write");
+    cfg_write(bank_address(2, BANK_FREE_PAGES), 0);
+    wait_delivered(6000);
+    expect_register(bank_address(2, BANK_FREE_PAGES), PAGES, "FREE_PAGES after a write");
+
+    // a timeout of zero reads back as written, with no frame in flight
+    cfg_write(ADDR_REORDER_TIMEOUT, 32'hABCD_0000);
+    expect_register(ADDR_REORDER_TIMEOUT, 0, "REORDER_TIMEOUT");
+    cfg_write(ADDR_REORDER_TIMEOUT, 1024);
+    cfg_write(bank_address(1, BANK_ECC_INJECT), 32'hFFFF_FFFC);
+    expect_register(bank_address(1, BANK_ECC_INJECT), 0, "ECC_INJECT");
+
+    // a late duplicate sets the drop status
+    directed_frame(3, 64, 0, frame);
+    wait_delivered(3000);
+    link_queue[1].push_back(frame);
+    expected_drops++;
+    wait_delivered(1000);
+    step(60);
+    expect_register(ADDR_DROP_COUNT, 1, "DROP_COUNT after a late frame");
+    expect_register(ADDR_RESTART_COUNT, 16, "RESTART_COUNT");
+    expect_register(ADDR_IRQ_STATUS, 32'h5, "IRQ_STATUS");
+    cfg_write(ADDR_IRQ_STATUS, 32'h0);
+    expect_register(ADDR_IRQ_STATUS, 32'h5, "IRQ_STATUS after writing zero");
+    cfg_write(ADDR_IRQ_STATUS, 32'h4);
+    expect_register(ADDR_IRQ_STATUS, 32'h1, "IRQ_STATUS after clearing bit 2");
+    cfg_write(ADDR_IRQ_STATUS, 32'hFFFF_FFFF);
+    expect_register(ADDR_IRQ_STATUS, 0, "IRQ_STATUS after clearing all");
+    cfg_write(ADDR_DROP_COUNT, 32'h55);
+    expect_register(ADDR_DROP_COUNT, 0, "DROP_COUNT after clear");
+    cfg_write(ADDR_RESTART_COUNT, 0);
+    expect_register(ADDR_RESTART_COUNT, 0, "RESTART_COUNT after clear");
+    cfg_write(ADDR_SKIP_COUNT, 0);
+    expect_register(ADDR_SKIP_COUNT, 0, "SKIP_COUNT after clear");
+    drop_offset = 1;
+
+    // plane disable under a continuous flowlet
+    cfg_write(ADDR_FLOWLET_GAP, 4000);
+    dsc_traffic = 0;
+    for (int k = 0; k < 20; k++)
+      void'(queue_frame_descriptor(16'h0123, 1, 256));
+    wait_descriptors(1000);
+    watch_plane = dut_spray.entry_plane[16'h0123 % FLOWLETS];
+    dsc_traffic = 1;
+    for (int k = 0; k < 20; k++) begin
+      void'(queue_frame_descriptor(16'h0123, 1, 256));
+      step(10);
+    end
+    id = queue_config(KIND_WRITE, ADDR_PLANE_ENABLE, 32'hF & ~(32'h1 << watch_plane));
+    wait_result(id, 2000, value);
+    watch_hash = 16'h0123;
+    for (int k = 0; k < 40; k++) begin
+      void'(queue_frame_descriptor(16'h0123, 1, 256));
+      step(10);
+    end
+    wait_descriptors(1000);
+    if (dut_spray.entry_plane[16'h0123 % FLOWLETS] == watch_plane)
+      fail("the flowlet did not leave its disabled plane");
+    watch_hash = -1;
+
+    // re-enable with byte shares bounded
+    cfg_write(ADDR_FLOWLET_GAP, 0);
+    step(300);
+    cfg_write(ADDR_PLANE_ENABLE, 32'hF);
+    for (int p = 0; p < PLANES; p++)
+      bytes_before[p] = dsc_plane_bytes[p];
+    step(1200);
+    dsc_traffic = 0;
+    wait_descriptors(1000);
+    total = 0;
+    for (int p = 0; p < PLANES; p++)
+      total += dsc_plane_bytes[p] - bytes_before[p];
+    for (int p = 0; p < PLANES; p++) begin
+      longint share;
+      share = dsc_plane_bytes[p] - bytes_before[p];
+      $display("plane %0d share after re-enable: %0d of %0d bytes", p, share, total);
+      if (share < total / 4 - 2 * MAX_FRAME || share > total / 4 + 2 * MAX_FRAME)
+        fail($sformatf("plane %0d byte share %0d of %0d out of bounds", p, share, total));
+    end
+
+    // backlog steering
+    dsc_max_length = 1518;
+    backlog_value[2] = 400;
+    step(8);
+    for (int p = 0; p < PLANES; p++)
+      bytes_before[p] = dsc_plane_bytes[p];
+    dsc_traffic = 1;
+    step(300);
+    dsc_traffic = 0;
+    wait_descriptors(1000);
+    if (dsc_plane_bytes[2] - bytes_before[2] >= dsc_plane_bytes[0] - bytes_before[0])
+      fail("the plane with the largest backlog was not avoided");
+    backlog_value[2] = 0;
+
+    wait_delivered(8000);
+    check_accounts(0, 0, 0);
+  endtask
+
+  task automatic run_bandwidth();
+    frame_t frame;
+    longint frames_before;
+    longint deadline;
+    int slowest;
+    eg_ready_percent = 100;
+
+    // jumbo frames from bank 0 while link 0 streams
+    for (int k = 0; k < 6; k++)
+      directed_frame(12, 9216, 0, frame);
+    slowest = 0;
+    for (int k = 0; k < 6; k++) begin
+      frames_before = eg_frames_accepted;
+      deadline = cycle + 3000;
+      while (eg_frames_accepted == frames_before && cycle < deadline)
+        step(1);
+      if (last_span > slowest)
+        slowest = last_span;
+    end
+    wait_delivered(3000);
+    $display("one bank with its link streaming: %0d beats per kcycle in the slowest frame",
+             egress_beats(9216) * 1000 / slowest);
+
+    // at most one idle egress cycle in four, with a few cycles of pipeline
+    if (slowest > egress_beats(9216) * 4 / 3 + 8)
+      fail($sformatf("a jumbo frame from one bank took %0d cycles for %0d beats", slowest, egress_beats(9216)));
+
+    // one jumbo frame with its link idle, beats back to back
+    step(50);
+    directed_frame(13, 9216, 1, frame);
+    wait_delivered(3000);
+    if (last_span != egress_beats(9216))
+      fail($sformatf("one jumbo frame took %0d cycles for %0d beats", last_span, egress_beats(9216)));
+
+    // 65- and 1,518-byte frames at full link rate while the same bank is read
+    for (int k = 0; k < 24; k++)
+      directed_frame(14, (k % 2 == 0) ? 65 : 1518, 2, frame);
+    wait_delivered(6000);
+
+    // one source sending in order at one frame per cycle over the four links
+    for (int k = 0; k < 48; k++)
+      source_frame(15, 64, frame);
+    wait_delivered(3000);
+    check_accounts(0, 0, 4);
+  endtask
+
+  task automatic deadlock_case(int source_a, int source_b, int timeout_ticks);
+    frame_t frame;
+    frame_t a0;
+    frame_t a1;
+    frame_t b0;
+    frame_t b1;
+    longint stall;
+    longint deadline;
+    longint frames_before;
+
+    // both sources in step first
+    directed_frame(source_a, 64, 2, frame);
+    directed_frame(source_b, 64, 3, frame);
+    wait_delivered(2000);
+    frames_before = eg_frames_accepted;
+
+    // A1 then B0 on plane 0, B1 then A0 on plane 1, 72 pages each
+    make_frame(source_a, 9216, 1, a0);
+    make_frame(source_a, 9216, 0, a1);
+    make_frame(source_b, 9216, 0, b0);
+    make_frame(source_b, 9216, 1, b1);
+    link_queue[0].push_back(a1);
+    link_queue[0].push_back(b0);
+    link_queue[1].push_back(b1);
+    link_queue[1].push_back(a0);
+    expected_drops += 2;
+    step(2);
+    while (link_busy[0] || link_busy[1])
+      step(1);
+    stall = cycle;
+    if (link_queue[0].size() != 1 || link_queue[1].size() != 1)
+      fail("the second frames entered their banks");
+    deadline = stall + timeout_ticks * 17 / 2 + 400;
+    while (eg_frames_accepted == frames_before && cycle < deadline)
+      step(1);
+    if (eg_frames_accepted == frames_before)
+      fail($sformatf("no egress within one timeout of the stall at cycle %0d", stall));
+    else
+      $display("egress resumed %0d cycles after the stall", cycle - stall);
+  endtask
+
+  task automatic run_deadlock();
+    frame_t frame;
+    eg_ready_percent = 100;
+    reorder_exact = 1;
+    cfg_write(ADDR_REORDER_TIMEOUT, 50);
+    deadlock_case(20, 21, 50);
+    wait_delivered(8000);
+    ts_reset_hold = 1;
+    step(40);
+    deadlock_case(22, 23, 50);
+    wait_delivered(8000);
+    ts_reset_hold = 0;
+    step(50);
+    check_reorder_reference();
+    check_accounts(4, 4, 4);
+  endtask
+
+  task automatic run_backpressure();
+    int next_source;
+    int held_limit;
+    int sent;
+    int delivered_one;
+    int first_seq;
+    int kept;
+    int kept_below_limit;
+    logic [31:0] value;
+    frame_t frame;
+    next_source = 0;
+    kept_below_limit = 0;
+    cfg_write(ADDR_REORDER_TIMEOUT, 100);
+
+    // reordered traffic held for 4,000 cycles
+    eg_ready_percent = 100;
+    repeat (800) begin
+      feed_links(2, next_source, 1);
+      step(1);
+    end
+    eg_ready_percent = 0;
+    repeat (4000) begin
+      feed_links(2, next_source, 1);
+      step(1);
+    end
+    eg_ready_percent = 100;
+    wait_delivered(20000);
+    check_accounts(0, 0, SOURCES);
+
+    // one source while the egress is held
+    held_limit = ORDER_CREDITS + WINDOW;
+    eg_ready_percent = 0;
+    sent = held_limit + 16;
+    first_seq = source_spray[50].seq_counter[OUR_CARD];
+    delivered_one = delivered_log[50].size();
+    for (int k = 0; k < sent; k++)
+      source_frame(50, 64, frame);
+    wait_links_empty(3000);
+    step(2000);
+    eg_ready_percent = 100;
+    wait_quiet(1200, 16000);
+    cfg_read(ADDR_DROP_COUNT, value);
+    kept = 0;
+    for (int k = delivered_one; k < delivered_log[50].size(); k++) begin
+      kept++;
+      if (seq_distance(delivered_log[50][k], first_seq) < held_limit)
+        kept_below_limit++;
+    end
+    $display("one source, egress held: %0d of %0d frames kept, %0d overruns", kept, sent, value);
+    if (kept_below_limit != held_limit)
+      fail($sformatf("only %0d of the first %0d frames kept while the egress was held", kept_below_limit, held_limit));
+    if (kept + int'(value) != sent)
+      fail($sformatf("%0d delivered and %0d dropped of %0d", kept, value, sent));
+  endtask
+
+  // a source past its first pass, numbered from first, delivered in order up to last
+  task automatic synchronize_source(int source, int first, int last);
+    frame_t frame;
+    source_spray[source].seq_counter[OUR_CARD] = first;
+    source_spray[source].first_pass[OUR_CARD] = 0;
+    directed_frame(source, 64, 0, frame);
+    wait_delivered(1000);
+    while (source_spray[source].seq_counter[OUR_CARD] != last)
+      source_frame(source, 64, frame);
+    wait_delivered(3000);
+  endtask
+
+  task automatic run_restart();
+    frame_t frame;
+    frame_t first;
+    frame_t second;
+    eg_ready_percent = 100;
+    reorder_exact = 1;
+    cfg_write(ADDR_REORDER_TIMEOUT, 40);
+
+    // A1 then A0 with restart then A2, released in order
+    make_frame(1, 64, 0, first);
+    make_frame(1, 64, 1, second);
+    link_queue[1].push_back(second);
+    wait_links_empty(500);
+    step(3);
+    link_queue[0].push_back(first);
+    wait_links_empty(500);
+    step(3);
+    directed_frame(1, 64, 2, frame);
+    wait_delivered(2000);
+
+    // sender reset at 7,000 with its restart frame overtaken
+    synchronize_source(2, 6960, 7000);
+    sender_reset(2);
+    directed_frame(2, 1518, 0, frame);
+    directed_frame(2, 64, 1, frame);
+    directed_frame(2, 64, 2, frame);
+    directed_frame(2, 64, 3, frame);
+    wait_delivered(3000);
+
+    // sender reset at 5, after a wrap, with its restart frame lost
+    synchronize_source(3, SEQ_SPAN - 30, 5);
+    sender_reset(3);
+    make_frame(3, 64, 0, frame);
+    directed_frame(3, 64, 1, frame);
+    directed_frame(3, 64, 2, frame);
+    wait_delivered(40 * 17 / 2 + 1000);
+    check_reorder_reference();
+    check_accounts(0, 1, 3);
+  endtask
+
+  task automatic run_window();
+    frame_t frame;
+    frame_t copy;
+    longint released;
+    longint deadline;
+    int source;
+    int timeout_ticks;
+    int newest;
+    bit resumed;
+    eg_ready_percent = 100;
+    timeout_ticks = 60;
+    cfg_write(ADDR_REORDER_TIMEOUT, timeout_ticks);
+
+    // five missing numbers skipped by one timeout
+    reorder_exact = 1;
+    source = 4;
+    directed_frame(source, 64, 0, frame);
+    wait_delivered(1000);
+    for (int k = 0; k < 5; k++)
+      make_frame(source, 64, 0, frame);
+    directed_frame(source, 64, 1, frame);
+    wait_links_empty(500);
+    released = cycle;
+    wait_delivered(timeout_ticks * 17 / 2 + 400);
+    $display("five missing numbers skipped after %0d cycles", cycle - released);
+    check_reorder_reference();
+    check_accounts(0, 5, 1);
+    clear_counters();
+
+    // a duplicate into a held slot is dropped and its pages come back
+    source = 6;
+    directed_frame(source, 64, 0, frame);
+    wait_delivered(1000);
+    directed_frame(source, 1518, 0, frame);
+    directed_frame(source, 64, 1, copy);
+    step(20);
+    link_queue[2].push_back(copy);
+    expected_drops++;
+    wait_delivered(3000);
+    check_reorder_reference();
+    check_accounts(1, 0, 1);
+    clear_counters();
+    reorder_exact = 0;
+
+    // a jumbo frame, then 40 short frames of its source on the other planes
+    source = 7;
+    directed_frame(source, 64, 0, frame);
+    wait_delivered(1000);
+    directed_frame(source, 9216, 0, frame);
+    for (int k = 0; k < 40; k++)
+      directed_frame(source, 64, 1 + k % 3, frame);
+    newest = frame.seq;
+    wait_links_empty(3000);
+    step(100);
+
+    // later frames of that source must get through within one timeout
+    released = cycle;
+    deadline = cycle + timeout_ticks * 17 / 2 + 600;
+    resumed = 0;
+    while (cycle < deadline && !resumed) begin
+      directed_frame(source, 64, random_range(0, PLANES - 1), frame);
+      step(40);
+      resumed = order_known[source] && seq_distance(last_seq[source], newest) < SEQ_HALF
+                && last_seq[source] != newest;
+    end
+    if (!resumed)
+      fail($sformatf("src %0d: nothing after seq %0d delivered within one timeout", source, newest));
+    else
+      $display("delivery resumed %0d cycles after the later frames began", cycle - released);
+    wait_quiet(1000, 8000);
+    check_accounts(-1, -1, -1);
+  endtask
+
+  task automatic run_random();
+    int seed;
+    int frames;
+    frame_t frame;
+    logic [31:0] value;
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 32'h1234_5678 ^ (seed * 32'h9E37_79B9);
+    if (random_state == 0)
+      random_state = 1;
+    $display("seed %0d", seed);
+
+    dsc_traffic = 1;
+    dsc_hash_span = random_range(16, 1024);
+    dsc_max_length = 9216;
+    cfg_write(ADDR_FLOWLET_GAP, random_range(0, 40));
+    cfg_write(ADDR_BACKLOG_SHIFT, random_range(0, 8));
+    for (int p = 0; p < PLANES; p++)
+      link_idle_percent[p] = random_range(0, 30);
+    frames = 0;
+    for (int phase = 0; phase < 16; phase++) begin
+      eg_ready_percent = random_range(30, 100);
+      if (random_range(0, 3) == 0)
+        backlog_value[random_range(0, PLANES - 1)] = random_range(0, 4095);
+      if (random_range(0, 3) == 0)
+        void'(queue_config(KIND_WRITE, ADDR_PLANE_ENABLE, random_range(1, 15)));
+      if (random_range(0, 3) == 0)
+        void'(queue_config(KIND_WRITE, ADDR_FLOWLET_GAP, random_range(0, 200)));
+      for (int k = 0; k < 24; k++) begin
+        int length;
+        length = random_range(0, 9) == 0 ? random_range(1519, 9216) : random_range(64, 1518);
+        source_frame(random_range(0, SOURCES - 1), length, frame);
+        frames++;
+      end
+      repeat (200) begin
+        if (random_range(0, 99) == 0)
+          cfg_read(random_range(0, 255), value);
+        step(1);
+      end
+    end
+    eg_ready_percent = 100;
+    dsc_traffic = 0;
+    wait_descriptors(4000);
+    wait_delivered(30000);
+    $display("%0d frames, %0d spray choices left open by the reference", frames, uncertain_choices);
+    check_accounts(0, 0, -1);
+  endtask
+
+  // four-state check of the control outputs after reset
+  task automatic run_xcheck();
+    step(300);
+    wait_descriptors(1000);
+  endtask
+
+  task automatic check_known_outputs();
+    if ($isunknown({tm_dsc_ready, tm_spr_valid, tm_eg_valid, tm_irq}))
+      fail("unknown control output after reset");
+    if (tm_eg_valid === 1'b1 && $isunknown({tm_eg_first, tm_eg_last, tm_eg_err}))
+      fail("unknown egress flags");
+    if (tm_spr_valid === 1'b1 && $isunknown({tm_spr_kind, tm_spr_plane, tm_spr_restart}))
+      fail("unknown spray result fields");
+    for (int p = 0; p < PLANES; p++)
+      if ($isunknown({link_ready[p], link_credit[p]}))
+        fail($sformatf("unknown pl%0d_ready or pl%0d_credit", p, p));
+  endtask
+
+  // bench start
+  initial begin
+    cycle = 0;
+    errors = 0;
+    random_state = 32'h2545_F491;
+    watchdog_limit = 60000;
+    core_reset_hold = 1;
+    ts_reset_hold = 1;
+    rst_n = 1'b0;
+    ts_rst_n = 1'b0;
+    quiet_check = 0;
+    quiet_from = 0;
+    outputs_valid = 0;
+    judge_outputs = 0;
+    xcheck_on = 0;
+    dsc_ready_seen = 0;
+    for (int p = 0; p < PLANES; p++)
+      credit_pulses[p] = 0;
+    undelivered = 0;
+    expected_drops = 0;
+    drop_offset = 0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    tm_dsc_valid = 1'b0;
+    tm_eg_ready = 1'b0;
+    eg_ready_percent = 100;
+    eg_stalled = 0;
+    eg_in_frame = 0;
+    eg_beats_accepted = 0;
+    eg_frames_accepted = 0;
+    max_latency = 0;
+    last_latency = 0;
+    last_span = 0;
+    last_delivery_cycle = 0;
+    dsc_busy = 0;
+    dsc_traffic = 0;
+    dsc_hash_span = 64;
+    dsc_max_length = 1518;
+    next_id = 0;
+    watch_hash = -1;
+    watch_plane = -1;
+    uncertain_choices = 0;
+    backlog_change_cycle = 0;
+    ts_edges = 0;
+    ts_edges_seen = 0;
+    silent_cycles = 0;
+    fallback_phase = 0;
+    now_ticks = 0;
+    time_unknown_until = 0;
+    link_abandoned = 0;
+    epoch_sent = 0;
+    epoch_delivered = 0;
+    reorder_exact = 0;
+    for (int p = 0; p < PLANES; p++) begin
+      tm_backlog[p] = '0;
+      link_valid[p] = 1'b0;
+      link_first[p] = 1'b0;
+      link_last[p] = 1'b0;
+      link_data[p] = '0;
+      link_src[p] = '0;
+      link_seq[p] = '0;
+      link_len[p] = '0;
+      link_restart[p] = 1'b0;
+    end
+    registers = new();
+    dut_spray = new();
+    reorder = new();
+    for (int s = 0; s < SOURCES; s++)
+      source_spray[s] = new();
+    reset_bench_state();
+
+    test_name = "workload";
+    void'($value$plusargs("test=%s", test_name));
+    $display("test %s, clock period %0.3f ns", test_name, period_ns);
+
+    step(10);
+    ts_reset_hold = 0;
+    step(4);
+    if (test_name == "xcheck") begin
+      xcheck_on = 1;
+      void'(queue_frame_descriptor(1, 2, 64));
+    end
+    core_reset(8);
+    wait_ready(1000);
+
+    case (test_name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "resets": run_resets();
+      "ecc": run_ecc();
+      "config": run_config();
+      "bandwidth": run_bandwidth();
+      "deadlock": run_deadlock();
+      "backpressure": run_backpressure();
+      "restart": run_restart();
+      "window": run_window();
+      "random": run_random();
+      "xcheck": run_xcheck();
+      default: fail($sformatf("no run named %s", test_name));
+    endcase
+    step(10);
+    finish_run();
+  end
+
+endmodule
