@@ -12,8 +12,9 @@ MODEL_FAULTS := \
   fsa_reorder_pipeline:SKIP_HOLD \
   fsa_reorder_pipeline:RESTART_MASK \
   fsa_reorder_pipeline:COLLISION_BYPASS \
+  fsa_reorder_pipeline:SKIP_SPAN \
   fsa_messages:SYNC_RESTARTS \
-  fsa_messages:LONG_RESTART
+  fsa_messages:LATE_FLAGS_LOST
 
 .PHONY: model model-fault
 

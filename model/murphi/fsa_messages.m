@@ -11,9 +11,9 @@ const
   OUTSTANDING: 3;
   OTHER_FRAMES: 2;
 
-  -- rule fixes, each cleared by one fault target
+  -- cleared one at a time by model-fault
   SYNC_RESTARTS: true;
-  LONG_RESTART: true;
+  LATE_FLAGS_LOST: true;
 
 type
   source_t: 0..SOURCES-1;
@@ -24,6 +24,7 @@ type
   entry_t: 0..QUEUE_DEPTH-1;
   pages_t: 1..2;
   credit_t: 0..BANK_PAGES;
+  span_t: 0..RESTART_SPAN-1;
 
   -- other frames stand for every other source, epoch and overtaken are ghost fields
   frame_t: record
@@ -56,11 +57,15 @@ type
   window_t: record
     unsync: boolean;
     restarting: boolean;
-    restart_base: seq_t;
+    passed: span_t;
     expected: seq_t;
     overrun_seen: boolean;
     newest_overrun: seq_t;
     slot: array [slot_t] of slot_entry_t;
+
+    -- ghost: the sender pass of the last restart or synchronization, and its span ended
+    pass_epoch: boolean;
+    span_ended: boolean;
   end;
 
 var
@@ -140,9 +145,22 @@ begin
   return n;
 end;
 
+-- a flagged frame of a pass whose restart span has ended would be taken as a new
+-- restart, a limit of the one-bit flag, so it is lost in its plane instead
+function late_flag(p: plane_t): boolean;
+var f: frame_t;
+begin
+  if fabric[p].count = 0 | fabric[p].entry[0].other then
+    return false;
+  end;
+  f := fabric[p].entry[0];
+  return LATE_FLAGS_LOST & f.restart & !window[f.src].restarting & window[f.src].span_ended
+         & f.epoch = window[f.src].pass_epoch;
+end;
+
 function can_enter(p: plane_t): boolean;
 begin
-  return fabric[p].count > 0 & credits[p] >= fabric[p].entry[0].pages;
+  return fabric[p].count > 0 & credits[p] >= fabric[p].entry[0].pages & !late_flag(p);
 end;
 
 function in_fabric(s: source_t; n: seq_t; e: boolean): boolean;
@@ -150,14 +168,6 @@ begin
   return exists p: plane_t do exists i: entry_t do
     i < fabric[p].count & !fabric[p].entry[i].other & fabric[p].entry[i].src = s
       & fabric[p].entry[i].seq = n & fabric[p].entry[i].epoch = e
-  end end;
-end;
-
-function flagged_in_fabric(s: source_t): boolean;
-begin
-  return LONG_RESTART & exists p: plane_t do exists i: entry_t do
-    i < fabric[p].count & !fabric[p].entry[i].other & fabric[p].entry[i].src = s
-      & fabric[p].entry[i].restart
   end end;
 end;
 
@@ -192,19 +202,29 @@ begin
   undefine window[s].newest_overrun;
 end;
 
--- restarting must outlast every flagged frame of its pass, which 3 bits cannot
--- show, so it also holds while such a frame is still in a plane
+-- every number released or skipped counts toward the restart span
 procedure advance(s: source_t; target: seq_t);
+var n: 0..SEQS+RESTART_SPAN;
 begin
-  if window[s].restarting & !flagged_in_fabric(s) then
-    if distance(window[s].restart_base, target) >= RESTART_SPAN
-       | distance(window[s].restart_base, target)
-         < distance(window[s].restart_base, window[s].expected) then
+  if window[s].restarting then
+    n := window[s].passed + distance(window[s].expected, target);
+    if n >= RESTART_SPAN then
       window[s].restarting := false;
-      undefine window[s].restart_base;
+      undefine window[s].passed;
+      window[s].span_ended := true;
+    else
+      window[s].passed := n;
     end;
   end;
   window[s].expected := target;
+end;
+
+procedure start_span(s: source_t; e: boolean);
+begin
+  window[s].restarting := true;
+  window[s].passed := 0;
+  window[s].pass_epoch := e;
+  window[s].span_ended := false;
 end;
 
 procedure store(f: frame_t; p: plane_t);
@@ -233,8 +253,7 @@ begin
       end;
     end;
     window[s].expected := 0;
-    window[s].restarting := true;
-    window[s].restart_base := 0;
+    start_span(s, f.epoch);
     window[s].unsync := false;
     clear_overrun(s);
   end;
@@ -243,8 +262,7 @@ begin
     window[s].expected := f.seq;
     window[s].unsync := false;
     if SYNC_RESTARTS then
-      window[s].restarting := true;
-      window[s].restart_base := f.seq;
+      start_span(s, f.epoch);
     end;
     store(f, p);
   else
@@ -272,8 +290,10 @@ begin
     sender[s].epoch := false;
     window[s].unsync := true;
     window[s].restarting := false;
-    undefine window[s].restart_base;
+    undefine window[s].passed;
     undefine window[s].expected;
+    undefine window[s].pass_epoch;
+    window[s].span_ended := false;
     clear_overrun(s);
     for k: slot_t do
       clear_slot(s, k);
@@ -352,6 +372,7 @@ ruleset s: source_t do
     sender[s].next := 0;
     sender[s].first_pass := true;
     sender[s].epoch := !sender[s].epoch;
+    window[s].span_ended := false;
   end;
 end;
 
@@ -417,7 +438,7 @@ ruleset s: source_t do
     & !window[s].slot[window[s].expected % WINDOW].valid
     & (window[s].overrun_seen
        | exists k: slot_t do window[s].slot[k].valid end)
-    & !(exists p: plane_t do can_enter(p) end)
+    & !(exists p: plane_t do can_enter(p) | late_flag(p) end)
   ==>
   var target: seq_t; best: seq_t; held: boolean; n: seq_t; full: boolean;
   begin
@@ -435,7 +456,7 @@ ruleset s: source_t do
     if held then
       target := (window[s].expected + best) % SEQS;
     else
-      target := (window[s].newest_overrun + SEQS - (WINDOW - 1)) % SEQS;
+      target := (window[s].newest_overrun + 1) % SEQS;
     end;
 
     -- a skipped number is lost, or waits behind a full bank
@@ -463,8 +484,10 @@ begin
   for s: source_t do
     window[s].unsync := true;
     window[s].restarting := false;
-    undefine window[s].restart_base;
+    undefine window[s].passed;
     undefine window[s].expected;
+    undefine window[s].pass_epoch;
+    window[s].span_ended := false;
     clear_overrun(s);
     for k: slot_t do
       clear_slot(s, k);
@@ -482,6 +505,15 @@ begin
         fabric[p].entry[i].overtaken := false;
       end;
     end;
+  end;
+end;
+
+ruleset p: plane_t do
+  rule "late flag lost"
+    !receiver_reset & late_flag(p)
+  ==>
+  begin
+    pop_plane(p);
   end;
 end;
 

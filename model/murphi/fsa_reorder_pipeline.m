@@ -4,20 +4,23 @@ const
   HALF: 4;
   RESTART_SPAN: 4;
 
-  -- protections of the pipeline, each cleared by one fault target
+  -- protections and the skip count, cleared one at a time by model-fault
   READ_BYPASS: true;
   SKIP_HOLD: true;
   RESTART_MASK: true;
   COLLISION_BYPASS: true;
+  SKIP_SPAN: true;
 
 type
   seq_t: 0..SEQS-1;
   slot_t: 0..WINDOW-1;
+  span_t: 0..RESTART_SPAN-1;
   case_t: enum { STORE, DUPLICATE, OVERRUN, LATE };
 
   state_t: record
     unsync: boolean;
     restarting: boolean;
+    passed: span_t;
     expected: seq_t;
     valid: array [slot_t] of boolean;
     overrun_seen: boolean;
@@ -72,12 +75,26 @@ begin
   undefine s.newest_overrun;
 end;
 
-procedure advance(var s: state_t; target: seq_t);
+-- count toward the restart span, a release counts one and a skip every number passed
+procedure advance(var s: state_t; target: seq_t; count: 0..SEQS-1);
+var n: 0..SEQS+RESTART_SPAN;
 begin
-  if target < s.expected | target >= RESTART_SPAN then
-    s.restarting := false;
+  if s.restarting then
+    n := s.passed + count;
+    if n >= RESTART_SPAN then
+      s.restarting := false;
+      undefine s.passed;
+    else
+      s.passed := n;
+    end;
   end;
   s.expected := target;
+end;
+
+procedure start_span(var s: state_t);
+begin
+  s.restarting := true;
+  s.passed := 0;
 end;
 
 function skip_target(s: state_t): seq_t;
@@ -97,13 +114,16 @@ begin
   if held then
     return (s.expected + best) % SEQS;
   end;
-  return (s.newest_overrun + SEQS - (WINDOW - 1)) % SEQS;
+  return (s.newest_overrun + 1) % SEQS;
 end;
 
 function same(a: state_t; b: state_t): boolean;
 begin
   if a.unsync != b.unsync | a.restarting != b.restarting
      | a.overrun_seen != b.overrun_seen then
+    return false;
+  end;
+  if a.restarting & a.passed != b.passed then
     return false;
   end;
   if !a.unsync & a.expected != b.expected then
@@ -126,7 +146,7 @@ begin
     s.valid[k] := false;
   end;
   s.expected := 0;
-  s.restarting := true;
+  start_span(s);
   s.unsync := false;
   clear_overrun(s);
 end;
@@ -157,6 +177,7 @@ begin
     if s.unsync then
       s.expected := n;
       s.unsync := false;
+      start_span(s);
     end;
     s.valid[n % WINDOW] := true;
   case OVERRUN:
@@ -171,13 +192,13 @@ end;
 procedure release(var s: state_t);
 begin
   s.valid[s.expected % WINDOW] := false;
-  advance(s, (s.expected + 1) % SEQS);
+  advance(s, (s.expected + 1) % SEQS, 1);
   clear_overrun(s);
 end;
 
 procedure skip(var s: state_t);
 begin
-  advance(s, skip_target(s));
+  advance(s, skip_target(s), distance(s.expected, skip_target(s)));
   clear_overrun(s);
 end;
 
@@ -185,6 +206,7 @@ startstate
 begin
   reference.unsync := true;
   reference.restarting := false;
+  undefine reference.passed;
   undefine reference.expected;
   for k: slot_t do
     reference.valid[k] := false;
@@ -276,7 +298,7 @@ ruleset arrival: 0..SEQS; restart: boolean; grant: boolean; timeout: boolean do
       assert read_data = expected_seq "release reads another frame";
 
       next.valid[expected_seq % WINDOW] := false;
-      advance(next, (expected_seq + 1) % SEQS);
+      advance(next, (expected_seq + 1) % SEQS, 1);
       clear_overrun(next);
       release(reference);
     end;
@@ -284,7 +306,11 @@ ruleset arrival: 0..SEQS; restart: boolean; grant: boolean; timeout: boolean do
     -- timeout skip
     if skipping then
       assert waiting(reference) "skip while the reference does not wait";
-      advance(next, skip_target(state));
+      if SKIP_SPAN then
+        advance(next, skip_target(state), distance(state.expected, skip_target(state)));
+      else
+        advance(next, skip_target(state), 1);
+      end;
       clear_overrun(next);
       skip(reference);
     end;
