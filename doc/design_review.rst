@@ -188,7 +188,8 @@ partition, by the message model or by the testbench, and the figures are from th
      - A timeout with nothing held moves the expected number past the newest overrun, to N + 1,
        and counts every number passed over as skipped. The same unit test then released 46 of 60
        frames.
-     - ``window``. The protocol models still use the plan's form of the rule.
+     - ``window``, and both protocol models, which follow the rule as built. Neither model
+       tells the old target from the new one, since the old one keeps order and loses frames.
    * - 20
      - Found by the message model. The sender resets, so its frames 0 to 31 carry the restart
        flag, and A5 is delayed in a plane. The receiver resets, A32 to A39 arrive and are
@@ -211,8 +212,8 @@ partition, by the message model or by the testbench, and the figures are from th
        of a second sender reset. Both cases are stated limits: a flagged frame after the span is
        a new restart, and a sender reset within 32 numbers of the last restart or
        synchronization is not recognized.
-     - message model, which shows the case when its restart span is cut to the design's rule.
-       The testbench case is not yet part of the ``restart`` run.
+     - message model, whose variant that lets such a frame arrive ends in an error trace. The
+       testbench case is not yet part of the ``restart`` run.
    * - 22
      - One source with ``tm_eg_ready`` held low for 2,000 cycles. Drops waited behind releases
        in the bank's single in-order command queue, so the reorder partition's drop queues filled

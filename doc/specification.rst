@@ -732,19 +732,22 @@ Results
      - Time (s)
      - Result
    * - message model
-     - 2,242,410
-     - 13,397,886
-     - 144
+     - 1,905,146
+     - 11,393,462
+     - 134
      - no error
    * - pipeline model
-     - 999,073
-     - 67,936,964
-     - 160
+     - 1,115,540
+     - 75,856,720
+     - 194
      - no error
 
-Six variants each clear one protection or rule fix, and each ends in an error trace: the four
-protections above in the pipeline model, and in the message model the restart span started by
-synchronization and a restart span long enough for the frames still in flight. The message
+Both models follow the rules as built: a timeout with nothing held moves the expected number
+past the newest overrun, and a restart span is counted from its start. Seven variants each
+clear one protection or rule fix, and each ends in an error trace: the four protections above
+and a skip counted as one number in the pipeline model, and in the message model the restart
+span started by synchronization and the exclusion of a flagged frame that arrives after its
+span (the stated limit). The message
 model found the two restart cases described under `Restart after a sender reset`_, which are
 findings of the design review.
 
