@@ -105,7 +105,7 @@ module fsa_bank_drop_walker
     end
   end
 
-  queue_never_overflows: assert property (@(posedge clk) disable iff (!reset_n)
+  queue_never_overflows: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     push |-> used != (POINTER_W+1)'(DEPTH));
 
 endmodule

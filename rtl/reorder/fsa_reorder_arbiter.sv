@@ -34,7 +34,7 @@ module fsa_reorder_arbiter #(
       above <= lower_any(grant);
   end
 
-  one_winner: assert property (@(posedge clk) disable iff (!rst_n)
+  one_winner: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     $onehot0(grant) && ((grant & ~request) == '0));
 
 endmodule

@@ -191,13 +191,13 @@ module fsa_reorder_command
     end
   end
 
-  credits_never_negative: assert property (@(posedge clk) disable iff (!rst_n)
+  credits_never_negative: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     &bank_spend_ok && &order_spend_ok && &drop_spend_ok);
-  credits_bounded: assert property (@(posedge clk) disable iff (!rst_n)
+  credits_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     &credit_bound);
-  release_with_credit: assert property (@(posedge clk) disable iff (!rst_n)
+  release_with_credit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     grant_valid |-> release_ok[grant_bank]);
-  one_command: assert property (@(posedge clk) disable iff (!rst_n)
+  one_command: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (drop_pop & release_here) == '0);
 
 endmodule

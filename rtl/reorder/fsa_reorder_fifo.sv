@@ -42,9 +42,9 @@ module fsa_reorder_fifo #(
   assign empty = (count == '0);
 
   // invariants
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     push && !pop |-> count < COUNT_W'(DEPTH));
-  no_underflow: assert property (@(posedge clk) disable iff (!rst_n)
+  no_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     pop |-> !empty);
 
 endmodule

@@ -151,9 +151,9 @@ module fsa_reorder_store
   assign release_len = data_entry[ENTRY_W-PLANE_W-PAGE_W-1 -: LEN_W];
 
   // invariants
-  read_port_free: assert property (@(posedge clk) disable iff (!rst_n)
+  read_port_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(walk_read && address_valid));
-  bank_copy: assert property (@(posedge clk) disable iff (!rst_n)
+  bank_copy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     release_valid |-> data_entry[ENTRY_W-1 -: PLANE_W] == release_bank && data_entry[SPARE_W-1:0] == '0);
 
 endmodule

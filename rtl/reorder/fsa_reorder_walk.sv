@@ -111,9 +111,9 @@ module fsa_reorder_walk
   assign drop_valid = (phase == PUSH);
   assign {drop_bank, drop_page, drop_len} = entry;
 
-  spare_zero: assert property (@(posedge clk) disable iff (!rst_n)
+  spare_zero: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     phase == CAPTURE |-> half[ENTRY_W-KEPT_W-1:0] == '0);
-  walk_start_idle: assert property (@(posedge clk) disable iff (!rst_n)
+  walk_start_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     start |-> phase == IDLE && start_slots != '0);
 
 endmodule

@@ -480,15 +480,15 @@ module fsa_reorder_window
   end
 
   // invariants
-  head_register: assert property (@(posedge clk) disable iff (!rst_n)
+  head_register: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     head_check == head_valid);
-  unsync_empty: assert property (@(posedge clk) disable iff (!rst_n)
+  unsync_empty: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     &unsync_check);
-  one_event: assert property (@(posedge clk) disable iff (!rst_n)
+  one_event: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (grant & touched) == '0 || (op_after_release && grant == op_source && !op_skip && !restart_case));
-  slot_free: assert property (@(posedge clk) disable iff (!rst_n)
+  slot_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     arrival_store && !restart_case |-> (base_held & op_slot) == '0);
-  skip_forward: assert property (@(posedge clk) disable iff (!rst_n)
+  skip_forward: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     skip |-> (any_held ? skip_step != '0 : skip_span != '0 && !skip_span[SEQ_W-1]));
 
 endmodule
