@@ -1410,10 +1410,12 @@ module fsa_tb;
       void'(queue_frame_descriptor(16'h0123, 1, 256));
       step(10);
     end
+    dsc_traffic = 0;
     wait_descriptors(1000);
     if (dut_spray.entry_plane[16'h0123 % FLOWLETS] == watch_plane)
       fail("the flowlet did not leave its disabled plane");
     watch_hash = -1;
+    dsc_traffic = 1;
 
     // re-enable with byte shares bounded
     cfg_write(ADDR_FLOWLET_GAP, 0);
