@@ -21,6 +21,19 @@ $(addprefix floorplan-check-,$(PNR_LEVELS)): floorplan-check-%:
 floorplan-check-bad:
 	$(MAKE) --no-print-directory -f tools/pnr.mk PNR_LEVEL=fsa_bank floorplan-check-bad
 
+# flow check on the global placement, and the faults that it must catch
+FLOW_FAULTS := unconstrained unmatched macro supply
+.PHONY: $(addprefix global-,$(PNR_LEVELS)) $(addprefix flow-check-,$(PNR_LEVELS)) $(addprefix flow-check-bad-,$(FLOW_FAULTS))
+
+$(addprefix global-,$(PNR_LEVELS)): global-%:
+	$(MAKE) --no-print-directory -f tools/pnr.mk PNR_LEVEL=$* global
+
+$(addprefix flow-check-,$(PNR_LEVELS)): flow-check-%:
+	$(MAKE) --no-print-directory -f tools/pnr.mk PNR_LEVEL=$* flow-check
+
+$(addprefix flow-check-bad-,$(FLOW_FAULTS)): flow-check-bad-%:
+	$(MAKE) --no-print-directory -f tools/pnr.mk PNR_LEVEL=fsa_bank FAULT=$* flow-check-bad
+
 else
 
 FLOW_HOME ?= /opt/orfs/flow
@@ -62,7 +75,7 @@ stage_input_db_5_global := $(RESULTS)/4_scan.odb
 stage_input_db_6_resize := $(RESULTS)/5_global.odb
 stage_input_db_7_detail := $(RESULTS)/6_resize.odb
 
-.PHONY: global place abstract floorplan-check floorplan-check-bad script pnr-force
+.PHONY: global place abstract floorplan-check floorplan-check-bad flow-check flow-check-bad script pnr-force
 global: $(RESULTS)/5_global.odb
 place: $(RESULTS)/7_detail.odb $(RESULTS)/reports/timing.rpt $(RESULTS)/layout.png
 
@@ -120,6 +133,27 @@ floorplan-check-bad: $(RESULTS)/7_detail.odb
 	  > $(RESULTS)/logs/check_rotated.log 2>&1; then \
 	  echo "floorplan check passed a rotated macro"; exit 1; fi
 	grep '^FAIL' $(RESULTS)/logs/check_rotated.log
+
+flow-check: $(RESULTS)/5_global.odb
+	INPUT_DB=$< SIGNOFF_MODE=func $(LAYPNR) flow/check_flow.tcl > $(RESULTS)/logs/check_flow.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL)' $(RESULTS)/logs/check_flow.log; exit $$status
+
+# Each fault must fail its own line of the check, so that a crash or another failure does not
+# pass for a catch.
+fault_line_unconstrained := FAIL no unconstrained endpoint
+fault_line_unmatched := FAIL constraints of
+fault_line_macro := FAIL macro
+fault_line_supply := FAIL [0-9]* supply pins
+flow-check-bad: $(RESULTS)/5_global.odb
+	INPUT_DB=$< FAULT=$(FAULT) OUTPUT_DB=$(RESULTS)/fault_$(FAULT).odb OUTPUT_SDC=$(RESULTS)/fault_$(FAULT).sdc \
+	  $(LAYPNR) tests/cases/flow_faults.tcl > $(RESULTS)/logs/fault_$(FAULT).log 2>&1 \
+	  || (tail -20 $(RESULTS)/logs/fault_$(FAULT).log; exit 1)
+	@grep '^fault:' $(RESULTS)/logs/fault_$(FAULT).log
+	if INPUT_DB=$(RESULTS)/fault_$(FAULT).odb SDC_FILE=$(RESULTS)/fault_$(FAULT).sdc SIGNOFF_MODE=func \
+	  $(LAYPNR) flow/check_flow.tcl > $(RESULTS)/logs/check_fault_$(FAULT).log 2>&1; then \
+	  echo "flow check passed the $(FAULT) fault"; exit 1; fi
+	grep '^check_flow: ' $(RESULTS)/logs/check_fault_$(FAULT).log
+	grep '^$(fault_line_$(FAULT))' $(RESULTS)/logs/check_fault_$(FAULT).log
 
 # any script on a stage's database, for a look by hand
 script:
