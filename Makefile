@@ -19,7 +19,6 @@ $(foreach level,$(LEVELS),$(eval early_input_$(level) ?= \
 signoff-validate:
 	for level in $(LEVELS); do signoff validate signoff/$$level.limits.toml && signoff validate signoff/$$level.toml || exit 1; done
 
-# CI adds the bench to these
 SIGNOFF_CHECKS ?= lock,design
 
 signoff-design:
@@ -36,6 +35,58 @@ signoff: $(addprefix signoff-,$(LEVELS))
 signoff-fsa_top: signoff-fsa_bank signoff-fsa_reorder
 $(foreach level,$(LEVELS),$(eval signoff-$(level): ; timeout $$(SIGNOFF_TIMEOUT) signoff run signoff/$(level).toml))
 
-.PHONY: ci
-ci: SIGNOFF_CHECKS = lock,design,bench
-ci: signoff-validate signoff-design synth equivalence signoff-early $(CI_TARGETS)
+# continuous integration
+# scripts/ci.sh runs these steps in lanes side by side and counts their verdicts. The layout goes
+# to its own folder, so that a work tree's placement is left alone.
+CI_BUILD := build/ci
+CI_PNR := $(CI_BUILD)/pnr
+CI_TIMEOUT ?= 1800
+CI_MUTANTS ?= 1
+CI_FLOW_FAULT ?= unmatched
+DOCS_PYTHON ?= python3
+
+ci_checks_fsa_bank := lock,design,bench
+ci_checks_fsa_reorder := lock,design,bench
+ci_checks_fsa_top := lock,design,bench
+ifeq ($(CI_MUTANTS),1)
+ci_checks_fsa_top := $(ci_checks_fsa_top),mutants
+endif
+
+ci_early_fsa_bank := $(CI_PNR)/fsa_bank/5_global.def
+ci_early_fsa_reorder := build/fsa_reorder/synth/fsa_reorder.v
+ci_early_fsa_top := build/fsa_top/synth/fsa_top.v
+
+.PHONY: ci $(addprefix ci-function-,$(LEVELS)) $(addprefix ci-early-,$(LEVELS))
+.PHONY: ci-global ci-flow-check ci-flow-fault ci-floorplan ci-floorplan-bad ci-docs
+
+ci:
+	@bash scripts/ci.sh
+
+# signoff exits 0 on PASS, OPEN (failures listed in tb/pending) and PARTIAL
+$(addprefix ci-function-,$(LEVELS)): ci-function-%:
+	timeout $(CI_TIMEOUT) signoff run signoff/$*.toml --only $(ci_checks_$*) --out $(CI_BUILD)/signoff/$*
+
+ci-global: build/fsa_bank/synth/fsa_bank.v
+	$(MAKE) --no-print-directory global-fsa_bank PNR_BUILD=$(CI_PNR)
+
+ci-flow-check:
+	$(MAKE) --no-print-directory flow-check-fsa_bank PNR_BUILD=$(CI_PNR)
+
+ci-flow-fault:
+	$(MAKE) --no-print-directory flow-check-bad-$(CI_FLOW_FAULT) PNR_BUILD=$(CI_PNR)
+
+$(addprefix ci-early-,$(LEVELS)): ci-early-%:
+	test -f $(ci_early_$*)
+	timeout $(CI_TIMEOUT) signoff run signoff/$*.toml --early $(ci_early_$*) --out $(CI_BUILD)/early/$*
+
+ci-floorplan:
+	$(MAKE) --no-print-directory floorplan-check-fsa_bank PNR_BUILD=$(CI_PNR)
+
+ci-floorplan-bad:
+	$(MAKE) --no-print-directory floorplan-check-bad PNR_BUILD=$(CI_PNR)
+
+ci-docs:
+	mkdir -p $(CI_BUILD)/docs
+	for document in doc/*.rst tools/README.rst; do \
+	  $(DOCS_PYTHON) -m docutils --halt=warning --report=warning $$document $(CI_BUILD)/docs/$$(basename $$document .rst).html || exit 1; \
+	done

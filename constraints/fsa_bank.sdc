@@ -48,9 +48,18 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 # given to the outside.
 set reference [at_mean_arrival clk]
 set outside [expr {$period - $period / 4.0}]
+# Split by direction in a loop, because a filter that keeps nothing warns, and some groups have
+# one direction only.
 proc port_budget {ports reference outside} {
-  set inputs [get_ports $ports -filter "direction == input"]
-  set outputs [get_ports $ports -filter "direction == output"]
+  set inputs {}
+  set outputs {}
+  foreach port [get_ports $ports] {
+    if {[get_property $port direction] eq "input"} {
+      lappend inputs $port
+    } else {
+      lappend outputs $port
+    }
+  }
   if {[llength $inputs]} {
     set_input_delay {*}$reference -max $outside $inputs
     set_input_delay {*}$reference -min 0 $inputs
