@@ -198,6 +198,11 @@ module fsa_tb;
   int     undelivered;
   int     expected_drops;
   int     drop_offset;
+  int     overruns_total;
+  int     release_kept;
+  int     skip_kept;
+  int     restart_kept;
+  int     credit_kept;
 
   // egress checker
   int     eg_ready_percent;
@@ -835,8 +840,10 @@ module fsa_tb;
     issued.delete();
     dsc_busy = 0;
     eg_in_frame = 0;
-    for (int s = 0; s < SOURCES; s++)
+    for (int s = 0; s < SOURCES; s++) begin
       order_known[s] = 0;
+      delivered_log[s].delete();
+    end
     epoch_sent = 0;
     epoch_delivered = 0;
     outputs_valid = 1;
@@ -1561,16 +1568,8 @@ module fsa_tb;
 
   task automatic run_backpressure();
     int next_source;
-    int held_limit;
-    int sent;
-    int delivered_one;
-    int first_seq;
-    int kept;
-    int kept_below_limit;
-    logic [31:0] value;
-    frame_t frame;
     next_source = 0;
-    kept_below_limit = 0;
+    overruns_total = 0;
     cfg_write(ADDR_REORDER_TIMEOUT, 100);
 
     // reordered traffic held for 4,000 cycles
@@ -1588,30 +1587,72 @@ module fsa_tb;
     wait_delivered(20000);
     check_accounts(0, 0, SOURCES);
 
-    // one source while the egress is held
-    held_limit = ORDER_CREDITS + WINDOW;
-    eg_ready_percent = 0;
-    sent = held_limit + 16;
-    first_seq = source_spray[50].seq_counter[OUR_CARD];
-    delivered_one = delivered_log[50].size();
+    // one source while the egress is held, on one plane and then spread over four
+    held_burst(50, 40, 1);
+    held_burst(51, 40, PLANES);
+    check_accounts(overruns_total, 0, SOURCES);
+  endtask
+
+  // frames placed round robin on the first planes arrive in order on each plane and less than
+  // WINDOW numbers ahead, the condition under which the stated limit holds
+  task automatic held_burst(int source, int sent, int planes);
+    int held_limit;
+    int on_plane [PLANES];
+    int first_seq;
+    int delivered_before;
+    int kept;
+    int kept_below_limit;
+    int overruns;
+    logic [31:0] drops_before;
+    logic [31:0] skips_before;
+    logic [31:0] value;
+    frame_t frame;
+    cfg_read(ADDR_DROP_COUNT, drops_before);
+    cfg_read(ADDR_SKIP_COUNT, skips_before);
+
+    // up to 16 frames leave the window for each bank, and the window holds WINDOW more
+    for (int p = 0; p < PLANES; p++)
+      on_plane[p] = 0;
     for (int k = 0; k < sent; k++)
-      source_frame(50, 64, frame);
+      on_plane[k % planes]++;
+    held_limit = WINDOW;
+    for (int p = 0; p < PLANES; p++)
+      held_limit += (on_plane[p] < ORDER_CREDITS) ? on_plane[p] : ORDER_CREDITS;
+    if (held_limit > sent)
+      held_limit = sent;
+
+    eg_ready_percent = 0;
+    first_seq = source_spray[source].seq_counter[OUR_CARD];
+    delivered_before = delivered_log[source].size();
+    for (int k = 0; k < sent; k++)
+      directed_frame(source, 64, k % planes, frame);
     wait_links_empty(3000);
     step(2000);
     eg_ready_percent = 100;
     wait_quiet(1200, 16000);
-    cfg_read(ADDR_DROP_COUNT, value);
+
     kept = 0;
-    for (int k = delivered_one; k < delivered_log[50].size(); k++) begin
+    kept_below_limit = 0;
+    for (int k = delivered_before; k < delivered_log[source].size(); k++) begin
       kept++;
-      if (seq_distance(delivered_log[50][k], first_seq) < held_limit)
+      if (seq_distance(delivered_log[source][k], first_seq) < held_limit)
         kept_below_limit++;
     end
-    $display("one source, egress held: %0d of %0d frames kept, %0d overruns", kept, sent, value);
+    cfg_read(ADDR_DROP_COUNT, value);
+    overruns = int'(value - drops_before);
+    overruns_total += overruns;
+    $display("one source on %0d planes, egress held: %0d of %0d frames kept, %0d overruns, limit %0d kept",
+             planes, kept, sent, overruns, held_limit);
     if (kept_below_limit != held_limit)
       fail($sformatf("only %0d of the first %0d frames kept while the egress was held", kept_below_limit, held_limit));
-    if (kept + int'(value) != sent)
-      fail($sformatf("%0d delivered and %0d dropped of %0d", kept, value, sent));
+    if (overruns > sent - held_limit)
+      fail($sformatf("%0d overruns of %0d frames, at most %0d allowed", overruns, sent, sent - held_limit));
+    if (kept + overruns != sent)
+      fail($sformatf("%0d delivered and %0d dropped of %0d", kept, overruns, sent));
+    cfg_read(ADDR_SKIP_COUNT, value);
+    if (value != skips_before)
+      fail($sformatf("%0d numbers skipped while the egress was held", value - skips_before));
+    check_pages();
   endtask
 
   // a source past its first pass, numbered from first, delivered in order up to last
@@ -1664,6 +1705,369 @@ module fsa_tb;
     wait_delivered(40 * 17 / 2 + 1000);
     check_reorder_reference();
     check_accounts(0, 1, 3);
+  endtask
+
+  // protocol model counterexamples and pipeline meetings
+  task automatic read_counts(output int drops, output int skips, output int restarts);
+    logic [31:0] value;
+    cfg_read(ADDR_DROP_COUNT, value);
+    drops = int'(value);
+    cfg_read(ADDR_SKIP_COUNT, value);
+    skips = int'(value);
+    cfg_read(ADDR_RESTART_COUNT, value);
+    restarts = int'(value);
+  endtask
+
+  function automatic bit was_delivered(int source, int seq, int from);
+    for (int k = from; k < delivered_log[source].size(); k++)
+      if (delivered_log[source][k] == seq)
+        return 1;
+    return 0;
+  endfunction
+
+  task automatic wait_seq_delivered(int source, int seq, int limit);
+    longint deadline;
+    deadline = cycle + limit;
+    while (!(delivered_log[source].size() > 0 && delivered_log[source][$] == seq)) begin
+      if (cycle > deadline) begin
+        fail($sformatf("src %0d seq %0d not delivered within %0d cycles", source, seq, limit));
+        return;
+      end
+      @(posedge clk);
+    end
+    step(12);
+  endtask
+
+  // two frames of one source whose link transfers start offset cycles apart
+  task automatic send_offset(frame_t early, frame_t late, int offset);
+    if (offset < 0) begin
+      send_offset(late, early, -offset);
+      return;
+    end
+    link_queue[early.plane].push_back(early);
+    step(offset);
+    link_queue[late.plane].push_back(late);
+  endtask
+
+  task automatic expect_counts(string what, int drops, int skips, int restarts, int drops_before, int skips_before,
+                               int restarts_before);
+    int drops_now;
+    int skips_now;
+    int restarts_now;
+    read_counts(drops_now, skips_now, restarts_now);
+    if (drops_now - drops_before != drops || skips_now - skips_before != skips
+        || restarts_now - restarts_before != restarts)
+      fail($sformatf("%s: %0d drops, %0d skips, %0d restarts, expected %0d %0d %0d", what, drops_now - drops_before,
+                     skips_now - skips_before, restarts_now - restarts_before, drops, skips, restarts));
+  endtask
+
+  // a receiver reset between a sender's flagged frames: A5 comes after A39 and is late
+  task automatic receiver_reset_case(int source);
+    frame_t frame;
+    frame_t a5;
+    for (int k = 0; k < 5; k++)
+      directed_frame(source, 64, 0, frame);
+    wait_delivered(2000);
+    make_frame(source, 64, 3, a5);
+    link_pause[3] = 1;
+    link_queue[3].push_back(a5);
+    while (source_spray[source].seq_counter[OUR_CARD] < 32)
+      make_frame(source, 64, 0, frame);
+    core_reset(8);
+    wait_ready(1000);
+
+    // A5 waits on its link, so these waits look for the last number sent
+    directed_frame(source, 64, 0, frame);
+    wait_seq_delivered(source, frame.seq, 1000);
+    for (int k = 33; k < 40; k++)
+      directed_frame(source, 64, k % 3, frame);
+    wait_seq_delivered(source, frame.seq, 2000);
+    link_pause[3] = 0;
+    expected_drops++;
+    wait_delivered(1000);
+    directed_frame(source, 64, 1, frame);
+    wait_delivered(1000);
+    if (delivered_log[source].size() != 9 || delivered_log[source][0] != 32 || delivered_log[source][8] != 40)
+      fail($sformatf("src %0d: %0d frames after the receiver reset, expected 32 to 40", source,
+                     delivered_log[source].size()));
+    check_reorder_reference();
+    check_accounts(1, 0, 0);
+  endtask
+
+  // A0 skipped by a timeout comes back flagged after the restart span and restarts its source
+  task automatic late_flag_case(int source, int timeout_ticks);
+    frame_t frame;
+    frame_t a0;
+    int count;
+    make_frame(source, 64, 3, a0);
+    for (int k = 1; k < 9; k++)
+      make_frame(source, 64, 0, frame);
+    directed_frame(source, 64, 0, frame);
+    expected_drops++;
+    wait_links_empty(500);
+    step(timeout_ticks * 17 / 2 + 200);
+    for (int k = 10; k < 32; k++)
+      directed_frame(source, 64, 1, frame);
+    wait_delivered(3000);
+
+    // A33 held behind the missing A32, then A0
+    make_frame(source, 64, 2, frame);
+    directed_frame(source, 64, 2, frame);
+    expected_drops++;
+    wait_links_empty(500);
+    step(30);
+    order_known[source] = 0;
+    link_queue[3].push_back(a0);
+    wait_delivered(1000);
+    count = delivered_log[source].size();
+    if (count < 2 || delivered_log[source][count - 1] != 0 || delivered_log[source][count - 2] != 31)
+      fail($sformatf("src %0d: A0 not released right after A31", source));
+    check_reorder_reference();
+    check_accounts(2, 10, 2);
+  endtask
+
+  // a source past its restart span, numbered from first
+  task automatic prepare_sources(int sources [$], int first);
+    frame_t frame;
+    foreach (sources[i]) begin
+      source_spray[sources[i]].seq_counter[OUR_CARD] = first;
+      source_spray[sources[i]].first_pass[OUR_CARD] = 0;
+      directed_frame(sources[i], 64, 0, frame);
+    end
+    wait_delivered(2000);
+    for (int k = 0; k < RESTART_SPAN + 2; k++)
+      foreach (sources[i])
+        directed_frame(sources[i], 64, (k + i) % PLANES, frame);
+    wait_delivered(6000);
+  endtask
+
+  // n+1 to n+7 held, then n and n+8 offset cycles apart: eight back-to-back releases of one
+  // source meet the arrival of n+8, which is stored, or dropped as an overrun and skipped
+  task automatic release_meets_arrival(int source, int offset, int timeout_ticks);
+    frame_t head;
+    frame_t tail;
+    frame_t frame;
+    int from;
+    int drops;
+    int skips;
+    int restarts;
+    bit kept;
+    from = delivered_log[source].size();
+    read_counts(drops, skips, restarts);
+    make_frame(source, 64, 0, head);
+    for (int k = 1; k < WINDOW; k++)
+      directed_frame(source, 64, 1, frame);
+    make_frame(source, 64, 2, tail);
+    wait_links_empty(500);
+    step(8);
+    send_offset(head, tail, offset);
+    wait_links_empty(500);
+    step(40);
+    directed_frame(source, 64, 3, frame);
+    wait_seq_delivered(source, frame.seq, timeout_ticks * 17 / 2 + 600);
+    kept = was_delivered(source, tail.seq, from);
+    if (!kept)
+      expected_drops++;
+    if (delivered_log[source].size() - from != WINDOW + 1 + kept)
+      fail($sformatf("release sweep offset %0d: %0d frames delivered", offset, delivered_log[source].size() - from));
+    expect_counts($sformatf("release sweep offset %0d", offset), !kept, !kept, 0, drops, skips, restarts);
+    release_kept += kept;
+  endtask
+
+  // n+1 held until its timeout, n arriving around the expiry: n then n+1, or n late with one skip
+  task automatic skip_meets_arrival(int source, int offset);
+    frame_t head;
+    frame_t next;
+    int from;
+    int drops;
+    int skips;
+    int restarts;
+    bit kept;
+    from = delivered_log[source].size();
+    read_counts(drops, skips, restarts);
+    make_frame(source, 64, 0, head);
+    make_frame(source, 64, 1, next);
+    send_offset(next, head, offset);
+    wait_seq_delivered(source, next.seq, offset + 1000);
+    kept = was_delivered(source, head.seq, from);
+    if (!kept)
+      expected_drops++;
+    expect_counts($sformatf("skip sweep offset %0d", offset), !kept, !kept, 0, drops, skips, restarts);
+    skip_kept += kept;
+  endtask
+
+  // a sender reset whose flagged A0 arrives offset cycles after an in-order frame
+  task automatic restart_meets_release(int source, int offset);
+    frame_t last;
+    frame_t restart;
+    int from;
+    int drops;
+    int skips;
+    int restarts;
+    bit kept;
+    from = delivered_log[source].size();
+    read_counts(drops, skips, restarts);
+    make_frame(source, 64, 0, last);
+    sender_reset(source);
+    make_frame(source, 64, 1, restart);
+    send_offset(last, restart, offset);
+    wait_seq_delivered(source, 0, 1000);
+    kept = was_delivered(source, last.seq, from);
+    if (!kept)
+      expected_drops++;
+    expect_counts($sformatf("restart sweep offset %0d", offset), !kept, 0, 1, drops, skips, restarts);
+    restart_kept += kept;
+  endtask
+
+  // n waits at the head of a source for a release credit of its bank while the egress is held,
+  // the egress resumes offset cycles after the restart frame of a sender reset starts: n is
+  // released or dropped by the restart, never both
+  task automatic restart_meets_credit(int source, int fillers [$], int offset);
+    frame_t last;
+    frame_t restart;
+    frame_t frame;
+    int from;
+    int drops;
+    int skips;
+    int restarts;
+    bit kept;
+    from = delivered_log[source].size();
+    read_counts(drops, skips, restarts);
+
+    // fill the order credits of bank 0, at most WINDOW frames of each source
+    eg_ready_percent = 0;
+    foreach (fillers[i])
+      for (int k = 0; k < WINDOW; k++)
+        directed_frame(fillers[i], 64, 0, frame);
+    wait_links_empty(1000);
+    step(20);
+    directed_frame(source, 64, 0, last);
+    wait_links_empty(500);
+    step(20);
+
+    sender_reset(source);
+    make_frame(source, 64, 1, restart);
+    if (offset < 0) begin
+      eg_ready_percent = 100;
+      step(-offset);
+      link_queue[1].push_back(restart);
+    end else begin
+      link_queue[1].push_back(restart);
+      step(offset);
+      eg_ready_percent = 100;
+    end
+    wait_seq_delivered(source, 0, 2000);
+    kept = was_delivered(source, last.seq, from);
+    if (!kept)
+      expected_drops++;
+    expect_counts($sformatf("restart and credit offset %0d", offset), !kept, 0, 1, drops, skips, restarts);
+    credit_kept += kept;
+
+    // end the restart span for the next case
+    for (int k = 0; k < RESTART_SPAN + 1; k++)
+      directed_frame(source, 64, k % PLANES, frame);
+    wait_delivered(2000);
+  endtask
+
+  // after a core reset, flagged A12 and A4 offset cycles apart: one restart, A12 an overrun of
+  // it, A4 held and released after a skip of 0 to 3
+  task automatic restart_meets_arrival(int source, int offset, int timeout_ticks);
+    frame_t overrun;
+    frame_t held;
+    frame_t frame;
+    int drops;
+    int skips;
+    int restarts;
+    read_counts(drops, skips, restarts);
+    for (int k = 0; k < 4; k++)
+      make_frame(source, 64, 0, frame);
+    make_frame(source, 64, 1, held);
+    for (int k = 5; k < 12; k++)
+      make_frame(source, 64, 0, frame);
+    make_frame(source, 64, 0, overrun);
+    expected_drops++;
+    send_offset(overrun, held, offset);
+    wait_seq_delivered(source, held.seq, timeout_ticks * 17 / 2 + 600);
+    expect_counts($sformatf("back-to-back restart offset %0d", offset), 1, 4, 1, drops, skips, restarts);
+  endtask
+
+  task automatic run_models();
+    int sources [$];
+    int calibration;
+    int timeout_ticks;
+    longint start;
+    frame_t frame;
+    eg_ready_percent = 100;
+    reorder_exact = 1;
+
+    // counterexamples of the message model, against the reference
+    receiver_reset_case(1);
+    clear_counters();
+    cfg_write(ADDR_REORDER_TIMEOUT, 40);
+    late_flag_case(2, 40);
+    clear_counters();
+    reorder_exact = 0;
+
+    // pipeline meetings, swept over relative cycles
+    timeout_ticks = 30;
+    cfg_write(ADDR_REORDER_TIMEOUT, timeout_ticks);
+    sources = '{8, 9, 10, 11, 12, 13, 14, 15, 40, 41, 42, 43, 44, 45, 46};
+    prepare_sources(sources, 1000);
+
+    // back-to-back releases meeting the arrival of n+8
+    release_kept = 0;
+    for (int offset = -3; offset <= 10; offset++)
+      release_meets_arrival(8, offset, timeout_ticks);
+    $display("release sweep: n+8 stored in %0d of 14 offsets", release_kept);
+
+    // n+1 meeting the release of n
+    for (int offset = -2; offset <= 5; offset++) begin
+      int drops;
+      int skips;
+      int restarts;
+      frame_t head;
+      frame_t next;
+      read_counts(drops, skips, restarts);
+      make_frame(9, 64, 0, head);
+      make_frame(9, 64, 1, next);
+      send_offset(head, next, offset);
+      wait_seq_delivered(9, next.seq, 1000);
+      expect_counts($sformatf("in-order pair offset %0d", offset), 0, 0, 0, drops, skips, restarts);
+    end
+
+    // the expiry as seen from the start of n+1, then n swept around it
+    make_frame(10, 64, 0, frame);
+    directed_frame(10, 64, 1, frame);
+    start = cycle;
+    wait_seq_delivered(10, frame.seq, 2000);
+    calibration = int'(eg_first_cycle - start);
+    skip_kept = 0;
+    for (int offset = calibration - 36; offset <= calibration - 8; offset++)
+      skip_meets_arrival(10, offset);
+    $display("skip sweep: n+1 alone out %0d cycles after it started, n kept in %0d of 29 offsets", calibration,
+             skip_kept);
+    if (skip_kept == 0 || skip_kept == 29)
+      fail("the skip sweep did not cross the expiry");
+
+    // the restart follows, because an overrun taken after it would be skipped
+    restart_kept = 0;
+    for (int offset = 1; offset <= 7; offset++)
+      restart_meets_release(39 + offset, offset);
+    $display("restart sweep: in-order frame released in %0d of 7 offsets", restart_kept);
+
+    // a restart meeting a release freed by a returned credit
+    sources = '{12, 13, 14, 15};
+    credit_kept = 0;
+    for (int offset = -20; offset <= 12; offset++)
+      restart_meets_credit(11, sources, offset);
+    $display("restart and credit sweep: head frame released in %0d of 33 offsets", credit_kept);
+
+    // a restart overrun followed at once by an arrival that it makes storable
+    for (int offset = -1; offset <= 2; offset++)
+      restart_meets_arrival(56 + offset + 1, offset, timeout_ticks);
+
+    wait_quiet(300, 4000);
+    check_accounts(-1, -1, -1);
   endtask
 
   task automatic run_window();
@@ -1902,6 +2306,7 @@ module fsa_tb;
       "restart": run_restart();
       "window": run_window();
       "random": run_random();
+      "models": run_models();
       "xcheck": run_xcheck();
       default: fail($sformatf("no run named %s", test_name));
     endcase
