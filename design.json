@@ -82,7 +82,8 @@
       "+test=backpressure",
       "+test=restart",
       "+test=window",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=models"
     ]
   },
   "spec": "doc/specification.rst",

@@ -70,7 +70,8 @@
       "+test=backpressure",
       "+test=restart",
       "+test=window",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=models"
     ],
     "instance": "dut.u_bank0"
   },

@@ -10,7 +10,8 @@ to 9 are serious and 10 to 18 moderate. All fixes are now part of the specificat
 
 The last column names the testbench runs, protocol models and checks that cover each finding.
 The testbench runs are ``workload``, ``latency``, ``resets``, ``ecc``, ``config``, ``bandwidth``,
-``deadlock``, ``backpressure``, ``restart``, ``window`` and ``random``.
+``deadlock``, ``backpressure``, ``restart``, ``window``, ``random`` and ``models``, the last of
+which holds the protocol models' counterexamples at design size.
 
 .. list-table::
    :header-rows: 1
@@ -200,8 +201,8 @@ partition, by the message model or by the testbench, and the figures are from th
      - The unsynchronized case also starts a restart span, and a span ends after 32 numbers
        counted from its start, in releases and skipped numbers. A5 is then dropped as late and
        A40 follows A39.
-     - message model, whose variant without the fix ends in an error trace. The testbench case
-       is not yet part of the ``restart`` run.
+     - message model, whose variant without the fix ends in an error trace, and the ``models``
+       run.
    * - 21
      - Found by the message model. After a sender reset, A0 (flagged) waits behind a full bank
        while A1 is held, and a timeout skips 0. A1 to A40 are released and the restart span
@@ -212,8 +213,8 @@ partition, by the message model or by the testbench, and the figures are from th
        of a second sender reset. Both cases are stated limits: a flagged frame after the span is
        a new restart, and a sender reset within 32 numbers of the last restart or
        synchronization is not recognized.
-     - message model, whose variant that lets such a frame arrive ends in an error trace. The
-       testbench case is not yet part of the ``restart`` run.
+     - message model, whose variant that lets such a frame arrive ends in an error trace, and the
+       ``models`` run, which checks the stated outcome.
    * - 22
      - One source with ``tm_eg_ready`` held low for 2,000 cycles. Drops waited behind releases
        in the bank's single in-order command queue, so the reorder partition's drop queues filled
