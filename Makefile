@@ -57,7 +57,7 @@ ci_early_fsa_reorder := build/fsa_reorder/synth/fsa_reorder.v
 ci_early_fsa_top := build/fsa_top/synth/fsa_top.v
 
 .PHONY: ci $(addprefix ci-function-,$(LEVELS)) $(addprefix ci-early-,$(LEVELS))
-.PHONY: ci-global ci-flow-check ci-flow-fault ci-floorplan ci-floorplan-bad ci-docs
+.PHONY: ci-global ci-flow-check ci-equivalence ci-flow-fault ci-floorplan ci-floorplan-bad ci-docs
 
 ci:
 	@bash scripts/ci.sh
@@ -71,6 +71,10 @@ ci-global: build/fsa_bank/synth/fsa_bank.v
 
 ci-flow-check:
 	$(MAKE) --no-print-directory flow-check-fsa_bank PNR_BUILD=$(CI_PNR)
+
+# the last netlist of the flow, scan chains stitched
+ci-equivalence:
+	$(MAKE) --no-print-directory equivalence-fsa_bank eq_netlist_fsa_bank=$(CI_PNR)/fsa_bank/5_global.v
 
 ci-flow-fault:
 	$(MAKE) --no-print-directory flow-check-bad-$(CI_FLOW_FAULT) PNR_BUILD=$(CI_PNR)

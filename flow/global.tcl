@@ -87,3 +87,6 @@ foreach chain $::env(SCAN_CHAINS) {
 
 write_db $::env(RESULTS_DIR)/5_global.odb
 write_def $::env(RESULTS_DIR)/5_global.def
+
+# the stitched netlist, which CI proves equal to the RTL
+write_verilog $::env(RESULTS_DIR)/5_global.v

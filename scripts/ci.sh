@@ -11,7 +11,7 @@ mkdir -p "$log_dir"
 # so it has a lane to itself, and each lane synthesizes the levels that it reads.
 mutant_lane=(ci-function-fsa_top)
 bench_lane=(ci-function-fsa_bank ci-function-fsa_reorder fourstate ci-docs)
-layout_lane=(synth-fsa_bank ci-global ci-flow-check ci-flow-fault equivalence-fsa_bank ci-early-fsa_bank
+layout_lane=(synth-fsa_bank ci-global ci-flow-check ci-flow-fault ci-equivalence ci-early-fsa_bank
   ci-floorplan ci-floorplan-bad)
 early_lane=(synth-fsa_reorder synth-fsa_top ci-early-fsa_reorder ci-early-fsa_top)
 
