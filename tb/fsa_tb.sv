@@ -1739,14 +1739,21 @@ module fsa_tb;
   endtask
 
   // two frames of one source whose link transfers start offset cycles apart
+  // no recursion here: the simulator's split build rejects a recursive task with a delay
   task automatic send_offset(frame_t early, frame_t late, int offset);
+    frame_t first;
+    frame_t second;
+
+    first = early;
+    second = late;
     if (offset < 0) begin
-      send_offset(late, early, -offset);
-      return;
+      first = late;
+      second = early;
+      offset = -offset;
     end
-    link_queue[early.plane].push_back(early);
+    link_queue[first.plane].push_back(first);
     step(offset);
-    link_queue[late.plane].push_back(late);
+    link_queue[second.plane].push_back(second);
   endtask
 
   task automatic expect_counts(string what, int drops, int skips, int restarts, int drops_before, int skips_before,
