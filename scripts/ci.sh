@@ -10,7 +10,7 @@ mkdir -p "$log_dir"
 # Lanes run side by side, each in its own order. The top's bench with its mutants takes longest,
 # so it has a lane to itself, and each lane synthesizes the levels that it reads.
 mutant_lane=(ci-function-fsa_top)
-bench_lane=(ci-function-fsa_bank ci-function-fsa_reorder fourstate ci-docs)
+bench_lane=(ci-function-fsa_bank ci-function-fsa_reorder fourstate fourstate-bad ci-docs)
 layout_lane=(synth-fsa_bank ci-global ci-flow-check ci-flow-fault ci-equivalence ci-early-fsa_bank
   ci-floorplan ci-floorplan-bad)
 early_lane=(synth-fsa_reorder synth-fsa_top ci-early-fsa_reorder ci-early-fsa_top)
