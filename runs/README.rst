@@ -19,9 +19,11 @@ design. A record in this folder gives the cause and the fix for each run that de
    "3", "fsa_bank", "bb40800", "8", "placement", "+34.7", "0", "not run", "3.0%", "not run", "11,478", "`placement at WINDOW 8`_"
    "3", "fsa_reorder", "bb40800", "8", "placement", "+63.8", "0", "not run", "3.0%", "not run", "5,927", "`placement at WINDOW 8`_"
    "3", "fsa_top", "bb40800", "8", "placement", "+78.7", "0", "not run", "3.0%", "not run", "101,428 (all)", "`placement at WINDOW 8`_"
+   "4", "fsa_top", "dbafaf0", "8", "bench, mutants", "not run", "not run", "not run", "not run", "not run", "not run", "`bench and mutants`_"
 
 The top's area counts the partitions' outlines as placed blocks.
 
 .. _trial synthesis: 01_trial_synthesis.rst
 .. _trial placement: 02_trial_placement.rst
 .. _placement at WINDOW 8: 03_placement_window8.rst
+.. _bench and mutants: 04_bench_and_mutants.rst
