@@ -13,6 +13,10 @@ Southport-FSA is the fabric spray and reorder adapter of a switch line card, bui
    Ports of all levels, protocols, register map, the exact spray and reorder rules, the
    outcome of requests that meet, and resets.
 
+`Integration notes <integration.html>`_
+   Views handed to chip integration, outline and pins, clocks, resets, budgets at the pins,
+   power, scan and routing layers.
+
 `Design review <design_review.html>`_
    The faults found in the plan and in later changes, their fixes and the runs that cover them.
 

@@ -1,0 +1,404 @@
+==================================
+Southport-FSA integration notes
+==================================
+
+Southport-FSA is the fabric spray and reorder adapter of a switch line card, built in ASAP7 at
+1.0625 GHz (941 ps). The block is placed in the line-card ASIC as one hard macro, ``fsa_top``.
+It contains four instances of the bank partition ``fsa_bank`` (``u_bank0`` to ``u_bank3``), one
+instance of the reorder partition ``fsa_reorder`` (``u_reorder``) and the top's own logic. The
+ports, protocols and registers are given in *Southport-FSA interface*, and the design and its
+budgets in *Southport-FSA specification*.
+
+The layout has reached placement at every level. Nothing is routed yet, so the figures below
+that depend on the clock tree or on routing are not measured, and the block is not signed off.
+
+
+Deliverables
+============
+
+Every view is rebuilt by make from the repository. Synthesis writes the netlists (``make
+synth``), and the layout writes the databases and views of each level under
+``build/pnr/LEVEL/`` (``make pnr``). The partitions are completed before the top, which places
+them from their LEF and Liberty views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - View
+     - Written to
+     - State
+   * - synthesized netlist
+     - ``build/LEVEL/synth/LEVEL.v``
+     - exists for every level
+   * - netlist with scan chains stitched
+     - ``build/pnr/LEVEL/5_global.v``
+     - written by global placement, exists for ``fsa_bank``
+   * - placed database and DEF
+     - ``build/pnr/LEVEL/7_detail.odb``, ``7_detail.def``
+     - exists for every level
+   * - partition LEF
+     - ``build/pnr/LEVEL/LEVEL.lef``
+     - exists for ``fsa_bank`` and ``fsa_reorder``, from placement
+   * - partition Liberty, per corner
+     - ``build/pnr/LEVEL/LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - exists for ``fsa_bank`` and ``fsa_reorder``, from placement
+   * - routed database and DEF
+     - ``build/pnr/LEVEL/final.odb``, ``final.def``
+     - not yet, no level is routed
+   * - GDS
+     - ``build/pnr/LEVEL/final.gds``
+     - not yet, written from the routed DEF
+   * - SPEF
+     - none
+     - not yet, no make target writes it
+   * - LEF and Liberty of ``fsa_top``
+     - none
+     - not yet, no make target writes them
+   * - constraints
+     - ``constraints/fsa_top.sdc``
+     - exists, one file for both modes
+
+The partition views in the build today come from the placed databases. Once routing runs, make
+writes them from the routed database, and their timing then includes the clock tree. The memory
+macros have a typical Liberty view only, so every timing figure that passes through them is an
+estimate.
+
+The constraints select their mode from the environment variable ``SIGNOFF_MODE`` (``func`` or
+``shift``). They read the SDC procedures of the sign-off installation, and
+``at_mean_arrival`` among them gives the mean clock arrival from which the port budgets are counted.
+
+
+Outline and pins
+================
+
+The outline below is that of the trial placement at WINDOW 8 (run record *Placement at WINDOW
+8*). It is fixed at RTL freeze and can change until then.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Value
+     - Note
+   * - die
+     - 399.60 x 315.36 um
+     - trial placement
+   * - core
+     - 395.28 x 311.04 um
+     - margin of 2.16 um
+   * - orientation of the partitions
+     - R0
+     -
+   * - macro grid and halo
+     - 2.16 um
+     -
+
+The partitions stand at fixed places inside the die. The four banks form a row along the south
+edge, above a strip of 4.32 um that holds the link ports' buffers, with channels of 4.32 um
+between them. The merge band of 30.24 um lies over the banks, and the reorder partition over
+the west part of the band. The spray engine and its flowlet table sit in the east part, under
+the traffic manager's pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Instance
+     - Size (um)
+     - Lower left corner (um)
+   * - ``u_bank0``
+     - 95.148 x 220.32
+     - 2.160, 6.480
+   * - ``u_bank1``
+     - 95.148 x 220.32
+     - 101.628, 6.480
+   * - ``u_bank2``
+     - 95.148 x 220.32
+     - 201.096, 6.480
+   * - ``u_bank3``
+     - 95.148 x 220.32
+     - 300.564, 6.480
+   * - ``u_reorder``
+     - 194.94 x 56.16
+     - 2.160, 257.040
+   * - flowlet table (fakeregfile_128x64)
+     - 8.36 x 33.60
+     - 386.910, 267.840
+
+Each link's pins lie on the south edge under its own bank, so that the SerDes of plane N is
+connected to bank N without crossing. The pins below were placed by the pin placer within the
+edge regions that the floorplan gives each interface. The placer chooses the order of the pins within a region,
+and the spans will move with the outline until RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 10 26 22
+
+   * - Pins
+     - Count
+     - Edge
+     - Span (um)
+     - Layers
+   * - ``pl0_*``
+     - 168
+     - south
+     - x 29.65 to 68.30
+     - M5, M7
+   * - ``pl1_*``
+     - 168
+     - south
+     - x 129.18 to 167.76
+     - M5, M7
+   * - ``pl2_*``
+     - 168
+     - south
+     - x 228.64 to 267.22
+     - M5, M7
+   * - ``pl3_*``
+     - 168
+     - south
+     - x 328.09 to 366.67
+     - M5, M7
+   * - ``tm_*``
+     - 724
+     - north
+     - x 201.42 to 398.84
+     - M5, M7
+   * - ``clk``, ``rst_n``, ``ts_clk``, ``ts_rst_n``
+     - 4
+     - north
+     - x 181.4 to 201.4
+     - M5, M7
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 15
+     - west
+     - y 226.81 to 256.98
+     - M4, M6
+   * - ``VDD``, ``VSS``
+     -
+     - whole die
+     - M7 straps
+     - M7
+
+The clock and reset pins share the north edge with the traffic manager, just west of its
+pins. The scan pins lie on the west edge beside the merge band, along which the partitions'
+chains run.
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 20 46
+
+   * - Clock
+     - Functional mode
+     - Shift mode
+     - Domain
+   * - ``clk``
+     - 941 ps
+     - 10 ns
+     - every level
+   * - ``ts_clk``
+     - 8 ns
+     - 10 ns
+     - timebase of the top, asynchronous to ``clk``
+
+Timing is checked at the slow corner (SS, 0.63 V, 100 C) for setup and at the slow and fast
+corners for hold, with 5% on-chip variation. The uncertainty is 28 ps for setup and 5 ps for
+hold on both clocks. The only crossing between the clocks is the timebase toggle, which enters
+the core domain through a two-flop synchronizer, so ``ts_clk`` needs no phase relation to
+``clk`` and can stop. The ticks then fall back to the core clock.
+
+Each level has a separate clock tree, and the top balances its tree to the partitions'
+insertion delay as their timing views give it. No clock tree is built yet, so the insertion
+delay of ``clk`` from its pin, and the skew at the port registers, are not measured.
+
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Reset
+     - Assertion
+     - Release
+   * - ``rst_n``
+     - asynchronous, active low, held low for at least 4 cycles of ``clk`` with ``clk`` running
+     - synchronized to ``clk``, ends at the top about three edges after ``rst_n`` rises and in
+       each partition two edges later
+   * - ``ts_rst_n``
+     - asynchronous, active low, at any time
+     - synchronized to ``ts_clk``, resets the timebase domain alone
+
+By the fourth rising edge of ``clk`` after ``rst_n`` falls, every port of the block is idle.
+After the core reset, ``tm_dsc_ready`` rises only when the flowlet table has been cleared, at
+least 128 cycles after the reset ends. Each ``plN_ready`` rises when its bank leaves reset, and
+the bank then returns its 128 page credits, one per cycle. A reset of the timebase alone leaves
+every port running. After a scan shift the state of the block is undefined, and a core reset
+must follow before traffic. The first cycle after each reset is specified in *Southport-FSA
+interface*, section "Resets".
+
+The wire from each reset pin to its synchronizer is bounded to 941 ps, and the reset pins have
+no hold check.
+
+
+Timing at the pins
+==================
+
+The budgets below are the part of the 941 ps period that the far end uses outside the block.
+They are counted from the mean arrival of ``clk`` at the block's clock pins, and apply as the
+input delay of each block input and the output delay of each block output. The minimum delay
+outside is 0 for both directions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 20 44
+
+   * - Pins
+     - Budget outside
+     - Note
+   * - ``pl0_*`` to ``pl3_*``
+     - 470 ps
+     - plane links, from the SerDes
+   * - ``tm_*``
+     - 375 ps
+     - traffic manager
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - a quarter of the period
+     - chain 1 on ``ts_clk``, the rest on ``clk``
+   * - ``rst_n``, ``ts_rst_n``
+     - asynchronous
+     - 941 ps from the pin to the synchronizer
+
+Every input is constrained with a BUFx2_ASAP7_75t_R driver and every output with a load of 5 fF.
+The maximum transition is 160 ps.
+
+After placement (run record *Placement at WINDOW 8*) the slack at the slow corner, with ideal
+clocks, was +78.7 ps at the top, +34.7
+ps in the bank and +63.8 ps in the reorder partition, with no slew, capacitance or fanout miss.
+The slack at the pins after the clock tree and routing is not measured.
+
+
+Power
+=====
+
+The block has one supply, ``VDD`` and ``VSS``. The top places M7 straps over the whole die (0.544
+um wide on a pitch of 8.64 um), which join the top's own grid and cross the partitions' supply
+pins, the M6 straps of each partition. These M7 straps are the block's supply pins.
+
+The static IR drop must stay under 3% on each rail. The drops of the levels add along the path
+from the top's straps to a cell in a partition, so the limit is shared out as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Level
+     - IR drop share
+     - Macro power
+   * - ``fsa_top`` own grid
+     - 1.9%
+     - 2 mW
+   * - ``fsa_bank``, each
+     - 1.0%
+     - 18 mW
+   * - ``fsa_reorder``
+     - 1.0%
+     - 4 mW
+   * - margin
+     - 0.1%
+     -
+
+The macro power is taken as 4 mW for each fakeram_256x128 and 2 mW for each other macro, which
+is 78 mW for the 23 macros of the block. The IR drop and the cell power are not analysed yet,
+because both need the routed grid and the activity of the routed netlist.
+
+
+Scan
+====
+
+Scan shifts at 100 MHz, with ``clk`` and ``ts_clk`` both at 10 ns. ``scan_en`` must be held at 0
+in functional mode and at 1 for the shift. Chains stay within one level and one clock domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 18 44
+
+   * - Chain
+     - Level
+     - Clock
+     - Flops swapped for scan flops
+   * - 0
+     - ``fsa_top``
+     - ``clk``
+     - 10,051 with chain 1
+   * - 1
+     - ``fsa_top``
+     - ``ts_clk``
+     - (with chain 0)
+   * - 2 to 5
+     - ``u_bank0`` to ``u_bank3``
+     - ``clk``
+     - 9,008 each
+   * - 6
+     - ``u_reorder``
+     - ``clk``
+     - 7,140
+
+Chain N runs from ``scan_in[N]`` to ``scan_out[N]``. The flops of the synchronizers' first
+stages, and the second stage of each reset synchronizer, are left off the chains. A shift
+simulation through every chain has not been run yet.
+
+
+Routing layers
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Level
+     - Layers
+     - Pin layers
+   * - ``fsa_top``
+     - M1 to M7
+     - M4 to M7
+   * - ``fsa_bank``, ``fsa_reorder``
+     - M1 to M6
+     - M4 to M6
+
+Signal routing starts at M2, and M1 carries the cell rails. The block uses no layer above M7.
+A partition's signal pins are on M5 on its north and south edges and on M4 or M6 on its west and
+east edges, and its supply pins are on M6.
+
+
+B0 stepping
+===========
+
+The B0 stepping follows revised aging guidance and changes two limits. Every other limit and
+every figure above stays as in A0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Limit
+     - A0
+     - B0
+   * - hold uncertainty
+     - 5 ps
+     - 10 ps
+   * - maximum transition
+     - 160 ps
+     - 120 ps
+
+B0 is reached by a timing ECO on the routed A0 databases. The clock tree topology, the macros,
+the outline and the pins stay frozen, so the integration of B0 is that of A0. New cells stay
+under 3% and moved cells under 5% of the instances at each level. The ECO has not been done,
+because no A0 database is routed yet.
