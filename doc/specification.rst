@@ -407,8 +407,9 @@ therefore plain flops with a scan twin, since ASAP7 has no scan flop with an asy
      - ``clk`` and ``ts_clk`` at 10 ns
      - ``scan_en`` = 1
 
-All flops but the first stage of each synchronizer are on scan chains. Chains stay within one
-level and one clock domain. The top has seven chains: its ``clk`` domain, its ``ts_clk`` domain,
+All flops but the first stage of each synchronizer are on scan chains, except the two stages of
+each reset synchronizer, which have an asynchronous reset and no scan flop of that kind exists in
+the library. Chains stay within one level and one clock domain. The top has seven chains: its ``clk`` domain, its ``ts_clk`` domain,
 one for each bank and one for the reorder partition.
 
 Setup is checked at the slow corner (SS, 0.63 V, 100 C) and hold at the slow and fast corners,
@@ -459,8 +460,8 @@ Macros stand on a 2.16 um grid, the least common multiple of the row height and 
 with a halo of 2.16 um. Each partition core has a margin of 2.16 um to its outline, and each
 partition is placed at 56% utilization.
 
-The outlines below come from the trial placement at the slow corner, which was run at WINDOW 16.
-They will be set again from a placement at WINDOW 8 and are fixed at RTL freeze.
+The outlines below come from the placement at WINDOW 8 (run 3 of the run records). They are
+fixed at RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -473,11 +474,11 @@ They will be set again from a placement at WINDOW 8 and are fixed at RTL freeze.
      - 95.1 x 220.3
      - 90.8 x 216.0
    * - ``fsa_reorder``
-     - 221.3 x 62.6
-     - 217.0 x 58.3
+     - 194.9 x 56.2
+     - 190.6 x 51.8
    * - ``fsa_top``
-     - 399.6 x 321.8
-     - 395.3 x 317.5
+     - 399.6 x 315.4
+     - 395.3 x 311.0
 
 Bank
 ----
