@@ -186,6 +186,7 @@ module fsa_tb;
   bit     link_pause [PLANES];
   int     link_idle_percent [PLANES];
   bit     stray_beat [PLANES];
+  int     orphan_beats [PLANES];
   int     credit_pulses [PLANES];
   int     link_abandoned;
 
@@ -422,6 +423,19 @@ module fsa_tb;
         credit_pulses[p]++;
         if (link_credits[p] > PAGES)
           fail($sformatf("link %0d holds %0d credits", p, link_credits[p]));
+      end
+
+      // beats with no first beat before them, which the bank must ignore
+      if (orphan_beats[p] > 0 && !link_busy[p]) begin
+        orphan_beats[p]--;
+        link_valid[p] = 1'b1;
+        link_last[p] = (orphan_beats[p] == 0);
+        link_src[p] = SRC_W'(SOURCES - 2);
+        link_seq[p] = SEQ_W'(777);
+        link_len[p] = LEN_W'(64);
+        link_restart[p] = 1'b0;
+        link_data[p] = {4{32'h0BAD_F00D}};
+        continue;
       end
 
       if (!link_busy[p] && !link_pause[p] && link_queue[p].size() > 0) begin
@@ -799,6 +813,7 @@ module fsa_tb;
       link_pause[p] = 0;
       link_idle_percent[p] = 0;
       stray_beat[p] = 0;
+      orphan_beats[p] = 0;
       backlog_value[p] = 0;
       dsc_plane_bytes[p] = 0;
     end
@@ -1137,8 +1152,9 @@ module fsa_tb;
   task automatic run_latency();
     int lengths [4];
     frame_t frame;
-    lengths[0] = 64;
-    lengths[1] = 65;
+    // a short last row first, so its unused lanes hold what the bank held at power-up
+    lengths[0] = 65;
+    lengths[1] = 64;
     lengths[2] = 1518;
     lengths[3] = 9216;
     eg_ready_percent = 100;
@@ -1165,6 +1181,7 @@ module fsa_tb;
   task automatic run_resets();
     frame_t frame;
     logic [31:0] value;
+    longint released;
     int id;
     int lost_before;
 
@@ -1180,10 +1197,16 @@ module fsa_tb;
         source_frame(s, (k % 3 == 0) ? 1518 : 64, frame);
     step(150);
     core_reset(12);
-    for (int p = 0; p < PLANES; p++)
+    released = cycle;
+    for (int p = 0; p < PLANES; p++) begin
       stray_beat[p] = 1;
+      orphan_beats[p] = 3;
+    end
     void'(queue_frame_descriptor(7, 3, 100));
     id = queue_config(KIND_READ, ADDR_PLANE_ENABLE, 0);
+    while (link_ready[0] !== 1'b1 && cycle < released + 100)
+      step(1);
+    $display("pl0_ready high in cycle %0d after rst_n rose", cycle - released);
     wait_result(id, 2000, value);
     if (value != 32'hF)
       fail($sformatf("PLANE_ENABLE read after reset 0x%08h", value));
@@ -1324,6 +1347,20 @@ module fsa_tb;
     expect_register(ADDR_DROP_COUNT, 0, "DROP_COUNT");
     expect_register(ADDR_SKIP_COUNT, 0, "SKIP_COUNT");
     expect_register(ADDR_RESTART_COUNT, 0, "RESTART_COUNT");
+
+    // a disabled plane comes back at the least count, here 0 against a plane that holds 64
+    void'(queue_frame_descriptor(16'h1E0, 2, 9216));
+    wait_descriptors(1000);
+    cfg_write(ADDR_PLANE_ENABLE, 32'hE);
+    void'(queue_frame_descriptor(16'h1E1, 2, 64));
+    wait_descriptors(1000);
+    step(40);
+    cfg_write(ADDR_PLANE_ENABLE, 32'hF);
+    void'(queue_frame_descriptor(16'h1E2, 2, 64));
+    wait_descriptors(1000);
+    if (dsc_plane_bytes[0] != 9216 + 64 || dsc_plane_bytes[1] != 64)
+      fail($sformatf("re-enabled plane 0: %0d and %0d bytes on planes 0 and 1", dsc_plane_bytes[0],
+                     dsc_plane_bytes[1]));
 
     // everything below runs with traffic on both sides
     dsc_traffic = 1;
@@ -1703,8 +1740,36 @@ module fsa_tb;
     directed_frame(3, 64, 1, frame);
     directed_frame(3, 64, 2, frame);
     wait_delivered(40 * 17 / 2 + 1000);
+
+    // the restart span passed in bursts released behind a late head, then a sender reset with
+    // the head missing and the rest of the window held, a larger frame in the last slot
+    source_spray[0].seq_counter[OUR_CARD] = 1000;
+    source_spray[0].first_pass[OUR_CARD] = 0;
+    directed_frame(0, 64, 0, frame);
+    wait_delivered(1000);
+    for (int round = 0; round < 6; round++) begin
+      make_frame(0, 64, 0, first);
+      for (int k = 1; k < WINDOW; k++)
+        directed_frame(0, (source_spray[0].seq_counter[OUR_CARD] % WINDOW == WINDOW - 1) ? 1518 : 64, 1, frame);
+      wait_links_empty(1000);
+      step(20);
+      if (round < 5) begin
+        link_queue[0].push_back(first);
+        wait_delivered(1000);
+      end
+    end
+    expected_drops += WINDOW - 1;
+    wait_links_empty(500);
+    step(20);
+    sender_reset(0);
+    directed_frame(0, 64, 2, frame);
+    directed_frame(0, 64, 3, frame);
+    wait_delivered(2000);
+    if (delivered_log[0].size() < 2 || delivered_log[0][$] != 1)
+      fail("src 0: frames 0 and 1 not delivered after the restart");
+
     check_reorder_reference();
-    check_accounts(0, 1, 3);
+    check_accounts(WINDOW - 1, 1, 4);
   endtask
 
   // protocol model counterexamples and pipeline meetings
@@ -2080,10 +2145,13 @@ module fsa_tb;
   task automatic run_window();
     frame_t frame;
     frame_t copy;
+    frame_t jumbo;
+    frame_t late [$];
     longint released;
     longint deadline;
     int source;
     int timeout_ticks;
+    int late_copies;
     int newest;
     bit resumed;
     eg_ready_percent = 100;
@@ -2118,6 +2186,31 @@ module fsa_tb;
     wait_delivered(3000);
     check_reorder_reference();
     check_accounts(1, 0, 1);
+    clear_counters();
+
+    // late copies of a jumbo frame and then of 11 short frames, all into bank 0, so that the
+    // drops outnumber its drop credits while its walker returns the 72 pages of the first
+    // (+late_copies=N changes the count). The first two short frames take two pages, so that a
+    // drop command lost in the bank shows in FREE_PAGES.
+    late_copies = 11;
+    void'($value$plusargs("late_copies=%d", late_copies));
+    source = 9;
+    source_spray[source].seq_counter[OUR_CARD] = 2000;
+    source_spray[source].first_pass[OUR_CARD] = 0;
+    directed_frame(source, 9216, 0, jumbo);
+    wait_delivered(1500);
+    for (int k = 0; k < late_copies; k++) begin
+      directed_frame(source, (k < 2) ? 129 : 64, 1, frame);
+      late.push_back(frame);
+    end
+    wait_delivered(1000);
+    link_queue[0].push_back(jumbo);
+    foreach (late[k])
+      link_queue[0].push_back(late[k]);
+    expected_drops += 1 + late_copies;
+    wait_delivered(2000);
+    check_reorder_reference();
+    check_accounts(1 + late_copies, 0, 0);
     clear_counters();
     reorder_exact = 0;
 
