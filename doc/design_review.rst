@@ -225,3 +225,16 @@ partition, by the message model or by the testbench, and the figures are from th
        order among themselves, and so do drops. The same case then gave 159 drops, 65 releases
        and every credit back.
      - ``backpressure``
+   * - 23
+     - Found by reasoning, not yet by a test. A late copy of a 9,216-byte frame is dropped in
+       bank 0, whose walker then needs 72 cycles to return its pages. Short frames dropped in bank
+       0 meanwhile fill its drop queue (8) and the reorder partition's drop queue for bank 0
+       (4). The next arrival for bank 0 then waits in the intake register, which stops the
+       intake for every bank, and arrivals of the other banks, at up to one every 4 cycles each,
+       overflow their 4-entry intake queues in about 16 cycles. The ``window`` run sends the
+       drops into an otherwise idle design and passes with up to 60 short copies.
+     - moderate
+     - Open. A drop map of 128 bits in each bank, with an end-of-frame bit in the link table,
+       would take any number of drops without credits, because a bank never holds more than 128
+       frames.
+     - none yet
