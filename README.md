@@ -41,7 +41,9 @@ egress queues in flops.
 
 The checks of the trial netlist (lock, design, bench, mutants and the early checks of every
 level) pass, and no item is pending. A full sign-off run needs a routed database at every level
-and has not been run on the top; the open classes are in the run records.
+and has not been run on the top; the open classes are in the run records. Known weaknesses of
+the design are in the design review table (finding 23 is open) and the mutant survivors in
+run 5.
 
 ## Documents
 
