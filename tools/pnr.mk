@@ -10,7 +10,7 @@ pnr: $(addprefix pnr-,$(PNR_LEVELS))
 
 # the top places the partitions from their views
 pnr-fsa_bank pnr-fsa_reorder: pnr-%:
-	$(MAKE) --no-print-directory -f tools/pnr.mk PNR_LEVEL=$* place abstract
+	$(MAKE) --no-print-directory -f tools/pnr.mk PNR_LEVEL=$* place route abstract
 
 pnr-fsa_top: pnr-fsa_bank pnr-fsa_reorder
 	$(MAKE) --no-print-directory -f tools/pnr.mk PNR_LEVEL=fsa_top place
@@ -75,9 +75,22 @@ stage_input_db_5_global := $(RESULTS)/4_scan.odb
 stage_input_db_6_resize := $(RESULTS)/5_global.odb
 stage_input_db_7_detail := $(RESULTS)/6_resize.odb
 
-.PHONY: global place abstract floorplan-check floorplan-check-bad flow-check flow-check-bad script pnr-force
+# clock tree, routing and the final database at the slow and fast corners
+export SLOW_LIB_FILES FAST_LIB_FILES
+ROUTE_STAGES := 8_cts 9_groute 10_droute 11_final
+stage_inputs_8_cts := flow/cts.tcl flow/open_corners.tcl $(PRE_RESIZE_TCL)
+stage_inputs_9_groute := flow/groute.tcl flow/open_corners.tcl $(PRE_RESIZE_TCL)
+stage_inputs_10_droute := flow/droute.tcl flow/open_corners.tcl
+stage_inputs_11_final := flow/final.tcl flow/open_corners.tcl
+stage_input_db_8_cts := $(RESULTS)/7_detail.odb
+stage_input_db_9_groute := $(RESULTS)/8_cts.odb
+stage_input_db_10_droute := $(RESULTS)/9_groute.odb
+stage_input_db_11_final := $(RESULTS)/10_droute.odb
+
+.PHONY: global place route abstract floorplan-check floorplan-check-bad flow-check flow-check-bad script pnr-force
 global: $(RESULTS)/5_global.odb
 place: $(RESULTS)/7_detail.odb $(RESULTS)/reports/timing.rpt $(RESULTS)/layout.png
+route: $(RESULTS)/final.odb $(RESULTS)/final.def $(RESULTS)/final.gds
 
 pnr-force:
 
@@ -90,9 +103,9 @@ $(RESULTS)/$(1).inputs: pnr-force $(stage_input_db_$(1))
 $(RESULTS)/$(1).odb: $(RESULTS)/$(1).inputs
 	INPUT_DB=$(stage_input_db_$(1)) $(LAYPNR) flow/$(word 2,$(subst _, ,$(1))).tcl \
 	  > $(RESULTS)/logs/$(1).log 2>&1 || (tail -20 $(RESULTS)/logs/$(1).log; exit 1)
-	@grep -h '^floorplan:\|^pins:\|^scan:' $(RESULTS)/logs/$(1).log || true
+	@grep -h '^floorplan:\|^pins:\|^scan:\|^cts:\|^groute:\|^droute:\|^final:' $(RESULTS)/logs/$(1).log || true
 endef
-$(foreach stage,$(PNR_STAGES),$(eval $(call pnr_stage,$(stage))))
+$(foreach stage,$(PNR_STAGES) $(ROUTE_STAGES),$(eval $(call pnr_stage,$(stage))))
 
 # timing at the slow corner
 $(RESULTS)/reports/timing.rpt: flow/report.tcl $(RESULTS)/7_detail.odb
@@ -101,18 +114,32 @@ $(RESULTS)/reports/timing.rpt: flow/report.tcl $(RESULTS)/7_detail.odb
 	  || (tail -20 $(RESULTS)/logs/8_report.log; exit 1)
 	@grep -h '^report:' $(RESULTS)/logs/8_report.log || true
 
+# final database under the names that sign-off reads
+$(RESULTS)/final.odb: $(RESULTS)/11_final.odb
+	cp $< $@
+
+$(RESULTS)/final.def: $(RESULTS)/11_final.odb
+	cp $(RESULTS)/11_final.def $@
+
+# the GDS is streamed by KLayout from the final DEF and the cells' own layouts
+$(RESULTS)/final.gds: flow/merge_gds.py $(RESULTS)/final.def
+	DEF_FILE=$(RESULTS)/final.def GDS_FILE=$@ LEF_FILES="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" \
+	  timeout 1200 klayout -zz -r flow/merge_gds.py > $(RESULTS)/logs/12_gds.log 2>&1 \
+	  || (tail -20 $(RESULTS)/logs/12_gds.log; rm -f $@; exit 1)
+	@grep -h '^merge:' $(RESULTS)/logs/12_gds.log | tail -3
+
 # partition views for the top, one corner a session, from the constraints without drivers
 abstract: $(RESULTS)/$(DESIGN_NAME).lef $(foreach corner,slow typical fast,$(RESULTS)/$(DESIGN_NAME)_$(corner).lib)
 
-$(RESULTS)/$(DESIGN_NAME).lef: flow/abstract.tcl $(RESULTS)/7_detail.odb
-	INPUT_DB=$(RESULTS)/7_detail.odb CORNER=lef $(LAYPNR) flow/abstract.tcl \
+$(RESULTS)/$(DESIGN_NAME).lef: flow/abstract.tcl $(RESULTS)/final.odb
+	INPUT_DB=$(RESULTS)/final.odb CORNER=lef $(LAYPNR) flow/abstract.tcl \
 	  > $(RESULTS)/logs/abstract_lef.log 2>&1 || (tail -20 $(RESULTS)/logs/abstract_lef.log; exit 1)
 
 corner_libs_slow = $(SLOW_LIB_FILES)
 corner_libs_typical = $(TYPICAL_LIB_FILES)
 corner_libs_fast = $(FAST_LIB_FILES)
-$(RESULTS)/$(DESIGN_NAME)_%.lib: flow/abstract.tcl $(RESULTS)/7_detail.odb
-	INPUT_DB=$(RESULTS)/7_detail.odb CORNER=$* SDC_NO_DRIVERS=1 LIB_FILES="$(corner_libs_$*)" $(LAYPNR) flow/abstract.tcl \
+$(RESULTS)/$(DESIGN_NAME)_%.lib: flow/abstract.tcl $(RESULTS)/final.odb
+	INPUT_DB=$(RESULTS)/final.odb CORNER=$* SDC_NO_DRIVERS=1 LIB_FILES="$(corner_libs_$*)" $(LAYPNR) flow/abstract.tcl \
 	  > $(RESULTS)/logs/abstract_$*.log 2>&1 || (tail -20 $(RESULTS)/logs/abstract_$*.log; exit 1)
 
 # the picture is drawn by openroad from the DEF
