@@ -24,3 +24,25 @@ export SCAN_CHAINS = clk:scan_in:scan_out
 # placement
 export PLACE_DENSITY = 0.62
 export NUM_CORES = 4
+
+# clock tree
+export CTS_WIRE_LAYER = M5
+export MIN_CLK_ROUTING_LAYER = M4
+export CTS_ROOT_BUF = BUFx12_ASAP7_75t_L
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_MAX_SKEW = 30
+export CTS_MAX_SINK_SLEW = 45
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
+export SLEW_MARGIN = 20
+
+# routing
+export ROUTING_LAYER_ADJUSTMENT = 0.25
+
+# final
+export FILL_CELLS = $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+export KLAYOUT_TECH_FILE = $(PLATFORM_DIR)/KLayout/asap7.lyt
+export GDS_FILES = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+  $(wildcard $(PLATFORM_DIR)/gds/fakeregfile_128x64.gds)
+# The kit ships no layout of the register files, so they stay as empty cells in the GDS.
+export GDS_ALLOW_EMPTY = fakeregfile_.*

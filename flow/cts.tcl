@@ -1,0 +1,117 @@
+source $::env(FLOW_DIR)/open_corners.tcl
+
+if {[info exists ::env(PRE_RESIZE_TCL)]} {
+  source $::env(PRE_RESIZE_TCL)
+}
+
+# The tree builder would give the memories a tree of their own, clocked well before the
+# registers, which costs hold buffers on every memory input. Their clock pins come off the net
+# here and go onto the register tree once it stands.
+set block [ord::get_db_block]
+set memories {}
+foreach pin [[[$block findBTerm clk] getNet] getITerms] {
+  if {[[[$pin getInst] getMaster] isBlock]} {
+    lappend memories $pin
+  }
+}
+foreach pin $memories {
+  $pin disconnect
+}
+
+clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) \
+  -max_skew $::env(CTS_MAX_SKEW) -max_sink_slew $::env(CTS_MAX_SINK_SLEW)
+
+# memories onto the register tree
+# Each memory gets a buffer of its own beside its clock pin, driven from the net above the leaf
+# of the nearest register that no clock gate lies before. It then sees every edge at about the
+# registers' time, and no leaf is stretched to reach it, which left a leaf's slew over the limit.
+proc ungated {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 1
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    set pin [$inst findITerm CLK]
+    lassign [$pin getAvgXY] found x y
+    lappend leaves [list $x $y [$pin getNet]]
+  }
+}
+set buffer_master [[ord::get_db] findMaster $::env(CTS_ROOT_BUF)]
+set buffers {}
+foreach pin $memories {
+  set memory [$pin getInst]
+  lassign [$pin getAvgXY] found x y
+  if {![dict exists $buffers [$memory getName]]} {
+    set nearest [lsort -real -index 0 [lmap leaf $leaves {
+      lassign $leaf leaf_x leaf_y net
+      list [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}] $net
+    }]]
+    foreach candidate $nearest {
+      lassign $candidate distance net
+      if {[ungated $net]} {
+        break
+      }
+    }
+    set feed [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+    set index [dict size $buffers]
+    set buffer [odb::dbInst_create $block $buffer_master clkbuf_memory_$index]
+    set output [odb::dbNet_create $block clknet_memory_$index]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    dict set buffers [$memory getName] $output
+    puts [format "cts: %s clocked from %s beside %s" [$memory getName] [$feed getName] [$net getName]]
+  }
+  $pin connect [dict get $buffers [$memory getName]]
+}
+global_connect
+detailed_placement
+
+# port budgets against the built tree
+# The constraints are read again, so that each port delay counts from the register nearest the
+# mean clock arrival at every corner.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+report_clock_skew -setup
+report_clock_skew -hold
+report_clock_latency
+
+# scan enable tree
+# The constraints hold scan_en at 0, so it is freed here to be buffered.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $::env(SLEW_MARGIN)
+set_case_analysis 0 [get_ports scan_en]
+
+# Setup alone here: hold buffers placed on these estimates were found too many once the wires
+# were routed, and they stood in the way of setup on the port paths. Hold is repaired on the
+# global routes.
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+foreach corner {slow fast} {
+  puts [format "cts: %s setup %.1f ps, tns %.1f ps, hold %.1f ps" $corner \
+    [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+    [worst_slack -min -corner $corner]]
+}
+
+write_db $::env(RESULTS_DIR)/8_cts.odb
+write_def $::env(RESULTS_DIR)/8_cts.def
