@@ -20,6 +20,8 @@ design. A record in this folder gives the cause and the fix for each run that de
    "3", "fsa_reorder", "bb40800", "8", "placement", "+63.8", "0", "not run", "3.0%", "not run", "5,927", "`placement at WINDOW 8`_"
    "3", "fsa_top", "bb40800", "8", "placement", "+78.7", "0", "not run", "3.0%", "not run", "101,428 (all)", "`placement at WINDOW 8`_"
    "4", "fsa_top", "dbafaf0", "8", "bench, mutants", "not run", "not run", "not run", "not run", "not run", "not run", "`bench and mutants`_"
+   "5", "all", "c880db1", "8", "CI: bench, mutants, early checks, bank to global placement", "not run", "not run", "not run", "see record", "not run", "not run", "`CI from a clean clone`_"
+   "6", "fsa_bank", "23d49e0", "8", "routed, sign-off", "+25.4", "0", "-5.8 (FF)", "0", "3", "12,051 (with memories)", "`routing of the bank`_"
 
 The top's area counts the partitions' outlines as placed blocks.
 
@@ -27,3 +29,5 @@ The top's area counts the partitions' outlines as placed blocks.
 .. _trial placement: 02_trial_placement.rst
 .. _placement at WINDOW 8: 03_placement_window8.rst
 .. _bench and mutants: 04_bench_and_mutants.rst
+.. _CI from a clean clone: 05_ci_clean_clone.rst
+.. _routing of the bank: 06_route_bank.rst
