@@ -17,7 +17,10 @@ The picture is the placed top level of run 3, drawn by `flow/picture.tcl` from t
 
 The trial netlist is complete at full size: specification, protocol models, RTL of every level,
 the self-checking testbench, constraints, synthesis, and placement of every level on a floorplan
-designed from the data flow. Nothing is routed yet, and the design is not signed off.
+designed from the data flow. The partitions also go through the clock tree, routing and GDS, and
+the bank's first full sign-off run is recorded (run 6: it fails on hold at FF by 5.8 ps, three
+router markers beside stacked memories, one clock pin slew and checks of structure and gate-level
+simulation). The top is placed but not routed, and the design is not signed off.
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
@@ -32,7 +35,10 @@ designed from the data flow. Nothing is routed yet, and the design is not signed
 | SLVT share of cells | at most 25% | bank 0.7%, reorder 10.3%, top 2.2% (synthesis) | run 1, bb40800 |
 | max transition | 160 ps | no slew, capacitance or fanout miss after placement | run 3, bb40800 |
 | routing layers | partitions M6, top M7 | set in the flow and checked by the floorplan check | run 3, bb40800 |
-| hold at FF, hold buffers, IR drop, channel widths | | not run: needs the clock tree and routing | |
+| hold at FF, bank | 5 ps uncertainty | -5.8 ps on link inputs (sign-off) | run 6, 23d49e0 |
+| hold buffers, bank | under 10% of cell area | 8% | run 6, 23d49e0 |
+| static IR drop, bank | 1.0% | passed in sign-off | run 6, 23d49e0 |
+| top: hold, IR drop, channel widths | | not run: the top is not routed | |
 
 Runs are described in [runs/](runs/README.rst). The WINDOW of 8 was chosen by the
 specification's rule from the cell counts of the first synthesis (run 1): no window brings the
@@ -60,7 +66,7 @@ The flow is driven by make, one script per stage, with a database saved after ea
 | command | what it does |
 |---|---|
 | `make synth` | synthesizes each level into `build/LEVEL/synth/` |
-| `make pnr` | floorplan, power grid, taps, scan, placement and views of every level into `build/pnr/` |
+| `make pnr` | floorplan, power grid, taps, scan and placement of every level, clock tree, routing, GDS and views of the partitions, into `build/pnr/` |
 | `make bench` | builds the testbench and runs its twelve runs |
 | `make model` | runs the protocol models (Debian package rumur; outside CI) |
 | `make ci` | the continuous-integration checks; `.ci/run` installs what they need and runs them |
