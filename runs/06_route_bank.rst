@@ -85,3 +85,13 @@ The full sign-off has not been run on the last layout, and its clock slew is unc
 first run, for 30 configuration data inputs that the bank never reads and for a dead net named
 ``scan_out`` that the scan stitching leaves behind, and the mutant and gate-level simulation
 checks failed in the testbench. None of these is a layout matter.
+
+Rebuild from a clean clone
+--------------------------
+
+``make synth`` and ``make pnr`` ran from a fresh clone of commit 3540a29 in about seven minutes
+on eight threads. The bank came out with the same figures as the last run above (slow setup
++7.0 ps, fast hold +4.4 ps, 3 router markers, 12,051 um2), so the stages repeat exactly. The
+reorder engine routed with no marker (slow setup +1.3 ps and fast hold +10.2 ps at global
+route). The top, placed on the views written from the routed partitions, met 941 ps with
++114.1 ps at the slow corner on estimated wires. The top is not routed.

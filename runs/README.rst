@@ -22,6 +22,7 @@ design. A record in this folder gives the cause and the fix for each run that de
    "4", "fsa_top", "dbafaf0", "8", "bench, mutants", "not run", "not run", "not run", "not run", "not run", "not run", "`bench and mutants`_"
    "5", "all", "c880db1", "8", "CI: bench, mutants, early checks, bank to global placement", "not run", "not run", "not run", "see record", "not run", "not run", "`CI from a clean clone`_"
    "6", "fsa_bank", "23d49e0", "8", "routed, sign-off", "+25.4", "0", "-5.8 (FF)", "0", "3", "12,051 (with memories)", "`routing of the bank`_"
+   "7", "all", "3540a29", "8", "make pnr from a clean clone: partitions routed, top placed on their routed views", "top +114.1", "0", "see run 6", "0", "bank 3, reorder 0", "see run 6", "`routing of the bank`_"
 
 The top's area counts the partitions' outlines as placed blocks.
 
