@@ -2373,6 +2373,9 @@ module fsa_tb;
       link_len[p] = '0;
       link_restart[p] = 1'b0;
     end
+    // the design's assertions wait until the first reset has reached every register, because
+    // the state before it is arbitrary and gate-level runs start from random values
+    $assertoff;
     registers = new();
     dut_spray = new();
     reorder = new();
@@ -2385,6 +2388,7 @@ module fsa_tb;
     $display("test %s, clock period %0.3f ns", test_name, period_ns);
 
     step(10);
+    $asserton;
     ts_reset_hold = 0;
     step(4);
     if (test_name == "xcheck") begin
