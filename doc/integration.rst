@@ -352,8 +352,13 @@ in functional mode and at 1 for the shift. Chains stay within one level and one 
      - 7,140
 
 Chain N runs from ``scan_in[N]`` to ``scan_out[N]``. The flops of the synchronizers' first
-stages, and the second stage of each reset synchronizer, are left off the chains. A shift
-simulation through every chain has not been run yet.
+stages, and the second stage of each reset synchronizer, are left off the chains. The scan flop
+has only an inverting output, so a bit leaves a chain inverted once for each flop it has passed.
+
+``make scan-shift`` shifts a marked pattern through every chain of each routed netlist at 10 ns
+and checks each chain's length and polarity against the layout's chain report. The simulation
+has no delays, so it does not check hold on the shift paths (sign-off's timing in mode
+``shift`` does), and capture is not simulated.
 
 
 Routing layers
