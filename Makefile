@@ -30,10 +30,25 @@ signoff-early: $(addprefix signoff-early-,$(LEVELS))
 $(foreach level,$(LEVELS),$(eval signoff-early-$(level): $$(early_input_$(level)) ; \
 	timeout $$(SIGNOFF_TIMEOUT) signoff run signoff/$(level).toml --early $$(early_input_$(level))))
 
-# partitions first, since the top reads their results
-signoff: $(addprefix signoff-,$(LEVELS))
-signoff-fsa_top: signoff-fsa_bank signoff-fsa_reorder
-$(foreach level,$(LEVELS),$(eval signoff-$(level): ; timeout $$(SIGNOFF_TIMEOUT) signoff run signoff/$(level).toml))
+# Sign-off from a clean checkout: synthesis, the layout of every level to GDS and views, the
+# command on each level (partitions first, since the top reads their results), then the project's
+# own scripts. Every step runs even after a failure, so that one run lists all the open work, and
+# the target fails when any step failed. SIGNOFF_RECORD=1 adds each level's row to
+# runs/signoff.csv.
+SIGNOFF_RECORD ?=
+SIGNOFF_STEPS := synth pnr $(addprefix signoff-,$(LEVELS)) flat-timing targets scan-shift fourstate
+
+signoff:
+	@mkdir -p build/signoff-steps; status=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step > build/signoff-steps/$$step.log 2>&1; then verdict=PASS; else verdict=FAIL; status=1; fi; \
+	  echo "$$verdict $$step ($$(( $$(date +%s) - start )) s, build/signoff-steps/$$step.log)"; \
+	done; \
+	exit $$status
+
+$(foreach level,$(LEVELS),$(eval signoff-$(level): ; \
+	timeout $$(SIGNOFF_TIMEOUT) signoff run signoff/$(level).toml $$(if $$(SIGNOFF_RECORD),--record)))
 
 # continuous integration
 # scripts/ci.sh runs these steps in lanes side by side and counts their verdicts. The layout goes
@@ -62,7 +77,7 @@ ci_early_fsa_top := build/fsa_top/synth/fsa_top.v
 ci:
 	@bash scripts/ci.sh
 
-# signoff exits 0 on PASS, OPEN (failures listed in tb/pending) and PARTIAL
+# signoff exits 0 on PASS, OPEN (failures listed in signoff/pending) and PARTIAL
 $(addprefix ci-function-,$(LEVELS)): ci-function-%:
 	timeout $(CI_TIMEOUT) signoff run signoff/$*.toml --only $(ci_checks_$*) --out $(CI_BUILD)/signoff/$*
 
