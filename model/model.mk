@@ -14,7 +14,8 @@ MODEL_FAULTS := \
   fsa_reorder_pipeline:COLLISION_BYPASS \
   fsa_reorder_pipeline:SKIP_SPAN \
   fsa_messages:SYNC_RESTARTS \
-  fsa_messages:LATE_FLAGS_LOST
+  fsa_messages:LATE_FLAGS_LOST \
+  fsa_messages:RESYNC_GUARD
 
 .PHONY: model model-fault
 

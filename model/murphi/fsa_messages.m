@@ -4,6 +4,8 @@ const
   WINDOW: 2;
   SEQS: 8;
   HALF: 4;
+  RESYNC_DISTANCE: 2;
+  RESYNC_LATE_LIMIT: 5;
   RESTART_SPAN: 4;
   BANK_PAGES: 3;
   SHORT_PAGES: 1;
@@ -14,6 +16,7 @@ const
   -- cleared one at a time by model-fault
   SYNC_RESTARTS: true;
   LATE_FLAGS_LOST: true;
+  RESYNC_GUARD: true;
 
 type
   source_t: 0..SOURCES-1;
@@ -56,6 +59,7 @@ type
 
   window_t: record
     unsync: boolean;
+    resync: boolean;
     restarting: boolean;
     passed: span_t;
     expected: seq_t;
@@ -240,6 +244,22 @@ begin
   end;
 end;
 
+-- after a far overrun, a late arrival into an empty window synchronizes the source again, unless
+-- it lies within the spread of frames in flight behind the expected number
+procedure synchronize(f: frame_t; p: plane_t);
+var s: source_t;
+begin
+  s := f.src;
+  window[s].expected := f.seq;
+  window[s].unsync := false;
+  window[s].resync := false;
+  clear_overrun(s);
+  if SYNC_RESTARTS then
+    start_span(s, f.epoch);
+  end;
+  store(f, p);
+end;
+
 procedure classify(f: frame_t; p: plane_t);
 var s: source_t; d: seq_t;
 begin
@@ -255,20 +275,22 @@ begin
     window[s].expected := 0;
     start_span(s, f.epoch);
     window[s].unsync := false;
+    window[s].resync := false;
     clear_overrun(s);
   end;
 
   if window[s].unsync then
-    window[s].expected := f.seq;
-    window[s].unsync := false;
-    if SYNC_RESTARTS then
-      start_span(s, f.epoch);
-    end;
-    store(f, p);
+    synchronize(f, p);
   else
     d := distance(window[s].expected, f.seq);
     if d < WINDOW then
+      if !window[s].slot[f.seq % WINDOW].valid then
+        window[s].resync := false;
+      end;
       store(f, p);
+    elsif window[s].resync & (!RESYNC_GUARD | (d >= HALF & d < RESYNC_LATE_LIMIT))
+          & !(exists k: slot_t do window[s].slot[k].valid end) then
+      synchronize(f, p);
     elsif d < HALF then
       free_pages(p, f.pages);
       if !window[s].overrun_seen
@@ -276,6 +298,9 @@ begin
         window[s].newest_overrun := f.seq;
       end;
       window[s].overrun_seen := true;
+      if d >= RESYNC_DISTANCE then
+        window[s].resync := true;
+      end;
     else
       free_pages(p, f.pages);
     end;
@@ -289,6 +314,7 @@ begin
     sender[s].first_pass := true;
     sender[s].epoch := false;
     window[s].unsync := true;
+    window[s].resync := false;
     window[s].restarting := false;
     undefine window[s].passed;
     undefine window[s].expected;
@@ -483,6 +509,7 @@ begin
   receiver_reset := true;
   for s: source_t do
     window[s].unsync := true;
+    window[s].resync := false;
     window[s].restarting := false;
     undefine window[s].passed;
     undefine window[s].expected;

@@ -53,6 +53,7 @@ module fsa_reorder_window
   logic                                         restarting [SOURCES];
   logic [SPAN_W-1:0]                            passed [SOURCES];
   logic                                         unsync [SOURCES];
+  logic                                         resync [SOURCES];
   logic                                         overrun_seen [SOURCES];
   logic [SEQ_W-1:0]                             newest [SOURCES];
   logic [TIMER_W-1:0]                           timer [SOURCES];
@@ -69,6 +70,7 @@ module fsa_reorder_window
   logic                                         selected_restarting;
   logic [SPAN_W-1:0]                            selected_passed;
   logic                                         selected_unsync;
+  logic                                         selected_resync;
   logic                                         selected_overrun;
   logic [SEQ_W-1:0]                             selected_newest;
   logic                                         selected_head;
@@ -80,6 +82,7 @@ module fsa_reorder_window
     selected_restarting = 1'b0;
     selected_passed = '0;
     selected_unsync = 1'b0;
+    selected_resync = 1'b0;
     selected_overrun = 1'b0;
     selected_newest = '0;
     selected_head = 1'b0;
@@ -91,6 +94,7 @@ module fsa_reorder_window
         selected_restarting = selected_restarting | restarting[s];
         selected_passed = selected_passed | passed[s];
         selected_unsync = selected_unsync | unsync[s];
+        selected_resync = selected_resync | resync[s];
         selected_overrun = selected_overrun | overrun_seen[s];
         selected_newest = selected_newest | newest[s];
         selected_head = selected_head | head_valid[s];
@@ -135,6 +139,8 @@ module fsa_reorder_window
   logic [SEQ_W-1:0]  distance;
   logic [SEQ_W-1:0]  newest_gap;
   logic              restart_case;
+  logic              resync_take;
+  logic              sync_case;
   logic              fresh;
   logic              walk_case;
   logic              in_window;
@@ -142,6 +148,7 @@ module fsa_reorder_window
   logic              store;
   logic              late;
   logic              overrun;
+  logic              far;
   logic              newer;
   logic              newest_update;
   logic              at_head;
@@ -165,12 +172,19 @@ module fsa_reorder_window
 
   assign in_window = (distance >> WINDOW_W) == '0;
   assign occupied = !fresh && |(base_held & op_slot);
-  assign store = in_window && !occupied;
   assign late = distance[SEQ_W-1];
   assign overrun = !in_window && !late;
+  assign far = overrun && distance[SEQ_W-2];
   assign newer = (newest_gap != '0) && !newest_gap[SEQ_W-1];
   assign newest_update = overrun && (fresh || !base_overrun || newer);
-  assign at_head = store && (distance == '0);
+
+  // A source marked by a far overrun takes a late arrival as an unsynchronized one once its window
+  // is empty, because its expected number may have fallen 8,192 or more behind the sender. An
+  // arrival within 4,096 numbers behind the expected number is taken as old and dropped.
+  assign resync_take = selected_resync && !restart_case && base_held == '0 && late && !distance[SEQ_W-2];
+  assign sync_case = selected_unsync || resync_take;
+  assign store = (in_window && !occupied) || resync_take;
+  assign at_head = (store && distance == '0) || resync_take;
 
   // A restart with frames still held is taken in two passes: the first starts the walk that drops
   // the old frames, and the arrival stays in the intake register to be classified again. An arrival
@@ -254,6 +268,7 @@ module fsa_reorder_window
   logic                 class_restarting;
   logic [SPAN_W-1:0]    class_passed;
   logic                 class_overrun;
+  logic                 class_resync;
   logic                 class_head;
   logic                 class_head_load;
   logic [PLANE_W-1:0]   class_head_bank;
@@ -264,6 +279,7 @@ module fsa_reorder_window
     class_restarting = base_restarting;
     class_passed = base_passed;
     class_overrun = base_overrun;
+    class_resync = selected_resync;
     class_head = base_head;
     class_head_load = 1'b0;
     class_head_bank = op_bank;
@@ -284,18 +300,25 @@ module fsa_reorder_window
       class_restarting = 1'b1;
       class_passed = '0;
       class_overrun = commit && overrun;
+      class_resync = commit && far;
       class_head = commit && at_head;
       class_head_load = 1'b1;
     end else if (commit) begin
-      if (selected_unsync) begin
+      if (sync_case) begin
         class_expected = op_seq;
         class_restarting = 1'b1;
         class_passed = '0;
+        class_overrun = 1'b0;
+        class_resync = 1'b0;
       end
-      if (store)
+      if (store) begin
         class_held = base_held | op_slot;
+        class_resync = 1'b0;
+      end
       if (overrun)
         class_overrun = 1'b1;
+      if (far)
+        class_resync = 1'b1;
       if (at_head) begin
         class_head = 1'b1;
         class_head_load = 1'b1;
@@ -343,6 +366,7 @@ module fsa_reorder_window
     logic                 restarting_q;
     logic [SPAN_W-1:0]    passed_q;
     logic                 unsync_q;
+    logic                 resync_q;
     logic                 overrun_q;
     logic                 head_valid_q;
     logic [PLANE_W-1:0]   head_bank_q;
@@ -356,6 +380,7 @@ module fsa_reorder_window
     assign restarting[s] = restarting_q;
     assign passed[s] = passed_q;
     assign unsync[s] = unsync_q;
+    assign resync[s] = resync_q;
     assign overrun_seen[s] = overrun_q;
     assign head_valid[s] = head_valid_q;
     assign head_bank[s] = head_bank_q;
@@ -415,6 +440,7 @@ module fsa_reorder_window
         restarting_q <= 1'b0;
         passed_q <= '0;
         unsync_q <= 1'b1;
+        resync_q <= 1'b0;
         overrun_q <= 1'b0;
         head_valid_q <= 1'b0;
         head_bank_q <= '0;
@@ -423,6 +449,7 @@ module fsa_reorder_window
         held_q <= held[s] & ~head_slot;
         restarting_q <= restarting[s] && passed[s] != SPAN_W'(RESTART_SPAN - 1);
         passed_q <= passed[s] + 1'b1;
+        resync_q <= resync[s];
         overrun_q <= 1'b0;
         head_valid_q <= |(held[s] & next_slot);
         head_bank_q <= step_bank;
@@ -432,6 +459,7 @@ module fsa_reorder_window
         restarting_q <= class_restarting;
         passed_q <= class_passed;
         unsync_q <= unsync[s] && op_skip;
+        resync_q <= class_resync;
         overrun_q <= class_overrun;
         head_valid_q <= class_head;
         if (class_head_load)
