@@ -39,6 +39,9 @@ module fsa_config
   localparam logic [2:0] IRQ_MASK = 3'd4;
   localparam logic [2:0] TIMEBASE_STATUS = 3'd5;
   localparam int IRQ_W = 5;
+  // a larger gap is stored as this limit, which keeps the gap plus one sweep of the flowlet
+  // table under the wrap of its 13-bit entry times
+  localparam logic [TIME_W-1:0] GAP_LIMIT = TIME_W'(7168);
 
   logic                    is_write;
   logic                    is_read;
@@ -157,7 +160,7 @@ module fsa_config
     end else if (top_write) begin
       case (address[2:0])
         PLANE_ENABLE:  plane_enable <= write_data[PLANES-1:0];
-        FLOWLET_GAP:   flowlet_gap <= write_data[TIME_W-1:0];
+        FLOWLET_GAP:   flowlet_gap <= write_data[TIME_W-1:0] > GAP_LIMIT ? GAP_LIMIT : write_data[TIME_W-1:0];
         BACKLOG_SHIFT: backlog_shift <= write_data[3:0];
         IRQ_MASK:      irq_mask <= write_data[IRQ_W-1:0];
         default:       ;

@@ -11,6 +11,7 @@ module fsa_plane_cost
 
   // descriptor in the choice stage
   input  logic [LEN_W-1:0]                next_length,
+  input  logic                            next_choose,
   input  logic                            choose,
   input  logic                            move_fixed,
   input  logic [PLANE_W-1:0]              entry_plane,
@@ -24,7 +25,9 @@ module fsa_plane_cost
   localparam int TERM_W = BACKLOG_W + 15;
   localparam int MARGIN_W = TERM_W + 1;
   localparam int SUM_W = MARGIN_W + 1;
-  localparam logic [COUNT_W-1:0] COUNT_MAX = '1;
+  // 2^17 below the top of the count, which covers the two frames still counted after a plane
+  // reaches the limit and the least that has not been subtracted yet
+  localparam logic [COUNT_W:0] COUNT_LIMIT = (COUNT_W + 1)'((1 << COUNT_W) - (1 << 17));
 
   logic [PLANES-1:0][TERM_W-1:0]      backlog_term;
   logic signed [MARGIN_W-1:0]         margin [PLANES][PLANES];
@@ -44,6 +47,11 @@ module fsa_plane_cost
   logic [COUNT_W-1:0]                 offset;
   logic                               apply;
   logic signed [COUNT_W+1:0]          growth;
+  logic [PLANES-1:0]                  over;
+  logic [PLANES-1:0]                  stop;
+  logic [PLANES-1:0]                  stop_next;
+  logic [PLANES-1:0]                  counting;
+  logic signed [COUNT_W+1:0]          grown [PLANES];
   logic [2:0]                         quiet;
 
   // backlog terms, two stages ahead of the choice
@@ -114,31 +122,63 @@ module fsa_plane_cost
     end
   end
 
+  // planes at the limit above the least enabled count
+  // the flags are taken at each choice and used by the next one, so a frame is tested against the
+  // counts from before the previous frame and the test stays out of the loop.
+  always_comb begin
+    for (int p = 0; p < PLANES; p++) begin
+      over[p] = plane_enable == '0;
+    end
+    for (int p = 0; p < PLANES; p++) begin
+      for (int q = p + 1; q < PLANES; q++) begin
+        logic signed [COUNT_W+1:0] difference;
+        difference = $signed({2'b0, count[p]}) - $signed({2'b0, count[q]});
+        if (plane_enable[p] && plane_enable[q] && difference >= $signed({1'b0, COUNT_LIMIT})) begin
+          over[p] = 1'b1;
+        end
+        if (plane_enable[p] && plane_enable[q] && -difference >= $signed({1'b0, COUNT_LIMIT})) begin
+          over[q] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // the enable of each count is registered with the next choose, so that the select from the
+  // loop still meets a single gate
+  assign stop_next = choose ? over : stop;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stop <= '0;
+      counting <= '0;
+    end else begin
+      stop <= stop_next;
+      counting <= {PLANES{next_choose}} & ~stop_next;
+    end
+  end
+
   // byte counts, brought back by the least enabled count
+  // a stopped plane keeps its count as if it were not chosen
+  always_comb begin
+    for (int p = 0; p < PLANES; p++) begin
+      grown[p] = $signed({2'b0, count[p]}) + growth;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= '0;
     end else begin
       for (int p = 0; p < PLANES; p++) begin
         logic [COUNT_W:0] kept;
-        logic signed [COUNT_W+1:0] grown;
         logic [COUNT_W-1:0] kept_value;
-        logic [COUNT_W-1:0] grown_value;
         kept = {1'b0, count[p]} - {1'b0, offset};
-        grown = $signed({2'b0, count[p]}) + growth;
         if ((apply && !sampled_enable[p]) || kept[COUNT_W]) begin
           kept_value = '0;
         end else begin
           kept_value = kept[COUNT_W-1:0];
         end
-        if (grown[COUNT_W+1]) begin
-          grown_value = '0;
-        end else if (grown[COUNT_W]) begin
-          grown_value = COUNT_MAX;
-        end else begin
-          grown_value = grown[COUNT_W-1:0];
-        end
-        count[p] <= (choose && select[p]) ? grown_value : kept_value;
+        count[p] <= (counting[p] && select[p]) ? grown[p][COUNT_W-1:0] : kept_value;
       end
     end
   end
@@ -211,5 +251,10 @@ module fsa_plane_cost
   end
 
   assign settled = quiet == 3'd7;
+
+  for (genvar p = 0; p < PLANES; p++) begin : headroom
+    no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      counting[p] && select[p] |-> grown[p][COUNT_W+1:COUNT_W] == 2'b00);
+  end
 
 endmodule

@@ -40,6 +40,7 @@ module fsa_spray
 
   localparam int TABLE_ADDR_W = 7;
   localparam int ENTRY_W = 16;
+  localparam int ENTRIES = 4;
 
   // intake
   logic                        ready;
@@ -54,6 +55,21 @@ module fsa_spray
   logic [SRC_W-1:0]            intake_dest;
   logic [LEN_W-1:0]            intake_len;
   logic [TAG_W-1:0]            intake_tag;
+  logic                        stall;
+
+  // table sweep
+  logic [5:0]                  sweep_wait;
+  logic [TABLE_ADDR_W-1:0]     sweep_row;
+  logic                        sweep_issue;
+  logic                        sweep_lookup;
+  logic [ENTRIES-1:0]          sweep_busy;
+  logic [TIME_W-1:0]           sweep_bound;
+  logic                        sweep_bound_wraps;
+  logic [ENTRIES-1:0]          sweep_expired;
+  logic                        sweep_choice;
+  logic [ENTRIES-1:0]          sweep_choice_mask;
+  logic                        sweep_write;
+  logic [ENTRIES-1:0]          sweep_write_mask;
 
   // table read stage
   logic                        lookup_valid;
@@ -112,7 +128,7 @@ module fsa_spray
   // falls with the reset itself, so that no descriptor is taken at the edge that clears the
   // pipeline.
   assign drained = !intake_frame && !lookup_valid && !choice_valid;
-  assign dsc_ready = ready && rst_n;
+  assign dsc_ready = ready && !stall && rst_n;
   assign accept = dsc_valid && dsc_ready;
 
   always_ff @(posedge clk) begin
@@ -160,11 +176,88 @@ module fsa_spray
   assign cfg_address = intake_hash[CFG_ADDR_W-1:0];
   assign cfg_data = intake_tag;
 
+  // table sweep
+  // entry times are 13 bits and wrap after 8,192 ticks, so the rows are swept in turn and
+  // entries idle for the gap are cleared. A row is due 32 cycles after the last one and takes the
+  // next cycle with no frame in the intake stage. When none has come by the 62nd cycle,
+  // tm_dsc_ready is dropped for one cycle to make one, so a row is swept at least every 64 cycles.
+  assign sweep_issue = !clearing && !intake_frame && sweep_wait[5];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweep_wait <= '0;
+      sweep_row <= '0;
+      stall <= 1'b0;
+      sweep_lookup <= 1'b0;
+      sweep_choice <= 1'b0;
+      sweep_write <= 1'b0;
+    end else begin
+      if (clearing || sweep_issue) begin
+        sweep_wait <= '0;
+      end else if (sweep_wait != '1) begin
+        sweep_wait <= sweep_wait + 1'b1;
+      end
+      stall <= sweep_wait == 6'd61 && !sweep_issue;
+      sweep_lookup <= sweep_issue;
+      sweep_choice <= sweep_lookup;
+      sweep_write <= sweep_choice;
+      if (sweep_write) begin
+        sweep_row <= sweep_row + 1'b1;
+      end
+    end
+  end
+
+  // entries that frames ahead of the sweep will still write are left alone
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < ENTRIES; k++) begin
+      sweep_busy[k] <= (lookup_valid && lookup_flowlet == {sweep_row, 2'(k)})
+                       || (choice_valid && choice_flowlet == {sweep_row, 2'(k)})
+                       || (write_valid && write_flowlet == {sweep_row, 2'(k)});
+    end
+  end
+
+  // an entry is young when its time lies in the gap ending at lookup_time, which is bounded a
+  // cycle ahead so that the read data meets comparators alone
+  always_ff @(posedge clk) begin
+    {sweep_bound_wraps, sweep_bound} <= {1'b0, now} - {1'b0, flowlet_gap};
+  end
+
+  always_comb begin
+    for (int k = 0; k < ENTRIES; k++) begin
+      logic [TIME_W-1:0] entry_stamp;
+      logic after_bound;
+      logic not_later;
+      entry_stamp = table_row[ENTRY_W * k +: TIME_W];
+      after_bound = entry_stamp > sweep_bound;
+      not_later = entry_stamp <= lookup_time;
+      sweep_expired[k] = table_row[ENTRY_W * k + ENTRY_W - 1] && !sweep_busy[k]
+                         && !(sweep_bound_wraps ? after_bound || not_later : after_bound && not_later);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sweep_choice_mask <= sweep_expired;
+    sweep_write_mask <= sweep_choice_mask;
+  end
+
   // flowlet table
-  assign table_wen = clearing || write_valid;
-  assign table_waddr = clearing ? clear_row : write_flowlet[FLOWLET_W-1:2];
-  assign table_wdata = clearing ? 64'd0 : {4{1'b1, write_plane, write_time}};
-  assign table_wmask = clearing ? '1 : 64'(16'hFFFF) << (ENTRY_W * write_flowlet[1:0]);
+  always_comb begin
+    table_wen = clearing || write_valid || (sweep_write && |sweep_write_mask);
+    table_wdata = {ENTRIES{1'b1, write_plane, write_time}};
+    table_waddr = write_flowlet[FLOWLET_W-1:2];
+    table_wmask = 64'(16'hFFFF) << (ENTRY_W * write_flowlet[1:0]);
+    if (clearing) begin
+      table_wdata = '0;
+      table_waddr = clear_row;
+      table_wmask = '1;
+    end else if (sweep_write) begin
+      table_wdata = '0;
+      table_waddr = sweep_row;
+      for (int k = 0; k < ENTRIES; k++) begin
+        table_wmask[ENTRY_W * k +: ENTRY_W] = {sweep_write_mask[k], 15'd0};
+      end
+    end
+  end
 
   fsa_regfile_128x64 u_flowlet_table (
     .clk   (clk),
@@ -172,8 +265,8 @@ module fsa_spray
     .waddr (table_waddr),
     .wdata (table_wdata),
     .wmask (table_wmask),
-    .ren   (intake_frame),
-    .raddr (intake_hash[FLOWLET_W-1:2]),
+    .ren   (intake_frame || sweep_issue),
+    .raddr (intake_frame ? intake_hash[FLOWLET_W-1:2] : sweep_row),
     .rdata (table_row)
   );
 
@@ -276,6 +369,7 @@ module fsa_spray
     .backlog_shift    (backlog_shift),
     .backlog          (backlog_sample),
     .next_length      (lookup_len),
+    .next_choose      (lookup_valid),
     .choose           (choice_valid),
     .move_fixed       (choice_move_fixed),
     .entry_plane      (choice_entry_plane),
