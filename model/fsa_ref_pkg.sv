@@ -4,8 +4,8 @@ package fsa_ref_pkg;
 
   localparam int SEQ_SPAN = 1 << SEQ_W;
   localparam int SEQ_HALF = SEQ_SPAN / 2;
-  localparam int TIME_SPAN = 1 << TIME_W;
-  localparam longint COUNT_MAX = (64'd1 << COUNT_W) - 1;
+  localparam longint COUNT_LIMIT = (64'd1 << COUNT_W) - (64'd1 << 17);
+  localparam int GAP_LIMIT = 7168;
 
   // register addresses
   localparam int ADDR_PLANE_ENABLE = 'h00;
@@ -86,7 +86,7 @@ package fsa_ref_pkg;
     function void write(int address, logic [31:0] data);
       case (address)
         ADDR_PLANE_ENABLE: plane_enable = data & 32'hF;
-        ADDR_FLOWLET_GAP: flowlet_gap = data & 32'h1FFF;
+        ADDR_FLOWLET_GAP: flowlet_gap = (data & 32'h1FFF) > GAP_LIMIT ? GAP_LIMIT : data & 32'h1FFF;
         ADDR_BACKLOG_SHIFT: backlog_shift = data & 32'hF;
         ADDR_IRQ_MASK: irq_mask = data & 32'h1F;
         ADDR_REORDER_TIMEOUT: reorder_timeout = data & 32'hFFFF;
@@ -119,13 +119,15 @@ package fsa_ref_pkg;
     endfunction
   endclass
 
-  // spray engine of one card
+  // spray engine of one card, with times in ticks that never wrap
   class spray_model;
     bit          entry_valid [FLOWLETS];
     int          entry_plane [FLOWLETS];
     int          entry_time [FLOWLETS];
     bit          entry_time_known [FLOWLETS];
+    bit          entry_aged [FLOWLETS];
     longint      count [PLANES];
+    logic [3:0]  stop;
     int          seq_counter [SOURCES];
     bit          first_pass [SOURCES];
     logic [3:0]  plane_enable;
@@ -142,9 +144,11 @@ package fsa_ref_pkg;
         entry_plane[f] = 0;
         entry_time[f] = 0;
         entry_time_known[f] = 1;
+        entry_aged[f] = 0;
       end
       for (int p = 0; p < PLANES; p++)
         count[p] = 0;
+      stop = 0;
       for (int d = 0; d < SOURCES; d++) begin
         seq_counter[d] = 0;
         first_pass[d] = 1;
@@ -152,6 +156,14 @@ package fsa_ref_pkg;
       plane_enable = 4'hF;
       flowlet_gap = 64;
       backlog_shift = 6;
+    endfunction
+
+    // an entry that reached the old gap may already be cleared when the gap is raised
+    function void set_gap(int gap, int now);
+      for (int f = 0; f < FLOWLETS; f++)
+        if (gap > flowlet_gap && entry_valid[f] && now - entry_time[f] + 3 >= flowlet_gap)
+          entry_aged[f] = 1;
+      flowlet_gap = gap;
     endfunction
 
     function void number(int dest, output int seq, output bit restart);
@@ -192,16 +204,16 @@ package fsa_ref_pkg;
       if (!entry_valid[flowlet] || !plane_enable[entry_plane[flowlet]]) begin
         move = 1;
       end else begin
-        age = (now - entry_time[flowlet]) & (TIME_SPAN - 1);
+        age = now - entry_time[flowlet];
         move = age >= flowlet_gap;
         if (flowlet_gap != 0) begin
           if (!time_known || !entry_time_known[flowlet])
             exact = 0;
           else if (age + 3 >= flowlet_gap && age <= flowlet_gap + 3)
             exact = 0;
-          else if (((age + 3) & (TIME_SPAN - 1)) < age)
-            exact = 0;
         end
+        if (!move && entry_aged[flowlet])
+          exact = 0;
         may_stay = !exact || !move;
       end
       if (!move)
@@ -211,17 +223,32 @@ package fsa_ref_pkg;
       return least_cost(backlog);
     endfunction
 
+    // enabled planes at the limit above the least enabled count, or all with none enabled
+    function logic [3:0] over_limit();
+      logic [3:0] over;
+      over = (plane_enable == 0) ? 4'hF : 4'h0;
+      for (int p = 0; p < PLANES; p++)
+        for (int q = 0; q < PLANES; q++)
+          if (q != p && plane_enable[p] && plane_enable[q] && count[p] - count[q] >= COUNT_LIMIT)
+            over[p] = 1;
+      return over;
+    endfunction
+
+    // a frame is not counted on a plane that was at the limit before the previous frame
     function void commit(int hash, int length, int now, bit time_known, int plane);
       int flowlet;
       longint least;
+      logic [3:0] over;
       flowlet = hash % FLOWLETS;
-      count[plane] = count[plane] + length;
-      if (count[plane] > COUNT_MAX)
-        count[plane] = COUNT_MAX;
+      over = over_limit();
+      if (!stop[plane])
+        count[plane] = count[plane] + length;
+      stop = over;
       entry_valid[flowlet] = 1;
       entry_plane[flowlet] = plane;
-      entry_time[flowlet] = now & (TIME_SPAN - 1);
+      entry_time[flowlet] = now;
       entry_time_known[flowlet] = time_known;
+      entry_aged[flowlet] = 0;
 
       // renormalize
       least = -1;
@@ -251,6 +278,7 @@ package fsa_ref_pkg;
     bit restarting [SOURCES];
     int passed [SOURCES];
     bit unsync [SOURCES];
+    bit resync [SOURCES];
     bit overrun_seen [SOURCES];
     int newest_overrun [SOURCES];
     int timer [SOURCES];
@@ -272,6 +300,7 @@ package fsa_ref_pkg;
         restarting[s] = 0;
         passed[s] = 0;
         unsync[s] = 1;
+        resync[s] = 0;
         overrun_seen[s] = 0;
         newest_overrun[s] = 0;
         timer[s] = 0;
@@ -300,6 +329,16 @@ package fsa_ref_pkg;
       end
     endfunction
 
+    function void synchronize(int source, int seq);
+      expected[source] = seq;
+      restarting[source] = 1;
+      passed[source] = 0;
+      unsync[source] = 0;
+      resync[source] = 0;
+      overrun_seen[source] = 0;
+      held[source][seq % WINDOW] = 1;
+    endfunction
+
     function arrival_e arrive(int source, int seq, bit restart);
       int distance;
       int slot;
@@ -314,15 +353,12 @@ package fsa_ref_pkg;
         restarting[source] = 1;
         passed[source] = 0;
         unsync[source] = 0;
+        resync[source] = 0;
         overrun_seen[source] = 0;
         timer[source] = 0;
         restart_count++;
       end else if (unsync[source]) begin
-        expected[source] = seq;
-        restarting[source] = 1;
-        passed[source] = 0;
-        unsync[source] = 0;
-        held[source][seq % WINDOW] = 1;
+        synchronize(source, seq);
         return ARRIVAL_UNSYNC;
       end
 
@@ -334,7 +370,14 @@ package fsa_ref_pkg;
           return ARRIVAL_DUPLICATE;
         end
         held[source][slot] = 1;
+        resync[source] = 0;
         return ARRIVAL_STORED;
+      end
+
+      // late, but not within a quarter of the numbers behind the expected number
+      if (resync[source] && !holds_any(source) && distance >= SEQ_HALF && distance < SEQ_HALF + SEQ_HALF / 2) begin
+        synchronize(source, seq);
+        return ARRIVAL_UNSYNC;
       end
       drop_count++;
       if (distance < SEQ_HALF) begin
@@ -342,6 +385,8 @@ package fsa_ref_pkg;
             || distance > seq_distance(newest_overrun[source], expected[source]))
           newest_overrun[source] = seq;
         overrun_seen[source] = 1;
+        if (distance >= SEQ_HALF / 2)
+          resync[source] = 1;
         return ARRIVAL_OVERRUN;
       end
       return ARRIVAL_LATE;

@@ -38,6 +38,7 @@ module fsa_tb;
   logic rst_n;
   logic ts_rst_n;
   real  period_ns;
+  real  ts_half_period;
 
   // design ports
   logic                   scan_en;
@@ -161,6 +162,7 @@ module fsa_tb;
   longint watchdog_limit;
   int     errors;
   int unsigned random_state;
+  int unsigned descriptor_state;
   bit     core_reset_hold;
   bit     ts_reset_hold;
   bit     quiet_check;
@@ -268,7 +270,8 @@ module fsa_tb;
   initial begin
     ts_clk = 1'b0;
     #1.37;
-    forever #4.0 ts_clk = ~ts_clk;
+    ts_half_period = 4.0;
+    forever #(ts_half_period) ts_clk = ~ts_clk;
   end
 
   always @(posedge ts_clk) begin
@@ -281,6 +284,15 @@ module fsa_tb;
     random_state ^= random_state >> 17;
     random_state ^= random_state << 5;
     return random_state;
+  endfunction
+
+  // descriptors draw from a stream of their own, so that the link traffic does not depend on the
+  // cycles in which tm_dsc_ready is low
+  function automatic int unsigned descriptor_random();
+    descriptor_state ^= descriptor_state << 13;
+    descriptor_state ^= descriptor_state >> 17;
+    descriptor_state ^= descriptor_state << 5;
+    return descriptor_state;
   endfunction
 
   function automatic int random_range(int low, int high);
@@ -366,7 +378,7 @@ module fsa_tb;
       end
     end
     for (int k = 0; k < new_ticks; k++) begin
-      now_ticks = (now_ticks + 1) % TIME_SPAN;
+      now_ticks++;
       if (reorder_exact)
         reorder.tick(eg_stalled);
     end
@@ -491,8 +503,8 @@ module fsa_tb;
   // descriptors and configuration packets
   task automatic present_descriptor();
     if (!dsc_busy && dsc_traffic && dsc_queue.size() == 0)
-      queue_frame_descriptor(random_range(0, dsc_hash_span - 1), random_range(0, SOURCES - 1),
-                             random_range(64, dsc_max_length));
+      queue_frame_descriptor(descriptor_random() % dsc_hash_span, descriptor_random() % SOURCES,
+                             64 + descriptor_random() % (dsc_max_length - 63));
     if (!dsc_busy && dsc_queue.size() > 0 && !core_reset_hold) begin
       dsc_current = dsc_queue.pop_front();
       dsc_busy = 1;
@@ -524,7 +536,7 @@ module fsa_tb;
     entry.hash = hash;
     entry.dest = dest;
     entry.length = length;
-    entry.tag = random_next();
+    entry.tag = descriptor_random();
     entry.id = next_id++;
     dsc_queue.push_back(entry);
     return entry.id;
@@ -570,7 +582,7 @@ module fsa_tb;
           fail($sformatf("write 0x%02h: result 0x%08h, data 0x%08h", entry.hash, tm_spr_tag, entry.tag));
         registers.write(entry.hash, entry.tag);
         dut_spray.plane_enable = registers.plane_enable[3:0];
-        dut_spray.flowlet_gap = registers.flowlet_gap;
+        dut_spray.set_gap(registers.flowlet_gap, now_ticks);
         dut_spray.backlog_shift = registers.backlog_shift;
         reorder.timeout = registers.timeout_ticks();
       end
@@ -1286,6 +1298,7 @@ module fsa_tb;
       wait_delivered(3000);
       expect_register(bank_address(b, BANK_ECC_CORRECTED), 1, "ECC_CORRECTED");
       expect_register(bank_address(b, BANK_ECC_UNCORRECTABLE), 1, "ECC_UNCORRECTABLE");
+      expect_register(bank_address(b, BANK_ECC_UNCORRECTABLE), 1, "ECC_UNCORRECTABLE read twice");
       if (expected_err.size() > 0)
         fail($sformatf("bank %0d: no error flag on the double error", b));
       expected_err.delete();
@@ -1387,7 +1400,11 @@ module fsa_tb;
 
     // read and write registers, with reserved bits
     cfg_write(ADDR_FLOWLET_GAP, 32'hFFFF_FFFF);
-    expect_register(ADDR_FLOWLET_GAP, 32'h1FFF, "FLOWLET_GAP");
+    expect_register(ADDR_FLOWLET_GAP, 32'h1C00, "FLOWLET_GAP");
+    cfg_write(ADDR_FLOWLET_GAP, 32'h1C01);
+    expect_register(ADDR_FLOWLET_GAP, 32'h1C00, "FLOWLET_GAP");
+    cfg_write(ADDR_FLOWLET_GAP, 32'h1BFF);
+    expect_register(ADDR_FLOWLET_GAP, 32'h1BFF, "FLOWLET_GAP");
     cfg_write(ADDR_BACKLOG_SHIFT, 32'hFFFF_FFF3);
     expect_register(ADDR_BACKLOG_SHIFT, 3, "BACKLOG_SHIFT");
     cfg_write(ADDR_IRQ_MASK, 32'hFFFF_FFE5);
@@ -1495,8 +1512,166 @@ module fsa_tb;
       fail("the plane with the largest backlog was not avoided");
     backlog_value[2] = 0;
 
+    long_idle_and_saturation();
+
     wait_delivered(8000);
     check_accounts(0, 0, 0);
+  endtask
+
+  // descriptor n of the saturation case: the busy flowlet to the limit, then others in groups of
+  // three around it, then the others alone, with the young flowlet every 38 descriptors
+  function automatic void saturation_descriptor(int n, output int hash, output int length);
+    int m;
+    length = 9216;
+    if (n % 38 == 37) begin
+      hash = 16'h01F1;
+      length = 64;
+      return;
+    end
+    m = n - (n + 1) / 38;
+    if (m < 1900) begin
+      hash = 16'h01F0;
+    end else if (m < 2800) begin
+      hash = ((m - 1900) % 2 == 0) ? ((m - 1900) / 6) % 256 : 16'h01F0;
+    end else begin
+      hash = (150 + (m - 2800) / 3) % 256;
+    end
+  endfunction
+
+  // long idle flowlet, count limit and sweep against frames in flight
+  // descriptors only. One flowlet is idle just past the wrap of the table's 13-bit times, while
+  // another sends 1,900 frames of 9,216 bytes to one plane and the others then catch up with it.
+  // Descriptors fill every cycle, so every sweep takes a forced cycle, 64 cycles after the last.
+  // A probe flowlet of row 0x7E is placed just before each one, so that one of 128 sweeps finds it
+  // in flight. Its plane is then given a large backlog and the probe is sent again, and it must
+  // keep that plane.
+  task automatic long_idle_and_saturation();
+    localparam int IDLE_HASH = 16'h01F3;
+    localparam int BUSY_HASH = 16'h01F0;
+    localparam int PROBE_HASH = 16'h01F8;
+    localparam int GAP = 40;
+    localparam int TOTAL = 8800 + 8800 / 37;
+    int idle_plane;
+    int idle_start;
+    int next;
+    longint offered;
+    longint stalled;
+    longint next_stall;
+    longint probe_accept;
+    longint probe_stall;
+    int shift_before;
+    int steered;
+    bit stall_known;
+    int probe;
+    int probes_met;
+    int busy_plane;
+    bit limit_seen;
+    bit parity_seen;
+    int backlog [PLANES];
+
+    for (int p = 0; p < PLANES; p++)
+      backlog[p] = 0;
+
+    // the timebase runs at about 0.8 ticks per cycle, 6.7 times its rate, so a pass of the table
+    // sweep takes up to 6,500 ticks and the gap is kept small to stay under the wrap
+    shift_before = registers.backlog_shift;
+    cfg_write(ADDR_FLOWLET_GAP, GAP);
+    cfg_write(ADDR_BACKLOG_SHIFT, 6);
+    ts_half_period = 0.6;
+    step(40);
+
+    // idle flowlet
+    void'(queue_frame_descriptor(IDLE_HASH, 4, 64));
+    wait_descriptors(1000);
+    idle_plane = dut_spray.entry_plane[IDLE_HASH % FLOWLETS];
+    idle_start = now_ticks;
+
+    // the queue is kept a few descriptors deep and each one's cycle of acceptance is predicted
+    next = 0;
+    offered = 0;
+    stalled = 0;
+    stall_known = 0;
+    next_stall = 0;
+    probe_accept = -100;
+    probe_stall = -1;
+    probe = 0;
+    probes_met = 0;
+    busy_plane = -1;
+    limit_seen = 0;
+    parity_seen = 0;
+    while (next < TOTAL || dsc_queue.size() > 0 || dsc_busy) begin
+      @(posedge clk);
+      offered++;
+      if (dsc_busy) begin
+        stalled++;
+        if (cycle == probe_stall)
+          probes_met++;
+        stall_known = 1;
+        next_stall = cycle + 64;
+      end
+      if (cycle == probe_accept + 5) begin
+        steered = dut_spray.entry_plane[PROBE_HASH + probe % 4];
+        backlog_value[steered] = 4095;
+      end
+      if (cycle == probe_accept + 20)
+        backlog_value[steered] = 0;
+      while (next < TOTAL && dsc_queue.size() < 4) begin
+        longint accept;
+        int hash;
+        int length;
+        accept = cycle + (dsc_busy ? 2 : 1) + dsc_queue.size();
+        if (stall_known && accept >= next_stall)
+          accept++;
+        if (stall_known && accept == next_stall - 1) begin
+          probe++;
+          void'(queue_frame_descriptor(PROBE_HASH + probe % 4, 8, 9216));
+          probe_stall = next_stall;
+          probe_accept = accept;
+        end else if (accept == probe_accept + 13) begin
+          void'(queue_frame_descriptor(PROBE_HASH + probe % 4, 8, 9216));
+        end else begin
+          saturation_descriptor(next, hash, length);
+          void'(queue_frame_descriptor(hash, 5, length));
+          next++;
+        end
+      end
+      if (busy_plane < 0 && dut_spray.entry_valid[BUSY_HASH % FLOWLETS])
+        busy_plane = dut_spray.entry_plane[BUSY_HASH % FLOWLETS];
+      if (busy_plane >= 0 && dut_spray.stop[busy_plane])
+        limit_seen = 1;
+      if (limit_seen && busy_plane >= 0 && dut_spray.count[busy_plane] == 0)
+        parity_seen = 1;
+    end
+    wait_descriptors(1000);
+    $display("saturation: counts %0d %0d %0d %0d, tm_dsc_ready low in %0d of %0d cycles, %0d probes met a sweep",
+             dut_spray.count[0], dut_spray.count[1], dut_spray.count[2], dut_spray.count[3], stalled, offered,
+             probes_met);
+    if (stalled > offered / 64 + 2)
+      fail($sformatf("tm_dsc_ready low in %0d of %0d cycles with no configuration packet", stalled, offered));
+    if (probes_met < 128)
+      fail($sformatf("only %0d sweeps found a probe just before them", probes_met));
+    if (!limit_seen || !parity_seen)
+      fail($sformatf("plane %0d: count limit reached %0d, least count again %0d", busy_plane, limit_seen, parity_seen));
+
+    // idle flowlet back just past the wrap, with its old plane not the least
+    if (now_ticks - idle_start > 8192)
+      fail($sformatf("the idle time of %0d ticks overshot its target", now_ticks - idle_start));
+    for (int k = 0; k < PLANES && dut_spray.least_cost(backlog) == idle_plane; k++) begin
+      void'(queue_frame_descriptor(16'h01FC + k, 8, 9216));
+      wait_descriptors(1000);
+    end
+    while (now_ticks - idle_start < 8192 + GAP / 4)
+      @(posedge clk);
+    void'(queue_frame_descriptor(IDLE_HASH, 4, 64));
+    wait_descriptors(1000);
+    $display("idle flowlet: plane %0d after %0d ticks, before %0d", dut_spray.entry_plane[IDLE_HASH % FLOWLETS],
+             now_ticks - idle_start, idle_plane);
+    if (dut_spray.entry_plane[IDLE_HASH % FLOWLETS] == idle_plane)
+      fail("the reference kept the idle flowlet on its plane, so the case shows nothing");
+
+    ts_half_period = 4.0;
+    cfg_write(ADDR_FLOWLET_GAP, 64);
+    cfg_write(ADDR_BACKLOG_SHIFT, shift_before);
   endtask
 
   task automatic run_bandwidth();
@@ -1504,6 +1679,9 @@ module fsa_tb;
     longint frames_before;
     longint deadline;
     int slowest;
+    int held_span;
+    bit held_done;
+    held_done = 0;
     eg_ready_percent = 100;
 
     // jumbo frames from bank 0 while link 0 streams
@@ -1542,6 +1720,52 @@ module fsa_tb;
     for (int k = 0; k < 48; k++)
       source_frame(15, 64, frame);
     wait_delivered(3000);
+
+    // A 4,096-byte frame read ahead under a hold leaves while its link streams again, with the
+    // link fields changing while plN_valid is low. Its 70 cycles are exact for this design, so a
+    // read slot lost after the hold shows.
+    fork
+      while (!held_done) begin
+        @(negedge clk);
+        #(period_ns / 8.0);
+        for (int p = 0; p < PLANES; p++)
+          if (link_valid[p] !== 1'b1) begin
+            link_first[p] = 1'b1;
+            link_last[p] = 1'b1;
+            link_restart[p] = 1'b1;
+            link_src[p] = SRC_W'(random_next());
+            link_seq[p] = SEQ_W'(random_next());
+            link_len[p] = LEN_W'(random_next());
+            link_data[p] = {4{random_next()}};
+          end
+      end
+      begin
+        eg_ready_percent = 0;
+        directed_frame(13, 4096, 0, frame);
+        wait_links_empty(1000);
+        step(40);
+        frames_before = eg_frames_accepted;
+        eg_ready_percent = 100;
+        step(8);
+        fork
+          for (int k = 0; k < 3; k++) begin
+            directed_frame(13, 576, 0, frame);
+            wait_links_empty(300);
+            step(6);
+          end
+          begin
+            while (eg_frames_accepted == frames_before)
+              step(1);
+            held_span = last_span;
+          end
+        join
+        wait_delivered(3000);
+        held_done = 1;
+      end
+    join
+    $display("held frame with its link streaming: %0d cycles for %0d beats", held_span, egress_beats(4096));
+    if (held_span > 70)
+      fail($sformatf("a held 4,096-byte frame took %0d cycles with its link streaming, expected 70", held_span));
     check_accounts(0, 0, 4);
   endtask
 
@@ -1628,6 +1852,86 @@ module fsa_tb;
     held_burst(50, 40, 1);
     held_burst(51, 40, PLANES);
     check_accounts(overruns_total, 0, SOURCES);
+
+    // overruns left behind by a hold, then the source resumes past them
+    clear_counters();
+    overrun_after_hold(52, 100);
+    long_hold(53, 8300);
+  endtask
+
+  // At least 24 of 100 frames kept under the hold, then one more overrun alone: the timeout moves
+  // the expected number past it, and the next frames are delivered
+  task automatic overrun_after_hold(int source, int sent);
+    frame_t frame;
+    int drops;
+    int skips;
+    int restarts;
+    int kept;
+    kept = delivered_log[source].size();
+    held_burst(source, sent, 1);
+    kept = delivered_log[source].size() - kept;
+    read_counts(drops, skips, restarts);
+    expected_drops = undelivered + 1;
+    directed_frame(source, 64, 0, frame);
+    wait_links_empty(500);
+    step(100 * 17 / 2 + 300);
+    for (int k = 0; k < 10; k++)
+      directed_frame(source, 64, k % PLANES, frame);
+    wait_delivered(2000);
+    if (delivered_log[source].size() == 0 || delivered_log[source][$] != frame.seq)
+      fail($sformatf("src %0d: frames after the overrun not delivered", source));
+    expect_counts("overrun after a hold", 1, sent + 1 - kept, 0, drops, skips, restarts);
+    check_pages();
+  endtask
+
+  // A hold long enough for the overruns of one source to reach the late distance. At least 72
+  // frames are kept (16 for each bank and WINDOW in the window), so the distance reaches 4,096
+  // by the 4,160th frame and 8,192 by the 8,256th. Once the kept frames have left, the next
+  // arrival synchronizes the source again.
+  task automatic long_hold(int source, int sent);
+    frame_t frame;
+    int kept_limit;
+    int kept;
+    int first_seq;
+    int delivered_before;
+    int drops;
+    int skips;
+    int restarts;
+    longint start;
+    kept_limit = WINDOW + PLANES * ORDER_CREDITS;
+    read_counts(drops, skips, restarts);
+    first_seq = source_spray[source].seq_counter[OUR_CARD];
+    delivered_before = delivered_log[source].size();
+    start = cycle;
+    eg_ready_percent = 0;
+    for (int k = 0; k < sent; k++)
+      directed_frame(source, 64, k % PLANES, frame);
+    wait_links_empty(sent + 2000);
+    step(20);
+    eg_ready_percent = 100;
+    wait_quiet(200, 3000);
+    kept = delivered_log[source].size() - delivered_before;
+    if (kept < kept_limit)
+      fail($sformatf("src %0d: %0d frames kept under the hold, at least %0d expected", source, kept, kept_limit));
+    expect_counts("long hold", sent - kept, 0, 0, drops, skips, restarts);
+
+    // the order check reads a step of more than half the number space as a step back
+    expected_drops = undelivered;
+    order_known[source] = 0;
+    directed_frame(source, 64, 0, frame);
+    if (seq_distance(frame.seq, first_seq + kept) < SEQ_HALF)
+      fail($sformatf("src %0d: seq %0d is not late after the hold", source, frame.seq));
+    wait_delivered(1000);
+    for (int k = 1; k < 20; k++)
+      directed_frame(source, 64, k % PLANES, frame);
+    wait_delivered(1000);
+    $display("long hold: %0d frames sent, %0d kept, %0d of 20 delivered after the hold, %0d cycles", sent, kept,
+             delivered_log[source].size() - delivered_before - kept, cycle - start);
+    if (delivered_log[source].size() - delivered_before != kept + 20)
+      fail($sformatf("src %0d: %0d of 20 frames delivered after the hold", source,
+                     delivered_log[source].size() - delivered_before - kept));
+    expect_counts("long hold", sent - kept, 0, 0, drops, skips, restarts);
+    check_pages();
   endtask
 
   // frames placed round robin on the first planes arrive in order on each plane and less than
@@ -1770,6 +2074,162 @@ module fsa_tb;
 
     check_reorder_reference();
     check_accounts(WINDOW - 1, 1, 4);
+
+    // flagged frames numbered WINDOW or more arriving first, with and without a held frame
+    clear_counters();
+    restart_overrun(10, 12, 1);
+    restart_overrun(11, 31, 0);
+
+    // what a one-bit flag can and cannot tell
+    stale_frame_case(20);
+    stale_pair_case(23);
+    skipped_flag_case(21);
+    early_reset_case(22);
+    check_reorder_reference();
+    check_accounts(27, 4968, 7);
+  endtask
+
+  // A sender reset sends 0 to first - 1 on a slow plane and first on a fast one. The flagged
+  // frame restarts its source and overruns, so slot first mod WINDOW stays free for its own
+  // number. With held set the source holds a frame when the restart arrives.
+  task automatic restart_overrun(int source, int first, bit held);
+    frame_t frame;
+    frame_t overrun;
+    frame_t early [$];
+    int from;
+    synchronize_source(source, 3000, 3040);
+    if (held) begin
+      make_frame(source, 64, 0, frame);
+      directed_frame(source, 64, 1, frame);
+      expected_drops++;
+      wait_links_empty(500);
+      step(20);
+    end
+    from = delivered_log[source].size();
+    sender_reset(source);
+    for (int k = 0; k < first; k++) begin
+      make_frame(source, 64, 0, frame);
+      early.push_back(frame);
+    end
+    directed_frame(source, 64, 1, overrun);
+    expected_drops++;
+    wait_links_empty(500);
+    step(20);
+    foreach (early[k])
+      link_queue[0].push_back(early[k]);
+    wait_delivered(2000);
+    if (delivered_log[source].size() - from != first)
+      fail($sformatf("src %0d: %0d frames after the restart, expected 0 to %0d", source,
+                     delivered_log[source].size() - from, first - 1));
+    for (int k = from; k < delivered_log[source].size(); k++)
+      if (delivered_log[source][k] != k - from)
+        fail($sformatf("src %0d: seq %0d in place of %0d after the restart", source, delivered_log[source][k],
+                       k - from));
+
+    // the number of the overrun is skipped once the next frame waits
+    source_spray[source].seq_counter[OUR_CARD] = first + 1;
+    directed_frame(source, 64, 2, frame);
+    wait_delivered(40 * 17 / 2 + 1000);
+  endtask
+
+  // A frame numbered 5,000 from before a sender reset arrives when the new numbering has reached
+  // 41, and the source is then quiet for a timeout. The frames from 41 on must be delivered.
+  task automatic stale_frame_case(int source);
+    frame_t frame;
+    frame_t stale;
+    int from;
+    synchronize_source(source, 4960, 5000);
+    make_frame(source, 64, 3, stale);
+    sender_reset(source);
+    for (int k = 0; k < 41; k++)
+      directed_frame(source, 64, k % 3, frame);
+    wait_delivered(3000);
+    link_queue[3].push_back(stale);
+    expected_drops++;
+    wait_links_empty(500);
+    step(40 * 17 / 2 + 200);
+    from = delivered_log[source].size();
+    directed_frame(source, 64, 0, frame);
+    wait_delivered(1000);
+    for (int k = 42; k < 51; k++)
+      directed_frame(source, 64, k % PLANES, frame);
+    wait_delivered(2000);
+    if (delivered_log[source].size() - from != 10)
+      fail($sformatf("src %0d: %0d of 10 frames delivered after a stale frame", source,
+                     delivered_log[source].size() - from));
+  endtask
+
+  // The message model's trace against taking any arrival after a far overrun. With 41 expected,
+  // stale 5,000 marks the source, a late copy of 40 is dropped, 42 is stored, stale 5,001 marks
+  // it again and 41 follows: 41 and 42 are delivered in order.
+  task automatic stale_pair_case(int source);
+    frame_t frame;
+    frame_t stale [2];
+    frame_t forty;
+    frame_t next [2];
+    int count;
+    synchronize_source(source, 4960, 5000);
+    make_frame(source, 64, 3, stale[0]);
+    make_frame(source, 64, 3, stale[1]);
+    sender_reset(source);
+    for (int k = 0; k < 41; k++)
+      directed_frame(source, 64, k % 3, forty);
+    wait_delivered(3000);
+    make_frame(source, 64, 0, next[0]);
+    make_frame(source, 64, 1, next[1]);
+    link_queue[3].push_back(stale[0]);
+    step(30);
+    link_queue[2].push_back(forty);
+    step(30);
+    link_queue[1].push_back(next[1]);
+    step(30);
+    link_queue[3].push_back(stale[1]);
+    step(30);
+    link_queue[0].push_back(next[0]);
+    expected_drops += 3;
+    wait_delivered(1000);
+    count = delivered_log[source].size();
+    if (count < 2 || delivered_log[source][count - 2] != 41 || delivered_log[source][count - 1] != 42)
+      fail($sformatf("src %0d: 41 and 42 not delivered in order after stale frames", source));
+  endtask
+
+  // Flagged 5 is skipped by a timeout and arrives after the restart span, when 41 is expected. It
+  // is taken as a new restart and released after 40, the stated limit of the flag.
+  task automatic skipped_flag_case(int source);
+    frame_t frame;
+    frame_t five;
+    for (int k = 0; k < 5; k++)
+      directed_frame(source, 64, 0, frame);
+    wait_delivered(1000);
+    make_frame(source, 64, 3, five);
+    for (int k = 6; k < 6 + WINDOW - 1; k++)
+      directed_frame(source, 64, k % 3, frame);
+    wait_delivered(40 * 17 / 2 + 1000);
+    for (int k = 6 + WINDOW - 1; k < 41; k++)
+      directed_frame(source, 64, k % 3, frame);
+    wait_delivered(3000);
+    order_known[source] = 0;
+    link_queue[3].push_back(five);
+    wait_delivered(40 * 17 / 2 + 1000);
+    if (delivered_log[source].size() != 41 || delivered_log[source][39] != 40 || delivered_log[source][40] != 5)
+      fail($sformatf("src %0d: flagged 5 not released after 40 as a new restart", source));
+  endtask
+
+  // A second sender reset after 20 frames, inside the restart span: the new 0 to 19 are late and
+  // 20 to 24 are taken as a continuation, the stated limit of the flag
+  task automatic early_reset_case(int source);
+    frame_t frame;
+    for (int k = 0; k < 20; k++)
+      directed_frame(source, 64, 0, frame);
+    wait_delivered(2000);
+    sender_reset(source);
+    for (int k = 0; k < 25; k++)
+      directed_frame(source, 64, 0, frame);
+    expected_drops += 20;
+    wait_delivered(2000);
+    if (delivered_log[source].size() != 25 || delivered_log[source][20] != 20 || delivered_log[source][24] != 24)
+      fail($sformatf("src %0d: %0d frames delivered, expected 0 to 19, then 20 to 24 after the reset", source,
+                     delivered_log[source].size()));
   endtask
 
   // protocol model counterexamples and pipeline meetings
@@ -2253,6 +2713,7 @@ module fsa_tb;
     random_state = 32'h1234_5678 ^ (seed * 32'h9E37_79B9);
     if (random_state == 0)
       random_state = 1;
+    descriptor_state = random_state ^ 32'h2545_F491;
     $display("seed %0d", seed);
 
     dsc_traffic = 1;
@@ -2314,6 +2775,7 @@ module fsa_tb;
     cycle = 0;
     errors = 0;
     random_state = 32'h2545_F491;
+    descriptor_state = 32'h9E37_79B9;
     watchdog_limit = 60000;
     core_reset_hold = 1;
     ts_reset_hold = 1;
