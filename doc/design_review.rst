@@ -169,6 +169,9 @@ Architecture changes
 The findings below came after the plan review, from work on the RTL and the protocol models,
 and three of them changed the architecture. Each failing case was shown by a unit test of a
 partition, by the message model or by the testbench, and the figures are from those runs.
+Findings 24 to 31 came from a second review of the plan's reorder and spray rules, which worked
+its cases by hand at WINDOW 16. Each case was scaled to WINDOW 8 and run as a testbench case on
+the design before any change, and the last column says whether it failed there.
 
 .. list-table::
    :header-rows: 1
@@ -238,3 +241,104 @@ partition, by the message model or by the testbench, and the figures are from th
        would take any number of drops without credits, because a bank never holds more than 128
        frames.
      - none yet
+   * - 24
+     - The plan's skip with nothing held, to the newest overrun less WINDOW - 1, reached through
+       a held egress. 100 to 115 wait and 116 to 199 overrun. After the hold, 200 overruns
+       alone, the timeout moves the expected number to 185, and 201 and every later frame
+       overrun again.
+     - serious
+     - Already handled by the fix of finding 19: the skip goes to the newest overrun plus 1.
+     - ``backpressure``, which keeps 30 of 100 frames under the hold, overruns 100 alone and
+       sees the next 10 delivered after one timeout. It passed before any change.
+   * - 25
+     - A hold long enough for the overruns of a source to reach the late distance. With 100 to
+       115 waiting and the source at 9,100 when the egress resumes, 9,101 has a distance of
+       8,985 and is late. The releases after the hold clear the overrun state, so the timer
+       never runs and 7,399 good frames are dropped until the numbers wrap.
+     - serious
+     - An overrun at a distance of 4,096 or more sets a resynchronization bit for its source,
+       and a frame stored in the window clears it. While it is set and the source holds no
+       frame, a late arrival that is not within 4,096 numbers behind the expected number sets
+       the expected number as an unsynchronized one does. Taking any arrival, as first drafted,
+       let an overtaken frame set the expected number back, which the message model showed.
+       One flop for each source, 64 in all.
+     - ``backpressure``, 8,300 frames of 64 bytes on four planes under a hold, then 20 more.
+       Before the fix none of the 20 was delivered, after it all were. ``restart`` holds the
+       message model's trace at design size, and the message model checks order with the
+       bit.
+   * - 26
+     - After a sender reset, flagged 20 overtakes 0 to 19. The plan's restart row stores it at
+       its slot without a distance check, so it takes slot 4, the real 4 is dropped as a
+       duplicate and 20 is released as number 4.
+     - serious
+     - Already handled: the restart row sets the expected number to 0 and then classifies the
+       frame by distance, so 20 is dropped as an overrun and its number skipped later.
+     - ``restart``, flagged 12 before 0 to 11 with a frame held, and flagged 31 before 0 to 30,
+       against the reference model. It passed before any change.
+   * - 27
+     - After a restart, with 41 expected and nothing held, frame 5,000 of the numbering before
+       the sender reset arrives. It overruns at a distance of 4,959, the timeout moves the
+       expected number to 5,001, and 41 to 5,000 are all dropped as late.
+     - serious
+     - The fix of finding 25: the far overrun marks the source, and 41 sets the expected number
+       again.
+     - ``restart``, against the reference model. Before the fix none of 41 to 50 was delivered.
+   * - 28
+     - After a restart, with 41 expected, flagged 5, skipped earlier by a timeout, arrives. The
+       source is no longer restarting, so 5 is taken as a new restart and is released after
+       40.
+     - moderate
+     - Open, and a stated limit. Telling it from a new restart needs a restart number that
+       changes at every reset of the sending card and survives it, which needs state outside
+       the block and a wider link field.
+     - ``restart``, which checks the stated outcome against the reference model
+   * - 29
+     - A sender resets again 20 frames after its last restart. The receiver is still restarting,
+       so the new 0 to 19 are dropped as late, and 20 on are taken as a continuation.
+     - moderate
+     - Open, and a stated limit, for the reason given in finding 28.
+     - ``restart``, which checks the stated outcome against the reference model
+   * - 30
+     - An entry holds a 13-bit time, which wraps every
+       8,192 ticks (65.5 us). With a gap of 10 us, a flowlet idle for 70 us is judged 4.5 us old
+       and keeps its plane however loaded that plane is, and a flowlet that sends every 70 us
+       never moves.
+     - moderate
+     - A sweep goes down the table pipeline in a cycle with no descriptor, one row in every 64
+       cycles at most, and clears the entries idle for the gap, except those that descriptors in
+       flight will write. ``tm_dsc_ready`` is low for one cycle when the sweep has found no free
+       cycle in 62. ``FLOWLET_GAP`` is limited to 7,168 ticks, so the gap plus one pass of the
+       table stays under the wrap. The reference model keeps times without a wrap.
+     - ``config``, a flowlet idle for just over 8,192 ticks with a gap of 40 while descriptors
+       fill every cycle, and a probe flowlet in flight at one of 128 forced sweeps. Before the fix
+       the idle flowlet kept its plane against the model. A copy without the in-flight check
+       fails on the probe.
+   * - 31
+     - A flowlet that is never idle keeps adding to its
+       plane's count, and a 24-bit count reaches its top in 0.34 ms at 50 GB/s. The design
+       clamped at 2^24 - 1 in the loop, on counts that still carry the least not yet subtracted,
+       while the model clamped counts from which it had been subtracted, so the two kept
+       different values.
+     - moderate
+     - A choice marks the enabled planes 2^24 - 2^17 or more above the least enabled count, and
+       a frame on a plane marked by the previous choice is not counted. The test lies outside
+       the loop, the clamp in the loop is gone, and the headroom keeps the counts from
+       overflowing, which an assertion checks. The spray rule and the model follow the same
+       rule.
+     - ``config``, 1,900 frames of 9,216 bytes on one flowlet, then 6,450 on others until that
+       plane is the least again, every result against the model. Before the fix the results
+       differed once the other planes caught up.
+   * - 32
+     - Found while fixing finding 30. The bench drew descriptors and link traffic from one random
+       stream, so the sweep's stall cycles changed the link traffic of the ``workload`` run. With
+       that traffic, source 34 had more than 8 frames waiting in its window while the egress
+       drained the backlog after the 4,000-cycle hold, and frames 19, 27 and 28 were dropped as
+       overruns with one skip. This is within the stated limit of finding 18, which the
+       workload's expectation of no drops does not allow for.
+     - moderate
+     - Open. The bench now draws descriptors from a stream of their own, so that descriptor stalls
+       leave the link traffic alone, and with it ``workload`` drops nothing. WINDOW 8 leaves
+       little room for one source's backlog after a long hold, and a larger window or deeper
+       release queues would cost area.
+     - ``workload`` passes with the separate stream. The traffic that dropped frames is not kept
+       as a run.

@@ -494,6 +494,10 @@ descriptors have left. ``tm_dsc_ready`` is low from the cycle after the packet i
 rises again in the cycle in which the packet's result is on ``tm_spr_*``. The reserved kind has
 no effect and returns a result.
 
+``tm_dsc_ready`` is also low for single cycles that the flowlet table's sweep takes. Such a
+cycle comes only after a run of 30 cycles in which frame descriptors were accepted back to back,
+and two such cycles are at least 63 cycles apart.
+
 Spray results
 -------------
 
@@ -671,7 +675,8 @@ reorder partition, each with ``cfg_addr`` = address[3:0].
      - ``FLOWLET_GAP``
      - RW
      - 64
-     - [12:0] idle gap in ticks after which a flowlet may move
+     - [12:0] idle gap in ticks after which a flowlet may move, 0 to 7,168. A larger value is
+       stored as 7,168.
    * - 0x02
      - ``BACKLOG_SHIFT``
      - RW
@@ -764,22 +769,27 @@ Spray rule
 ==========
 
 The spray engine applies this rule to each frame descriptor, in order. Its state is the flowlet
-table of 512 entries {valid, plane[1:0], time[12:0]}, four byte counts of 24 bits that saturate,
-and for each destination a 14-bit sequence counter and a first-pass bit. ``now`` is a 13-bit
-count of timebase ticks, and ``gap``, ``enable`` and ``shift`` are the registers
+table of 512 entries {valid, plane[1:0], time[12:0]}, four byte counts with a stop bit each,
+and for each destination a 14-bit sequence counter and a first-pass bit. ``now`` is the count of
+timebase ticks since the core reset, taken here without a wrap, and ``gap``, ``enable`` and
+``shift`` are the registers
 ``FLOWLET_GAP``, ``PLANE_ENABLE`` and ``BACKLOG_SHIFT``.
 
 ::
 
     f = hash[8:0]
     e = table[f]
-    move = !e.valid || !enable[e.plane] || ((now - e.time) mod 8192) >= gap
+    move = !e.valid || !enable[e.plane] || now - e.time >= gap
     if move:
         plane = the enabled p of least counts[p] + (backlog[p] << shift), ties to the lowest p,
                 or plane 0 when no plane is enabled
     else:
         plane = e.plane
-    counts[plane] = min(counts[plane] + len, 2^24 - 1)
+    over = the enabled p with counts[p] >= counts[q] + 16,646,144 for some enabled q,
+           or all four planes when no plane is enabled
+    if !stop[plane]:
+        counts[plane] = counts[plane] + len
+    stop = over
     table[f] = {1, plane, now}
     seq = seqctr[dest]
     restart = firstpass[dest] && seq < 32
@@ -789,10 +799,20 @@ count of timebase ticks, and ``gap``, ``enable`` and ``shift`` are the registers
 Flowlet f lies in row f[8:2] of the table, in entry f[1:0]. Subtracting the least enabled count
 from all counts, and holding a disabled plane's count at that least count, happen outside the
 rule and do not change any choice. A disabled plane's count therefore equals the least enabled
-count when the plane is enabled again. ``now`` can lag the tick by a few cycles. Because ages
-are taken modulo 8,192 ticks (65.5 us), a flowlet idle for longer can be judged young and keep
-its plane, which cannot reorder frames. After a core reset the counts and sequence counters are
-0 and all first-pass bits are set.
+count when the plane is enabled again.
+
+``over`` is taken before the frame is counted and applies to the next frame. The frame after the
+one that brings a count to 16,646,144 (2^24 - 2^17) above the least enabled count is therefore
+still counted, and later frames on that plane are not, until the least enabled count catches up.
+The bytes of frames that are not counted are forgotten. The counts are 24 bits wide in the
+design and never overflow.
+
+``now`` can lag the tick by a few cycles. The table holds 13-bit times, and a sweep clears every
+entry whose age has reached the gap before its time can wrap, so the rule holds for any idle
+time within the legal range of ``FLOWLET_GAP``. When ``FLOWLET_GAP`` is raised, an entry whose
+age had reached the old gap may already be cleared, so its flowlet may move at its next frame
+although its age is below the new gap. After a core reset the counts, stop bits and sequence
+counters are 0 and all first-pass bits are set.
 
 
 Reorder rules
@@ -801,7 +821,8 @@ Reorder rules
 For each source s the reorder engine holds ``expected[s]`` (14 bits), a valid vector of WINDOW
 bits indexed by the sequence number mod WINDOW, ``restarting[s]`` with ``passed[s]`` (the numbers
 passed since ``restarting[s]`` was set, 5 bits), ``unsync[s]`` (set by a core reset),
-``overrun_seen[s]`` with the newest overrun number, and a timer. An arrival of source s
+``resync[s]`` (set by a far overrun), ``overrun_seen[s]`` with the newest overrun number, and a
+timer. An arrival of source s
 with number n and restart flag r has the distance d = (n - expected[s]) mod 2^14. The first row
 whose condition holds applies.
 
@@ -815,21 +836,25 @@ whose condition holds applies.
    * - restart
      - r and not ``restarting[s]``
      - each held frame of s dropped (one DROP each), expected = 0, ``restarting`` = 1,
-       ``passed`` = 0, ``unsync`` = 0, ``overrun_seen`` = 0, RESTART + 1, then classified by the
-       rows below against expected 0
+       ``passed`` = 0, ``unsync`` = 0, ``resync`` = 0, ``overrun_seen`` = 0, RESTART + 1, then
+       classified by the rows below against expected 0
    * - unsynchronized
      - ``unsync[s]``
      - expected = n, ``restarting`` = 1, ``passed`` = 0, ``unsync`` = 0, frame stored
    * - in window
      - d < WINDOW, slot empty
-     - frame stored, valid bit set
+     - frame stored, valid bit set, ``resync`` = 0
    * - duplicate
      - d < WINDOW, slot valid
      - frame dropped, DROP + 1
+   * - resynchronized
+     - ``resync[s]``, no frame of s held, 8192 <= d < 12288
+     - expected = n, ``restarting`` = 1, ``passed`` = 0, ``resync`` = 0, ``overrun_seen`` = 0,
+       frame stored
    * - overrun
      - WINDOW <= d < 8192
      - frame dropped, DROP + 1, ``overrun_seen`` = 1, newest overrun = n when its distance is
-       the largest seen
+       the largest seen, and ``resync`` = 1 when d >= 4096 (a far overrun)
    * - late
      - d >= 8192
      - frame dropped, DROP + 1
@@ -846,6 +871,16 @@ held frames are dropped, RESTART is counted and the expected number returns to 0
 within 32 numbers of the previous restart or synchronization is not recognized, and its frames
 are judged against the old numbering.
 
+Resynchronization. A far overrun shows that the expected number may have fallen a long way
+behind the sender. This happens when a long hold of the egress lets a source overrun its window
+until its frames reach the late distance, or when a frame of a numbering before a sender reset
+arrives. ``resync[s]`` survives releases and skips, so a late frame that arrives once the window
+is empty can set the expected number again. A frame less than 4,096 numbers behind the expected
+number is taken as old and dropped, because a frame that overtook it may already be released.
+Frames of s that the resynchronizing arrival overtook in the planes are dropped as late. A source
+that sends 12,288 or more numbers past its expected number during a hold is not resynchronized,
+and its frames are late until its numbers come within the window again, at most 4,096 frames.
+
 Release. Each cycle the arbiter picks one source, round robin, among those whose head slot
 (expected mod WINDOW) is valid and whose frame's bank has the credits for a release. It clears
 the slot's valid bit, increments the expected number and clears ``overrun_seen`` and the timer.
@@ -855,7 +890,8 @@ Timeout. The timer of s counts the ticks on ``cfg_tick`` that arrive while ``ord
 as long as the head slot is empty and the source holds a later frame or has ``overrun_seen``.
 Otherwise it is 0. When it reaches ``REORDER_TIMEOUT``, the expected number moves to the oldest
 held frame, or with none held to the newest overrun number plus 1. SKIP grows by the count of
-numbers passed over, and the timer and ``overrun_seen`` are cleared.
+numbers passed over, and the timer and ``overrun_seen`` are cleared. ``resync[s]`` is left as it
+is.
 
 
 Requests that meet

@@ -66,6 +66,42 @@ loop, the least count among the enabled planes is subtracted from all four count
 plane's count is held at that least value. These steps do not change any choice, and they keep a
 re-enabled plane from drawing all moving flowlets.
 
+A flowlet that is never idle for the gap keeps its plane, so that plane's count can run ahead of
+the others without bound. A 24-bit count holds 0.34 ms of a 50 GB/s flowlet. Each choice
+therefore marks the enabled planes whose count is 2^24 - 2^17 (16,646,144) or more above the
+least enabled count, and a frame sent to a plane that the previous choice marked is not counted.
+The marks are registers written at one choice and read at the next, so the test lies outside the
+loop. A count can pass the limit by two frames of 9,216 bytes before its mark acts, and the
+counts in the loop also carry up to 64,512 bytes of the least that has not been subtracted yet
+(7 cycles of growth between a sample and the next subtraction), so the headroom of 2^17 bytes
+keeps the 24-bit counts from overflowing. A clamp at the top of the count would not do, because
+the counts in the loop are brought back only every fourth cycle. The clamped value would then
+depend on the time of the last subtraction, and choices made after the other planes catch up
+would differ from the spray rule.
+
+Entry times are 13 bits wide and wrap every 8,192 ticks (65.5 us), so the age of an entry is
+only correct while its flowlet has been idle for less than that. A sweep therefore reads the rows
+of the table in turn and clears the valid bit of every entry whose age has reached the gap. The
+sweep goes down the table pipeline like a descriptor, in a cycle with no descriptor in the intake
+stage, and it gives no result. It leaves alone any entry that a descriptor ahead of it in the
+pipeline will still write, because that entry is young. A descriptor that reads a row before the
+sweep's write lands sees the old entry, whose age is past the gap, and moves as it would after the
+clear. A row is due 32 cycles after the previous one. When no free cycle has come by 62 cycles
+after it, ``tm_dsc_ready`` is low for one cycle to make one, so every row is swept at least once
+in 64 cycles and the whole table at least once in 8,192 cycles (7.71 us).
+
+The sweep costs a descriptor cycle only when frame descriptors are accepted in every cycle, and
+then one cycle in 64 (1.6%). A 400 Gb/s stream of 64-byte frames needs about 0.74 descriptors
+per cycle, which leaves many free cycles in every 64.
+
+The largest legal gap follows from the sweep. The timebase gives a tick every 8 ns, or 2 ticks in
+17 cycles when it falls back to the core clock, so 8,192 cycles hold at most 964 ticks, and one
+more at a change of source. An entry whose age reaches the gap is cleared at an age of at most
+the gap plus 965 ticks, and a descriptor that reads the row just before the clear lands sees one
+tick more at most. ``FLOWLET_GAP`` is therefore limited to 7,168 ticks (57.3 us), which keeps
+every age that is compared below 8,134 ticks and leaves 58 ticks below the wrap. A larger value
+written to the register is stored as 7,168. The figures assume the core clock of 941 ps.
+
 Each destination card has a 14-bit sequence counter. After a core reset the counters start at
 0, and the frames numbered below 32 in that first pass carry the restart flag. The bound is
 the largest legal window, so that a receiver can recognize the new numbering even when the first
@@ -109,7 +145,8 @@ Reorder engine
 --------------
 
 The reorder engine holds, for each source, the next expected sequence number, a valid vector of
-WINDOW bits, a restart state, an overrun state with the newest overrun number, and a timer. Slot
+WINDOW bits, a restart state, an overrun state with the newest overrun number, a
+resynchronization bit and a timer. Slot
 entries of 32 bits (bank, first page and length) are stored two to a row in WINDOW/4 register
 files, with slot k of a source in register file k mod (WINDOW/4).
 
@@ -214,6 +251,20 @@ also starts the timer, so a source whose window has been overrun by a burst resu
 within one timeout after its head frame is lost or delivered, rather than waiting for its
 numbers to wrap.
 
+An overrun at a distance of 4,096 or more marks its source for resynchronization. The mark
+survives releases and skips and is cleared by a frame stored in the window. While it is set and
+the source holds no frame, a late frame with a distance below 12,288 sets the expected number,
+as the first arrival after a core reset does, and starts a restart span.
+This covers two cases in which no release or skip would bring the expected number back to the
+sender's numbering. In the first, the egress is held long enough for a source to send 8,192
+numbers past its expected number, so its later frames are late rather than overruns, and the
+releases after the hold clear the overrun state that would run the timer. In the second, a frame
+numbered far ahead from before a sender reset arrives, and the timeout that follows moves the
+expected number past it. A late frame within 4,096 numbers behind the expected number (a
+distance of 12,288 or more) is still dropped, because a frame that overtook it may already have
+been released. This bound assumes that no frame of a source stays in the planes while its sender
+sends 4,096 later numbers.
+
 Back-pressure from the traffic manager
 --------------------------------------
 
@@ -234,7 +285,8 @@ shared by all sources. The specification's limit is that a source loses no frame
 than WINDOW of its frames wait in its window, and that a single active source loses no frame
 while fewer than 16 + WINDOW of its frames (24 at WINDOW 8) wait for a held egress. Both assume
 that the frames find free pages. Frames that wait for page credits on a link are not counted and
-are not dropped.
+are not dropped. A hold long enough for such a source to send 8,192 numbers past its expected
+number ends in a resynchronization (see `Overruns`_).
 
 Full banks
 ----------
@@ -733,24 +785,30 @@ Results
      - Time (s)
      - Result
    * - message model
-     - 1,905,146
-     - 11,393,462
-     - 134
+     - 2,466,326
+     - 14,780,126
+     - 260
      - no error
    * - pipeline model
      - 1,115,540
      - 75,856,720
-     - 194
+     - 245
      - no error
 
+The times are with two threads on a loaded machine, where the unchanged pipeline model took 245 s
+against 194 s on an idle one. The message model stays inside the limit of five minutes.
+
 Both models follow the rules as built: a timeout with nothing held moves the expected number
-past the newest overrun, and a restart span is counted from its start. Seven variants each
-clear one protection or rule fix, and each ends in an error trace: the four protections above
-and a skip counted as one number in the pipeline model, and in the message model the restart
-span started by synchronization and the exclusion of a flagged frame that arrives after its
-span (the stated limit). The message
+past the newest overrun, and a restart span is counted from its start. The message model also
+holds the resynchronization after a far overrun, and the pipeline model does not. Eight
+variants each clear one protection or rule fix, and each ends in an error trace: the four
+protections above and a skip counted as one number in the pipeline model, and in the message
+model the restart span started by synchronization, the exclusion of a flagged frame that arrives
+after its span (the stated limit) and the distance bound on resynchronization. The message
 model found the two restart cases described under `Restart after a sender reset`_, which are
-findings of the design review.
+findings of the design review. It also found that a resynchronization may not take every
+arrival into an empty window. A late frame that a released frame had overtaken then set the
+expected number back, and was released after it.
 
 Decisions and omissions
 -----------------------
@@ -767,6 +825,9 @@ The models' writer decided the following where the rules left it open:
   number space older is still in flight.
 - The timeout fires only when no frame in any plane can enter its bank, because the programmed
   timeout is far longer than the transit of a frame.
+- At 3 bits every overrun is far (distance 2 or 3), and resynchronization takes a late frame
+  only at distance 4. Distances 5 to 7 are the 3 numbers behind the expected number that frames
+  in flight can reach, and they stand for the design's bound of 4,096.
 
 The message model leaves out the release queue, the read path and the order credits: a release
 returns its pages and credits at once. It leaves out back-pressure from the traffic manager and
@@ -777,9 +838,11 @@ same stage as the expected number and covered by the same bypass. It takes the r
 one cycle where the RTL walks the held slots, and it leaves out the arrival queues, the timer
 count, the credits and the configuration registers.
 
-Both models skip, with nothing held, to the newest overrun number less WINDOW - 1, the earlier
-form of the rule. The rule as built, past the newest overrun, is not model-checked. The ``window`` run of
-the testbench covers it.
+The pipeline model leaves out the resynchronization bit, which is written at the same stage as
+the expected number and read through the same bypass. The message model leaves out the long hold
+of the egress that makes a far overrun of in-order frames, so it checks that resynchronization
+keeps order, pages and liveness, but not that it ends the starvation of finding 25 of the design
+review. The ``backpressure`` run of the testbench covers that.
 
 
 References
