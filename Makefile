@@ -60,9 +60,10 @@ CI_MUTANTS ?= 1
 CI_FLOW_FAULT ?= unmatched
 DOCS_PYTHON ?= python3
 
-ci_checks_fsa_bank := lock,design,bench
-ci_checks_fsa_reorder := lock,design,bench
-ci_checks_fsa_top := lock,design,bench
+# coverage from the RTL freeze on
+ci_checks_fsa_bank := lock,design,bench,coverage
+ci_checks_fsa_reorder := lock,design,bench,coverage
+ci_checks_fsa_top := lock,design,bench,coverage
 ifeq ($(CI_MUTANTS),1)
 ci_checks_fsa_top := $(ci_checks_fsa_top),mutants
 endif
