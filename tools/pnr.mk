@@ -79,7 +79,7 @@ stage_input_db_7_detail := $(RESULTS)/6_resize.odb
 export SLOW_LIB_FILES FAST_LIB_FILES
 ROUTE_STAGES := 8_cts 9_groute 10_droute 11_final
 stage_inputs_8_cts := flow/cts.tcl flow/open_corners.tcl $(PRE_RESIZE_TCL)
-stage_inputs_9_groute := flow/groute.tcl flow/open_corners.tcl $(PRE_RESIZE_TCL)
+stage_inputs_9_groute := flow/groute.tcl flow/open_corners.tcl $(PRE_RESIZE_TCL) $(HOLD_REPAIR_TCL)
 stage_inputs_10_droute := flow/droute.tcl flow/open_corners.tcl
 stage_inputs_11_final := flow/final.tcl flow/open_corners.tcl
 stage_input_db_8_cts := $(RESULTS)/7_detail.odb
