@@ -15,19 +15,38 @@ set half [expr {[llength $data_macros] / 2}]
 set west_column [lrange $data_macros 0 [expr {$half - 1}]]
 set east_column [linsert [lrange $data_macros $half end] 1 $check_macro]
 
-proc column_height {column} {
-  set height 0.0
+# Stacked memories stand at least one grid step apart. Abutted, the upper one's lowest m4 pin lay
+# 0.048 um above the lower one's obstruction, where the wide-metal rule asks 0.072 um, and no
+# wire could reach that pin legally.
+proc grid_up {value} {
+  global macro_grid
+  expr {ceil($value / $macro_grid - 1e-6) * $macro_grid}
+}
+
+proc column_offsets {column} {
+  global macro_grid
+  set offsets {}
+  set y 0.0
   foreach inst $column {
-    set height [expr {$height + [micron [[$inst getMaster] getHeight]]}]
+    lappend offsets $y
+    set y [grid_up [expr {$y + [micron [[$inst getMaster] getHeight]] + $macro_grid}]]
   }
-  return $height
+  return $offsets
+}
+
+proc column_height {column} {
+  expr {[lindex [column_offsets $column] end] + [micron [[[lindex $column end] getMaster] getHeight]]}
 }
 set macro_width [micron [[[lindex $data_macros 0] getMaster] getWidth]]
 
 # outline
-# the taller column and its halo set the height, and the area target sets the width
-set core_height [expr {max([column_height $west_column], [column_height $east_column]) + 2 * $halo_y}]
-set core_height [expr {ceil($core_height / $macro_grid) * $macro_grid}]
+# The taller column sets the height and the area target sets the width. The halos at the column
+# ends may reach into the core margin, which is as wide as a halo and holds the ends of the
+# column rings, so the gaps cost no height.
+if {$margin < $halo_y} {
+  error "floorplan: core margin under the macro halo"
+}
+set core_height [grid_up [expr {max([column_height $west_column], [column_height $east_column])}]]
 set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
 set datapath_width [expr {$core_width - 2 * ($macro_width + 2 * $halo_x)}]
 puts [format "floorplan: core %.2f x %.2f um, datapath column %.2f um" $core_width $core_height $datapath_width]
@@ -45,10 +64,9 @@ set core_right [expr {$margin + $core_width}]
 foreach {column x orientation} [list \
   $west_column [expr {$margin + $halo_x}] MY \
   $east_column [expr {floor(($core_right - $halo_x - $macro_width) / $site_width) * $site_width}] R0] {
-  set y [expr {$margin + round(($core_height - [column_height $column]) / 2 / $macro_grid) * $macro_grid}]
-  foreach inst $column {
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
-    set y [expr {$y + [micron [[$inst getMaster] getHeight]]}]
+  set foot [expr {$margin + round(($core_height - [column_height $column]) / 2 / $macro_grid) * $macro_grid}]
+  foreach inst $column offset [column_offsets $column] {
+    place_macro -macro_name [$inst getName] -location [list $x [expr {$foot + $offset}]] -orientation $orientation -exact
   }
 }
 

@@ -33,8 +33,15 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_MAX_SKEW = 30
 export CTS_MAX_SINK_SLEW = 45
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 20
 export SLEW_MARGIN = 20
+
+# hold at global route
+# A margin of 20 everywhere used up the repair's buffer limit on scan paths and left the link
+# inputs short. The inputs now get 25 more than the rest, which left them about 13 ps at the fast
+# corner once routed. More buys nothing there, because their hold buffers would break setup.
+export HOLD_SLACK_MARGIN = 12
+export HOLD_INPUT_MARGIN = 25
+export HOLD_REPAIR_TCL = $(FLOW_DIR)/fsa_bank.hold.tcl
 
 # routing
 export ROUTING_LAYER_ADJUSTMENT = 0.25

@@ -33,8 +33,12 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_MAX_SKEW = 30
 export CTS_MAX_SINK_SLEW = 45
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 10
 export SLEW_MARGIN = 20
+
+# hold at global route, as in the bank: the inputs get 25 more than the rest
+export HOLD_SLACK_MARGIN = 12
+export HOLD_INPUT_MARGIN = 25
+export HOLD_REPAIR_TCL = $(FLOW_DIR)/fsa_bank.hold.tcl
 
 # routing
 export ROUTING_LAYER_ADJUSTMENT = 0.25

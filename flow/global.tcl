@@ -44,6 +44,56 @@ proc clock_port {net} {
   return ""
 }
 
+# a net that nothing reads goes, with each cell that then drives nothing but unread nets
+proc remove_unread {net_name} {
+  set block [ord::get_db_block]
+  set removed 0
+  set pending [list $net_name]
+  while {[llength $pending] > 0} {
+    set net [$block findNet [lindex $pending 0]]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set drivers {}
+    set read 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set read 1
+      } elseif {[$iterm isOutputSignal]} {
+        lappend drivers [$iterm getInst]
+      }
+    }
+    if {$read} {
+      continue
+    }
+    foreach inst $drivers {
+      set inputs {}
+      set dead 1
+      foreach iterm [$inst getITerms] {
+        set other [$iterm getNet]
+        if {$other eq "NULL"} {
+          continue
+        }
+        if {[$iterm isInputSignal]} {
+          lappend inputs [$other getName]
+        } elseif {[$iterm isOutputSignal] && $other ne $net} {
+          set dead 0
+        }
+      }
+      if {$dead} {
+        odb::dbInst_destroy $inst
+        incr removed
+        lappend pending {*}$inputs
+      }
+    }
+    if {[llength [$net getITerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+  return $removed
+}
+
 foreach chain $::env(SCAN_CHAINS) {
   lassign [split $chain :] clock in_port out_port
   set flops {}
@@ -66,22 +116,15 @@ foreach chain $::env(SCAN_CHAINS) {
     set previous [[$inst findITerm QN] getNet]
   }
 
-  # the scan output was tied low in the netlist, and its tie cell goes
+  # The netlist ties the scan output low, through a buffer at the port. The port moves to the
+  # chain, and the cells that drove it go, or sign-off finds a second driver on scan_out.
   set scan_out [$block findBTerm $out_port]
   set tie_net [$scan_out getNet]
-  if {$tie_net ne "NULL"} {
-    foreach iterm [$tie_net getITerms] {
-      set driver [$iterm getInst]
-      if {[string match TIE* [[$driver getMaster] getName]]} {
-        odb::dbInst_destroy $driver
-      }
-    }
-    $scan_out disconnect
-    if {[llength [$tie_net getITerms]] == 0} {
-      odb::dbNet_destroy $tie_net
-    }
-  }
+  $scan_out disconnect
   $scan_out connect $previous
+  if {$tie_net ne "NULL" && $tie_net ne $previous} {
+    puts "scan: [remove_unread [$tie_net getName]] cells that tied $out_port removed"
+  }
   puts "scan: [llength $flops] flops of $clock stitched from $in_port to $out_port"
 }
 

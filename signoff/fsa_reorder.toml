@@ -39,6 +39,17 @@ model = ["sim/fakeram_256x128.v"]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.v"]
 
+# The configuration bus is as wide as the registers at every level, and the reorder engine's only
+# written field is REORDER_TIMEOUT[15:0]. Its counters are cleared by any write, whatever the data.
+[[allow]]
+what = "unread_input"
+names = [
+  "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]",
+  "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]",
+  "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]",
+]
+reason = "the reorder engine reads only cfg_wdata[15:0] of the shared 32-bit configuration bus"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
