@@ -13,7 +13,7 @@ pnr-fsa_bank pnr-fsa_reorder: pnr-%:
 	$(MAKE) --no-print-directory -f tools/pnr.mk PNR_LEVEL=$* place route abstract
 
 pnr-fsa_top: pnr-fsa_bank pnr-fsa_reorder
-	$(MAKE) --no-print-directory -f tools/pnr.mk PNR_LEVEL=fsa_top place
+	$(MAKE) --no-print-directory -f tools/pnr.mk PNR_LEVEL=fsa_top place route routed-picture
 
 $(addprefix floorplan-check-,$(PNR_LEVELS)): floorplan-check-%:
 	$(MAKE) --no-print-directory -f tools/pnr.mk PNR_LEVEL=$* floorplan-check
@@ -55,7 +55,7 @@ export SIGNOFF_MODE ?= func
 export PRE_RESIZE_TCL := tools/pnr/resize.tcl
 
 RESULTS := $(RESULTS_DIR)
-SETTINGS := flow/asap7.mk flow/$(PNR_LEVEL).mk flow/open.tcl $(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS)
+SETTINGS := flow/asap7.mk flow/$(PNR_LEVEL).mk flow/open.tcl $(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS) $(BLOCK_VIEWS)
 LAYPNR = timeout $(PNR_TIMEOUT) taskset -c $(PNR_CPUS) laypnr -no_init -exit -threads $(NUM_CORES)
 
 # Each stage reruns only when the sum of its inputs changes: the .inputs file is rewritten only
@@ -147,6 +147,13 @@ $(RESULTS)/layout.png: flow/picture.tcl $(RESULTS)/7_detail.odb
 	DEF_FILE=$(RESULTS)/7_detail.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen timeout 600 \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(RESULTS)/logs/picture.log 2>&1 \
 	  || (tail -20 $(RESULTS)/logs/picture.log; exit 1)
+
+routed-picture: $(RESULTS)/routed.png
+
+$(RESULTS)/routed.png: flow/picture.tcl $(RESULTS)/final.def
+	DEF_FILE=$(RESULTS)/final.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen timeout 900 \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(RESULTS)/logs/routed_picture.log 2>&1 \
+	  || (tail -20 $(RESULTS)/logs/routed_picture.log; exit 1)
 
 floorplan-check: $(RESULTS)/7_detail.odb
 	INPUT_DB=$< timeout 600 laypnr -no_init -exit flow/check_floorplan.tcl \
