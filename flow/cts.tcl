@@ -7,10 +7,38 @@ if {[info exists ::env(PRE_RESIZE_TCL)]} {
 # The tree builder would give the memories a tree of their own, clocked well before the
 # registers, which costs hold buffers on every memory input. Their clock pins come off the net
 # here and go onto the register tree once it stands.
+# Partitions named in CTS_BALANCED_BLOCKS stay on. Their views carry the insertion of their own
+# trees (max_clock_tree_path), which the tree builder reads, so it reaches their clock pins that
+# much before the registers and their inner flops then see the top's edge.
+# The builder balances by the longest insertion. Moving the partitions' pins some 50 ps later, to
+# the middle of their insertion, moved about 660 hold misses from the partitions' outputs to the
+# link inputs into the banks, and their repair there lost 20 to 40 ps of setup at global routing,
+# so the builder's balance is kept.
+set balanced {}
+if {[info exists ::env(CTS_BALANCED_BLOCKS)]} {
+  set balanced $::env(CTS_BALANCED_BLOCKS)
+}
 set block [ord::get_db_block]
+
+# input ports that timing repair left without a buffer of their own get one again
+# The ports under case analysis (scan_en) are left to the scan enable tree, and unread ones alone.
+if {[info exists ::env(PORT_BUFFER)]} {
+  foreach port [all_inputs -no_clocks] {
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    set loads [$net getITerms]
+    if {[get_full_name $port] eq "scan_en" || [llength $loads] == 0 || ([llength $loads] == 1
+        && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]])} {
+      continue
+    }
+    insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER) -buffer_name port_buffer -net_name port_net
+    puts "cts: [get_full_name $port] buffered again"
+  }
+}
+
 set memories {}
 foreach pin [[[$block findBTerm clk] getNet] getITerms] {
-  if {[[[$pin getInst] getMaster] isBlock]} {
+  set master [[$pin getInst] getMaster]
+  if {[$master isBlock] && [lsearch -exact $balanced [$master getName]] < 0} {
     lappend memories $pin
   }
 }

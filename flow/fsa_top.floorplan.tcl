@@ -32,14 +32,31 @@ set tracks_per_um [expr {1 / 0.048 + 1 / 0.064}]
 set band_height [on_grid [expr {$bus_wires / ($tracks_per_um * $::env(BAND_TRACK_SHARE))}]]
 puts [format "floorplan: merge band %.2f um for %d read bus wires" $band_height $bus_wires]
 
+# partitions on tracks
+# Along x the banks step by a multiple of 4.32 um, the pitch of the m5 straps, so that every bank
+# meets the tracks and the straps as bank 0 does. Along y the partitions stand on an 8.64 um grid,
+# that of the row height and the m4 and m6 pitches of their west and east pins.
+# A bank's width is no multiple of the m5 pitch. With banks one channel apart the router found no
+# access to the 2,485 m5 pins of banks 1 to 3, and at a step of 0.432 um an m5 strap beside the
+# west edge of bank 3 left its scan_en pin reachable only by a via from m7, which overlapped the
+# bank's obstruction.
+proc on_step {value step} {
+  expr {ceil($value / $step - 1e-6) * $step}
+}
+set bank_step [on_step [expr {$bank_width + $channel}] 4.32]
+set bank_y [on_step [expr {$margin + $::env(PORT_STRIP)}] 8.64]
+set band_bottom [expr {$bank_y + $bank_height}]
+set band_top [on_step [expr {$band_bottom + $band_height}] 8.64]
+
 # outline
 # The banks stand in a row along the south edge above a strip for the link ports' buffers. The
 # band lies over them, and the reorder partition over its west part. The east part beside it
 # holds the spray engine, configuration and egress register under the traffic manager's pins.
-set core_width [on_grid [expr {[llength $banks] * $bank_width + ([llength $banks] - 1) * $channel}]]
-set core_height [on_grid [expr {$::env(PORT_STRIP) + $bank_height + $band_height + $reorder_height}]]
+set core_width [on_grid [expr {([llength $banks] - 1) * $bank_step + $bank_width}]]
+set core_height [on_grid [expr {$band_top + $reorder_height - $margin}]]
 set east_width [expr {$core_width - $reorder_width - $channel}]
-puts [format "floorplan: core %.2f x %.2f um, east part %.2f um wide" $core_width $core_height $east_width]
+puts [format "floorplan: core %.2f x %.2f um, east part %.2f um wide, channels %.3f um, band %.2f um" \
+  $core_width $core_height $east_width [expr {$bank_step - $bank_width}] [expr {$band_top - $band_bottom}]]
 if {$east_width < 40.0} {
   error "floorplan: east part under 40 um"
 }
@@ -49,14 +66,11 @@ initialize_floorplan -site $::env(PLACE_SITE) \
 source $::env(FLOW_DIR)/tracks.tcl
 
 # partitions
-set bank_y [expr {$margin + $::env(PORT_STRIP)}]
 set x $margin
 foreach bank $banks {
   place_macro -macro_name [$bank getName] -location [list $x $bank_y] -orientation R0 -exact
-  set x [expr {$x + $bank_width + $channel}]
+  set x [expr {$x + $bank_step}]
 }
-set band_bottom [expr {$bank_y + $bank_height}]
-set band_top [expr {$band_bottom + $band_height}]
 place_macro -macro_name [$reorder getName] -location [list $margin $band_top] -orientation R0 -exact
 
 # flowlet table
@@ -87,8 +101,8 @@ odb::dbBox_create $strip [expr {round($margin * $dbu)}] [expr {round($margin * $
 $strip setRegionType INCLUSIVE
 odb::dbGroup_create $strip port_strip
 
-# merge regions
-# The merge's registers stay in the band, in two regions that must not overlap. The west one,
+# merge regions, where GUIDE_REGIONS names them
+# The merge's registers then stay in the band, in two regions that must not overlap. The west one,
 # over banks 0 and 1, holds the first level of that pair, which captures their read buses
 # straight from the pins. The east one holds the other first level, the order queue and the final
 # level. The egress buffer is left out, to sit under the traffic manager's pins, and so are the
@@ -114,7 +128,10 @@ proc band_region {name x1 x2 y1 y2 pattern} {
 }
 set y1 [expr {$band_bottom + $halo_y}]
 set y2 [expr {$band_top - $halo_y}]
-set pair_width [expr {2 * $bank_width + $channel}]
-set middle [expr {$margin + $pair_width + $channel / 2}]
-band_region merge_west $margin $middle $y1 $y2 u_merge.u_pair_low.*
-band_region merge_east $middle [expr {$margin + $core_width}] $y1 $y2 u_merge.*
+set middle [expr {$margin + $bank_step + $bank_width + ($bank_step - $bank_width) / 2}]
+if {[lsearch -exact $::env(GUIDE_REGIONS) merge_west] >= 0} {
+  band_region merge_west $margin $middle $y1 $y2 u_merge.u_pair_low.*
+}
+if {[lsearch -exact $::env(GUIDE_REGIONS) merge_east] >= 0} {
+  band_region merge_east $middle [expr {$margin + $core_width}] $y1 $y2 u_merge.*
+}

@@ -7,8 +7,16 @@ export CORE_MARGIN = 2.16
 export MACRO_PLACE_HALO = 2.16 2.16
 export CHANNEL_WIDTH = 4.32
 export PORT_STRIP = 4.32
-export BAND_TRACK_SHARE = 0.5
-export GUIDE_REGIONS = merge_west merge_east
+# At a share of 0.5 (a band of 30.24 um) global routing of the top left 11,583 tracks over the
+# adjusted capacity, up to 120% in the middle of the band. At 0.375 (38.88 um) 198 were left, all
+# beside the banks' read pins, and a taller band (41.04 um at 0.35) left as many.
+export BAND_TRACK_SHARE = 0.375
+
+# The merge's registers are not held in guide regions. During global placement a region is closed
+# to every cell outside its group, and so the merge's gates, which synthesis leaves without module
+# names, were pushed out of the band. With the regions, global routing overflowed by 80,000 tracks
+# at a band of 30.24 um and still by 8,900 at 58.32 um, mostly in the east part.
+export GUIDE_REGIONS =
 export STRIP_PORTS = pl*
 export IO_CONSTRAINTS = $(FLOW_DIR)/fsa_top.pins.tcl
 export IO_PLACER_H = M4 M6
@@ -16,8 +24,13 @@ export IO_PLACER_V = M5 M7
 export MAX_ROUTING_LAYER = M7
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
   $(PNR_BUILD)/fsa_bank/fsa_bank.lef $(PNR_BUILD)/fsa_reorder/fsa_reorder.lef
-export ADDITIONAL_LIBS = $(LIB_DIR)/fakeregfile_128x64.lib \
-  $(PNR_BUILD)/fsa_bank/fsa_bank_slow.lib $(PNR_BUILD)/fsa_reorder/fsa_reorder_slow.lib
+export ADDITIONAL_LIBS = $(LIB_DIR)/fakeregfile_128x64.lib
+
+# partitions' timing views, each corner's own
+BLOCK_VIEWS = $(foreach corner,slow typical fast,$(PNR_BUILD)/fsa_bank/fsa_bank_$(corner).lib \
+  $(PNR_BUILD)/fsa_reorder/fsa_reorder_$(corner).lib)
+SLOW_LIB_FILES += $(filter %_slow.lib,$(BLOCK_VIEWS))
+FAST_LIB_FILES += $(filter %_fast.lib,$(BLOCK_VIEWS))
 
 # power grid
 export PDN_TCL = $(FLOW_DIR)/grid_top.tcl
@@ -27,5 +40,39 @@ export SCAN_EXEMPT = *sync.stage1* *reset_sync.stage2*
 export SCAN_CHAINS = clk:scan_in[0]:scan_out[0] ts_clk:scan_in[1]:scan_out[1]
 
 # placement
-export PLACE_DENSITY = 0.55
+# At 0.55 global routing left 1,383 tracks over the adjusted capacity beside the banks' read pins,
+# and at 0.45 it left 198.
+export PLACE_DENSITY = 0.45
 export NUM_CORES = 4
+
+# clock tree
+# The partitions stay on the clock net, so that the tree builder balances them by the insertion
+# in their views. The flowlet table has none and goes onto the register tree.
+export CTS_BALANCED_BLOCKS = fsa_bank fsa_reorder
+# Timing repair at placement left four inputs of the spray engine (tm_dsc_valid, tm_dsc_kind and a
+# hash bit) driving gates straight from the pin, which sign-off fails, so they are buffered again.
+export PORT_BUFFER = BUFx2_ASAP7_75t_R
+export CTS_WIRE_LAYER = M5
+export MIN_CLK_ROUTING_LAYER = M4
+export CTS_ROOT_BUF = BUFx12_ASAP7_75t_L
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_MAX_SKEW = 30
+export CTS_MAX_SINK_SLEW = 45
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 20
+# Before hold repair, 4,602 of the ends short of the margin were scan inputs, against 664 inputs
+# from the partitions' outputs and 172 others.
+export HOLD_REPAIR_TCL = $(FLOW_DIR)/fsa_top.hold.tcl
+export HOLD_MAX_BUFFER_PERCENT = 40
+export SLEW_MARGIN = 20
+
+# routing
+export ROUTING_LAYER_ADJUSTMENT = 0.25
+
+# final
+export FILL_CELLS = $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+export KLAYOUT_TECH_FILE = $(PLATFORM_DIR)/KLayout/asap7.lyt
+export GDS_FILES = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+export BLOCK_GDS_FILES = $(PNR_BUILD)/fsa_bank/final.gds $(PNR_BUILD)/fsa_reorder/final.gds
+# The kit ships no layout of the memories, so they stay as empty cells in the GDS.
+export GDS_ALLOW_EMPTY = fake(ram|regfile)_.*

@@ -12,7 +12,26 @@ foreach bank [instances_of fsa_bank] {
 # traffic manager over the east part, east of the reorder partition
 set reorder_box [[lindex [instances_of fsa_reorder] 0] getBBox]
 set east_start [expr {[micron [$reorder_box xMax]] + $::env(CHANNEL_WIDTH)}]
-set_io_pin_constraint -pin_names [port_names tm_*] -region top:$east_start-$die_width
+set egress_data [lsort -dictionary [port_names tm_eg_data*]]
+set others {}
+foreach name [port_names tm_*] {
+  if {[lsearch -exact $egress_data $name] < 0} {
+    lappend others $name
+  }
+}
+set_io_pin_constraint -pin_names $others -region top:$east_start-$die_width
+
+# egress data in eight slices across the east part, in bit order from the west
+# Left to itself, the pin placer packed the 512 data pins into the west 57 um of the range, and the
+# egress buffer gathered under them more wires than global routing could lay there.
+set slices 8
+set slice_width [expr {($die_width - $east_start) / $slices}]
+set slice_size [expr {int(ceil([llength $egress_data] / double($slices)))}]
+for {set slice 0} {$slice < $slices} {incr slice} {
+  set start [expr {$east_start + $slice * $slice_width}]
+  set_io_pin_constraint -pin_names [lrange $egress_data [expr {$slice * $slice_size}] [expr {($slice + 1) * $slice_size - 1}]] \
+    -region top:$start-[expr {$start + $slice_width}]
+}
 
 # clocks and resets on the north, west of the traffic manager
 set_io_pin_constraint -pin_names [port_names {clk rst_n ts_clk ts_rst_n}] -region top:[expr {$east_start - 20}]-$east_start

@@ -30,11 +30,36 @@ for cell in layout.each_cell():
 for path in cell_gds:
     layout.read(path)
 
+# partitions
+# A partition's GDS holds its own copies of the kit's cells, which give way to the kit's, and via
+# cells that can share a name with the top's but not their shapes, so those are renamed.
+errors = 0
+for path in os.environ.get("BLOCK_GDS_FILES", "").split():
+    block = pya.Layout()
+    block.read(path)
+    block_top = block.top_cell()
+    target = layout.cell(block_top.name)
+    if abs(block.dbu - layout.dbu) > 1e-9 or target is None or target.parent_cells() == 0:
+        print(f"merge: ERROR {path} does not fit {design} (cell {block_top.name}, dbu {block.dbu})")
+        errors += 1
+        continue
+    for cell in block.each_cell():
+        if cell.cell_index() == block_top.cell_index() or layout.cell(cell.name) is None:
+            continue
+        if cell.name.startswith("VIA_"):
+            cell.name = f"{block_top.name}_{cell.name}"
+        else:
+            cell.clear()
+    staged = os.environ["GDS_FILE"] + f".{block_top.name}.gds"
+    block.write(staged)
+    layout.read(staged)
+    os.remove(staged)
+    print(f"merge: {block_top.name} from {path}, {block_top.bbox().width() * block.dbu:.2f} um wide")
+
 merged = pya.Layout()
 merged.dbu = layout.dbu
 merged.create_cell(design).copy_tree(layout.cell(design))
 
-errors = 0
 for cell in merged.each_cell():
     if cell.is_empty():
         if allow_empty.match(cell.name):

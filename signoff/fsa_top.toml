@@ -54,6 +54,14 @@ model = ["sim/fakeram_256x64.v"]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.v"]
 
+# The traffic manager's flow hash is 16 bits, and the spray engine takes the flowlet from its low
+# 9 bits and a register address from its low 8.
+[[allow]]
+what = "unread_input"
+names = ["tm_dsc_hash[9]", "tm_dsc_hash[10]", "tm_dsc_hash[11]", "tm_dsc_hash[12]", "tm_dsc_hash[13]",
+  "tm_dsc_hash[14]", "tm_dsc_hash[15]"]
+reason = "the spray engine reads only tm_dsc_hash[8:0] of the 16-bit flow hash, which the interface keeps whole"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
