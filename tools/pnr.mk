@@ -77,17 +77,19 @@ stage_input_db_7_detail := $(RESULTS)/6_resize.odb
 
 # clock tree, routing and the final database at the slow and fast corners
 export SLOW_LIB_FILES FAST_LIB_FILES
-ROUTE_STAGES := 8_cts 9_groute 10_droute 11_final
+ROUTE_STAGES := 8_cts 9_groute 10_droute 11_final 12_eco
 stage_inputs_8_cts := flow/cts.tcl flow/open_corners.tcl $(PRE_RESIZE_TCL)
 stage_inputs_9_groute := flow/groute.tcl flow/open_corners.tcl $(PRE_RESIZE_TCL) $(HOLD_REPAIR_TCL)
 stage_inputs_10_droute := flow/droute.tcl flow/open_corners.tcl
 stage_inputs_11_final := flow/final.tcl flow/open_corners.tcl
+stage_inputs_12_eco := flow/eco.tcl flow/open_corners.tcl
 stage_input_db_8_cts := $(RESULTS)/7_detail.odb
 stage_input_db_9_groute := $(RESULTS)/8_cts.odb
 stage_input_db_10_droute := $(RESULTS)/9_groute.odb
 stage_input_db_11_final := $(RESULTS)/10_droute.odb
+stage_input_db_12_eco := $(RESULTS)/11_final.odb
 
-.PHONY: global place route abstract floorplan-check floorplan-check-bad flow-check flow-check-bad script pnr-force
+.PHONY: global place route routed-picture abstract floorplan-check floorplan-check-bad flow-check flow-check-bad script pnr-force
 global: $(RESULTS)/5_global.odb
 place: $(RESULTS)/7_detail.odb $(RESULTS)/reports/timing.rpt $(RESULTS)/layout.png
 route: $(RESULTS)/final.odb $(RESULTS)/final.def $(RESULTS)/final.gds
@@ -103,7 +105,7 @@ $(RESULTS)/$(1).inputs: pnr-force $(stage_input_db_$(1))
 $(RESULTS)/$(1).odb: $(RESULTS)/$(1).inputs
 	INPUT_DB=$(stage_input_db_$(1)) $(LAYPNR) flow/$(word 2,$(subst _, ,$(1))).tcl \
 	  > $(RESULTS)/logs/$(1).log 2>&1 || (tail -20 $(RESULTS)/logs/$(1).log; exit 1)
-	@grep -h '^floorplan:\|^pins:\|^scan:\|^cts:\|^groute:\|^droute:\|^final:' $(RESULTS)/logs/$(1).log || true
+	@grep -h '^floorplan:\|^pins:\|^scan:\|^cts:\|^groute:\|^droute:\|^final:\|^eco:' $(RESULTS)/logs/$(1).log || true
 endef
 $(foreach stage,$(PNR_STAGES) $(ROUTE_STAGES),$(eval $(call pnr_stage,$(stage))))
 
@@ -114,15 +116,15 @@ $(RESULTS)/reports/timing.rpt: flow/report.tcl $(RESULTS)/7_detail.odb
 	  || (tail -20 $(RESULTS)/logs/8_report.log; exit 1)
 	@grep -h '^report:' $(RESULTS)/logs/8_report.log || true
 
-# final database under the names that sign-off reads
-$(RESULTS)/final.odb: $(RESULTS)/11_final.odb
+# final database under the names that sign-off reads, after the timing ECO on the routed database
+$(RESULTS)/final.odb: $(RESULTS)/12_eco.odb
 	cp $< $@
 
-$(RESULTS)/final.def: $(RESULTS)/11_final.odb
-	cp $(RESULTS)/11_final.def $@
+$(RESULTS)/final.def: $(RESULTS)/12_eco.odb
+	cp $(RESULTS)/12_eco.def $@
 
 # the GDS is streamed by KLayout from the final DEF and the cells' own layouts
-$(RESULTS)/final.gds: flow/merge_gds.py $(RESULTS)/final.def
+$(RESULTS)/final.gds: flow/merge_gds.py $(RESULTS)/final.def $(BLOCK_GDS_FILES)
 	DEF_FILE=$(RESULTS)/final.def GDS_FILE=$@ LEF_FILES="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" \
 	  timeout 1200 klayout -zz -r flow/merge_gds.py > $(RESULTS)/logs/12_gds.log 2>&1 \
 	  || (tail -20 $(RESULTS)/logs/12_gds.log; rm -f $@; exit 1)
