@@ -72,8 +72,8 @@ The constraints select their mode from the environment variable ``SIGNOFF_MODE``
 Outline and pins
 ================
 
-The outline below is that of the trial placement at WINDOW 8 (run record *Placement at WINDOW
-8*). It is fixed at RTL freeze and can change until then.
+The outline below is that of the frozen RTL (run record *Layout of the frozen RTL*), and it is
+fixed.
 
 .. list-table::
    :header-rows: 1
@@ -83,10 +83,10 @@ The outline below is that of the trial placement at WINDOW 8 (run record *Placem
      - Value
      - Note
    * - die
-     - 399.60 x 315.36 um
-     - trial placement
+     - 412.56 x 324.00 um
+     -
    * - core
-     - 395.28 x 311.04 um
+     - 408.24 x 319.68 um
      - margin of 2.16 um
    * - orientation of the partitions
      - R0
@@ -96,9 +96,10 @@ The outline below is that of the trial placement at WINDOW 8 (run record *Placem
      -
 
 The partitions stand at fixed places inside the die. The four banks form a row along the south
-edge, above a strip of 4.32 um that holds the link ports' buffers, with channels of 4.32 um
-between them. The merge band of 30.24 um lies over the banks, and the reorder partition over
-the west part of the band. The spray engine and its flowlet table sit in the east part, under
+edge, above a strip of 6.48 um that holds the link ports' buffers, with channels of 8.53 um
+between them. The merge band of 38.88 um lies over the banks, and the reorder partition over
+the west part of the band. The banks step by a multiple of 4.32 um and the partitions stand on
+an 8.64 um grid in y, at which the router reaches every pin of the partitions. The spray engine and its flowlet table sit in the east part, under
 the traffic manager's pins.
 
 .. list-table::
@@ -110,27 +111,28 @@ the traffic manager's pins.
      - Lower left corner (um)
    * - ``u_bank0``
      - 95.148 x 220.32
-     - 2.160, 6.480
+     - 2.160, 8.640
    * - ``u_bank1``
      - 95.148 x 220.32
-     - 101.628, 6.480
+     - 105.840, 8.640
    * - ``u_bank2``
      - 95.148 x 220.32
-     - 201.096, 6.480
+     - 209.520, 8.640
    * - ``u_bank3``
      - 95.148 x 220.32
-     - 300.564, 6.480
+     - 313.200, 8.640
    * - ``u_reorder``
-     - 194.94 x 56.16
-     - 2.160, 257.040
+     - 202.554 x 54.00
+     - 2.160, 267.840
    * - flowlet table (fakeregfile_128x64)
      - 8.36 x 33.60
-     - 386.910, 267.840
+     - 399.870, 276.480
 
 Each link's pins lie on the south edge under its own bank, so that the SerDes of plane N is
 connected to bank N without crossing. The pins below were placed by the pin placer within the
-edge regions that the floorplan gives each interface. The placer chooses the order of the pins within a region,
-and the spans will move with the outline until RTL freeze.
+edge regions that the floorplan gives each interface, and the placer chooses the order of the
+pins within a region. The 512 egress data pins are spread in eight ordered slices. The spans
+below are those of the frozen outline.
 
 .. list-table::
    :header-rows: 1
@@ -144,37 +146,37 @@ and the spans will move with the outline until RTL freeze.
    * - ``pl0_*``
      - 168
      - south
-     - x 29.65 to 68.30
+     - x 29.53 to 70.10
      - M5, M7
    * - ``pl1_*``
      - 168
      - south
-     - x 129.18 to 167.76
+     - x 133.21 to 173.78
      - M5, M7
    * - ``pl2_*``
      - 168
      - south
-     - x 228.64 to 267.22
+     - x 236.89 to 277.46
      - M5, M7
    * - ``pl3_*``
      - 168
      - south
-     - x 328.09 to 366.67
+     - x 340.57 to 381.14
      - M5, M7
    * - ``tm_*``
      - 724
      - north
-     - x 201.42 to 398.84
+     - x 209.05 to 411.80
      - M5, M7
    * - ``clk``, ``rst_n``, ``ts_clk``, ``ts_rst_n``
      - 4
      - north
-     - x 181.4 to 201.4
+     - x 192.98 to 208.98
      - M5, M7
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - 15
      - west
-     - y 226.81 to 256.98
+     - y 229.02 to 267.80
      - M4, M6
    * - ``VDD``, ``VSS``
      -

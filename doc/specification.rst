@@ -500,8 +500,7 @@ Floorplan
 =========
 
 The four banks are placed in a row along the south edge, ``u_bank0`` in the west, with channels
-of 4.32 um (two macro halos) between them and a strip of 4.32 um below them for the link ports'
-buffers. Each bank takes its link on its south edge and sends its read bus from its north edge,
+of 8.53 um between them and a strip of 6.48 um below them for the link ports' buffers. Each bank takes its link on its south edge and sends its read bus from its north edge,
 with the bits in order across its width. Directly above the banks lies the merge band, a
 placement region of the top that spans the die and holds the merge tree. ``u_reorder`` is placed
 above the band on the west. The east part above the band holds the spray engine with its flowlet
@@ -512,8 +511,8 @@ Macros stand on a 2.16 um grid, the least common multiple of the row height and 
 with a halo of 2.16 um. Each partition core has a margin of 2.16 um to its outline, and each
 partition is placed at 56% utilization.
 
-The outlines below come from the placement at WINDOW 8 (run 3 of the run records). They are
-fixed at RTL freeze.
+The outlines below are those of the frozen RTL (run 9 of the run records), and they are fixed.
+The top's outline follows from the partitions' outlines, the channels and the band.
 
 .. list-table::
    :header-rows: 1
@@ -526,11 +525,11 @@ fixed at RTL freeze.
      - 95.1 x 220.3
      - 90.8 x 216.0
    * - ``fsa_reorder``
-     - 194.9 x 56.2
-     - 190.6 x 51.8
+     - 202.6 x 54.0
+     - 198.2 x 49.7
    * - ``fsa_top``
-     - 399.6 x 315.4
-     - 395.3 x 311.0
+     - 412.6 x 324.0
+     - 408.2 x 319.7
 
 Bank
 ----
@@ -539,8 +538,10 @@ The bank's macros stand in two columns on its west and east sides, with their pi
 central datapath column. The west column is mirrored. Write data rises from the link on the south
 edge, and read data rises to the north edge. The west column holds two fakeram_256x128, and the
 east column holds the other two with the fakeram_256x64 between them, the shortest reach to all
-eight lanes. The taller column is 84 + 84 + 42 = 210 um, and with its halos and the macro grid it
-sets the core height of 216.0 um. The core width follows from the synthesized area at 56%.
+eight lanes. The memories of a column stand at least one macro grid step apart, because the
+router cannot reach a pin that lies against the obstruction of the memory below it. The taller
+column is then 84 + 84 + 42 um with two gaps, 215.76 um, and it sets the core height of 216.0 um,
+with the halos at its ends reaching into the core margin. The core width follows from the synthesized area at 56%.
 
 Reorder partition
 -----------------
@@ -553,16 +554,19 @@ edge, with their pins facing the middle of the partition, where the window logic
 Merge band
 ----------
 
-The band is a region of the top that holds logic, not a channel between partitions, so the
-limit of 10 um on channel width does not apply to it. It holds two regions for the merge's registers. The west one,
-over banks 0 and 1, holds their first level, which captures the two read buses straight from
-the pins. The east one holds the other first level, the order queue and the final level. The
-egress buffer sits under the traffic manager's pins instead.
+The band is a strip of the top that holds logic, not a channel between partitions, so the limit
+of 10 um on channel width does not apply to it. The placer puts the merge's first levels over the
+banks whose read buses they capture, and the order queue and the final level in the east part.
+Guide regions for these registers were tried and dropped, because a region is closed to every
+other cell during global placement, which pushed the merge's own gates out of the band. The
+egress buffer sits under the traffic manager's pins.
 
 Bank 0's read bus turns east above bank 1, beside that of bank 1, so one read bus crosses the
 width of each bank. The horizontal layers M4 and M6 give 36.5 tracks per um, and half of them are
-left to the bus, the rest going to the merge's own wiring and the M6 straps. A read bus of 516
-wires thus needs 28.3 um, which the macro grid rounds to a band of 30.24 um.
+left to the bus at first. A read bus of 516 wires then needed 28.3 um, a band of 30.24 um, at
+which global routing of the top overflowed by up to 20% in the middle of the band. With three
+eighths of the tracks left to the bus the band is 38.88 um, and global routing left no edge over
+its real capacity.
 
 Die
 ---
