@@ -6,7 +6,8 @@ Each row is one run of the flow on one level. Setup slack is at the slow corner 
 100 C) with 5% derates and 28 ps of uncertainty, from estimated wires and ideal clocks until a
 clock tree is built. Hold is not judged before the clock tree. Overflow is the global placement's
 density overflow until global routing runs. Area is the standard-cell area of the placed
-design. A record in this folder gives the cause and the fix for each run that decided something.
+design, in um2. From run 8 on, slack is sign-off's on extracted wires, and overflow is global
+routing's over the real capacity. A record in this folder gives the cause and the fix for each run that decided something.
 
 .. csv-table::
    :header-rows: 1
@@ -23,8 +24,17 @@ design. A record in this folder gives the cause and the fix for each run that de
    "5", "all", "c880db1", "8", "CI: bench, mutants, early checks, bank to global placement", "not run", "not run", "not run", "see record", "not run", "not run", "`CI from a clean clone`_"
    "6", "fsa_bank", "23d49e0", "8", "routed, sign-off", "+25.4", "0", "-5.8 (FF)", "0", "3", "12,051 (with memories)", "`routing of the bank`_"
    "7", "all", "3540a29", "8", "make pnr from a clean clone: partitions routed, top placed on their routed views", "top +114.1", "0", "see run 6", "0", "bank 3, reorder 0", "see run 6", "`routing of the bank`_"
+   "8", "fsa_bank", "8fa2cf6", "8", "routed, sign-off of the layout checks", "+7.4", "0", "+7.1 (FF)", "0", "0", "5,584", "`layout classes of the bank`_"
+   "9", "fsa_bank", "9b1db15", "8", "routed with ECO, full sign-off", "+14.2", "0", "+10.6 (FF)", "0", "0", "5,655", "`layout of the frozen RTL`_"
+   "9", "fsa_reorder", "9b1db15", "8", "routed with ECO, full sign-off", "+0.6", "0", "+11.4 (FF)", "0", "0", "5,634", "`layout of the frozen RTL`_"
+   "9", "fsa_top", "9b1db15", "8", "routed with ECO, full sign-off, flat timing", "+22.4 (flat -6.6)", "0 (flat -6.6)", "+13.6 (FF)", "0", "0", "7,566 (own cells)", "`layout of the frozen RTL`_"
+   "10", "fsa_bank", "00d805d", "8", "mutants", "not run", "not run", "not run", "not run", "not run", "not run", "`mutants of the bank`_"
 
-The top's area counts the partitions' outlines as placed blocks.
+The top's area counts the partitions' outlines as placed blocks until run 9, and its own cells
+from run 9 on.
+
+``signoff.csv`` is written by the sign-off command (``signoff run ... --record``, which
+``make signoff SIGNOFF_RECORD=1`` passes): one row for each figure of the last recorded run of each level. It holds run 9.
 
 .. _trial synthesis: 01_trial_synthesis.rst
 .. _trial placement: 02_trial_placement.rst
@@ -32,3 +42,6 @@ The top's area counts the partitions' outlines as placed blocks.
 .. _bench and mutants: 04_bench_and_mutants.rst
 .. _CI from a clean clone: 05_ci_clean_clone.rst
 .. _routing of the bank: 06_route_bank.rst
+.. _layout classes of the bank: 07_bank_layout_classes.rst
+.. _layout of the frozen RTL: 08_frozen_rtl_layout.rst
+.. _mutants of the bank: 09_bank_mutants.rst

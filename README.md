@@ -8,48 +8,73 @@ to the traffic manager in sequence order for each of 64 source cards, one 512-bi
 The design is a top level (`fsa_top`) with two hardened partitions: the bank (`fsa_bank`, placed
 four times) and the reorder engine (`fsa_reorder`).
 
-![Placed top level: four banks along the south edge, the merge band above them, the reorder
-engine on the west and the spray engine under the north pins](doc/images/fsa_top_placed.png)
+![Routed top level: four banks along the south edge, the merge band above them, the reorder
+engine on the west and the spray engine under the north pins](doc/images/fsa_top_routed.png)
 
-The picture is the placed top level of run 3, drawn by `flow/picture.tcl` from the placed DEF.
+The picture is the routed top level of run 9, drawn by `flow/picture.tcl` from the final DEF; the
+M7 supply straps run over the whole die.
 
 ## Status
 
-The trial netlist is complete at full size: specification, protocol models, RTL of every level,
-the self-checking testbench, constraints, synthesis, and placement of every level on a floorplan
-designed from the data flow. The partitions also go through the clock tree, routing and GDS, and
-the bank's first full sign-off run is recorded (run 6: it fails on hold at FF by 5.8 ps, three
-router markers beside stacked memories, one clock pin slew and checks of structure and gate-level
-simulation). The top is placed but not routed, and the design is not signed off.
+The RTL is frozen at commit c99fcc8 (its last change is 0f40237). From there on an RTL change
+needs a reason from a report, a review or a failing test, written in its commit. Every level
+goes from RTL to a routed database and GDS with `make pnr`, and the last violations are
+repaired by a scripted timing ECO on the routed database. Run 9 took the frozen RTL through the
+whole flow and a full sign-off of every level. The design is not signed off. The reorder
+engine gives SIGNOFF PASS. The bank fails only its mutant check, and the top passes every check
+but the one that needs each partition's own run to pass, which the bank's mutant check holds
+open. The project's own flat timing and target script fail on the items below. All of these
+stand on the pending list.
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
-| setup at SS, 941 ps, placed | within 5% of the period (-47 ps) | bank +34.7 ps, reorder +63.8 ps, top +78.7 ps | run 3, bb40800 |
-| egress throughput, workload run | at least 950 beats per 1,000 cycles | 962 | run 4, dbafaf0 |
-| latency, last link beat to first egress beat | at most 24 cycles | 20 | run 4, dbafaf0 |
-| testbench, twelve runs | all pass | all pass under the sign-off command | run 4, dbafaf0 |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | 26 of 30 / 18 of 20 | run 5, c880db1 |
-| cells, bank / reorder / top | 42,000 / 40,000 / 26,000 | 22,142 / 30,436 / 23,806 | run 1, bb40800 |
-| total cells and macros at WINDOW 8 | about 117,000 and 25 (plan) | 142,810 and 23 | run 1, bb40800 |
-| utilization of each partition | 56% | bank 59%, reorder 60% after placement (56% at the floorplan) | run 3, bb40800 |
-| SLVT share of cells | at most 25% | bank 0.7%, reorder 10.3%, top 2.2% (synthesis) | run 1, bb40800 |
-| max transition | 160 ps | no slew, capacitance or fanout miss after placement | run 3, bb40800 |
-| routing layers | partitions M6, top M7 | set in the flow and checked by the floorplan check | run 3, bb40800 |
-| hold at FF, bank | 5 ps uncertainty | -5.8 ps on link inputs (sign-off) | run 6, 23d49e0 |
-| hold buffers, bank | under 10% of cell area | 8% | run 6, 23d49e0 |
-| static IR drop, bank | 1.0% | passed in sign-off | run 6, 23d49e0 |
-| top: hold, IR drop, channel widths | | not run: the top is not routed | |
+| setup at SS, 941 ps, 5% OCV, 28 ps uncertainty | met | bank +14.2 ps, reorder +0.6 ps, top +22.4 ps (sign-off) | run 9, 9b1db15 |
+| hold at FF, 5 ps uncertainty | met | bank +10.6 ps, reorder +11.4 ps, top +13.6 ps (sign-off) | run 9, 9b1db15 |
+| flat timing across the hierarchy, SS setup and FF hold, both modes | met | setup -6.6 ps (u_bank0 pl_ready to port pl0_ready), hold +4.4 ps | run 9, 9b1db15 |
+| max transition | 160 ps | no slew, capacitance or fanout miss at any level (sign-off) | run 9, 9b1db15 |
+| egress throughput, workload run | at least 950 beats per 1,000 cycles | 957 | run 9, 9b1db15 |
+| latency, last link beat to first egress beat | at most 24 cycles | 20 | run 9, 9b1db15 |
+| coverage of lines and branches | at least 90% | top 99.5% and 98.8%, reorder 99.6% and 98.3%, bank 100% | run 9, c99fcc8 |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | bank 25 / 17, reorder 26 / 14, top 26 / 18 | run 9, 9b1db15 |
+| utilization of each partition | 56% | 56% at the floorplan; bank 61.0%, reorder 62.9% once routed | run 9, 9b1db15 |
+| channels between partitions | at most 10 um | 8.53 um between banks; the merge band (38.88 um) holds logic | run 9, 9b1db15 |
+| SLVT share of cells | at most 25% | bank 6.5%, reorder 10.1%, top 10.7%, chip 8.0% | run 9, 9b1db15 |
+| hold buffers | under 10% of cell area | bank 7.9%, reorder 2.7%, top 12.5% | run 9, 9b1db15 |
+| clock of the partitions' port registers against the top's | balanced (project bound 30 ps) | 49.8 ps early at SS, 26.3 ps at FF | run 9, 9b1db15 |
+| static IR drop | 3% per rail, 1.0% in each partition and 1.9% at the top | bank 0.24%, reorder 0.47%, top 0.93% (partition and top together at most 1.39%) | run 9, 9b1db15 |
+| routing layers | partitions M6, top M7 | as set; 0 router markers at every level | run 9, 9b1db15 |
+| cells, bank / reorder / top | 42,000 / 40,000 / 26,000 | 22,137 / 29,673 / 24,526 (synthesis) | run 9, 9b1db15 |
+| total cells and macros at WINDOW 8 | about 117,000 and 25 (plan) | 142,747 and 23 (synthesis) | run 9, 9b1db15 |
 
-Runs are described in [runs/](runs/README.rst). The WINDOW of 8 was chosen by the
-specification's rule from the cell counts of the first synthesis (run 1): no window brings the
-total near 117,000, because the reorder engine and the top keep their per-source state and the
-egress queues in flops.
+The outlines come from the floorplan at 56% utilization and are fixed with the RTL:
 
-The checks of the trial netlist (lock, design, bench, mutants and the early checks of every
-level) pass, and no item is pending. A full sign-off run needs a routed database at every level
-and has not been run on the top; the open classes are in the run records. Known weaknesses of
-the design are in the design review table (finding 23 is open) and the mutant survivors in
-run 5.
+| level | die (um) | core (um) |
+|---|---|---|
+| `fsa_bank` | 95.1 x 220.3 | 90.8 x 216.0 |
+| `fsa_reorder` | 202.6 x 54.0 | 198.2 x 49.7 |
+| `fsa_top` | 412.6 x 324.0 | 408.2 x 319.7 |
+
+Pending, each with its figure and cause in `signoff/pending` and the run records:
+
+- The bank's mutant check catches 25 of 30, one short. No sequence at the top's ports shows the
+  five survivors of its draw (run record *Mutants of the bank*).
+- Flat timing misses setup by 6.6 ps on the bank's `pl_ready` output to the top's `pl0_ready`
+  port, which the top's own timing on the partitions' views passes by 19.9 ps.
+- Utilization after routing is 61.0% in the bank and 62.9% in the reorder engine, against the
+  56% that sets their outlines: the clock tree, the hold buffers and the scan flops come after.
+- Hold buffers take 12.5% of the top's cell area. Among them are ten on the path from bank 0's
+  `pl_ready` to its port, which is also the path that flat timing misses.
+- The partitions' port registers are clocked up to 49.8 ps before the top's own at SS, because
+  the top's tree balances each partition by the longest insertion of its view.
+- The top's check of its levels needs each partition's own run to pass, and the bank's fails on
+  its mutant check.
+
+Runs are described in [runs/](runs/README.rst). WINDOW is 8, chosen by the specification's rule
+from the cell counts of the first synthesis (run 1). No window brings the total near 117,000,
+because the reorder engine and the top keep their per-source state and the egress queues in
+flops. Known weaknesses of the design are open findings 23, 28, 29 and 32 of the design review
+(intake stall behind one bank's drops, the one-bit restart flag, and one source's window under a
+long hold).
 
 ## Documents
 
@@ -66,8 +91,13 @@ The flow is driven by make, one script per stage, with a database saved after ea
 | command | what it does |
 |---|---|
 | `make synth` | synthesizes each level into `build/LEVEL/synth/` |
-| `make pnr` | floorplan, power grid, taps, scan and placement of every level, clock tree, routing, GDS and views of the partitions, into `build/pnr/` |
+| `make pnr` | floorplan, power grid, taps, scan, placement, clock tree, routing, timing ECO and GDS of every level, and the partitions' views, into `build/pnr/` |
 | `make bench` | builds the testbench and runs its twelve runs |
+| `make flat-timing` | times the routed chip flat across the hierarchy, both modes, SS setup and FF hold |
+| `make targets` | measures the targets that the sign-off command does not (utilization, channels, SLVT share, hold buffers, port clocks, IR drop per level) |
+| `make scan-shift` | shifts a pattern through every scan chain of each routed netlist |
+| `make fourstate` | four-state simulation: no control output unknown after reset |
+| `make signoff` | all of the above from a clean checkout, then the sign-off command on every level, partitions first |
 | `make model` | runs the protocol models (Debian package rumur; outside CI) |
 | `make ci` | the continuous-integration checks; `.ci/run` installs what they need and runs them |
 
