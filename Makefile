@@ -36,7 +36,14 @@ $(foreach level,$(LEVELS),$(eval signoff-early-$(level): $$(early_input_$(level)
 # the target fails when any step failed. SIGNOFF_RECORD=1 adds each level's row to
 # runs/signoff.csv.
 SIGNOFF_RECORD ?=
-SIGNOFF_STEPS := synth pnr $(addprefix signoff-,$(LEVELS)) flat-timing targets scan-shift fourstate
+SIGNOFF_STEPS := synth pnr-fsa_bank pnr-fsa_reorder synth-top-views pnr $(addprefix signoff-,$(LEVELS)) \
+  flat-timing targets scan-shift fourstate
+
+# The top is synthesized again once the partitions have their slow views, so that it is timed by
+# them rather than by fixed budgets at their pins.
+.PHONY: synth-top-views
+synth-top-views:
+	$(MAKE) --no-print-directory synth-fsa_top PARTITION_VIEWS="build/pnr/fsa_bank/fsa_bank_slow.lib build/pnr/fsa_reorder/fsa_reorder_slow.lib"
 
 signoff:
 	@mkdir -p build/signoff-steps; status=0; \

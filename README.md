@@ -91,6 +91,7 @@ The flow is driven by make, one script per stage, with a database saved after ea
 | command | what it does |
 |---|---|
 | `make synth` | synthesizes each level into `build/LEVEL/synth/` |
+| `make synth-top-views` | synthesizes the top again, timed by the partitions' slow views once `make pnr` has written them |
 | `make pnr` | floorplan, power grid, taps, scan, placement, clock tree, routing, timing ECO and GDS of every level, and the partitions' views, into `build/pnr/` |
 | `make bench` | builds the testbench and runs its twelve runs |
 | `make flat-timing` | times the routed chip flat across the hierarchy, both modes, SS setup and FF hold |
