@@ -125,6 +125,42 @@ the top.
 The scan shift simulation passed on every chain of each routed netlist: the bank's 9,008 flops,
 the reorder engine's 7,204, and the top's chain 0 of 10,099 flops and chain 1 of one.
 
+The top on the partitions' final views (run 11)
+-----------------------------------------------
+
+Run 9's top netlist had been synthesized, timed by the partitions' slow views, while the reorder
+engine's view was still that of its layout before the ECO, so a clean ``make synth pnr`` did not
+give the same top. ``make signoff`` now lays out the partitions first, synthesizes the top again
+on their final views (``make synth-top-views``) and then lays out the top. A clean clone and the
+work tree gave the same netlist (24,563 cells) and the same final DEF, byte for byte. The
+partitions' final DEFs from the clean clone equal those of run 9 too.
+
+==============================  =================  =================
+top                             run 9              run 11
+==============================  =================  =================
+synthesized cells               24,526             24,557
+flow setup SS, before the ECO   -27.3 ps           -6.8 ps
+flow setup SS, after the ECO    +15.0 ps           +18.1 ps
+sign-off verdict                FAIL (levels)      OPEN (levels)
+sign-off setup SS, func         +22.4 ps           +50.6 ps
+sign-off hold FF                +13.6 ps           +15.4 ps
+clock latency, skew at SS       500, 24.7 ps       470, 25.4 ps
+IR drop                         0.93%              1.34%
+mutants, all / control          26 / 18            26 / 18
+hold buffers, cell area         12.5%              10.3%
+SLVT share of cells             10.7%              12.7%
+flat timing, setup SS           -6.6 ps            -15.6 ps
+flat timing, hold FF            +4.4 ps            +5.2 ps
+port registers from the top     49.8 ps (SS)       65.8 ps (SS), 41.9 ps (FF)
+==============================  =================  =================
+
+Run 11's top is open only on ``levels``, which the bank's own run holds. The flat miss is still
+on the path from bank 0's ``pl_ready`` to the ``pl0_ready`` port, and it grew with the new
+netlist. Its cause was not found in this run: the top's timing on the bank's view passes the path,
+so the view and the flat netlist part on a path that carries the top's hold buffers. The IR drop
+of each partition added to the top's is at most 1.81% (reorder engine and top, VSS), against
+3%.
+
 Not run
 -------
 

@@ -29,12 +29,13 @@ routing's over the real capacity. A record in this folder gives the cause and th
    "9", "fsa_reorder", "9b1db15", "8", "routed with ECO, full sign-off", "+0.6", "0", "+11.4 (FF)", "0", "0", "5,634", "`layout of the frozen RTL`_"
    "9", "fsa_top", "9b1db15", "8", "routed with ECO, full sign-off, flat timing", "+22.4 (flat -6.6)", "0 (flat -6.6)", "+13.6 (FF)", "0", "0", "7,566 (own cells)", "`layout of the frozen RTL`_"
    "10", "fsa_bank", "00d805d", "8", "mutants", "not run", "not run", "not run", "not run", "not run", "not run", "`mutants of the bank`_"
+   "11", "fsa_top", "611d7e3", "8", "synthesized on the partitions' final views, routed with ECO, full sign-off, flat timing", "+50.6 (flat -15.6)", "0 (flat -15.6)", "+15.4 (FF)", "0", "0", "7,637 (own cells)", "`layout of the frozen RTL`_"
 
 The top's area counts the partitions' outlines as placed blocks until run 9, and its own cells
 from run 9 on.
 
 ``signoff.csv`` is written by the sign-off command (``signoff run ... --record``, which
-``make signoff SIGNOFF_RECORD=1`` passes): one row for each figure of the last recorded run of each level. It holds run 9.
+``make signoff SIGNOFF_RECORD=1`` passes): one row for each figure of the last recorded run of each level. It holds run 9 for the partitions and run 11 for the top.
 
 .. _trial synthesis: 01_trial_synthesis.rst
 .. _trial placement: 02_trial_placement.rst

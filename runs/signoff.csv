@@ -32,16 +32,16 @@ fsa_reorder,wire_length_um,275771
 fsa_top,bench_eg_latency_cycles,20
 fsa_top,bench_egress_beats_per_kcycle,957
 fsa_top,bench_egress_frames_per_kcycle,169
-fsa_top,cell_area_um2,7566.16
+fsa_top,cell_area_um2,7637.22
 fsa_top,core_area_um2,130506
 fsa_top,die_area_um2,133669
 fsa_top,excepted_endpoints,20
 fsa_top,exceptions,5
-fsa_top,hold_slack_ns,0.01363
+fsa_top,hold_slack_ns,0.015411
 fsa_top,max_delays_ns,0.941
 fsa_top,period_ns,0.941
-fsa_top,power_mw,24.0104
-fsa_top,setup_slack_ns,0.022369
-fsa_top,synth_cells,24520
+fsa_top,power_mw,212.706
+fsa_top,setup_slack_ns,0.050635
+fsa_top,synth_cells,24557
 fsa_top,timed_endpoints,44106
-fsa_top,wire_length_um,628742
+fsa_top,wire_length_um,635264

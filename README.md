@@ -11,7 +11,7 @@ four times) and the reorder engine (`fsa_reorder`).
 ![Routed top level: four banks along the south edge, the merge band above them, the reorder
 engine on the west and the spray engine under the north pins](doc/images/fsa_top_routed.png)
 
-The picture is the routed top level of run 9, drawn by `flow/picture.tcl` from the final DEF; the
+The picture is the routed top level of run 11, drawn by `flow/picture.tcl` from the final DEF; the
 M7 supply straps run over the whole die.
 
 ## Status
@@ -20,31 +20,32 @@ The RTL is frozen at commit c99fcc8 (its last change is 0f40237). From there on 
 needs a reason from a report, a review or a failing test, written in its commit. Every level
 goes from RTL to a routed database and GDS with `make pnr`, and the last violations are
 repaired by a scripted timing ECO on the routed database. Run 9 took the frozen RTL through the
-whole flow and a full sign-off of every level. The design is not signed off. The reorder
-engine gives SIGNOFF PASS. The bank fails only its mutant check, and the top passes every check
-but the one that needs each partition's own run to pass, which the bank's mutant check holds
-open. The project's own flat timing and target script fail on the items below. All of these
+whole flow and a full sign-off of every level, and run 11 laid out and signed off the top again
+on the partitions' final views, as `make signoff` now does. The design is not signed off. The
+reorder engine gives SIGNOFF PASS. The bank fails only its mutant check, and the top gives
+SIGNOFF OPEN: it passes every check but the one that needs each partition's own run to pass,
+which the bank's mutant check holds open. The project's own flat timing and target script fail on the items below. All of these
 stand on the pending list.
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
-| setup at SS, 941 ps, 5% OCV, 28 ps uncertainty | met | bank +14.2 ps, reorder +0.6 ps, top +22.4 ps (sign-off) | run 9, 9b1db15 |
-| hold at FF, 5 ps uncertainty | met | bank +10.6 ps, reorder +11.4 ps, top +13.6 ps (sign-off) | run 9, 9b1db15 |
-| flat timing across the hierarchy, SS setup and FF hold, both modes | met | setup -6.6 ps (u_bank0 pl_ready to port pl0_ready), hold +4.4 ps | run 9, 9b1db15 |
+| setup at SS, 941 ps, 5% OCV, 28 ps uncertainty | met | bank +14.2 ps, reorder +0.6 ps (run 9, 9b1db15), top +50.6 ps (sign-off) | run 11, 611d7e3 |
+| hold at FF, 5 ps uncertainty | met | bank +10.6 ps, reorder +11.4 ps (run 9, 9b1db15), top +15.4 ps (sign-off) | run 11, 611d7e3 |
+| flat timing across the hierarchy, SS setup and FF hold, both modes | met | setup -15.6 ps (u_bank0 pl_ready to port pl0_ready), hold +5.2 ps | run 11, 611d7e3 |
 | max transition | 160 ps | no slew, capacitance or fanout miss at any level (sign-off) | run 9, 9b1db15 |
 | egress throughput, workload run | at least 950 beats per 1,000 cycles | 957 | run 9, 9b1db15 |
 | latency, last link beat to first egress beat | at most 24 cycles | 20 | run 9, 9b1db15 |
 | coverage of lines and branches | at least 90% | top 99.5% and 98.8%, reorder 99.6% and 98.3%, bank 100% | run 9, c99fcc8 |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | bank 25 / 17, reorder 26 / 14, top 26 / 18 | run 9, 9b1db15 |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | bank 25 / 17, reorder 26 / 14, top 26 / 18 | runs 9 and 11 |
 | utilization of each partition | 56% | 56% at the floorplan; bank 61.0%, reorder 62.9% once routed | run 9, 9b1db15 |
 | channels between partitions | at most 10 um | 8.53 um between banks; the merge band (38.88 um) holds logic | run 9, 9b1db15 |
-| SLVT share of cells | at most 25% | bank 6.5%, reorder 10.1%, top 10.7%, chip 8.0% | run 9, 9b1db15 |
-| hold buffers | under 10% of cell area | bank 7.9%, reorder 2.7%, top 12.5% | run 9, 9b1db15 |
-| clock of the partitions' port registers against the top's | balanced (project bound 30 ps) | 49.8 ps early at SS, 26.3 ps at FF | run 9, 9b1db15 |
-| static IR drop | 3% per rail, 1.0% in each partition and 1.9% at the top | bank 0.24%, reorder 0.47%, top 0.93% (partition and top together at most 1.39%) | run 9, 9b1db15 |
+| SLVT share of cells | at most 25% | bank 6.5%, reorder 10.1%, top 12.7%, chip 8.5% | run 11, 611d7e3 |
+| hold buffers | under 10% of cell area | bank 7.9%, reorder 2.7%, top 10.3% | run 11, 611d7e3 |
+| clock of the partitions' port registers against the top's | balanced (project bound 30 ps) | 65.8 ps early at SS, 41.9 ps at FF | run 11, 611d7e3 |
+| static IR drop | 3% per rail, 1.0% in each partition and 1.9% at the top | bank 0.24%, reorder 0.47%, top 1.34% (partition and top together at most 1.81%) | run 11, 611d7e3 |
 | routing layers | partitions M6, top M7 | as set; 0 router markers at every level | run 9, 9b1db15 |
-| cells, bank / reorder / top | 42,000 / 40,000 / 26,000 | 22,137 / 29,673 / 24,526 (synthesis) | run 9, 9b1db15 |
-| total cells and macros at WINDOW 8 | about 117,000 and 25 (plan) | 142,747 and 23 (synthesis) | run 9, 9b1db15 |
+| cells, bank / reorder / top | 42,000 / 40,000 / 26,000 | 22,137 / 29,673 / 24,557 (synthesis) | run 11, 611d7e3 |
+| total cells and macros at WINDOW 8 | about 117,000 and 25 (plan) | 142,778 and 23 (synthesis) | run 11, 611d7e3 |
 
 The outlines come from the floorplan at 56% utilization and are fixed with the RTL:
 
@@ -58,13 +59,13 @@ Pending, each with its figure and cause in `signoff/pending` and the run records
 
 - The bank's mutant check catches 25 of 30, one short. No sequence at the top's ports shows the
   five survivors of its draw (run record *Mutants of the bank*).
-- Flat timing misses setup by 6.6 ps on the bank's `pl_ready` output to the top's `pl0_ready`
-  port, which the top's own timing on the partitions' views passes by 19.9 ps.
+- Flat timing misses setup by 15.6 ps on the bank's `pl_ready` output to the top's `pl0_ready`
+  port, behind hold buffers at the top, which the top's own timing on the partitions' views
+  passes.
 - Utilization after routing is 61.0% in the bank and 62.9% in the reorder engine, against the
   56% that sets their outlines: the clock tree, the hold buffers and the scan flops come after.
-- Hold buffers take 12.5% of the top's cell area. Among them are ten on the path from bank 0's
-  `pl_ready` to its port, which is also the path that flat timing misses.
-- The partitions' port registers are clocked up to 49.8 ps before the top's own at SS, because
+- Hold buffers take 10.3% of the top's cell area (12.5% in run 9).
+- The partitions' port registers are clocked up to 65.8 ps before the top's own at SS, because
   the top's tree balances each partition by the longest insertion of its view.
 - The top's check of its levels needs each partition's own run to pass, and the bank's fails on
   its mutant check.
