@@ -31,3 +31,9 @@ top_layer = "M6"
 [power.macro_mw]
 fakeram_256x128 = 4.0
 fakeram_256x64 = 2.0
+
+# the outline frozen with the RTL, 95.148 x 220.32 um, sized at 56% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 20962
+max = 20964

@@ -30,3 +30,9 @@ top_layer = "M6"
 
 [power.macro_mw]
 fakeregfile_128x64 = 2.0
+
+# the outline frozen with the RTL, 202.554 x 54.0 um, sized at 56% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 10937
+max = 10939

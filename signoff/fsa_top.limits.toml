@@ -66,3 +66,9 @@ min = 950
 [[goal]]
 figure = "bench_eg_latency_cycles"
 max = 24
+
+# the outline frozen with the RTL, 412.56 x 324.0 um, from the partitions at 56% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 133668
+max = 133671
