@@ -33,7 +33,9 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_MAX_SKEW = 30
 export CTS_MAX_SINK_SLEW = 45
 export SETUP_SLACK_MARGIN = 10
-export SLEW_MARGIN = 20
+# Slew is repaired to 112 ps against the limit of 160, so that the B0 stepping's 120 ps is
+# reached by the ECO without a wave of new buffers.
+export SLEW_MARGIN = 30
 
 # hold at global route
 # A margin of 20 everywhere used up the repair's buffer limit on scan paths and left the link

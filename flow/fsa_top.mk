@@ -64,7 +64,9 @@ export HOLD_SLACK_MARGIN = 20
 # from the partitions' outputs and 172 others.
 export HOLD_REPAIR_TCL = $(FLOW_DIR)/fsa_top.hold.tcl
 export HOLD_MAX_BUFFER_PERCENT = 40
-export SLEW_MARGIN = 20
+# Slew is repaired to 112 ps against the limit of 160, so that the B0 stepping's 120 ps is
+# reached by the ECO without a wave of new buffers.
+export SLEW_MARGIN = 30
 
 # routing
 export ROUTING_LAYER_ADJUSTMENT = 0.25
