@@ -12,6 +12,9 @@ write_def $::env(RESULTS_DIR)/11_final.def
 write_verilog -remove_cells $::env(FILL_CELLS) $::env(RESULTS_DIR)/final.v
 
 # timing on extracted wires
+source $::env(FLOW_DIR)/budgets.tcl
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+read_budgets
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 
 set reports $::env(RESULTS_DIR)/reports

@@ -12,6 +12,9 @@ file mkdir $reports
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
+source $::env(FLOW_DIR)/budgets.tcl
+read_budgets
+estimate_parasitics -global_routing
 
 # repair on the routes, which then follow the changed cells
 # scan_en is freed for the limits, and for hold so that the shift paths are repaired too
