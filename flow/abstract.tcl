@@ -13,7 +13,7 @@ extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 set view $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$::env(CORNER).lib
 write_timing_model -library_name $::env(DESIGN_NAME)_$::env(CORNER) $view
 
-# port registers: the first register behind each input and the last before each output
+# port registers of clk: the first register behind each input and the last before each output
 # Scan ports are left out, since every flop lies on a chain.
 set scan_ports [get_ports {scan_en scan_in scan_out}]
 set inputs {}
@@ -30,10 +30,16 @@ foreach port [all_outputs] {
 }
 set port_registers [dict create]
 foreach path_end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+  if {[get_name [get_property $path_end endpoint_clock]] ne "clk"} {
+    continue
+  }
   set pin [get_property $path_end endpoint_clock_pin]
   dict set port_registers [get_full_name $pin] $pin
 }
 foreach path_end [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+  if {[get_name [get_property $path_end startpoint_clock]] ne "clk"} {
+    continue
+  }
   foreach pin [get_pins -of_objects [get_cells -of_objects [get_property $path_end startpoint]]] {
     if {[get_property $pin is_register_clock]} {
       dict set port_registers [get_full_name $pin] $pin
@@ -66,7 +72,7 @@ puts [format "abstract: %d port registers, insertion %.1f ps (latest %.1f ps)" \
 set stream [open $view]
 set text [read $stream]
 close $stream
-set start [string first "timing_type : max_clock_tree_path;" $text]
+set start [string first "timing_type : max_clock_tree_path;" $text [string first "pin(\"clk\")" $text]]
 if {$start < 0} {
   error "abstract: $view has no max_clock_tree_path"
 }

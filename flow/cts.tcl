@@ -7,13 +7,9 @@ if {[info exists ::env(PRE_RESIZE_TCL)]} {
 # The tree builder would give the memories a tree of their own, clocked well before the
 # registers, which costs hold buffers on every memory input. Their clock pins come off the net
 # here and go onto the register tree once it stands.
-# Partitions named in CTS_BALANCED_BLOCKS stay on. Their views carry the insertion of their own
-# trees (max_clock_tree_path), which the tree builder reads, so it reaches their clock pins that
-# much before the registers and their inner flops then see the top's edge.
-# The builder balances by the longest insertion. Moving the partitions' pins some 50 ps later, to
-# the middle of their insertion, moved about 660 hold misses from the partitions' outputs to the
-# link inputs into the banks, and their repair there lost 20 to 40 ps of setup at global routing,
-# so the builder's balance is kept.
+# Partitions named in CTS_BALANCED_BLOCKS stay on. Their views carry the insertion of their port
+# registers (max_clock_tree_path), which the tree builder reads, so it reaches their clock pins
+# that much before the registers. Each pin is trimmed once the tree stands, below.
 set balanced {}
 if {[info exists ::env(CTS_BALANCED_BLOCKS)]} {
   set balanced $::env(CTS_BALANCED_BLOCKS)
@@ -109,12 +105,27 @@ foreach pin $memories {
 global_connect
 detailed_placement
 
-# port budgets against the built tree
-# The constraints are read again, so that each port delay counts from the register nearest the
-# mean clock arrival at every corner.
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+# partitions' clock pins
+# The builder balances each pin against its latest registers, so the partitions' port registers
+# came 9 to 27 ps after the top's mean once routed. Each pin is trimmed here on the estimates,
+# and again by the ECO on the extracted wires.
 set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/trim.tcl
+if {[llength $balanced]} {
+  estimate_parasitics -placement
+  foreach partition [trimmed_partitions $block] {
+    lassign $partition inst buffer insertion
+    trim_partition $inst $buffer $insertion [pin_offset [get_pins [$inst getName]/clk] $insertion]
+  }
+}
+
+# port budgets against the built tree and its estimated wires
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source $::env(FLOW_DIR)/budgets.tcl
+read_budgets
 estimate_parasitics -placement
 
 report_clock_skew -setup

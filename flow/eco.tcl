@@ -26,6 +26,9 @@ proc cell_places {block} {
 }
 
 # timing on the routed wires, extracted as sign-off extracts them
+source $::env(FLOW_DIR)/budgets.tcl
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+read_budgets
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 report_slack "routed database"
 
@@ -39,6 +42,25 @@ set hold_margin 5
 remove_fillers
 set before [cell_places $block]
 global_route -start_incremental
+
+# partitions' clock pins, trimmed again on the extracted wires (see cts.tcl)
+set trimmed {}
+if {[info exists ::env(CTS_BALANCED_BLOCKS)]} {
+  source $::env(FLOW_DIR)/trim.tcl
+  set partitions {}
+  foreach partition [trimmed_partitions $block] {
+    lassign $partition inst buffer insertion
+    lappend partitions [list $inst $buffer $insertion [pin_offset [get_pins [$inst getName]/clk] $insertion]]
+  }
+  foreach partition $partitions {
+    lappend trimmed {*}[trim_partition {*}$partition]
+  }
+  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+  read_budgets
+  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+  report_slack "partitions' clock pins trimmed"
+}
+
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
@@ -61,6 +83,9 @@ dict for {name place} $before {
       dict set touched $net 1
     }
   }
+}
+foreach name $trimmed {
+  dict set touched $name 1
 }
 set rewired 0
 foreach name [dict keys $touched] {
@@ -87,6 +112,8 @@ write_db $::env(RESULTS_DIR)/12_eco.odb
 write_def $::env(RESULTS_DIR)/12_eco.def
 write_verilog -remove_cells $::env(FILL_CELLS) $::env(RESULTS_DIR)/final.v
 
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+read_budgets
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 report_slack "after the ECO"
 foreach corner {slow fast} {
