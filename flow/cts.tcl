@@ -111,12 +111,12 @@ detailed_placement
 # and again by the ECO on the extracted wires.
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
-source $::env(FLOW_DIR)/trim.tcl
-if {[llength $balanced]} {
+if {[info exists ::env(CTS_TRIM_TCL)]} {
+  source $::env(CTS_TRIM_TCL)
   estimate_parasitics -placement
   foreach partition [trimmed_partitions $block] {
-    lassign $partition inst buffer insertion
-    trim_partition $inst $buffer $insertion [pin_offset [get_pins [$inst getName]/clk] $insertion]
+    lassign $partition inst buffer table
+    trim_partition $inst $buffer $table [pin_offset [get_pins [$inst getName]/clk] $table]
   }
 }
 

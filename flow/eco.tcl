@@ -45,12 +45,12 @@ global_route -start_incremental
 
 # partitions' clock pins, trimmed again on the extracted wires (see cts.tcl)
 set trimmed {}
-if {[info exists ::env(CTS_BALANCED_BLOCKS)]} {
-  source $::env(FLOW_DIR)/trim.tcl
+if {[info exists ::env(CTS_TRIM_TCL)]} {
+  source $::env(CTS_TRIM_TCL)
   set partitions {}
   foreach partition [trimmed_partitions $block] {
-    lassign $partition inst buffer insertion
-    lappend partitions [list $inst $buffer $insertion [pin_offset [get_pins [$inst getName]/clk] $insertion]]
+    lassign $partition inst buffer table
+    lappend partitions [list $inst $buffer $table [pin_offset [get_pins [$inst getName]/clk] $table]]
   }
   foreach partition $partitions {
     lappend trimmed {*}[trim_partition {*}$partition]

@@ -49,6 +49,7 @@ export NUM_CORES = 4
 # The partitions stay on the clock net, so that the tree builder balances them by the insertion
 # in their views. The flowlet table has none and goes onto the register tree.
 export CTS_BALANCED_BLOCKS = fsa_bank fsa_reorder
+export CTS_TRIM_TCL = $(FLOW_DIR)/trim.tcl
 # Timing repair at placement left four inputs of the spray engine (tm_dsc_valid, tm_dsc_kind and a
 # hash bit) driving gates straight from the pin, which sign-off fails, so they are buffered again.
 export PORT_BUFFER = BUFx2_ASAP7_75t_R
