@@ -511,6 +511,13 @@ Macros stand on a 2.16 um grid, the least common multiple of the row height and 
 with a halo of 2.16 um. Each partition core has a margin of 2.16 um to its outline, and each
 partition is placed at 56% utilization.
 
+Utilization is the area of the synthesized netlist's cells and macros over the core area, with
+every flop counted at the size of the scan flop that replaces it. It is taken at the floorplan,
+where it sizes each partition's core, and is judged there. Taps and fill are not counted. The
+clock tree, repair buffers and hold buffers are added after the floorplan, so the placed and
+routed figures are higher. They are reported beside it but not judged, because the outline that
+they would move is frozen.
+
 The outlines below are those of the frozen RTL (run 9 of the run records), and they are fixed.
 The top's outline follows from the partitions' outlines, the channels and the band.
 
@@ -577,8 +584,15 @@ margin is 2.16 um, which gives the trial outline above. The top's own logic is s
 rather than its cells, and the east part above the band holds it.
 
 Each partition routes signals on M1 to M6 and the top on M1 to M7. Each level has a separate
-clock tree, and the top balances its tree to the partitions' insertion delay as their timing
-views give it.
+clock tree. A partition's timing view gives, as the insertion delay of its clock pin, the mean
+insertion of its port registers (the first register behind each input and the last before each
+output), midway between the early and late arrival. The top balances its tree to that figure,
+and then sizes or removes the leaf buffer of each partition's clock pin so that the port
+registers come nearest the mean arrival at the top's own registers at the slow corner.
+
+The registers at the two ends of every register-to-register path across a partition's edge must
+be clocked within 30 ps of each other at the slow and the fast corner, by flat timing. Paths from
+and to the top's ports are held to their budgets instead.
 
 
 Power grid and IR drop

@@ -238,6 +238,10 @@ if {[catch {
     }
   }
 
+  # each path across a partition's edge, for a comparison with the top's timing on the views
+  source flow/boundary_slack.tcl
+  boundary_slack $partitions $mode $out_dir/boundary_flat_$mode.tsv
+
   # each partition's own paths, which the partition's sign-off also times
   foreach instance $partitions {
     set cells [get_cells $instance/*]
@@ -299,6 +303,63 @@ if {[catch {
     }
     close $table
     puts "flat: clock arrivals in $out_dir/clock_arrival.tsv"
+
+    # both ends of every register-to-register path across a partition's edge, the worst path to
+    # each end; a path from or to a port of the top counts against its budget instead
+    set table [open $out_dir/clock_pairs.tsv w]
+    puts $table "corner\tlaunch\tcapture\tlaunch_ps\tcapture_ps"
+    foreach corner {slow fast} {
+      set arrival [dict create]
+      set pairs [dict create]
+      foreach instance $partitions {
+        foreach path_end [find_timing_paths -through [get_pins $instance/*] -path_delay max -scenes $corner \
+                            -group_path_count 100000 -endpoint_path_count 1] {
+          set capture [get_property $path_end endpoint_clock_pin]
+          set launch ""
+          foreach pin [get_pins -quiet -of_objects [get_cells -quiet -of_objects [get_property $path_end startpoint]]] {
+            if {[get_property $pin is_register_clock]} {
+              set launch $pin
+            }
+          }
+          if {$launch eq "" || $capture eq ""} {
+            continue
+          }
+          # a clock gate's enable is no register's input
+          set gate 0
+          foreach pin [get_pins -of_objects [get_cells -of_objects $capture] -filter "direction == output"] {
+            if {[sta::is_clock $pin]} {
+              set gate 1
+            }
+          }
+          if {$gate} {
+            continue
+          }
+          dict set pairs "[get_full_name $launch] [get_full_name $capture]" [list $launch $capture]
+        }
+      }
+      if {![dict size $pairs]} {
+        close $table
+        error "no register-to-register path across a partition's edge at $corner"
+      }
+      dict for {names pins} $pairs {
+        set times {}
+        foreach pin $pins {
+          set name [get_full_name $pin]
+          if {![dict exists $arrival $name]} {
+            with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+            if {![regexp {\(clk \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} {
+              close $table
+              error "no rising clk arrival at $name: $text"
+            }
+            dict set arrival $name [expr {($early + $late) / 2}]
+          }
+          lappend times [dict get $arrival $name]
+        }
+        puts $table [format "%s\t%s\t%.3f\t%.3f" $corner [join $names \t] {*}$times]
+      }
+    }
+    close $table
+    puts "flat: clock pairs in $out_dir/clock_pairs.tsv"
   }
 
 } message]} {

@@ -196,17 +196,32 @@ def measure_level(level, folder, masters, sites, arguments):
         sums[kind] += area(masters, master)
         placed += kind in ("cell", "macro")
 
-    # utilization: cells and macros over the core, taps and fill left out, as the floorplan sets it;
-    # sign-off's figure counts the taps too
-    utilization = 100.0 * (sums["cell"] + sums["macro"]) / core
-    with_taps = 100.0 * (sums["cell"] + sums["macro"] + sums["tap"]) / core
+    # Utilization is judged where the floorplan sizes the core: the synthesized netlist, each flop
+    # counted at the size of its scan twin, and the macros, over the core. The placed and routed
+    # figures also hold the clock tree, repair and hold buffers, and are only reported.
     figure(f"{level}_core_area_um2", core)
-    figure(f"{level}_utilization_pct", utilization)
-    figure(f"{level}_utilization_with_taps_pct", with_taps)
     if level in arguments.utilization:
+        if level not in arguments.synth:
+            raise Unread(f"no synthesized netlist for {level}")
+        synthesized = 0.0
+        for master, name in read_netlist(arguments.synth[level], level):
+            twin = re.sub(r"^DFFHQN", "SDFH", master)
+            synthesized += area(masters, twin if twin in masters else master)
+        utilization = 100.0 * synthesized / core
+        figure(f"{level}_floorplan_utilization_pct", utilization)
         target, tolerance = arguments.utilization[level]
         if abs(utilization - target) > tolerance:
-            fail(f"{level} utilization {utilization:.1f}% against {target}% within {tolerance} points")
+            fail(f"{level} utilization {utilization:.1f}% at the floorplan against {target}% within {tolerance} points")
+        placed_layout = read_def(os.path.join(folder, "7_detail.def"))
+        placed_sums = sum(area(masters, master) for name, master, location in placed_layout["components"]
+                          if kind_of(masters, master) in ("cell", "macro"))
+        figure(f"{level}_placed_utilization_pct", 100.0 * placed_sums / core)
+
+    # routed, taps and fill left out; sign-off's figure counts the taps too
+    utilization = 100.0 * (sums["cell"] + sums["macro"]) / core
+    with_taps = 100.0 * (sums["cell"] + sums["macro"] + sums["tap"]) / core
+    figure(f"{level}_routed_utilization_pct", utilization)
+    figure(f"{level}_utilization_with_taps_pct", with_taps)
 
     # cells of the netlist, which must be those of the layout
     cells = [(master, name) for master, name in netlist if kind_of(masters, master) in ("cell", "macro")]
@@ -305,12 +320,14 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--core-margin", action="append", default=[], help="LEVEL=MARGIN in um")
     parser.add_argument("--utilization", action="append", default=[], help="LEVEL=TARGET:TOLERANCE in percent")
+    parser.add_argument("--synth", action="append", default=[], help="LEVEL=synthesized netlist")
     parser.add_argument("--slvt-max-pct", type=float, required=True)
     parser.add_argument("--hold-buffer-max-pct", type=float, required=True)
     parser.add_argument("--channel-max-um", type=float, required=True)
     parser.add_argument("--ir-total-max-pct", type=float, required=True)
     parser.add_argument("--port-skew-max-ps", type=float, required=True)
     parser.add_argument("--clock-arrival", required=True)
+    parser.add_argument("--clock-pairs", required=True)
     parser.add_argument("--report", action="append", default=[], help="LEVEL=report.json")
     arguments = parser.parse_args()
     levels = dict(item.split("=", 1) for item in arguments.level)
@@ -318,6 +335,7 @@ def main():
                              for level, rest in (item.split("=", 1) for item in arguments.utilization)}
     arguments.core_margin = {level: float(value) for level, value in (item.split("=", 1) for item in arguments.core_margin)}
     reports = dict(item.split("=", 1) for item in arguments.report)
+    arguments.synth = dict(item.split("=", 1) for item in arguments.synth)
 
     try:
         masters, sites = read_lef(arguments.lef)
@@ -439,10 +457,31 @@ def skew(arguments):
                    sum(values) / len(values) - groups[(instance, "clock_pin")][0])
             figure(f"clock_{corner}_{instance}_skew_ps", sum(values) / len(values) - mean)
         figure(f"clock_{corner}_port_registers_spread_ps", max(ports) - min(ports))
-        worst = max(abs(value - mean) for value in ports)
-        figure(f"clock_{corner}_port_registers_from_top_mean_ps", worst)
-        if worst > arguments.port_skew_max_ps:
-            fail(f"a partition's port register is clocked {worst:.1f} ps from the top's mean at {corner}")
+        figure(f"clock_{corner}_port_registers_from_top_mean_ps", max(abs(value - mean) for value in ports))
+
+    # the registers at both ends of each path across a partition's edge
+    pairs = {}
+    with open(arguments.clock_pairs) as table:
+        header = table.readline().split()
+        if header != ["corner", "launch", "capture", "launch_ps", "capture_ps"]:
+            raise Unread(f"{arguments.clock_pairs}: header not read")
+        for number, line in enumerate(table, 2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 5:
+                raise Unread(f"{arguments.clock_pairs} line {number} not read")
+            corner, launch, capture, launch_time, capture_time = fields
+            pairs.setdefault(corner, []).append((float(capture_time) - float(launch_time), launch, capture))
+    if sorted(pairs) != sorted(arrivals):
+        raise Unread(f"{arguments.clock_pairs} holds corners {sorted(pairs)}, not {sorted(arrivals)}")
+    for corner, found in sorted(pairs.items()):
+        figure(f"clock_{corner}_boundary_pairs", len(found))
+        gap, launch, capture = max(found, key=lambda pair: abs(pair[0]))
+        figure(f"clock_{corner}_boundary_pairs_worst_ps", gap)
+        over = sum(1 for pair in found if abs(pair[0]) > arguments.port_skew_max_ps)
+        figure(f"clock_{corner}_boundary_pairs_over_bound", over)
+        if over:
+            fail(f"{over} pairs of registers across a partition's edge are clocked over "
+                 f"{arguments.port_skew_max_ps:g} ps apart at {corner}, at worst {gap:+.1f} ps from {launch} to {capture}")
 
 
 def finish():
