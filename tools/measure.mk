@@ -22,8 +22,12 @@ LAYPNR = timeout $(MEASURE_TIMEOUT) taskset -c $(MEASURE_CPUS) laypnr -no_init -
 MACRO_LIB_FILES := $(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_128x64,$(LIB_DIR)/$(macro).lib)
 MACRO_LEFS := $(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
 
+# a stepping's own layouts and constraints, such as B0's in build/pnr/LEVEL-b0 and constraints/b0
+MEASURE_SUFFIX ?=
+MEASURE_CONSTRAINTS ?= constraints
+
 # parasitics of each level, from its final database
-$(MEASURE_BUILD)/spef/%/slow.spef: build/pnr/%/final.odb flow/write_spef.tcl
+$(MEASURE_BUILD)/spef/%/slow.spef: build/pnr/%$(MEASURE_SUFFIX)/final.odb flow/write_spef.tcl
 	@mkdir -p $(@D)
 	INPUT_DB=$< SPEF_DIR=$(@D) SPEF_CORNERS="slow fast" NUM_CORES=$(MEASURE_THREADS) \
 	  $(LAYPNR) flow/write_spef.tcl > $(@D)/write_spef.log 2>&1 \
@@ -32,12 +36,12 @@ $(MEASURE_BUILD)/spef/%/slow.spef: build/pnr/%/final.odb flow/write_spef.tcl
 # flat timing across the hierarchy, one session a mode
 # FLAT_TOP_NETLIST and an empty FLAT_TOP_SPEF time an earlier netlist of the top, which fails
 # for want of its parasitics.
-FLAT_TOP_NETLIST ?= build/pnr/$(MEASURE_TOP)/final.v
+FLAT_TOP_NETLIST ?= build/pnr/$(MEASURE_TOP)$(MEASURE_SUFFIX)/final.v
 FLAT_TOP_SPEF ?= $(MEASURE_BUILD)/spef/$(MEASURE_TOP)
 FLAT_PARTITION_SPEF ?= $(MEASURE_BUILD)/spef
 FLAT_OUT ?= $(MEASURE_BUILD)
 FLAT_LIMITS ?= signoff/$(MEASURE_TOP).limits.toml
-flat_partitions = $(foreach level,$(MEASURE_PARTITIONS),$(level) build/pnr/$(level)/final.v $(FLAT_PARTITION_SPEF)/$(level))
+flat_partitions = $(foreach level,$(MEASURE_PARTITIONS),$(level) build/pnr/$(level)$(MEASURE_SUFFIX)/final.v $(FLAT_PARTITION_SPEF)/$(level))
 flat_spefs = $(foreach level,$(MEASURE_PARTITIONS),$(FLAT_PARTITION_SPEF)/$(level)/slow.spef) \
   $(if $(FLAT_TOP_SPEF),$(FLAT_TOP_SPEF)/slow.spef)
 
@@ -45,7 +49,7 @@ flat_spefs = $(foreach level,$(MEASURE_PARTITIONS),$(FLAT_PARTITION_SPEF)/$(leve
 flat-timing: $(filter $(MEASURE_BUILD)/spef/%,$(flat_spefs))
 	@mkdir -p $(FLAT_OUT)
 	status=0; for mode in func shift; do \
-	  SIGNOFF_MODE=$$mode MEASURE_DIR=$(FLAT_OUT) SDC_FILE=constraints/$(MEASURE_TOP).sdc \
+	  SIGNOFF_MODE=$$mode MEASURE_DIR=$(FLAT_OUT) SDC_FILE=$(MEASURE_CONSTRAINTS)/$(MEASURE_TOP).sdc \
 	    LIMITS_FILE=$(FLAT_LIMITS) TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF_DIR=$(FLAT_TOP_SPEF) \
 	    PARTITION_LEVELS="$(flat_partitions)" MACRO_LIB_FILES="$(MACRO_LIB_FILES)" \
 	    $(LAYPNR) flow/flat_timing.tcl > $(FLAT_OUT)/flat_$$mode.log 2>&1; code=$$?; \
@@ -55,23 +59,30 @@ flat-timing: $(filter $(MEASURE_BUILD)/spef/%,$(flat_spefs))
 	done; exit $$status
 
 # targets that sign-off does not measure
-# The core margin is the flow's, the utilization target and its tolerance the floorplan check's,
-# and the rest are the specification's.
+# The core margin is the flow's, the utilization target the floorplan check's, and the rest are
+# the specification's.
 SLVT_MAX_PCT := 25
 HOLD_BUFFER_MAX_PCT := 10
 CHANNEL_MAX_UM := 10
 IR_TOTAL_MAX_PCT := 3
 PORT_SKEW_MAX_PS := 30
 flow_setting = $(shell sed -n 's/^export $(2) = //p' flow/$(1).mk)
-TARGET_TOP ?= build/pnr/$(MEASURE_TOP)
-TARGET_ARGS = $(foreach level,$(MEASURE_PARTITIONS),--level $(level)=build/pnr/$(level) \
-    --utilization $(level)=$(call flow_setting,$(level).check,UTILIZATION_TARGET):$(call flow_setting,$(level).check,UTILIZATION_TOLERANCE)) \
+# sign-off reports named by level (--report LEVEL=FILE), where the search of build/signoff*/LEVEL
+# would not find them
+TARGET_REPORTS ?=
+TARGET_TOP ?= build/pnr/$(MEASURE_TOP)$(MEASURE_SUFFIX)
+# Utilization is judged on the synthesized netlist at the floorplan, which rounds the core up to
+# whole sites and rows, hence a tolerance of half a point.
+UTILIZATION_FLOORPLAN_TOLERANCE := 0.5
+TARGET_ARGS = $(foreach level,$(MEASURE_PARTITIONS),--level $(level)=build/pnr/$(level)$(MEASURE_SUFFIX) \
+    --synth $(level)=build/$(level)/synth/$(level).v \
+    --utilization $(level)=$(call flow_setting,$(level).check,UTILIZATION_TARGET):$(UTILIZATION_FLOORPLAN_TOLERANCE)) \
   --level $(MEASURE_TOP)=$(TARGET_TOP) --top $(MEASURE_TOP) \
   $(foreach level,$(MEASURE_LEVELS),--core-margin $(level)=$(call flow_setting,$(level),CORE_MARGIN)) \
-  --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(foreach level,$(MEASURE_PARTITIONS),build/pnr/$(level)/$(level).lef) \
+  --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(foreach level,$(MEASURE_PARTITIONS),build/pnr/$(level)$(MEASURE_SUFFIX)/$(level).lef) \
   --slvt-max-pct $(SLVT_MAX_PCT) --hold-buffer-max-pct $(HOLD_BUFFER_MAX_PCT) --channel-max-um $(CHANNEL_MAX_UM) \
   --ir-total-max-pct $(IR_TOTAL_MAX_PCT) --port-skew-max-ps $(PORT_SKEW_MAX_PS) \
-  --clock-arrival $(MEASURE_BUILD)/clock_arrival.tsv
+  --clock-arrival $(MEASURE_BUILD)/clock_arrival.tsv --clock-pairs $(MEASURE_BUILD)/clock_pairs.tsv $(TARGET_REPORTS)
 
 targets:
 	@mkdir -p $(MEASURE_BUILD)
@@ -92,10 +103,12 @@ targets-bad:
 	$(call expect_fail,python3 scripts/targets.py $(TARGET_ARGS) --level $(MEASURE_TOP)=$(BAD)/top,channel,channel between u_bank0 and u_bank1 is [0-9.]* um wide)
 	$(call expect_fail,python3 scripts/targets.py $(TARGET_ARGS) --slvt-max-pct 1,slvt,fsa_reorder SLVT share)
 	$(call expect_fail,python3 scripts/targets.py $(TARGET_ARGS) --report fsa_bank=$(BAD)/none/report.json,report,fsa_bank sign-off figures not read: \[Errno 2\])
-	$(call expect_fail,python3 scripts/targets.py $(TARGET_ARGS) --utilization fsa_bank=40:1,utilization,fsa_bank utilization [0-9.]*% against 40.0%)
+	$(call expect_fail,python3 scripts/targets.py $(TARGET_ARGS) --utilization fsa_bank=40:1,utilization,fsa_bank utilization [0-9.]*% at the floorplan against 40.0%)
 	$(call expect_fail,python3 scripts/targets.py $(TARGET_ARGS) --hold-buffer-max-pct 1,hold,fsa_bank hold buffers take)
 	sed '3s/\t[^\t]*$$//' $(MEASURE_BUILD)/clock_arrival.tsv > $(BAD)/clock_arrival.tsv
 	$(call expect_fail,python3 scripts/targets.py $(TARGET_ARGS) --clock-arrival $(BAD)/clock_arrival.tsv,skew,port skew not measured: .* line 3 not read)
+	awk -F '\t' -v OFS='\t' 'NR == 2 { $$5 = $$4 + 40 } { print }' $(MEASURE_BUILD)/clock_pairs.tsv > $(BAD)/clock_pairs.tsv
+	$(call expect_fail,python3 scripts/targets.py $(TARGET_ARGS) --clock-pairs $(BAD)/clock_pairs.tsv,pairs,[0-9]* pairs of registers across a partition.s edge are clocked over 30 ps apart)
 	$(call expect_fail,$(MAKE) --no-print-directory -f tools/measure.mk MEASURE_STEP=flat-timing flat-timing \
 	  FLAT_PARTITION_SPEF=$(BAD)/spef FLAT_OUT=$(BAD)/flat,spef,flat timing stopped: missing file $(BAD)/spef/fsa_bank/slow.spef)
 	sed 's/^uncertainty_ns = .*/uncertainty_ns = unknown/' signoff/$(MEASURE_TOP).limits.toml > $(BAD)/limits.toml
