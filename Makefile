@@ -30,14 +30,52 @@ signoff-early: $(addprefix signoff-early-,$(LEVELS))
 $(foreach level,$(LEVELS),$(eval signoff-early-$(level): $$(early_input_$(level)) ; \
 	timeout $$(SIGNOFF_TIMEOUT) signoff run signoff/$(level).toml --early $$(early_input_$(level))))
 
-# Sign-off from a clean checkout: synthesis, the layout of every level to GDS and views, the
-# command on each level (partitions first, since the top reads their results), then the project's
-# own scripts. Every step runs even after a failure, so that one run lists all the open work, and
-# the target fails when any step failed. SIGNOFF_RECORD=1 adds each level's row to
-# runs/signoff.csv.
+# Sign-off from a clean checkout: synthesis, the layout of every level to GDS and views, the B0
+# ECO on the routed A0 databases, the command on each level and revision (partitions first, since
+# the top reads their results), the project's own scripts and the hand-off views. Steps run side
+# by side where their inputs allow, each on cores of its own, and every step runs even after
+# another failed, so that one run lists all the open work. The target fails when any step failed.
+# SIGNOFF_RECORD=1 adds each level's row to runs/signoff.csv.
 SIGNOFF_RECORD ?=
-SIGNOFF_STEPS := synth pnr-fsa_bank pnr-fsa_reorder synth-top-views pnr $(addprefix signoff-,$(LEVELS)) \
-  flat-timing targets scan-shift fourstate
+SIGNOFF_JOBS ?= 6
+STEPS := build/signoff-steps
+
+step_synth :=
+step_pnr-fsa_bank := synth
+step_pnr-fsa_reorder := synth
+step_synth-top-views := pnr-fsa_bank pnr-fsa_reorder
+step_pnr-fsa_top := synth-top-views
+step_signoff-fsa_bank := pnr-fsa_bank
+step_signoff-fsa_reorder := pnr-fsa_reorder
+step_signoff-fsa_top := pnr-fsa_top signoff-fsa_bank signoff-fsa_reorder
+step_b0-fsa_bank := pnr-fsa_bank
+step_b0-fsa_reorder := b0-fsa_bank pnr-fsa_reorder
+step_b0-fsa_top := b0-fsa_reorder pnr-fsa_top
+step_signoff-fsa_bank-b0 := b0-fsa_bank
+step_signoff-fsa_reorder-b0 := b0-fsa_reorder
+step_signoff-fsa_top-b0 := b0-fsa_top signoff-fsa_bank-b0 signoff-fsa_reorder-b0
+step_flat-timing := pnr-fsa_top
+step_targets := flat-timing signoff-fsa_top
+step_scan-shift := pnr-fsa_top
+step_fourstate := pnr-fsa_top
+step_flat-timing-b0 := b0-fsa_top flat-timing
+step_targets-b0 := flat-timing-b0 signoff-fsa_top-b0 targets
+step_scan-shift-b0 := b0-fsa_top scan-shift
+step_handoff := signoff-fsa_top signoff-fsa_top-b0 targets-b0
+SIGNOFF_STEPS := synth pnr-fsa_bank pnr-fsa_reorder synth-top-views pnr-fsa_top \
+  signoff-fsa_bank signoff-fsa_reorder signoff-fsa_top flat-timing targets scan-shift fourstate \
+  b0-fsa_bank b0-fsa_reorder b0-fsa_top signoff-fsa_bank-b0 signoff-fsa_reorder-b0 signoff-fsa_top-b0 \
+  flat-timing-b0 targets-b0 scan-shift-b0 handoff
+
+# cores of each layout step, so that steps side by side never share one
+command_pnr-fsa_bank := pnr-fsa_bank PNR_CPUS=0-3
+command_pnr-fsa_reorder := pnr-fsa_reorder PNR_CPUS=4-7
+command_pnr-fsa_top := pnr-fsa_top PNR_CPUS=0-3
+command_b0-fsa_bank := b0-fsa_bank PNR_CPUS=8-11
+command_b0-fsa_reorder := b0-fsa_reorder PNR_CPUS=8-11
+command_b0-fsa_top := b0-fsa_top PNR_CPUS=8-11
+command_flat-timing := flat-timing MEASURE_CPUS=12-13
+command_flat-timing-b0 := flat-timing-b0 MEASURE_CPUS=12-13
 
 # The top is synthesized again once the partitions have their slow views, so that it is timed by
 # them rather than by fixed budgets at their pins.
@@ -45,16 +83,28 @@ SIGNOFF_STEPS := synth pnr-fsa_bank pnr-fsa_reorder synth-top-views pnr $(addpre
 synth-top-views:
 	$(MAKE) --no-print-directory synth-fsa_top PARTITION_VIEWS="build/pnr/fsa_bank/fsa_bank_slow.lib build/pnr/fsa_reorder/fsa_reorder_slow.lib"
 
+.PHONY: signoff signoff-steps
 signoff:
-	@mkdir -p build/signoff-steps; status=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step > build/signoff-steps/$$step.log 2>&1; then verdict=PASS; else verdict=FAIL; status=1; fi; \
-	  echo "$$verdict $$step ($$(( $$(date +%s) - start )) s, build/signoff-steps/$$step.log)"; \
-	done; \
-	exit $$status
+	@rm -rf $(STEPS); mkdir -p $(STEPS)
+	@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) signoff-steps
+	@status=0; for step in $(SIGNOFF_STEPS); do \
+	  cat $(STEPS)/$$step.verdict; grep -q '^PASS' $(STEPS)/$$step.verdict || status=1; \
+	done; exit $$status
 
-$(foreach level,$(LEVELS),$(eval signoff-$(level): ; \
+signoff-steps: $(addprefix $(STEPS)/,$(addsuffix .verdict,$(SIGNOFF_STEPS)))
+
+# A step whose input failed still runs, and its own verdict says what it found.
+$(STEPS)/%.verdict: | $(STEPS)
+	@start=$$(date +%s); \
+	if $(MAKE) --no-print-directory $(or $(command_$*),$*) > $(STEPS)/$*.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	echo "$$verdict $* ($$(( $$(date +%s) - start )) s, $(STEPS)/$*.log)" | tee $@
+
+$(STEPS):
+	mkdir -p $@
+
+$(foreach step,$(SIGNOFF_STEPS),$(eval $(STEPS)/$(step).verdict: $(addprefix $(STEPS)/,$(addsuffix .verdict,$(step_$(step))))))
+
+$(foreach level,$(LEVELS) $(addsuffix -b0,$(LEVELS)),$(eval signoff-$(level): ; \
 	timeout $$(SIGNOFF_TIMEOUT) signoff run signoff/$(level).toml $$(if $$(SIGNOFF_RECORD),--record)))
 
 # continuous integration

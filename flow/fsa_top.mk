@@ -50,6 +50,9 @@ export NUM_CORES = 4
 # in their views. The flowlet table has none and goes onto the register tree.
 export CTS_BALANCED_BLOCKS = fsa_bank fsa_reorder
 export CTS_TRIM_TCL = $(FLOW_DIR)/trim.tcl
+# Routed, the partitions' branches came up to 24 ps after the top's registers with the fastest
+# tree buffer at their leaves, so their leaves may also be larger or SLVT. Five cells at most.
+export CTS_TRIM_BUF_LIST = $(CTS_BUF_LIST) BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 # Timing repair at placement left four inputs of the spray engine (tm_dsc_valid, tm_dsc_kind and a
 # hash bit) driving gates straight from the pin, which sign-off fails, so they are buffered again.
 export PORT_BUFFER = BUFx2_ASAP7_75t_R

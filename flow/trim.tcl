@@ -1,8 +1,8 @@
-# Trim of the partitions' clock pins. Each pin has a leaf buffer of its own, which is sized again
-# or hung on the net one level higher, whichever brings the partition's port registers (the pin's
-# arrival plus the insertion that its view gives at the pin's slew) nearest the mean arrival at
-# the top's own registers at the slow corner. The leaf always stays: a pin hung on the net above
-# without it saw a slew of 112 ps, and its insertion grew by 20 ps.
+# Trim of the partitions' clock pins. Each pin has a leaf buffer of its own, which is sized again,
+# or made of faster transistors, so that the partition's port registers (the pin's arrival plus the insertion that its view gives
+# at the pin's slew) come nearest the mean arrival at the top's own registers at the slow corner.
+# The tree's shape stays. A pin hung on the net above without its leaf saw a slew of 112 ps, and
+# a leaf hung one level higher 171 ps, over the limit of 160.
 
 # the view's max_clock_tree_path of clk against the slew at the pin: {slews values}
 proc view_insertion {master} {
@@ -58,7 +58,7 @@ proc trimmed_partitions {block} {
     set net [[$inst findITerm clk] getNet]
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || [llength [$net getITerms]] != 2
-        || [[[$driver getInst] getMaster] getName] ni $::env(CTS_BUF_LIST)} {
+        || [[[$driver getInst] getMaster] getName] ni [concat $::env(CTS_BUF_LIST) $::env(CTS_TRIM_BUF_LIST)]} {
       error "trim: [$inst getName] has no leaf buffer of its own"
     }
     lappend found [list $inst [$driver getInst] [view_insertion [$master getName]]]
@@ -74,16 +74,9 @@ proc trim_partition {inst buffer table offset} {
   set db [ord::get_db]
   set input [$buffer findITerm A]
   set feed [$input getNet]
-  set nets [list $feed]
-  set driver [$feed getFirstOutput]
-  if {$driver ne "NULL"} {
-    lappend nets [[[$driver getInst] findITerm A] getNet]
-  }
   set choices {}
-  foreach net $nets {
-    foreach size $::env(CTS_BUF_LIST) {
-      lappend choices [list $net $size]
-    }
+  foreach size $::env(CTS_TRIM_BUF_LIST) {
+    lappend choices [list $feed $size]
   }
   estimate_parasitics -placement
   set base [pin_offset $pin $table]
