@@ -212,7 +212,9 @@ def measure_level(level, folder, masters, sites, arguments):
         target, tolerance = arguments.utilization[level]
         if abs(utilization - target) > tolerance:
             fail(f"{level} utilization {utilization:.1f}% at the floorplan against {target}% within {tolerance} points")
-        placed_layout = read_def(os.path.join(folder, "7_detail.def"))
+        if level not in arguments.placed:
+            raise Unread(f"no placed layout for {level}")
+        placed_layout = read_def(arguments.placed[level])
         placed_sums = sum(area(masters, master) for name, master, location in placed_layout["components"]
                           if kind_of(masters, master) in ("cell", "macro"))
         figure(f"{level}_placed_utilization_pct", 100.0 * placed_sums / core)
@@ -321,6 +323,7 @@ def main():
     parser.add_argument("--core-margin", action="append", default=[], help="LEVEL=MARGIN in um")
     parser.add_argument("--utilization", action="append", default=[], help="LEVEL=TARGET:TOLERANCE in percent")
     parser.add_argument("--synth", action="append", default=[], help="LEVEL=synthesized netlist")
+    parser.add_argument("--placed", action="append", default=[], help="LEVEL=DEF of the detailed placement")
     parser.add_argument("--slvt-max-pct", type=float, required=True)
     parser.add_argument("--hold-buffer-max-pct", type=float, required=True)
     parser.add_argument("--channel-max-um", type=float, required=True)
@@ -336,6 +339,7 @@ def main():
     arguments.core_margin = {level: float(value) for level, value in (item.split("=", 1) for item in arguments.core_margin)}
     reports = dict(item.split("=", 1) for item in arguments.report)
     arguments.synth = dict(item.split("=", 1) for item in arguments.synth)
+    arguments.placed = dict(item.split("=", 1) for item in arguments.placed)
 
     try:
         masters, sites = read_lef(arguments.lef)
