@@ -72,10 +72,11 @@ flow_setting = $(shell sed -n 's/^export $(2) = //p' flow/$(1).mk)
 TARGET_REPORTS ?=
 TARGET_TOP ?= build/pnr/$(MEASURE_TOP)$(MEASURE_SUFFIX)
 # Utilization is judged on the synthesized netlist at the floorplan, which rounds the core up to
-# whole sites and rows, hence a tolerance of half a point.
+# whole sites and rows, hence a tolerance of half a point. A stepping reached by an ECO keeps A0's
+# netlist and placement, whose figures it reports.
 UTILIZATION_FLOORPLAN_TOLERANCE := 0.5
 TARGET_ARGS = $(foreach level,$(MEASURE_PARTITIONS),--level $(level)=build/pnr/$(level)$(MEASURE_SUFFIX) \
-    --synth $(level)=build/$(level)/synth/$(level).v \
+    --synth $(level)=build/$(level)/synth/$(level).v --placed $(level)=build/pnr/$(level)/7_detail.def \
     --utilization $(level)=$(call flow_setting,$(level).check,UTILIZATION_TARGET):$(UTILIZATION_FLOORPLAN_TOLERANCE)) \
   --level $(MEASURE_TOP)=$(TARGET_TOP) --top $(MEASURE_TOP) \
   $(foreach level,$(MEASURE_LEVELS),--core-margin $(level)=$(call flow_setting,$(level),CORE_MARGIN)) \
