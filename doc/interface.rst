@@ -558,6 +558,10 @@ Arrivals of one bank can come in consecutive cycles, but average at most one in 
 each frame takes at least four link beats. The intake queues of the reorder partition absorb the
 difference.
 
+Between arrivals, ``arr_src``, ``arr_seq``, ``arr_page``, ``arr_len`` and ``arr_restart`` hold
+the fields of the bank's last arrival. They change only in a cycle of ``arr_valid``, and they are
+0 from the bank's reset until its first arrival.
+
 Release and drop commands
 -------------------------
 

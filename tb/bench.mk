@@ -8,7 +8,7 @@ BENCH_RTL := rtl/common/fsa_pkg.sv \
 BENCH_MODELS := $(sort $(wildcard sim/*.v))
 BENCH_FILES := model/fsa_ref_pkg.sv tb/fsa_tb.sv
 
-BENCH_RUNS := workload latency resets ecc config bandwidth deadlock backpressure restart window random models
+BENCH_RUNS := workload latency resets ecc config bandwidth deadlock backpressure restart window intake_stall random models
 BENCH_ARGS_random := +seed=1
 
 BENCH_PROGRAM := $(BENCH_DIR)/obj/Vfsa_tb

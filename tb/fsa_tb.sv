@@ -227,6 +227,13 @@ module fsa_tb;
   int     delivered_log [SOURCES][$];
   longint last_delivery_cycle;
   longint expected_err [$];
+  logic [ROW_W-1:0] expected_flip [longint];
+
+  // error injection through the memory models, one entry for each row of the next frame
+  logic [ROW_W-1:0] plan_data [$];
+  logic [63:0] plan_check [$];
+  bit     plan_flagged [$];
+  logic [ROW_W-1:0] plan_as_read [$];
 
   // descriptor driver
   descriptor_t dsc_queue [$];
@@ -667,6 +674,7 @@ module fsa_tb;
     int length;
     longint key;
     bit found;
+    logic [ROW_W-1:0] flip;
     source = int'(tm_eg_src);
     seq = int'(tm_eg_seq);
     length = int'(tm_eg_len);
@@ -688,8 +696,11 @@ module fsa_tb;
         if (!outstanding.exists(key) || outstanding[key].length != length)
           continue;
         found = 1;
+        flip = '0;
+        if (expected_flip.exists(frame_key(source, seq, 0)))
+          flip = expected_flip[frame_key(source, seq, 0)];
         for (int i = 8; i < 16; i++)
-          if (tm_eg_data[8*i +: 8] !== payload_byte(source, seq, g, i))
+          if (tm_eg_data[8*i +: 8] !== (payload_byte(source, seq, g, i) ^ flip[8*i +: 8]))
             found = 0;
         if (found) begin
           eg_frame = outstanding[key];
@@ -730,17 +741,26 @@ module fsa_tb;
         fail($sformatf("unexpected error flag on beat %0d of src %0d seq %0d", eg_beat, eg_frame.source, eg_frame.seq));
     end
 
+    // an uncorrectable lane carries its flipped bits as read
+    flip = '0;
+    key = frame_key(eg_frame.source, eg_frame.seq, eg_beat);
+    if (expected_flip.exists(key)) begin
+      flip = expected_flip[key];
+      expected_flip.delete(key);
+    end
+
     if (eg_frame.generation >= 0) begin
-      for (int i = tm_eg_err ? 1 : 0; i < 64; i++) begin
+      for (int i = 0; i < 64; i++) begin
         int index;
+        logic [7:0] expected;
         index = 64 * eg_beat + i;
         if (index >= eg_frame.length)
           break;
-        if (tm_eg_data[8*i +: 8] !== payload_byte(eg_frame.source, eg_frame.seq, eg_frame.generation, index)) begin
-          fail($sformatf("src %0d seq %0d len %0d byte %0d: 0x%02h, sent 0x%02h; %s", eg_frame.source, eg_frame.seq,
-                         eg_frame.length, index, tm_eg_data[8*i +: 8],
-                         payload_byte(eg_frame.source, eg_frame.seq, eg_frame.generation, index),
-                         describe_beat(eg_frame, eg_beat)));
+        expected = payload_byte(eg_frame.source, eg_frame.seq, eg_frame.generation, index) ^ flip[8*i +: 8];
+        if (tm_eg_data[8*i +: 8] !== expected) begin
+          fail($sformatf("src %0d seq %0d len %0d byte %0d: 0x%02h, expected 0x%02h; %s", eg_frame.source,
+                         eg_frame.seq, eg_frame.length, index, tm_eg_data[8*i +: 8], expected,
+                         describe_beat(eg_frame, eg_beat, flip)));
           break;
         end
       end
@@ -767,14 +787,14 @@ module fsa_tb;
   endtask
 
   // which link beats of a row came out wrong
-  function automatic string describe_beat(frame_t frame, int beat);
+  function automatic string describe_beat(frame_t frame, int beat, logic [ROW_W-1:0] flip);
     string text;
     text = "bad link beats";
     for (int quarter = 0; quarter < 4; quarter++) begin
       int bad;
       bad = 0;
       for (int i = 16 * quarter; i < 16 * quarter + 16 && 64 * beat + i < frame.length; i++)
-        if (tm_eg_data[8*i +: 8] !== payload_byte(frame.source, frame.seq, frame.generation, 64 * beat + i))
+        if (tm_eg_data[8*i +: 8] !== (payload_byte(frame.source, frame.seq, frame.generation, 64 * beat + i) ^ flip[8*i +: 8]))
           bad++;
       if (bad > 0)
         text = {text, $sformatf(" %0d (%0d bytes)", 4 * beat + quarter, bad)};
@@ -844,6 +864,8 @@ module fsa_tb;
     issued.delete();
     result_tag.delete();
     expected_err.delete();
+    expected_flip.delete();
+    memory_fault_pkg::clear();
   endtask
 
   // core reset of the design and of every model of its state
@@ -1295,6 +1317,7 @@ module fsa_tb;
       cfg_write(bank_address(b, BANK_ECC_INJECT), (b == 3) ? 3 : 2);
       directed_frame(8 + b, 576, b, frame);
       expected_err.push_back(frame_key(frame.source, frame.seq, 0));
+      expected_flip[frame_key(frame.source, frame.seq, 0)] = ROW_W'(3);
       wait_delivered(3000);
       expect_register(bank_address(b, BANK_ECC_CORRECTED), 1, "ECC_CORRECTED");
       expect_register(bank_address(b, BANK_ECC_UNCORRECTABLE), 1, "ECC_UNCORRECTABLE");
@@ -1309,6 +1332,9 @@ module fsa_tb;
       expect_register(bank_address(b, BANK_ECC_CORRECTED), 0, "ECC_CORRECTED after clear");
       expect_register(bank_address(b, BANK_ECC_UNCORRECTABLE), 0, "ECC_UNCORRECTABLE after clear");
     end
+
+    for (int b = 0; b < PLANES; b++)
+      inject_every_lane(b);
 
     // interrupt
     step(4);
@@ -1333,6 +1359,165 @@ module fsa_tb;
       fail("tm_irq after IRQ_STATUS was cleared");
     expect_register(ADDR_IRQ_STATUS, 0, "IRQ_STATUS after clear");
     check_accounts(0, 0, 4);
+  endtask
+
+  // bit of a row or of its check bits, by lane
+  function automatic logic [ROW_W-1:0] lane_bit(int lane, int position);
+    return ROW_W'(1) << (64 * lane + position);
+  endfunction
+
+  function automatic logic [63:0] check_bit(int lane, int position);
+    return 64'(1) << (8 * lane + position);
+  endfunction
+
+  // columns of the bank's (72,64) code: the weight-3 bytes in increasing order, the rotations of
+  // 8'h1f, then one bit for each check bit
+  function automatic logic [7:0] code_column(int position);
+    int found;
+    if (position >= 64)
+      return 8'(1) << (position - 64);
+    if (position >= 56)
+      return 8'({8'h1f, 8'h1f} >> (8 - (position - 56)));
+    found = 0;
+    for (int value = 0; value < 256; value++)
+      if ($countones(value) == 3) begin
+        if (found == position)
+          return 8'(value);
+        found++;
+      end
+    return '0;
+  endfunction
+
+  // flip of a data bit or a check bit of a lane, positions 64 to 71 being the check bits
+  function automatic void lane_flip(int lane, int position, inout logic [ROW_W-1:0] data, inout logic [63:0] check);
+    if (position < 64)
+      data |= lane_bit(lane, position);
+    else
+      check |= check_bit(lane, position - 64);
+  endfunction
+
+  function automatic void plan_row(logic [ROW_W-1:0] data, logic [63:0] check, bit flagged, logic [ROW_W-1:0] as_read);
+    plan_data.push_back(data);
+    plan_check.push_back(check);
+    plan_flagged.push_back(flagged);
+    plan_as_read.push_back(as_read);
+  endfunction
+
+  // one frame of bank b whose rows are written with the planned flips
+  task automatic send_planned(int bank, int length, int corrected, int uncorrectable, string what);
+    frame_t frame;
+    longint key;
+    if (plan_data.size() != egress_beats(length) || plan_data.size() > memory_fault_pkg::ROWS)
+      fail($sformatf("%s: %0d planned rows for a %0d-byte frame", what, plan_data.size(), length));
+    foreach (plan_data[r]) begin
+      memory_fault_pkg::data_flip[bank][r] = plan_data[r];
+      memory_fault_pkg::check_flip[bank][r] = plan_check[r];
+    end
+    memory_fault_pkg::arm(bank, plan_data.size());
+    make_frame(8 + bank, length, bank, frame);
+    foreach (plan_data[r]) begin
+      key = frame_key(frame.source, frame.seq, r);
+      if (plan_flagged[r])
+        expected_err.push_back(key);
+      if (plan_as_read[r] != '0)
+        expected_flip[key] = plan_as_read[r];
+    end
+    link_queue[bank].push_back(frame);
+    wait_delivered(3000);
+
+    if (memory_fault_pkg::armed(bank))
+      fail($sformatf("bank %0d, %s: the memory models did not take the whole plan", bank, what));
+    if (expected_err.size() > 0)
+      fail($sformatf("bank %0d, %s: %0d error flags missing", bank, what, expected_err.size()));
+    expect_register(bank_address(bank, BANK_ECC_CORRECTED), corrected, $sformatf("bank %0d %s ECC_CORRECTED", bank, what));
+    expect_register(bank_address(bank, BANK_ECC_UNCORRECTABLE), uncorrectable,
+                    $sformatf("bank %0d %s ECC_UNCORRECTABLE", bank, what));
+    cfg_write(bank_address(bank, BANK_ECC_CORRECTED), 0);
+    cfg_write(bank_address(bank, BANK_ECC_UNCORRECTABLE), 0);
+    expected_err.delete();
+    expected_flip.delete();
+    plan_data.delete();
+    plan_check.delete();
+    plan_flagged.delete();
+    plan_as_read.delete();
+  endtask
+
+  // Flips written through the memory models into every lane of bank b. The first frame corrects
+  // every data bit and check bit of every lane, eight lanes to a row. The second has double errors
+  // in one lane to a row, a row that counts in both counters, and a short last row whose lanes past
+  // the end of the frame are not checked.
+  task automatic inject_every_lane(int bank);
+    logic [ROW_W-1:0] data;
+    logic [63:0] check;
+    int slots;
+    int first;
+    int second;
+    logic [7:0] column [72];
+    int pair_first [256];
+    int pair_second [256];
+
+    for (int r = 0; r < 64; r++) begin
+      data = '0;
+      for (int lane = 0; lane < LANES; lane++)
+        data |= lane_bit(lane, (r + 8 * lane) % 64);
+      plan_row(data, '0, 0, '0);
+    end
+    for (int r = 0; r < 8; r++) begin
+      check = '0;
+      for (int lane = 0; lane < LANES; lane++)
+        check |= check_bit(lane, (r + lane) % 8);
+      plan_row('0, check, 0, '0);
+    end
+    send_planned(bank, 72 * 64, 72, 0, "single errors");
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      first = (5 * lane + 3) % 64;
+      second = (first + 29 + lane) % 64;
+      data = lane_bit(lane, first) | lane_bit(lane, second);
+      plan_row(data, '0, 1, data);
+      data = lane_bit(lane, (9 * lane + 1) % 64);
+      plan_row(data, check_bit(lane, (lane + bank) % 8), 1, data);
+      plan_row('0, check_bit(lane, lane % 8) | check_bit(lane, (lane + 3) % 8), 1, '0);
+    end
+    data = lane_bit(6, 2) | lane_bit(6, 60);
+    plan_row(lane_bit(3, 40) | data, '0, 1, data);
+
+    // the last row holds bytes of the frame in its first slots only
+    slots = 1 + bank % 3;
+    data = lane_bit(2 * slots - 1, 17 + bank);
+    for (int lane = 2 * slots; lane < LANES; lane++)
+      data |= lane_bit(lane, lane) | lane_bit(lane, 63 - lane);
+    plan_row(data, '0, 0, '0);
+    send_planned(bank, 25 * 64 + 16 * slots, 2, 25, "double errors");
+
+    // a double error for each of the 127 even syndromes, in every lane of one row, so that no
+    // corrector takes one for a single error
+    for (int p = 0; p < 72; p++)
+      column[p] = code_column(p);
+    for (int syndrome = 0; syndrome < 256; syndrome++)
+      pair_first[syndrome] = -1;
+    for (int a = 0; a < 72; a++)
+      for (int b = a + 1; b < 72; b++)
+        if (pair_first[column[a] ^ column[b]] < 0) begin
+          pair_first[column[a] ^ column[b]] = a;
+          pair_second[column[a] ^ column[b]] = b;
+        end
+    for (int syndrome = 1; syndrome < 256; syndrome++) begin
+      if ($countones(syndrome) % 2 != 0)
+        continue;
+      if (pair_first[syndrome] < 0) begin
+        fail($sformatf("no double error gives syndrome 0x%02h", syndrome));
+        continue;
+      end
+      data = '0;
+      check = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_flip(lane, pair_first[syndrome], data, check);
+        lane_flip(lane, pair_second[syndrome], data, check);
+      end
+      plan_row(data, check, 1, data);
+    end
+    send_planned(bank, plan_data.size() * 64, 0, plan_data.size(), "even syndromes");
   endtask
 
   task automatic run_config();
@@ -2703,6 +2888,59 @@ module fsa_tb;
     check_accounts(-1, -1, -1);
   endtask
 
+  // Late copies of a jumbo frame and then of short frames into bank 0, with in-order frames on
+  // planes 1 to 3 at full rate. Bank 0's walker needs 72 cycles for the jumbo frame's pages, its
+  // drop queues fill behind it, and its next arrival then waits in the reorder intake. The
+  // arrivals of the other banks must still all be delivered (+stall_copies=N changes the count).
+  task automatic run_intake_stall();
+    localparam int STREAM_FRAMES = 200;
+    frame_t frame;
+    frame_t jumbo;
+    frame_t late [$];
+    int source;
+    int stall_copies;
+    int streamed [PLANES];
+    longint start;
+    eg_ready_percent = 100;
+    cfg_write(ADDR_REORDER_TIMEOUT, 60);
+    stall_copies = 40;
+    void'($value$plusargs("stall_copies=%d", stall_copies));
+
+    source = 24;
+    source_spray[source].seq_counter[OUR_CARD] = 3000;
+    source_spray[source].first_pass[OUR_CARD] = 0;
+    directed_frame(source, 9216, 0, jumbo);
+    wait_delivered(1500);
+    for (int k = 0; k < stall_copies; k++) begin
+      directed_frame(source, 64, 1 + k % 3, frame);
+      late.push_back(frame);
+    end
+    wait_delivered(2000);
+    for (int p = 1; p < PLANES; p++)
+      synchronize_source(source + p, 3000, 3001);
+    check_accounts(0, 0, 0);
+
+    max_latency = 0;
+    for (int p = 1; p < PLANES; p++)
+      streamed[p] = delivered_log[source + p].size();
+    start = cycle;
+    $display("late copies on link 0 from cycle %0d", start);
+    link_queue[0].push_back(jumbo);
+    foreach (late[k])
+      link_queue[0].push_back(late[k]);
+    expected_drops += 1 + stall_copies;
+    for (int k = 0; k < STREAM_FRAMES; k++)
+      for (int p = 1; p < PLANES; p++)
+        directed_frame(source + p, 64, p, frame);
+    wait_delivered(4000);
+    for (int p = 1; p < PLANES; p++)
+      streamed[p] = delivered_log[source + p].size() - streamed[p];
+    $display("planes 1 to 3: %0d, %0d and %0d of %0d frames delivered, longest wait %0d cycles", streamed[1],
+             streamed[2], streamed[3], STREAM_FRAMES, max_latency);
+    $display("FIGURE intake_stall_frames_lost %0d", 3 * STREAM_FRAMES - streamed[1] - streamed[2] - streamed[3]);
+    check_accounts(1 + stall_copies, 0, 0);
+  endtask
+
   task automatic run_random();
     int seed;
     int frames;
@@ -2871,6 +3109,7 @@ module fsa_tb;
       "backpressure": run_backpressure();
       "restart": run_restart();
       "window": run_window();
+      "intake_stall": run_intake_stall();
       "random": run_random();
       "models": run_models();
       "xcheck": run_xcheck();
