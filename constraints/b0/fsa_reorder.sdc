@@ -1,0 +1,9 @@
+source constraints/fsa_reorder.sdc
+
+# core clock
+# The B0 stepping follows the revised aging guidance, which doubles the hold uncertainty.
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# design rules
+# The revised aging guidance also lowers the transition limit from 160 ps.
+set_max_transition 120 [current_design]

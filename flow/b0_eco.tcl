@@ -1,0 +1,434 @@
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/open_corners.tcl
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set reports $::env(RESULTS_DIR)/reports
+file mkdir $reports
+
+# repair targets
+# The transition limit is met with 10% in hand (108 ps against 120), and setup and hold with the
+# margins of the A0 ECO stage, which covered the change of the rerouted wires there.
+set slew_margin 10
+set setup_margin 12
+set hold_margin 5
+set max_rounds 3
+
+# bounds of the stepping, in percent of the A0 instances
+set added_max_pct 3.0
+set moved_max_pct 5.0
+set slvt_max_pct 25.0
+
+# Each mode is timed from the constraints as sign-off reads them: scan_en at 0 and the core
+# period in func, scan_en at 1 and 10 ns in shift.
+proc read_mode {mode} {
+  set ::env(SIGNOFF_MODE) $mode
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
+
+# The constraints pick the register that each port budget counts from by the arrivals on the
+# extracted wires, as sign-off does, and their output loads are timed right only once the wires
+# are read again, so the wires are extracted before and after them.
+proc time_mode {mode} {
+  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+  read_mode $mode
+  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+}
+
+# nets with a pin over its transition limit
+proc slew_nets {corner} {
+  set nets {}
+  with_output_to_variable text [list report_check_types -max_slew -violators -corner $corner]
+  foreach line [split $text \n] {
+    if {![string match *VIOLATED* $line]} {
+      continue
+    }
+    if {![regexp {^\s*(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin]} {
+      error "slew report line not read: $line"
+    }
+    set slash [string last / $pin]
+    if {$slash < 0} {
+      set net [[$::block findBTerm $pin] getNet]
+    } else {
+      set inst [$::block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    }
+    dict set nets [$net getName] 1
+  }
+  return [dict keys $nets]
+}
+
+proc hold_misses {corner} {
+  set ends {}
+  foreach path_end [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000000 \
+                      -endpoint_path_count 1 -slack_max 0] {
+    if {[get_property $path_end slack] < 0} {
+      dict set ends [get_full_name [get_property $path_end endpoint]] 1
+    }
+  }
+  return [dict size $ends]
+}
+
+# Slew is counted with scan_en free, so that its buffer tree is held to the limit as well. The
+# count of open items that the ECO can repair is returned: nets over the limit but those of the
+# clock, failing hold ends, and a setup miss in func.
+proc report_state {label} {
+  set open 0
+  foreach mode {func shift} {
+    time_mode $mode
+    foreach corner {slow fast} {
+      set setup [worst_slack -max -corner $corner]
+      set misses [hold_misses $corner]
+      puts [format "b0: %s, %s %s setup %.1f ps, hold %.1f ps, %d hold ends failing" $label $mode $corner \
+        $setup [worst_slack -min -corner $corner] $misses]
+      incr open $misses
+      if {$mode eq "func" && $setup < 0} {
+        incr open
+      }
+    }
+  }
+  time_mode func
+  unset_case_analysis [get_ports scan_en]
+  foreach corner {slow fast} {
+    set nets [slew_nets $corner]
+    set clock [llength [lmap net $nets {
+      if {![dict exists $::clock_nets $net]} continue
+      set net
+    }]]
+    puts [format "b0: %s, %d nets over the transition limit at %s, %d of them clock nets" $label \
+      [llength $nets] $corner $clock]
+    incr open [expr {[llength $nets] - $clock}]
+  }
+  set_case_analysis 0 [get_ports scan_en]
+  return $open
+}
+
+proc cell_places {block} {
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        lappend nets [$net getName]
+      }
+    }
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] $nets]
+  }
+  return $places
+}
+
+# clock network
+# The tree builder marks every net of the tree as a clock net. Its nets, its cells and the sinks
+# are kept as they are, so that no sink changes its pin and no clock wire is routed again.
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set net [[$block findBTerm [get_full_name $source]] getNet]
+    if {[$net getSigType] ne "CLOCK"} {
+      error "clock net [$net getName] is not marked as a clock"
+    }
+  }
+}
+set clock_nets {}
+set clock_cells {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  $net setDoNotTouch 1
+  dict set clock_nets [$net getName] 1
+  foreach iterm [$net getITerms] {
+    [$iterm getInst] setDoNotTouch 1
+    dict set clock_cells [[$iterm getInst] getName] 1
+  }
+}
+puts "b0: [dict size $clock_nets] clock nets and [dict size $clock_cells] clock cells and sinks kept"
+
+# A0 timing on the routed wires
+set open [report_state "A0 database"]
+
+# Each round repairs, places the new cells, and routes only the nets on new, resized or moved
+# cells again. A round after the first mends what the new wires broke.
+remove_fillers
+set instances [llength [$block getInsts]]
+set start [cell_places $block]
+set round 0
+while {$open > 0 && $round < $max_rounds} {
+  incr round
+  set before [cell_places $block]
+  global_route -start_incremental
+
+  # max transition
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin $slew_margin
+  set_case_analysis 0 [get_ports scan_en]
+
+  # setup at the slow corner
+  # Only sizes and buffers, so that every A0 cell stays and only the rules of the stepping are used.
+  repair_timing -setup -setup_margin $setup_margin -sequence {size buffer} -skip_buffer_removal \
+    -skip_last_gasp
+
+  # hold in each mode
+  # The functional paths go first, so that their setup is guarded at the core period. The shift
+  # pass then mends the scan paths that only that mode times. The router would also pad every end
+  # that meets the margin narrowly, which took 1,811 buffers in the bank, so only misses are
+  # repaired.
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves
+  read_mode shift
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves
+  read_mode func
+
+  # New cells go to the centre of the pins that they join, because the repair leaves some in the
+  # nearest free row, at the top up to 75 um from their nets. Chains of new cells settle in a few
+  # passes.
+  set after [cell_places $block]
+  set added_cells [lmap name [dict keys $after] {
+    if {[dict exists $before $name]} continue
+    $block findInst $name
+  }]
+  foreach pass {1 2 3} {
+    foreach inst $added_cells {
+      set x 0
+      set y 0
+      set pins 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          if {[$other getInst] ne $inst} {
+            lassign [$other getAvgXY] found pin_x pin_y
+            if {$found} {
+              set x [expr {$x + $pin_x}]
+              set y [expr {$y + $pin_y}]
+              incr pins
+            }
+          }
+        }
+        foreach port [$net getBTerms] {
+          lassign [$port getFirstPinLocation] found pin_x pin_y
+          if {$found} {
+            set x [expr {$x + $pin_x}]
+            set y [expr {$y + $pin_y}]
+            incr pins
+          }
+        }
+      }
+      if {$pins} {
+        set master [$inst getMaster]
+        $inst setLocation [expr {round($x / $pins - [$master getWidth] / 2)}] \
+          [expr {round($y / $pins - [$master getHeight] / 2)}]
+      }
+    }
+  }
+
+  # A new cell that joins a member of a placement region's group and stands within 5 um of the
+  # region joins the group too. Outside it, the legalizer would take the hold buffers on the top's
+  # link inputs out of the port strip and into the channels between the banks.
+  set reach [expr {5 * [$block getDbUnitsPerMicron]}]
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} {
+      continue
+    }
+    set joined 0
+    foreach inst $added_cells {
+      if {[$inst getGroup] ne "NULL"} {
+        continue
+      }
+      set member 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+          foreach other [$net getITerms] {
+            if {[[$other getInst] getGroup] eq $group} {
+              set member 1
+            }
+          }
+        }
+      }
+      if {!$member} {
+        continue
+      }
+      set box [$inst getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      foreach boundary [$region getBoundaries] {
+        if {$x >= [$boundary xMin] - $reach && $x <= [$boundary xMax] + $reach
+            && $y >= [$boundary yMin] - $reach && $y <= [$boundary yMax] + $reach} {
+          $group addInst $inst
+          incr joined
+          break
+        }
+      }
+    }
+    puts "b0: round $round, $joined new cells join the region [$region getName]"
+  }
+
+  # Only new, resized and moved cells are legalized: the rest are locked for the placer and set
+  # back after.
+  set locked {}
+  dict for {name place} $after {
+    if {[dict exists $before $name] && [lrange [dict get $before $name] 0 2] eq [lrange $place 0 2]} {
+      set inst [$block findInst $name]
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set after [cell_places $block]
+
+  # changes against the A0 database
+  set added 0
+  set resized 0
+  set moved 0
+  set removed 0
+  dict for {name place} $after {
+    if {![dict exists $start $name]} {
+      incr added
+      continue
+    }
+    set origin [dict get $start $name]
+    if {[lindex $origin 0] ne [lindex $place 0]} {
+      incr resized
+    }
+    if {[lrange $origin 1 2] ne [lrange $place 1 2]} {
+      incr moved
+    }
+  }
+  dict for {name place} $start {
+    if {![dict exists $after $name]} {
+      incr removed
+    }
+  }
+  set macros 0
+  set macros_moved 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      incr macros
+      set origin [dict get $start [$inst getName]]
+      if {[lrange $origin 0 2] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+        incr macros_moved
+      }
+    }
+  }
+  set slvt 0
+  set cells 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE CORE_TIEHIGH CORE_TIELOW}} {
+      incr cells
+      if {[string match *_ASAP7_75t_SL [$master getName]]} {
+        incr slvt
+      }
+    }
+  }
+
+  # nets on cells that are new, resized or moved in this round, or gone
+  set touched [dict create]
+  dict for {name place} $after {
+    if {![dict exists $before $name] || [lrange [dict get $before $name] 0 2] ne [lrange $place 0 2]} {
+      foreach net [lindex $place 3] {
+        dict set touched $net 1
+      }
+    }
+  }
+  dict for {name place} $before {
+    if {![dict exists $after $name]} {
+      foreach net [lindex $place 3] {
+        dict set touched $net 1
+      }
+    }
+  }
+  set clock_touched [llength [lmap net [dict keys $touched] {
+    if {![dict exists $clock_nets $net]} continue
+    set net
+  }]]
+  puts [format "b0: round %d, %d cells added (%.2f%%), %d resized, %d moved (%.2f%%), %d removed, of %d A0 instances" \
+    $round $added [expr {100.0 * $added / $instances}] $resized $moved [expr {100.0 * $moved / $instances}] \
+    $removed $instances]
+  puts [format "b0: round %d, SLVT %d of %d cells (%.1f%%), %d clock nets touched, %d of %d macros moved" \
+    $round $slvt $cells [expr {100.0 * $slvt / $cells}] $clock_touched $macros_moved $macros]
+
+  # bounds of the stepping
+  set failures {}
+  if {100.0 * $added >= $added_max_pct * $instances} {
+    lappend failures "new cells reach $added_max_pct% of the instances"
+  }
+  if {100.0 * $moved >= $moved_max_pct * $instances} {
+    lappend failures "moved cells reach $moved_max_pct% of the instances"
+  }
+  if {$removed > 0} {
+    lappend failures "$removed A0 cells removed"
+  }
+  if {100.0 * $slvt > $slvt_max_pct * $cells} {
+    lappend failures "SLVT share over $slvt_max_pct%"
+  }
+  if {$clock_touched > 0} {
+    lappend failures "$clock_touched clock nets touched"
+  }
+  if {$macros_moved > 0} {
+    lappend failures "$macros_moved macros moved"
+  }
+  if {[llength $failures]} {
+    puts "b0: FAIL [join $failures {; }]"
+    exit 1
+  }
+
+  # Only the touched nets lose their wires, and the router reconnects them.
+  set rewired 0
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rewired
+    }
+  }
+  puts "b0: round $round, $rewired nets rerouted"
+  if {$rewired == 0} {
+    global_route -end_incremental
+    break
+  }
+
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+  detailed_route -check_only -output_drc $reports/b0_drc.rpt
+  set report [open $reports/b0_drc.rpt]
+  puts "b0: round $round, [regexp -all -line {^violation type} [read $report]] router violations"
+  close $report
+
+  set open [report_state "round $round"]
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# the flags go, so that the database carries no setting of this script
+foreach name [dict keys $clock_nets] {
+  [$block findNet $name] setDoNotTouch 0
+}
+foreach name [dict keys $clock_cells] {
+  [$block findInst $name] setDoNotTouch 0
+}
+
+# the database last, so that a run cut short leaves none
+write_def $::env(RESULTS_DIR)/final.def
+write_verilog -remove_cells $::env(FILL_CELLS) $::env(RESULTS_DIR)/final.v
+write_db $::env(RESULTS_DIR)/final.odb
+
+report_state "B0 database"
+foreach corner {slow fast} {
+  report_checks -path_delay max -corner $corner -group_path_count 10 -fields {slew cap fanout} -digits 1 \
+    > $reports/b0_setup_$corner.rpt
+  report_checks -path_delay min -corner $corner -group_path_count 10 -fields {slew cap fanout} -digits 1 \
+    > $reports/b0_hold_$corner.rpt
+}
+unset_case_analysis [get_ports scan_en]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/b0_limits.rpt
