@@ -49,15 +49,15 @@ them from their LEF and Liberty views.
    * - GDS
      - ``build/pnr/LEVEL/final.gds``
      - not yet, written from the routed DEF
-   * - SPEF
-     - none
-     - not yet, no make target writes it
+   * - SPEF of ``fsa_top``
+     - ``build/handoff/REVISION/fsa_top/``
+     - written by ``make handoff``, see "Hand-off views"
    * - LEF and Liberty of ``fsa_top``
-     - none
-     - not yet, no make target writes them
+     - ``build/handoff/REVISION/fsa_top/``
+     - written by ``make handoff``, see "Hand-off views"
    * - constraints
      - ``constraints/fsa_top.sdc``
-     - exists, one file for both modes
+     - one file for both modes, and one written file for each mode by ``make handoff``
 
 The partition views in the build today come from the placed databases. Once routing runs, make
 writes them from the routed database, and their timing then includes the clock tree. The memory
@@ -409,3 +409,110 @@ B0 is reached by a timing ECO on the routed A0 databases. The clock tree topolog
 the outline and the pins stay frozen, so the integration of B0 is that of A0. New cells stay
 under 3% and moved cells under 5% of the instances at each level. The ECO has not been done,
 because no A0 database is routed yet.
+
+
+Hand-off views
+==============
+
+``make handoff`` writes the views of both revisions from their final databases, A0 into
+``build/handoff/a0/`` and B0 into ``build/handoff/b0/``, with one folder for each level. A0 is
+taken from ``build/pnr/LEVEL/`` and ``constraints/``, and B0 from ``build/pnr/LEVEL-b0/`` and
+``constraints/b0/``. The target first looks for the layout results and constraints of both
+revisions, and if any file is missing it lists the missing files and stops before anything is
+written. ``make handoff-a0`` and ``make handoff-b0`` write and check one revision, and
+``make handoff-check-a0`` or ``make handoff-check-b0`` checks the views already written. The
+views are not committed.
+
+Each file is named for its level, for example ``fsa_bank/fsa_bank.gds``, and ``SHA256SUMS`` in
+the revision's folder lists every view with its checksum.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 30 32
+
+   * - View
+     - Files
+     - Made from
+     - Checked
+   * - database and DEF
+     - ``LEVEL.odb``, ``LEVEL.def``, every level
+     - copies of ``final.odb`` and ``final.def``
+     - the DEF's die area is read by the LEF and GDS checks, and the top's database by the
+       SPEF and SDC checks
+   * - GDS
+     - ``LEVEL.gds``, every level
+     - copy of ``final.gds``, streamed by KLayout with the partitions' layouts merged at the top
+     - read by KLayout, one top cell named for the level, its box equal to the DEF's die, and at
+       the top non-empty ``fsa_bank`` and ``fsa_reorder`` cells
+   * - netlist
+     - ``LEVEL.v``, every level
+     - copy of ``final.v``, written with the final database, fill cells left out, no supply
+       connections
+     - linked by the router against the cells', memories' and partitions' LEF, its ports and
+       their directions equal to the LEF's signal pins
+   * - LEF
+     - ``LEVEL.lef``, every level
+     - the abstract of the final database, pins on their layers and every used layer blocked
+       over the die
+     - read by the router, one macro of class BLOCK, its size equal to the DEF's die
+   * - Liberty
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``, every level
+     - timing model of the final database with extracted wires, one corner a session, from the
+       constraints in mode ``func`` without the input drivers
+     - read by the timing tool, one cell whose pins and directions equal the LEF's, nominal
+       voltage equal to that of the kit's libraries of the corner, and a mean clock-to-output
+       delay that falls from slow to typical to fast
+   * - SPEF
+     - ``fsa_top_slow.spef``, ``fsa_top_typical.spef``, ``fsa_top_fast.spef``
+     - extraction of the top's final database with the kit's rules
+     - read onto the top's database, design name ``fsa_top``, and no driver with a load left
+       without parasitics
+   * - SDC
+     - ``fsa_top_func.sdc``, ``fsa_top_shift.sdc``
+     - the top's constraints read with ``SIGNOFF_MODE`` set to the mode on the final database,
+       with propagated clocks, and written back with every value resolved
+     - read back on the top's database beside the constraints that it came from, with the same
+       clocks and periods, the same unconstrained ports and endpoints and the same worst setup
+       and hold slack, the clocks of both scan domains, and ``scan_en`` held at 0 in ``func``
+       and at 1 in ``shift``
+
+The partitions' LEF and Liberty are those that the layout wrote for the top (``make pnr`` for
+A0, ``make b0`` for B0), copied unchanged. The top's are written by the same script from the
+top's final database, with the handed-off partition views of the same corner and revision. A
+view with several corners loaded gets the slow corner's clock-to-output delays at the fast corner
+too, which hides hold misses, so every Liberty view is written in a session of its own. The
+input drivers of the constraints are left out when a view is written, because the timing model
+would otherwise count the clock driver's delay into every arc. The views time the functional
+mode, with ``scan_en`` held at 0, and so hold no shift timing.
+
+In every Liberty view, ``max_clock_tree_path`` of ``clk`` gives the mean insertion delay of the
+registers at the ports, so that a clock tree that is balanced to it clocks them with the
+registers outside.
+
+The written SDC holds each port budget with the clock pin of the register that it is counted
+from, which is a pin inside the level. It is meant for timing the level's own netlist with its
+SPEF, and not for the abstract. The input drivers and output loads are kept in it.
+
+The kit's extraction rules hold one model, so the three SPEF files carry the same parasitics and
+differ only in name.
+
+Checks
+------
+
+After the views are written, the checks run and their lines are collected in
+``build/handoff/REVISION/check.txt``. Every check fails on a missing file, on a file that the
+tool cannot read, and when it stops without a verdict. ``make handoff-bad`` breaks one view at a
+time in a copy of the A0 views, by cutting the file in half or removing it, and requires each
+check to fail on its own line. The fast Liberty view is also replaced by the slow one under the
+fast library's name, as a session with several corners would leave it, and the delay check must
+fail on it.
+
+The following are not checked by ``make handoff``:
+
+- the partitions' databases (``.odb``) are copied and not read,
+- the timing of a Liberty view is not compared with the timing of the netlist and SPEF that it
+  models,
+- the SPEF is not compared with the extraction of the sign-off command,
+- the LEF pin shapes are not compared with the GDS, and the GDS is not run through DRC or LVS by
+  this target (the sign-off command checks the same final GDS of each level), and
+- ``SHA256SUMS`` is written, but only the receiving side checks it.
