@@ -239,8 +239,10 @@ the design before any change, and the last column says whether it failed there.
      - moderate
      - Open. A drop map of 128 bits in each bank, with an end-of-frame bit in the link table,
        would take any number of drops without credits, because a bank never holds more than 128
-       frames.
-     - none yet
+       frames. The directed test fails on the RTL: with 13 or more late short copies behind the
+       jumbo copy, bank 1's intake queue overflows, and without assertions 132 of 600 in-order
+       frames are lost.
+     - ``intake_stall`` (fails; in ``make bench`` only)
    * - 24
      - The plan's skip with nothing held, to the newest overrun less WINDOW - 1, reached through
        a held egress. 100 to 115 wait and 116 to 199 overrun. After the hold, 200 overruns
