@@ -493,7 +493,12 @@ transition limit.
 
 B0 is reached by a timing ECO on the routed A0 databases. Clock tree topology, macros, outlines
 and pins stay as in A0. New cells stay under 3% and moved cells under 5% of the instances at
-each level.
+each level, counted without fill cells. The RTL, the A0 constraints and the A0 scripts do not
+change, so make still builds A0. The B0 constraints read A0's and set the two new figures.
+
+A0 is built so that the ECO has room: the A0 flow repairs slew to 112 ps, under B0's 120 ps, and
+ends its own ECO with 12 ps of setup margin at SS and 5 ps of hold margin at FF, which B0's extra
+5 ps of hold uncertainty takes. The partitions go first, and their B0 views time the top's ECO.
 
 
 Floorplan
