@@ -6,7 +6,8 @@ The bank's mutant check caught 25 of 30 in run 10, one short of its bar. Three o
 (6, 20 and 23) lay in the ECC correctors of lanes 1, 3 and 7, which no test reached, because
 ``ECC_INJECT`` flips bits of lane 0 only. The memory models now flip bits that the testbench
 plans, in any of the eight lanes of a row and in its check bits, in every bank. The RTL is
-unchanged.
+unchanged. Run 16 ran the mutant and gate simulation checks of every level with the new bench,
+on the layouts of run 13.
 
 The injection
 -------------

@@ -30,6 +30,12 @@ routing's over the real capacity. A record in this folder gives the cause and th
    "9", "fsa_top", "9b1db15", "8", "routed with ECO, full sign-off, flat timing", "+22.4 (flat -6.6)", "0 (flat -6.6)", "+13.6 (FF)", "0", "0", "7,566 (own cells)", "`layout of the frozen RTL`_"
    "10", "fsa_bank", "00d805d", "8", "mutants", "not run", "not run", "not run", "not run", "not run", "not run", "`mutants of the bank`_"
    "11", "fsa_top", "611d7e3", "8", "synthesized on the partitions' final views, routed with ECO, full sign-off, flat timing", "+50.6 (flat -15.6)", "0 (flat -15.6)", "+15.4 (FF)", "0", "0", "7,637 (own cells)", "`layout of the frozen RTL`_"
+   "12", "all", "e896018", "8", "slew to 112 ps, views with the port registers' insertion; flow and sign-off timing", "bank +14.1, reorder +3.1 (sign-off); top flat +1.3", "0", "bank +9.6, reorder +11.1 (FF)", "0", "not run", "see record", "`clocks and timing at partition edges`_"
+   "13", "all", "1ab744f", "8", "constraints read again on the wires, trim of the partitions' clock pins; partitions' physical sign-off", "reorder +13.0 (sign-off), top flat +0.4", "0", "reorder +9.2 (FF)", "0", "reorder 0", "see record", "`clocks and timing at partition edges`_"
+   "14", "fsa_top", "7ccbac4", "8", "trim by leaf size and level; sign-off timing", "+41.2 (flat +26.0)", "0", "+15.8 (FF)", "0", "not run", "see record", "`clocks and timing at partition edges`_"
+   "15", "fsa_top", "abc3aba", "8", "trim by leaf size and threshold voltage; flat timing and targets", "+15.0 flow (flat +9.3)", "0", "+8.1 flow, flat +11.4 (FF)", "0", "not run", "see record", "`clocks and timing at partition edges`_"
+   "16", "all", "705bdbe", "8", "bench with errors in every lane; mutants and gate simulation", "not run", "not run", "not run", "not run", "not run", "not run", "`error injection in every lane`_"
+   "17", "all", "4fded17", "8", "B0 ECO on the A0 databases of runs 13 and 14", "see record", "see record", "see record", "0", "not run", "see record", "`the B0 stepping by a timing ECO`_"
 
 The top's area counts the partitions' outlines as placed blocks until run 9, and its own cells
 from run 9 on.
@@ -46,3 +52,6 @@ from run 9 on.
 .. _layout classes of the bank: 07_bank_layout_classes.rst
 .. _layout of the frozen RTL: 08_frozen_rtl_layout.rst
 .. _mutants of the bank: 09_bank_mutants.rst
+.. _clocks and timing at partition edges: 10_boundary_clocks.rst
+.. _error injection in every lane: 11_bank_error_injection.rst
+.. _the B0 stepping by a timing ECO: 12_b0_eco.rst

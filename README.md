@@ -83,6 +83,7 @@ long hold).
 - [Interface](doc/interface.rst): ports, protocols, registers, and the outcome of requests that meet.
 - [Design review](doc/design_review.rst): faults found in the plan and in later changes.
 - [Integration notes](doc/integration.rst): what chip integration receives and how to connect it.
+- [Closure note](doc/closure.rst): each revision's verdict and figures, the violations that closure fixed, and what remains.
 - [Protocol models](model/murphi/README.rst): the Murphi models of the sequence and window rules.
 
 ## Building
@@ -99,7 +100,9 @@ The flow is driven by make, one script per stage, with a database saved after ea
 | `make targets` | measures the targets that the sign-off command does not (utilization, channels, SLVT share, hold buffers, port clocks, IR drop per level) |
 | `make scan-shift` | shifts a pattern through every scan chain of each routed netlist |
 | `make fourstate` | four-state simulation: no control output unknown after reset |
-| `make signoff` | all of the above from a clean checkout, then the sign-off command on every level, partitions first |
+| `make b0` | the B0 stepping: a timing ECO on each level's routed A0 database, partitions first, into `build/pnr/LEVEL-b0/` |
+| `make handoff` | both revisions' hand-off views and databases into `build/handoff/a0/` and `build/handoff/b0/`, each view checked |
+| `make signoff` | all of the above from a clean checkout, then the sign-off command on every level and revision, partitions first, the project's scripts on both revisions and the hand-off views; steps run side by side where their inputs allow |
 | `make model` | runs the protocol models (Debian package rumur; outside CI) |
 | `make ci` | the continuous-integration checks; `.ci/run` installs what they need and runs them |
 
