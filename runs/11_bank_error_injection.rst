@@ -89,8 +89,8 @@ its pending row, which no longer has a failure under it::
 ``signoff run --only design,bench,gatesim`` on the bank passed the design (14 of 14 items), the
 bench (15 of 15) and the gate simulation (24 of 24: every run on the synthesized netlist and on
 the final netlist of the layout then in progress, from three random starts and from all ones).
-The reorder engine's gate simulation passed 24 of 24. The sign-off's time for all RTL runs went
-from 9.5 s to 10.4 s.
+The gate simulations of the reorder engine and of the top passed 24 of 24 each. The sign-off's
+time for all RTL runs went from 9.5 s to 10.4 s.
 
 The survivors left in the bank
 ------------------------------
@@ -141,6 +141,7 @@ queue for the bank (4) and the intake register. The run stays in the bench as a 
 Not run
 -------
 
-The coverage check was not run. The scan shift and four-state scripts, which also simulate the
-memory models, were not run with the new package. ``make bench`` passes every run but
+The coverage check ran on the bank alone (320 of 320 lines and 127 of 127 branches), and not on
+the other levels. The four-state script and the scan shift of all three levels, which also
+simulate the memory models, passed with the new package. ``make bench`` passes every run but
 ``intake_stall``.
