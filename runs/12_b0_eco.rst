@@ -1,8 +1,8 @@
-==============================
+===============================
 The B0 stepping by a timing ECO
-==============================
+===============================
 
-Run 13 took each routed A0 database to the B0 limits, 10 ps of hold uncertainty and a maximum
+Run 17 took each routed A0 database to the B0 limits, 10 ps of hold uncertainty and a maximum
 transition of 120 ps, by the ECO script ``flow/b0_eco.tcl`` (``make b0``). The B0 constraints in
 ``constraints/b0/`` read the A0 files and set the two figures again. The script keeps the clock
 tree, the macros, the pins and the outline, repairs transition, setup and hold on the extracted
@@ -70,14 +70,21 @@ uncertainty: setup +6.0 ps at SS (``pl0_data[118]`` into ``u_bank0``) and hold +
 Sign-off
 --------
 
-Each level was run with ``--only timing,frozen,goals,placement`` (the partitions also with
-``routing`` and ``antenna``).
+Each level was run with ``--only timing,frozen,goals,placement``, and the partitions also with
+``routing`` and ``antenna`` (N/A, the kit has no antenna rules). The reorder engine's and the
+top's runs ended on SIGTERM (exit 143) before their remaining checks had judged. The top's figures are from the timing sessions that had finished. The bank's run
+failed only on ``frozen`` and on the two goals that need its figures.
 
-=============================  =================  =================  =================
-sign-off figure                bank               reorder            top
-=============================  =================  =================  =================
-SIGNOFF_TABLE
-=============================  =================  =================  =================
+============================  ==========  =============================================  ===================
+sign-off figure               bank        reorder                                        top
+============================  ==========  =============================================  ===================
+checks judged                 all run     frozen, placement, routing, slack, electrical  frozen, placement
+setup SS, func (ps)           +12.2       +12.3                                          +11.6
+hold FF, func and shift (ps)  +4.4        +4.2                                           +4.6 (func)
+slew and capacitance          pass        pass                                           none over (reports)
+frozen                        error       pass                                           pass
+placement, routing            pass, pass  pass, pass                                     pass, not run
+============================  ==========  =============================================  ===================
 
 What failed or was not run
 --------------------------
@@ -88,5 +95,7 @@ What failed or was not run
   B0 folder, which has none, and it finds no whole sign-off run of B0 for the IR drop figures.
   It also counts 210 pairs of registers across a partition's edge clocked over 30 ps apart at SS,
   which the frozen clock tree keeps.
-- The scan shift passed on the B0 netlists of all three levels.
+- The scan shift passed on the B0 netlists of all three levels. The top's first try did not
+  finish within its hour while the machine was fully loaded, and it passed in 2,470 s with a
+  time-out of two hours.
 - No whole sign-off run, DRC, LVS, IR drop, power or mutant check was run on B0.
