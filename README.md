@@ -11,43 +11,46 @@ four times) and the reorder engine (`fsa_reorder`).
 ![Routed top level: four banks along the south edge, the merge band above them, the reorder
 engine on the west and the spray engine under the north pins](doc/images/fsa_top_routed.png)
 
-The picture is the routed top level of run 11, drawn by `flow/picture.tcl` from the final DEF; the
-M7 supply straps run over the whole die.
+The picture is the routed top level of run 18, drawn by `flow/picture.tcl` from the final DEF; the
+M7 supply straps run over the whole die. The partitions' routed pictures are in `doc/images/`.
 
 ## Status
 
 The RTL is frozen at commit c99fcc8 (its last change is 0f40237). From there on an RTL change
-needs a reason from a report, a review or a failing test, written in its commit. Every level
-goes from RTL to a routed database and GDS with `make pnr`, and the last violations are
-repaired by a scripted timing ECO on the routed database. Run 9 took the frozen RTL through the
-whole flow and a full sign-off of every level, and run 11 laid out and signed off the top again
-on the partitions' final views, as `make signoff` now does. The design is not signed off. The
-reorder engine gives SIGNOFF PASS. The bank fails only its mutant check, and the top gives
-SIGNOFF OPEN: it passes every check but the one that needs each partition's own run to pass,
-which the bank's mutant check holds open. The project's own flat timing and target script fail on the items below. All of these
-stand on the pending list.
+needs a reason from a report, a review or a failing test, written in its commit. There are two
+revisions: A0 with the specification's base figures, and B0, with 10 ps of hold uncertainty and
+120 ps of maximum transition, reached by a timing ECO on the routed A0 databases (`make b0`).
 
-| target (specification) | limit | measured | run, commit |
-|---|---|---|---|
-| setup at SS, 941 ps, 5% OCV, 28 ps uncertainty | met | bank +14.2 ps, reorder +0.6 ps (run 9, 9b1db15), top +50.6 ps (sign-off) | run 11, 611d7e3 |
-| hold at FF, 5 ps uncertainty | met | bank +10.6 ps, reorder +11.4 ps (run 9, 9b1db15), top +15.4 ps (sign-off) | run 11, 611d7e3 |
-| flat timing across the hierarchy, SS setup and FF hold, both modes | met | setup -15.6 ps (u_bank0 pl_ready to port pl0_ready), hold +5.2 ps | run 11, 611d7e3 |
-| max transition | 160 ps | no slew, capacitance or fanout miss at any level (sign-off) | run 9, 9b1db15 |
-| egress throughput, workload run | at least 950 beats per 1,000 cycles | 957 | run 9, 9b1db15 |
-| latency, last link beat to first egress beat | at most 24 cycles | 20 | run 9, 9b1db15 |
-| coverage of lines and branches | at least 90% | top 99.5% and 98.8%, reorder 99.6% and 98.3%, bank 100% | run 9, c99fcc8 |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | bank 25 / 17, reorder 26 / 14, top 26 / 18 | runs 9 and 11 |
-| utilization of each partition | 56% | 56% at the floorplan; bank 61.0%, reorder 62.9% once routed | run 9, 9b1db15 |
-| channels between partitions | at most 10 um | 8.53 um between banks; the merge band (38.88 um) holds logic | run 9, 9b1db15 |
-| SLVT share of cells | at most 25% | bank 6.5%, reorder 10.1%, top 12.7%, chip 8.5% | run 11, 611d7e3 |
-| hold buffers | under 10% of cell area | bank 7.9%, reorder 2.7%, top 10.3% | run 11, 611d7e3 |
-| clock of the partitions' port registers against the top's | balanced (project bound 30 ps) | 65.8 ps early at SS, 41.9 ps at FF | run 11, 611d7e3 |
-| static IR drop | 3% per rail, 1.0% in each partition and 1.9% at the top | bank 0.24%, reorder 0.47%, top 1.34% (partition and top together at most 1.81%) | run 11, 611d7e3 |
-| routing layers | partitions M6, top M7 | as set; 0 router markers at every level | run 9, 9b1db15 |
-| cells, bank / reorder / top | 42,000 / 40,000 / 26,000 | 22,137 / 29,673 / 24,557 (synthesis) | run 11, 611d7e3 |
-| total cells and macros at WINDOW 8 | about 117,000 and 25 (plan) | 142,778 and 23 (synthesis) | run 11, 611d7e3 |
+Run 18 is `make signoff` from a clean checkout of commit 4873af9, as one command. **The design
+is not signed off**, and release 1.0 is not marked. A0: the bank and the reorder engine give
+SIGNOFF PASS, and the top fails its electrical check on 14 link inputs of `u_bank3` (up to 179 ps
+of transition against 156.5 ps at SS). B0: the reorder engine gives SIGNOFF PASS, the bank stays
+open on sign-off's frozen check, which cannot compare its unchanged layout, and the top's result
+is in the [closure note](doc/closure.rst). The bench run `intake_stall` fails on the RTL (finding
+23 of the design review). Each miss stands on the pending list below.
 
-The outlines come from the floorplan at 56% utilization and are fixed with the RTL:
+| target (specification) | limit | A0 | B0 | run, commit |
+|---|---|---|---|---|
+| setup at SS, 941 ps, 5% OCV, 28 ps uncertainty | met | bank +12.2 ps, reorder +13.0 ps, top +8.7 ps | bank +12.2 ps, reorder +12.3 ps | run 18, 4873af9 |
+| hold at FF (uncertainty 5 ps in A0, 10 ps in B0) | met | bank +9.4 ps, reorder +9.2 ps, top +7.0 ps | bank +4.4 ps, reorder +4.2 ps | run 18, 4873af9 |
+| flat timing, SS setup / FF hold, both modes | met | +9.3 ps / +11.4 ps | +6.0 ps / +6.4 ps | run 18, 4873af9 |
+| max transition | 160 ps (A0), 120 ps (B0) | partitions met; top: 14 pins over, up to 179 ps | every net under 120 ps after the ECO (script's count) | run 18, 4873af9 |
+| B0 new cells / moved cells | under 3% / under 5% of instances | | bank 0 / 0, reorder 0.01% / 0.00%, top 0.70% / 0.26% | run 18, 4873af9 |
+| egress throughput, workload run | at least 950 beats per 1,000 cycles | 957 | 957 | run 18, 4873af9 |
+| latency, last link beat to first egress beat | at most 24 cycles | 20 | 20 | run 18, 4873af9 |
+| coverage of lines and branches | at least 90% | bank 100% / 100%, reorder 99.6% / 98.3% | as A0 | run 18, 4873af9 |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | bank 28 / 17, reorder 26 / 14 (top 27 / 18 in run 16) | as A0 | run 18; run 16, 705bdbe |
+| utilization of each partition, at the floorplan | 56% | bank 55.98%, reorder 55.99% (routed 61.1% and 62.9%, not judged) | as A0 | run 15, abc3aba |
+| channels between partitions | at most 10 um | 8.53 um between banks; the merge band (38.88 um) holds logic | as A0 | run 15, abc3aba |
+| SLVT share of cells | at most 25% | bank 5.5%, reorder 10.1%, top 12.0%, chip 7.7% | top 12.3% | runs 15 and 18 |
+| hold buffers | under 10% of cell area | bank 7.7%, reorder 2.2%, top 7.9% | as A0, with the ECO's few | run 15, abc3aba |
+| register pairs across a partition's edge | within 30 ps | 52 pairs over at SS (worst 40.9 ps), 8 at FF (32.7 ps) | as A0 (the tree is frozen) | run 15, abc3aba |
+| static IR drop | 3% per rail, 1.0% in each partition and 1.9% at the top | bank 0.25%, reorder 0.47% | as A0 | run 18, 4873af9 |
+| routing layers | partitions M6, top M7 | as set; 0 router markers at every level | as A0 | run 18, 4873af9 |
+| cells, bank / reorder / top | 42,000 / 40,000 / 26,000 | 22,137 / 29,673 / 24,557 (synthesis) | as A0 | run 18, 4873af9 |
+| total cells and macros at WINDOW 8 | about 117,000 and 25 (plan) | 142,778 and 23 (synthesis) | as A0 | run 18, 4873af9 |
+
+The outlines are fixed with the RTL, and each is a goal of the sign-off limits:
 
 | level | die (um) | core (um) |
 |---|---|---|
@@ -57,18 +60,18 @@ The outlines come from the floorplan at 56% utilization and are fixed with the R
 
 Pending, each with its figure and cause in `signoff/pending` and the run records:
 
-- The bank's mutant check catches 25 of 30, one short. No sequence at the top's ports shows the
-  five survivors of its draw (run record *Mutants of the bank*).
-- Flat timing misses setup by 15.6 ps on the bank's `pl_ready` output to the top's `pl0_ready`
-  port, behind hold buffers at the top, which the top's own timing on the partitions' views
-  passes.
-- Utilization after routing is 61.0% in the bank and 62.9% in the reorder engine, against the
-  56% that sets their outlines: the clock tree, the hold buffers and the scan flops come after.
-- Hold buffers take 10.3% of the top's cell area (12.5% in run 9).
-- The partitions' port registers are clocked up to 65.8 ps before the top's own at SS, because
-  the top's tree balances each partition by the longest insertion of its view.
-- The top's check of its levels needs each partition's own run to pass, and the bank's fails on
-  its mutant check.
+- The bench run `intake_stall` fails: when one bank's drop path is full, the reorder engine's
+  intake stops for every bank and an intake queue overflows (132 of 600 in-order frames lost).
+  The fix changes the bank's drop path and the frozen RTL. Sign-off's bench takes twelve runs, so
+  this one runs in `make bench` only.
+- The A0 top's electrical check: 14 link inputs of `u_bank3` see up to 179 ps of transition,
+  because their hold buffers stand outside the port strip and the A0 ECO repairs no slew on the
+  routed wires.
+- Register pairs across a partition's edge: 52 over 30 ps at SS (worst 40.9 ps), after four
+  attempts (run record *Clocks and timing at partition edges*). The same pairs stand in B0.
+- The B0 bank: its layout is unchanged from A0, which sign-off's frozen check refuses to
+  compare, so its goals on cells added and moved have nothing to judge (a fault of the command's
+  reach, marked `tool:`). The B0 top's check of its levels follows from it.
 
 Runs are described in [runs/](runs/README.rst). WINDOW is 8, chosen by the specification's rule
 from the cell counts of the first synthesis (run 1). No window brings the total near 117,000,
