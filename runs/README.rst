@@ -36,12 +36,13 @@ routing's over the real capacity. A record in this folder gives the cause and th
    "15", "fsa_top", "abc3aba", "8", "trim by leaf size and threshold voltage; flat timing and targets", "+15.0 flow (flat +9.3)", "0", "+8.1 flow, flat +11.4 (FF)", "0", "not run", "see record", "`clocks and timing at partition edges`_"
    "16", "all", "705bdbe", "8", "bench with errors in every lane; mutants and gate simulation", "not run", "not run", "not run", "not run", "not run", "not run", "`error injection in every lane`_"
    "17", "all", "4fded17", "8", "B0 ECO on the A0 databases of runs 13 and 14", "see record", "see record", "see record", "0", "not run", "see record", "`the B0 stepping by a timing ECO`_"
+   "18", "all, A0 and B0", "4873af9", "8", "make signoff from a clean checkout: layout, B0 ECO, full sign-off of six configurations, scripts, hand-off", "A0: bank +12.2, reorder +13.0, top +8.7; B0: bank +12.2, reorder +12.3, top +11.6", "0", "A0: +9.4, +9.2, +7.0; B0: +4.4, +4.2, +4.6 (FF)", "0", "0", "bank 5,659, reorder 5,580", "`closure run`_"
 
 The top's area counts the partitions' outlines as placed blocks until run 9, and its own cells
 from run 9 on.
 
 ``signoff.csv`` is written by the sign-off command (``signoff run ... --record``, which
-``make signoff SIGNOFF_RECORD=1`` passes): one row for each figure of the last recorded run of each level. It holds run 9 for the partitions and run 11 for the top.
+``make signoff SIGNOFF_RECORD=1`` passes): one row for each figure of the last recorded run of each level. It holds run 18 for every level and revision.
 
 .. _trial synthesis: 01_trial_synthesis.rst
 .. _trial placement: 02_trial_placement.rst
@@ -55,3 +56,4 @@ from run 9 on.
 .. _clocks and timing at partition edges: 10_boundary_clocks.rst
 .. _error injection in every lane: 11_bank_error_injection.rst
 .. _the B0 stepping by a timing ECO: 12_b0_eco.rst
+.. _closure run: 13_closure_run.rst
