@@ -29,7 +29,7 @@ Verdicts
      - SIGNOFF PASS
      - SIGNOFF PASS
    * - ``fsa_top``
-     - FAIL: ``electrical``, 14 link inputs of ``u_bank3`` over the view's transition limit at SS
+     - FAIL on ``electrical`` alone (27 checks passed, DRC and the check of its levels among them): 14 link inputs of ``u_bank3`` over the view's transition limit at SS
      - not finished when this note was written: every check that had ended passed (timing, electrical, frozen, power, mutants, routing, LVS); DRC, IR drop and levels were still running
 
 ``signoff run --release`` was not run: with items open it cannot pass, and the release waits
@@ -148,7 +148,7 @@ Mission figures
      - 8.53 um
    * - cells, synthesized
      - about 117,000 planned
-     - bank 22,137 (four placed), reorder engine 29,673, top 24,557
+     - bank 22,137 (four placed), reorder engine 29,673, top 24,549
    * - macros
      - 25 planned
      - 23 at WINDOW 8: 16 fakeram_256x128, 4 fakeram_256x64, 3 fakeregfile_128x64
@@ -166,7 +166,7 @@ Mission figures
      - bank 28 / 17, reorder engine 26 / 14, top 27 / 18
    * - coverage, lines / branches
      - 90% / 90%
-     - bank 100% / 100%, reorder engine 99.6% / 98.3%, top 99.5% / 98.8% (run 11; run 18 passed the check)
+     - bank 100% / 100%, reorder engine 99.6% / 98.3%, top 99.5% / 98.7%
 
 B0 bounds
 =========
@@ -297,7 +297,9 @@ Not run or not finished
 - The bench run ``intake_stall`` is not in sign-off's bench, which takes twelve runs. It runs in
   ``make bench``.
 - The four-state simulation is of the RTL, which B0 does not change, so it ran once.
-- The hand-off views of run 18 were made and checked by ``make handoff`` at the end of the run;
-  see the run record for its verdict.
+- The hand-off views of run 18 come at the end of the run, after the B0 top's sign-off, which had
+  not ended when this note was written.
 - The figures of run 15 (SLVT share, hold buffers, register pairs, utilization) are of the layout
-  that run 18 rebuilt from the same scripts; run 18's own target step reads them again.
+  that run 18 rebuilt from the same scripts, and run 18's target step read the same figures
+  again. It failed on the register pairs and on its cross-check of the bank's utilization with
+  sign-off's, which reads a smaller core, both on the pending list.

@@ -36,10 +36,11 @@ which a sign-off run with every failure pending does too)::
     PASS scan-shift (2797 s)
     PASS signoff-fsa_reorder-b0 (2648 s)
     PASS scan-shift-b0 (2460 s)
+    FAIL signoff-fsa_top (3883 s)
+    FAIL targets (23 s)
 
-The A0 top's sign-off, the B0 top's, the target scripts and the hand-off views were still running
-when this record was written. The top's runs had passed every check that had ended but the A0
-top's electrical check, below.
+The B0 top's sign-off, the B0 target script and the hand-off views were still running when this
+record was written.
 
 The B0 bank's run was stopped by hand after 652 s, with three other sign-off runs and the top's
 layout under way and 4 GB of memory left, and run again alone in the same checkout once the
@@ -55,14 +56,15 @@ level               A0                                      B0
 ``fsa_bank``        SIGNOFF PASS: setup +12.2, hold +9.4    FAIL on goals, open on frozen: setup
                                                             +12.2, hold +4.4
 ``fsa_reorder``     SIGNOFF PASS: setup +13.0, hold +9.2    SIGNOFF PASS: setup +12.3, hold +4.2
-``fsa_top``         FAIL on electrical: setup +8.7, hold    not finished: setup +11.6, hold
-                    +7.0                                    +4.6, no check failed
+``fsa_top``         FAIL on electrical alone: setup +8.7,   not finished: setup +11.6, hold
+                    hold +7.0                               +4.6, no check failed
 ==================  ======================================  ======================================
 
 Slack is sign-off's worst, in ps, setup at SS and hold at FF, in mode func (mode shift has the
 same hold and hundreds of picoseconds of setup). The bank's mutant check catches 28 of 30 and 17
 of 20, the reorder engine's 26 and 14, the top's 27 and 18. Coverage of the bank is 100% of lines
-and branches, of the reorder engine 99.6% and 98.3%. Static IR drop is 0.25% in the bank, 0.47%
+and branches, of the reorder engine 99.6% and 98.3%, of the top 99.5% and 98.7%. The top's DRC
+ran on 278 of its 1,386 windows, as the command draws them, and found nothing. Static IR drop is 0.25% in the bank, 0.47%
 in the reorder engine, and 1.30% (VDD) and 1.34% (VSS) at the top.
 
 The A0 top fails one check, which its pending rows now name::
@@ -99,8 +101,17 @@ script                     A0                              B0
 flat timing                passes: setup +9.3, hold +11.4  passes: setup +6.0, hold +6.4
 scan shift                 passes on every chain           passes on every chain
 four-state                 passes                          not run on B0 (RTL only)
-targets                    not finished                    not finished
+targets                    fails, see below                not finished
 =========================  ==============================  ==============================
+
+The A0 target script fails on two items. 52 register pairs across a partition's edge are over
+30 ps apart at SS (worst 40.9 ps) and 8 at FF (32.7 ps), which the pending list holds. Its
+cross-check of its own utilization against sign-off's fails in the bank (61.4% against 79.9%),
+because sign-off reads the bank's core as 15,070 um2 where the script takes the core box of
+19,613 um2. That row was missing from the run's pending list and is on it now. The figures it
+judges pass: SLVT 7.7% of the chip's cells (top 12.0%), hold buffers 7.9% of the top's cell area,
+utilization at the floorplan 55.98% and 55.99%, channels 8.53 um, and IR drop of a partition and
+the top together 1.81% at most.
 
 Flat timing's hold is at FF with each revision's uncertainty. The chains are 9,008 flops in each
 bank, 7,204 in the reorder engine and 10,099 and one at the top.

@@ -23,7 +23,7 @@ revisions: A0 with the specification's base figures, and B0, with 10 ps of hold 
 
 Run 18 is `make signoff` from a clean checkout of commit 4873af9, as one command. **The design
 is not signed off**, and release 1.0 is not marked. A0: the bank and the reorder engine give
-SIGNOFF PASS, and the top fails its electrical check on 14 link inputs of `u_bank3` (up to 179 ps
+SIGNOFF PASS, and the top fails its electrical check alone, on 14 link inputs of `u_bank3` (up to 179 ps
 of transition against 156.5 ps at SS). B0: the reorder engine gives SIGNOFF PASS, the bank stays
 open on sign-off's frozen check, which cannot compare its unchanged layout, and the top's result
 is in the [closure note](doc/closure.rst). The bench run `intake_stall` fails on the RTL (finding
@@ -38,16 +38,16 @@ is in the [closure note](doc/closure.rst). The bench run `intake_stall` fails on
 | B0 new cells / moved cells | under 3% / under 5% of instances | | bank 0 / 0, reorder 0.01% / 0.00%, top 0.70% / 0.26% | run 18, 4873af9 |
 | egress throughput, workload run | at least 950 beats per 1,000 cycles | 957 | 957 | run 18, 4873af9 |
 | latency, last link beat to first egress beat | at most 24 cycles | 20 | 20 | run 18, 4873af9 |
-| coverage of lines and branches | at least 90% | bank 100% / 100%, reorder 99.6% / 98.3% | as A0 | run 18, 4873af9 |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | bank 28 / 17, reorder 26 / 14 (top 27 / 18 in run 16) | as A0 | run 18; run 16, 705bdbe |
+| coverage of lines and branches | at least 90% | bank 100% / 100%, reorder 99.6% / 98.3%, top 99.5% / 98.7% | as A0 | run 18, 4873af9 |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | bank 28 / 17, reorder 26 / 14, top 27 / 18 | as A0 | run 18, 4873af9 |
 | utilization of each partition, at the floorplan | 56% | bank 55.98%, reorder 55.99% (routed 61.1% and 62.9%, not judged) | as A0 | run 15, abc3aba |
 | channels between partitions | at most 10 um | 8.53 um between banks; the merge band (38.88 um) holds logic | as A0 | run 15, abc3aba |
 | SLVT share of cells | at most 25% | bank 5.5%, reorder 10.1%, top 12.0%, chip 7.7% | top 12.3% | runs 15 and 18 |
 | hold buffers | under 10% of cell area | bank 7.7%, reorder 2.2%, top 7.9% | as A0, with the ECO's few | run 15, abc3aba |
 | register pairs across a partition's edge | within 30 ps | 52 pairs over at SS (worst 40.9 ps), 8 at FF (32.7 ps) | as A0 (the tree is frozen) | run 15, abc3aba |
-| static IR drop | 3% per rail, 1.0% in each partition and 1.9% at the top | bank 0.25%, reorder 0.47% | as A0 | run 18, 4873af9 |
+| static IR drop | 3% per rail, 1.0% in each partition and 1.9% at the top | bank 0.25%, reorder 0.47%, top 1.34% (partition and top together at most 1.81%) | as A0 | run 18, 4873af9 |
 | routing layers | partitions M6, top M7 | as set; 0 router markers at every level | as A0 | run 18, 4873af9 |
-| cells, bank / reorder / top | 42,000 / 40,000 / 26,000 | 22,137 / 29,673 / 24,557 (synthesis) | as A0 | run 18, 4873af9 |
+| cells, bank / reorder / top | 42,000 / 40,000 / 26,000 | 22,137 / 29,673 / 24,549 (synthesis) | as A0 | run 18, 4873af9 |
 | total cells and macros at WINDOW 8 | about 117,000 and 25 (plan) | 142,778 and 23 (synthesis) | as A0 | run 18, 4873af9 |
 
 The outlines are fixed with the RTL, and each is a goal of the sign-off limits:
@@ -69,6 +69,8 @@ Pending, each with its figure and cause in `signoff/pending` and the run records
   routed wires.
 - Register pairs across a partition's edge: 52 over 30 ps at SS (worst 40.9 ps), after four
   attempts (run record *Clocks and timing at partition edges*). The same pairs stand in B0.
+- The target script's cross-check of its own utilization with sign-off's fails in the bank,
+  because sign-off reads a smaller core there. The judged figure, at the floorplan, passes.
 - The B0 bank: its layout is unchanged from A0, which sign-off's frozen check refuses to
   compare, so its goals on cells added and moved have nothing to judge (a fault of the command's
   reach, marked `tool:`). The B0 top's check of its levels follows from it.
