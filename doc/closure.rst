@@ -30,7 +30,7 @@ Verdicts
      - SIGNOFF PASS
    * - ``fsa_top``
      - FAIL on ``electrical`` alone (27 checks passed, DRC and the check of its levels among them): 14 link inputs of ``u_bank3`` over the view's transition limit at SS
-     - not finished when this note was written: every check that had ended passed (timing, electrical, frozen, power, mutants, routing, LVS); DRC, IR drop and levels were still running
+     - SIGNOFF OPEN: 28 checks pass, DRC, frozen and the 3% and 5% goals among them; ``levels`` stays open on the B0 bank's run
 
 ``signoff run --release`` was not run: with items open it cannot pass, and the release waits
 for them.
@@ -297,8 +297,8 @@ Not run or not finished
 - The bench run ``intake_stall`` is not in sign-off's bench, which takes twelve runs. It runs in
   ``make bench``.
 - The four-state simulation is of the RTL, which B0 does not change, so it ran once.
-- The hand-off views of run 18 come at the end of the run, after the B0 top's sign-off, which had
-  not ended when this note was written.
+- The hand-off views of run 18 were still being written when this note was, so their checks are
+  not reported here. The B0 target script failed on the same two items as A0's.
 - The figures of run 15 (SLVT share, hold buffers, register pairs, utilization) are of the layout
   that run 18 rebuilt from the same scripts, and run 18's target step read the same figures
   again. It failed on the register pairs and on its cross-check of the bank's utilization with

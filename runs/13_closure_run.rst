@@ -38,9 +38,10 @@ which a sign-off run with every failure pending does too)::
     PASS scan-shift-b0 (2460 s)
     FAIL signoff-fsa_top (3883 s)
     FAIL targets (23 s)
+    PASS signoff-fsa_top-b0 (4539 s, SIGNOFF OPEN)
+    FAIL targets-b0 (19 s)
 
-The B0 top's sign-off, the B0 target script and the hand-off views were still running when this
-record was written.
+The hand-off views were still being written when this record was.
 
 The B0 bank's run was stopped by hand after 652 s, with three other sign-off runs and the top's
 layout under way and 4 GB of memory left, and run again alone in the same checkout once the
@@ -56,8 +57,8 @@ level               A0                                      B0
 ``fsa_bank``        SIGNOFF PASS: setup +12.2, hold +9.4    FAIL on goals, open on frozen: setup
                                                             +12.2, hold +4.4
 ``fsa_reorder``     SIGNOFF PASS: setup +13.0, hold +9.2    SIGNOFF PASS: setup +12.3, hold +4.2
-``fsa_top``         FAIL on electrical alone: setup +8.7,   not finished: setup +11.6, hold
-                    hold +7.0                               +4.6, no check failed
+``fsa_top``         FAIL on electrical alone: setup +8.7,   SIGNOFF OPEN on levels: setup +11.6,
+                    hold +7.0                               hold +4.6
 ==================  ======================================  ======================================
 
 Slack is sign-off's worst, in ps, setup at SS and hold at FF, in mode func (mode shift has the
@@ -101,7 +102,7 @@ script                     A0                              B0
 flat timing                passes: setup +9.3, hold +11.4  passes: setup +6.0, hold +6.4
 scan shift                 passes on every chain           passes on every chain
 four-state                 passes                          not run on B0 (RTL only)
-targets                    fails, see below                not finished
+targets                    fails, see below                fails on the same items
 =========================  ==============================  ==============================
 
 The A0 target script fails on two items. 52 register pairs across a partition's edge are over
@@ -122,5 +123,5 @@ Not run or not finished
 - ``signoff run --release`` was not run on any configuration.
 - The bench run ``intake_stall`` is outside sign-off's bench, which takes twelve runs, and fails
   in ``make bench``.
-- CI from a clean clone was started beside the run and stopped after eight of its steps had
-  passed, when the machine's free memory fell under 2.5 GB.
+- CI from a clean clone, started beside the run, was stopped once when the machine's free
+  memory fell under 2.5 GB. A second one, of 59edec5, passed 18 of 18 steps.

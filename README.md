@@ -25,14 +25,14 @@ Run 18 is `make signoff` from a clean checkout of commit 4873af9, as one command
 is not signed off**, and release 1.0 is not marked. A0: the bank and the reorder engine give
 SIGNOFF PASS, and the top fails its electrical check alone, on 14 link inputs of `u_bank3` (up to 179 ps
 of transition against 156.5 ps at SS). B0: the reorder engine gives SIGNOFF PASS, the bank stays
-open on sign-off's frozen check, which cannot compare its unchanged layout, and the top's result
-is in the [closure note](doc/closure.rst). The bench run `intake_stall` fails on the RTL (finding
+open on sign-off's frozen check, which cannot compare its unchanged layout, and the top gives
+SIGNOFF OPEN on that alone (details in the [closure note](doc/closure.rst)). The bench run `intake_stall` fails on the RTL (finding
 23 of the design review). Each miss stands on the pending list below.
 
 | target (specification) | limit | A0 | B0 | run, commit |
 |---|---|---|---|---|
-| setup at SS, 941 ps, 5% OCV, 28 ps uncertainty | met | bank +12.2 ps, reorder +13.0 ps, top +8.7 ps | bank +12.2 ps, reorder +12.3 ps | run 18, 4873af9 |
-| hold at FF (uncertainty 5 ps in A0, 10 ps in B0) | met | bank +9.4 ps, reorder +9.2 ps, top +7.0 ps | bank +4.4 ps, reorder +4.2 ps | run 18, 4873af9 |
+| setup at SS, 941 ps, 5% OCV, 28 ps uncertainty | met | bank +12.2 ps, reorder +13.0 ps, top +8.7 ps | bank +12.2 ps, reorder +12.3 ps, top +11.6 ps | run 18, 4873af9 |
+| hold at FF (uncertainty 5 ps in A0, 10 ps in B0) | met | bank +9.4 ps, reorder +9.2 ps, top +7.0 ps | bank +4.4 ps, reorder +4.2 ps, top +4.6 ps | run 18, 4873af9 |
 | flat timing, SS setup / FF hold, both modes | met | +9.3 ps / +11.4 ps | +6.0 ps / +6.4 ps | run 18, 4873af9 |
 | max transition | 160 ps (A0), 120 ps (B0) | partitions met; top: 14 pins over, up to 179 ps | every net under 120 ps after the ECO (script's count) | run 18, 4873af9 |
 | B0 new cells / moved cells | under 3% / under 5% of instances | | bank 0 / 0, reorder 0.01% / 0.00%, top 0.70% / 0.26% | run 18, 4873af9 |
