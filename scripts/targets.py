@@ -219,11 +219,18 @@ def measure_level(level, folder, masters, sites, arguments):
                           if kind_of(masters, master) in ("cell", "macro"))
         figure(f"{level}_placed_utilization_pct", 100.0 * placed_sums / core)
 
-    # routed, taps and fill left out; sign-off's figure counts the taps too
+    # routed, taps and fill left out
     utilization = 100.0 * (sums["cell"] + sums["macro"]) / core
-    with_taps = 100.0 * (sums["cell"] + sums["macro"] + sums["tap"]) / core
     figure(f"{level}_routed_utilization_pct", utilization)
-    figure(f"{level}_utilization_with_taps_pct", with_taps)
+
+    # Sign-off counts the taps too, and takes the rows' bounding box as the core. In the bank the
+    # east column's halo spans the core's height, so its rows end 21 um short of the core's edge.
+    boxes = [row_box(row, sites, units) for row in layout["rows"]]
+    rows_area = (max(box[2] for box in boxes) - min(box[0] for box in boxes)) \
+        * (max(box[3] for box in boxes) - min(box[1] for box in boxes))
+    with_taps = 100.0 * (sums["cell"] + sums["macro"] + sums["tap"]) / rows_area
+    figure(f"{level}_rows_area_um2", rows_area)
+    figure(f"{level}_utilization_over_rows_pct", with_taps)
 
     # cells of the netlist, which must be those of the layout
     cells = [(master, name) for master, name in netlist if kind_of(masters, master) in ("cell", "macro")]
@@ -248,7 +255,7 @@ def measure_level(level, folder, masters, sites, arguments):
         "netlist": netlist,
         "cells": len(standard),
         "slvt": slvt,
-        "utilization_with_taps": with_taps,
+        "utilization_over_rows": with_taps,
     }
 
 
@@ -392,8 +399,8 @@ def main():
             print(f"targets: {level} sign-off figures from {path}")
             utilisation = report["figures"]["utilisation_pct"]
             figure(f"{level}_signoff_utilisation_pct", utilisation)
-            if level in measured and abs(utilisation - measured[level]["utilization_with_taps"]) > 0.05:
-                fail(f"{level} utilization with taps {measured[level]['utilization_with_taps']:.2f}% "
+            if level in measured and abs(utilisation - measured[level]["utilization_over_rows"]) > 0.05:
+                fail(f"{level} utilization over the rows {measured[level]['utilization_over_rows']:.2f}% "
                      f"against sign-off's {utilisation:.2f}%")
             for item in report["checks"]["ir"]["items"]:
                 if not item["name"].startswith("drop/"):
