@@ -104,6 +104,9 @@ targets-bad:
 	$(call expect_fail,python3 scripts/targets.py $(TARGET_ARGS) --level $(MEASURE_TOP)=$(BAD)/top,channel,channel between u_bank0 and u_bank1 is [0-9.]* um wide)
 	$(call expect_fail,python3 scripts/targets.py $(TARGET_ARGS) --slvt-max-pct 1,slvt,fsa_reorder SLVT share)
 	$(call expect_fail,python3 scripts/targets.py $(TARGET_ARGS) --report fsa_bank=$(BAD)/none/report.json,report,fsa_bank sign-off figures not read: \[Errno 2\])
+	report=$$(ls -t build/signoff*/fsa_bank/report.json | head -1); \
+	  sed 's/"utilisation_pct": [0-9][0-9.]*/"utilisation_pct": 50.0/' $$report > $(BAD)/report.json
+	$(call expect_fail,python3 scripts/targets.py $(TARGET_ARGS) --report fsa_bank=$(BAD)/report.json,rows,fsa_bank utilization over the rows [0-9.]*% against sign-off.s 50.00%)
 	$(call expect_fail,python3 scripts/targets.py $(TARGET_ARGS) --utilization fsa_bank=40:1,utilization,fsa_bank utilization [0-9.]*% at the floorplan against 40.0%)
 	$(call expect_fail,python3 scripts/targets.py $(TARGET_ARGS) --hold-buffer-max-pct 1,hold,fsa_bank hold buffers take)
 	sed '3s/\t[^\t]*$$//' $(MEASURE_BUILD)/clock_arrival.tsv > $(BAD)/clock_arrival.tsv
