@@ -1,5 +1,6 @@
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/open_corners.tcl
+source $::env(FLOW_DIR)/eco_cells.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set reports $::env(RESULTS_DIR)/reports
@@ -35,29 +36,6 @@ proc time_mode {mode} {
   extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 }
 
-# nets with a pin over its transition limit
-proc slew_nets {corner} {
-  set nets {}
-  with_output_to_variable text [list report_check_types -max_slew -violators -corner $corner]
-  foreach line [split $text \n] {
-    if {![string match *VIOLATED* $line]} {
-      continue
-    }
-    if {![regexp {^\s*(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin]} {
-      error "slew report line not read: $line"
-    }
-    set slash [string last / $pin]
-    if {$slash < 0} {
-      set net [[$::block findBTerm $pin] getNet]
-    } else {
-      set inst [$::block findInst [string range $pin 0 [expr {$slash - 1}]]]
-      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-    }
-    dict set nets [$net getName] 1
-  }
-  return [dict keys $nets]
-}
-
 proc hold_misses {corner} {
   set ends {}
   foreach path_end [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000000 \
@@ -90,7 +68,7 @@ proc report_state {label} {
   time_mode func
   unset_case_analysis [get_ports scan_en]
   foreach corner {slow fast} {
-    set nets [slew_nets $corner]
+    set nets [slew_nets $::block $corner]
     set clock [llength [lmap net $nets {
       if {![dict exists $::clock_nets $net]} continue
       set net
@@ -101,21 +79,6 @@ proc report_state {label} {
   }
   set_case_analysis 0 [get_ports scan_en]
   return $open
-}
-
-proc cell_places {block} {
-  set places [dict create]
-  foreach inst [$block getInsts] {
-    set nets {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-        lappend nets [$net getName]
-      }
-    }
-    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] $nets]
-  }
-  return $places
 }
 
 # clock network
@@ -178,110 +141,11 @@ while {$open > 0 && $round < $max_rounds} {
   repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves
   read_mode func
 
-  # New cells go to the centre of the pins that they join, because the repair leaves some in the
-  # nearest free row, at the top up to 75 um from their nets. Chains of new cells settle in a few
-  # passes.
   set after [cell_places $block]
-  set added_cells [lmap name [dict keys $after] {
-    if {[dict exists $before $name]} continue
-    $block findInst $name
-  }]
-  foreach pass {1 2 3} {
-    foreach inst $added_cells {
-      set x 0
-      set y 0
-      set pins 0
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-          continue
-        }
-        foreach other [$net getITerms] {
-          if {[$other getInst] ne $inst} {
-            lassign [$other getAvgXY] found pin_x pin_y
-            if {$found} {
-              set x [expr {$x + $pin_x}]
-              set y [expr {$y + $pin_y}]
-              incr pins
-            }
-          }
-        }
-        foreach port [$net getBTerms] {
-          lassign [$port getFirstPinLocation] found pin_x pin_y
-          if {$found} {
-            set x [expr {$x + $pin_x}]
-            set y [expr {$y + $pin_y}]
-            incr pins
-          }
-        }
-      }
-      if {$pins} {
-        set master [$inst getMaster]
-        $inst setLocation [expr {round($x / $pins - [$master getWidth] / 2)}] \
-          [expr {round($y / $pins - [$master getHeight] / 2)}]
-      }
-    }
-  }
-
-  # A new cell that joins a member of a placement region's group and stands within 5 um of the
-  # region joins the group too. Outside it, the legalizer would take the hold buffers on the top's
-  # link inputs out of the port strip and into the channels between the banks.
-  set reach [expr {5 * [$block getDbUnitsPerMicron]}]
-  foreach group [$block getGroups] {
-    set region [$group getRegion]
-    if {$region eq "NULL"} {
-      continue
-    }
-    set joined 0
-    foreach inst $added_cells {
-      if {[$inst getGroup] ne "NULL"} {
-        continue
-      }
-      set member 0
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-          foreach other [$net getITerms] {
-            if {[[$other getInst] getGroup] eq $group} {
-              set member 1
-            }
-          }
-        }
-      }
-      if {!$member} {
-        continue
-      }
-      set box [$inst getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      foreach boundary [$region getBoundaries] {
-        if {$x >= [$boundary xMin] - $reach && $x <= [$boundary xMax] + $reach
-            && $y >= [$boundary yMin] - $reach && $y <= [$boundary yMax] + $reach} {
-          $group addInst $inst
-          incr joined
-          break
-        }
-      }
-    }
-    puts "b0: round $round, $joined new cells join the region [$region getName]"
-  }
-
-  # Only new, resized and moved cells are legalized: the rest are locked for the placer and set
-  # back after.
-  set locked {}
-  dict for {name place} $after {
-    if {[dict exists $before $name] && [lrange [dict get $before $name] 0 2] eq [lrange $place 0 2]} {
-      set inst [$block findInst $name]
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
+  set added_cells [added_cells $block $before $after]
+  place_new_cells $added_cells
+  puts "b0: round $round, [join_regions $block $added_cells] new cells join a placement region"
+  legalize_changed $block $before $after
   set after [cell_places $block]
 
   # changes against the A0 database
@@ -330,23 +194,8 @@ while {$open > 0 && $round < $max_rounds} {
     }
   }
 
-  # nets on cells that are new, resized or moved in this round, or gone
-  set touched [dict create]
-  dict for {name place} $after {
-    if {![dict exists $before $name] || [lrange [dict get $before $name] 0 2] ne [lrange $place 0 2]} {
-      foreach net [lindex $place 3] {
-        dict set touched $net 1
-      }
-    }
-  }
-  dict for {name place} $before {
-    if {![dict exists $after $name]} {
-      foreach net [lindex $place 3] {
-        dict set touched $net 1
-      }
-    }
-  }
-  set clock_touched [llength [lmap net [dict keys $touched] {
+  set touched [touched_nets $before $after]
+  set clock_touched [llength [lmap net $touched {
     if {![dict exists $clock_nets $net]} continue
     set net
   }]]
@@ -381,15 +230,7 @@ while {$open > 0 && $round < $max_rounds} {
     exit 1
   }
 
-  # Only the touched nets lose their wires, and the router reconnects them.
-  set rewired 0
-  foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr rewired
-    }
-  }
+  set rewired [unroute_nets $block $touched]
   puts "b0: round $round, $rewired nets rerouted"
   if {$rewired == 0} {
     global_route -end_incremental

@@ -1,5 +1,6 @@
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/open_corners.tcl
+source $::env(FLOW_DIR)/eco_cells.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -10,22 +11,9 @@ proc report_slack {label} {
   }
 }
 
-proc cell_places {block} {
-  set places [dict create]
-  foreach inst [$block getInsts] {
-    set nets {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-        lappend nets [$net getName]
-      }
-    }
-    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] $nets]
-  }
-  return $places
-}
-
-# timing on the routed wires, extracted as sign-off extracts them
+# timing on the routed wires
+# The router's own extraction is used here. With sign-off's extraction read from a SPEF, the
+# repair took the database for an unrouted one and resized 22,183 cells of the top.
 source $::env(FLOW_DIR)/budgets.tcl
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 read_budgets
@@ -61,40 +49,25 @@ if {[info exists ::env(CTS_TRIM_TCL)]} {
   report_slack "partitions' clock pins trimmed"
 }
 
+# Slew is repaired on the extracted wires to the flow's own margin, with scan_en free so that its
+# buffer tree is held to the limit as well.
+repair_design -slew_margin $::env(SLEW_MARGIN)
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
-detailed_placement
+
+set after [cell_places $block]
+set added_cells [added_cells $block $before $after]
+place_new_cells $added_cells
+puts "eco: [join_regions $block $added_cells] new cells join a placement region"
+legalize_changed $block $before $after
 set after [cell_places $block]
 
-set touched [dict create]
-dict for {name place} $after {
-  if {![dict exists $before $name] || [lrange [dict get $before $name] 0 2] ne [lrange $place 0 2]} {
-    foreach net [lindex $place 3] {
-      dict set touched $net 1
-    }
-  }
-}
-set removed 0
-dict for {name place} $before {
-  if {![dict exists $after $name]} {
-    incr removed
-    foreach net [lindex $place 3] {
-      dict set touched $net 1
-    }
-  }
-}
-foreach name $trimmed {
-  dict set touched $name 1
-}
-set rewired 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rewired
-  }
-}
+set removed [llength [lmap name [dict keys $before] {
+  if {[dict exists $after $name]} continue
+  set name
+}]]
+set rewired [unroute_nets $block [concat [touched_nets $before $after] $trimmed]]
 puts "eco: [expr {[dict size $after] - [dict size $before] + $removed}] cells added, $removed removed, $rewired nets rerouted"
 
 global_route -end_incremental
@@ -112,13 +85,8 @@ write_db $::env(RESULTS_DIR)/12_eco.odb
 write_def $::env(RESULTS_DIR)/12_eco.def
 write_verilog -remove_cells $::env(FILL_CELLS) $::env(RESULTS_DIR)/final.v
 
+# on the router's extraction; final_timing.tcl reports the final database on sign-off's
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 read_budgets
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 report_slack "after the ECO"
-foreach corner {slow fast} {
-  report_checks -path_delay max -corner $corner -group_path_count 10 -fields {slew cap fanout} -digits 1 \
-    > $::env(RESULTS_DIR)/reports/eco_setup_$corner.rpt
-  report_checks -path_delay min -corner $corner -group_path_count 10 -fields {slew cap fanout} -digits 1 \
-    > $::env(RESULTS_DIR)/reports/eco_hold_$corner.rpt
-}
