@@ -82,7 +82,7 @@ stage_inputs_8_cts := flow/cts.tcl flow/open_corners.tcl flow/budgets.tcl $(CTS_
 stage_inputs_9_groute := flow/groute.tcl flow/open_corners.tcl flow/budgets.tcl $(PRE_RESIZE_TCL) $(HOLD_REPAIR_TCL)
 stage_inputs_10_droute := flow/droute.tcl flow/open_corners.tcl
 stage_inputs_11_final := flow/final.tcl flow/open_corners.tcl flow/budgets.tcl
-stage_inputs_12_eco := flow/eco.tcl flow/open_corners.tcl flow/budgets.tcl $(CTS_TRIM_TCL)
+stage_inputs_12_eco := flow/eco.tcl flow/eco_cells.tcl flow/open_corners.tcl flow/budgets.tcl $(CTS_TRIM_TCL)
 stage_input_db_8_cts := $(RESULTS)/7_detail.odb
 stage_input_db_9_groute := $(RESULTS)/8_cts.odb
 stage_input_db_10_droute := $(RESULTS)/9_groute.odb
@@ -92,7 +92,7 @@ stage_input_db_12_eco := $(RESULTS)/11_final.odb
 .PHONY: global place route routed-picture abstract floorplan-check floorplan-check-bad flow-check flow-check-bad script pnr-force
 global: $(RESULTS)/5_global.odb
 place: $(RESULTS)/7_detail.odb $(RESULTS)/reports/timing.rpt $(RESULTS)/layout.png
-route: $(RESULTS)/final.odb $(RESULTS)/final.def $(RESULTS)/final.gds
+route: $(RESULTS)/final.odb $(RESULTS)/final.def $(RESULTS)/final.gds $(RESULTS)/reports/final_timing.txt
 
 pnr-force:
 
@@ -108,6 +108,19 @@ $(RESULTS)/$(1).odb: $(RESULTS)/$(1).inputs
 	@grep -h '^floorplan:\|^pins:\|^scan:\|^cts:\|^groute:\|^droute:\|^final:\|^eco:' $(RESULTS)/logs/$(1).log || true
 endef
 $(foreach stage,$(PNR_STAGES) $(ROUTE_STAGES),$(eval $(call pnr_stage,$(stage))))
+
+# The final database is timed again on the extraction that sign-off makes, from the DEF by
+# openroad. The router's own extraction read the top's long nets up to 9 ps more optimistic.
+$(RESULTS)/%.spef: flow/extract.tcl $(RESULTS)/%.odb
+	DEF_FILE=$(RESULTS)/$*.def SPEF_FILE=$@ timeout 1200 taskset -c $(PNR_CPUS) \
+	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/extract.tcl > $(RESULTS)/logs/extract_$*.log 2>&1 \
+	  || (tail -20 $(RESULTS)/logs/extract_$*.log; rm -f $@; exit 1)
+
+# timing of the final database on that extraction
+$(RESULTS)/reports/final_timing.txt: flow/final_timing.tcl $(RESULTS)/12_eco.spef
+	INPUT_DB=$(RESULTS)/12_eco.odb SPEF_FILE=$(RESULTS)/12_eco.spef $(LAYPNR) flow/final_timing.tcl \
+	  > $(RESULTS)/logs/final_timing.log 2>&1 || (tail -20 $(RESULTS)/logs/final_timing.log; exit 1)
+	@grep -h '^final_timing:' $(RESULTS)/logs/final_timing.log | tee $@
 
 # timing at the slow corner
 $(RESULTS)/reports/timing.rpt: flow/report.tcl $(RESULTS)/7_detail.odb
