@@ -24,58 +24,82 @@ report_slack "routed database"
 # router starts incrementally, and only the nets on new, resized, moved or removed cells lose
 # their wires before the detailed router reconnects them.
 # The margins cover the change in the rerouted wires: at a margin of 5 ps a reorder miss of
-# -6.5 ps came out at +1.5 ps once routed, and at 12 ps at +9.9 ps.
+# -6.5 ps came out at +1.5 ps once routed, and at 12 ps at +9.9 ps. A second round runs when the
+# rerouted wires leave less than half the setup margin, a hold miss or a slew miss: at the top
+# the first round's slew buffers took setup from +11.6 ps in the repair to -0.4 ps once routed.
 set setup_margin 12
 set hold_margin 5
+set max_rounds 2
 remove_fillers
-set before [cell_places $block]
-global_route -start_incremental
-
-# partitions' clock pins, trimmed again on the extracted wires (see cts.tcl)
 set trimmed {}
-if {[info exists ::env(CTS_TRIM_TCL)]} {
-  source $::env(CTS_TRIM_TCL)
-  set partitions {}
-  foreach partition [trimmed_partitions $block] {
-    lassign $partition inst buffer table
-    lappend partitions [list $inst $buffer $table [pin_offset [get_pins [$inst getName]/clk] $table]]
+set round 0
+set open 1
+while {$open && $round < $max_rounds} {
+  incr round
+  set before [cell_places $block]
+  global_route -start_incremental
+
+  # partitions' clock pins, trimmed again on the extracted wires (see cts.tcl)
+  if {$round == 1 && [info exists ::env(CTS_TRIM_TCL)]} {
+    source $::env(CTS_TRIM_TCL)
+    set partitions {}
+    foreach partition [trimmed_partitions $block] {
+      lassign $partition inst buffer table
+      lappend partitions [list $inst $buffer $table [pin_offset [get_pins [$inst getName]/clk] $table]]
+    }
+    foreach partition $partitions {
+      lappend trimmed {*}[trim_partition {*}$partition]
+    }
+    extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+    read_budgets
+    extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+    report_slack "partitions' clock pins trimmed"
   }
-  foreach partition $partitions {
-    lappend trimmed {*}[trim_partition {*}$partition]
+
+  # Slew is repaired on the extracted wires to the flow's own margin, with scan_en free so that
+  # its buffer tree is held to the limit as well.
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin $::env(SLEW_MARGIN)
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+
+  set after [cell_places $block]
+  set added_cells [added_cells $block $before $after]
+  place_new_cells $added_cells
+  puts "eco: round $round, [join_regions $block $added_cells] new cells join a placement region"
+  legalize_changed $block $before $after
+  set after [cell_places $block]
+
+  set removed [llength [lmap name [dict keys $before] {
+    if {[dict exists $after $name]} continue
+    set name
+  }]]
+  set touched [touched_nets $before $after]
+  if {$round == 1} {
+    lappend touched {*}$trimmed
   }
+  set rewired [unroute_nets $block $touched]
+  puts "eco: round $round, [expr {[dict size $after] - [dict size $before] + $removed}] cells added, $removed removed, $rewired nets rerouted"
+
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+  detailed_route -check_only -output_drc $::env(RESULTS_DIR)/reports/eco_drc.rpt
+  set report [open $::env(RESULTS_DIR)/reports/eco_drc.rpt]
+  puts "eco: round $round, [regexp -all -line {^violation type} [read $report]] router violations"
+  close $report
+
   extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
   read_budgets
   extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
-  report_slack "partitions' clock pins trimmed"
+  report_slack "round $round"
+  unset_case_analysis [get_ports scan_en]
+  set slew_misses [llength [slew_nets $block slow]]
+  set_case_analysis 0 [get_ports scan_en]
+  puts "eco: round $round, $slew_misses nets over the transition limit at slow"
+  set open [expr {[worst_slack -max -corner slow] < $setup_margin / 2.0
+                  || [worst_slack -min -corner fast] < 0 || $slew_misses > 0}]
 }
-
-# Slew is repaired on the extracted wires to the flow's own margin, with scan_en free so that its
-# buffer tree is held to the limit as well.
-repair_design -slew_margin $::env(SLEW_MARGIN)
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-
-set after [cell_places $block]
-set added_cells [added_cells $block $before $after]
-place_new_cells $added_cells
-puts "eco: [join_regions $block $added_cells] new cells join a placement region"
-legalize_changed $block $before $after
-set after [cell_places $block]
-
-set removed [llength [lmap name [dict keys $before] {
-  if {[dict exists $after $name]} continue
-  set name
-}]]
-set rewired [unroute_nets $block [concat [touched_nets $before $after] $trimmed]]
-puts "eco: [expr {[dict size $after] - [dict size $before] + $removed}] cells added, $removed removed, $rewired nets rerouted"
-
-global_route -end_incremental
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
-detailed_route -check_only -output_drc $::env(RESULTS_DIR)/reports/eco_drc.rpt
-set report [open $::env(RESULTS_DIR)/reports/eco_drc.rpt]
-puts "eco: [regexp -all -line {^violation type} [read $report]] router violations"
-close $report
 
 filler_placement $::env(FILL_CELLS)
 global_connect
@@ -84,9 +108,3 @@ check_placement -verbose
 write_db $::env(RESULTS_DIR)/12_eco.odb
 write_def $::env(RESULTS_DIR)/12_eco.def
 write_verilog -remove_cells $::env(FILL_CELLS) $::env(RESULTS_DIR)/final.v
-
-# on the router's extraction; final_timing.tcl reports the final database on sign-off's
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
-read_budgets
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
-report_slack "after the ECO"
