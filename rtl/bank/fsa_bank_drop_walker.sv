@@ -39,6 +39,11 @@ module fsa_bank_drop_walker
   logic [7:0]           remaining;
   logic                 step;
   logic                 last_step;
+  logic                 park;
+  logic                 resume;
+  logic                 parked;
+  logic [PAGE_W-1:0]    parked_page;
+  logic [7:0]           parked_remaining;
 
   // drop queue
   assign rounded_len = {1'b0, push_len} + (LEN_W+1)'(127);
@@ -71,10 +76,15 @@ module fsa_bank_drop_walker
   // page walk
   // A page waits in return_page while the sequencer returns one, and the walk moves on only when
   // that register empties.
+  // A drop waiting in the queue sets the current walk aside at its next step, and that walk
+  // resumes once the queue is empty. Otherwise short frames dropped behind a 72-page frame hold
+  // every drop credit of the bank until its walk ends, and the reorder engine's intake stops.
   assign link_page = page;
   assign step = active & (~return_valid | ~return_busy);
   assign last_step = remaining == 8'd1;
-  assign take = head_valid & (~active | (step & last_step));
+  assign park = head_valid & step & ~last_step & ~parked;
+  assign resume = ~head_valid & step & last_step & parked;
+  assign take = head_valid & (~active | (step & last_step) | park);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -85,11 +95,31 @@ module fsa_bank_drop_walker
       active <= 1'b1;
       page <= head_page;
       remaining <= head_count;
+    end else if (resume) begin
+      page <= parked_page;
+      remaining <= parked_remaining;
     end else if (step) begin
       remaining <= remaining - 8'd1;
       page <= link_next;
       if (last_step)
         active <= 1'b0;
+    end
+  end
+
+  // walk set aside
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      parked <= 1'b0;
+    else if (park)
+      parked <= 1'b1;
+    else if (resume)
+      parked <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (park) begin
+      parked_page <= link_next;
+      parked_remaining <= remaining - 8'd1;
     end
   end
 
@@ -107,5 +137,7 @@ module fsa_bank_drop_walker
 
   queue_never_overflows: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     push |-> used != (POINTER_W+1)'(DEPTH));
+  parked_while_active: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    parked |-> active);
 
 endmodule
