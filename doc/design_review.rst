@@ -229,7 +229,7 @@ the design before any change, and the last column says whether it failed there.
        and every credit back.
      - ``backpressure``
    * - 23
-     - Found by reasoning, not yet by a test. A late copy of a 9,216-byte frame is dropped in
+     - Found by reasoning, then by the directed test. A late copy of a 9,216-byte frame is dropped in
        bank 0, whose walker then needs 72 cycles to return its pages. Short frames dropped in bank
        0 meanwhile fill its drop queue (8) and the reorder partition's drop queue for bank 0
        (4). The next arrival for bank 0 then waits in the intake register, which stops the
@@ -237,12 +237,13 @@ the design before any change, and the last column says whether it failed there.
        overflow their 4-entry intake queues in about 16 cycles. The ``window`` run sends the
        drops into an otherwise idle design and passes with up to 60 short copies.
      - moderate
-     - Open. A drop map of 128 bits in each bank, with an end-of-frame bit in the link table,
-       would take any number of drops without credits, because a bank never holds more than 128
-       frames. The directed test fails on the RTL: with 13 or more late short copies behind the
-       jumbo copy, bank 1's intake queue overflows, and without assertions 132 of 600 in-order
-       frames are lost.
-     - ``intake_stall`` (fails; in ``make bench`` only)
+     - Fixed in the bank's drop walker. A drop that waits in the queue sets the walk in progress
+       aside at its next page, and the walk resumes once the queue is empty, so short drops no
+       longer wait 72 cycles and hold the credits (16 registers, 9.4 um2). Before the fix the
+       directed test lost 132 of 600 in-order frames (bank 1's intake queue overflowed).
+       Holding back only bank 0's arrivals at the intake was also tried, and bank 0's own intake
+       queue then overflowed, because about 21 arrivals reach it during the walk.
+     - ``intake_stall`` (in ``make bench`` only); ``window`` reaches the set-aside walk 11 times
    * - 24
      - The plan's skip with nothing held, to the newest overrun less WINDOW - 1, reached through
        a held egress. 100 to 115 wait and 116 to 199 overrun. After the hold, 200 overruns

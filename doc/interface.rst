@@ -590,8 +590,10 @@ The bank pulses the credit output when a command leaves its queue. A release rea
 rows, page by page along the link table, row {page, 0} then {page, 1}, and returns each page to
 the free map after its last row is read. A drop walks ceil(len/128) pages along the link table
 and returns them without reading, one page in each cycle in which the read sequencer returns
-none. Releases run strictly in order among themselves, and so do drops. Drops never wait behind
-releases, so a held egress cannot stop them.
+none. Releases run strictly in order among themselves. Drops leave the drop queue in order, and
+a drop that waits there sets the walk in progress aside at its next page. That walk resumes
+once the queue is empty, so a long frame's walk never holds the drop credits of short frames
+behind it. Drops never wait behind releases, so a held egress cannot stop them.
 
 Order entries
 -------------

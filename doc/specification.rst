@@ -139,7 +139,10 @@ from several banks.
 Drop commands wait in a separate queue of 8, also taken in order. A drop walker follows the link
 table and returns the frame's pages without reading them, one page in each cycle in which the
 read sequencer returns none. Drops therefore never wait behind releases, and a held egress
-cannot stop them.
+cannot stop them. A drop that arrives during a walk sets that walk aside at its next page, and
+the walk resumes once the queue is empty. One walk at a time can be set aside (16 registers), so
+a 72-page walk no longer keeps the queue and its credits full while short frames are dropped
+behind it.
 
 Reorder engine
 --------------
@@ -496,9 +499,10 @@ and pins stay as in A0. New cells stay under 3% and moved cells under 5% of the 
 each level, counted without fill cells. The RTL, the A0 constraints and the A0 scripts do not
 change, so make still builds A0. The B0 constraints read A0's and set the two new figures.
 
-A0 is built so that the ECO has room: the A0 flow repairs slew to 112 ps, under B0's 120 ps, and
-ends its own ECO with 12 ps of setup margin at SS and 5 ps of hold margin at FF, which B0's extra
-5 ps of hold uncertainty takes. The partitions go first, and their B0 views time the top's ECO.
+A0 is built so that the ECO has room. The A0 flow repairs slew to 112 ps, under B0's 120 ps, on
+estimated wires and again on the routed wires in its own ECO, and that ECO aims for 12 ps of
+setup margin at SS and 5 ps of hold margin at FF, which B0's extra 5 ps of hold uncertainty
+takes. The partitions go first, and their B0 views time the top's ECO.
 
 
 Floorplan
