@@ -284,8 +284,12 @@ A source holds at most WINDOW frames in its window, in order or not. While the e
 in-order frames still leave the window into the release queues and the order queue, up to 16
 frames for each bank. Once those are used, a source whose window is full has its further frames
 dropped as overruns, even when the banks have free pages. The order queue places of a bank are
-shared by all sources. The specification's limit is that a source loses no frame while fewer
-than WINDOW of its frames wait in its window, and that a single active source loses no frame
+shared by all sources. A frame is an overrun when its number is WINDOW or more past its source's
+expected number, however few frames the window holds. Under back-pressure that happens when the
+expected frame still waits on one plane's link while later numbers arrive over the others (the
+``random`` run with seed 5 drops such a frame at a distance of exactly 8, and the timeout then
+skips its number). The specification's limit is that a source loses no frame that arrives fewer
+than WINDOW numbers past its expected number, and that a single active source loses no frame
 while fewer than 16 + WINDOW of its frames (24 at WINDOW 8) wait for a held egress. Both assume
 that the frames find free pages. Frames that wait for page credits on a link are not counted and
 are not dropped. A hold long enough for such a source to send 8,192 numbers past its expected

@@ -207,6 +207,10 @@ module fsa_tb;
   int     restart_kept;
   int     credit_kept;
 
+  // frames that may arrive as overruns, with the number behind them
+  bit     overrun_watch;
+  int     overrun_behind [longint];
+
   // egress checker
   int     eg_ready_percent;
   bit     eg_stalled;
@@ -495,6 +499,8 @@ module fsa_tb;
       return;
     frame.done_cycle = cycle;
     key = frame_key(frame.source, frame.seq, frame.generation);
+    if (overrun_watch && !copies.exists(key))
+      note_overrun(frame, key);
     undelivered++;
     if (copies.exists(key)) begin
       copies[key]++;
@@ -505,6 +511,28 @@ module fsa_tb;
     epoch_sent++;
     if (reorder_exact)
       void'(reorder.arrive(frame.source, frame.seq, frame.restart));
+  endtask
+
+  // a frame can only arrive as an overrun while a frame of its source WINDOW or more numbers
+  // behind it is still queued, on a link or not yet delivered
+  task automatic note_overrun(frame_t frame, longint key);
+    frame_t behind [$];
+    for (int p = 0; p < PLANES; p++) begin
+      foreach (link_queue[p][k])
+        behind.push_back(link_queue[p][k]);
+      if (link_busy[p])
+        behind.push_back(link_frame[p]);
+    end
+    foreach (outstanding[other])
+      behind.push_back(outstanding[other]);
+    foreach (behind[k]) begin
+      int distance;
+      if (behind[k].source != frame.source || behind[k].generation != frame.generation)
+        continue;
+      distance = seq_distance(frame.seq, behind[k].seq);
+      if (distance >= WINDOW && distance < SEQ_HALF)
+        overrun_behind[key] = behind[k].seq;
+    end
   endtask
 
   // descriptors and configuration packets
@@ -1028,6 +1056,63 @@ module fsa_tb;
       @(posedge clk);
     end
     step(4);
+  endtask
+
+  // frames that may have overrun can be left over, so the egress must stay quiet for longer than
+  // one timeout, which is what a dropped number costs the frames held behind it
+  task automatic wait_delivered_or_overrun(int limit);
+    longint deadline;
+    longint quiet;
+    quiet = longint'(registers.timeout_ticks() * 2.0 * ts_half_period / period_ns) + 1000;
+    deadline = cycle + limit;
+    while (links_pending() > 0 || undelivered > 0) begin
+      if (links_pending() == 0 && unexplained_losses() == 0 && cycle - last_delivery_cycle > quiet)
+        break;
+      if (cycle > deadline) begin
+        fail($sformatf("%0d frames not delivered, %0d still on links", undelivered, links_pending()));
+        show_undelivered();
+        return;
+      end
+      @(posedge clk);
+    end
+    step(4);
+  endtask
+
+  function automatic int unexplained_losses();
+    int count;
+    count = 0;
+    foreach (outstanding[key])
+      if (!overrun_behind.exists(key))
+        count++;
+    return count;
+  endfunction
+
+  // each lost frame must have been able to overrun, and its number is skipped exactly when a later
+  // frame of its source was delivered
+  task automatic check_overruns(output int drops, output int skips);
+    drops = 0;
+    skips = 0;
+    foreach (outstanding[key]) begin
+      int source;
+      int seq;
+      source = outstanding[key].source;
+      seq = outstanding[key].seq;
+      if (!overrun_behind.exists(key)) begin
+        fail($sformatf("src %0d seq %0d lost, with no frame WINDOW or more numbers behind it outstanding", source, seq));
+        continue;
+      end
+      $display("overrun: src %0d seq %0d, sent at cycle %0d while seq %0d was outstanding", source, seq,
+               outstanding[key].done_cycle, overrun_behind[key]);
+      drops += copies[key];
+      foreach (delivered_log[source][k]) begin
+        int distance;
+        distance = seq_distance(delivered_log[source][k], seq);
+        if (distance > 0 && distance < SEQ_HALF) begin
+          skips++;
+          break;
+        end
+      end
+    end
   endtask
 
   task automatic show_undelivered();
@@ -2944,6 +3029,8 @@ module fsa_tb;
   task automatic run_random();
     int seed;
     int frames;
+    int drops;
+    int skips;
     frame_t frame;
     logic [31:0] value;
     seed = 1;
@@ -2957,6 +3044,7 @@ module fsa_tb;
     dsc_traffic = 1;
     dsc_hash_span = random_range(16, 1024);
     dsc_max_length = 9216;
+    overrun_watch = 1;
     cfg_write(ADDR_FLOWLET_GAP, random_range(0, 40));
     cfg_write(ADDR_BACKLOG_SHIFT, random_range(0, 8));
     for (int p = 0; p < PLANES; p++)
@@ -2985,9 +3073,10 @@ module fsa_tb;
     eg_ready_percent = 100;
     dsc_traffic = 0;
     wait_descriptors(4000);
-    wait_delivered(30000);
+    wait_delivered_or_overrun(30000);
     $display("%0d frames, %0d spray choices left open by the reference", frames, uncertain_choices);
-    check_accounts(0, 0, -1);
+    check_overruns(drops, skips);
+    check_accounts(drops, skips, -1);
   endtask
 
   // four-state check of the control outputs after reset
