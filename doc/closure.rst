@@ -4,9 +4,9 @@ Closure note
 
 Southport-FSA is delivered in two revisions. A0 has the specification's base figures. B0 has
 10 ps of hold uncertainty and a maximum transition of 120 ps, and it is reached by a timing ECO
-on the routed A0 databases. Every figure here is of run 18, ``make signoff`` from a clean
-checkout of commit 4873af9, unless another run is named. The run record *Closure run* gives the
-reports' lines and what the run did not finish.
+on the routed A0 databases. Every figure here is of run 21, ``make signoff`` from a clean
+checkout of commit 9d19d04, unless another run is named. The run record *Closure run 21* gives
+the reports' lines and what the run did not finish.
 
 The design is not signed off, and release 1.0 is not marked: items stand open on the pending
 list, below.
@@ -23,23 +23,29 @@ Verdicts
      - B0
    * - ``fsa_bank``
      - SIGNOFF PASS
-     - FAIL: ``frozen`` cannot compare an unchanged layout (open, ``tool:``), so ``goals`` has no
-       figures to judge
+     - SIGNOFF OPEN: 26 checks pass; ``frozen`` cannot compare the layout, which equals A0's
+       (``tool:``), so ``goals`` has no figures on cells added and moved
    * - ``fsa_reorder``
      - SIGNOFF PASS
-     - SIGNOFF PASS
+     - SIGNOFF OPEN, as the bank
    * - ``fsa_top``
-     - FAIL on ``electrical`` alone (27 checks passed, DRC and the check of its levels among them): 14 link inputs of ``u_bank3`` over the view's transition limit at SS
-     - SIGNOFF OPEN: 28 checks pass, DRC, frozen and the 3% and 5% goals among them; ``levels`` stays open on the B0 bank's run
+     - SIGNOFF PASS (28 checks; run again alone after the kernel stopped the first run for memory)
+     - not finished: stopped after 1,006 s to give the A0 top's second run the memory; the 15
+       checks that had ended passed, ``slack``, ``electrical`` and ``corners`` among them, and
+       ``frozen`` was open as at the partitions
 
-``signoff run --release`` was not run: with items open it cannot pass, and the release waits
-for them.
+``signoff run --release`` was not run. The open items are the register pairs, after four
+recorded attempts, and the frozen check that sign-off cannot run on an unchanged layout, so the
+release may go on with them listed. It waits for a ``make signoff`` run from a clean checkout of
+the release commit itself, since the bench changed after run 21's commit, and for
+``signoff run --release`` on each configuration.
 
 Timing
 ======
 
 Sign-off's worst slack on extracted wires, with 5% derates, in ps. Hold uncertainty is 5 ps in
-A0 and 10 ps in B0, setup uncertainty 28 ps in both.
+A0 and 10 ps in B0, setup uncertainty 28 ps in both. Each B0 layout equals its A0 layout, so
+only the hold figures differ, by the 5 ps of uncertainty.
 
 .. list-table::
    :header-rows: 1
@@ -53,67 +59,72 @@ A0 and 10 ps in B0, setup uncertainty 28 ps in both.
      - shift setup SS
      - shift hold FF
    * - ``fsa_bank`` A0
-     - +12.2
-     - +9.4
-     - +96.9
-     - +26.4
-     - +2,276.9
-     - +9.4
+     - +11.8
+     - +8.1
+     - +98.2
+     - +28.4
+     - +2,276.6
+     - +8.1
    * - ``fsa_bank`` B0
-     - +12.2
-     - +4.4
-     - +96.9
-     - +21.4
-     - +2,276.9
-     - +4.4
+     - +11.8
+     - +3.1
+     - +98.2
+     - +23.4
+     - +2,276.6
+     - +3.1
    * - ``fsa_reorder`` A0
-     - +13.0
+     - +12.9
      - +9.2
      - +103.4
      - +27.1
-     - +2,277.8
+     - +2,277.6
      - +9.2
    * - ``fsa_reorder`` B0
-     - +12.3
+     - +12.9
      - +4.2
      - +103.4
      - +22.1
-     - +2,277.0
+     - +2,277.6
      - +4.2
    * - ``fsa_top`` A0
-     - +8.7
-     - +7.0
-     - +246.9
-     - +32.2
-     - +775.4
-     - +7.0
+     - +6.2
+     - +12.8
+     - +215.7
+     - +39.2
+     - +760.3
+     - +12.8
    * - ``fsa_top`` B0
-     - +11.6
-     - +4.6
-     - +220.0
-     - +27.2
-     - +775.4
-     - +4.6
+     - +6.2
+     - +7.8
+     - +215.7
+     - +34.2
+     - +760.3
+     - +7.8
    * - flat, A0
-     - +9.3
-     - +11.4
+     - +0.1
+     - +11.5
      - not timed
      - +27.3
-     - +773.1
-     - +11.4
+     - +760.3
+     - +11.5
    * - flat, B0
-     - +6.0
-     - +6.4
+     - +0.1
+     - +6.5
      - not timed
      - +22.3
-     - +773.1
-     - +6.4
+     - +760.3
+     - +6.5
 
-Flat timing is the project's script, on every level's netlist and parasitics at once. Its paths
-between registers across a partition's edge agree with the top's timing on the partitions' views
-within 0.9 ps (run 15). Its paths from and to the top's ports differ by 5 to 8 ps, because their
-budgets count from the mean clock arrival over every register in flat timing and over the top's
-own on the views, and the partitions' registers are clocked up to 19 ps apart from the top's.
+Flat timing is the project's script, on every level's netlist and parasitics at once. Its worst
+setup path runs from ``pl3_data[84]`` into ``u_bank3``'s link register. The top on the bank's
+view reads such port paths 5 to 8 ps better, because their budgets count from the mean clock
+arrival over every register in flat timing and over the top's own on the views, and the
+partitions' registers are clocked up to 19 ps apart from the top's (run 15). Its paths between
+registers across a partition's edge agree with the top's timing within 0.9 ps (run 15).
+
+The flow's final report (``reports/final_timing.txt``) is timed on the same extraction as
+sign-off. In run 21 it read the bank at +11.9 ps and +8.0 ps and the reorder engine at +12.8 ps
+and +9.2 ps, within 0.2 ps of sign-off, and the top at +6.1 ps and +12.1 ps.
 
 Mission figures
 ===============
@@ -124,13 +135,13 @@ Mission figures
 
    * - Figure
      - Limit
-     - A0 (B0 where it differs)
+     - A0 and B0 (the layouts are the same)
    * - SLVT share of cells
      - at most 25%
-     - bank 5.5%, reorder engine 10.1%, top 12.0%, chip 7.7% (run 15); B0 top 12.3%
+     - bank 6.0%, reorder engine 10.2%, top 13.5%, chip 8.3%
    * - hold buffers
      - under 10% of cell area
-     - bank 7.7%, reorder engine 2.2%, top 7.9% (run 15); B0 adds no hold buffer
+     - bank 7.3%, reorder engine 2.2%, top 9.0%
    * - static IR drop, partition
      - 1.0%
      - bank 0.25%, reorder engine 0.47%
@@ -142,13 +153,13 @@ Mission figures
      - bank and top 1.59%, reorder engine and top 1.81%
    * - utilization at the floorplan
      - 56%
-     - bank 55.98%, reorder engine 55.99% (routed, not judged: 61.1% and 62.9%)
+     - bank 55.98%, reorder engine 55.99% (routed, not judged: 61.1% and 62.4%)
    * - channels between banks
      - at most 10 um
      - 8.53 um
    * - cells, synthesized
      - about 117,000 planned
-     - bank 22,137 (four placed), reorder engine 29,673, top 24,549
+     - bank 21,947 (four placed), reorder engine 29,673, top 24,556
    * - macros
      - 25 planned
      - 23 at WINDOW 8: 16 fakeram_256x128, 4 fakeram_256x64, 3 fakeregfile_128x64
@@ -160,13 +171,13 @@ Mission figures
      - 20
    * - register pairs across a partition's edge
      - within 30 ps (the specification's bound)
-     - 52 pairs over at SS (worst 40.9 ps) and 8 at FF (32.7 ps), of 2,627 (run 15); B0 keeps A0's tree
+     - 73 pairs over at SS (worst 47.3 ps) and 62 at FF (41.2 ps), of 2,627
    * - mutants caught, all / control
      - 26 of 30 / 14 of 20
-     - bank 28 / 17, reorder engine 26 / 14, top 27 / 18
+     - bank 28 / 17, reorder engine 26 / 14, top 26 / 18
    * - coverage, lines / branches
      - 90% / 90%
-     - bank 100% / 100%, reorder engine 99.6% / 98.3%, top 99.5% / 98.7%
+     - bank 100% / 100%, reorder engine 99.6% / 98.3%, top 99.5% / 98.8%
 
 B0 bounds
 =========
@@ -180,41 +191,36 @@ B0 bounds
      - ``fsa_reorder``
      - ``fsa_top``
    * - A0 instances, fill cells aside
-     - 36,202
-     - 38,052
-     - 56,207
-   * - nets over 120 ps at SS, before and after
+     - 35,902
+     - 38,055
+     - 55,608
+   * - nets over 120 ps at SS and FF, before and after
      - 0, 0
-     - 3, 0
-     - 75, 0
+     - 0, 0
+     - 0, 0
    * - hold ends failing at 10 ps, before and after
      - 0, 0
      - 0, 0
      - 0, 0
-   * - cells added (bound 3%)
-     - 0
-     - 4 (0.01%)
-     - 393 (0.70%)
-   * - cells resized
-     - 0
-     - 10
-     - 225
-   * - cells moved (bound 5%)
-     - 0
-     - 1 (0.00%)
-     - 146 (0.26%)
+   * - cells added, resized and moved (bounds 3% and 5%)
+     - 0, 0, 0
+     - 0, 0, 0
+     - 0, 0, 0
    * - setup at SS, A0 and B0 (flow)
-     - +12.4, +12.4
+     - +11.6, +11.6
      - +12.2, +12.2
-     - +15.0, +11.8
+     - +3.8, +3.8
    * - clock nets touched, macros moved
      - 0, 0
      - 0, 0
      - 0, 0
 
-The top's A0 database had 75 nets over 120 ps at SS although the A0 flow repairs slew to 112 ps
-on its estimates: routed, long nets of the top come out slower. They fitted the ECO with 0.7% new
-cells.
+The A0 ECO repairs slew on the routed wires to 112 ps and leaves 5 ps of hold margin, so the B0
+ECO found nothing to repair and wrote each A0 database again. In run 18, before that change, the
+top's A0 database had 75 nets over 120 ps at SS, which the B0 ECO mended with 0.70% new cells.
+The goals in the B0 configurations hold 3% and 5% of run 13's instance counts (1,086 and 1,810
+in the bank, 1,141 and 1,902 in the reorder engine, 1,686 and 2,810 at the top); run 21's counts
+above would give 1,077 and 1,795, 1,141 and 1,902, and 1,668 and 2,780.
 
 Violation classes closed
 ========================
@@ -258,48 +264,58 @@ Violation classes closed
      - The A0 flow repaired slew to 128 ps, over B0's 120 ps.
      - It repairs to 112 ps, and the B0 ECO mends the rest.
      - 12, 18
+   * - transition at the A0 top's link inputs (run 18: 14 pins up to 179 ps against 156.5 ps)
+     - The A0 ECO legalized its hold buffers outside the port strip, up to 75 um from their nets,
+       and repaired no slew on the routed wires.
+     - The A0 ECO repairs slew on the routed wires to 112 ps, places new cells at their nets and
+       legalizes only what changed, in a second round where the rerouted wires need it. B0 then
+       needs no change.
+     - 19, 21
+   * - the top's flow against sign-off (run 18: +15.0 ps against +8.7 ps)
+     - The router's own extraction reads the top's long link nets with less capacitance than
+       sign-off's.
+     - The final database is timed again on OpenROAD's extraction, which equals sign-off's. The
+       ECO's repair still runs on the router's extraction (with the SPEF read, the repair took
+       the database for an unrouted one), and its margins cover the difference.
+     - 19, 21
+   * - intake stall behind one bank's drops (finding 23: 132 of 600 frames lost)
+     - A 72-page drop walk held the bank's drop queue and credits while short drops waited.
+     - A waiting drop sets the walk aside at its next page (16 registers in the bank).
+     - 21
+   * - the target script's cross-check of utilization (run 18: 61.4% against 79.9%)
+     - Sign-off takes the rows' bounding box as the core, 21 um narrower than the core in the
+       bank.
+     - The script's cross-check divides by the same box.
+     - 19, 21
 
 What remains
 ============
 
 Each item stands in ``signoff/pending`` with its figure.
 
-- **Intake stall (finding 23 of the design review).** The bench run ``intake_stall`` fails on the
-  RTL: when a late 9,216-byte copy is dropped in one bank and 13 or more late short copies follow
-  it, the reorder engine's intake stops for every bank, bank 1's intake queue overflows, and 132
-  of 600 in-order frames are lost. The fix needs a drop path in each bank that takes any number of
-  drops, which changes the frozen RTL and the bank's area. The run is in ``make bench`` only,
-  because sign-off's bench takes at most twelve runs.
-- **Clocks of the partitions' port registers.** 52 pairs of registers across a partition's edge
-  are clocked over 30 ps apart at SS (worst 40.9 ps) and 8 at FF (32.7 ps). Four attempts are recorded in
-  *Clocks and timing at partition edges*. The leaf buffer's sizes and threshold voltages move a
-  partition by a few picoseconds, and the estimates that would choose a change of the tree's
-  shape differ from extraction by up to 17 ps on long wires.
-- **B0 bank, frozen check.** The B0 ECO changed nothing in the bank, so its final layout equals
-  the A0 start, which sign-off's frozen check refuses to compare, and the goals on its figures
-  then have nothing to judge. The ECO script's own count (0 cells added, resized or moved)
-  stands in.
-- **The A0 top's transition.** 14 link inputs of ``u_bank3`` see up to 179 ps of transition at SS
-  against the view's 156.5 ps. Their hold buffers were legalized outside the port strip, a
-  placement region that only its own group may use, up to 75 um from their nets, and the A0 ECO
-  stage repairs no slew on the routed wires. The B0 ECO does both, and its top has no net over
-  120 ps. The A0 ECO stage needs the same, and the A0 top its sign-off again.
-- **The flow against sign-off at the top.** The A0 top's flow read +15.0 ps of setup at SS where
-  sign-off read +8.7 ps, 6.3 ps apart against the 3 ps sought. The partitions agree within 1 ps
-  of setup and 2.3 ps of hold. The top's gap was not traced in this run.
+- **Clocks of the partitions' port registers.** 73 pairs of registers across a partition's edge
+  are clocked over 30 ps apart at SS (worst 47.3 ps) and 62 at FF (41.2 ps), against 52 and 8 in
+  run 15. Four attempts are recorded in *Clocks and timing at partition edges*. The leaf
+  buffer's sizes and threshold voltages move a partition by a few picoseconds, and the estimates
+  that would choose a change of the tree's shape differ from extraction by up to 17 ps on long
+  wires.
+- **B0 frozen check and goals, every level.** The B0 ECO changed nothing, so each B0 layout
+  equals its A0 start, which sign-off's frozen check refuses to compare, and the goals on cells
+  added and moved then have nothing to judge. Sign-off 1.6d was tried again with the A0 DEF and
+  with the A0 database as the start: the first is refused, and the second cannot be read by its
+  OpenROAD (database schema 0.139 against 0.129). The ECO script's own count (0 cells added,
+  resized or moved) stands in.
 
 Not run or not finished
 =======================
 
-- ``signoff run --release`` on any configuration: the release waits for the open items above.
-- The B0 bank's sign-off ran a second time, alone, after the first was stopped to keep the
-  machine within its memory (run record *Closure run*).
+- ``signoff run --release`` on any configuration.
+- The A0 top's sign-off was stopped by the kernel for memory after 1,386 s, with the B0 top's
+  run beside it, and run again alone in the same checkout. The B0 top's run was stopped by hand
+  after 1,006 s to make room for it, and was not run again.
+- The hand-off views of both revisions are checked by the project's own 26 checks each, which
+  passed, and not by sign-off. The B0 views come from the same databases as A0's, with B0's
+  constraints.
 - The bench run ``intake_stall`` is not in sign-off's bench, which takes twelve runs. It runs in
-  ``make bench``.
+  ``make bench``. The ``random`` run's change for seed 5 came after run 21's commit.
 - The four-state simulation is of the RTL, which B0 does not change, so it ran once.
-- The hand-off views of run 18 were still being written when this note was, so their checks are
-  not reported here. The B0 target script failed on the same two items as A0's.
-- The figures of run 15 (SLVT share, hold buffers, register pairs, utilization) are of the layout
-  that run 18 rebuilt from the same scripts, and run 18's target step read the same figures
-  again. It failed on the register pairs and on its cross-check of the bank's utilization with
-  sign-off's, which reads a smaller core, both on the pending list.

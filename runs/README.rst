@@ -37,12 +37,15 @@ routing's over the real capacity. A record in this folder gives the cause and th
    "16", "all", "705bdbe", "8", "bench with errors in every lane; mutants and gate simulation", "not run", "not run", "not run", "not run", "not run", "not run", "`error injection in every lane`_"
    "17", "all", "4fded17", "8", "B0 ECO on the A0 databases of runs 13 and 14", "see record", "see record", "see record", "0", "not run", "see record", "`the B0 stepping by a timing ECO`_"
    "18", "all, A0 and B0", "4873af9", "8", "make signoff from a clean checkout: layout, B0 ECO, full sign-off of six configurations, scripts, hand-off", "A0: bank +12.2, reorder +13.0, top +8.7; B0: bank +12.2, reorder +12.3, top +11.6", "0", "A0: +9.4, +9.2, +7.0; B0: +4.4, +4.2, +4.6 (FF)", "0", "0", "bank 5,659, reorder 5,580", "`closure run`_"
+   "19", "fsa_top", "177881b", "8", "A0 ECO stage alone on run 18's databases: slew repair on routed wires, slew margins 0 and 30; sign-off timing and electrical; extraction against sign-off's", "+4.3 (sign-off, margin 30)", "0", "+5.7 (FF)", "0", "not run", "see record", "`slew in the A0 ECO`_"
+   "20", "all", "4ce98a9, 85d17ed", "8", "make signoff from clean checkouts, both stopped: the top's ECO left -1.4 ps; then the drop walker's fix", "top -1.4 (flow on sign-off's extraction)", "see record", "see record", "0", "not run", "see record", "`slew in the A0 ECO`_"
+   "21", "all, A0 and B0", "9d19d04", "8", "make signoff from a clean checkout: layout, B0 ECO (no change), sign-off of six configurations, scripts, hand-off", "A0: bank +11.8, reorder +12.9, top +6.2; B0: as A0", "0", "A0: +8.1, +9.2, +12.8; B0: +3.1, +4.2, +7.8 (FF)", "0", "0", "bank 5,661, reorder 5,580", "`closure run 21`_"
 
 The top's area counts the partitions' outlines as placed blocks until run 9, and its own cells
 from run 9 on.
 
 ``signoff.csv`` is written by the sign-off command (``signoff run ... --record``, which
-``make signoff SIGNOFF_RECORD=1`` passes): one row for each figure of the last recorded run of each level. It holds run 18 for every level and revision.
+``make signoff SIGNOFF_RECORD=1`` passes): one row for each figure of the last recorded run of each level. It holds run 21 for every level and revision but the B0 top, whose run was stopped, and run 18's row for that one.
 
 .. _trial synthesis: 01_trial_synthesis.rst
 .. _trial placement: 02_trial_placement.rst
@@ -57,3 +60,5 @@ from run 9 on.
 .. _error injection in every lane: 11_bank_error_injection.rst
 .. _the B0 stepping by a timing ECO: 12_b0_eco.rst
 .. _closure run: 13_closure_run.rst
+.. _slew in the A0 ECO: 14_eco_slew_and_extraction.rst
+.. _closure run 21: 15_closure_run_21.rst

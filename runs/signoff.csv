@@ -2,79 +2,79 @@ name,figure,value
 fsa_bank,bench_eg_latency_cycles,20
 fsa_bank,bench_egress_beats_per_kcycle,957
 fsa_bank,bench_egress_frames_per_kcycle,169
-fsa_bank,cell_area_um2,5659.14
+fsa_bank,cell_area_um2,5660.77
 fsa_bank,core_area_um2,15069.9
 fsa_bank,die_area_um2,20963
 fsa_bank,excepted_endpoints,0
 fsa_bank,exceptions,1
-fsa_bank,hold_slack_ns,0.009383
+fsa_bank,hold_slack_ns,0.008056
 fsa_bank,period_ns,0.941
-fsa_bank,power_mw,41.5232
-fsa_bank,setup_slack_ns,0.012175
-fsa_bank,synth_cells,22137
-fsa_bank,timed_endpoints,38518
-fsa_bank,wire_length_um,274399
+fsa_bank,power_mw,41.512
+fsa_bank,setup_slack_ns,0.011804
+fsa_bank,synth_cells,21947
+fsa_bank,timed_endpoints,38582
+fsa_bank,wire_length_um,280265
 fsa_bank-b0,bench_eg_latency_cycles,20
 fsa_bank-b0,bench_egress_beats_per_kcycle,957
 fsa_bank-b0,bench_egress_frames_per_kcycle,169
-fsa_bank-b0,cell_area_um2,5659.14
+fsa_bank-b0,cell_area_um2,5660.77
 fsa_bank-b0,core_area_um2,15069.9
 fsa_bank-b0,die_area_um2,20963
 fsa_bank-b0,excepted_endpoints,0
 fsa_bank-b0,exceptions,1
-fsa_bank-b0,hold_slack_ns,0.004383
+fsa_bank-b0,hold_slack_ns,0.003056
 fsa_bank-b0,period_ns,0.941
-fsa_bank-b0,power_mw,41.5232
-fsa_bank-b0,setup_slack_ns,0.012175
-fsa_bank-b0,synth_cells,22137
-fsa_bank-b0,timed_endpoints,38518
-fsa_bank-b0,wire_length_um,274399
+fsa_bank-b0,power_mw,41.512
+fsa_bank-b0,setup_slack_ns,0.011804
+fsa_bank-b0,synth_cells,21947
+fsa_bank-b0,timed_endpoints,38582
+fsa_bank-b0,wire_length_um,280265
 fsa_reorder,bench_eg_latency_cycles,20
 fsa_reorder,bench_egress_beats_per_kcycle,957
 fsa_reorder,bench_egress_frames_per_kcycle,169
-fsa_reorder,cell_area_um2,5579.66
+fsa_reorder,cell_area_um2,5579.9
 fsa_reorder,core_area_um2,9848.27
 fsa_reorder,die_area_um2,10937.9
 fsa_reorder,excepted_endpoints,0
 fsa_reorder,exceptions,1
-fsa_reorder,hold_slack_ns,0.009226
+fsa_reorder,hold_slack_ns,0.009215
 fsa_reorder,period_ns,0.941
-fsa_reorder,power_mw,22.7965
-fsa_reorder,setup_slack_ns,0.013002
+fsa_reorder,power_mw,22.7966
+fsa_reorder,setup_slack_ns,0.012872
 fsa_reorder,synth_cells,29673
 fsa_reorder,timed_endpoints,30236
-fsa_reorder,wire_length_um,274703
+fsa_reorder,wire_length_um,274692
 fsa_reorder-b0,bench_eg_latency_cycles,20
 fsa_reorder-b0,bench_egress_beats_per_kcycle,957
 fsa_reorder-b0,bench_egress_frames_per_kcycle,169
-fsa_reorder-b0,cell_area_um2,5579.94
+fsa_reorder-b0,cell_area_um2,5579.9
 fsa_reorder-b0,core_area_um2,9848.27
 fsa_reorder-b0,die_area_um2,10937.9
 fsa_reorder-b0,excepted_endpoints,0
 fsa_reorder-b0,exceptions,1
-fsa_reorder-b0,hold_slack_ns,0.004226
+fsa_reorder-b0,hold_slack_ns,0.004215
 fsa_reorder-b0,period_ns,0.941
 fsa_reorder-b0,power_mw,22.7966
-fsa_reorder-b0,setup_slack_ns,0.012267
+fsa_reorder-b0,setup_slack_ns,0.012872
 fsa_reorder-b0,synth_cells,29673
 fsa_reorder-b0,timed_endpoints,30236
-fsa_reorder-b0,wire_length_um,274660
+fsa_reorder-b0,wire_length_um,274692
 fsa_top,bench_eg_latency_cycles,20
 fsa_top,bench_egress_beats_per_kcycle,957
 fsa_top,bench_egress_frames_per_kcycle,169
-fsa_top,cell_area_um2,7359.84
+fsa_top,cell_area_um2,7304.93
 fsa_top,core_area_um2,130506
 fsa_top,die_area_um2,133669
 fsa_top,excepted_endpoints,20
 fsa_top,exceptions,5
-fsa_top,hold_slack_ns,0.007013
+fsa_top,hold_slack_ns,0.012845
 fsa_top,max_delays_ns,0.941
 fsa_top,period_ns,0.941
-fsa_top,power_mw,212.903
-fsa_top,setup_slack_ns,0.008697
-fsa_top,synth_cells,24549
+fsa_top,power_mw,213.299
+fsa_top,setup_slack_ns,0.006178
+fsa_top,synth_cells,24556
 fsa_top,timed_endpoints,44106
-fsa_top,wire_length_um,654883
+fsa_top,wire_length_um,660997
 fsa_top-b0,bench_eg_latency_cycles,20
 fsa_top-b0,bench_egress_beats_per_kcycle,957
 fsa_top-b0,bench_egress_frames_per_kcycle,169

@@ -11,44 +11,47 @@ four times) and the reorder engine (`fsa_reorder`).
 ![Routed top level: four banks along the south edge, the merge band above them, the reorder
 engine on the west and the spray engine under the north pins](doc/images/fsa_top_routed.png)
 
-The picture is the routed top level of run 18, drawn by `flow/picture.tcl` from the final DEF; the
+The picture is the routed top level of run 21, drawn by `flow/picture.tcl` from the final DEF; the
 M7 supply straps run over the whole die. The partitions' routed pictures are in `doc/images/`.
 
 ## Status
 
-The RTL is frozen at commit c99fcc8 (its last change is 0f40237). From there on an RTL change
-needs a reason from a report, a review or a failing test, written in its commit. There are two
-revisions: A0 with the specification's base figures, and B0, with 10 ps of hold uncertainty and
-120 ps of maximum transition, reached by a timing ECO on the routed A0 databases (`make b0`).
+The RTL was frozen at commit c99fcc8. Since then it has changed once, in the bank's drop walker
+(1a7d1d1), because the bench run `intake_stall` failed (finding 23 of the design review). There
+are two revisions: A0 with the specification's base figures, and B0, with 10 ps of hold
+uncertainty and 120 ps of maximum transition, reached by a timing ECO on the routed A0 databases
+(`make b0`). The A0 flow now meets B0's limits itself, so the B0 ECO changes nothing and each B0
+database equals its A0 database.
 
-Run 18 is `make signoff` from a clean checkout of commit 4873af9, as one command. **The design
-is not signed off**, and release 1.0 is not marked. A0: the bank and the reorder engine give
-SIGNOFF PASS, and the top fails its electrical check alone, on 14 link inputs of `u_bank3` (up to 179 ps
-of transition against 156.5 ps at SS). B0: the reorder engine gives SIGNOFF PASS, the bank stays
-open on sign-off's frozen check, which cannot compare its unchanged layout, and the top gives
-SIGNOFF OPEN on that alone (details in the [closure note](doc/closure.rst)). The bench run `intake_stall` fails on the RTL (finding
-23 of the design review). Each miss stands on the pending list below.
+Run 21 is `make signoff` from a clean checkout of commit 9d19d04, as one command (record
+*Closure run 21* in [runs/](runs/README.rst)). **The design is not signed off**, and release 1.0
+is not marked. A0 gives SIGNOFF PASS at every level: the bank, the reorder engine and the top (the top's sign-off in a second run alone, after the kernel stopped the first for memory). In B0 the bank and the reorder engine give SIGNOFF OPEN, with every
+check passed but sign-off's frozen check, which refuses to compare a layout with itself, and the
+goals that rest on it. The B0 top's sign-off was stopped to give the A0 top's second run the memory, and its second run had not ended when these figures were written; its first run passed every check that ended (15, timing and transition among them). The register pairs across the partitions' edges are the
+one target that the project's scripts still miss. Each open item stands on the pending list
+below. Release 1.0 waits for a `make signoff` run from a clean checkout of the release commit,
+since the bench changed after 9d19d04, and for `signoff run --release` on each configuration.
 
 | target (specification) | limit | A0 | B0 | run, commit |
 |---|---|---|---|---|
-| setup at SS, 941 ps, 5% OCV, 28 ps uncertainty | met | bank +12.2 ps, reorder +13.0 ps, top +8.7 ps | bank +12.2 ps, reorder +12.3 ps, top +11.6 ps | run 18, 4873af9 |
-| hold at FF (uncertainty 5 ps in A0, 10 ps in B0) | met | bank +9.4 ps, reorder +9.2 ps, top +7.0 ps | bank +4.4 ps, reorder +4.2 ps, top +4.6 ps | run 18, 4873af9 |
-| flat timing, SS setup / FF hold, both modes | met | +9.3 ps / +11.4 ps | +6.0 ps / +6.4 ps | run 18, 4873af9 |
-| max transition | 160 ps (A0), 120 ps (B0) | partitions met; top: 14 pins over, up to 179 ps | every net under 120 ps after the ECO (script's count) | run 18, 4873af9 |
-| B0 new cells / moved cells | under 3% / under 5% of instances | | bank 0 / 0, reorder 0.01% / 0.00%, top 0.70% / 0.26% | run 18, 4873af9 |
-| egress throughput, workload run | at least 950 beats per 1,000 cycles | 957 | 957 | run 18, 4873af9 |
-| latency, last link beat to first egress beat | at most 24 cycles | 20 | 20 | run 18, 4873af9 |
-| coverage of lines and branches | at least 90% | bank 100% / 100%, reorder 99.6% / 98.3%, top 99.5% / 98.7% | as A0 | run 18, 4873af9 |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | bank 28 / 17, reorder 26 / 14, top 27 / 18 | as A0 | run 18, 4873af9 |
-| utilization of each partition, at the floorplan | 56% | bank 55.98%, reorder 55.99% (routed 61.1% and 62.9%, not judged) | as A0 | run 15, abc3aba |
-| channels between partitions | at most 10 um | 8.53 um between banks; the merge band (38.88 um) holds logic | as A0 | run 15, abc3aba |
-| SLVT share of cells | at most 25% | bank 5.5%, reorder 10.1%, top 12.0%, chip 7.7% | top 12.3% | runs 15 and 18 |
-| hold buffers | under 10% of cell area | bank 7.7%, reorder 2.2%, top 7.9% | as A0, with the ECO's few | run 15, abc3aba |
-| register pairs across a partition's edge | within 30 ps | 52 pairs over at SS (worst 40.9 ps), 8 at FF (32.7 ps) | as A0 (the tree is frozen) | run 15, abc3aba |
-| static IR drop | 3% per rail, 1.0% in each partition and 1.9% at the top | bank 0.25%, reorder 0.47%, top 1.34% (partition and top together at most 1.81%) | as A0 | run 18, 4873af9 |
-| routing layers | partitions M6, top M7 | as set; 0 router markers at every level | as A0 | run 18, 4873af9 |
-| cells, bank / reorder / top | 42,000 / 40,000 / 26,000 | 22,137 / 29,673 / 24,549 (synthesis) | as A0 | run 18, 4873af9 |
-| total cells and macros at WINDOW 8 | about 117,000 and 25 (plan) | 142,778 and 23 (synthesis) | as A0 | run 18, 4873af9 |
+| setup at SS, 941 ps, 5% OCV, 28 ps uncertainty | met | bank +11.8 ps, reorder +12.9 ps, top +6.2 ps | bank +11.8 ps, reorder +12.9 ps, top +6.2 ps | run 21, 9d19d04 |
+| hold at FF (uncertainty 5 ps in A0, 10 ps in B0) | met | bank +8.1 ps, reorder +9.2 ps, top +12.8 ps | bank +3.1 ps, reorder +4.2 ps, top +7.8 ps | run 21, 9d19d04 |
+| flat timing, SS setup / FF hold, both modes | met | +0.1 ps / +11.5 ps | +0.1 ps / +6.5 ps | run 21, 9d19d04 |
+| max transition | 160 ps (A0), 120 ps (B0) | met at every level (sign-off) | met at every level (sign-off) | run 21, 9d19d04 |
+| B0 new cells / moved cells | under 3% / under 5% of instances | | 0 / 0 at every level (ECO script's count; B0 equals A0) | run 21, 9d19d04 |
+| egress throughput, workload run | at least 950 beats per 1,000 cycles | 957 | 957 | run 21, 9d19d04 |
+| latency, last link beat to first egress beat | at most 24 cycles | 20 | 20 | run 21, 9d19d04 |
+| coverage of lines and branches | at least 90% | bank 100% / 100%, reorder 99.6% / 98.3%, top 99.5% / 98.8% | as A0 | run 21, 9d19d04 |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | bank 28 / 17, reorder 26 / 14, top 26 / 18 | as A0 | run 21, 9d19d04 |
+| utilization of each partition, at the floorplan | 56% | bank 55.98%, reorder 55.99% (routed 61.1% and 62.4%, not judged) | as A0 | run 21, 9d19d04 |
+| channels between partitions | at most 10 um | 8.53 um between banks; the merge band (38.88 um) holds logic | as A0 | run 21, 9d19d04 |
+| SLVT share of cells | at most 25% | bank 6.0%, reorder 10.2%, top 13.5%, chip 8.3% | as A0 | run 21, 9d19d04 |
+| hold buffers | under 10% of cell area | bank 7.3%, reorder 2.2%, top 9.0% | as A0 | run 21, 9d19d04 |
+| register pairs across a partition's edge | within 30 ps | 73 pairs over at SS (worst 47.3 ps), 62 at FF (41.2 ps) | as A0 (the tree is frozen) | run 21, 9d19d04 |
+| static IR drop | 3% per rail, 1.0% in each partition and 1.9% at the top | bank 0.25%, reorder 0.47%, top 1.34% (partition and top together at most 1.81%) | as A0 | run 21, 9d19d04 |
+| routing layers | partitions M6, top M7 | as set; 0 router markers at every level | as A0 | run 21, 9d19d04 |
+| cells, bank / reorder / top | 42,000 / 40,000 / 26,000 | 21,947 / 29,673 / 24,556 (synthesis) | as A0 | run 21, 9d19d04 |
+| total cells and macros at WINDOW 8 | about 117,000 and 25 (plan) | 142,017 and 23 (synthesis) | as A0 | run 21, 9d19d04 |
 
 The outlines are fixed with the RTL, and each is a goal of the sign-off limits:
 
@@ -60,27 +63,19 @@ The outlines are fixed with the RTL, and each is a goal of the sign-off limits:
 
 Pending, each with its figure and cause in `signoff/pending` and the run records:
 
-- The bench run `intake_stall` fails: when one bank's drop path is full, the reorder engine's
-  intake stops for every bank and an intake queue overflows (132 of 600 in-order frames lost).
-  The fix changes the bank's drop path and the frozen RTL. Sign-off's bench takes twelve runs, so
-  this one runs in `make bench` only.
-- The A0 top's electrical check: 14 link inputs of `u_bank3` see up to 179 ps of transition,
-  because their hold buffers stand outside the port strip and the A0 ECO repairs no slew on the
-  routed wires.
-- Register pairs across a partition's edge: 52 over 30 ps at SS (worst 40.9 ps), after four
-  attempts (run record *Clocks and timing at partition edges*). The same pairs stand in B0.
-- The target script's cross-check of its own utilization with sign-off's fails in the bank,
-  because sign-off reads a smaller core there. The judged figure, at the floorplan, passes.
-- The B0 bank: its layout is unchanged from A0, which sign-off's frozen check refuses to
-  compare, so its goals on cells added and moved have nothing to judge (a fault of the command's
-  reach, marked `tool:`). The B0 top's check of its levels follows from it.
+- Register pairs across a partition's edge: 73 over 30 ps at SS (worst 47.3 ps) and 62 at FF
+  (41.2 ps), after four attempts (run record *Clocks and timing at partition edges*). The same
+  pairs stand in B0.
+- The B0 configurations: each B0 layout equals its A0 layout, which sign-off's frozen check
+  refuses to compare, so the goals on cells added and moved have nothing to judge (a limit of
+  the command, marked `tool:`; the ECO script's count of 0 stands in). The B0 top's check of its
+  levels follows from the partitions' B0 runs.
 
 Runs are described in [runs/](runs/README.rst). WINDOW is 8, chosen by the specification's rule
 from the cell counts of the first synthesis (run 1). No window brings the total near 117,000,
 because the reorder engine and the top keep their per-source state and the egress queues in
-flops. Known weaknesses of the design are open findings 23, 28, 29 and 32 of the design review
-(intake stall behind one bank's drops, the one-bit restart flag, and one source's window under a
-long hold).
+flops. Known weaknesses of the design are open findings 28, 29 and 32 of the design review
+(the one-bit restart flag, and one source's window under a long hold).
 
 ## Documents
 
@@ -100,7 +95,7 @@ The flow is driven by make, one script per stage, with a database saved after ea
 | `make synth` | synthesizes each level into `build/LEVEL/synth/` |
 | `make synth-top-views` | synthesizes the top again, timed by the partitions' slow views once `make pnr` has written them |
 | `make pnr` | floorplan, power grid, taps, scan, placement, clock tree, routing, timing ECO and GDS of every level, and the partitions' views, into `build/pnr/` |
-| `make bench` | builds the testbench and runs its thirteen runs (sign-off runs twelve of them; `intake_stall` fails, see the pending list) |
+| `make bench` | builds the testbench and runs its thirteen runs (sign-off runs twelve of them; `intake_stall` runs here only) |
 | `make flat-timing` | times the routed chip flat across the hierarchy, both modes, SS setup and FF hold |
 | `make targets` | measures the targets that the sign-off command does not (utilization, channels, SLVT share, hold buffers, port clocks, IR drop per level) |
 | `make scan-shift` | shifts a pattern through every scan chain of each routed netlist |
