@@ -30,9 +30,8 @@ Verdicts
      - SIGNOFF OPEN, as the bank
    * - ``fsa_top``
      - SIGNOFF PASS (28 checks; run again alone after the kernel stopped the first run for memory)
-     - not finished: stopped after 1,006 s to give the A0 top's second run the memory; the 15
-       checks that had ended passed, ``slack``, ``electrical`` and ``corners`` among them, and
-       ``frozen`` was open as at the partitions
+     - SIGNOFF OPEN: 26 checks pass, DRC among them; ``frozen`` and ``goals`` as at the
+       partitions, and ``levels`` on the partitions' B0 runs (run again in the same checkout)
 
 ``signoff run --release`` was not run. The open items are the register pairs, after four
 recorded attempts, and the frozen check that sign-off cannot run on an unchanged layout, so the
@@ -312,7 +311,7 @@ Not run or not finished
 - ``signoff run --release`` on any configuration.
 - The A0 top's sign-off was stopped by the kernel for memory after 1,386 s, with the B0 top's
   run beside it, and run again alone in the same checkout. The B0 top's run was stopped by hand
-  after 1,006 s to make room for it, and was not run again.
+  after 1,006 s to make room for it, and run again in the same checkout after that.
 - The hand-off views of both revisions are checked by the project's own 26 checks each, which
   passed, and not by sign-off. The B0 views come from the same databases as A0's, with B0's
   constraints.

@@ -32,7 +32,7 @@ ECO stage on run 18's top           run 18           margin 0         margin 30
 slew repairs found                  not run          167              534
 buffers from slew repair            0                286              690
 hold buffers                        154              154              154
-flow setup SS (router's extraction) +15.0            +1.0             +9.3
+flow setup SS, router's extraction  +15.0            +1.0             +9.3
 flow hold FF                        +8.1             +10.9            +5.5
 sign-off setup SS, func             +8.7             not run          +4.3
 sign-off hold FF, func              +7.0             not run          +5.7

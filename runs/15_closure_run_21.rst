@@ -51,7 +51,7 @@ The A0 top's run was stopped by the kernel after 1,386 s, when it, the B0 top's 
 scan shift held the machine's 47 GB; every check that had ended passed. The B0 top's run was
 then stopped by hand after 1,006 s, with its 15 finished checks passed, and the A0 top was run
 again alone in the same checkout (``make signoff-fsa_top SIGNOFF_RECORD=1``), followed by
-``make targets``. Its figures below are of that second run. The B0 top's run was started again in the same checkout 26 minutes into the A0 top's second run, with a watchdog that would have stopped it if memory ran short, and had not ended when this record was written.
+``make targets``. Its figures below are of that second run. The B0 top's run was started again in the same checkout 26 minutes into the A0 top's second run, with a watchdog that would have stopped it if memory ran short. It ended with SIGNOFF OPEN, and ``make targets-b0`` followed.
 
 Layout
 ------
@@ -97,7 +97,7 @@ level               A0                                     B0
                                                            (tool): setup +11.8, hold +3.1
 ``fsa_reorder``     SIGNOFF PASS: setup +12.9, hold +9.2   SIGNOFF OPEN on frozen and goals
                                                            (tool): setup +12.9, hold +4.2
-``fsa_top``         SIGNOFF PASS: setup +6.2, hold +12.8   not finished: 15 checks passed, frozen open (tool); setup +6.2, hold +7.8
+``fsa_top``         SIGNOFF PASS: setup +6.2, hold +12.8   SIGNOFF OPEN on frozen, goals and levels (tool): setup +6.2, hold +7.8
 ==================  =====================================  =====================================
 
 The A0 top's second run::
@@ -131,7 +131,7 @@ script                     A0                              B0
 flat timing                passes: setup +0.1, hold +11.5  passes: setup +0.1, hold +6.5
 scan shift                 passes on every chain           passes on every chain
 four-state                 passes                          not run on B0 (RTL only)
-targets                    fails on register pairs alone   not run again (needs the B0 top's report)
+targets                    fails on register pairs alone   fails on register pairs alone
 hand-off views             26 checks pass                  26 checks pass
 =========================  ==============================  ==============================
 

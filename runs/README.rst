@@ -45,7 +45,7 @@ The top's area counts the partitions' outlines as placed blocks until run 9, and
 from run 9 on.
 
 ``signoff.csv`` is written by the sign-off command (``signoff run ... --record``, which
-``make signoff SIGNOFF_RECORD=1`` passes): one row for each figure of the last recorded run of each level. It holds run 21 for every level and revision but the B0 top, whose run was stopped, and run 18's row for that one.
+``make signoff SIGNOFF_RECORD=1`` passes): one row for each figure of the last recorded run of each level. It holds run 21 for every level and revision.
 
 .. _trial synthesis: 01_trial_synthesis.rst
 .. _trial placement: 02_trial_placement.rst

@@ -78,16 +78,16 @@ fsa_top,wire_length_um,660997
 fsa_top-b0,bench_eg_latency_cycles,20
 fsa_top-b0,bench_egress_beats_per_kcycle,957
 fsa_top-b0,bench_egress_frames_per_kcycle,169
-fsa_top-b0,cell_area_um2,7389.76
+fsa_top-b0,cell_area_um2,7304.93
 fsa_top-b0,core_area_um2,130506
 fsa_top-b0,die_area_um2,133669
 fsa_top-b0,excepted_endpoints,20
 fsa_top-b0,exceptions,5
-fsa_top-b0,hold_slack_ns,0.004619
+fsa_top-b0,hold_slack_ns,0.007845
 fsa_top-b0,max_delays_ns,0.941
 fsa_top-b0,period_ns,0.941
-fsa_top-b0,power_mw,213.026
-fsa_top-b0,setup_slack_ns,0.011598
-fsa_top-b0,synth_cells,24549
+fsa_top-b0,power_mw,213.299
+fsa_top-b0,setup_slack_ns,0.006178
+fsa_top-b0,synth_cells,24556
 fsa_top-b0,timed_endpoints,44106
-fsa_top-b0,wire_length_um,656388
+fsa_top-b0,wire_length_um,660997

@@ -27,7 +27,7 @@ Run 21 is `make signoff` from a clean checkout of commit 9d19d04, as one command
 *Closure run 21* in [runs/](runs/README.rst)). **The design is not signed off**, and release 1.0
 is not marked. A0 gives SIGNOFF PASS at every level: the bank, the reorder engine and the top (the top's sign-off in a second run alone, after the kernel stopped the first for memory). In B0 the bank and the reorder engine give SIGNOFF OPEN, with every
 check passed but sign-off's frozen check, which refuses to compare a layout with itself, and the
-goals that rest on it. The B0 top's sign-off was stopped to give the A0 top's second run the memory, and its second run had not ended when these figures were written; its first run passed every check that ended (15, timing and transition among them). The register pairs across the partitions' edges are the
+goals that rest on it. The B0 top gives SIGNOFF OPEN on the same check and on its check of the partitions' B0 runs (run again in the same checkout after the first was stopped for memory). The register pairs across the partitions' edges are the
 one target that the project's scripts still miss. Each open item stands on the pending list
 below. Release 1.0 waits for a `make signoff` run from a clean checkout of the release commit,
 since the bench changed after 9d19d04, and for `signoff run --release` on each configuration.
