@@ -53,7 +53,7 @@ step_b0-fsa_reorder := b0-fsa_bank pnr-fsa_reorder
 step_b0-fsa_top := b0-fsa_reorder pnr-fsa_top
 step_signoff-fsa_bank-b0 := b0-fsa_bank
 step_signoff-fsa_reorder-b0 := b0-fsa_reorder signoff-fsa_bank
-step_signoff-fsa_top-b0 := b0-fsa_top signoff-fsa_bank-b0 signoff-fsa_reorder-b0
+step_signoff-fsa_top-b0 := b0-fsa_top signoff-fsa_bank-b0 signoff-fsa_reorder-b0 signoff-fsa_top
 step_flat-timing := pnr-fsa_top
 step_targets := flat-timing signoff-fsa_top
 step_scan-shift := pnr-fsa_top
@@ -67,8 +67,10 @@ SIGNOFF_STEPS := synth pnr-fsa_bank pnr-fsa_reorder synth-top-views pnr-fsa_top 
   b0-fsa_bank b0-fsa_reorder b0-fsa_top signoff-fsa_bank-b0 signoff-fsa_reorder-b0 signoff-fsa_top-b0 \
   flat-timing-b0 targets-b0 scan-shift-b0 handoff
 
-# A sign-off run takes up to 10 GB, so at most three run side by side: the reorder engine's B0
-# run waits for the bank's A0 run.
+# A partition's sign-off run takes up to 10 GB and the top's more, so at most three run side by
+# side: the reorder engine's B0 run waits for the bank's A0 run, and the B0 top's run for the A0
+# top's, since in run 21 the two tops together with the B0 scan shift ran out of the machine's
+# 47 GB.
 
 # cores of each layout step, so that steps side by side never share one
 command_pnr-fsa_bank := pnr-fsa_bank PNR_CPUS=0-3

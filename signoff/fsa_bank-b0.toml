@@ -64,12 +64,12 @@ reason = "the layout swaps the flops for scan flops and stitches the chain, whic
 start = "$start/final.def"
 keep = ["clock_tree", "pins", "pin_order", "outline"]
 
-# New cells stay under 3% and moved cells under 5% of the 36,202 instances of the A0 database
-# (its components less the fill cells), so at most 1,086 and 1,810.
+# New cells stay under 3% and moved cells under 5% of the 35,902 instances of the A0 database
+# (its components less the fill cells), so at most 1,077 and 1,795.
 [[goal]]
 figure = "cells_added"
-max = 1086
+max = 1077
 
 [[goal]]
 figure = "cells_moved"
-max = 1810
+max = 1795

@@ -63,7 +63,7 @@ reason = "the layout swaps the flops for scan flops and stitches the chain, whic
 start = "$start/final.def"
 keep = ["clock_tree", "pins", "pin_order", "outline"]
 
-# New cells stay under 3% and moved cells under 5% of the 38,052 instances of the A0 database
+# New cells stay under 3% and moved cells under 5% of the 38,055 instances of the A0 database
 # (its components less the fill cells), so at most 1,141 and 1,902.
 [[goal]]
 figure = "cells_added"
