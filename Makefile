@@ -1,5 +1,5 @@
 LEVELS := fsa_bank fsa_reorder fsa_top
-SIGNOFF_TIMEOUT ?= 7200
+SIGNOFF_TIMEOUT ?= 10800
 
 .PHONY: all
 all: synth
@@ -67,10 +67,11 @@ SIGNOFF_STEPS := synth pnr-fsa_bank pnr-fsa_reorder synth-top-views pnr-fsa_top 
   b0-fsa_bank b0-fsa_reorder b0-fsa_top signoff-fsa_bank-b0 signoff-fsa_reorder-b0 signoff-fsa_top-b0 \
   flat-timing-b0 targets-b0 scan-shift-b0 handoff
 
-# A partition's sign-off run takes up to 10 GB and the top's more, so at most three run side by
-# side: the reorder engine's B0 run waits for the bank's A0 run, and the B0 top's run for the A0
-# top's, since in run 21 the two tops together with the B0 scan shift ran out of the machine's
-# 47 GB.
+# A partition's sign-off run takes up to 10 GB on four cores and the top's more, so at most
+# three run side by side: the reorder engine's B0 run waits for the bank's A0 run, and the B0
+# top's run for the A0 top's. In run 21 the two tops together with the B0 scan shift ran out of
+# the machine's 47 GB, and in the first release run three partitions' runs on every core beside
+# the top's layout did.
 
 # cores of each layout step, so that steps side by side never share one
 command_pnr-fsa_bank := pnr-fsa_bank PNR_CPUS=0-3
@@ -109,8 +110,17 @@ $(STEPS):
 
 $(foreach step,$(SIGNOFF_STEPS),$(eval $(STEPS)/$(step).verdict: $(addprefix $(STEPS)/,$(addsuffix .verdict,$(step_$(step))))))
 
+# SIGNOFF_RELEASE=1 applies the release bars, under which an open item fails too. A partition's
+# run takes four cores, since three run side by side beside a layout step; a top's run takes
+# every core, since its DRC windows are most of its time and one top runs at a time.
+SIGNOFF_RELEASE ?=
+signoff_cores_fsa_bank := 4
+signoff_cores_fsa_reorder := 4
+
 $(foreach level,$(LEVELS) $(addsuffix -b0,$(LEVELS)),$(eval signoff-$(level): ; \
-	timeout $$(SIGNOFF_TIMEOUT) signoff run signoff/$(level).toml $$(if $$(SIGNOFF_RECORD),--record)))
+	timeout $$(SIGNOFF_TIMEOUT) signoff run signoff/$(level).toml \
+	  $$(if $$(signoff_cores_$(level:-b0=)),-j $$(signoff_cores_$(level:-b0=))) \
+	  $$(if $$(SIGNOFF_RECORD),--record) $$(if $$(SIGNOFF_RELEASE),--release)))
 
 # continuous integration
 # scripts/ci.sh runs these steps in lanes side by side and counts their verdicts. The layout goes
