@@ -110,10 +110,14 @@ $(STEPS):
 
 $(foreach step,$(SIGNOFF_STEPS),$(eval $(STEPS)/$(step).verdict: $(addprefix $(STEPS)/,$(addsuffix .verdict,$(step_$(step))))))
 
-# SIGNOFF_RELEASE=1 applies the release bars, under which an open item fails too. A partition's
-# run takes four cores, since three run side by side beside a layout step; a top's run takes
-# every core, since its DRC windows are most of its time and one top runs at a time.
+# SIGNOFF_RELEASE=1 applies the release bars, under which an open item fails too, and the main
+# figures must lie within 2% of the recorded ones. A partition's run takes four cores, since
+# three run side by side beside a layout step; a top's run takes every core, since its DRC
+# windows are most of its time and one top runs at a time.
 SIGNOFF_RELEASE ?=
+ifneq ($(and $(SIGNOFF_RECORD),$(SIGNOFF_RELEASE)),)
+$(error a release run compares its figures with runs/signoff.csv, so SIGNOFF_RECORD and SIGNOFF_RELEASE go in runs of their own)
+endif
 signoff_cores_fsa_bank := 4
 signoff_cores_fsa_reorder := 4
 
