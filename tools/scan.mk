@@ -1,7 +1,9 @@
 SCAN_DIR := build/scan
 SCAN_LEVELS := fsa_bank fsa_reorder fsa_top
 SCAN_CPUS ?= 4
-SCAN_TIMEOUT ?= 3600
+# The top's shift took 3,123 s in run 21 and passed 3,600 s in run 22, beside the partitions'
+# sign-off runs, so it has two hours.
+SCAN_TIMEOUT ?= 7200
 FLOW_HOME ?= /opt/orfs/flow
 SCAN_PLATFORM := $(FLOW_HOME)/platforms/asap7
 
