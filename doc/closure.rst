@@ -4,40 +4,42 @@ Closure note
 
 Southport-FSA is delivered in two revisions. A0 has the specification's base figures. B0 has
 10 ps of hold uncertainty and a maximum transition of 120 ps, and it is reached by a timing ECO
-on the routed A0 databases. Every figure here is of run 21, ``make signoff`` from a clean
-checkout of commit 9d19d04, unless another run is named. The run record *Closure run 21* gives
-the reports' lines and what the run did not finish.
+on the routed A0 databases. Every figure here is of run 22, the release run, unless another run
+is named: ``make signoff SIGNOFF_RELEASE=1`` from a clean checkout of commit 4ec09ef, as one
+command. The run record *Release run 22* gives the reports' lines. Run 22 built every layout
+byte for byte as run 21 did, and every figure that sign-off reports equals run 21's.
 
-The design is not signed off, and release 1.0 is not marked: items stand open on the pending
-list, below.
+Release 1.0 is commit 4ec09ef. The design is not signed off: items stand open on the pending
+list, below, and the release went on with them after the recorded attempts.
 
 Verdicts
 ========
 
+Run 22 passes ``--release`` to every sign-off run, so each verdict below is that of
+``signoff run --release`` on the configuration. Under the release bars an open item fails, and
+the main figures must lie within 2% of ``runs/signoff.csv`` (run 21's rows), which every run met.
+
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 20 35 45
 
    * - Level
      - A0
      - B0
    * - ``fsa_bank``
-     - SIGNOFF PASS
-     - SIGNOFF OPEN: 26 checks pass; ``frozen`` cannot compare the layout, which equals A0's
-       (``tool:``), so ``goals`` has no figures on cells added and moved
+     - SIGNOFF PASS (29 checks pass)
+     - SIGNOFF FAIL: 28 checks pass; ``frozen`` cannot compare the layout, which equals A0's
+       (``tool:``), so ``goals`` has no figure on cells added and moved
    * - ``fsa_reorder``
-     - SIGNOFF PASS
-     - SIGNOFF OPEN, as the bank
+     - SIGNOFF PASS (29 checks pass)
+     - SIGNOFF FAIL, as the bank
    * - ``fsa_top``
-     - SIGNOFF PASS (28 checks; run again alone after the kernel stopped the first run for memory)
-     - SIGNOFF OPEN: 26 checks pass, DRC among them; ``frozen`` and ``goals`` as at the
-       partitions, and ``levels`` on the partitions' B0 runs (run again in the same checkout)
+     - SIGNOFF PASS (30 checks pass, DRC on 278 of 1,386 windows)
+     - SIGNOFF FAIL: 28 checks pass, DRC among them; ``frozen`` and ``goals`` as at the
+       partitions, and ``levels`` on the partitions' B0 verdicts (``tool:`` rows)
 
-``signoff run --release`` was not run. The open items are the register pairs, after four
-recorded attempts, and the frozen check that sign-off cannot run on an unchanged layout, so the
-release may go on with them listed. It waits for a ``make signoff`` run from a clean checkout of
-the release commit itself, since the bench changed after run 21's commit, and for
-``signoff run --release`` on each configuration.
+Without the release bars (run 21, commit 9d19d04, the same layouts), the B0 configurations gave
+SIGNOFF OPEN on the same items, which ``signoff/pending`` lists as ``tool:`` rows.
 
 Timing
 ======
@@ -122,7 +124,7 @@ partitions' registers are clocked up to 19 ps apart from the top's (run 15). Its
 registers across a partition's edge agree with the top's timing within 0.9 ps (run 15).
 
 The flow's final report (``reports/final_timing.txt``) is timed on the same extraction as
-sign-off. In run 21 it read the bank at +11.9 ps and +8.0 ps and the reorder engine at +12.8 ps
+sign-off. In run 22 it read the bank at +11.9 ps and +8.0 ps and the reorder engine at +12.8 ps
 and +9.2 ps, within 0.2 ps of sign-off, and the top at +6.1 ps and +12.1 ps.
 
 Mission figures
@@ -217,9 +219,9 @@ B0 bounds
 The A0 ECO repairs slew on the routed wires to 112 ps and leaves 5 ps of hold margin, so the B0
 ECO found nothing to repair and wrote each A0 database again. In run 18, before that change, the
 top's A0 database had 75 nets over 120 ps at SS, which the B0 ECO mended with 0.70% new cells.
-The goals in the B0 configurations hold 3% and 5% of run 13's instance counts (1,086 and 1,810
-in the bank, 1,141 and 1,902 in the reorder engine, 1,686 and 2,810 at the top); run 21's counts
-above would give 1,077 and 1,795, 1,141 and 1,902, and 1,668 and 2,780.
+The goals in the B0 configurations hold 3% and 5% of these counts: 1,077 and 1,795 in the bank,
+1,141 and 1,902 in the reorder engine, and 1,668 and 2,780 at the top. Sign-off measured no
+figure for them, since its frozen check refuses the unchanged layouts.
 
 Violation classes closed
 ========================
@@ -302,19 +304,21 @@ Each item stands in ``signoff/pending`` with its figure.
   equals its A0 start, which sign-off's frozen check refuses to compare, and the goals on cells
   added and moved then have nothing to judge. Sign-off 1.6d was tried again with the A0 DEF and
   with the A0 database as the start: the first is refused, and the second cannot be read by its
-  OpenROAD (database schema 0.139 against 0.129). The ECO script's own count (0 cells added,
-  resized or moved) stands in.
+  OpenROAD (database schema 0.139 against 0.129). Tried once more on each B0 configuration
+  before run 22, the A0 DEF as start is still refused. The ECO script's own count (0 cells added,
+  resized or moved) stands in. Under the release bars these open items fail, which gives the B0
+  configurations SIGNOFF FAIL in run 22.
 
 Not run or not finished
 =======================
 
-- ``signoff run --release`` on any configuration.
-- The A0 top's sign-off was stopped by the kernel for memory after 1,386 s, with the B0 top's
-  run beside it, and run again alone in the same checkout. The B0 top's run was stopped by hand
-  after 1,006 s to make room for it, and run again in the same checkout after that.
-- The hand-off views of both revisions are checked by the project's own 26 checks each, which
-  passed, and not by sign-off. The B0 views come from the same databases as A0's, with B0's
-  constraints.
+- The A0 scan shift of the top timed out in run 22 after 3,600 s, beside the partitions' sign-off
+  runs, so that step of the run failed (in run 21 it took 3,123 s). Run again in the same checkout
+  beside the run's later steps, with a two-hour time-out, it passed every chain in 3,060 s. The B0 scan shift
+  passed in the run (2,758 s).
+- The hand-off views of both revisions are checked by the project's own 26 checks each, and not
+  by sign-off. The B0 views come from the same databases as A0's, with B0's constraints.
 - The bench run ``intake_stall`` is not in sign-off's bench, which takes twelve runs. It runs in
-  ``make bench``. The ``random`` run's change for seed 5 came after run 21's commit.
+  ``make bench``.
 - The four-state simulation is of the RTL, which B0 does not change, so it ran once.
+- Sign-off's DRC ran on 278 of the top's 1,386 windows, as the command draws them.

@@ -408,10 +408,10 @@ every figure above stays as in A0.
 B0 is reached by a timing ECO on the routed A0 databases. The clock tree topology, the macros,
 the outline and the pins stay frozen, so the integration of B0 is that of A0. New cells stay
 under 3% and moved cells under 5% of the instances at each level. The A0 flow repairs slew to
-112 ps and keeps 5 ps of hold margin, and in run 21 the B0 ECO found no net over 120 ps and no
-hold end failing at 10 ps at any level. B0's databases, GDS and netlists are therefore the same
-as A0's, and only the views that carry constraints (the SDC, and the Liberty views written
-under them) come from B0's constraints.
+112 ps and keeps 5 ps of hold margin, and in runs 21 and 22 the B0 ECO found no net over 120 ps
+and no hold end failing at 10 ps at any level. B0's databases, GDS and netlists are therefore
+the same as A0's, and only the views that carry constraints (the SDC, and the Liberty views
+written under them) come from B0's constraints.
 
 
 Hand-off views

@@ -40,12 +40,13 @@ routing's over the real capacity. A record in this folder gives the cause and th
    "19", "fsa_top", "177881b", "8", "A0 ECO stage alone on run 18's databases: slew repair on routed wires, slew margins 0 and 30; sign-off timing and electrical; extraction against sign-off's", "+4.3 (sign-off, margin 30)", "0", "+5.7 (FF)", "0", "not run", "see record", "`slew in the A0 ECO`_"
    "20", "all", "4ce98a9, 85d17ed", "8", "make signoff from clean checkouts, both stopped: the top's ECO left -1.4 ps; then the drop walker's fix", "top -1.4 (flow on sign-off's extraction)", "see record", "see record", "0", "not run", "see record", "`slew in the A0 ECO`_"
    "21", "all, A0 and B0", "9d19d04", "8", "make signoff from a clean checkout: layout, B0 ECO (no change), sign-off of six configurations, scripts, hand-off", "A0: bank +11.8, reorder +12.9, top +6.2; B0: as A0", "0", "A0: +8.1, +9.2, +12.8; B0: +3.1, +4.2, +7.8 (FF)", "0", "0", "bank 5,661, reorder 5,580", "`closure run 21`_"
+   "22", "all, A0 and B0", "4ec09ef", "8", "release run: make signoff SIGNOFF_RELEASE=1 from a clean checkout, every sign-off run under the release bars; layouts equal run 21's", "A0: bank +11.8, reorder +12.9, top +6.2; B0: as A0", "0", "A0: +8.1, +9.2, +12.8; B0: +3.1, +4.2, +7.8 (FF)", "0", "0", "bank 5,661, reorder 5,580", "`release run 22`_"
 
 The top's area counts the partitions' outlines as placed blocks until run 9, and its own cells
 from run 9 on.
 
 ``signoff.csv`` is written by the sign-off command (``signoff run ... --record``, which
-``make signoff SIGNOFF_RECORD=1`` passes): one row for each figure of the last recorded run of each level. It holds run 21 for every level and revision.
+``make signoff SIGNOFF_RECORD=1`` passes): one row for each figure of the last recorded run of each level. It holds run 21 for every level and revision: run 22, the release run, compared its figures with it under the release bars, which cannot record.
 
 .. _trial synthesis: 01_trial_synthesis.rst
 .. _trial placement: 02_trial_placement.rst
@@ -62,3 +63,4 @@ from run 9 on.
 .. _closure run: 13_closure_run.rst
 .. _slew in the A0 ECO: 14_eco_slew_and_extraction.rst
 .. _closure run 21: 15_closure_run_21.rst
+.. _release run 22: 16_release_run_22.rst

@@ -11,8 +11,9 @@ four times) and the reorder engine (`fsa_reorder`).
 ![Routed top level: four banks along the south edge, the merge band above them, the reorder
 engine on the west and the spray engine under the north pins](doc/images/fsa_top_routed.png)
 
-The picture is the routed top level of run 21, drawn by `flow/picture.tcl` from the final DEF; the
-M7 supply straps run over the whole die. The partitions' routed pictures are in `doc/images/`.
+The picture is the routed top level of run 21 (run 22 built the same layout), drawn by
+`flow/picture.tcl` from the final DEF; the M7 supply straps run over the whole die. The
+partitions' routed pictures are in `doc/images/`.
 
 ## Status
 
@@ -23,35 +24,48 @@ uncertainty and 120 ps of maximum transition, reached by a timing ECO on the rou
 (`make b0`). The A0 flow now meets B0's limits itself, so the B0 ECO changes nothing and each B0
 database equals its A0 database.
 
-Run 21 is `make signoff` from a clean checkout of commit 9d19d04, as one command (record
-*Closure run 21* in [runs/](runs/README.rst)). **The design is not signed off**, and release 1.0
-is not marked. A0 gives SIGNOFF PASS at every level: the bank, the reorder engine and the top (the top's sign-off in a second run alone, after the kernel stopped the first for memory). In B0 the bank and the reorder engine give SIGNOFF OPEN, with every
-check passed but sign-off's frozen check, which refuses to compare a layout with itself, and the
-goals that rest on it. The B0 top gives SIGNOFF OPEN on the same check and on its check of the partitions' B0 runs (run again in the same checkout after the first was stopped for memory). The register pairs across the partitions' edges are the
-one target that the project's scripts still miss. Each open item stands on the pending list
-below. Release 1.0 waits for a `make signoff` run from a clean checkout of the release commit,
-since the bench changed after 9d19d04, and for `signoff run --release` on each configuration.
+**Release 1.0 is commit 4ec09ef (tag `v1.0`), and the design is not signed off.** Run 22, the
+release run, is `make signoff SIGNOFF_RELEASE=1` from a clean checkout of that commit, as one
+command (record *Release run 22* in [runs/](runs/README.rst)). It passes `--release` to every
+sign-off run, so it is also `signoff run --release` on each of the six configurations. Every
+layout it built equals run 21's, byte for byte.
+
+- A0 gives **SIGNOFF PASS** under the release bars at every level: the bank, the reorder engine
+  and the top.
+- B0 gives SIGNOFF FAIL under the release bars at every level, on the `tool:` items alone:
+  sign-off's frozen check refuses to compare a layout with its start when the two are equal, as
+  each B0 layout is, so the goals on cells added and moved have no figure, and the B0 top's check
+  of its levels follows the partitions' B0 verdicts. Every other check passes; run 21, without
+  the release bars, gave SIGNOFF OPEN on the same items.
+- The register pairs across the partitions' edges are the one target that the project's scripts
+  miss, after four recorded attempts.
+- The A0 scan shift of the top timed out in run 22 (3,600 s, beside the partitions' sign-off
+  runs), so that step failed. Run again in the same checkout beside the run's later steps, with
+  a two-hour time-out (`make scan-shift-fsa_top`), it passed every chain in 3,060 s. The B0 scan
+  shift passed in the run. The time-out is two hours since the commit after the release.
+
+Each open item stands on the pending list below.
 
 | target (specification) | limit | A0 | B0 | run, commit |
 |---|---|---|---|---|
-| setup at SS, 941 ps, 5% OCV, 28 ps uncertainty | met | bank +11.8 ps, reorder +12.9 ps, top +6.2 ps | bank +11.8 ps, reorder +12.9 ps, top +6.2 ps | run 21, 9d19d04 |
-| hold at FF (uncertainty 5 ps in A0, 10 ps in B0) | met | bank +8.1 ps, reorder +9.2 ps, top +12.8 ps | bank +3.1 ps, reorder +4.2 ps, top +7.8 ps | run 21, 9d19d04 |
-| flat timing, SS setup / FF hold, both modes | met | +0.1 ps / +11.5 ps | +0.1 ps / +6.5 ps | run 21, 9d19d04 |
-| max transition | 160 ps (A0), 120 ps (B0) | met at every level (sign-off) | met at every level (sign-off) | run 21, 9d19d04 |
-| B0 new cells / moved cells | under 3% / under 5% of instances | | 0 / 0 at every level (ECO script's count; B0 equals A0) | run 21, 9d19d04 |
-| egress throughput, workload run | at least 950 beats per 1,000 cycles | 957 | 957 | run 21, 9d19d04 |
-| latency, last link beat to first egress beat | at most 24 cycles | 20 | 20 | run 21, 9d19d04 |
-| coverage of lines and branches | at least 90% | bank 100% / 100%, reorder 99.6% / 98.3%, top 99.5% / 98.8% | as A0 | run 21, 9d19d04 |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | bank 28 / 17, reorder 26 / 14, top 26 / 18 | as A0 | run 21, 9d19d04 |
-| utilization of each partition, at the floorplan | 56% | bank 55.98%, reorder 55.99% (routed 61.1% and 62.4%, not judged) | as A0 | run 21, 9d19d04 |
-| channels between partitions | at most 10 um | 8.53 um between banks; the merge band (38.88 um) holds logic | as A0 | run 21, 9d19d04 |
-| SLVT share of cells | at most 25% | bank 6.0%, reorder 10.2%, top 13.5%, chip 8.3% | as A0 | run 21, 9d19d04 |
-| hold buffers | under 10% of cell area | bank 7.3%, reorder 2.2%, top 9.0% | as A0 | run 21, 9d19d04 |
-| register pairs across a partition's edge | within 30 ps | 73 pairs over at SS (worst 47.3 ps), 62 at FF (41.2 ps) | as A0 (the tree is frozen) | run 21, 9d19d04 |
-| static IR drop | 3% per rail, 1.0% in each partition and 1.9% at the top | bank 0.25%, reorder 0.47%, top 1.34% (partition and top together at most 1.81%) | as A0 | run 21, 9d19d04 |
-| routing layers | partitions M6, top M7 | as set; 0 router markers at every level | as A0 | run 21, 9d19d04 |
-| cells, bank / reorder / top | 42,000 / 40,000 / 26,000 | 21,947 / 29,673 / 24,556 (synthesis) | as A0 | run 21, 9d19d04 |
-| total cells and macros at WINDOW 8 | about 117,000 and 25 (plan) | 142,017 and 23 (synthesis) | as A0 | run 21, 9d19d04 |
+| setup at SS, 941 ps, 5% OCV, 28 ps uncertainty | met | bank +11.8 ps, reorder +12.9 ps, top +6.2 ps | bank +11.8 ps, reorder +12.9 ps, top +6.2 ps | run 22, 4ec09ef |
+| hold at FF (uncertainty 5 ps in A0, 10 ps in B0) | met | bank +8.1 ps, reorder +9.2 ps, top +12.8 ps | bank +3.1 ps, reorder +4.2 ps, top +7.8 ps | run 22, 4ec09ef |
+| flat timing, SS setup / FF hold, both modes | met | +0.1 ps / +11.5 ps | +0.1 ps / +6.5 ps | run 22, 4ec09ef |
+| max transition | 160 ps (A0), 120 ps (B0) | met at every level (sign-off) | met at every level (sign-off) | run 22, 4ec09ef |
+| B0 new cells / moved cells | under 3% / under 5% of instances | | 0 / 0 at every level (ECO script's count; B0 equals A0) | run 22, 4ec09ef |
+| egress throughput, workload run | at least 950 beats per 1,000 cycles | 957 | 957 | run 22, 4ec09ef |
+| latency, last link beat to first egress beat | at most 24 cycles | 20 | 20 | run 22, 4ec09ef |
+| coverage of lines and branches | at least 90% | bank 100% / 100%, reorder 99.6% / 98.3%, top 99.5% / 98.8% | as A0 | run 22, 4ec09ef |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | bank 28 / 17, reorder 26 / 14, top 26 / 18 | as A0 | run 22, 4ec09ef |
+| utilization of each partition, at the floorplan | 56% | bank 55.98%, reorder 55.99% (routed 61.1% and 62.4%, not judged) | as A0 | run 22, 4ec09ef |
+| channels between partitions | at most 10 um | 8.53 um between banks; the merge band (38.88 um) holds logic | as A0 | run 22, 4ec09ef |
+| SLVT share of cells | at most 25% | bank 6.0%, reorder 10.2%, top 13.5%, chip 8.3% | as A0 | run 22, 4ec09ef |
+| hold buffers | under 10% of cell area | bank 7.3%, reorder 2.2%, top 9.0% | as A0 | run 22, 4ec09ef |
+| register pairs across a partition's edge | within 30 ps | 73 pairs over at SS (worst 47.3 ps), 62 at FF (41.2 ps) | as A0 (the tree is frozen) | run 22, 4ec09ef |
+| static IR drop | 3% per rail, 1.0% in each partition and 1.9% at the top | bank 0.25%, reorder 0.47%, top 1.34% (partition and top together at most 1.81%) | as A0 | run 22, 4ec09ef |
+| routing layers | partitions M6, top M7 | as set; 0 router markers at every level | as A0 | run 22, 4ec09ef |
+| cells, bank / reorder / top | 42,000 / 40,000 / 26,000 | 21,947 / 29,673 / 24,556 (synthesis) | as A0 | run 22, 4ec09ef |
+| total cells and macros at WINDOW 8 | about 117,000 and 25 (plan) | 142,017 and 23 (synthesis) | as A0 | run 22, 4ec09ef |
 
 The outlines are fixed with the RTL, and each is a goal of the sign-off limits:
 
@@ -68,7 +82,8 @@ Pending, each with its figure and cause in `signoff/pending` and the run records
   pairs stand in B0.
 - The B0 configurations: each B0 layout equals its A0 layout, which sign-off's frozen check
   refuses to compare, so the goals on cells added and moved have nothing to judge (a limit of
-  the command, marked `tool:`; the ECO script's count of 0 stands in). The B0 top's check of its
+  the command, marked `tool:`; the ECO script's count of 0 stands in). Tried again with version
+  1.6d on each B0 configuration before run 22, it still refuses. The B0 top's check of its
   levels follows from the partitions' B0 runs.
 
 Runs are described in [runs/](runs/README.rst). WINDOW is 8, chosen by the specification's rule
@@ -102,7 +117,7 @@ The flow is driven by make, one script per stage, with a database saved after ea
 | `make fourstate` | four-state simulation: no control output unknown after reset |
 | `make b0` | the B0 stepping: a timing ECO on each level's routed A0 database, partitions first, into `build/pnr/LEVEL-b0/` |
 | `make handoff` | both revisions' hand-off views and databases into `build/handoff/a0/` and `build/handoff/b0/`, each view checked |
-| `make signoff` | all of the above from a clean checkout, then the sign-off command on every level and revision, partitions first, the project's scripts on both revisions and the hand-off views; steps run side by side where their inputs allow |
+| `make signoff` | all of the above from a clean checkout, then the sign-off command on every level and revision, partitions first, the project's scripts on both revisions and the hand-off views; steps run side by side where their inputs allow. `SIGNOFF_RECORD=1` records the figures in `runs/signoff.csv`; `SIGNOFF_RELEASE=1` applies the release bars, and the two go in runs of their own |
 | `make model` | runs the protocol models (Debian package rumur; outside CI) |
 | `make ci` | the continuous-integration checks; `.ci/run` installs what they need and runs them |
 
