@@ -216,8 +216,10 @@ the core domain through a two-flop synchronizer, so ``ts_clk`` needs no phase re
 ``clk`` and can stop. The ticks then fall back to the core clock.
 
 Each level has a separate clock tree, and the top balances its tree to the partitions'
-insertion delay as their timing views give it. No clock tree is built yet, so the insertion
-delay of ``clk`` from its pin, and the skew at the port registers, are not measured.
+insertion delay as their timing views give it. Every tree is built and routed, and the A0 ECO
+sizes each partition's leaf buffer at the top to the routed wires. In run 28 (commit cf0fedf),
+none of the 2,627 pairs of registers across a partition's edge was clocked more than 30 ps
+apart (worst 29.1 ps at SS and 28.7 ps at FF), and the B0 ECO leaves the trees as they are.
 
 
 Resets
@@ -318,8 +320,12 @@ from the top's straps to a cell in a partition, so the limit is shared out as be
      -
 
 The macro power is taken as 4 mW for each fakeram_256x128 and 2 mW for each other macro, which
-is 78 mW for the 23 macros of the block. The IR drop and the cell power are not analysed yet,
-because both need the routed grid and the activity of the routed netlist.
+is 78 mW for the 23 macros of the block. Sign-off analyses the static IR drop of each level on
+its routed grid. In run 28 (commit cf0fedf) it found 0.25% in the bank, 0.47% in the reorder
+partition and 1.34% at the top (1.30% on VDD), so the partitions and the top together drop at
+most 1.81%. Sign-off's power of each level's final netlist, on the activity of a simulated
+workload, was 41.5 mW for the bank, 22.8 mW for the reorder partition and 213.3 mW for the top
+in the same run.
 
 
 Scan

@@ -681,8 +681,8 @@ reorder partition, each with ``cfg_addr`` = address[3:0].
      - ``FLOWLET_GAP``
      - RW
      - 64
-     - [12:0] idle gap in ticks after which a flowlet may move, 0 to 7,168. A larger value is
-       stored as 7,168.
+     - [12:0] idle gap in ticks after which a flowlet may move, 0 to 7,168. Bits [31:13] are
+       ignored, and a value of 7,169 to 8,191 in [12:0] is stored as 7,168.
    * - 0x02
      - ``BACKLOG_SHIFT``
      - RW
@@ -805,7 +805,8 @@ timebase ticks since the core reset, taken here without a wrap, and ``gap``, ``e
 Flowlet f lies in row f[8:2] of the table, in entry f[1:0]. Subtracting the least enabled count
 from all counts, and holding a disabled plane's count at that least count, happen outside the
 rule and do not change any choice. A disabled plane's count therefore equals the least enabled
-count when the plane is enabled again.
+count when the plane is enabled again. While no plane is enabled, the counts are not brought
+back, so planes enabled again together keep the counts that they had.
 
 ``over`` is taken before the frame is counted and applies to the next frame. The frame after the
 one that brings a count to 16,646,144 (2^24 - 2^17) above the least enabled count is therefore
@@ -888,9 +889,12 @@ that sends 12,288 or more numbers past its expected number during a hold is not 
 and its frames are late until its numbers come within the window again, at most 4,096 frames.
 
 Release. Each cycle the arbiter picks one source, round robin, among those whose head slot
-(expected mod WINDOW) is valid and whose frame's bank has the credits for a release. It clears
-the slot's valid bit, increments the expected number and clears ``overrun_seen`` and the timer.
-The same source may win on consecutive cycles.
+(expected mod WINDOW) is valid and whose frame's bank has the credits for a release. When the
+source of the arrival under classification can release, its release is granted first, and the
+round robin pointer still moves past the source that the arbiter picked in that cycle. A release
+clears the slot's valid bit, increments the expected number and clears ``overrun_seen`` and the
+timer. The same source may win on consecutive cycles. Each source's own frames leave in sequence
+order.
 
 Timeout. The timer of s counts the ticks on ``cfg_tick`` that arrive while ``ord_hold`` is low,
 as long as the head slot is empty and the source holds a later frame or has ``overrun_seen``.
@@ -985,11 +989,12 @@ Core reset
 ----------
 
 ``rst_n`` may be asserted at any time, with ``clk`` running, and must be held low for at least 4
-cycles. It resets everything in the block. By the fourth rising edge of ``clk`` after ``rst_n``
-falls, and until the reset has ended, all ports are idle. ``tm_dsc_ready``, ``tm_spr_valid``,
-``tm_eg_valid``, ``tm_irq`` and all ``plN_ready`` and ``plN_credit`` outputs are low, and beats on
-the links are ignored. A transfer in the cycles before that edge completes normally and is then
-lost with the state. Frames held in the banks and the window are lost without being counted, and
+cycles. It resets everything in the block. At the fourth rising edge of ``clk`` after ``rst_n``
+falls, the outputs ``tm_dsc_ready``, ``tm_spr_valid``, ``tm_eg_valid``, ``tm_irq`` and all
+``plN_ready`` and ``plN_credit`` are driven low, so they are sampled low from the fifth edge until
+the reset has ended, and inputs sampled at the fourth edge are ignored. All but ``plN_ready`` and
+``plN_credit`` may go low at an earlier edge. Beats on the links are ignored from the fourth edge.
+A transfer in the cycles before that edge completes normally and is then lost with the state. Frames held in the banks and the window are lost without being counted, and
 descriptors whose results had not appeared get none.
 
 ``rst_n`` may rise at any time. Edges are counted from the first rising edge of ``clk`` at which

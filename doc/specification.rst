@@ -99,8 +99,8 @@ The largest legal gap follows from the sweep. The timebase gives a tick every 8 
 more at a change of source. An entry whose age reaches the gap is cleared at an age of at most
 the gap plus 965 ticks, and a descriptor that reads the row just before the clear lands sees one
 tick more at most. ``FLOWLET_GAP`` is therefore limited to 7,168 ticks (57.3 us), which keeps
-every age that is compared below 8,134 ticks and leaves 58 ticks below the wrap. A larger value
-written to the register is stored as 7,168. The figures assume the core clock of 941 ps.
+every age that is compared below 8,134 ticks and leaves 58 ticks below the wrap. The register
+ignores bits [31:13] of a write, and stores a value of 7,169 to 8,191 in bits [12:0] as 7,168. The figures assume the core clock of 941 ps.
 
 Each destination card has a 14-bit sequence counter. After a core reset the counters start at
 0, and the frames numbered below 32 in that first pass carry the restart flag. The bound is
@@ -504,9 +504,10 @@ each level, counted without fill cells. The RTL, the A0 constraints and the A0 s
 change, so make still builds A0. The B0 constraints read A0's and set the two new figures.
 
 A0 is built so that the ECO has room. The A0 flow repairs slew to 112 ps, under B0's 120 ps, on
-estimated wires and again on the routed wires in its own ECO, and that ECO aims for 12 ps of
-setup margin at SS and 5 ps of hold margin at FF, which B0's extra 5 ps of hold uncertainty
-takes. The partitions go first, and their B0 views time the top's ECO.
+estimated wires and again on the routed wires in its own ECO. That ECO aims for 12 ps of setup
+margin at SS in the partitions and 20 ps at the top, and for 5 ps of hold margin at FF, which
+B0's extra 5 ps of hold uncertainty takes. The partitions go first, and their B0 views time the
+top's ECO.
 
 
 Floorplan
