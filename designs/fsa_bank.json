@@ -71,7 +71,8 @@
       "+test=restart",
       "+test=window,intake_stall,staggered_skips,every_source",
       "+test=random +seed=1",
-      "+test=models"
+      "+test=models",
+      "+test=intake_full_rate,restart_streaming,resync_release,link_before_ready,sweep_free_cycle,skip_span_8192"
     ],
     "instance": "dut.u_bank0"
   },

@@ -8,7 +8,8 @@ BENCH_RTL := rtl/common/fsa_pkg.sv \
 BENCH_MODELS := $(sort $(wildcard sim/*.v))
 BENCH_FILES := model/fsa_ref_pkg.sv tb/fsa_tb.sv
 
-BENCH_RUNS := workload latency resets ecc config bandwidth deadlock backpressure restart window,intake_stall,staggered_skips,every_source random models workload_drops
+BENCH_RUNS := workload latency resets ecc config bandwidth deadlock backpressure restart window,intake_stall,staggered_skips,every_source random models workload_drops \
+  intake_full_rate restart_streaming resync_release link_before_ready sweep_free_cycle skip_span_8192
 BENCH_ARGS_random := +seed=1
 BENCH_ARGS_workload_drops := +drops=tests/cases/workload_drops.hex
 
@@ -66,9 +67,9 @@ bench_fault_says_reset_sync_short := pl0_ready first sampled high at edge 6
 bench_fault_file_drop_walk_no_park := rtl/bank/fsa_bank_drop_walker.sv
 bench_fault_run_drop_walk_no_park := window,intake_stall
 bench_fault_says_drop_walk_no_park := test intake_stall: FAIL
-bench_fault_file_skip_waits := rtl/reorder/fsa_reorder_intake.sv
-bench_fault_run_skip_waits := window,intake_stall
-bench_fault_says_skip_waits := four skips at one timeout spread over
+bench_fault_file_skip_waits := rtl/reorder/fsa_reorder.sv
+bench_fault_run_skip_waits := intake_full_rate
+bench_fault_says_skip_waits := test intake_full_rate: FAIL
 bench_fault_file_timer_shared := rtl/reorder/fsa_reorder_window.sv
 bench_fault_run_timer_shared := staggered_skips
 bench_fault_says_timer_shared := cycles after its last link beat,

@@ -255,6 +255,7 @@ module fsa_tb;
   descriptor_t dsc_queue [$];
   descriptor_t dsc_current;
   bit     dsc_busy;
+  bit     dsc_withhold;
   descriptor_t issued [$];
   int     next_id;
   logic [31:0] result_tag [int];
@@ -632,7 +633,7 @@ module fsa_tb;
       dsc_busy = 1;
     end
 
-    tm_dsc_valid = dsc_busy;
+    tm_dsc_valid = dsc_busy && !dsc_withhold;
     tm_dsc_kind = 2'(dsc_current.kind);
     tm_dsc_hash = HASH_W'(dsc_current.hash);
     tm_dsc_dest = SRC_W'(dsc_current.dest);
@@ -641,7 +642,7 @@ module fsa_tb;
   endtask
 
   task automatic take_descriptor();
-    if (dsc_busy && tm_dsc_ready === 1'b1 && !core_reset_hold) begin
+    if (dsc_busy && tm_dsc_valid && tm_dsc_ready === 1'b1 && !core_reset_hold) begin
       dsc_current.now = now_ticks;
       dsc_current.time_known = cycle > time_unknown_until;
       for (int p = 0; p < PLANES; p++)
@@ -3091,8 +3092,8 @@ module fsa_tb;
   endtask
 
   // Four sources each miss one number, and their next frames are stored in four consecutive
-  // cycles, so their timeouts run out within one tick of each other. With no arrival queued, each
-  // skip takes the intake in the cycle after it is due.
+  // cycles, so their timeouts run out within one tick of each other. Each source then steps past
+  // its missing number in the cycles after it is due, one source per cycle, lowest first.
   task automatic four_skips(int delay, int timeout_ticks);
     frame_t frame;
     int drops;
@@ -3191,13 +3192,14 @@ module fsa_tb;
   endtask
 
   // Every source misses one number, and its next frame follows the previous source's by two
-  // ticks and a few cycles, at changing phases of the tick, with a timeout of eight. The skips of the three sources before it run out while a
-  // source waits, and must leave its timer alone, so each held frame leaves within its own
-  // timeout, the tick's phase, the skip's wait at the intake and the egress latency.
+  // ticks and a few cycles, at changing phases of the tick, with a timeout of eight. The skips of
+  // the three sources before it run out while a source waits, and must leave its timer alone, so
+  // each held frame leaves within its own timeout, the tick's phase, the wait of its step behind
+  // other sources' steps and the egress latency.
   task automatic run_staggered_skips();
     localparam int TIMEOUT_TICKS = 8;
     localparam int STAGGER_TICKS = 2;
-    localparam int INTAKE_WAIT = 16;
+    localparam int STEP_WAIT = 16;
     localparam int EGRESS_LATENCY = 24;
     frame_t frame;
     int drops;
@@ -3219,7 +3221,7 @@ module fsa_tb;
     cfg_write(ADDR_REORDER_TIMEOUT, TIMEOUT_TICKS);
     tick_cycles = 2.0 * ts_half_period / period_ns;
     shortest = int'($floor((TIMEOUT_TICKS - 1) * tick_cycles));
-    longest = int'($ceil(TIMEOUT_TICKS * tick_cycles)) + INTAKE_WAIT + EGRESS_LATENCY;
+    longest = int'($ceil(TIMEOUT_TICKS * tick_cycles)) + STEP_WAIT + EGRESS_LATENCY;
 
     for (int s = 0; s < SOURCES; s++)
       synchronize_source(s, 3000, 3001);
@@ -3458,6 +3460,521 @@ module fsa_tb;
     check_accounts(drops, skips, SOURCES);
   endtask
 
+  // frame of a number chosen by the test, outside its source's own count
+  function automatic frame_t numbered_frame(int source, int seq, int plane);
+    frame_t frame;
+    frame.source = source;
+    frame.seq = seq % SEQ_SPAN;
+    frame.generation = generation[source];
+    frame.length = 64;
+    frame.restart = 0;
+    frame.plane = plane;
+    frame.done_cycle = 0;
+    return frame;
+  endfunction
+
+  // 64-byte frames of the stream sources kept queued on the given links, each source on one link
+  task automatic keep_streaming(int links, int sources_per_link, ref int next_stream [PLANES]);
+    frame_t frame;
+    for (int p = 0; p < links; p++)
+      while (link_queue[p].size() < 2) begin
+        directed_frame(links * next_stream[p] + p, 64, p, frame);
+        next_stream[p] = (next_stream[p] + 1) % sources_per_link;
+      end
+  endtask
+
+  // sources that leave out no number must deliver every number once and in sequence
+  task automatic check_unbroken(int sources);
+    int broken;
+    broken = 0;
+    for (int s = 0; s < sources; s++)
+      for (int k = 1; k < delivered_log[s].size(); k++)
+        if (delivered_log[s][k] != (delivered_log[s][k - 1] + 1) % SEQ_SPAN) begin
+          broken++;
+          if (broken <= 3)
+            fail($sformatf("src %0d, which leaves out no number, delivered seq %0d after %0d", s, delivered_log[s][k],
+                           delivered_log[s][k - 1]));
+          break;
+        end
+    if (broken > 3)
+      fail($sformatf("%0d of %0d sources that leave out no number have gaps in delivery", broken, sources));
+  endtask
+
+  // Sources past their first pass, each synchronized by one frame on its own link. The numbers
+  // start near the top of the space, so that the streams wrap.
+  task automatic prepare_streams(int links, int sources);
+    frame_t frame;
+    for (int s = 0; s < sources; s++) begin
+      source_spray[s].seq_counter[OUR_CARD] = 15000 + 17 * s;
+      source_spray[s].first_pass[OUR_CARD] = 0;
+      directed_frame(s, 64, s % links, frame);
+    end
+    wait_delivered(3000);
+  endtask
+
+  // Every link streams 64-byte frames back to back, one arrival per cycle in all, while one more
+  // source leaves out every third number. With a timeout of one tick a skip is due about every
+  // 100 cycles, and each skip takes an intake cycle that the arrivals also need. Every frame must
+  // still leave once and in order, and every page must come back (+gap_every=N leaves out every
+  // Nth number instead, and 0 none).
+  task automatic run_intake_full_rate();
+    localparam int STREAM_SOURCES = 60;
+    localparam int GAP_SOURCE = 60;
+    localparam int FULL_RATE_CYCLES = 6000;
+    localparam int GAP_INTERVAL = 33;
+    frame_t frame;
+    int next_stream [PLANES];
+    int numbers;
+    int gaps;
+    int gap_plane;
+    int drops;
+    int skips;
+    int restarts;
+    int arrivals;
+    int gap_every;
+    longint start;
+    longint next_gap;
+    eg_ready_percent = 100;
+    cfg_write(ADDR_REORDER_TIMEOUT, 1);
+    gap_every = 3;
+    void'($value$plusargs("gap_every=%d", gap_every));
+
+    prepare_streams(PLANES, STREAM_SOURCES);
+    source_spray[GAP_SOURCE].seq_counter[OUR_CARD] = 7000;
+    source_spray[GAP_SOURCE].first_pass[OUR_CARD] = 0;
+    directed_frame(GAP_SOURCE, 64, 0, frame);
+    wait_delivered(1000);
+    read_counts(drops, skips, restarts);
+
+    // full rate, the gap source on each link in turn
+    for (int p = 0; p < PLANES; p++)
+      next_stream[p] = 0;
+    numbers = 0;
+    gaps = 0;
+    gap_plane = 0;
+    start = cycle;
+    next_gap = cycle;
+    arrivals = epoch_sent;
+    while (cycle < start + FULL_RATE_CYCLES) begin
+      keep_streaming(PLANES, STREAM_SOURCES / PLANES, next_stream);
+      if (cycle >= next_gap) begin
+        if (gap_every > 0 && numbers % gap_every == gap_every - 1) begin
+          make_frame(GAP_SOURCE, 64, gap_plane, frame);
+          gaps++;
+        end else begin
+          directed_frame(GAP_SOURCE, 64, gap_plane, frame);
+          gap_plane = (gap_plane + 1) % PLANES;
+        end
+        numbers++;
+        next_gap += GAP_INTERVAL;
+      end
+      step(1);
+    end
+    arrivals = epoch_sent - arrivals;
+
+    // the last number left out is skipped once a later frame waits
+    directed_frame(GAP_SOURCE, 64, gap_plane, frame);
+    $display("full rate: %0d arrivals in %0d cycles, %0d numbers of src %0d left out", arrivals, FULL_RATE_CYCLES,
+             gaps, GAP_SOURCE);
+    if (arrivals < FULL_RATE_CYCLES * 9 / 10)
+      fail($sformatf("only %0d arrivals in %0d cycles, so the intake was not offered the full rate", arrivals,
+                     FULL_RATE_CYCLES));
+    max_latency = 0;
+    wait_delivered(4000);
+    $display("full rate: longest wait from last link beat to egress %0d cycles", max_latency);
+    check_unbroken(STREAM_SOURCES);
+    expect_counts("skips at the full arrival rate", 0, gaps, 0, drops, skips, restarts);
+    check_pages();
+  endtask
+
+  // Source 60 holds 0 to 7 frames behind a missing head, and its sender resets while links 0 to 2
+  // stream other sources back to back. The restart drops the held frames, and no arrival of the
+  // streams may be lost or repeated meanwhile.
+  task automatic run_restart_streaming();
+    localparam int SOURCE = 60;
+    localparam int STREAM_LINKS = 3;
+    localparam int STREAM_SOURCES = 45;
+    int next_stream [PLANES];
+    frame_t frame;
+    eg_ready_percent = 100;
+    cfg_write(ADDR_REORDER_TIMEOUT, 16'hFFFF);
+    prepare_streams(STREAM_LINKS, STREAM_SOURCES);
+    for (int p = 0; p < PLANES; p++)
+      next_stream[p] = 0;
+
+    // the restart span of the first synchronization ends
+    source_spray[SOURCE].seq_counter[OUR_CARD] = 2000;
+    source_spray[SOURCE].first_pass[OUR_CARD] = 0;
+    for (int k = 0; k < RESTART_SPAN + 2; k++)
+      directed_frame(SOURCE, 64, 3, frame);
+    wait_delivered(2000);
+
+    for (int held = 0; held < WINDOW; held++)
+      restart_under_streams(SOURCE, held, STREAM_LINKS, STREAM_SOURCES, next_stream);
+  endtask
+
+  task automatic restart_under_streams(int source, int held, int links, int sources, ref int next_stream [PLANES]);
+    localparam int STREAM_CYCLES = 240;
+    localparam int RESTART_AT = 60;
+    frame_t frame;
+    int from;
+    int drops;
+    int skips;
+    int restarts;
+    bit in_order;
+    int errors_before;
+    longint start;
+    errors_before = errors;
+
+    // held frames behind a missing head, all on link 3
+    make_frame(source, 64, 3, frame);
+    for (int k = 0; k < held; k++)
+      directed_frame(source, 64, 3, frame);
+    expected_drops += held;
+    wait_links_empty(500);
+    step(20);
+    read_counts(drops, skips, restarts);
+    from = delivered_log[source].size();
+
+    start = cycle;
+    while (cycle < start + STREAM_CYCLES) begin
+      keep_streaming(links, sources / links, next_stream);
+      if (cycle == start + RESTART_AT) begin
+        sender_reset(source);
+        for (int k = 0; k < 4; k++)
+          directed_frame(source, 64, 3, frame);
+      end
+      step(1);
+    end
+    wait_delivered(3000);
+    check_unbroken(sources);
+
+    in_order = delivered_log[source].size() - from == 4;
+    for (int k = from; k < delivered_log[source].size() && in_order; k++)
+      in_order = delivered_log[source][k] == k - from;
+    if (!in_order)
+      fail($sformatf("restart with %0d frames held: src %0d delivered %0d frames after it, expected 0 to 3", held,
+                     source, delivered_log[source].size() - from));
+    expect_counts($sformatf("restart with %0d frames held under three streams", held), held, 0, 1, drops, skips,
+                  restarts);
+    check_pages();
+    $display("restart with %0d frames held under three streams: done at cycle %0d", held, cycle);
+    if (errors != errors_before)
+      expected_drops = undelivered;
+
+    // end the new restart span before the next case
+    for (int k = 4; k < RESTART_SPAN + 2; k++)
+      directed_frame(source, 64, 3, frame);
+    wait_delivered(2000);
+  endtask
+
+  // Each source holds E+1 behind a missing E, and E+5000, a far overrun, marks it for
+  // resynchronization. The timeout skips E and releases E+1. E+9002 arrives on another link with
+  // its last beat swept over the cycles around the tick on which the timer runs out, from 4 before
+  // to 20 after, one source for each offset. E+1 must leave once with its own number and bytes.
+  // E+9002 is dropped as late while E+1 is held, and taken as a resynchronization once E+1 has
+  // been released. E+9003 follows and must be delivered in either case.
+  task automatic run_resync_release();
+    localparam int TIMEOUT_TICKS = 16;
+    localparam int FIRST_OFFSET = -4;
+    localparam int LAST_OFFSET = 20;
+    int kept;
+    int cases;
+    string wrong;
+    eg_ready_percent = 100;
+    cfg_write(ADDR_REORDER_TIMEOUT, TIMEOUT_TICKS);
+    kept = 0;
+    cases = 0;
+    wrong = "";
+    for (int offset = FIRST_OFFSET; offset <= LAST_OFFSET; offset++) begin
+      bit stored;
+      int errors_before;
+      errors_before = errors;
+      resync_meets_release(offset - FIRST_OFFSET, offset, TIMEOUT_TICKS, stored);
+      if (errors != errors_before)
+        wrong = {wrong, $sformatf(" %0d", offset)};
+      kept += stored;
+      cases++;
+    end
+    $display("resync sweep: E+9002 stored in %0d of %0d offsets", kept, cases);
+    if (kept == 0 || kept == cases)
+      fail("the resync sweep did not cross the release of E+1");
+    if (wrong != "")
+      fail($sformatf("resync sweep: E+1 or E+9002 wrong at offset%s, where the arrival meets the release", wrong));
+    check_pages();
+  endtask
+
+  task automatic resync_meets_release(int source, int offset, int timeout_ticks, output bit stored);
+    frame_t frame;
+    frame_t head;
+    frame_t arriving;
+    int first;
+    int from;
+    int drops;
+    int skips;
+    int restarts;
+    int start_ticks;
+    int lead;
+    bit sent;
+    bit in_order;
+    int errors_before;
+    string outcome;
+    longint tick_edge;
+    longint send_at;
+    longint last_beat;
+
+    // synchronized at E with nothing held
+    source_spray[source].seq_counter[OUR_CARD] = 1000 + 419 * source;
+    source_spray[source].first_pass[OUR_CARD] = 0;
+    directed_frame(source, 64, 0, frame);
+    wait_delivered(1000);
+    first = (frame.seq + 1) % SEQ_SPAN;
+    read_counts(drops, skips, restarts);
+    from = delivered_log[source].size();
+    errors_before = errors;
+
+    // E+1 just after a tick, then the far overrun
+    start_ticks = now_ticks;
+    while (now_ticks == start_ticks)
+      step(1);
+    start_ticks = now_ticks;
+    make_frame(source, 64, 0, frame);
+    directed_frame(source, 64, 0, head);
+    step(20);
+    link_queue[1].push_back(numbered_frame(source, first + 5000, 1));
+    expected_drops++;
+
+    // E+9002 of a numbering the order check takes as newer, its last beat offset cycles after the
+    // tick that completes the timeout
+    generation[source]++;
+    arriving = numbered_frame(source, first + 9002, 2);
+    lead = offset + int'(2.0 * ts_half_period / period_ns) - 4;
+    send_at = -1;
+    tick_edge = -1;
+    sent = 0;
+    while (!sent || tick_edge < 0) begin
+      step(1);
+      if (send_at < 0 && now_ticks >= start_ticks + timeout_ticks - 1)
+        send_at = cycle + lead;
+      if (tick_edge < 0 && now_ticks >= start_ticks + timeout_ticks)
+        tick_edge = cycle;
+      if (!sent && send_at >= 0 && cycle >= send_at) begin
+        link_queue[2].push_back(arriving);
+        last_beat = cycle + link_beats(arriving.length);
+        sent = 1;
+      end
+    end
+    wait_links_empty(500);
+    step(100);
+    link_queue[3].push_back(numbered_frame(source, first + 9003, 3));
+    wait_seq_delivered(source, (first + 9003) % SEQ_SPAN, 1000);
+
+    stored = was_delivered(source, arriving.seq, from);
+    if (!stored)
+      expected_drops++;
+    outcome = stored ? "stored" : "dropped as late";
+    in_order = delivered_log[source].size() - from == 2 + stored && delivered_log[source][from] == head.seq;
+    if (!in_order)
+      fail($sformatf("resync sweep offset %0d: src %0d, %0d frames out, not E+1 (seq %0d) once and then the later ones",
+                     offset, source, delivered_log[source].size() - from, head.seq));
+    expect_counts($sformatf("resync sweep offset %0d", offset), 1 + !stored, 1, 0, drops, skips, restarts);
+    $display("resync sweep offset %0d: last beat of E+9002 %0d cycles after the tick, %s", offset,
+             last_beat - tick_edge, outcome);
+
+    // frames lost here are written off, so that the next offset is judged alone
+    if (errors != errors_before)
+      expected_drops = undelivered;
+  endtask
+
+  // A beat sampled at an edge from 1 to 6 after a core reset, while plN_ready is still low, must
+  // be ignored on every link: a one-beat frame with plN_len 0, then a 64-byte frame whose first
+  // beat comes that early. Frames sent once the links open must then be delivered as usual.
+  task automatic run_link_before_ready();
+    frame_t frame;
+    for (int beats = 1; beats <= 4; beats += 3)
+      for (int early_edge = 1; early_edge < LINK_OPEN_EDGE; early_edge++) begin
+        $display("%0d-beat frame from edge %0d after the core reset", beats, early_edge);
+        eg_ready_percent = 0;
+        core_reset(8);
+        early_beats(early_edge, beats);
+        wait_ready(1000);
+
+        // the egress is held, so a frame taken from the early beats waits on tm_eg_* to be named
+        repeat (200) begin
+          step(1);
+          if (tm_eg_valid === 1'b1) begin
+            fail($sformatf("tm_eg_* offers src %0d seq %0d len %0d, which no link sent, after early beats at edge %0d",
+                           tm_eg_src, tm_eg_seq, tm_eg_len, early_edge));
+            finish_run();
+          end
+        end
+        eg_ready_percent = 100;
+        check_accounts(0, 0, 0);
+        for (int p = 0; p < PLANES; p++) begin
+          sender_reset(48 + p);
+          directed_frame(48 + p, 64, p, frame);
+        end
+        wait_delivered(1000);
+        check_accounts(0, 0, PLANES);
+      end
+  endtask
+
+  // beats on every link from an edge after the core reset, counted as in watch_release
+  task automatic early_beats(int first_edge, int beats);
+    do begin
+      @(negedge clk);
+      #(period_ns / 8.0);
+    end while (cycle - release_cycle + 1 < first_edge);
+    for (int k = 0; k < beats; k++) begin
+      if (k > 0) begin
+        @(negedge clk);
+        #(period_ns / 8.0);
+      end
+      for (int p = 0; p < PLANES; p++) begin
+        link_valid[p] = 1'b1;
+        link_first[p] = (k == 0);
+        link_last[p] = (k == beats - 1);
+        link_src[p] = SRC_W'(52 + p);
+        link_seq[p] = SEQ_W'(100 + first_edge);
+        link_len[p] = LEN_W'((beats == 1) ? 0 : 16 * beats);
+        link_restart[p] = 1'b0;
+        link_data[p] = {4{32'hFEED_0000 | 32'(first_edge)}};
+      end
+    end
+  endtask
+
+  // Frame descriptors are offered in every cycle but one, which comes a swept number of cycles
+  // after a sweep's low cycle of tm_dsc_ready. Every low cycle must follow 30 frame descriptors
+  // accepted back to back and come 63 or more cycles after the one before. A free cycle 63 cycles
+  // after a low cycle therefore serves the sweep, and tm_dsc_ready stays high in the next.
+  task automatic run_sweep_free_cycle();
+    localparam int FIRST_GAP = 1;
+    localparam int LAST_GAP = 72;
+    localparam int RUN_BEFORE_LOW = 30;
+    localparam int LOW_SPACING = 63;
+    int gap;
+    int accepted_run;
+    int lows;
+    bit offered;
+    bit ready;
+    longint sampled;
+    longint last_low;
+    longint stall;
+    longint free_edge;
+    longint end_edge;
+    dsc_traffic = 1;
+    dsc_hash_span = 4096;
+    dsc_max_length = 1518;
+    eg_ready_percent = 100;
+    step(200);
+
+    // what is driven now and tm_dsc_ready as it stands are both sampled at edge number cycle
+    gap = FIRST_GAP;
+    accepted_run = 0;
+    lows = 0;
+    last_low = -1;
+    stall = -1;
+    free_edge = -1;
+    end_edge = -1;
+    while (gap <= LAST_GAP) begin
+      @(negedge clk);
+      #(period_ns * 3.0 / 8.0);
+      sampled = cycle;
+      offered = (tm_dsc_valid === 1'b1);
+      ready = (tm_dsc_ready === 1'b1);
+      dsc_withhold = 0;
+
+      if (!ready) begin
+        lows++;
+        if (last_low >= 0) begin
+          if (stall >= 0 && sampled == free_edge + 1)
+            fail($sformatf("tm_dsc_ready low in the cycle after a free cycle %0d cycles after a sweep's low cycle",
+                           gap));
+          else if (accepted_run < RUN_BEFORE_LOW)
+            fail($sformatf("tm_dsc_ready low after only %0d accepted back to back (free cycle at low + %0d)",
+                           accepted_run, gap));
+          if (sampled - last_low < LOW_SPACING)
+            fail($sformatf("tm_dsc_ready low %0d cycles after the previous low cycle (free cycle at low + %0d)",
+                           sampled - last_low, gap));
+        end
+        last_low = sampled;
+        accepted_run = 0;
+        if (stall < 0 && offered) begin
+          stall = sampled;
+          free_edge = stall + gap;
+          end_edge = free_edge + LOW_SPACING + 8;
+        end
+      end else if (offered) begin
+        accepted_run++;
+      end else begin
+        accepted_run = 0;
+      end
+
+      if (stall >= 0 && sampled + 1 == free_edge)
+        dsc_withhold = 1;
+      if (stall >= 0 && sampled >= end_edge) begin
+        gap++;
+        stall = -1;
+      end
+    end
+    dsc_withhold = 0;
+    dsc_traffic = 0;
+    wait_descriptors(1000);
+    $display("free cycles 1 to %0d cycles after a sweep's low cycle: %0d low cycles of tm_dsc_ready", LAST_GAP, lows);
+  endtask
+
+  // A frame 8,191 numbers ahead of the expected number E, with nothing held, is dropped as an
+  // overrun, and the timeout then moves the expected number past it, a skip of 8,192 numbers.
+  // E+8192 and the frames after it must be delivered. One E is placed so that the skip wraps.
+  task automatic run_skip_span_8192();
+    localparam int TIMEOUT_TICKS = 4;
+    localparam int SPAN = 8192;
+    int firsts [3];
+    frame_t frame;
+    int source;
+    int from;
+    int drops;
+    int skips;
+    int restarts;
+    bit in_order;
+    real tick_cycles;
+    eg_ready_percent = 100;
+    cfg_write(ADDR_REORDER_TIMEOUT, TIMEOUT_TICKS);
+    tick_cycles = 2.0 * ts_half_period / period_ns;
+    firsts = '{1000, 9000, 16000};
+
+    foreach (firsts[i]) begin
+      source = 20 + i;
+      source_spray[source].seq_counter[OUR_CARD] = firsts[i] - 1;
+      source_spray[source].first_pass[OUR_CARD] = 0;
+      directed_frame(source, 64, i % PLANES, frame);
+      wait_delivered(1000);
+      read_counts(drops, skips, restarts);
+
+      source_spray[source].seq_counter[OUR_CARD] = (firsts[i] + SPAN - 1) % SEQ_SPAN;
+      directed_frame(source, 64, (i + 1) % PLANES, frame);
+      expected_drops++;
+      wait_links_empty(500);
+      step(int'(2 * TIMEOUT_TICKS * tick_cycles) + 200);
+
+      // the order check reads a step of half the number space as a step back
+      order_known[source] = 0;
+      from = delivered_log[source].size();
+      for (int k = 0; k < 3; k++)
+        directed_frame(source, 64, (i + k) % PLANES, frame);
+      wait_delivered(1000);
+      in_order = delivered_log[source].size() - from == 3;
+      for (int k = 0; k < 3 && in_order; k++)
+        in_order = delivered_log[source][from + k] == (firsts[i] + SPAN + k) % SEQ_SPAN;
+      if (!in_order)
+        fail($sformatf("src %0d: %0d frames delivered after a skip from %0d, expected %0d to %0d", source,
+                       delivered_log[source].size() - from, firsts[i], (firsts[i] + SPAN) % SEQ_SPAN,
+                       (firsts[i] + SPAN + 2) % SEQ_SPAN));
+      expect_counts($sformatf("skip of %0d numbers from %0d", SPAN, firsts[i]), 1, SPAN, 0, drops, skips, restarts);
+    end
+    check_pages();
+  endtask
+
   // four-state check of the control outputs after reset
   task automatic run_xcheck();
     step(300);
@@ -3516,6 +4033,7 @@ module fsa_tb;
     last_span = 0;
     last_delivery_cycle = 0;
     dsc_busy = 0;
+    dsc_withhold = 0;
     dsc_traffic = 0;
     dsc_hash_span = 64;
     dsc_max_length = 1518;
@@ -3572,7 +4090,10 @@ module fsa_tb;
     $display("test %s, clock period %0.3f ns", run_name, period_ns);
 
     step(10);
-    $asserton;
+    if ($test$plusargs("noassert"))
+      $display("design assertions off");
+    else
+      $asserton;
     ts_reset_hold = 0;
     step(4);
     if (test_name == "xcheck") begin
@@ -3612,6 +4133,12 @@ module fsa_tb;
       "random": run_random();
       "models": run_models();
       "xcheck": run_xcheck();
+      "intake_full_rate": run_intake_full_rate();
+      "restart_streaming": run_restart_streaming();
+      "resync_release": run_resync_release();
+      "link_before_ready": run_link_before_ready();
+      "sweep_free_cycle": run_sweep_free_cycle();
+      "skip_span_8192": run_skip_span_8192();
       default: fail($sformatf("no run named %s", test_name));
     endcase
   endtask

@@ -123,6 +123,7 @@ module fsa_bank
   assign scan_out = 1'b0;
 
   // input registers
+  // The link opens with pl_ready, a cycle after the bank's own reset ends.
   always_ff @(posedge clk) begin
     reset_n <= rst_n;
   end
@@ -134,7 +135,7 @@ module fsa_bank
       pop <= 1'b0;
       config_valid <= 1'b0;
     end else begin
-      link_valid <= pl_valid;
+      link_valid <= pl_valid && pl_ready;
       release_valid <= rel_valid;
       pop <= rd_pop;
       config_valid <= cfg_valid;

@@ -146,7 +146,8 @@ module fsa_reorder
   logic                                 intake_restart;
   logic                                 intake_take;
   logic [PLANES-1:0]                    drop_space;
-  logic [SOURCES-1:0]                   expired;
+  logic [SOURCES-1:0]                   stepping;
+  logic [SOURCES-1:0]                   jump_due;
 
   fsa_reorder_intake u_intake (
     .clk             (clk),
@@ -157,7 +158,7 @@ module fsa_reorder
     .arrival_page    (arrival_page),
     .arrival_len     (arrival_len),
     .arrival_restart (arrival_restart),
-    .expired         (expired),
+    .due             (jump_due),
     .take            (intake_take),
     .valid           (intake_valid),
     .skip            (intake_skip),
@@ -171,20 +172,13 @@ module fsa_reorder
     .restart         (intake_restart)
   );
 
-  // An arrival of the walking source waits while its slot has not been read, and a second restart
-  // waits for the walk to end.
-  logic                                 walk_block;
+  // The walk reads the slots of a restarted source in the two cycles after its restart, so no
+  // grant is made in the cycle of such a restart or in the walk's first read.
+  logic                                 walk_claim;
   logic                                 walk_busy;
   logic [SRC_W-1:0]                     walk_source;
-  logic [WINDOW-1:0]                    walk_pending;
-  logic                                 classify;
-
+  logic                                 restart_hold;
   logic                                 yield;
-  logic                                 hold_op;
-  logic                                 restart_due;
-
-  assign classify = intake_valid && !hold_op && !(walk_busy && !intake_skip
-                    && (intake_restart || (intake_source == walk_source && |(walk_pending & intake_slot))));
 
   // per-source window
   logic                                 arrival_store;
@@ -193,10 +187,10 @@ module fsa_reorder
   logic                                 walk_start;
   logic [WINDOW-1:0]                    walk_slots;
   logic                                 skip_taken;
-  logic                                 skip_held;
-  logic [WINDOW_W-1:0]                  skip_step;
   logic [SEQ_W-1:0]                     skip_span;
   logic [SOURCES-1:0]                   grant;
+  logic [SOURCES-1:0]                   step_grant;
+  logic [SEQ_W-1:0]                     own_expected;
   logic [SOURCES-1:0]                   head_valid;
   logic [SOURCES-1:0][PLANE_W-1:0]      head_bank;
   logic [PLANE_W-1:0]                   winner_bank;
@@ -208,9 +202,9 @@ module fsa_reorder
     .clk              (clk),
     .rst_n            (reset_n),
     .scan_en          (scan_en),
-    .op_first         (intake_valid && !hold_op),
-    .op_after_release (yield && !hold_op),
-    .op_valid         (classify),
+    .op_first         (intake_valid),
+    .op_after_release (yield),
+    .op_valid         (intake_valid),
     .op_skip          (intake_skip),
     .op_bank          (intake_bank),
     .op_source        (intake_select),
@@ -218,7 +212,9 @@ module fsa_reorder
     .op_slot          (intake_slot),
     .op_restart       (intake_restart),
     .drop_space       (drop_space[intake_bank]),
-    .restart_due      (restart_due),
+    .walk_busy        (walk_busy),
+    .restart_hold     (restart_hold),
+    .op_expected      (own_expected),
     .op_take          (intake_take),
     .arrival_store    (arrival_store),
     .arrival_drop     (arrival_drop),
@@ -226,10 +222,9 @@ module fsa_reorder
     .walk_start       (walk_start),
     .walk_slots       (walk_slots),
     .skip_taken       (skip_taken),
-    .skip_held        (skip_held),
-    .skip_step        (skip_step),
     .skip_span        (skip_span),
     .grant            (grant),
+    .step_grant       (step_grant),
     .head_valid       (head_valid),
     .head_bank        (head_bank),
     .winner_bank      (winner_bank),
@@ -237,37 +232,44 @@ module fsa_reorder
     .address_expected (address_expected),
     .tick             (tick && !hold),
     .timeout          (timeout),
-    .expired          (expired)
+    .stepping         (stepping),
+    .jump_due         (jump_due)
   );
 
   // release arbiter
-  // When the source in the intake register can release, its release goes first, and an arrival of
-  // that source is classified in the same cycle against the window as the release leaves it. An
-  // arrival that restarts its source waits a cycle instead, because the restart moves the expected
-  // number that the release address is read back from. In the next cycle that arrival goes first
-  // and the arbiter passes over its source.
+  // When the source in the intake register can release, its release goes first, and an arrival
+  // of that source is classified in the same cycle against the window as the release leaves it.
+  // restart_hold comes late in the cycle, so it stops the grant after the arbiter, which may then
+  // pass over its pick once.
   logic [PLANES-1:0]                    release_ok;
   logic [SOURCES-1:0]                   ready;
   logic [SOURCES-1:0]                   eligible;
   logic [SOURCES-1:0]                   chosen;
-  logic                                 yielded;
 
   always_comb begin
     for (int s = 0; s < SOURCES; s++) begin
-      ready[s] = head_valid[s] && release_ok[head_bank[s]] && !walk_block;
+      ready[s] = head_valid[s] && release_ok[head_bank[s]] && !walk_claim;
       eligible[s] = ready[s] && !(intake_valid && intake_select[s]);
     end
   end
 
-  assign yield = intake_valid && !intake_skip && !yielded && |(ready & intake_select);
-  assign grant = yield ? intake_select : chosen;
-  assign hold_op = yield && restart_due;
+  assign yield = intake_valid && !intake_skip && !restart_hold && |(ready & intake_select);
+  assign grant = restart_hold ? '0 : yield ? intake_select : chosen;
 
-  always_ff @(posedge clk) begin
-    if (!reset_n)
-      yielded <= 1'b0;
-    else
-      yielded <= hold_op;
+  // skip steps
+  // Beside the release, one timed-out source with frames held passes one number in each cycle,
+  // lowest source first. The source under classification waits, so that an arrival of the number
+  // that the step would pass over is stored instead.
+  logic [SOURCES-1:0]                   step_wanted;
+
+  assign step_wanted = stepping & ~(intake_select & {SOURCES{intake_valid}});
+
+  always_comb begin
+    step_grant = '0;
+    for (int s = SOURCES - 1; s >= 0; s--) begin
+      if (step_wanted[s])
+        step_grant = SOURCES'(1) << s;
+    end
   end
 
   fsa_reorder_arbiter #(
@@ -281,7 +283,7 @@ module fsa_reorder
 
   // slot store
   logic                                 walk_read;
-  logic [WINDOW_W-1:0]                  walk_slot;
+  logic                                 walk_row;
   logic [SLOT_MACROS-1:0][63:0]         slot_rows;
   logic                                 release_valid;
   logic [PLANE_W-1:0]                   release_bank;
@@ -301,11 +303,13 @@ module fsa_reorder
     .write_len        (intake_len),
     .grant            (grant),
     .grant_bank       (winner_bank),
+    .grant_own        (yield),
+    .own_expected     (own_expected),
     .address_select   (address_select),
     .address_expected (address_expected),
     .walk_read        (walk_read),
     .walk_source      (walk_source),
-    .walk_slot        (walk_slot),
+    .walk_row         (walk_row),
     .slot_rows        (slot_rows),
     .release_valid    (release_valid),
     .release_bank     (release_bank),
@@ -325,16 +329,17 @@ module fsa_reorder
   fsa_reorder_walk u_walk (
     .clk          (clk),
     .rst_n        (reset_n),
+    .scan_en      (scan_en),
     .start        (walk_start),
     .start_source (intake_source),
     .start_slots  (walk_slots),
+    .start_row    (intake_seq[WINDOW_W-1]),
     .read         (walk_read),
     .read_source  (walk_source),
-    .read_slot    (walk_slot),
+    .read_row     (walk_row),
     .slot_rows    (slot_rows),
-    .block        (walk_block),
+    .block        (walk_claim),
     .busy         (walk_busy),
-    .pending      (walk_pending),
     .drop_valid   (walk_valid),
     .drop_bank    (walk_bank),
     .drop_page    (walk_page),
@@ -390,10 +395,10 @@ module fsa_reorder
   assign {rel3_len, rel2_len, rel1_len, rel0_len} = command_len;
 
   // events, registered ahead of the counters
+  // A step passes one number, and a skip with nothing held of another source may come with it.
   logic [1:0]                           event_drops;
   logic                                 event_skip;
-  logic                                 event_held;
-  logic [WINDOW_W-1:0]                  event_step;
+  logic                                 event_step;
   logic [SEQ_W-1:0]                     event_span;
   logic                                 event_restart;
 
@@ -401,20 +406,18 @@ module fsa_reorder
     if (!reset_n) begin
       event_drops <= '0;
       event_skip <= 1'b0;
+      event_step <= 1'b0;
       event_restart <= 1'b0;
     end else begin
       event_drops <= 2'(arrival_drop) + 2'(walk_valid && walk_ready);
-      event_skip <= skip_taken;
+      event_skip <= skip_taken || |step_grant;
+      event_step <= |step_grant;
       event_restart <= restart_taken;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (skip_taken) begin
-      event_held <= skip_held;
-      event_step <= skip_step;
-      event_span <= skip_span;
-    end
+    event_span <= skip_taken ? skip_span : '0;
   end
 
   // configuration registers
@@ -427,7 +430,7 @@ module fsa_reorder
     .data      (config_data),
     .drops     (event_drops),
     .skip      (event_skip),
-    .skips     (event_held ? SEQ_W'(event_step) : event_span),
+    .skips     (event_span + SEQ_W'(event_step)),
     .restart   (event_restart),
     .timeout   (timeout),
     .ack       (cfg_ack),

@@ -50,7 +50,8 @@ module fsa_reorder_command
 );
 
   localparam int DROP_DEPTH = 4;
-  localparam int DROP_W = PAGE_W + LEN_W;
+  localparam int PAGES_W = LEN_W - 7;
+  localparam int DROP_W = PAGE_W + PAGES_W + 1;
   localparam int DROP_COUNT_W = $clog2(DROP_DEPTH + 1);
   localparam int CREDIT_W = $clog2(RELEASE_QUEUE + 1);
   localparam int DROP_CREDIT_W = $clog2(DROP_QUEUE + 1);
@@ -79,17 +80,26 @@ module fsa_reorder_command
     end
   end
 
-  // an arrival's drop goes first
-  assign walk_ready = drop_space[walk_bank] && !(arrival_drop && arrival_bank == walk_bank);
+  // An arrival's drop goes first, and the walk leaves one entry of each queue free for it.
+  logic [PLANES-1:0]                     walk_space;
+
+  always_comb begin
+    for (int b = 0; b < PLANES; b++)
+      walk_space[b] = drop_count[b] < DROP_COUNT_W'(DROP_DEPTH - 1);
+  end
+
+  assign walk_ready = walk_space[walk_bank] && !(arrival_drop && arrival_bank == walk_bank);
 
   // drop queues
+  // The bank walks a dropped frame by its count of pages, so a drop keeps only whole pages of its
+  // length and one bit for a part page.
   always_comb begin
     for (int b = 0; b < PLANES; b++) begin
       drop_push[b] = 1'b0;
-      drop_data[b] = {walk_page, walk_len};
+      drop_data[b] = {walk_page, walk_len[LEN_W-1:7], |walk_len[6:0]};
       if (arrival_drop && arrival_bank == PLANE_W'(b)) begin
         drop_push[b] = 1'b1;
-        drop_data[b] = {arrival_page, arrival_len};
+        drop_data[b] = {arrival_page, arrival_len[LEN_W-1:7], |arrival_len[6:0]};
       end else if (walk_valid && walk_ready && walk_bank == PLANE_W'(b)) begin
         drop_push[b] = 1'b1;
       end
@@ -163,7 +173,7 @@ module fsa_reorder_command
   always_ff @(posedge clk) begin
     for (int b = 0; b < PLANES; b++) begin
       if (drop_pop[b])
-        {command_page[b], command_len[b]} <= drop_head[b];
+        {command_page[b], command_len[b]} <= {drop_head[b][DROP_W-1 -: PAGE_W + PAGES_W], 6'd0, drop_head[b][0]};
       else if (release_here[b])
         {command_page[b], command_len[b]} <= {release_page, release_len};
     end

@@ -12,8 +12,8 @@ module fsa_reorder_intake
   input  logic [PLANES-1:0][LEN_W-1:0]       arrival_len,
   input  logic [PLANES-1:0]                  arrival_restart,
 
-  // sources whose timer has run out
-  input  logic [SOURCES-1:0]                 expired,
+  // sources due a skip with nothing held
+  input  logic [SOURCES-1:0]                 due,
 
   // the held operation is taken this cycle
   input  logic                               take,
@@ -31,7 +31,6 @@ module fsa_reorder_intake
 );
 
   localparam int ENTRY_W = 1 + LEN_W + PAGE_W + SEQ_W + SRC_W;
-  localparam int PATIENCE = 16;
 
   logic [PLANES-1:0][ENTRY_W-1:0] queue_head;
   logic [PLANES-1:0]              queue_empty;
@@ -40,10 +39,9 @@ module fsa_reorder_intake
   logic                           load;
   logic                           skip_wanted;
   logic                           skip_first;
-  logic [SOURCES-1:0]             due;
+  logic [SOURCES-1:0]             due_other;
   logic [SOURCES-1:0]             due_first;
   logic [SRC_W-1:0]               due_source;
-  logic [$clog2(PATIENCE)-1:0]    waited;
   logic [ENTRY_W-1:0]             picked;
   logic [PLANE_W-1:0]             picked_bank;
 
@@ -64,32 +62,25 @@ module fsa_reorder_intake
     );
   end
 
-  // expired sources, lowest first, except the one already held here
-  assign due = expired & ~(source_select & {SOURCES{valid}});
+  // due sources, lowest first, except the one already held here
+  assign due_other = due & ~(source_select & {SOURCES{valid}});
 
   always_comb begin
     due_first = '0;
     due_source = '0;
     for (int s = SOURCES - 1; s >= 0; s--) begin
-      if (due[s]) begin
+      if (due_other[s]) begin
         due_first = SOURCES'(1) << s;
         due_source = SRC_W'(s);
       end
     end
   end
 
-  // A skip takes a cycle that no arrival needs, or any cycle once it has waited PATIENCE cycles.
+  // A skip takes only a cycle that no arrival needs. An arrival of its source takes the skip first.
   assign load = !valid || take;
-  assign skip_wanted = |due;
-  assign skip_first = skip_wanted && (&queue_empty || waited == '1);
-  assign ready = ~queue_empty & {PLANES{load && !skip_first}};
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || !skip_wanted || (load && skip_first))
-      waited <= '0;
-    else if (waited != '1)
-      waited <= waited + 1'b1;
-  end
+  assign skip_wanted = |due_other;
+  assign skip_first = skip_wanted && &queue_empty;
+  assign ready = ~queue_empty & {PLANES{load}};
 
   // round robin among banks
   fsa_reorder_arbiter #(

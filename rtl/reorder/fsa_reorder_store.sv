@@ -15,13 +15,15 @@ module fsa_reorder_store
   // release chosen this cycle, and the expected number of its source in the next
   input  logic [SOURCES-1:0]                grant,
   input  logic [PLANE_W-1:0]                grant_bank,
+  input  logic                              grant_own,
+  input  logic [SEQ_W-1:0]                  own_expected,
   output logic [SOURCES-1:0]                address_select,
   input  logic [SEQ_W-1:0]                  address_expected,
 
   // restart walk
   input  logic                              walk_read,
   input  logic [SRC_W-1:0]                  walk_source,
-  input  logic [WINDOW_W-1:0]               walk_slot,
+  input  logic                              walk_row,
   output logic [SLOT_MACROS-1:0][63:0]      slot_rows,
 
   // release with its slot entry
@@ -64,12 +66,16 @@ module fsa_reorder_store
 
   // release address stage
   // The grant is registered as it stands and the source's expected number, already advanced, is
-  // read back here, which keeps that read out of the arbiter's cycle.
+  // read back here, which keeps that read out of the arbiter's cycle. A release granted to the
+  // source under classification takes its number from the classification instead, because that
+  // arrival may have moved the expected number in the same edge.
   logic                    address_valid;
   logic [SRC_W-1:0]        address_source;
   logic [WINDOW_W-1:0]     address_slot;
   logic [SEQ_W-1:0]        address_seq;
   logic [PLANE_W-1:0]      address_bank;
+  logic                    address_own;
+  logic [SEQ_W-1:0]        address_own_seq;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -82,6 +88,8 @@ module fsa_reorder_store
     if (|grant) begin
       address_select <= grant;
       address_bank <= grant_bank;
+      address_own <= grant_own;
+      address_own_seq <= own_expected;
     end
   end
 
@@ -93,7 +101,7 @@ module fsa_reorder_store
     end
   end
 
-  assign address_seq = address_expected - 1'b1;
+  assign address_seq = address_own ? address_own_seq : address_expected - 1'b1;
   assign address_slot = address_seq[WINDOW_W-1:0];
 
   // slot macros
@@ -101,14 +109,11 @@ module fsa_reorder_store
   logic [SLOT_MACROS-1:0]  read_enable;
   logic [63:0]             write_mask;
 
-  logic [WINDOW_W-1:0]     read_slot;
-
-  assign read_slot = walk_read ? walk_slot : address_slot;
-  assign read_address = {walk_read ? walk_source : address_source, read_slot[WINDOW_W-1]};
+  assign read_address = walk_read ? {walk_source, walk_row} : {address_source, address_slot[WINDOW_W-1]};
   assign write_mask = write_half ? {{ENTRY_W{1'b1}}, {ENTRY_W{1'b0}}} : {{ENTRY_W{1'b0}}, {ENTRY_W{1'b1}}};
 
   for (genvar m = 0; m < SLOT_MACROS; m++) begin : g_slot
-    assign read_enable[m] = (walk_read || address_valid) && read_slot[MACRO_W-1:0] == MACRO_W'(m);
+    assign read_enable[m] = walk_read || (address_valid && address_slot[MACRO_W-1:0] == MACRO_W'(m));
 
     fsa_regfile_128x64 u_slot (
       .clk   (clk),

@@ -16,7 +16,9 @@ module fsa_reorder_window
   input  logic [WINDOW-1:0]                     op_slot,
   input  logic                                  op_restart,
   input  logic                                  drop_space,
-  output logic                                  restart_due,
+  input  logic                                  walk_busy,
+  output logic                                  restart_hold,
+  output logic [SEQ_W-1:0]                      op_expected,
   output logic                                  op_take,
   output logic                                  arrival_store,
   output logic                                  arrival_drop,
@@ -24,12 +26,11 @@ module fsa_reorder_window
   output logic                                  walk_start,
   output logic [WINDOW-1:0]                     walk_slots,
   output logic                                  skip_taken,
-  output logic                                  skip_held,
-  output logic [WINDOW_W-1:0]                   skip_step,
   output logic [SEQ_W-1:0]                      skip_span,
 
-  // release
+  // release, and a step of a skip
   input  logic [SOURCES-1:0]                    grant,
+  input  logic [SOURCES-1:0]                    step_grant,
   output logic [SOURCES-1:0]                    head_valid,
   output logic [SOURCES-1:0][PLANE_W-1:0]       head_bank,
   output logic [PLANE_W-1:0]                    winner_bank,
@@ -39,11 +40,11 @@ module fsa_reorder_window
   // timeout
   input  logic                                  tick,
   input  logic [15:0]                           timeout,
-  output logic [SOURCES-1:0]                    expired
+  output logic [SOURCES-1:0]                    stepping,
+  output logic [SOURCES-1:0]                    jump_due
 );
 
   localparam int TIMER_W = 16;
-  localparam int UPPER_W = SEQ_W - WINDOW_W;
   localparam int SPAN_W = $clog2(RESTART_SPAN);
 
   // per-source state
@@ -57,6 +58,7 @@ module fsa_reorder_window
   logic                                         overrun_seen [SOURCES];
   logic [SEQ_W-1:0]                             newest [SOURCES];
   logic [TIMER_W-1:0]                           timer [SOURCES];
+  logic [SOURCES-1:0]                           expired;
 
   logic [SOURCES-1:0]                           waiting;
   logic [SOURCES-1:0]                           touched;
@@ -102,37 +104,54 @@ module fsa_reorder_window
     end
   end
 
-  // An arrival may meet a release of its own source in the same cycle, and is then classified
-  // against the state as that release leaves it.
+  // An arrival may meet a release or a step of its own source in the same cycle, and is then
+  // classified against the state as that grant leaves it.
   logic [WINDOW-1:0]    selected_slot;
   logic [WINDOW-1:0]    selected_next;
+  logic                 any_held;
+  logic [SEQ_W-1:0]     jump_target;
+  logic [SPAN_W:0]      span_sum;
+  logic                 span_done;
   logic [WINDOW-1:0]    base_held;
   logic                 base_head;
   logic                 base_overrun;
   logic                 base_restarting;
   logic [SPAN_W-1:0]    base_passed;
+  logic [SEQ_W-1:0]     base_expected;
 
   assign selected_slot = WINDOW'(1) << selected_expected[WINDOW_W-1:0];
   assign selected_next = {selected_slot[WINDOW-2:0], selected_slot[WINDOW-1]};
+  assign any_held = |selected_held;
+
+  // skip with nothing held, past the newest overrun
+  assign jump_target = selected_newest + 1'b1;
+  assign skip_span = jump_target - selected_expected;
+  assign span_sum = (SPAN_W+1)'(selected_passed) + (SPAN_W+1)'(skip_span[SPAN_W-1:0]);
+  assign span_done = span_sum[SPAN_W] || |skip_span[SEQ_W-1:SPAN_W];
 
   always_comb begin
+    base_held = selected_held;
+    base_head = selected_head;
+    base_overrun = selected_overrun;
+    base_restarting = selected_restarting;
+    base_passed = selected_passed;
+    base_expected = selected_expected;
     if (op_after_release) begin
       base_held = selected_held & ~selected_slot;
       base_head = |(selected_held & selected_next);
       base_overrun = 1'b0;
       base_restarting = selected_restarting && selected_passed != SPAN_W'(RESTART_SPAN - 1);
       base_passed = selected_passed + 1'b1;
-    end else begin
-      base_held = selected_held;
-      base_head = selected_head;
-      base_overrun = selected_overrun;
-      base_restarting = selected_restarting;
-      base_passed = selected_passed;
+      base_expected = selected_expected + 1'b1;
     end
   end
 
-  // a flagged arrival that will restart its source once a release of the source has gone
-  assign restart_due = op_restart && !(selected_restarting && selected_passed != SPAN_W'(RESTART_SPAN - 1));
+  assign op_expected = selected_expected;
+
+  // A flagged arrival that would restart a source with frames held keeps every grant back while it
+  // is in the intake register, so that the slot read port is free for the walk in the next cycle.
+  assign restart_hold = op_first && !op_skip && op_restart && |selected_held
+                        && !(selected_restarting && selected_passed != SPAN_W'(RESTART_SPAN - 1));
 
   // arrival cases
   logic [SEQ_W-1:0]  distance_normal;
@@ -159,7 +178,7 @@ module fsa_reorder_window
   assign newest_gap = op_seq - selected_newest;
   assign restart_case = op_restart && !base_restarting;
   assign fresh = restart_case || selected_unsync;
-  assign walk_case = restart_case && |selected_held;
+  assign walk_case = restart_case && |base_held;
 
   always_comb begin
     if (restart_case)
@@ -186,81 +205,26 @@ module fsa_reorder_window
   assign store = (in_window && !occupied) || resync_take;
   assign at_head = (store && distance == '0) || resync_take;
 
-  // A restart with frames still held is taken in two passes: the first starts the walk that drops
-  // the old frames, and the arrival stays in the intake register to be classified again. An arrival
-  // whose bank has a full drop queue also stays there, whether it would be dropped or not, which
-  // keeps the intake's own loop short.
+  // A restart with frames held hands them to the walk, which reads them out before any later
+  // write can reach their slots. A second such restart waits in the intake register until the
+  // walk is idle. An arrival whose bank has a full drop queue also waits there, whether it would
+  // be dropped or not, which keeps the intake's own loop short.
   assign arrival = op_valid && !op_skip;
-  assign commit = arrival && !walk_case && drop_space;
+  assign commit = arrival && drop_space && !(walk_case && walk_busy);
   assign arrival_store = commit && store;
   assign arrival_drop = commit && !store;
-  assign restart_taken = arrival && restart_case && (walk_case || drop_space);
-  assign walk_start = arrival && walk_case;
-  assign walk_slots = selected_held;
+  assign restart_taken = commit && restart_case;
+  assign walk_start = commit && walk_case;
+  assign walk_slots = base_held;
 
-  // skip to the oldest held frame, or past the newest overrun
-  logic [WINDOW-1:0]    from_head;
-  logic [WINDOW-1:0]    later;
-  logic [WINDOW-1:0]    candidates;
-  logic [WINDOW-1:0]    oldest;
-  logic [WINDOW_W-1:0]  oldest_index;
-  logic                 wrapped;
-  logic                 any_held;
+  // skip with nothing held, taken in a cycle that no arrival needs
   logic                 skip_live;
-  logic [SEQ_W-1:0]     skip_target;
-  logic [PLANE_W-1:0]   skip_bank;
   logic                 skip;
 
-  assign from_head = ~((WINDOW'(1) << selected_expected[WINDOW_W-1:0]) - 1'b1);
-  assign later = selected_held & from_head;
-  assign wrapped = (later == '0);
-  assign candidates = wrapped ? selected_held : later;
-  assign any_held = |selected_held;
-
-  always_comb begin
-    oldest = '0;
-    oldest_index = '0;
-    for (int k = WINDOW - 1; k >= 0; k--) begin
-      if (candidates[k]) begin
-        oldest = WINDOW'(1) << k;
-        oldest_index = WINDOW_W'(k);
-      end
-    end
-  end
-
-  always_comb begin
-    skip_bank = '0;
-    for (int k = 0; k < WINDOW; k++) begin
-      if (oldest[k])
-        skip_bank = skip_bank | selected_bank[k];
-    end
-  end
-
-  always_comb begin
-    if (any_held)
-      skip_target = {selected_expected[SEQ_W-1:WINDOW_W] + UPPER_W'(wrapped), oldest_index};
-    else
-      skip_target = selected_newest + 1'b1;
-  end
-
-  assign skip_live = !selected_head && (any_held || selected_overrun);
+  assign skip_live = !selected_head && !any_held && selected_overrun;
   assign skip = op_valid && op_skip && skip_live;
   assign skip_taken = skip;
   assign op_take = op_skip ? op_valid : commit;
-
-  // numbers passed over, chosen after the event register
-  assign skip_held = any_held;
-  assign skip_step = oldest_index - selected_expected[WINDOW_W-1:0];
-  assign skip_span = selected_newest + 1'b1 - selected_expected;
-
-  // Restarting ends once RESTART_SPAN numbers have been released or skipped since it was set.
-  logic [SEQ_W-1:0]     skip_advance;
-  logic [SPAN_W:0]      span_sum;
-  logic                 span_done;
-
-  assign skip_advance = any_held ? SEQ_W'(skip_step) : skip_span;
-  assign span_sum = (SPAN_W+1)'(selected_passed) + (SPAN_W+1)'(skip_advance[SPAN_W-1:0]);
-  assign span_done = span_sum[SPAN_W] || |skip_advance[SEQ_W-1:SPAN_W];
 
   // new state of the selected source
   logic [SEQ_W-1:0]     class_expected;
@@ -274,7 +238,7 @@ module fsa_reorder_window
   logic [PLANE_W-1:0]   class_head_bank;
 
   always_comb begin
-    class_expected = selected_expected + SEQ_W'(op_after_release);
+    class_expected = base_expected;
     class_held = base_held;
     class_restarting = base_restarting;
     class_passed = base_passed;
@@ -285,11 +249,8 @@ module fsa_reorder_window
     class_head_bank = op_bank;
     if (op_skip) begin
       if (skip_live) begin
-        class_expected = skip_target;
+        class_expected = jump_target;
         class_overrun = 1'b0;
-        class_head = any_held;
-        class_head_load = 1'b1;
-        class_head_bank = skip_bank;
         class_passed = span_sum[SPAN_W-1:0];
         if (span_done)
           class_restarting = 1'b0;
@@ -340,13 +301,12 @@ module fsa_reorder_window
   assign bank_load = commit && store;
   assign newest_load = commit && newest_update;
 
-  // A skip or a restart starts the timer again, even when the restart waits a cycle for drop room,
-  // which keeps the timers off the end of classification. A skip that is no longer due finds the
-  // source not waiting, which reloads the timer anyway.
+  // A skip or a restart starts the timer again, even when the restart waits for the walk, which
+  // keeps the timers off the end of classification.
   assign reload = op_skip || restart_case;
 
   // an arrival left in the intake register changes nothing
-  assign touched = op_source & {SOURCES{op_valid && (op_skip || walk_case || commit)}};
+  assign touched = op_source & {SOURCES{op_valid && (op_skip || commit)}};
 
   // Each source has four clock gates: the state follows releases and operations, the slot banks
   // follow stores, the newest overrun follows overruns, and the timer counts ticks. The gated
@@ -395,6 +355,10 @@ module fsa_reorder_window
     assign waiting[s] = !head_valid[s] && (|held[s] || overrun_seen[s]);
     assign restart_timer = op_valid && op_source[s] && reload;
 
+    // a timed-out source with frames held steps one number at a time until its head is valid
+    assign stepping[s] = expired[s] && !head_valid[s] && |held[s];
+    assign jump_due[s] = expired[s] && !head_valid[s] && held[s] == '0 && overrun_seen[s];
+
     always_comb begin
       step_bank = '0;
       for (int k = 0; k < WINDOW; k++) begin
@@ -405,7 +369,7 @@ module fsa_reorder_window
 
     fsa_clock_gate u_state_gate (
       .clk       (clk),
-      .enable    (!rst_n || grant[s] || touched[s]),
+      .enable    (!rst_n || grant[s] || step_grant[s] || touched[s]),
       .scan_en   (scan_en),
       .gated_clk (state_clock)
     );
@@ -516,7 +480,16 @@ module fsa_reorder_window
     (grant & touched) == '0 || (op_after_release && grant == op_source && !op_skip && !restart_case));
   slot_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     arrival_store && !restart_case |-> (base_held & op_slot) == '0);
+  // a skip with nothing held passes 1 to 8,192 numbers
+  logic [SEQ_W-1:0] span_less;
+
+  assign span_less = skip_span - 1'b1;
+
   skip_forward: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    skip |-> (any_held ? skip_step != '0 : skip_span != '0 && !skip_span[SEQ_W-1]));
+    skip_taken |-> !span_less[SEQ_W-1]);
+  step_empty_head: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (stepping & head_valid) == '0);
+  step_alone: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (step_grant & (grant | touched)) == '0);
 
 endmodule

@@ -179,7 +179,7 @@ module fsa_spray
   // table sweep
   // entry times are 13 bits and wrap after 8,192 ticks, so the rows are swept in turn and
   // entries idle for the gap are cleared. A row is due 32 cycles after the last one and takes the
-  // next cycle with no frame in the intake stage. When none has come by the 62nd cycle,
+  // next cycle with no frame in the intake stage. When the 62nd cycle will hold a frame too,
   // tm_dsc_ready is dropped for one cycle to make one, so a row is swept at least every 64 cycles.
   assign sweep_issue = !clearing && !intake_frame && sweep_wait[5];
 
@@ -197,7 +197,7 @@ module fsa_spray
       end else if (sweep_wait != '1) begin
         sweep_wait <= sweep_wait + 1'b1;
       end
-      stall <= sweep_wait == 6'd61 && !sweep_issue;
+      stall <= sweep_wait == 6'd61 && !sweep_issue && accept && dsc_kind == KIND_FRAME;
       sweep_lookup <= sweep_issue;
       sweep_choice <= sweep_lookup;
       sweep_write <= sweep_choice;

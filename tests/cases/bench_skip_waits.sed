@@ -1,1 +1,1 @@
-s/(&queue_empty || waited == '1)/(waited == '1)/
+s/assign step_wanted = stepping & ~(intake_select & {SOURCES{intake_valid}});/assign step_wanted = stepping \& {SOURCES{!intake_valid}};/
