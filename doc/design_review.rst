@@ -10,9 +10,10 @@ to 9 are serious and 10 to 18 moderate. All fixes are now part of the specificat
 
 The last column names the testbench runs, protocol models and checks that cover each finding.
 The testbench runs are ``workload``, ``latency``, ``resets``, ``ecc``, ``config``, ``bandwidth``,
-``deadlock``, ``backpressure``, ``restart``, ``window`` (with the ``intake_stall``, ``staggered_skips`` and ``every_source`` tests after it),
-``random`` and ``models``, the last of which holds the protocol models' counterexamples at design
-size.
+``deadlock``, ``backpressure``, ``restart``, ``window`` (with the ``intake_stall``,
+``staggered_skips`` and ``every_source`` tests after it), ``random``, ``models``, which holds the
+protocol models' counterexamples at design size, and ``intake_full_rate``, ``restart_streaming``,
+``resync_release``, ``link_before_ready``, ``sweep_free_cycle`` and ``skip_span_8192``.
 
 .. list-table::
    :header-rows: 1
@@ -365,3 +366,130 @@ the design before any change, and the last column says whether it failed there.
        enables the plane has not been measured, so it is not known whether any port sequence
        shows the difference. It changes one frame's bytes in the balance once, after the write.
      - none
+   * - 34
+     - Found by simulation at the top's ports. With a timeout of one tick, all four links send
+       64-byte frames back to back, one arrival per cycle in all, and one more source leaves out
+       one number in three. Each skip took the intake register, as did a restart's second pass,
+       the restart walk and an arrival that waited for drop-queue room, so every such cycle left
+       one more arrival queued. A bank's queue of 4 overflowed within a few thousand cycles, and
+       its oldest arrival was written over, so a frame was never delivered and its pages stayed
+       allocated. A restart with 4 held frames under one streaming link did the same.
+     - serious
+     - The intake register takes an arrival in every cycle in which one is queued. A timed-out
+       source with frames held is skipped beside the releases, one number per cycle. A restart
+       is classified in one pass, and the held entries are read out in the next two cycles into
+       a register of WINDOW entries, before any later write can land on them. The drops of a
+       restart leave one entry of each drop queue to the arrivals. Two waits remain and are
+       stated limits: an arrival whose bank's drop queues are full, and a second restart with
+       frames held within WINDOW + 3 cycles of the first.
+     - ``intake_full_rate``, ``restart_streaming``. Before the fix both stopped at the queue's
+       overflow assertion, and without assertions they found lost and repeated frames.
+   * - 35
+     - Found by simulation. A source holds E+1 behind a missing E and has a far overrun marked.
+       Its timeout skips to E+1, and E+9002 is classified in the cycle of that release. It
+       resynchronizes the source and writes the expected number in that cycle, and the release,
+       which read its number back as the expected number less 1 a cycle later, went out as
+       E+9001 with the slot of that number.
+     - serious
+     - A release granted to the source under classification takes its number from the
+       classification, as the expected number from before the grant. A restart with frames
+       held makes no grant in its cycle at all.
+     - ``resync_release``, the arriving frame's last beat swept over 26 cycles around the tick.
+       Before the fix E+1 left as E+9001 at one offset.
+   * - 36
+     - Found by simulation. A beat with first and last sampled at edge 6 after a core reset was
+       taken, although ``plN_ready`` rises only at that edge. The bank wrote a frame to a page
+       that its free map had not given out and sent it to the egress.
+     - moderate
+     - The bank takes a link beat only at an edge at which its ``pl_ready`` is sampled high.
+     - ``link_before_ready``, beats from each edge 1 to 6. Before the fix edge 6 gave a frame on
+       ``tm_eg_*`` that no link sent.
+   * - 37
+     - Found by simulation. Descriptors in every cycle except at S+63 after a sweep's low cycle
+       S. The stall was decided from the intake stage alone, without the acceptance at that
+       edge, so ``tm_dsc_ready`` was low at S+64 although the free cycle had served the sweep.
+     - minor
+     - The stall needs a frame descriptor accepted in the 62nd cycle.
+     - ``sweep_free_cycle``, a free cycle at each distance 1 to 72 from a low cycle.
+   * - 38
+     - Found by simulation. A source holding nothing sees E+8191 as an overrun, and its timeout
+       passes 8,192 numbers, which the rules allow. The assertion on the skip's span required
+       less than 8,192 and stopped every simulation with assertions on.
+     - minor
+     - The assertion allows 1 to 8,192 numbers.
+     - ``skip_span_8192``.
+
+The change of findings 34 and 35 was reviewed again in the same way, from the requirements and
+the changed specification alone. The findings below are those that the review could show, with
+their outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 33 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 39
+     - The specification said that a write lands two edges after its classification and that a
+       read at the edge of a write returns the old row, which reads as if a restart's first read
+       could miss an entry stored in the cycle before the restart.
+     - minor
+     - Wording. The specification gives the cycles: an entry classified in cycle k is written at
+       the end of cycle k + 1, a read issued in k + 1 returns the old row and a later read the
+       new one. The read-out issues its reads in the two cycles after the restart.
+     - ``restart_streaming`` and ``restart``, with the pages back in the free map after every
+       case
+   * - 40
+     - Restarts of several sources with frames held within a few cycles of each other, while
+       arrivals come at the full rate. Each waits for the previous read-out to reach the drop
+       queues, and the queues of 4 can overflow. The outcome was not stated.
+     - serious
+     - Open, and a stated limit with its outcome. The banks have no ready at their frozen pins,
+       so a wait cannot be pushed back onto the links. It needs two sender resets of sources
+       with held frames within WINDOW + 3 cycles at the full arrival rate.
+     - none
+   * - 41
+     - A source is due a skip and an arrival of its missing head is under classification. A
+       step taken first would pass the number and drop the arrival as late.
+     - moderate
+     - The source of the arrival under classification takes no step in that cycle.
+     - ``intake_full_rate``, ``staggered_skips``
+   * - 42
+     - A flagged arrival of a source that holds only its head frame, which could be released in
+       the same cycle. Released first, or dropped by the restart, was open.
+     - moderate
+     - Stated: whether the source holds frames is taken at the start of the cycle, no release is
+       granted, and the held frames are dropped.
+     - ``restart``, a restart frame swept around the release of the source's last frame, which
+       is released or dropped and never both
+   * - 43
+     - After a receiver reset the first arrival of a source carries the restart flag and number
+       20. The rules' first row restarts it at 0 and drops 20 as an overrun, against the reset
+       section, which said that the first arrival sets the expected number.
+     - moderate
+     - Wording. The reset section now gives the first row's outcome. The rule itself is older
+       than this change and is kept.
+     - none
+   * - 44
+     - A configuration packet accepted in the 62nd cycle of the sweep's wait. The specification's
+       "free cycle" could be read as a cycle with nothing in the intake stage.
+     - minor
+     - Wording. A free cycle is one without a frame descriptor in the intake stage, and a
+       configuration packet leaves it free.
+     - ``sweep_free_cycle``
+   * - 45
+     - After a hold, one bank returns a page in every cycle from one-row releases, and its drop
+       walker returns none meanwhile, against "drops never wait behind releases".
+     - minor
+     - Wording, and older than this change. Drops never wait in a queue behind releases, and
+       their page returns take the cycles in which the read sequencer returns none.
+     - none
+   * - 46
+     - The far end samples the first credit at edge 7, and the first beat of a one-page frame
+       is also taken at edge 7, which reads as a beat sent before its credit.
+     - minor
+     - Open. The edges are older than this change and are those of the ``resets`` run.
+     - ``resets``

@@ -555,8 +555,11 @@ A bank sends one arrival on ``arr_*`` for each frame it stores, with a one-cycle
 ``arr_valid``, after the frame's last row has been written. A release or drop command for the
 frame can follow in any later cycle. The reorder partition takes all arrivals and has no ready.
 Arrivals of one bank can come in consecutive cycles, but average at most one in 4 cycles because
-each frame takes at least four link beats. The intake queues of the reorder partition absorb the
-difference.
+each frame takes at least four link beats, so the four banks together deliver at most one arrival
+per cycle on average. The reorder partition queues the arrivals of each bank in 4 entries and
+takes one arrival in every cycle in which one is queued. An arrival waits longer only in the two
+cases that *Requests that meet* lists (a full drop queue of its bank, and a second restart with
+frames held while the frames of an earlier one wait to be dropped).
 
 Between arrivals, ``arr_src``, ``arr_seq``, ``arr_page``, ``arr_len`` and ``arr_restart`` hold
 the fields of the bank's last arrival. They change only in a cycle of ``arr_valid``, and they are
@@ -566,7 +569,9 @@ Release and drop commands
 -------------------------
 
 A command on ``relN_*`` is a one-cycle pulse of ``relN_valid``, with ``relN_drop`` at 0 for a
-release and 1 for a drop, and the frame's first page and length from its arrival. Each bank has
+release and 1 for a drop, and the frame's first page. A release carries the frame's length from
+its arrival. A drop carries the length with its low 7 bits replaced by one bit for a part page,
+so it gives the same count of pages, ceil(len/128), which is all that a drop uses. Each bank has
 a release queue of 16 commands and a separate drop queue of 8, each with its own credits.
 
 .. list-table::
@@ -593,7 +598,8 @@ and returns them without reading, one page in each cycle in which the read seque
 none. Releases run strictly in order among themselves. Drops leave the drop queue in order, and
 a drop that waits there sets the walk in progress aside at its next page. That walk resumes
 once the queue is empty, so a long frame's walk never holds the drop credits of short frames
-behind it. Drops never wait behind releases, so a held egress cannot stop them.
+behind it. Drops never wait in a queue behind releases, so a held egress cannot stop them, but
+their page returns take only the cycles in which the read sequencer returns no page.
 
 Order entries
 -------------
@@ -900,16 +906,20 @@ Timeout. The timer of s counts the ticks on ``cfg_tick`` that arrive while ``ord
 as long as the head slot is empty and the source holds a later frame or has ``overrun_seen``.
 Otherwise it is 0. When it reaches ``REORDER_TIMEOUT``, the expected number moves to the oldest
 held frame, or with none held to the newest overrun number plus 1. SKIP grows by the count of
-numbers passed over, and the timer and ``overrun_seen`` are cleared. ``resync[s]`` is left as it
-is.
+numbers passed over, and ``overrun_seen`` is cleared. The timer clears once the head slot holds
+a frame. ``resync[s]`` is left as it is.
 
-Skip timing. A timeout is carried out as a skip, which takes the intake register like an arrival.
-A source is due from the cycle after its timer reaches ``REORDER_TIMEOUT``, and its skip enters
-the intake at the first edge at which every intake queue is empty. Arrivals waiting in the
-queues go first, for at most 16 cycles, and the skip then goes ahead of them. Skips that are due
-together go one per cycle, lowest source first. With no arrival queued, sources whose timeouts
-run out within one tick of each other are thus all skipped within one tick (8 ns) and one cycle
-for each further source.
+Skip timing. A source is due from the cycle after its timer reaches ``REORDER_TIMEOUT``. Due
+sources that hold a frame are skipped beside the releases, one number in each cycle, lowest
+source first. A step advances the expected number by one, grows SKIP by one and clears
+``overrun_seen``, with no command and no order entry, and the steps go on until the head slot
+holds a frame, which is then released as usual. The source of the arrival under classification
+takes no step in that cycle, so an arrival of a number not yet passed over is stored at the head
+and ends the skip. A due source that
+holds nothing takes the intake register in a cycle in which no arrival is queued, lowest source
+first, and its expected number moves past the newest overrun in that cycle. While arrivals are
+queued in every cycle that skip waits, and the source's arrivals are classified against the old
+expected number.
 
 
 Requests that meet
@@ -924,16 +934,20 @@ is free, either outcome is correct.
 
    * - Case
      - Outcome
-   * - An arrival of source s meets a release or skip of s in the cycle in which it is classified
-     - The release or skip takes effect first, and the arrival is classified against the new
-       expected number and valid bits. A release or skip decided before the arrival is
-       classified has always taken effect. An arrival of n meeting the release of n - 1 is
-       stored at the head. An arrival of n meeting the release that frees the slot of n - WINDOW
-       is stored. An arrival of a number that a meeting skip passes over is dropped as late.
-       No frame is both stored and dropped, and no page is lost. The arrival does not wait
-       for the release. It is classified in the same cycle, so one source sending in order is
-       taken at one arrival per cycle. Only an arrival that restarts its source waits one
-       cycle, and the release goes first.
+   * - An arrival of source s meets a release of s in the cycle in which it is classified
+     - The release takes effect first, and the arrival is classified against the new expected
+       number and valid bits. A release or skip decided before the arrival is classified has
+       always taken effect. An arrival of n meeting the release of n - 1 is stored at the head.
+       An arrival of n meeting the release that frees the slot of n - WINDOW is stored. No skip
+       step of s is taken in the cycle in which an arrival of s is classified. An arrival that
+       resynchronizes s in the cycle of a release of s sets the expected number after that
+       release, and the release carries its own number and slot. No frame is both stored and
+       dropped, and no page is lost. The arrival does not wait for the release. It is classified
+       in the same cycle, so one source sending in order is taken at one arrival per cycle. An
+       arrival that restarts a source that holds frames at the start of the cycle meets no
+       release, because no release is granted in its cycle, and every held frame is dropped.
+   * - Arrivals queued while a source with nothing held is due a skip
+     - The arrivals go first, and the skip takes the first cycle in which none is queued.
    * - Two arrivals of one source in one cycle, from two banks
      - The intake takes them one per cycle. Their order is free, and each is classified against
        the state that the first left. Of two arrivals of one number, one is stored and the other
@@ -942,8 +956,17 @@ is free, either outcome is correct.
      - Dropped as a duplicate and counted. The held frame is kept, and the arriving frame's pages
        return to its bank.
    * - A restart meets later arrivals of the same source
-     - Each frame held before the restart gets a drop command before any arrival can use its
-       slot. The flagged frame and the frames after it are classified after the restart.
+     - Each frame held before the restart is read out of its slot in the two cycles after the
+       restart, before any later arrival's write can land there, and then gets a drop command.
+       The flagged frame and the frames after it are classified after the restart, without
+       waiting.
+   * - A restart of a source with frames held meets the drops of an earlier such restart
+     - The later restart waits in the intake register until the earlier one's frames have all
+       left for the drop queues, at most WINDOW + 3 cycles when the queues have room.
+   * - An arrival meets a full drop queue of its bank
+     - The arrival waits in the intake register, whether it is to be dropped or stored, until
+       the queue has room. The drops of a restart leave one entry of each drop queue to the
+       arrivals.
    * - A page allocated and a page returned in one cycle, in one bank
      - Both take effect and ``FREE_PAGES`` is unchanged. The returned page is not allocated in
        that cycle and can be allocated from the next.
@@ -970,7 +993,7 @@ is free, either outcome is correct.
        cycle after the packet's result.
    * - A counter write in the cycle of an event
      - The counter is cleared and that cycle's events are counted, so it reads the count of that
-       cycle's events (a skip can count several numbers at once).
+       cycle's events (a skip with nothing held can count several numbers at once).
    * - A counter read in the cycle of an event
      - The order is free. An event that the read does not include is included in the next read.
    * - An ``IRQ_STATUS`` clear in the cycle of an event of the same bit
@@ -1027,12 +1050,15 @@ edge is handled as in normal operation.
   be high in any cycle. ``tm_backlogN`` is sampled at every edge, in reset as well.
 - ``ts_rst_n`` moves none of these edges, because no port waits for the timebase.
 - All sources of the reorder engine are unsynchronized, so the first arrival of each sets its
-  expected number. Each bank has 16 release credits, 8 drop credits and 16 order credits.
+  expected number, unless it carries the restart flag, which restarts the source at 0 by the
+  first row of the rules. Each bank has 16 release credits, 8 drop credits and 16 order credits.
 - Registers hold their reset values and counters are 0.
 
 At the partition ports the same rules hold with the partition's own ``rst_n``, which the
 partition registers on entry. A partition accepts a request from the second cycle in which
-``rst_n`` is high at its pins, and ignores a request in the first. While a bank is in reset,
+``rst_n`` is high at its pins, and ignores a request in the first. A bank's link is the
+exception: it takes a beat only at an edge at which ``pl_ready`` is sampled high, so from the
+third cycle, and it ignores a beat sampled at the edge at which ``pl_ready`` rises. While a bank is in reset,
 ``pl_ready``, ``pl_credit``, ``arr_valid``, ``rel_credit``, ``rel_drop_credit``, ``rd_avail``,
 ``rd_valid``, ``cfg_ack`` and ``cfg_event`` are low. While the reorder partition is in reset,
 ``relN_valid``, ``ord_valid``, ``cfg_ack`` and ``cfg_event`` are low.

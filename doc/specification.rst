@@ -87,8 +87,11 @@ stage, and it gives no result. It leaves alone any entry that a descriptor ahead
 pipeline will still write, because that entry is young. A descriptor that reads a row before the
 sweep's write lands sees the old entry, whose age is past the gap, and moves as it would after the
 clear. A row is due 32 cycles after the previous one. When no free cycle has come by 62 cycles
-after it, ``tm_dsc_ready`` is low for one cycle to make one, so every row is swept at least once
-in 64 cycles and the whole table at least once in 8,192 cycles (7.71 us).
+after it and a frame descriptor is accepted in that 62nd cycle, ``tm_dsc_ready`` is low for one
+cycle to make one. A free cycle is one in which the intake stage holds no frame descriptor, so a
+configuration packet leaves it free. A 62nd cycle without a frame descriptor accepted is itself
+followed by a free cycle, so the sweep takes that one and ``tm_dsc_ready`` stays high. Every row is swept at least once in 64
+cycles and the whole table at least once in 8,192 cycles (7.71 us).
 
 The sweep costs a descriptor cycle only when frame descriptors are accepted in every cycle, and
 then one cycle in 64 (1.6%). A 400 Gb/s stream of 64-byte frames needs about 0.74 descriptors
@@ -153,20 +156,47 @@ resynchronization bit and a timer. Slot
 entries of 32 bits (bank, first page and length) are stored two to a row in WINDOW/4 register
 files, with slot k of a source in register file k mod (WINDOW/4).
 
-Arrivals from the four banks wait in small queues and are taken one per cycle. Each arrival is
-classified by its distance from the expected number of its source. A frame inside the window is
-stored and its valid bit set. Duplicates, overruns and late frames are dropped. Each cycle the
-release arbiter picks one source, round robin, among those whose head slot is valid and whose
-frame's bank has a release credit and an order credit. It reads the slot, clears its valid bit
-and advances the expected number. The same source can be picked on consecutive cycles. The
-release command goes to the frame's bank, and an order entry goes to the egress merge in the
-same cycle. A dropped frame goes to its bank as a drop command, through a drop queue for each
-bank that spends that bank's drop credits.
+Arrivals from the four banks wait in queues of 4 and are taken one per cycle. The banks have no
+ready, and together they can deliver an arrival in every cycle, so the intake register takes an
+arrival in every cycle in which one is queued and gives no cycle to other work while arrivals
+wait. Each arrival is classified by its distance from the expected number of its source. A frame
+inside the window is stored and its valid bit set. Duplicates, overruns and late frames are
+dropped. Each cycle the release arbiter picks one source, round robin, among those whose head
+slot is valid and whose frame's bank has a release credit and an order credit. A release reads
+the slot, clears its valid bit and advances the expected number. The same
+source can be picked on consecutive cycles. The release command goes to the frame's bank, and an
+order entry goes to the egress merge in the same cycle. A dropped frame goes to its bank as a
+drop command, through a drop queue for each bank that spends that bank's drop credits.
 
 An arrival is classified in the same cycle as a release of its own source, against the window
-as that release leaves it, so one source sending in order is taken at one arrival per cycle.
-Only an arrival that restarts its source waits one cycle, because the restart moves the expected
-number from which the release reads its slot.
+as that release leaves it, so one source sending in order is taken at one arrival per cycle. The
+release reads its slot a cycle after the grant, at the expected number from before the grant, so
+an arrival that moves the expected number in that cycle (a resynchronization) does not move the
+release.
+
+Other work of the reorder engine stays off the intake register:
+
+- A timed-out source with frames held is skipped beside the releases. In each cycle one such
+  source, lowest first, passes one number, without a slot read or a command, until its head slot
+  holds a frame. The source of the arrival under classification waits that cycle, so an arrival
+  of the number that the step would pass over is stored instead.
+- A restart is classified in one cycle. When the source holds frames, no grant is made in that
+  cycle or the next, and the two rows of the source are read from the slot register files in
+  the two cycles after it, the row of the restarting frame's own slot first. An entry
+  classified in cycle k is written at the end of cycle k + 1. A read issued in cycle k + 1
+  returns the row from before that write, and a read issued later sees it. Every held entry is
+  thus out before a later write can reach its slot, and an entry stored before the restart is
+  read as written. The entries wait in a register of WINDOW entries for drop-queue room.
+- The drops of a restart leave one entry of each drop queue free for the arrivals.
+
+Two cases still hold an arrival in the intake register. One is a bank whose drop queue is full,
+which needs more than the 12 drops of that queue and the bank's own queue to be waiting for one
+bank. The other is a restart with frames held while the frames of an earlier one still wait to
+be dropped, at most WINDOW + 3 cycles after it when the drop queues have room. Each cycle of such
+a wait leaves one more entry queued while arrivals come at the full rate, and the banks cannot
+be held back, so these are limits of the design. An arrival to a full queue of 4 takes the place
+of the oldest entry, whose frame is then never released or dropped and whose pages stay
+allocated. A skip with nothing held takes the intake only in a cycle with no arrival queued.
 
 Egress merge
 ------------
@@ -233,11 +263,15 @@ Timeouts and skips
 A source's timer counts ticks while its head slot is empty and the source either holds a later
 frame or has seen an overrun since its last release. In any other state the timer is 0. When the
 timer reaches the programmed timeout (``REORDER_TIMEOUT``), the expected number moves to the
-oldest held frame, each number passed over is counted as skipped, and the timer restarts. A run
-of missing numbers therefore costs one timeout, not one timeout each. With no frame held, the
-expected number moves past the newest overrun number (to that number plus 1), and every number
-passed over is counted. The frames that overran are lost already, so the first frame that the
-sender sends after them is the next in order.
+oldest held frame, one number per cycle, each number passed over is
+counted as skipped, and the timer restarts once the head slot holds a frame. A run of missing
+numbers therefore costs one timeout, not one timeout each. A frame of a number not yet passed
+over when it arrives is stored and ends the skip. With no frame held, the expected number moves
+past the newest overrun number (to that number plus 1) in one step, and every number passed over
+is counted. The frames that overran are lost already, so the first frame that the sender sends
+after them is the next in order. That skip takes the intake register in a cycle in which no
+arrival is queued, so while the arrival rate stays at one per cycle it waits, and the source's
+arrivals are classified against the old expected number and dropped as overruns.
 
 The timeout must be longer than the largest spread in delivery time between planes for one
 source, or frames still in flight are skipped and then dropped as late. A 9,216-byte frame takes
