@@ -69,10 +69,9 @@
       "+test=deadlock",
       "+test=backpressure",
       "+test=restart",
-      "+test=window,intake_stall,staggered_skips,every_source",
+      "+test=window,intake_stall,staggered_skips,every_source,link_before_ready,sweep_free_cycle,skip_span_8192",
       "+test=random +seed=1",
-      "+test=models",
-      "+test=intake_full_rate,restart_streaming,resync_release,link_before_ready,sweep_free_cycle,skip_span_8192"
+      "+test=models,intake_full_rate,restart_streaming,resync_release"
     ],
     "instance": "dut.u_bank0"
   },

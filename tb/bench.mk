@@ -8,8 +8,9 @@ BENCH_RTL := rtl/common/fsa_pkg.sv \
 BENCH_MODELS := $(sort $(wildcard sim/*.v))
 BENCH_FILES := model/fsa_ref_pkg.sv tb/fsa_tb.sv
 
-BENCH_RUNS := workload latency resets ecc config bandwidth deadlock backpressure restart window,intake_stall,staggered_skips,every_source random models workload_drops \
-  intake_full_rate restart_streaming resync_release link_before_ready sweep_free_cycle skip_span_8192
+BENCH_RUNS := workload latency resets ecc config bandwidth deadlock backpressure restart \
+  window,intake_stall,staggered_skips,every_source,link_before_ready,sweep_free_cycle,skip_span_8192 random \
+  models,intake_full_rate,restart_streaming,resync_release workload_drops
 BENCH_ARGS_random := +seed=1
 BENCH_ARGS_workload_drops := +drops=tests/cases/workload_drops.hex
 
