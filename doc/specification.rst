@@ -821,27 +821,40 @@ Protocol models
 
 The sequence and window rules are model-checked in Murphi, at WINDOW 2 with 3-bit sequence
 numbers, the smallest size at which arrivals, releases, overruns and skips of one source
-collide. The late distance scales to 4, the restart span to 4, a bank to 3 pages and a frame to
-1 or 2 pages.
+collide. The late distance scales to 4, a far overrun to 2, the restart span to 4, a bank to 3
+pages and a frame to 1 or 2 pages.
 
 The message model holds one numbered source whose sender numbers frames with restart flags, four
 planes that deliver in order on each plane but interleave freely, page credits, the receiver's
-window with overruns and timeout skips, and resets at either end. The traffic of every other
-source is a frame of 2 pages that can occupy a bank and leave it at any time. It checks that no
-frame arrives without free pages, that every page is accounted for, that frames are released in
-order and once, that a skip passes over a number still in a plane only while a bank is full, and
-that from every state a state with every plane, bank and window empty can be reached.
+window with overruns, resynchronization and timeout skips, and resets at either end. The traffic
+of every other source is a frame of 2 pages that can occupy a bank and leave it at any time. It
+checks that no frame arrives without free pages, that every page is accounted for, that frames
+are released in order and once, that a skip passes over a number still in a plane only while a
+bank is full, and that from every state a state with every plane, bank and window empty can be
+reached.
 
-The pipeline model holds the reorder pipeline cycle by cycle for one source, with an arrival
-meeting a release or a skip of that source in every relative cycle and back-to-back releases.
-After every cycle its state must equal the rules applied one event at a time. Four protections
-make the pipeline match the rules, and the RTL keeps each of them:
+The pipeline model holds the reorder partition as built, cycle by cycle, for one source. It has
+the intake register with arrivals and skips with nothing held, the release arbiter's grants, the
+steps beside them, the release's address stage and slot read, the slot write a cycle after
+classification, and the restart walk. After every cycle its state must equal the rules applied
+one event at a time. Each arrival must be stored or dropped as the rules classify it, each
+release must read the entry of the frame that the rules release, the walk must read every frame
+that its restart dropped, and every held slot must hold its frame. The RTL keeps the following
+protections, and each is a constant of the model:
 
-- the source state read for classification is bypassed from the write stage, a release and a
-  skip of the same source,
-- a skip of a source waits while the write stage holds an arrival of that source,
-- the arbiter does not pick a source whose restart is in the write stage,
-- a slot read at the edge of a write to the same slot takes the write data.
+- an arrival that meets a release of its own source is classified against the window that the
+  release leaves,
+- the source of the op in the intake register does not step in that cycle, so an arrival of the
+  number that the step would pass over is stored at the head,
+- a skip with nothing held counts every number that it passes toward the restart span,
+- a release granted to the source under classification takes its number from the
+  classification, and only other grants read the expected number back a cycle later,
+- a step gives no slot read and no command,
+- no grant is made in the cycle of a flagged arrival that would restart a source with frames
+  held, nor in the walk's first read cycle,
+- the walk reads the row of the flagged frame's own slot first, so every held entry is read
+  before a later write can land on its slot,
+- a second restart with frames held waits in the intake register while the walk is busy.
 
 Results
 -------
@@ -858,62 +871,77 @@ Results
    * - message model
      - 2,466,326
      - 14,780,126
-     - 260
+     - 152
      - no error
    * - pipeline model
-     - 1,115,540
-     - 75,856,720
-     - 245
+     - 95,011
+     - 3,756,537
+     - 15
      - no error
 
-The times are with two threads on a loaded machine, where the unchanged pipeline model took 245 s
-against 194 s on an idle one. The message model stays inside the limit of five minutes.
+The times are with two threads for each model, on a machine that other work shared. Twelve
+variants each clear one protection or rule fix and each ends in an error trace: the nine
+protections of the pipeline model, and in the message model the restart span started by
+synchronization, the exclusion of a flagged frame that arrives after its span (the stated limit)
+and the distance bound on resynchronization. Without the own-number protection, an arrival
+that resynchronizes its source in the cycle of that source's release moves the expected number,
+and the number read back a cycle later is the new one less 1, with its slot. Without the step
+wait, an arrival of the number that a step passes over in the same cycle is dropped as late.
+The pipeline model was also run once by hand at WINDOW 4 with 4-bit numbers, where a skip with
+frames held takes up to three steps and a frame can be stored between them. It found no error in
+2,968,239 states (542 s with four threads). That is past the limit of five minutes, so the run
+was a one-off and is not part of ``make model``.
 
-Both models follow the rules as built: a timeout with nothing held moves the expected number
-past the newest overrun, and a restart span is counted from its start. The message model also
-holds the resynchronization after a far overrun, and the pipeline model does not. Eight
-variants each clear one protection or rule fix, and each ends in an error trace: the four
-protections above and a skip counted as one number in the pipeline model, and in the message
-model the restart span started by synchronization, the exclusion of a flagged frame that arrives
-after its span (the stated limit) and the distance bound on resynchronization. The message
-model found the two restart cases described under `Restart after a sender reset`_, which are
-findings of the design review. It also found that a resynchronization may not take every
-arrival into an empty window. A late frame that a released frame had overtaken then set the
-expected number back, and was released after it.
+The message model found the two restart cases described under `Restart after a sender reset`_,
+which are findings of the design review. It also found that a resynchronization may not take
+every arrival into an empty window. A late frame that a released frame had overtaken then set
+the expected number back, and was released after it.
 
 Decisions and omissions
 -----------------------
 
-The models' writer decided the following where the rules left it open:
+The models decide the following where the rules or the RTL leave it open:
 
 - A receiver reset clears the ghost order flags, so order is checked between receiver resets.
 - The newest overrun number is kept only while an overrun is pending, and is cleared with it by a
-  release or a skip.
+  release, a step or a skip.
 - A sender resets only after its frames have left the planes, and not while the receiver is
   still restarting from its previous reset, because at 3 bits an older frame would alias a number
   of the new pass. The design states the second case as a limit.
 - The sender keeps at most 3 frames in flight, and never sends a number while a frame half the
   number space older is still in flight.
-- The timeout fires only when no frame in any plane can enter its bank, because the programmed
-  timeout is far longer than the transit of a frame.
-- At 3 bits every overrun is far (distance 2 or 3), and resynchronization takes a late frame
-  only at distance 4. Distances 5 to 7 are the 3 numbers behind the expected number that frames
-  in flight can reach, and they stand for the design's bound of 4,096.
+- In the message model the timeout fires only when no frame in any plane can enter its bank,
+  because the programmed timeout is far longer than the transit of a frame. A timeout that meets
+  an arrival is left to the pipeline model.
+- At 3 bits every overrun is far (distance 2 or 3). The message model takes a late frame for
+  resynchronization only at distance 4, and distances 5 to 7, the 3 numbers behind the expected
+  number that frames in flight can reach, stand for the design's bound of 4,096. The pipeline
+  model takes distances 4 and 5, the values of the bits that the RTL compares.
+- In the pipeline model the timer is one bit that may be set in any cycle in which the source
+  waits, a release may wait for credits any number of cycles, a due step may wait any number of
+  cycles for lower sources, an arrival that a full drop queue holds back is the same arrival
+  offered again, and the walk's drops take one cycle or more.
+- In the pipeline model a due skip with nothing held is loaded in place of an arrival, in any
+  cycle in which the intake register holds no op of the source.
+- The pipeline model forgets a slot entry that no held frame, pending release or walk read
+  needs, so that a read of a stale entry is an error.
 
 The message model leaves out the release queue, the read path and the order credits: a release
 returns its pages and credits at once. It leaves out back-pressure from the traffic manager and
 the timers that stop under it, and a plane holds one frame ahead of its link. A form with two
-numbered sources, deeper plane queues and back-pressure did not finish within five minutes. The
-pipeline model follows the rules without the two restart fixes, which add state written at the
-same stage as the expected number and covered by the same bypass. It takes the restart flush in
-one cycle where the RTL walks the held slots, and it leaves out the arrival queues, the timer
-count, the credits and the configuration registers.
+numbered sources, deeper plane queues and back-pressure did not finish within five minutes. At
+WINDOW 2 a skip with frames held passes exactly one number, so the single skip of the model is
+the RTL's one step, and a frame stored between two steps of a longer skip is left out. It also
+leaves out the long hold of the egress that makes a far overrun of in-order frames, so it checks
+that resynchronization keeps order, pages and liveness, but not that it ends the starvation of
+finding 25 of the design review. The ``backpressure`` run of the testbench covers that.
 
-The pipeline model leaves out the resynchronization bit, which is written at the same stage as
-the expected number and read through the same bypass. The message model leaves out the long hold
-of the egress that makes a far overrun of in-order frames, so it checks that resynchronization
-keeps order, pages and liveness, but not that it ends the starvation of finding 25 of the design
-review. The ``backpressure`` run of the testbench covers that.
+The pipeline model has one source, so a restart that waits for another source's walk, the slot
+reads of other sources' releases and the order in which sources step are not modelled. It leaves
+out the arrival queues, so a skip with nothing held may take any cycle that the source's own
+arrivals leave free. It also leaves out the banks, the credits, the drop commands, the timer
+count, the event counters and the configuration registers. At WINDOW 2 every skip with frames held is a single step, so runs of steps are
+covered only by the run at WINDOW 4.
 
 
 References

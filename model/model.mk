@@ -8,11 +8,15 @@ MODELS := fsa_messages fsa_reorder_pipeline
 
 # model:constant pairs, each cleared to plant one fault that the checker must find
 MODEL_FAULTS := \
-  fsa_reorder_pipeline:READ_BYPASS \
-  fsa_reorder_pipeline:SKIP_HOLD \
-  fsa_reorder_pipeline:RESTART_MASK \
-  fsa_reorder_pipeline:COLLISION_BYPASS \
+  fsa_reorder_pipeline:GRANT_FIRST \
+  fsa_reorder_pipeline:STEP_WAITS \
   fsa_reorder_pipeline:SKIP_SPAN \
+  fsa_reorder_pipeline:OWN_NUMBER \
+  fsa_reorder_pipeline:STEP_SILENT \
+  fsa_reorder_pipeline:RESTART_HOLD \
+  fsa_reorder_pipeline:WALK_CLAIM \
+  fsa_reorder_pipeline:WALK_ORDER \
+  fsa_reorder_pipeline:WALK_WAIT \
   fsa_messages:SYNC_RESTARTS \
   fsa_messages:LATE_FLAGS_LOST \
   fsa_messages:RESYNC_GUARD

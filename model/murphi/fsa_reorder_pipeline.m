@@ -2,23 +2,37 @@ const
   WINDOW: 2;
   SEQS: 8;
   HALF: 4;
+  FAR: 2;
+  RESYNC_LIMIT: 6;
   RESTART_SPAN: 4;
 
+  -- rule parameter values past the numbers
+  NOTHING: SEQS;
+  SKIP_DUE: SEQS + 1;
+
   -- protections and the skip count, cleared one at a time by model-fault
-  READ_BYPASS: true;
-  SKIP_HOLD: true;
-  RESTART_MASK: true;
-  COLLISION_BYPASS: true;
+  GRANT_FIRST: true;
+  STEP_WAITS: true;
   SKIP_SPAN: true;
+  OWN_NUMBER: true;
+  STEP_SILENT: true;
+  RESTART_HOLD: true;
+  WALK_CLAIM: true;
+  WALK_ORDER: true;
+  WALK_WAIT: true;
 
 type
   seq_t: 0..SEQS-1;
   slot_t: 0..WINDOW-1;
+  row_t: 0..1;
   span_t: 0..RESTART_SPAN-1;
-  case_t: enum { STORE, DUPLICATE, OVERRUN, LATE };
+  case_t: enum { STORE, SYNC, DUPLICATE, OVERRUN, LATE };
+  op_t: enum { NO_OP, ARRIVAL, SKIP };
+  phase_t: enum { IDLE, FIRST, SECOND, CAPTURE, DRAIN };
 
   state_t: record
     unsync: boolean;
+    resync: boolean;
     restarting: boolean;
     passed: span_t;
     expected: seq_t;
@@ -27,23 +41,38 @@ type
     newest_overrun: seq_t;
   end;
 
-  arrival_t: record
-    valid: boolean;
+  -- ghost bit, set on the entries of frames that a restart drops
+  entry_t: record
+    seq: seq_t;
+    dropped: boolean;
+  end;
+
+  intake_t: record
+    op: op_t;
     seq: seq_t;
     restart: boolean;
   end;
 
-  read_stage_t: record
+  -- ghost seq, the number that the rules release
+  address_t: record
     valid: boolean;
+    own: boolean;
+    own_seq: seq_t;
     seq: seq_t;
-    restart: boolean;
-    state: state_t;
   end;
 
-  write_stage_t: record
+  write_t: record
     valid: boolean;
     slot: slot_t;
-    seq: seq_t;
+    entry: entry_t;
+  end;
+
+  -- ghost seq, the frames that the restart dropped
+  walk_t: record
+    phase: phase_t;
+    row: row_t;
+    pending: array [slot_t] of boolean;
+    seq: array [slot_t] of seq_t;
   end;
 
 var
@@ -53,20 +82,41 @@ var
 
   -- pipeline
   state: state_t;
-  head_valid: boolean;
-  slot_macro: array [slot_t] of seq_t;
-  intake: arrival_t;
-  read_stage: read_stage_t;
-  write_stage: write_stage_t;
+  expired: boolean;
+  intake: intake_t;
+  address: address_t;
+  write_stage: write_t;
+  slot_macro: array [slot_t] of entry_t;
+  walk: walk_t;
 
 function distance(origin: seq_t; target: seq_t): seq_t;
 begin
   return (target + SEQS - origin) % SEQS;
 end;
 
+function row_of(k: slot_t): row_t;
+begin
+  return k * 2 / WINDOW;
+end;
+
 function any_valid(s: state_t): boolean;
 begin
   return exists k: slot_t do s.valid[k] end;
+end;
+
+function head(s: state_t): boolean;
+begin
+  return !s.unsync & s.valid[s.expected % WINDOW];
+end;
+
+function waiting(s: state_t): boolean;
+begin
+  return !head(s) & (any_valid(s) | s.overrun_seen);
+end;
+
+function jump_ready(s: state_t): boolean;
+begin
+  return !head(s) & !any_valid(s) & s.overrun_seen;
 end;
 
 procedure clear_overrun(var s: state_t);
@@ -75,7 +125,13 @@ begin
   undefine s.newest_overrun;
 end;
 
--- count toward the restart span, a release counts one and a skip every number passed
+procedure start_span(var s: state_t);
+begin
+  s.restarting := true;
+  s.passed := 0;
+end;
+
+-- count toward the restart span, a release or step counts one and a skip every number passed
 procedure advance(var s: state_t; target: seq_t; count: 0..SEQS-1);
 var n: 0..SEQS+RESTART_SPAN;
 begin
@@ -91,35 +147,97 @@ begin
   s.expected := target;
 end;
 
-procedure start_span(var s: state_t);
+-- a release, or a step past an empty head
+procedure release(var s: state_t);
 begin
-  s.restarting := true;
-  s.passed := 0;
+  s.valid[s.expected % WINDOW] := false;
+  advance(s, (s.expected + 1) % SEQS, 1);
+  clear_overrun(s);
 end;
 
-function skip_target(s: state_t): seq_t;
-var best: seq_t; held: boolean; n: seq_t;
+-- skip with nothing held, past the newest overrun
+procedure jump(var s: state_t; count_all: boolean);
+var target: seq_t;
 begin
-  held := false;
-  best := 0;
+  target := (s.newest_overrun + 1) % SEQS;
+  if count_all then
+    advance(s, target, distance(s.expected, target));
+  else
+    advance(s, target, 1);
+  end;
+  clear_overrun(s);
+end;
+
+procedure restart_state(var s: state_t);
+begin
   for k: slot_t do
-    if s.valid[k] then
-      n := (k + WINDOW - s.expected % WINDOW) % WINDOW;
-      if !held | n < best then
-        best := n;
-        held := true;
-      end;
+    s.valid[k] := false;
+  end;
+  s.expected := 0;
+  start_span(s);
+  s.unsync := false;
+  s.resync := false;
+  clear_overrun(s);
+end;
+
+function classify(s: state_t; n: seq_t): case_t;
+var d: seq_t;
+begin
+  if s.unsync then
+    return SYNC;
+  end;
+  d := distance(s.expected, n);
+  if d < WINDOW then
+    if s.valid[n % WINDOW] then
+      return DUPLICATE;
     end;
+    return STORE;
   end;
-  if held then
-    return (s.expected + best) % SEQS;
+  if s.resync & d >= HALF & d < RESYNC_LIMIT & !any_valid(s) then
+    return SYNC;
   end;
-  return (s.newest_overrun + 1) % SEQS;
+  if d < HALF then
+    return OVERRUN;
+  end;
+  return LATE;
+end;
+
+procedure apply_case(var s: state_t; n: seq_t; c: case_t);
+var d: seq_t;
+begin
+  switch c
+  case SYNC:
+    s.expected := n;
+    s.unsync := false;
+    s.resync := false;
+    start_span(s);
+    clear_overrun(s);
+    s.valid[n % WINDOW] := true;
+  case STORE:
+    s.valid[n % WINDOW] := true;
+    s.resync := false;
+  case OVERRUN:
+    d := distance(s.expected, n);
+    if !s.overrun_seen | d > distance(s.expected, s.newest_overrun) then
+      s.newest_overrun := n;
+    end;
+    s.overrun_seen := true;
+    if d >= FAR then
+      s.resync := true;
+    end;
+  else
+  end;
+end;
+
+-- a duplicate and a late frame are both dropped and change nothing
+function same_case(a: case_t; b: case_t): boolean;
+begin
+  return a = b | ((a = DUPLICATE | a = LATE) & (b = DUPLICATE | b = LATE));
 end;
 
 function same(a: state_t; b: state_t): boolean;
 begin
-  if a.unsync != b.unsync | a.restarting != b.restarting
+  if a.unsync != b.unsync | a.resync != b.resync | a.restarting != b.restarting
      | a.overrun_seen != b.overrun_seen then
     return false;
   end;
@@ -135,76 +253,57 @@ begin
   return forall k: slot_t do a.valid[k] = b.valid[k] end;
 end;
 
-function waiting(s: state_t): boolean;
+-- decisions from registered state
+
+function stepping(): boolean;
 begin
-  return !s.unsync & !s.valid[s.expected % WINDOW] & (any_valid(s) | s.overrun_seen);
+  return expired & !head(state) & any_valid(state);
 end;
 
-procedure restart_state(var s: state_t);
+function jump_due(): boolean;
 begin
-  for k: slot_t do
-    s.valid[k] := false;
-  end;
-  s.expected := 0;
-  start_span(s);
-  s.unsync := false;
-  clear_overrun(s);
+  return expired & jump_ready(state);
 end;
 
-function classify(s: state_t; n: seq_t): case_t;
-var d: seq_t;
+function restart_hold(): boolean;
 begin
-  if s.unsync then
-    return STORE;
-  end;
-  d := distance(s.expected, n);
-  if d < WINDOW then
-    if s.valid[n % WINDOW] then
-      return DUPLICATE;
-    end;
-    return STORE;
-  end;
-  if d < HALF then
-    return OVERRUN;
-  end;
-  return LATE;
+  return RESTART_HOLD & intake.op = ARRIVAL & intake.restart & any_valid(state)
+         & !(state.restarting & state.passed != RESTART_SPAN - 1);
 end;
 
-procedure apply_case(var s: state_t; n: seq_t; c: case_t);
+function grant_open(): boolean;
 begin
-  switch c
-  case STORE:
-    if s.unsync then
-      s.expected := n;
-      s.unsync := false;
-      start_span(s);
-    end;
-    s.valid[n % WINDOW] := true;
-  case OVERRUN:
-    if !s.overrun_seen | distance(s.expected, n) > distance(s.expected, s.newest_overrun) then
-      s.newest_overrun := n;
-    end;
-    s.overrun_seen := true;
-  else
+  return head(state) & !(WALK_CLAIM & walk.phase = FIRST) & !restart_hold() & intake.op != SKIP;
+end;
+
+-- lower sources step first, so a due step may wait any number of cycles
+function step_open(): boolean;
+begin
+  return stepping() & (!STEP_WAITS | intake.op = NO_OP);
+end;
+
+-- a second restart with frames held stays in the intake register while the walk is busy
+function intake_stays(grant: boolean; step: boolean): boolean;
+var base: state_t; view: state_t;
+begin
+  if !WALK_WAIT | walk.phase = IDLE | intake.op != ARRIVAL | !intake.restart then
+    return false;
   end;
-end;
-
-procedure release(var s: state_t);
-begin
-  s.valid[s.expected % WINDOW] := false;
-  advance(s, (s.expected + 1) % SEQS, 1);
-  clear_overrun(s);
-end;
-
-procedure skip(var s: state_t);
-begin
-  advance(s, skip_target(s), distance(s.expected, skip_target(s)));
-  clear_overrun(s);
+  base := state;
+  if grant | step then
+    release(base);
+  end;
+  view := base;
+  if grant & !GRANT_FIRST then
+    view := state;
+  end;
+  return !view.restarting & any_valid(base);
 end;
 
 startstate
 begin
   reference.unsync := true;
+  reference.resync := false;
   reference.restarting := false;
   undefine reference.passed;
   undefine reference.expected;
@@ -215,142 +314,258 @@ begin
   undefine reference_slot;
 
   state := reference;
-  head_valid := false;
-  undefine slot_macro;
-  intake.valid := false;
+  expired := false;
+  intake.op := NO_OP;
   undefine intake.seq;
   undefine intake.restart;
-  read_stage.valid := false;
-  undefine read_stage.seq;
-  undefine read_stage.restart;
-  undefine read_stage.state;
+  address.valid := false;
+  undefine address.own;
+  undefine address.own_seq;
+  undefine address.seq;
   write_stage.valid := false;
   undefine write_stage.slot;
-  undefine write_stage.seq;
+  undefine write_stage.entry;
+  undefine slot_macro;
+  walk.phase := IDLE;
+  undefine walk.row;
+  for k: slot_t do
+    walk.pending[k] := false;
+  end;
+  undefine walk.seq;
 end;
 
--- one clock cycle: an arrival may enter the intake, another source may win the
--- arbiter, and the timer may expire
-ruleset arrival: 0..SEQS; restart: boolean; grant: boolean; timeout: boolean do
+-- one clock cycle, with the op loaded into the intake register (an arrival, a due skip or nothing),
+-- a release or a step of the source, its timer running out and the end of the walk's drops
+ruleset op: 0..SKIP_DUE; restart: boolean; grant: boolean; step: boolean; expire: boolean;
+        drained: boolean do
   rule "cycle"
-    (arrival < SEQS | !restart)
+    (op < SEQS | !restart)
+    & (op != SKIP_DUE | (intake.op = NO_OP & jump_due()))
+    & (op = NOTHING | !intake_stays(grant, step))
+    & (!grant | grant_open())
+    & (!step | step_open())
+    & (!expire | (waiting(state) & !expired))
+    & (!drained | walk.phase = DRAIN)
   ==>
   var
     next: state_t;
-    expected_seq: seq_t;
+    base: state_t;
+    view: state_t;
+    own: boolean;
+    walk_busy: boolean;
+    restart_case: boolean;
+    walk_case: boolean;
+    stays: boolean;
+    restart_timer: boolean;
     c: case_t;
     reference_case: case_t;
-    pick: boolean;
-    skipping: boolean;
-    restart_in_write: boolean;
-    read_data: seq_t;
-    written: write_stage_t;
+    number: seq_t;
+    row: row_t;
+    address_next: address_t;
+    written: write_t;
   begin
-    next := state;
+    own := grant & intake.op = ARRIVAL;
+    walk_busy := walk.phase != IDLE;
 
-    -- decisions from registered state
-    restart_in_write := read_stage.valid & read_stage.restart & !read_stage.state.restarting;
-    pick := grant & head_valid & !(RESTART_MASK & restart_in_write);
-    skipping := timeout & !head_valid & waiting(state) & !(SKIP_HOLD & read_stage.valid);
-
-    -- write stage: classify against the state read a cycle earlier
-    written.valid := false;
-    undefine written.slot;
-    undefine written.seq;
-    if read_stage.valid then
-      -- a restart is taken first, then the frame is classified against it
-      if restart_in_write then
-        restart_state(next);
-        restart_state(read_stage.state);
+    -- slot read for last cycle's grant
+    if address.valid then
+      assert walk.phase != FIRST & walk.phase != SECOND
+        "release and walk read the slots in one cycle";
+      if OWN_NUMBER & address.own then
+        number := address.own_seq;
+      else
+        number := (state.expected + SEQS - 1) % SEQS;
       end;
-      c := classify(read_stage.state, read_stage.seq);
-      apply_case(next, read_stage.seq, c);
-      if c = STORE then
-        written.valid := true;
-        written.slot := read_stage.seq % WINDOW;
-        written.seq := read_stage.seq;
+      assert number = address.seq "release of the wrong number";
+      if isundefined(slot_macro[number % WINDOW].seq) then
+        error "release reads a slot with no frame";
       end;
-
-      if read_stage.restart & !reference.restarting then
-        restart_state(reference);
-      end;
-      reference_case := classify(reference, read_stage.seq);
-      assert c = reference_case "arrival classified against stale state";
-      apply_case(reference, read_stage.seq, reference_case);
-      if reference_case = STORE then
-        reference_slot[read_stage.seq % WINDOW] := read_stage.seq;
-      end;
+      assert slot_macro[number % WINDOW].seq = number & !slot_macro[number % WINDOW].dropped
+        "release reads another frame";
     end;
 
-    -- release: the slot read is issued at the same edge as the pick
-    if pick then
-      assert !reference.unsync & reference.valid[reference.expected % WINDOW]
-        "release without a held head frame";
-      expected_seq := state.expected;
-      assert expected_seq = reference.expected "release of the wrong number";
-      if COLLISION_BYPASS & write_stage.valid & write_stage.slot = expected_seq % WINDOW then
-        read_data := write_stage.seq;
-      elsif isundefined(slot_macro[expected_seq % WINDOW]) then
-        error "release reads a slot never written";
-      else
-        read_data := slot_macro[expected_seq % WINDOW];
+    -- walk reads, one row a cycle
+    if walk.phase = FIRST | walk.phase = SECOND then
+      row := walk.row;
+      if walk.phase = SECOND then
+        row := 1 - walk.row;
       end;
-      assert read_data = expected_seq "release reads another frame";
+      for k: slot_t do
+        if walk.pending[k] & row_of(k) = row then
+          if isundefined(slot_macro[k].seq) then
+            error "walk reads a slot with no frame";
+          end;
+          assert slot_macro[k].seq = walk.seq[k] & slot_macro[k].dropped
+            "walk reads another frame";
+          walk.pending[k] := false;
+          undefine walk.seq[k];
+        end;
+      end;
+    end;
+    switch walk.phase
+    case FIRST:
+      walk.phase := SECOND;
+    case SECOND:
+      walk.phase := CAPTURE;
+      undefine walk.row;
+    case CAPTURE:
+      walk.phase := DRAIN;
+    case DRAIN:
+      if drained then
+        walk.phase := IDLE;
+      end;
+    else
+    end;
 
-      next.valid[expected_seq % WINDOW] := false;
-      advance(next, (expected_seq + 1) % SEQS, 1);
-      clear_overrun(next);
+    -- slot write, a cycle after classification
+    if write_stage.valid then
+      slot_macro[write_stage.slot] := write_stage.entry;
+    end;
+
+    -- release
+    next := state;
+    address_next.valid := false;
+    undefine address_next.own;
+    undefine address_next.own_seq;
+    undefine address_next.seq;
+    if grant then
+      assert head(reference) "release without a held head frame";
+      address_next.valid := true;
+      address_next.own := own;
+      if own then
+        address_next.own_seq := state.expected;
+      end;
+      address_next.seq := reference.expected;
+      undefine reference_slot[reference.expected % WINDOW];
+      release(reference);
+      release(next);
+    end;
+
+    -- step past the empty head
+    if step then
+      if !STEP_SILENT then
+        assert head(reference) "release without a held head frame";
+      end;
+      release(next);
+    end;
+
+    -- op in the intake register
+    written.valid := false;
+    undefine written.slot;
+    undefine written.entry;
+    restart_timer := false;
+    stays := false;
+    switch intake.op
+    case SKIP:
+      restart_timer := true;
+      if jump_ready(state) then
+        assert jump_ready(reference) "skip while the reference does not wait";
+        jump(reference, true);
+        jump(next, SKIP_SPAN);
+      end;
+
+    case ARRIVAL:
+      base := next;
+      view := base;
+      if own & !GRANT_FIRST then
+        view := state;
+      end;
+      restart_case := intake.restart & !view.restarting;
+      walk_case := restart_case & any_valid(base);
+      stays := WALK_WAIT & walk_case & walk_busy;
+      if restart_case then
+        restart_timer := true;
+      end;
+
+      if !stays then
+        -- the walk takes the held entries before any later write can reach them
+        if walk_case then
+          if walk_busy then
+            error "restart walk started while busy";
+          end;
+          walk.phase := FIRST;
+          walk.row := row_of(intake.seq % WINDOW);
+          if !WALK_ORDER then
+            walk.row := 1 - walk.row;
+          end;
+          for k: slot_t do
+            walk.pending[k] := base.valid[k];
+            if base.valid[k] then
+              assert reference.valid[k] "walk drops a slot the rules do not hold";
+              walk.seq[k] := reference_slot[k];
+              slot_macro[k].dropped := true;
+            end;
+          end;
+        end;
+
+        if intake.restart & !reference.restarting then
+          restart_state(reference);
+          undefine reference_slot;
+        end;
+        reference_case := classify(reference, intake.seq);
+        apply_case(reference, intake.seq, reference_case);
+        if reference_case = STORE | reference_case = SYNC then
+          reference_slot[intake.seq % WINDOW] := intake.seq;
+        end;
+
+        if restart_case then
+          restart_state(base);
+          view := base;
+        end;
+        c := classify(view, intake.seq);
+        assert same_case(c, reference_case) "arrival classified against the wrong state";
+        apply_case(base, intake.seq, c);
+        next := base;
+        if c = STORE | c = SYNC then
+          written.valid := true;
+          written.slot := intake.seq % WINDOW;
+          written.entry.seq := intake.seq;
+          written.entry.dropped := false;
+        end;
+      end;
+
+    else
+    end;
+
+    -- the rules step after the op of the cycle, so an arrival of the number that the step would
+    -- pass over is stored at the head first
+    if step then
+      assert !head(reference) & any_valid(reference) "step while the reference does not wait";
       release(reference);
     end;
 
-    -- timeout skip
-    if skipping then
-      assert waiting(reference) "skip while the reference does not wait";
-      if SKIP_SPAN then
-        advance(next, skip_target(state), distance(state.expected, skip_target(state)));
-      else
-        advance(next, skip_target(state), 1);
-      end;
-      clear_overrun(next);
-      skip(reference);
-    end;
-
-    -- slot macro write, a cycle after the write stage
-    if write_stage.valid then
-      slot_macro[write_stage.slot] := write_stage.seq;
-    end;
-    write_stage := written;
-
-    -- read stage takes the source state, bypassing every update of this edge
-    if intake.valid then
-      read_stage.valid := true;
-      read_stage.seq := intake.seq;
-      read_stage.restart := intake.restart;
-      if READ_BYPASS then
-        read_stage.state := next;
-      else
-        read_stage.state := state;
-      end;
-    else
-      read_stage.valid := false;
-      undefine read_stage.seq;
-      undefine read_stage.restart;
-      undefine read_stage.state;
-    end;
-
-    -- intake
-    if arrival < SEQS then
-      intake.valid := true;
-      intake.seq := arrival;
-      intake.restart := restart;
-    else
-      intake.valid := false;
-      undefine intake.seq;
-      undefine intake.restart;
-    end;
+    -- timer, from registered state
+    expired := waiting(state) & !restart_timer & (expired | expire);
 
     state := next;
-    head_valid := !state.unsync & state.valid[state.expected % WINDOW];
+    address := address_next;
+    write_stage := written;
+
+    -- intake register
+    if !stays then
+      if op = NOTHING then
+        intake.op := NO_OP;
+        undefine intake.seq;
+        undefine intake.restart;
+      elsif op = SKIP_DUE then
+        intake.op := SKIP;
+        undefine intake.seq;
+        undefine intake.restart;
+      else
+        intake.op := ARRIVAL;
+        intake.seq := op;
+        intake.restart := restart;
+      end;
+    end;
+
+    -- Forget the entries that no held frame, release or walk still needs, so that a read of a
+    -- stale entry fails.
+    for k: slot_t do
+      if !reference.valid[k] & !walk.pending[k]
+         & !(address.valid & address.seq % WINDOW = k) then
+        undefine slot_macro[k];
+      end;
+    end;
 
     assert same(state, reference) "pipeline state differs from the rules";
   end;
@@ -359,6 +574,8 @@ end;
 invariant "held slots hold their frame"
   forall k: slot_t do
     !reference.valid[k]
-    | (write_stage.valid & write_stage.slot = k & write_stage.seq = reference_slot[k])
-    | (!(write_stage.valid & write_stage.slot = k) & slot_macro[k] = reference_slot[k])
+    | (write_stage.valid & write_stage.slot = k
+       & write_stage.entry.seq = reference_slot[k] & !write_stage.entry.dropped)
+    | (!(write_stage.valid & write_stage.slot = k) & !isundefined(slot_macro[k].seq)
+       & slot_macro[k].seq = reference_slot[k] & !slot_macro[k].dropped)
   end;

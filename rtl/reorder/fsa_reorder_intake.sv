@@ -76,7 +76,7 @@ module fsa_reorder_intake
     end
   end
 
-  // A skip takes only a cycle that no arrival needs. An arrival of its source takes the skip first.
+  // a skip takes only a cycle that no arrival needs
   assign load = !valid || take;
   assign skip_wanted = |due_other;
   assign skip_first = skip_wanted && &queue_empty;
