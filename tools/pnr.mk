@@ -79,7 +79,7 @@ stage_input_db_7_detail := $(RESULTS)/6_resize.odb
 export SLOW_LIB_FILES FAST_LIB_FILES
 ROUTE_STAGES := 8_cts 9_groute 10_droute 11_final 12_eco
 stage_inputs_8_cts := flow/cts.tcl flow/open_corners.tcl flow/budgets.tcl $(CTS_TRIM_TCL) $(PRE_RESIZE_TCL)
-stage_inputs_9_groute := flow/groute.tcl flow/open_corners.tcl flow/budgets.tcl $(PRE_RESIZE_TCL) $(HOLD_REPAIR_TCL)
+stage_inputs_9_groute := flow/groute.tcl flow/open_corners.tcl flow/budgets.tcl flow/eco_cells.tcl $(PRE_RESIZE_TCL) $(HOLD_REPAIR_TCL)
 stage_inputs_10_droute := flow/droute.tcl flow/open_corners.tcl
 stage_inputs_11_final := flow/final.tcl flow/open_corners.tcl flow/budgets.tcl
 stage_inputs_12_eco := flow/eco.tcl flow/eco_cells.tcl flow/open_corners.tcl flow/budgets.tcl $(CTS_TRIM_TCL) flow/align.tcl
