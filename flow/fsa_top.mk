@@ -64,6 +64,7 @@ export CTS_MAX_SKEW = 30
 export CTS_MAX_SINK_SLEW = 45
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 20
+export LINK_HOLD_MARGIN = 12
 # Before hold repair, 4,602 of the ends short of the margin were scan inputs, against 664 inputs
 # from the partitions' outputs and 172 others.
 export HOLD_REPAIR_TCL = $(FLOW_DIR)/fsa_top.hold.tcl
