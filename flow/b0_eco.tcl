@@ -12,6 +12,11 @@ file mkdir $reports
 set slew_margin 10
 set setup_margin 12
 set hold_margin 5
+
+# Sign-off read the reorder engine's worst hold path, from the input arr2_len[6] to its register,
+# 1.6 ps worse than the flow did (run 32: -1.1 ps against +0.5 ps in B0), and the ECO repairs
+# only misses, so it times hold against 2 ps more uncertainty than the constraints give.
+set hold_guard 2
 set max_rounds 3
 
 # bounds of the stepping, in percent of the A0 instances
@@ -24,6 +29,7 @@ set slvt_max_pct 25.0
 proc read_mode {mode} {
   set ::env(SIGNOFF_MODE) $mode
   read_sdc $::env(SDC_FILE)
+  set_clock_uncertainty -hold [expr {$::hold_uncertainty + $::hold_guard}] [all_clocks]
   set_propagated_clock [all_clocks]
 }
 

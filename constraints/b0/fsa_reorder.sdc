@@ -2,7 +2,8 @@ source constraints/fsa_reorder.sdc
 
 # core clock
 # The B0 stepping follows the revised aging guidance, which doubles the hold uncertainty.
-set_clock_uncertainty -hold 10 [get_clocks clk]
+set hold_uncertainty 10
+set_clock_uncertainty -hold $hold_uncertainty [get_clocks clk]
 
 # design rules
 # The revised aging guidance also lowers the transition limit from 160 ps.
