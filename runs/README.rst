@@ -47,6 +47,11 @@ routing's over the real capacity. A record in this folder gives the cause and th
    "26", "all, A0 and B0", "817c8f0", "8", "release run: make signoff SIGNOFF_RELEASE=1 from a clean checkout; the B0 frozen check starts from the A0 database; SIGNOFF PASS at every level and revision", "A0: bank +11.8, reorder +12.9, top +10.9; B0: as A0", "0", "A0: +8.1, +9.2, +12.4; B0: +3.1, +4.2, +7.4 (FF)", "0", "0", "bank 5,661, reorder 5,580", "`release run 26`_"
    "27", "all (the bench)", "5eeccac", "8", "sign-off's bench, coverage, gate simulation and mutants on run 26's layouts, with tests of every source; the top's DRC on two more draws of windows", "not run", "not run", "not run", "not run", "0 (DRC, seeds 1 and 2)", "not run", "`tests of every source`_"
    "28", "all, A0 and B0", "cf0fedf", "8", "make signoff SIGNOFF_RELEASE=1 from a clean checkout with the tests of every source; SIGNOFF PASS at every level and revision; layouts equal run 26's", "A0: bank +11.8, reorder +12.9, top +10.9; B0: as A0", "0", "A0: +8.1, +9.2, +12.4; B0: +3.1, +4.2, +7.4 (FF)", "0", "0", "bank 5,661, reorder 5,580", "`tests of every source`_"
+   "29", "all", "4189548", "8", "bench: six new runs on the RTL of 82a2c8d and on the mended RTL", "not run", "not run", "not run", "not run", "not run", "not run", "`intake and port defects`_"
+   "30", "fsa_bank, fsa_reorder", "4189548", "8", "routed, sign-off of each partition", "bank +11.8, reorder +9.5", "0", "+10.9, +3.9 (FF)", "0", "0", "bank 5,632, reorder 5,546", "`intake and port defects`_"
+   "31", "fsa_top", "be7746c", "8", "routed with ECO: three layouts, the link inputs' hold buffers in the port strip", "-57.9, -22.2, +47.3 (flow on sign-off's extraction)", "see record", "+14.4, +5.5, +6.5 (FF)", "0", "636, 0, 0 (ECO)", "see record", "`intake and port defects`_"
+   "32", "all, A0 and B0", "be7746c", "8", "make signoff SIGNOFF_RECORD=1 from a clean checkout; B0 reorder hold -1.1 ps at sign-off", "A0: bank +11.8, reorder +9.5, top +47.2", "0", "A0: +10.9, +3.9, +6.6; B0 reorder -1.1 (FF)", "0", "0", "bank 5,632, reorder 5,546", "`intake and port defects`_"
+   "33", "all, A0 and B0", "f57bf01", "8", "make signoff SIGNOFF_RECORD=1 from a clean checkout, B0 hold guard of 2 ps; every step passes, SIGNOFF PASS at every level and revision", "A0: bank +11.8, reorder +9.5, top +47.2; B0: bank +11.8, reorder +9.3, top +47.2", "0", "A0: +10.9, +3.9, +6.6; B0: +5.9, +5.8, +6.4 (FF)", "0", "0", "bank 5,632, reorder 5,546", "`intake and port defects`_"
 
 The top's area counts the partitions' outlines as placed blocks until run 9, and its own cells
 from run 9 on.
@@ -76,3 +81,4 @@ the release bars, compared its figures with those rows and wrote none.
 .. _release run 25: 19_release_run_25.rst
 .. _release run 26: 20_release_run_26.rst
 .. _tests of every source: 21_per_source_tests.rst
+.. _intake and port defects: 22_intake_and_port_defects.rst
