@@ -4,22 +4,18 @@ Closure note
 
 Southport-FSA is delivered in two revisions. A0 has the specification's base figures. B0 has
 10 ps of hold uncertainty and a maximum transition of 120 ps, and it is reached by a timing ECO
-on the routed A0 databases. Every figure here is of run 26, the release run, unless another run
-is named: ``make signoff SIGNOFF_RELEASE=1`` from a clean checkout of commit 817c8f0, as one
-command. The run record *Release run 26* gives the reports' lines. Its layouts are those of run
-25, which recorded the figures in ``runs/signoff.csv``, and every recorded figure was measured
-again with the same value.
+on the routed A0 databases. Every figure here is of run 33 unless another run is named: ``make
+signoff SIGNOFF_RECORD=1`` from a clean checkout of commit f57bf01, as one command, which
+recorded the figures in ``runs/signoff.csv``. The run record *Intake and port defects* gives
+the reports' lines.
 
-Release 1.2 is commit 817c8f0. Both revisions are signed off by run 26: SIGNOFF PASS at every
-level under the release bars, and every script of the project passes. Run 28 repeated the whole
-run, with the same result and layouts, at cf0fedf, which adds the bench's tests of every source. Release 1.1 (run 25)
-signed off A0 alone, since the B0 frozen check could not then compare the unchanged layouts.
+Both revisions are signed off by run 33: SIGNOFF PASS at every level, and every script of the
+project passes. The RTL is that of the mends of findings 34 to 38 of the design review, and
+every level was laid out again on its frozen outline and pins. Release 1.2 (run 26) signed off
+both revisions of the RTL before those mends.
 
 Verdicts
 ========
-
-Each run applied the release bars, under which an open item fails and each recorded figure must
-lie within 2% of its row in ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -29,23 +25,24 @@ lie within 2% of its row in ``runs/signoff.csv``.
      - A0
      - B0
    * - ``fsa_bank``
-     - SIGNOFF PASS (29 checks pass)
-     - SIGNOFF PASS (30 checks pass, ``frozen`` among them)
+     - SIGNOFF PASS (28 checks pass)
+     - SIGNOFF PASS (29 checks pass, ``frozen`` among them)
    * - ``fsa_reorder``
+     - SIGNOFF PASS (28 checks pass)
      - SIGNOFF PASS (29 checks pass)
-     - SIGNOFF PASS (30 checks pass)
    * - ``fsa_top``
-     - SIGNOFF PASS (30 checks pass, DRC on 278 of 1,386 windows)
-     - SIGNOFF PASS (31 checks pass, ``levels`` on the partitions' B0 verdicts)
+     - SIGNOFF PASS (29 checks pass)
+     - SIGNOFF PASS (30 checks pass, ``levels`` on the partitions' B0 verdicts)
 
-The ``frozen`` check is not applicable to A0, which has no start.
+The ``frozen`` check is not applicable to A0, which has no start, and the ``record`` check is not
+applicable to a run that records.
 
 Timing
 ======
 
 Sign-off's worst slack on extracted wires, with 5% derates, in ps. Hold uncertainty is 5 ps in
-A0 and 10 ps in B0, setup uncertainty 28 ps in both. Each B0 layout equals its A0 layout, so
-only the hold figures differ, by the 5 ps of uncertainty.
+A0 and 10 ps in B0, setup uncertainty 28 ps in both. The B0 bank equals its A0 layout, and the
+B0 ECO adds hold buffers to the reorder engine and the top.
 
 .. list-table::
    :header-rows: 1
@@ -60,69 +57,70 @@ only the hold figures differ, by the 5 ps of uncertainty.
      - shift hold FF
    * - ``fsa_bank`` A0
      - +11.8
-     - +8.1
-     - +98.2
-     - +28.4
+     - +10.9
+     - +93.5
+     - +23.9
      - +2,276.6
-     - +8.1
+     - +10.9
    * - ``fsa_bank`` B0
      - +11.8
-     - +3.1
-     - +98.2
-     - +23.4
+     - +5.9
+     - +93.5
+     - +18.9
      - +2,276.6
-     - +3.1
+     - +5.9
    * - ``fsa_reorder`` A0
-     - +12.9
-     - +9.2
-     - +103.4
-     - +27.1
-     - +2,277.6
-     - +9.2
+     - +9.5
+     - +3.9
+     - +102.9
+     - +25.4
+     - +2,274.3
+     - +3.9
    * - ``fsa_reorder`` B0
-     - +12.9
-     - +4.2
-     - +103.4
-     - +22.1
-     - +2,277.6
-     - +4.2
+     - +9.3
+     - +5.8
+     - +102.5
+     - +20.4
+     - +2,274.0
+     - +5.8
    * - ``fsa_top`` A0
-     - +10.9
-     - +12.4
-     - +221.8
-     - +39.2
-     - +760.3
-     - +12.4
+     - +47.2
+     - +6.6
+     - +275.9
+     - +39.7
+     - +726.7
+     - +6.6
    * - ``fsa_top`` B0
-     - +10.9
-     - +7.4
-     - +221.8
-     - +34.2
-     - +760.3
-     - +7.4
+     - +47.2
+     - +6.4
+     - +275.9
+     - +34.7
+     - +726.7
+     - +6.4
    * - flat, A0
-     - +11.3
-     - +11.5
+     - +30.0
+     - +11.4
      - not timed
-     - +27.3
-     - +760.3
-     - +11.5
+     - +24.7
+     - +720.5
+     - +11.4
    * - flat, B0
-     - +11.3
-     - +6.5
+     - +30.7
+     - +6.4
      - not timed
-     - +22.3
-     - +760.3
-     - +6.5
+     - +19.7
+     - +720.5
+     - +6.4
 
 Flat timing is the project's script, on every level's netlist and parasitics at once. Its worst
-setup path runs from ``pl0_seq[7]`` into ``u_bank0``'s link register, whose clock now comes 17 ps
-earlier than in release 1.0. Flat timing reads that path 0.4 ps better than sign-off does on the
-top with the bank's view (+11.3 ps against +10.9 ps).
+setup path in A0 lies inside the reorder engine, from its skip event register to the 32-bit
+``SKIP_COUNT``, and its worst hold path is on the bank's scan chain. The worst setup path of
+each partition's own sign-off is a port path timed against the partition's budget, which flat
+timing replaces with the top's real wiring.
 
 The flow's final report (``reports/final_timing.txt``) is timed on the same extraction as
-sign-off. In run 26 it read the bank at +11.9 ps and +8.0 ps and the reorder engine at +12.8 ps
-and +9.2 ps, within 0.2 ps of sign-off, and the top at +10.4 ps and +12.3 ps.
+sign-off. It read the bank at +11.9 ps and +10.9 ps, the reorder engine at +9.3 ps and +2.9 ps
+and the top at +47.3 ps and +6.5 ps.
 
 Mission figures
 ===============
@@ -133,31 +131,31 @@ Mission figures
 
    * - Figure
      - Limit
-     - A0 and B0 (the layouts are the same)
+     - A0 (B0 where it differs)
    * - SLVT share of cells
      - at most 25%
-     - bank 6.0%, reorder engine 10.2%, top 13.7%, chip 8.4%
+     - bank 6.6%, reorder engine 10.9%, top 13.6%, chip 8.8%
    * - hold buffers
      - under 10% of cell area
-     - bank 7.3%, reorder engine 2.2%, top 9.0%
+     - bank 7.0%, reorder engine 1.6%, top 6.4% (B0: reorder engine 1.7%, top 6.6%)
    * - static IR drop, partition
      - 1.0%
-     - bank 0.25%, reorder engine 0.47%
+     - bank 0.71% (VDD), reorder engine 0.47% (VSS)
    * - static IR drop, top
      - 1.9%
-     - 1.30% on VDD, 1.34% on VSS
+     - 1.28% on VDD, 1.32% on VSS
    * - static IR drop, partition and top together
      - 3%
-     - bank and top 1.59%, reorder engine and top 1.81%
+     - bank and top 1.99% (VDD), reorder engine and top 1.79% (VSS)
    * - utilization at the floorplan
      - 56%
-     - bank 55.98%, reorder engine 55.99% (routed, not judged: 61.1% and 62.4%)
+     - bank 55.99%, reorder engine 55.99% (routed, not judged: 60.9% and 62.0%)
    * - channels between banks
      - at most 10 um
      - 8.53 um
    * - cells, synthesized
      - about 117,000 planned
-     - bank 21,947 (four placed), reorder engine 29,673, top 24,556
+     - bank 21,962 (four placed), reorder engine 29,661, top 24,584
    * - macros
      - 25 planned
      - 23 at WINDOW 8: 16 fakeram_256x128, 4 fakeram_256x64, 3 fakeregfile_128x64
@@ -169,14 +167,13 @@ Mission figures
      - 20
    * - register pairs across a partition's edge
      - within 30 ps (the specification's bound)
-     - 0 of 2,627 over, at SS (worst 29.1 ps) and at FF (worst 28.7 ps)
+     - 0 of 2,627 over, at SS (worst 18.8 ps) and at FF (worst 27.3 ps)
    * - mutants caught, all / control
      - 26 of 30 / 14 of 20
-     - bank 28 / 17, reorder engine 29 / 17, top 28 / 19 (runs 27 and 28, with the tests of
-       every source; run 26: reorder engine 26 / 14, top 28 / 18)
+     - bank 28 / 17, reorder engine 30 / 16, top 28 / 19
    * - coverage, lines / branches
      - 90% / 90%
-     - bank 100% / 100%, reorder engine 99.6% / 98.3%, top 99.5% / 98.8%
+     - bank 100% / 100%, reorder engine 100% / 98.7%, top 99.7% / 98.9%
 
 B0 bounds
 =========
@@ -193,36 +190,31 @@ each B0 layout with its A0 start.
      - ``fsa_reorder``
      - ``fsa_top``
    * - A0 instances, fill cells aside
-     - 35,902
-     - 38,055
-     - 55,514
+     - no round ran
+     - 37,245
+     - 54,365
+   * - hold ends failing at 12 ps (10 ps and the ECO's guard), before and after
+     - 0, 0
+     - 6, 0
+     - 2, 0
+   * - setup at SS, A0 and B0 (flow)
+     - +10.8, +10.8
+     - +9.8, +5.7
+     - +47.9, +47.9
+   * - cells added and moved, sign-off (bounds 3% and 5%)
+     - 0 (1,077), 0 (1,795)
+     - 23 (1,141), 21 (1,902)
+     - 153 (1,665), 37 (2,775)
    * - nets over 120 ps at SS and FF, before and after
      - 0, 0
      - 0, 0
      - 0, 0
-   * - hold ends failing at 10 ps, before and after
-     - 0, 0
-     - 0, 0
-     - 0, 0
-   * - setup at SS, A0 and B0 (flow)
-     - +11.6, +11.6
-     - +12.2, +12.2
-     - +11.4, +11.4
-   * - cells added and moved, sign-off (bounds 3% and 5%)
-     - 0 (1,077), 0 (1,795)
-     - 0 (1,141), 0 (1,902)
-     - 0 (1,665), 0 (2,775)
-   * - cells resized and removed, nets rerouted; changes to the clock tree, pins and outline
-     - 0, 0, 0; 0, 0, 0
-     - 0, 0, 0; 0, 0, 0
-     - 0, 0, 0; 0, 0, 0
 
-The A0 ECO repairs slew on the routed wires to 112 ps and leaves 5 ps of hold margin, so the B0
-ECO found nothing to repair and wrote each A0 database again. In run 18, before that change, the
-top's A0 database had 75 nets over 120 ps at SS, which the B0 ECO mended with 0.70% new cells.
-The frozen check's start is the A0 layout, written by OpenROAD as a database from the A0 DEF
-(``flow/start_db.tcl``). Sign-off refuses the A0 DEF itself as equal to the B0 layout, and it
-cannot read the router's own database, whose schema is newer than its OpenROAD's.
+The A0 ECO repairs slew on the routed wires to 112 ps and leaves 5 ps of hold margin, so B0
+needs no slew repair. The B0 ECO repairs only hold ends that fail against 2 ps more than B0's
+uncertainty: sign-off read the reorder engine's worst input path 1.6 ps worse than the flow, and
+in run 32, without that guard, the ECO left it at -1.1 ps. The frozen check's start is the A0
+layout, written by OpenROAD as a database from the A0 DEF (``flow/start_db.tcl``).
 
 Violation classes closed
 ========================
@@ -315,26 +307,50 @@ Violation classes closed
        read the router's database.
      - The start is the A0 layout written as a database by OpenROAD, which sign-off reads.
      - 26
+   * - the reorder engine's utilization after the intake mend (56.73% at the floorplan)
+     - The restart's read-out register and the drop queues kept each frame's whole length.
+     - Drops carry a page count, which is all the bank uses: 55.99%.
+     - 30
+   * - setup at the top's link inputs (run 31: -57.9 ps, and 636 router violations in the ECO)
+     - The hold repair at global routing left its buffers where the legalizer put them, outside
+       the port strip and up to 50 um away in the channels between banks.
+     - The new buffers go to their nets and those of the link inputs join the port strip, and
+       the link inputs are repaired to 12 ps of hold margin: +47.3 ps.
+     - 31, 32
+   * - B0 hold of the reorder engine's inputs, flow against sign-off (run 32: -1.1 ps)
+     - Sign-off read the path from ``arr2_len[6]`` 1.6 ps worse than the flow, and the B0 ECO
+       repairs only misses.
+     - The B0 ECO times hold against 2 ps more uncertainty.
+     - 33
 
 What remains
 ============
 
 ``signoff/pending`` is empty.
 
-Known weaknesses: survivors 5 and 6 of the top's mutants, for which no port sequence is known
-(records *Bench: the intake stall, reset edges, drops* and *Tests of every source*), and finding
-33 of the design review, found by reading the plane cost and not simulated. Run 27 also leaves
-survivor 16 of the reorder engine's full draw, and control survivors 91 of the top, 94, 102 and
-103 of the reorder engine, and the bank's survivors 19 and 21 and control survivors 97, 98 and
-101, all within the bars. The bank's are of the kinds that the record *Error injection in every
-lane* explains.
+Known weaknesses:
+
+- Two waits remain at the reorder intake, and the specification states them as limits: an
+  arrival whose bank's drop queues are full, and a restart with frames held within WINDOW + 3
+  cycles of another. At the full arrival rate each cycle of such a wait leaves one more arrival
+  queued, and the banks have no ready at their frozen pins (finding 40 of the design review).
+- A skip with nothing held waits while arrivals are queued in every cycle.
+- Survivors 6 and 7 of the top's full mutant draw, a drop sent without a credit and the cycles
+  of the plane-cost renormalization that clear a disabled plane's count, for which no port
+  sequence is known (records *Bench: the intake stall, reset edges, drops* and *Tests of every
+  source*), and finding 33, found by reading the plane cost and not simulated.
+- Findings 28, 29 and 32 (the one-bit restart flag, one source's window under a long hold) and
+  46 (the edges of the first link beat and credit) are open.
+- Within the bars: control survivor 91 of the top; control survivors 93, 102, 103 and 109 of the
+  reorder engine; the bank's survivors 19 and 21 and control survivors 97, 98 and 101, of the
+  kinds that the record *Error injection in every lane* explains.
 
 Not run or not finished
 =======================
 
-- The hand-off views of both revisions are checked by the project's own 26 checks each, and not
-  by sign-off. The B0 views come from the same databases as A0's, with B0's constraints.
+- The hand-off views of both revisions are checked by the project's own checks, and not by
+  sign-off.
 - The four-state simulation is of the RTL, which B0 does not change, so it ran once.
-- Sign-off's DRC ran on 278 of the top's 1,386 windows, as the command draws them. Two more
-  draws (seeds 1 and 2, run 27) passed too, and the three together took about 450 windows.
-- The probes for survivors 5 and 6 were not run.
+- Sign-off's DRC ran on a sample of the top's windows, as the command draws them.
+- The pipeline model ran once at WINDOW 4, outside ``make model``, because it takes longer than
+  five minutes there.

@@ -940,8 +940,8 @@ The pipeline model has one source, so a restart that waits for another source's 
 reads of other sources' releases and the order in which sources step are not modelled. It leaves
 out the arrival queues, so a skip with nothing held may take any cycle that the source's own
 arrivals leave free. It also leaves out the banks, the credits, the drop commands, the timer
-count, the event counters and the configuration registers. At WINDOW 2 every skip with frames held is a single step, so runs of steps are
-covered only by the run at WINDOW 4.
+count, the event counters and the configuration registers. At WINDOW 2 every skip with frames
+held is a single step, so runs of steps are covered only by the run at WINDOW 4.
 
 
 References
