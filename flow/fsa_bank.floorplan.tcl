@@ -48,6 +48,11 @@ if {$margin < $halo_y} {
 }
 set core_height [grid_up [expr {max([column_height $west_column], [column_height $east_column])}]]
 set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+
+# The outline was frozen with the RTL, and CORE_WIDTH keeps it when the netlist's area moves.
+if {[info exists ::env(CORE_WIDTH)]} {
+  set core_width $::env(CORE_WIDTH)
+}
 set datapath_width [expr {$core_width - 2 * ($macro_width + 2 * $halo_x)}]
 puts [format "floorplan: core %.2f x %.2f um, datapath column %.2f um" $core_width $core_height $datapath_width]
 if {$datapath_width < 20.0} {

@@ -2,6 +2,8 @@ export DESIGN_NAME = fsa_bank
 
 # floorplan
 export CORE_UTILIZATION = 56
+# the core of the outline frozen with the RTL, 95.148 x 220.32 um with the margin
+export CORE_WIDTH = 90.828
 export CORE_MARGIN = 2.16
 export MACRO_PLACE_HALO = 2.16 2.16
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/fsa_bank.macros.tcl

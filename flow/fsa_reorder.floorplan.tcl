@@ -15,6 +15,13 @@ set macro_height [micron [[[lindex $slot_macros 0] getMaster] getHeight]]
 set core_height [expr {max(sqrt($core_area * $::env(CORE_ASPECT_RATIO)), $macro_height + 2 * $halo_y)}]
 set core_height [expr {ceil($core_height / $macro_grid) * $macro_grid}]
 set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+
+# The outline was frozen with the RTL, and CORE_WIDTH and CORE_HEIGHT keep it when the netlist's
+# area moves.
+if {[info exists ::env(CORE_WIDTH)]} {
+  set core_width $::env(CORE_WIDTH)
+  set core_height $::env(CORE_HEIGHT)
+}
 puts [format "floorplan: core %.2f x %.2f um" $core_width $core_height]
 initialize_floorplan -site $::env(PLACE_SITE) \
   -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \

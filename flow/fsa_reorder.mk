@@ -2,6 +2,9 @@ export DESIGN_NAME = fsa_reorder
 
 # floorplan
 export CORE_UTILIZATION = 56
+# the core of the outline frozen with the RTL, 202.554 x 54.0 um with the margin
+export CORE_WIDTH = 198.234
+export CORE_HEIGHT = 49.68
 export CORE_ASPECT_RATIO = 0.25
 export CORE_MARGIN = 2.16
 export MACRO_PLACE_HALO = 2.16 2.16
