@@ -10,10 +10,12 @@ to 9 are serious and 10 to 18 moderate. All fixes are now part of the specificat
 
 The last column names the testbench runs, protocol models and checks that cover each finding.
 The testbench runs are ``workload``, ``latency``, ``resets``, ``ecc``, ``config``, ``bandwidth``,
-``deadlock``, ``backpressure``, ``restart``, ``window`` (with the ``intake_stall``,
-``staggered_skips`` and ``every_source`` tests after it), ``random``, ``models``, which holds the
-protocol models' counterexamples at design size, and ``intake_full_rate``, ``restart_streaming``,
-``resync_release``, ``link_before_ready``, ``sweep_free_cycle`` and ``skip_span_8192``.
+``deadlock``, ``backpressure``, ``restart`` (with ``restarts_streaming``, ``drops_streaming``
+and ``parallel_skips`` after it), ``window`` (with the ``intake_stall``, ``staggered_skips`` and
+``every_source`` tests after it), ``random``, ``models``, which holds the protocol models'
+counterexamples at design size, and ``intake_full_rate``, ``restart_streaming``,
+``resync_release``, ``skip_streaming``, ``own_stream_skip``, ``link_before_ready``,
+``sweep_free_cycle`` and ``skip_span_8192``.
 
 .. list-table::
    :header-rows: 1
@@ -447,16 +449,19 @@ their outcome.
        arrivals come at the full rate. Each waits for the previous read-out to reach the drop
        queues, and the queues of 4 can overflow. The outcome was not stated.
      - serious
-     - Open, and a stated limit with its outcome. The banks have no ready at their frozen pins,
-       so a wait cannot be pushed back onto the links. It needs two sender resets of sources
-       with held frames within WINDOW + 3 cycles at the full arrival rate.
-     - none
+     - Narrowed by the change of findings 47 to 50, and open beyond it. A restart leaves the
+       frames that it drops in their slots, listed for a walk that reads them later, and waits
+       only when 8 earlier restarts are still listed. It needs 9 sender resets of sources
+       with held frames in a burst shorter than the walk takes to read out 8 restarts, at the
+       full arrival rate. The outcome of an overflow is stated.
+     - ``restarts_streaming``
    * - 41
      - A source is due a skip and an arrival of its missing head is under classification. A
        step taken first would pass the number and drop the arrival as late.
      - moderate
-     - The source of the arrival under classification takes no step in that cycle.
-     - ``intake_full_rate``, ``staggered_skips``
+     - The source of the arrival under classification takes no step over that arrival's own
+       number. Since finding 49 it takes its step in the classification otherwise.
+     - ``intake_full_rate``, ``staggered_skips``, ``own_stream_skip``
    * - 42
      - A flagged arrival of a source that holds only its head frame, which could be released in
        the same cycle. Released first, or dropped by the restart, was open.
@@ -493,3 +498,53 @@ their outcome.
      - minor
      - Open. The edges are older than this change and are those of the ``resets`` run.
      - ``resets``
+
+Simulation at the top's ports then found four more defects of the intake at the full arrival
+rate, with four links streaming 64-byte frames, one arrival per cycle in all. Each cycle that the
+intake register gave to other work left one more arrival queued for good, since the banks cannot
+be held back. The fixes change the architecture of the reorder partition and its command ports
+to the banks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 33 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 47
+     - A source with nothing held is due a skip past its newest overrun while the links stream.
+       The skip waited for a cycle with no arrival queued, which never came, and every later
+       frame of the source was dropped as an overrun.
+     - serious
+     - The skip is taken in the classification of the source's next arrival, against the newest
+       overrun number plus 1, or earlier in a free cycle, so every frame is judged as if it had
+       been taken at the timeout.
+     - ``skip_streaming``
+   * - 48
+     - Three sources with 7 frames held each restart within 4 cycles while the links stream.
+       Each restart waited for the previous one's read-out, and an intake queue overflowed.
+     - serious
+     - A restart leaves its dropped frames in their slots and lists them for a walk that reads
+       them later. A write over such a slot reads the old entry at the same edge. Only a
+       restart that finds 8 listed waits (finding 40).
+     - ``restarts_streaming``
+   * - 49
+     - 16 sources each hold one frame 7 numbers past their head and time out together. One step
+       in each cycle in all took 123 cycles for the last frame to leave. A source whose own
+       arrivals fill every cycle never stepped.
+     - moderate
+     - Every due source steps in the same cycle, and the source under classification steps in
+       its classification.
+     - ``parallel_skips``, ``own_stream_skip``
+   * - 50
+     - An arrival to be dropped while its bank's drop queue and drop credits were full waited in
+       the intake register.
+     - serious
+     - Drop commands have ports of their own and need no credit: the bank marks the frame's
+       first page and walks marked frames to a last page that points to itself. The reorder
+       partition's drop queues never hold back an arrival.
+     - ``drops_streaming``
+

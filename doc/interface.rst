@@ -333,23 +333,23 @@ All ports of the bank are on ``clk``, and each data port has a budget of 235 ps.
    * - ``rel_valid``
      - 1
      - in
-     - release or drop command
-   * - ``rel_drop``
-     - 1
-     - in
-     - 0 release, 1 drop
+     - release command
    * - ``rel_page``, ``rel_len``
      - 7, 14
      - in
-     - first page and length of the frame
+     - first page and length of the frame to release
    * - ``rel_credit``
      - 1
      - out
      - one pulse when a release command leaves the release queue of 16
-   * - ``rel_drop_credit``
+   * - ``rel_drop``
      - 1
-     - out
-     - one pulse when a drop command leaves the drop queue of 8
+     - in
+     - drop command, taken in every cycle without a credit
+   * - ``rel_drop_page``
+     - 7
+     - in
+     - first page of the frame to drop
    * - ``rd_avail``
      - 1
      - out
@@ -425,22 +425,26 @@ All ports of the reorder partition are on ``clk``, and each data port has a budg
      - 6, 14, 7, 14, 1
      - in
      - as ``arr_`` of bank N
-   * - ``relN_valid``, ``relN_drop``
-     - 1 each
+   * - ``relN_valid``
+     - 1
      - out
-     - release or drop command to bank N
+     - release command to bank N
    * - ``relN_page``, ``relN_len``
      - 7, 14
      - out
-     - first page and length of the frame
+     - first page and length of the frame to release
    * - ``relN_credit``
      - 1
      - in
      - release queue credit returned by bank N
-   * - ``relN_drop_credit``
+   * - ``relN_drop``
      - 1
-     - in
-     - drop queue credit returned by bank N
+     - out
+     - drop command to bank N
+   * - ``relN_drop_page``
+     - 7
+     - out
+     - first page of the frame to drop
    * - ``ord_valid``
      - 1
      - out
@@ -554,12 +558,13 @@ Arrivals
 A bank sends one arrival on ``arr_*`` for each frame it stores, with a one-cycle pulse of
 ``arr_valid``, after the frame's last row has been written. A release or drop command for the
 frame can follow in any later cycle. The reorder partition takes all arrivals and has no ready.
-Arrivals of one bank can come in consecutive cycles, but average at most one in 4 cycles because
-each frame takes at least four link beats, so the four banks together deliver at most one arrival
-per cycle on average. The reorder partition queues the arrivals of each bank in 4 entries and
-takes one arrival in every cycle in which one is queued. An arrival waits longer only in the two
-cases that *Requests that meet* lists (a full drop queue of its bank, and a second restart with
-frames held while the frames of an earlier one wait to be dropped).
+Each frame takes at least four link beats, and the row that ends a frame is written at once, so
+two arrivals of one bank are at least 3 cycles apart and three at least 7. The four banks
+together deliver at most one arrival per cycle on average. The reorder partition queues the
+arrivals of each bank in 3 entries, which are the registers of its ``arrN_*`` inputs, and takes
+one arrival into classification in every cycle in which one is queued. An arrival waits longer
+in one case only: a restart of a source with frames held while the walk's list already holds 8
+restarts whose frames are still in their slots (*Requests that meet*).
 
 Between arrivals, ``arr_src``, ``arr_seq``, ``arr_page``, ``arr_len`` and ``arr_restart`` hold
 the fields of the bank's last arrival. They change only in a cycle of ``arr_valid``, and they are
@@ -568,38 +573,22 @@ the fields of the bank's last arrival. They change only in a cycle of ``arr_vali
 Release and drop commands
 -------------------------
 
-A command on ``relN_*`` is a one-cycle pulse of ``relN_valid``, with ``relN_drop`` at 0 for a
-release and 1 for a drop, and the frame's first page. A release carries the frame's length from
-its arrival. A drop carries the length with its low 7 bits replaced by one bit for a part page,
-so it gives the same count of pages, ceil(len/128), which is all that a drop uses. Each bank has
-a release queue of 16 commands and a separate drop queue of 8, each with its own credits.
+A release command is a one-cycle pulse of ``relN_valid`` with the frame's first page and its
+length from the arrival. It enters the bank's release queue of 16 commands. The reorder
+partition holds 16 release credits for each bank after reset, uses one for each release command
+and gets one back with each pulse of ``relN_credit``, which the bank sends when a command leaves
+the queue. A release reads ceil(len/64) rows, page by page along the link table, row {page, 0}
+then {page, 1}, and returns each page to the free map after its last row is read. Releases run
+strictly in order.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 16 12 22 50
-
-   * - Queue
-     - Entries
-     - Credit returned on
-     - Credits at the reorder partition
-   * - release
-     - 16
-     - ``relN_credit``
-     - 16 for each bank after reset, one used for each release command
-   * - drop
-     - 8
-     - ``relN_drop_credit``
-     - 8 for each bank after reset, one used for each drop command
-
-The bank pulses the credit output when a command leaves its queue. A release reads ceil(len/64)
-rows, page by page along the link table, row {page, 0} then {page, 1}, and returns each page to
-the free map after its last row is read. A drop walks ceil(len/128) pages along the link table
-and returns them without reading, one page in each cycle in which the read sequencer returns
-none. Releases run strictly in order among themselves. Drops leave the drop queue in order, and
-a drop that waits there sets the walk in progress aside at its next page. That walk resumes
-once the queue is empty, so a long frame's walk never holds the drop credits of short frames
-behind it. Drops never wait in a queue behind releases, so a held egress cannot stop them, but
-their page returns take only the cycles in which the read sequencer returns no page.
+A drop command is a one-cycle pulse of ``relN_drop`` with the frame's first page, on ports of its
+own, so a release and a drop can reach one bank in the same cycle. The bank takes a drop in
+every cycle and needs no credit for it: it marks the first page in a vector of 128 bits, and no
+page is the first of two frames at once. A walker takes the marked frame with the lowest first
+page, walks its pages along the link table to the frame's last page, whose link points to
+itself, and returns them without reading, one page in each cycle in which the read sequencer
+returns none. Drops never wait behind releases, so a held egress cannot stop them, but their
+page returns take only the cycles in which the read sequencer returns no page.
 
 Order entries
 -------------
@@ -609,8 +598,7 @@ source, sequence number and length of the frame. Drops have none. The merge keep
 an order queue of 64. The reorder partition holds 16 order credits for each bank after reset,
 uses one for each release to that bank and gets one back with each pulse of ``ord_credit[b]``,
 which the merge sends when it has popped the last row of a frame of bank b. A release to bank b
-needs a release credit and an order credit of bank b, and a drop to bank b needs a drop credit
-of bank b.
+needs a release credit and an order credit of bank b. A drop needs none.
 
 ``ord_hold`` is high, from a register of the top, while the egress output holds a beat with
 ``tm_eg_ready`` low. It stops the reorder timers.
@@ -848,9 +836,9 @@ whose condition holds applies.
      - Action
    * - restart
      - r and not ``restarting[s]``
-     - each held frame of s dropped (one DROP each), expected = 0, ``restarting`` = 1,
-       ``passed`` = 0, ``unsync`` = 0, ``resync`` = 0, ``overrun_seen`` = 0, RESTART + 1, then
-       classified by the rows below against expected 0
+     - each held frame of s dropped (one DROP each, counted in this cycle), expected = 0,
+       ``restarting`` = 1, ``passed`` = 0, ``unsync`` = 0, ``resync`` = 0, ``overrun_seen`` = 0,
+       timer 0, RESTART + 1, then classified by the rows below against expected 0
    * - unsynchronized
      - ``unsync[s]``
      - expected = n, ``restarting`` = 1, ``passed`` = 0, ``unsync`` = 0, frame stored
@@ -909,18 +897,27 @@ held frame, or with none held to the newest overrun number plus 1. SKIP grows by
 numbers passed over, and ``overrun_seen`` is cleared. The timer clears once the head slot holds
 a frame. ``resync[s]`` is left as it is.
 
-Skip timing. A source is due from the cycle after its timer reaches ``REORDER_TIMEOUT``. Due
-sources that hold a frame are skipped beside the releases, one number in each cycle, lowest
-source first. A step advances the expected number by one, grows SKIP by one and clears
-``overrun_seen``, with no command and no order entry, and the steps go on until the head slot
-holds a frame, which is then released as usual. The source of the arrival under classification
-takes no step in that cycle, so an arrival of a number not yet passed over is stored at the head
-and ends the skip. A due source that
-holds nothing takes the intake register in a cycle in which no arrival is queued, lowest source
-first, and its expected number moves past the newest overrun in that cycle. While arrivals are
-queued in every cycle that skip waits, and the source's arrivals are classified against the old
-expected number.
+Skip timing. A source is due from the cycle after its timer reaches ``REORDER_TIMEOUT``.
 
+- A due source that holds a frame passes one number in each cycle, and every due source does so
+  in the same cycle, beside the releases. A step advances the expected number by one, grows SKIP
+  by one and clears ``overrun_seen``, with no command and no order entry. The steps go on until
+  the head slot holds a frame, which is then released as usual, so each source reaches its
+  oldest held frame within WINDOW - 1 = 7 cycles. In a cycle in which an arrival of the source
+  is classified, the step is taken in that classification and the arrival is classified after
+  it, with three exceptions. An arrival of the expected number is stored at the head and ends
+  the skip. An arrival that restarts the source takes no step, and the restart starts the timer
+  again, so the source is not due in the next cycle. A flagged arrival whose step would end
+  the restart span (``passed`` at 31) delays the step by that cycle.
+- A due source that holds nothing is skipped in the classification of its next arrival, which is
+  classified against the newest overrun number plus 1, with ``restarting`` and ``passed`` as that
+  skip leaves them. Each arrival of the source is therefore classified exactly as if its
+  expected number had moved at the timeout. If a cycle with no arrival queued comes first, the
+  skip is taken then instead, one source in each such cycle, lowest due source first. SKIP grows,
+  the skip event is raised and the timer restarts when the skip is taken, so while arrivals are
+  queued in every cycle and the source sends nothing, ``SKIP_COUNT`` and ``IRQ_STATUS`` wait
+  without a bound. Due follows the timer and is not latched: a ``REORDER_TIMEOUT`` written above
+  the timer's count before the skip is taken ends it, and the source keeps its expected number.
 
 Requests that meet
 ==================
@@ -938,16 +935,18 @@ is free, either outcome is correct.
      - The release takes effect first, and the arrival is classified against the new expected
        number and valid bits. A release or skip decided before the arrival is classified has
        always taken effect. An arrival of n meeting the release of n - 1 is stored at the head.
-       An arrival of n meeting the release that frees the slot of n - WINDOW is stored. No skip
-       step of s is taken in the cycle in which an arrival of s is classified. An arrival that
+       An arrival of n meeting the release that frees the slot of n - WINDOW is stored. A step of
+       s due in that cycle is taken in the classification, as *Skip timing* states. An arrival that
        resynchronizes s in the cycle of a release of s sets the expected number after that
        release, and the release carries its own number and slot. No frame is both stored and
        dropped, and no page is lost. The arrival does not wait for the release. It is classified
        in the same cycle, so one source sending in order is taken at one arrival per cycle. An
        arrival that restarts a source that holds frames at the start of the cycle meets no
        release, because no release is granted in its cycle, and every held frame is dropped.
-   * - Arrivals queued while a source with nothing held is due a skip
-     - The arrivals go first, and the skip takes the first cycle in which none is queued.
+   * - A source with nothing held is due a skip while arrivals are queued
+     - The skip is taken in the classification of the source's next arrival, or in the first
+       cycle in which no arrival is queued if that comes first. Every frame of the source is
+       classified as if the skip had been taken at the timeout.
    * - Two arrivals of one source in one cycle, from two banks
      - The intake takes them one per cycle. Their order is free, and each is classified against
        the state that the first left. Of two arrivals of one number, one is stored and the other
@@ -956,26 +955,33 @@ is free, either outcome is correct.
      - Dropped as a duplicate and counted. The held frame is kept, and the arriving frame's pages
        return to its bank.
    * - A restart meets later arrivals of the same source
-     - Each frame held before the restart is read out of its slot in the two cycles after the
-       restart, before any later arrival's write can land there, and then gets a drop command.
-       The flagged frame and the frames after it are classified after the restart, without
-       waiting.
-   * - A restart of a source with frames held meets the drops of an earlier such restart
-     - The later restart waits in the intake register until the earlier one's frames have all
-       left for the drop queues, at most WINDOW + 3 cycles when the queues have room.
-   * - An arrival meets a full drop queue of its bank
-     - The arrival waits in the intake register, whether it is to be dropped or stored, until
-       the queue has room. The drops of a restart leave one entry of each drop queue to the
-       arrivals.
+     - Each frame held before the restart stays in its slot, and the restart is listed for the
+       walk. A later arrival of the source that is stored in such a slot reads the old entry at
+       the edge that writes the new one, and no release is granted in the cycle in which that
+       arrival is classified. The walk reads the other entries, one row of every register file
+       at a time, in cycles that no release or such read uses, and never a row of the source
+       under classification. A slot leaves the list at the edge at which either read is issued,
+       so every entry is read once and gets one drop command. The flagged frame and the frames after it are classified after the restart,
+       without waiting.
+   * - A restart of a source with frames held meets 8 listed restarts
+     - The walk's list holds 8 restarts whose frames are still in their slots. A further one
+       waits in the intake register until the oldest listed restart's frames have all left for
+       the drop queues, at most WINDOW + 4 cycles when the read port and the drop queues are
+       free. While arrivals come in every cycle, each cycle of that wait leaves one more arrival
+       queued. An arrival that finds its bank's queue of 3 full is dropped to that bank in the
+       next cycle and counted in ``DROP_COUNT``, so its pages come back, but the frame is lost.
+   * - Drops for one bank in one cycle (an arrival's drop and the read-out of a slot under a
+       write)
+     - Both enter that bank's drop queue of 4 in the reorder partition, which sends one drop
+       command in every cycle in which it holds one. The walk sends its drops only while every
+       drop queue holds at most one, so the drops of arrivals and of those read-outs never wait.
    * - A page allocated and a page returned in one cycle, in one bank
      - Both take effect and ``FREE_PAGES`` is unchanged. The returned page is not allocated in
        that cycle and can be allocated from the next.
-   * - A credit used and a credit returned in one cycle (release queue, drop queue or order
-       queue)
+   * - A credit used and a credit returned in one cycle (release queue or order queue)
      - Both take effect and the count of credits is unchanged.
-   * - A release and a drop wait for the same bank's command port
-     - The port carries one command a cycle. The drop goes first, and releases to that bank wait
-       until no drop for it is waiting.
+   * - A release and a drop for one bank in one cycle
+     - Both are sent, each on its own ports.
    * - A page returned by the read sequencer and one by the drop walker in one cycle
      - The read sequencer's page is returned, and the drop walker's waits for the next cycle in
        which the read sequencer returns none.
@@ -993,7 +999,8 @@ is free, either outcome is correct.
        cycle after the packet's result.
    * - A counter write in the cycle of an event
      - The counter is cleared and that cycle's events are counted, so it reads the count of that
-       cycle's events (a skip with nothing held can count several numbers at once).
+       cycle's events (a skip with nothing held, or the steps of several sources, can count
+       several numbers at once).
    * - A counter read in the cycle of an event
      - The order is free. An event that the read does not include is included in the next read.
    * - An ``IRQ_STATUS`` clear in the cycle of an event of the same bit
@@ -1051,7 +1058,7 @@ edge is handled as in normal operation.
 - ``ts_rst_n`` moves none of these edges, because no port waits for the timebase.
 - All sources of the reorder engine are unsynchronized, so the first arrival of each sets its
   expected number, unless it carries the restart flag, which restarts the source at 0 by the
-  first row of the rules. Each bank has 16 release credits, 8 drop credits and 16 order credits.
+  first row of the rules. Each bank has 16 release credits and 16 order credits.
 - Registers hold their reset values and counters are 0.
 
 At the partition ports the same rules hold with the partition's own ``rst_n``, which the
@@ -1059,9 +1066,9 @@ partition registers on entry. A partition accepts a request from the second cycl
 ``rst_n`` is high at its pins, and ignores a request in the first. A bank's link is the
 exception: it takes a beat only at an edge at which ``pl_ready`` is sampled high, so from the
 third cycle, and it ignores a beat sampled at the edge at which ``pl_ready`` rises. While a bank is in reset,
-``pl_ready``, ``pl_credit``, ``arr_valid``, ``rel_credit``, ``rel_drop_credit``, ``rd_avail``,
-``rd_valid``, ``cfg_ack`` and ``cfg_event`` are low. While the reorder partition is in reset,
-``relN_valid``, ``ord_valid``, ``cfg_ack`` and ``cfg_event`` are low.
+``pl_ready``, ``pl_credit``, ``arr_valid``, ``rel_credit``, ``rd_avail``, ``rd_valid``,
+``cfg_ack`` and ``cfg_event`` are low. While the reorder partition is in reset, ``relN_valid``,
+``relN_drop``, ``ord_valid``, ``cfg_ack`` and ``cfg_event`` are low.
 
 Timebase reset
 --------------

@@ -122,11 +122,16 @@ encoded with a (72,64) SEC-DED code, and the row is written at one address to th
 macros and the check macro.
 
 The free map is a 128-bit vector. It allocates one page and takes back one page in the same
-cycle. A link table of 128 entries of 7 bits chains the pages of a frame. When the frame's last
-row is written, the bank sends an arrival descriptor (source, sequence number, first page,
-length and restart flag) to the reorder engine. The link is flow-controlled by page credits on
-``plN_credit``. The sender takes one credit for each page that a frame will occupy before it
-sends the frame's first beat, and the bank returns one credit for each page that it frees.
+cycle. A link table of 128 entries of 7 bits chains the pages of a frame, and the link of the
+frame's last page points to that page. A forward link is written at the beat that opens the
+next page, which is never a frame's first beat, and the last page's own link in the cycle after
+the frame's last beat, when the next beat can only start a frame, so the two never share the
+table's one write port. When the
+frame's last row is written, the bank sends an arrival descriptor (source, sequence number,
+first page, length and restart flag) to the reorder engine. The link is flow-controlled by page
+credits on ``plN_credit``. The sender takes one credit for each page that a frame will occupy
+before it sends the frame's first beat, and the bank returns one credit for each page that it
+frees.
 
 The macros are single-ported, so a row write and a row read cannot share a cycle. The assembly
 register is double-buffered. A finished row waits for a cycle with no read and takes the macros
@@ -139,34 +144,37 @@ of 8 rows. Each page returns to the free map after its last row is read. Because
 released frames ahead of the merge, the egress can send one beat per cycle while its frames come
 from several banks.
 
-Drop commands wait in a separate queue of 8, also taken in order. A drop walker follows the link
-table and returns the frame's pages without reading them, one page in each cycle in which the
-read sequencer returns none. Drops therefore never wait behind releases, and a held egress
-cannot stop them. A drop that arrives during a walk sets that walk aside at its next page, and
-the walk resumes once the queue is empty. One walk at a time can be set aside (16 registers), so
-a 72-page walk no longer keeps the queue and its credits full while short frames are dropped
-behind it.
+Drop commands come on ports of their own and need no credit. A drop marks the frame's first page
+in a vector of 128 bits, so the bank takes one in every cycle however many wait, and no page is
+the first of two frames at once. A drop walker takes the marked frame with the lowest first page,
+follows the link table to the page that points to itself and returns the frame's pages without
+reading them, one page in each cycle in which the read sequencer returns none. Drops therefore
+never wait behind releases, a held egress cannot stop them, and a long walk holds back no other
+drop command.
 
 Reorder engine
 --------------
 
 The reorder engine holds, for each source, the next expected sequence number, a valid vector of
-WINDOW bits, a restart state, an overrun state with the newest overrun number, a
-resynchronization bit and a timer. Slot
-entries of 32 bits (bank, first page and length) are stored two to a row in WINDOW/4 register
-files, with slot k of a source in register file k mod (WINDOW/4).
+WINDOW bits with the bank of each held frame, a restart state, an overrun state with the newest
+overrun number, a resynchronization bit and a timer. The bank bits let the arbiter check a head
+frame's credits before it grants. Slot entries of 32 bits (bank, first page and length) are
+stored two to a row in WINDOW/4 register files, with slot k of a source in register file
+k mod (WINDOW/4).
 
-Arrivals from the four banks wait in queues of 4 and are taken one per cycle. The banks have no
-ready, and together they can deliver an arrival in every cycle, so the intake register takes an
-arrival in every cycle in which one is queued and gives no cycle to other work while arrivals
-wait. Each arrival is classified by its distance from the expected number of its source. A frame
-inside the window is stored and its valid bit set. Duplicates, overruns and late frames are
-dropped. Each cycle the release arbiter picks one source, round robin, among those whose head
-slot is valid and whose frame's bank has a release credit and an order credit. A release reads
-the slot, clears its valid bit and advances the expected number. The same
-source can be picked on consecutive cycles. The release command goes to the frame's bank, and an
-order entry goes to the egress merge in the same cycle. A dropped frame goes to its bank as a
-drop command, through a drop queue for each bank that spends that bank's drop credits.
+The banks have no ready, and together they can deliver an arrival in every cycle, so no work of
+the reorder engine may take a cycle from the arrivals. Arrivals from the four banks wait in
+queues of 3, which are the input registers of the arrival ports, and the intake register takes
+one in every cycle in which one is queued. Two arrivals of one bank are at least 3 cycles apart
+and three at least 7, and the round robin among the queues takes each at least once in any 4
+cycles, so 2 entries are enough while nothing makes the intake register wait, and the third
+is for a wait for the walk's list. Each arrival is classified in that cycle by its
+distance from the expected number of its source. A frame inside the window is stored and its
+valid bit set. Duplicates, overruns and late frames are dropped. Each cycle the release arbiter
+picks one source, round robin, among those whose head slot is valid and whose frame's bank has a
+release credit and an order credit. A release reads the slot, clears its valid bit and advances
+the expected number. The same source can be picked on consecutive cycles. The release command
+goes to the frame's bank, and an order entry goes to the egress merge in the same cycle.
 
 An arrival is classified in the same cycle as a release of its own source, against the window
 as that release leaves it, so one source sending in order is taken at one arrival per cycle. The
@@ -174,29 +182,43 @@ release reads its slot a cycle after the grant, at the expected number from befo
 an arrival that moves the expected number in that cycle (a resynchronization) does not move the
 release.
 
-Other work of the reorder engine stays off the intake register:
+The other work of the reorder engine runs beside the intake register:
 
-- A timed-out source with frames held is skipped beside the releases. In each cycle one such
-  source, lowest first, passes one number, without a slot read or a command, until its head slot
-  holds a frame. The source of the arrival under classification waits that cycle, so an arrival
-  of the number that the step would pass over is stored instead.
-- A restart is classified in one cycle. When the source holds frames, no grant is made in that
-  cycle or the next, and the two rows of the source are read from the slot register files in
-  the two cycles after it, the row of the restarting frame's own slot first. An entry
-  classified in cycle k is written at the end of cycle k + 1. A read issued in cycle k + 1
-  returns the row from before that write, and a read issued later sees it. Every held entry is
-  thus out before a later write can reach its slot, and an entry stored before the restart is
-  read as written. The entries wait in a register of WINDOW entries for drop-queue room.
-- The drops of a restart leave one entry of each drop queue free for the arrivals.
+- Every timed-out source with frames held passes one number in each cycle, without a slot read
+  or a command, until its head slot holds a frame. The source of the arrival under
+  classification takes its step in the classification, which forms the distance to the number
+  after the step beside the plain one, so a source whose own arrivals fill every cycle still
+  steps. An arrival of the number that the step would pass over is stored at the head instead,
+  and a restart takes no step. A flagged arrival that is not a restart takes the step too, unless
+  the step would end the restart span, which keeps the step out of the restart decision.
+- A timed-out source with nothing held is skipped in the classification of its next arrival,
+  which is classified against the newest overrun number plus 1. A third distance, to that
+  number, is formed beside the other two. Whether that skip ends a restart span is known as soon
+  as the newest overrun is recorded, since nothing moves the expected number while an overrun is
+  kept, so it is stored with that number. A cycle with no arrival queued takes such a skip
+  earlier, so that ``SKIP_COUNT`` grows without a further frame of the source.
+- A restart is classified in one cycle. The frames that it drops are counted then, but their
+  entries stay in their slots, and the restart joins a list of 8 for the walk. A later frame of
+  the source that is stored in a listed slot reads the old entry at the edge that writes the new
+  one, which returns the old row, and no grant is made in the cycle of its classification, so
+  the read port is free. The walk reads the rest, one row of every register file at a time, in
+  cycles that neither a release nor such a read uses, and never a row of the source under
+  classification. A slot leaves the list at the edge at which either read is issued, so no entry
+  is read out twice. When releases hold the port, the walk keeps the next cycle's grants back.
+- Each bank has a drop queue of 4 in the reorder engine, which sends one drop command in every
+  cycle in which it holds one, since a bank takes a drop without a credit. An arrival's drop and
+  the read-out under a write enter it at once. The walk sends one drop in each cycle in which
+  every drop queue holds at most one, so those drops never wait.
 
-Two cases still hold an arrival in the intake register. One is a bank whose drop queue is full,
-which needs more than the 12 drops of that queue and the bank's own queue to be waiting for one
-bank. The other is a restart with frames held while the frames of an earlier one still wait to
-be dropped, at most WINDOW + 3 cycles after it when the drop queues have room. Each cycle of such
-a wait leaves one more entry queued while arrivals come at the full rate, and the banks cannot
-be held back, so these are limits of the design. An arrival to a full queue of 4 takes the place
-of the oldest entry, whose frame is then never released or dropped and whose pages stay
-allocated. A skip with nothing held takes the intake only in a cycle with no arrival queued.
+One case still holds an arrival in the intake register: a restart of a source with frames held
+while the list already holds 8 restarts whose frames are still in their slots. It waits until the
+oldest listed restart's frames have all left for the drop queues, at most WINDOW + 4 cycles when
+the read port and the drop queues are free. Each cycle of such a wait leaves one more entry
+queued while arrivals come at the full rate, so a burst of more than 8 such restarts is a limit
+of the design. An arrival that finds its queue of 3 full is dropped to its own bank in the next
+cycle and counted, so its pages come back, but the frame is lost. A list that covers every
+source would need a stale bit for each slot, about 3,000 cells, which the frozen outline of the
+partition at 56% does not hold.
 
 Egress merge
 ------------
@@ -234,7 +256,9 @@ Restart after a sender reset
 
 The first arrival of a source with the restart flag set, while that source is not already
 restarting, drops the frames that the source holds, sets the expected number to 0 and is then
-classified against it. The source then stays restarting for a span of 32 numbers, counted from
+classified against it. The dropped frames are counted in that cycle, and their pages return to
+their banks once the walk or a later write of the source has read their slots. The source then
+stays restarting for a span of 32 numbers, counted from
 its start in releases and skipped numbers, so the later flagged frames of the same restart are
 stored normally and can arrive in any order. After a restart the span ends when the expected
 number reaches 32. If the first flagged frames are lost, the missing numbers are skipped by the
@@ -263,15 +287,18 @@ Timeouts and skips
 A source's timer counts ticks while its head slot is empty and the source either holds a later
 frame or has seen an overrun since its last release. In any other state the timer is 0. When the
 timer reaches the programmed timeout (``REORDER_TIMEOUT``), the expected number moves to the
-oldest held frame, one number per cycle, each number passed over is
-counted as skipped, and the timer restarts once the head slot holds a frame. A run of missing
-numbers therefore costs one timeout, not one timeout each. A frame of a number not yet passed
-over when it arrives is stored and ends the skip. With no frame held, the expected number moves
-past the newest overrun number (to that number plus 1) in one step, and every number passed over
-is counted. The frames that overran are lost already, so the first frame that the sender sends
-after them is the next in order. That skip takes the intake register in a cycle in which no
-arrival is queued, so while the arrival rate stays at one per cycle it waits, and the source's
-arrivals are classified against the old expected number and dropped as overruns.
+oldest held frame, one number per cycle, each number passed over is counted as skipped, and the
+timer restarts once the head slot holds a frame. All timed-out sources step in the same cycles,
+so each reaches its oldest held frame within WINDOW - 1 cycles of its timeout, whatever the
+arrival rate. A run of missing numbers therefore costs one timeout, not one timeout each. A frame
+of a number not yet passed over when it arrives is stored and ends the skip. With no frame held,
+the expected number moves past the newest overrun number (to that number plus 1) in one step,
+and every number passed over is counted. The frames that overran are lost already, so the first
+frame that the sender sends after them is the next in order. That skip is applied by the
+classification of the source's next frame, or earlier in a cycle with no arrival queued, so
+every frame of the source is judged as if it had been taken at the timeout. Only
+``SKIP_COUNT`` and the skip event wait for one of those two cycles, which need not come while
+arrivals are queued in every cycle and the source sends nothing.
 
 The timeout must be longer than the largest spread in delivery time between planes for one
 source, or frames still in flight are skipped and then dropped as late. A 9,216-byte frame takes
@@ -684,31 +711,31 @@ that captures the last link beat (edge 1).
    * - bank, input register to arrival at its pins, last row written with it
      - 2
      - 3
-   * - crossing to the reorder input register
+   * - crossing to the reorder's arrival queue, which is its input register
      - 1
      - 4
-   * - reorder, intake to release command and order entry at its pins
-     - 6
-     - 10
+   * - reorder, queue to release command and order entry at its pins
+     - 5
+     - 9
    * - crossing to the bank input register
      - 1
-     - 11
+     - 10
    * - bank, release command to ``rd_avail`` at its pins, first row read issued
      - 2
-     - 13
+     - 12
    * - crossing to the top and pop register
      - 2
-     - 15
+     - 14
    * - crossing to the bank and row in its ``rd_`` output register
      - 2
-     - 17
+     - 16
    * - merge, first level capturing the read bus, final level and output register
      - 3
-     - 20
+     - 19
 
-The first beat is on ``tm_eg_*`` in the cycle after edge 20, a latency of 20 cycles. The
-``latency`` run of the testbench measures 20 cycles. Each unit must meet its line, and the spare
-of 4 cycles belongs to no unit.
+The first beat is on ``tm_eg_*`` in the cycle after edge 19, a latency of 19 cycles. The
+``latency`` run of the testbench measures 19 cycles. Each unit must meet its line, and the spare
+of 5 cycles belongs to no unit.
 
 
 Bandwidth budget

@@ -29,11 +29,11 @@ module fsa_bank
 
   // release and drop commands
   input  logic                   rel_valid,
-  input  logic                   rel_drop,
   input  logic [PAGE_W-1:0]      rel_page,
   input  logic [LEN_W-1:0]       rel_len,
   output logic                   rel_credit,
-  output logic                   rel_drop_credit,
+  input  logic                   rel_drop,
+  input  logic [PAGE_W-1:0]      rel_drop_page,
 
   // read bus to merge
   output logic                   rd_avail,
@@ -64,9 +64,10 @@ module fsa_bank
   logic                   link_restart;
 
   logic                   release_valid;
-  logic                   release_drop;
   logic [PAGE_W-1:0]      release_page;
   logic [LEN_W-1:0]       release_len;
+  logic                   drop_valid;
+  logic [PAGE_W-1:0]      drop_first;
 
   logic                   pop;
 
@@ -81,6 +82,8 @@ module fsa_bank
   logic                   chain_write;
   logic [PAGE_W-1:0]      chain_page;
   logic [PAGE_W-1:0]      chain_next;
+  logic                   chain_end;
+  logic [PAGE_W-1:0]      chain_end_page;
   logic [7:0]             free_count;
 
   logic                   write_pending;
@@ -132,11 +135,13 @@ module fsa_bank
     if (!reset_n) begin
       link_valid <= 1'b0;
       release_valid <= 1'b0;
+      drop_valid <= 1'b0;
       pop <= 1'b0;
       config_valid <= 1'b0;
     end else begin
       link_valid <= pl_valid && pl_ready;
       release_valid <= rel_valid;
+      drop_valid <= rel_drop;
       pop <= rd_pop;
       config_valid <= cfg_valid;
     end
@@ -150,9 +155,9 @@ module fsa_bank
     link_seq <= pl_seq;
     link_len <= pl_len;
     link_restart <= pl_restart;
-    release_drop <= rel_drop;
     release_page <= rel_page;
     release_len <= rel_len;
+    drop_first <= rel_drop_page;
     config_write <= cfg_write;
     config_index <= cfg_addr;
     config_data <= cfg_wdata;
@@ -184,6 +189,8 @@ module fsa_bank
     .chain_write   (chain_write),
     .chain_page    (chain_page),
     .chain_next    (chain_next),
+    .chain_end     (chain_end),
+    .chain_end_page (chain_end_page),
     .write_pending (write_pending),
     .write_urgent  (write_urgent),
     .write_address (write_address),
@@ -215,9 +222,9 @@ module fsa_bank
   fsa_bank_link_table u_link_table (
     .clk          (clk),
     .reset_n      (reset_n),
-    .write_enable (chain_write),
-    .write_page   (chain_page),
-    .write_next   (chain_next),
+    .write_enable (chain_write | chain_end),
+    .write_page   (chain_end ? chain_end_page : chain_page),
+    .write_next   (chain_end ? chain_end_page : chain_next),
     .read_page    (link_page),
     .read_next    (link_next),
     .drop_page    (drop_page),
@@ -228,7 +235,7 @@ module fsa_bank
   fsa_bank_release_queue u_release_queue (
     .clk        (clk),
     .reset_n    (reset_n),
-    .push       (release_valid & ~release_drop),
+    .push       (release_valid),
     .push_page  (release_page),
     .push_len   (release_len),
     .take       (command_take),
@@ -261,15 +268,13 @@ module fsa_bank
   fsa_bank_drop_walker u_drop_walker (
     .clk          (clk),
     .reset_n      (reset_n),
-    .push         (release_valid & release_drop),
-    .push_page    (release_page),
-    .push_len     (release_len),
+    .push         (drop_valid),
+    .push_page    (drop_first),
     .link_page    (drop_page),
     .link_next    (drop_next),
     .return_busy  (read_return),
     .return_valid (drop_return),
-    .return_page  (drop_return_page),
-    .credit       (rel_drop_credit)
+    .return_page  (drop_return_page)
   );
 
   // one page return per cycle, the sequencer's first

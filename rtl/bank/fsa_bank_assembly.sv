@@ -20,6 +20,8 @@ module fsa_bank_assembly
   output logic                  chain_write,
   output logic [PAGE_W-1:0]     chain_page,
   output logic [PAGE_W-1:0]     chain_next,
+  output logic                  chain_end,
+  output logic [PAGE_W-1:0]     chain_end_page,
 
   output logic                  write_pending,
   output logic                  write_urgent,
@@ -75,6 +77,31 @@ module fsa_bank_assembly
   assign chain_write = page_take & ~link_first;
   assign chain_page = current_page;
   assign chain_next = next_page;
+
+  // The last page of a frame is marked a cycle after its last beat, when the next beat can only
+  // start a frame and leaves the link table's write port free. A drop walks the chain to it.
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      chain_end <= 1'b0;
+    else
+      chain_end <= accept & link_last;
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept & link_last)
+      chain_end_page <= page;
+  end
+
+  // Each frame takes at least four beats and the row that ends it is written at once, so two
+  // arrivals are at least 3 cycles apart and three at least 7, which the reorder engine's queues
+  // of 2 rely on.
+  arrival_spacing: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    arr_valid |-> !$past(arr_valid, 1) && !$past(arr_valid, 2)
+                  && 3'($past(arr_valid, 3)) + 3'($past(arr_valid, 4)) + 3'($past(arr_valid, 5))
+                     + 3'($past(arr_valid, 6)) <= 3'd1);
+
+  end_apart: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    !(chain_write && chain_end));
 
   page_ready: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     accept && new_page |-> next_valid);

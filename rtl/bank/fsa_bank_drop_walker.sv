@@ -6,7 +6,6 @@ module fsa_bank_drop_walker
 
   input  logic              push,
   input  logic [PAGE_W-1:0] push_page,
-  input  logic [LEN_W-1:0]  push_len,
 
   output logic [PAGE_W-1:0] link_page,
   input  logic [PAGE_W-1:0] link_next,
@@ -14,112 +13,73 @@ module fsa_bank_drop_walker
   // the read sequencer's page return goes first
   input  logic              return_busy,
   output logic              return_valid,
-  output logic [PAGE_W-1:0] return_page,
-
-  output logic              credit
+  output logic [PAGE_W-1:0] return_page
 );
 
-  localparam int DEPTH = DROP_QUEUE;
-  localparam int POINTER_W = $clog2(DEPTH);
-  localparam int ENTRY_W = PAGE_W + 8;
+  localparam int GROUPS = 8;
+  localparam int GROUP_W = PAGES / GROUPS;
 
-  logic [ENTRY_W-1:0]   entry [DEPTH];
-  logic [POINTER_W-1:0] read_pointer;
-  logic [POINTER_W-1:0] write_pointer;
-  logic [POINTER_W:0]   used;
-  logic [LEN_W:0]       rounded_len;
-  logic [7:0]           push_count;
-  logic                 head_valid;
-  logic [PAGE_W-1:0]    head_page;
-  logic [7:0]           head_count;
-  logic                 take;
+  // A frame to drop is marked by its first page, so the bank takes a drop in every cycle and needs
+  // no credit for it. No page is the first of two frames at once.
+  logic [PAGES-1:0]         marked;
+  logic [GROUPS-1:0]        group_any;
+  logic [3:0]               group_index [GROUPS];
+  logic [2:0]               chosen_group;
+  logic [PAGE_W-1:0]        chosen_page;
+  logic                     take;
 
-  logic                 active;
-  logic [PAGE_W-1:0]    page;
-  logic [7:0]           remaining;
-  logic                 step;
-  logic                 last_step;
-  logic                 park;
-  logic                 resume;
-  logic                 parked;
-  logic [PAGE_W-1:0]    parked_page;
-  logic [7:0]           parked_remaining;
-
-  // drop queue
-  assign rounded_len = {1'b0, push_len} + (LEN_W+1)'(127);
-  assign push_count = 8'(rounded_len >> 7);
-
-  assign head_valid = used != '0;
-  assign {head_page, head_count} = entry[read_pointer];
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      read_pointer <= '0;
-      write_pointer <= '0;
-      used <= '0;
-      credit <= 1'b0;
-    end else begin
-      if (push)
-        write_pointer <= write_pointer + POINTER_W'(1);
-      if (take)
-        read_pointer <= read_pointer + POINTER_W'(1);
-      used <= used + (POINTER_W+1)'(push) - (POINTER_W+1)'(take);
-      credit <= take;
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      group_any[g] = |marked[g*GROUP_W +: GROUP_W];
+      group_index[g] = '0;
+      for (int i = GROUP_W - 1; i >= 0; i--) begin
+        if (marked[g*GROUP_W + i])
+          group_index[g] = 4'(i);
+      end
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (push)
-      entry[write_pointer] <= {push_page, push_count};
+    chosen_group = '0;
+    for (int g = GROUPS - 1; g >= 0; g--) begin
+      if (group_any[g])
+        chosen_group = 3'(g);
+    end
+    chosen_page = {chosen_group, group_index[chosen_group]};
   end
 
   // page walk
   // A page waits in return_page while the sequencer returns one, and the walk moves on only when
-  // that register empties.
-  // A drop waiting in the queue sets the current walk aside at its next step, and that walk
-  // resumes once the queue is empty. Otherwise short frames dropped behind a 72-page frame hold
-  // every drop credit of the bank until its walk ends, and the reorder engine's intake stops.
+  // that register empties. The frame's last page points to itself.
+  logic                     active;
+  logic [PAGE_W-1:0]        page;
+  logic                     step;
+
   assign link_page = page;
   assign step = active & (~return_valid | ~return_busy);
-  assign last_step = remaining == 8'd1;
-  assign park = head_valid & step & ~last_step & ~parked;
-  assign resume = ~head_valid & step & last_step & parked;
-  assign take = head_valid & (~active | (step & last_step) | park);
+  assign take = ~active & |group_any;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      marked <= '0;
+    end else begin
+      for (int p = 0; p < PAGES; p++) begin
+        if (push && push_page == PAGE_W'(p))
+          marked[p] <= 1'b1;
+        else if (take && chosen_page == PAGE_W'(p))
+          marked[p] <= 1'b0;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       active <= 1'b0;
       page <= '0;
-      remaining <= '0;
     end else if (take) begin
       active <= 1'b1;
-      page <= head_page;
-      remaining <= head_count;
-    end else if (resume) begin
-      page <= parked_page;
-      remaining <= parked_remaining;
+      page <= chosen_page;
     end else if (step) begin
-      remaining <= remaining - 8'd1;
       page <= link_next;
-      if (last_step)
+      if (link_next == page)
         active <= 1'b0;
-    end
-  end
-
-  // walk set aside
-  always_ff @(posedge clk) begin
-    if (!reset_n)
-      parked <= 1'b0;
-    else if (park)
-      parked <= 1'b1;
-    else if (resume)
-      parked <= 1'b0;
-  end
-
-  always_ff @(posedge clk) begin
-    if (park) begin
-      parked_page <= link_next;
-      parked_remaining <= remaining - 8'd1;
     end
   end
 
@@ -135,9 +95,7 @@ module fsa_bank_drop_walker
     end
   end
 
-  queue_never_overflows: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
-    push |-> used != (POINTER_W+1)'(DEPTH));
-  parked_while_active: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
-    parked |-> active);
+  marked_once: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    push |-> !marked[push_page] && !(active && page == push_page));
 
 endmodule

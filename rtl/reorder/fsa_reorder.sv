@@ -35,29 +35,29 @@ module fsa_reorder
 
   // release and drop commands to banks
   output logic                      rel0_valid,
-  output logic                      rel0_drop,
   output logic [PAGE_W-1:0]         rel0_page,
   output logic [LEN_W-1:0]          rel0_len,
   input  logic                      rel0_credit,
-  input  logic                      rel0_drop_credit,
+  output logic                      rel0_drop,
+  output logic [PAGE_W-1:0]         rel0_drop_page,
   output logic                      rel1_valid,
-  output logic                      rel1_drop,
   output logic [PAGE_W-1:0]         rel1_page,
   output logic [LEN_W-1:0]          rel1_len,
   input  logic                      rel1_credit,
-  input  logic                      rel1_drop_credit,
+  output logic                      rel1_drop,
+  output logic [PAGE_W-1:0]         rel1_drop_page,
   output logic                      rel2_valid,
-  output logic                      rel2_drop,
   output logic [PAGE_W-1:0]         rel2_page,
   output logic [LEN_W-1:0]          rel2_len,
   input  logic                      rel2_credit,
-  input  logic                      rel2_drop_credit,
+  output logic                      rel2_drop,
+  output logic [PAGE_W-1:0]         rel2_drop_page,
   output logic                      rel3_valid,
-  output logic                      rel3_drop,
   output logic [PAGE_W-1:0]         rel3_page,
   output logic [LEN_W-1:0]          rel3_len,
   input  logic                      rel3_credit,
-  input  logic                      rel3_drop_credit,
+  output logic                      rel3_drop,
+  output logic [PAGE_W-1:0]         rel3_drop_page,
 
   // release order to merge
   output logic                      ord_valid,
@@ -89,7 +89,6 @@ module fsa_reorder
   logic [PLANES-1:0][LEN_W-1:0]         arrival_len;
   logic [PLANES-1:0]                    arrival_restart;
   logic [PLANES-1:0]                    bank_return;
-  logic [PLANES-1:0]                    drop_return;
   logic [PLANES-1:0]                    order_return;
   logic                                 hold;
   logic                                 tick;
@@ -104,17 +103,13 @@ module fsa_reorder
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      arrival_valid <= '0;
       bank_return <= '0;
-      drop_return <= '0;
       order_return <= '0;
       hold <= 1'b0;
       tick <= 1'b0;
       config_request <= 1'b0;
     end else begin
-      arrival_valid <= {arr3_valid, arr2_valid, arr1_valid, arr0_valid};
       bank_return <= {rel3_credit, rel2_credit, rel1_credit, rel0_credit};
-      drop_return <= {rel3_drop_credit, rel2_drop_credit, rel1_drop_credit, rel0_drop_credit};
       order_return <= ord_credit;
       hold <= ord_hold;
       tick <= cfg_tick;
@@ -123,15 +118,19 @@ module fsa_reorder
   end
 
   always_ff @(posedge clk) begin
-    arrival_source <= {arr3_src, arr2_src, arr1_src, arr0_src};
-    arrival_seq <= {arr3_seq, arr2_seq, arr1_seq, arr0_seq};
-    arrival_page <= {arr3_page, arr2_page, arr1_page, arr0_page};
-    arrival_len <= {arr3_len, arr2_len, arr1_len, arr0_len};
-    arrival_restart <= {arr3_restart, arr2_restart, arr1_restart, arr0_restart};
     config_write <= cfg_write;
     config_index <= cfg_addr;
     config_data <= cfg_wdata;
   end
+
+  // arrivals
+  // The intake queues are the input registers of the arrival ports, which saves a stage.
+  assign arrival_valid = {arr3_valid, arr2_valid, arr1_valid, arr0_valid};
+  assign arrival_source = {arr3_src, arr2_src, arr1_src, arr0_src};
+  assign arrival_seq = {arr3_seq, arr2_seq, arr1_seq, arr0_seq};
+  assign arrival_page = {arr3_page, arr2_page, arr1_page, arr0_page};
+  assign arrival_len = {arr3_len, arr2_len, arr1_len, arr0_len};
+  assign arrival_restart = {arr3_restart, arr2_restart, arr1_restart, arr0_restart};
 
   // arrival intake
   logic                                 intake_valid;
@@ -145,7 +144,8 @@ module fsa_reorder
   logic [LEN_W-1:0]                     intake_len;
   logic                                 intake_restart;
   logic                                 intake_take;
-  logic [PLANES-1:0]                    drop_space;
+  logic [PLANES-1:0]                    overflow;
+  logic [PLANES-1:0][PAGE_W-1:0]        overflow_page;
   logic [SOURCES-1:0]                   stepping;
   logic [SOURCES-1:0]                   jump_due;
 
@@ -169,25 +169,28 @@ module fsa_reorder
     .slot_select     (intake_slot),
     .page            (intake_page),
     .len             (intake_len),
-    .restart         (intake_restart)
+    .restart         (intake_restart),
+    .overflow        (overflow),
+    .overflow_page   (overflow_page)
   );
 
-  // The walk reads the slots of a restarted source in the two cycles after its restart, so no
-  // grant is made in the cycle of such a restart or in the walk's first read.
-  logic                                 walk_claim;
-  logic                                 walk_busy;
-  logic [SRC_W-1:0]                     walk_source;
-  logic                                 restart_hold;
-  logic                                 yield;
-
   // per-source window
-  logic                                 arrival_store;
-  logic                                 arrival_drop;
-  logic                                 restart_taken;
+  logic                                 restart_hold;
+  logic                                 slot_hold;
+  logic                                 walk_claim;
   logic                                 walk_start;
   logic [WINDOW-1:0]                    walk_slots;
+  logic                                 walk_full;
+  logic                                 stale_hit;
+  logic                                 yield;
+  logic                                 arrival_store;
+  logic                                 arrival_drop;
+  logic                                 slot_forced;
+  logic                                 restart_taken;
+  logic [3:0]                           restart_drops;
   logic                                 skip_taken;
   logic [SEQ_W-1:0]                     skip_span;
+  logic                                 own_step;
   logic [SOURCES-1:0]                   grant;
   logic [SOURCES-1:0]                   step_grant;
   logic [SEQ_W-1:0]                     own_expected;
@@ -202,27 +205,28 @@ module fsa_reorder
     .clk              (clk),
     .rst_n            (reset_n),
     .scan_en          (scan_en),
-    .op_first         (intake_valid),
-    .op_after_release (yield),
     .op_valid         (intake_valid),
+    .op_after_release (yield),
     .op_skip          (intake_skip),
     .op_bank          (intake_bank),
     .op_source        (intake_select),
     .op_seq           (intake_seq),
     .op_slot          (intake_slot),
     .op_restart       (intake_restart),
-    .drop_space       (drop_space[intake_bank]),
-    .walk_busy        (walk_busy),
     .restart_hold     (restart_hold),
+    .slot_hold        (slot_hold),
     .op_expected      (own_expected),
-    .op_take          (intake_take),
     .arrival_store    (arrival_store),
     .arrival_drop     (arrival_drop),
+    .slot_forced      (slot_forced),
     .restart_taken    (restart_taken),
+    .restart_drops    (restart_drops),
     .walk_start       (walk_start),
     .walk_slots       (walk_slots),
+    .op_take          (intake_take),
     .skip_taken       (skip_taken),
     .skip_span        (skip_span),
+    .own_step         (own_step),
     .grant            (grant),
     .step_grant       (step_grant),
     .head_valid       (head_valid),
@@ -230,6 +234,8 @@ module fsa_reorder
     .winner_bank      (winner_bank),
     .address_select   (address_select),
     .address_expected (address_expected),
+    .stale_hit        (stale_hit),
+    .walk_full        (walk_full),
     .tick             (tick && !hold),
     .timeout          (timeout),
     .stepping         (stepping),
@@ -239,12 +245,13 @@ module fsa_reorder
   // release arbiter
   // When the source in the intake register can release, its release goes first, and an arrival
   // of that source is classified in the same cycle against the window as the release leaves it.
-  // restart_hold comes late in the cycle, so it stops the grant after the arbiter, which may then
-  // pass over its pick once.
+  // The holds come late in the cycle, so they stop the grant after the arbiter, which may then
+  // pass over its pick once. Each frees the slot read port for the next cycle.
   logic [PLANES-1:0]                    release_ok;
   logic [SOURCES-1:0]                   ready;
   logic [SOURCES-1:0]                   eligible;
   logic [SOURCES-1:0]                   chosen;
+  logic                                 read_hold;
 
   always_comb begin
     for (int s = 0; s < SOURCES; s++) begin
@@ -253,24 +260,14 @@ module fsa_reorder
     end
   end
 
-  assign yield = intake_valid && !intake_skip && !restart_hold && |(ready & intake_select);
-  assign grant = restart_hold ? '0 : yield ? intake_select : chosen;
+  assign read_hold = restart_hold || slot_hold;
+  assign yield = intake_valid && !intake_skip && !read_hold && |(ready & intake_select);
+  assign grant = read_hold ? '0 : yield ? intake_select : chosen;
 
   // skip steps
-  // Beside the release, one timed-out source with frames held passes one number in each cycle,
-  // lowest source first. The source under classification waits, so that an arrival of the number
-  // that the step would pass over is stored instead.
-  logic [SOURCES-1:0]                   step_wanted;
-
-  assign step_wanted = stepping & ~(intake_select & {SOURCES{intake_valid}});
-
-  always_comb begin
-    step_grant = '0;
-    for (int s = SOURCES - 1; s >= 0; s--) begin
-      if (step_wanted[s])
-        step_grant = SOURCES'(1) << s;
-    end
-  end
+  // Every timed-out source with frames held passes one number in each cycle, beside the releases.
+  // The source under classification takes its step in the classification instead.
+  assign step_grant = stepping & ~(intake_select & {SOURCES{intake_valid}});
 
   fsa_reorder_arbiter #(
     .N (SOURCES)
@@ -282,9 +279,14 @@ module fsa_reorder
   );
 
   // slot store
+  logic                                 read_free;
   logic                                 walk_read;
+  logic [SRC_W-1:0]                     walk_source;
   logic                                 walk_row;
   logic [SLOT_MACROS-1:0][63:0]         slot_rows;
+  logic                                 readout_valid;
+  logic [PLANE_W-1:0]                   readout_bank;
+  logic [PAGE_W-1:0]                    readout_page;
   logic                                 release_valid;
   logic [PLANE_W-1:0]                   release_bank;
   logic [SRC_W-1:0]                     release_source;
@@ -296,6 +298,7 @@ module fsa_reorder
     .clk              (clk),
     .rst_n            (reset_n),
     .write            (arrival_store),
+    .write_stale      (slot_forced),
     .write_source     (intake_source),
     .write_slot       (intake_seq[WINDOW_W-1:0]),
     .write_bank       (intake_bank),
@@ -307,10 +310,14 @@ module fsa_reorder
     .own_expected     (own_expected),
     .address_select   (address_select),
     .address_expected (address_expected),
+    .read_free        (read_free),
     .walk_read        (walk_read),
     .walk_source      (walk_source),
     .walk_row         (walk_row),
     .slot_rows        (slot_rows),
+    .readout_valid    (readout_valid),
+    .readout_bank     (readout_bank),
+    .readout_page     (readout_page),
     .release_valid    (release_valid),
     .release_bank     (release_bank),
     .release_source   (release_source),
@@ -319,39 +326,44 @@ module fsa_reorder
     .release_len      (release_len)
   );
 
-  // restart walk
+  // walk of the slots that restarts left stale
+  logic                                 drop_room;
   logic                                 walk_valid;
   logic [PLANE_W-1:0]                   walk_bank;
   logic [PAGE_W-1:0]                    walk_page;
-  logic [LEN_W-1:0]                     walk_len;
-  logic                                 walk_ready;
 
   fsa_reorder_walk u_walk (
-    .clk          (clk),
-    .rst_n        (reset_n),
-    .scan_en      (scan_en),
-    .start        (walk_start),
-    .start_source (intake_source),
-    .start_slots  (walk_slots),
-    .start_row    (intake_seq[WINDOW_W-1]),
-    .read         (walk_read),
-    .read_source  (walk_source),
-    .read_row     (walk_row),
-    .slot_rows    (slot_rows),
-    .block        (walk_claim),
-    .busy         (walk_busy),
-    .drop_valid   (walk_valid),
-    .drop_bank    (walk_bank),
-    .drop_page    (walk_page),
-    .drop_len     (walk_len),
-    .drop_ready   (walk_ready)
+    .clk           (clk),
+    .rst_n         (reset_n),
+    .scan_en       (scan_en),
+    .start         (walk_start),
+    .start_source  (intake_source),
+    .start_slots   (walk_slots),
+    .full          (walk_full),
+    .op_valid      (intake_valid && !intake_skip),
+    .op_source     (intake_source),
+    .op_slot       (intake_slot),
+    .stale_hit     (stale_hit),
+    .forced        (slot_forced),
+    .read_free     (read_free),
+    .read          (walk_read),
+    .read_source   (walk_source),
+    .read_row      (walk_row),
+    .slot_rows     (slot_rows),
+    .claim         (walk_claim),
+    .room          (drop_room),
+    .readout_valid (readout_valid),
+    .drop_valid    (walk_valid),
+    .drop_bank     (walk_bank),
+    .drop_page     (walk_page)
   );
 
   // drop queues, credits and output registers
   logic [PLANES-1:0]                    command_valid;
-  logic [PLANES-1:0]                    command_drop;
   logic [PLANES-1:0][PAGE_W-1:0]        command_page;
   logic [PLANES-1:0][LEN_W-1:0]         command_len;
+  logic [PLANES-1:0]                    drop_valid;
+  logic [PLANES-1:0][PAGE_W-1:0]        drop_page;
 
   fsa_reorder_command u_command (
     .clk            (clk),
@@ -359,12 +371,11 @@ module fsa_reorder
     .arrival_drop   (arrival_drop),
     .arrival_bank   (intake_bank),
     .arrival_page   (intake_page),
-    .arrival_len    (intake_len),
-    .walk_valid     (walk_valid),
-    .walk_bank      (walk_bank),
-    .walk_page      (walk_page),
-    .walk_len       (walk_len),
-    .walk_ready     (walk_ready),
+    .readout_valid  (readout_valid || walk_valid),
+    .readout_bank   (readout_valid ? readout_bank : walk_bank),
+    .readout_page   (readout_valid ? readout_page : walk_page),
+    .overflow       (overflow),
+    .overflow_page  (overflow_page),
     .grant_valid    (|grant),
     .grant_bank     (winner_bank),
     .release_valid  (release_valid),
@@ -374,14 +385,14 @@ module fsa_reorder
     .release_page   (release_page),
     .release_len    (release_len),
     .bank_return    (bank_return),
-    .drop_return    (drop_return),
     .order_return   (order_return),
     .release_ok     (release_ok),
-    .drop_space     (drop_space),
+    .drop_room      (drop_room),
     .command_valid  (command_valid),
-    .command_drop   (command_drop),
     .command_page   (command_page),
     .command_len    (command_len),
+    .drop_valid     (drop_valid),
+    .drop_page      (drop_page),
     .order_valid    (ord_valid),
     .order_bank     (ord_bank),
     .order_source   (ord_src),
@@ -390,28 +401,37 @@ module fsa_reorder
   );
 
   assign {rel3_valid, rel2_valid, rel1_valid, rel0_valid} = command_valid;
-  assign {rel3_drop, rel2_drop, rel1_drop, rel0_drop} = command_drop;
   assign {rel3_page, rel2_page, rel1_page, rel0_page} = command_page;
   assign {rel3_len, rel2_len, rel1_len, rel0_len} = command_len;
+  assign {rel3_drop, rel2_drop, rel1_drop, rel0_drop} = drop_valid;
+  assign {rel3_drop_page, rel2_drop_page, rel1_drop_page, rel0_drop_page} = drop_page;
 
   // events, registered ahead of the counters
-  // A step passes one number, and a skip with nothing held of another source may come with it.
-  logic [1:0]                           event_drops;
+  // A restart counts the frames that it drops, and the skip count takes the numbers passed by a
+  // skip with nothing held and by every step of the cycle.
+  logic [3:0]                           event_drops;
   logic                                 event_skip;
-  logic                                 event_step;
   logic [SEQ_W-1:0]                     event_span;
+  logic [SRC_W:0]                       event_steps;
   logic                                 event_restart;
+  logic [SRC_W:0]                       steps;
+
+  always_comb begin
+    steps = (SRC_W+1)'(own_step);
+    for (int s = 0; s < SOURCES; s++)
+      steps = steps + (SRC_W+1)'(step_grant[s]);
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       event_drops <= '0;
       event_skip <= 1'b0;
-      event_step <= 1'b0;
+      event_steps <= '0;
       event_restart <= 1'b0;
     end else begin
-      event_drops <= 2'(arrival_drop) + 2'(walk_valid && walk_ready);
-      event_skip <= skip_taken || |step_grant;
-      event_step <= |step_grant;
+      event_drops <= 4'(arrival_drop) + restart_drops + 4'($countones(overflow));
+      event_skip <= skip_taken || |step_grant || own_step;
+      event_steps <= steps;
       event_restart <= restart_taken;
     end
   end
@@ -430,7 +450,7 @@ module fsa_reorder
     .data      (config_data),
     .drops     (event_drops),
     .skip      (event_skip),
-    .skips     (event_span + SEQ_W'(event_step)),
+    .skips     (event_span + SEQ_W'(event_steps)),
     .restart   (event_restart),
     .timeout   (timeout),
     .ack       (cfg_ack),

@@ -10,7 +10,7 @@ module fsa_reorder_config
   input  logic [CFG_DATA_W-1:0]         data,
 
   // events of this cycle
-  input  logic [1:0]                    drops,
+  input  logic [3:0]                    drops,
   input  logic                          skip,
   input  logic [SEQ_W-1:0]              skips,
   input  logic                          restart,
@@ -77,7 +77,7 @@ module fsa_reorder_config
     end else begin
       ack <= request;
       read_data <= (request && !write) ? value : '0;
-      events <= {restart, skip, drops != 2'd0};
+      events <= {restart, skip, drops != '0};
     end
   end
 

@@ -9,18 +9,26 @@ module fsa_reorder_fifo #(
   input  logic                       pop,
   output logic [WIDTH-1:0]           head,
   output logic                       empty,
-  output logic [$clog2(DEPTH+1)-1:0] count
+  output logic [$clog2(DEPTH+1)-1:0] count,
+  output logic                       overflow
 );
 
-  localparam int POINTER_W = $clog2(DEPTH);
+  localparam int POINTER_W = (DEPTH > 1) ? $clog2(DEPTH) : 1;
   localparam int COUNT_W = $clog2(DEPTH + 1);
 
   logic [DEPTH-1:0][WIDTH-1:0] entries;
   logic [POINTER_W-1:0]        read_pointer;
   logic [POINTER_W-1:0]        write_pointer;
+  logic                        accept;
 
+  // an entry pushed to a full queue is not stored, and overflow tells the owner
+  assign overflow = push && !pop && count == COUNT_W'(DEPTH);
+  assign accept = push && !overflow;
+
+  // The free entry at the write pointer takes the input in every cycle, so push, which comes late
+  // from a port, drives only the pointers and the count.
   always_ff @(posedge clk) begin
-    if (push)
+    if (count != COUNT_W'(DEPTH))
       entries[write_pointer] <= push_data;
   end
 
@@ -30,11 +38,11 @@ module fsa_reorder_fifo #(
       write_pointer <= '0;
       count <= '0;
     end else begin
-      if (push)
-        write_pointer <= write_pointer + 1'b1;
+      if (accept)
+        write_pointer <= (write_pointer == POINTER_W'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
       if (pop)
-        read_pointer <= read_pointer + 1'b1;
-      count <= count + COUNT_W'(push) - COUNT_W'(pop);
+        read_pointer <= (read_pointer == POINTER_W'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+      count <= count + COUNT_W'(accept) - COUNT_W'(pop);
     end
   end
 

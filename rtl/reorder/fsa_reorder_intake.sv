@@ -27,13 +27,18 @@ module fsa_reorder_intake
   output logic [WINDOW-1:0]                  slot_select,
   output logic [PAGE_W-1:0]                  page,
   output logic [LEN_W-1:0]                   len,
-  output logic                               restart
+  output logic                               restart,
+
+  // arrivals that found their queue full, a cycle later
+  output logic [PLANES-1:0]                  overflow,
+  output logic [PLANES-1:0][PAGE_W-1:0]      overflow_page
 );
 
   localparam int ENTRY_W = 1 + LEN_W + PAGE_W + SEQ_W + SRC_W;
 
   logic [PLANES-1:0][ENTRY_W-1:0] queue_head;
   logic [PLANES-1:0]              queue_empty;
+  logic [PLANES-1:0]              queue_full;
   logic [PLANES-1:0]              pick;
   logic [PLANES-1:0]              ready;
   logic                           load;
@@ -46,10 +51,14 @@ module fsa_reorder_intake
   logic [PLANE_W-1:0]             picked_bank;
 
   // one queue per bank
+  // A bank's two assembly buffers let at most two of its arrivals come within 4 cycles, and the
+  // round robin takes each queue at least once in any 4 cycles, so 2 entries hold a bank's
+  // arrivals while nothing makes the intake register wait. The third is for a restart that
+  // waits for the walk's list.
   for (genvar b = 0; b < PLANES; b++) begin : g_queue
     fsa_reorder_fifo #(
       .WIDTH (ENTRY_W),
-      .DEPTH (4)
+      .DEPTH (3)
     ) u_queue (
       .clk       (clk),
       .rst_n     (rst_n),
@@ -58,8 +67,22 @@ module fsa_reorder_intake
       .pop       (pick[b]),
       .head      (queue_head[b]),
       .empty     (queue_empty[b]),
-      .count     ()
+      .count     (),
+      .overflow  (queue_full[b])
     );
+  end
+
+  // An arrival that finds its queue full, which only a wait for the walk's list can bring about,
+  // is dropped at once to its own bank, so that it is counted and its pages come back.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      overflow <= '0;
+    else
+      overflow <= queue_full;
+  end
+
+  always_ff @(posedge clk) begin
+    overflow_page <= arrival_page;
   end
 
   // due sources, lowest first, except the one already held here
@@ -76,7 +99,8 @@ module fsa_reorder_intake
     end
   end
 
-  // a skip takes only a cycle that no arrival needs
+  // a skip takes only a cycle that no arrival needs, and only a restart that finds the walk's
+  // list full keeps the register
   assign load = !valid || take;
   assign skip_wanted = |due_other;
   assign skip_first = skip_wanted && &queue_empty;

@@ -4,8 +4,9 @@ module fsa_reorder_store
   input  logic                              clk,
   input  logic                              rst_n,
 
-  // slot write from classification
+  // slot write from classification, and whether the slot holds a frame left by a restart
   input  logic                              write,
+  input  logic                              write_stale,
   input  logic [SRC_W-1:0]                  write_source,
   input  logic [WINDOW_W-1:0]               write_slot,
   input  logic [PLANE_W-1:0]                write_bank,
@@ -20,11 +21,15 @@ module fsa_reorder_store
   output logic [SOURCES-1:0]                address_select,
   input  logic [SEQ_W-1:0]                  address_expected,
 
-  // restart walk
+  // reads of the walk, which needs every macro, and read-out of a stale slot under a write
+  output logic                              read_free,
   input  logic                              walk_read,
   input  logic [SRC_W-1:0]                  walk_source,
   input  logic                              walk_row,
   output logic [SLOT_MACROS-1:0][63:0]      slot_rows,
+  output logic                              readout_valid,
+  output logic [PLANE_W-1:0]                readout_bank,
+  output logic [PAGE_W-1:0]                 readout_page,
 
   // release with its slot entry
   output logic                              release_valid,
@@ -41,16 +46,20 @@ module fsa_reorder_store
 
   // write register
   logic                    write_valid;
+  logic                    write_forced;
   logic [MACRO_W-1:0]      write_macro;
   logic [6:0]              write_address;
   logic                    write_half;
   logic [ENTRY_W-1:0]      write_entry;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       write_valid <= 1'b0;
-    else
+      write_forced <= 1'b0;
+    end else begin
       write_valid <= write;
+      write_forced <= write && write_stale;
+    end
   end
 
   // Slot k of a source lies in macro k mod (WINDOW/4), at row {source, top bit of k}, in the half
@@ -105,15 +114,29 @@ module fsa_reorder_store
   assign address_slot = address_seq[WINDOW_W-1:0];
 
   // slot macros
-  logic [6:0]              read_address;
-  logic [SLOT_MACROS-1:0]  read_enable;
+  // A stale slot is read at the edge that writes the new frame over it, which returns the old row.
+  // The release has the read port otherwise, and the walk reads a row of every macro in a cycle
+  // that neither of them uses.
+  logic [SLOT_MACROS-1:0]  read_release;
+  logic [SLOT_MACROS-1:0]  read_forced;
+  logic [SLOT_MACROS-1:0][6:0] read_address;
   logic [63:0]             write_mask;
 
-  assign read_address = walk_read ? {walk_source, walk_row} : {address_source, address_slot[WINDOW_W-1]};
   assign write_mask = write_half ? {{ENTRY_W{1'b1}}, {ENTRY_W{1'b0}}} : {{ENTRY_W{1'b0}}, {ENTRY_W{1'b1}}};
+  assign read_free = !address_valid && !write_forced;
 
   for (genvar m = 0; m < SLOT_MACROS; m++) begin : g_slot
-    assign read_enable[m] = walk_read || (address_valid && address_slot[MACRO_W-1:0] == MACRO_W'(m));
+    assign read_release[m] = address_valid && address_slot[MACRO_W-1:0] == MACRO_W'(m);
+    assign read_forced[m] = write_forced && write_macro == MACRO_W'(m);
+
+    always_comb begin
+      if (read_forced[m])
+        read_address[m] = write_address;
+      else if (read_release[m])
+        read_address[m] = {address_source, address_slot[WINDOW_W-1]};
+      else
+        read_address[m] = {walk_source, walk_row};
+    end
 
     fsa_regfile_128x64 u_slot (
       .clk   (clk),
@@ -121,11 +144,35 @@ module fsa_reorder_store
       .waddr (write_address),
       .wdata ({write_entry, write_entry}),
       .wmask (write_mask),
-      .ren   (read_enable[m]),
-      .raddr (read_address),
+      .ren   (read_release[m] || read_forced[m] || walk_read),
+      .raddr (read_address[m]),
       .rdata (slot_rows[m])
     );
   end
+
+  // read-out stage
+  logic [MACRO_W-1:0]      readout_macro;
+  logic                    readout_half;
+  logic [63:0]             readout_row;
+  logic [ENTRY_W-1:0]      readout_entry;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      readout_valid <= 1'b0;
+    else
+      readout_valid <= write_forced;
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_forced) begin
+      readout_macro <= write_macro;
+      readout_half <= write_half;
+    end
+  end
+
+  assign readout_row = slot_rows[readout_macro];
+  assign readout_entry = readout_half ? readout_row[63:32] : readout_row[31:0];
+  assign {readout_bank, readout_page} = readout_entry[ENTRY_W-1 -: PLANE_W+PAGE_W];
 
   // data stage
   logic [MACRO_W-1:0]      data_macro;
@@ -157,7 +204,9 @@ module fsa_reorder_store
 
   // invariants
   read_port_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !(walk_read && address_valid));
+    (read_release & read_forced) == '0 && !(walk_read && !read_free));
+  readout_spare_zero: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    readout_valid |-> readout_entry[SPARE_W-1:0] == '0);
   bank_copy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     release_valid |-> data_entry[ENTRY_W-1 -: PLANE_W] == release_bank && data_entry[SPARE_W-1:0] == '0);
 

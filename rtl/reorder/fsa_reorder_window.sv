@@ -6,29 +6,30 @@ module fsa_reorder_window
   input  logic                                  scan_en,
 
   // operation under classification: an arrival, or a skip of an expired source
-  input  logic                                  op_first,
-  input  logic                                  op_after_release,
   input  logic                                  op_valid,
+  input  logic                                  op_after_release,
   input  logic                                  op_skip,
   input  logic [PLANE_W-1:0]                    op_bank,
   input  logic [SOURCES-1:0]                    op_source,
   input  logic [SEQ_W-1:0]                      op_seq,
   input  logic [WINDOW-1:0]                     op_slot,
   input  logic                                  op_restart,
-  input  logic                                  drop_space,
-  input  logic                                  walk_busy,
   output logic                                  restart_hold,
+  output logic                                  slot_hold,
   output logic [SEQ_W-1:0]                      op_expected,
-  output logic                                  op_take,
   output logic                                  arrival_store,
   output logic                                  arrival_drop,
+  output logic                                  slot_forced,
   output logic                                  restart_taken,
+  output logic [3:0]                            restart_drops,
   output logic                                  walk_start,
   output logic [WINDOW-1:0]                     walk_slots,
+  output logic                                  op_take,
   output logic                                  skip_taken,
   output logic [SEQ_W-1:0]                      skip_span,
+  output logic                                  own_step,
 
-  // release, and a step of a skip
+  // release, and steps of skips
   input  logic [SOURCES-1:0]                    grant,
   input  logic [SOURCES-1:0]                    step_grant,
   output logic [SOURCES-1:0]                    head_valid,
@@ -36,6 +37,10 @@ module fsa_reorder_window
   output logic [PLANE_W-1:0]                    winner_bank,
   input  logic [SOURCES-1:0]                    address_select,
   output logic [SEQ_W-1:0]                      address_expected,
+
+  // slots left behind by restarts and not yet read out
+  input  logic                                  stale_hit,
+  input  logic                                  walk_full,
 
   // timeout
   input  logic                                  tick,
@@ -57,6 +62,7 @@ module fsa_reorder_window
   logic                                         resync [SOURCES];
   logic                                         overrun_seen [SOURCES];
   logic [SEQ_W-1:0]                             newest [SOURCES];
+  logic                                         jump_done [SOURCES];
   logic [TIMER_W-1:0]                           timer [SOURCES];
   logic [SOURCES-1:0]                           expired;
 
@@ -75,7 +81,10 @@ module fsa_reorder_window
   logic                                         selected_resync;
   logic                                         selected_overrun;
   logic [SEQ_W-1:0]                             selected_newest;
+  logic                                         selected_jump_done;
   logic                                         selected_head;
+  logic                                         selected_stepping;
+  logic                                         selected_jump;
 
   always_comb begin
     selected_expected = '0;
@@ -87,7 +96,10 @@ module fsa_reorder_window
     selected_resync = 1'b0;
     selected_overrun = 1'b0;
     selected_newest = '0;
+    selected_jump_done = 1'b0;
     selected_head = 1'b0;
+    selected_stepping = 1'b0;
+    selected_jump = 1'b0;
     for (int s = 0; s < SOURCES; s++) begin
       if (op_source[s]) begin
         selected_expected = selected_expected | expected[s];
@@ -99,19 +111,25 @@ module fsa_reorder_window
         selected_resync = selected_resync | resync[s];
         selected_overrun = selected_overrun | overrun_seen[s];
         selected_newest = selected_newest | newest[s];
+        selected_jump_done = selected_jump_done | jump_done[s];
         selected_head = selected_head | head_valid[s];
+        selected_stepping = selected_stepping | stepping[s];
+        selected_jump = selected_jump | jump_due[s];
       end
     end
   end
 
   // An arrival may meet a release or a step of its own source in the same cycle, and is then
-  // classified against the state as that grant leaves it.
+  // classified against the state as that release or step leaves it. A due skip with nothing held
+  // is taken by the source's next operation, which is classified against the state after it.
   logic [WINDOW-1:0]    selected_slot;
   logic [WINDOW-1:0]    selected_next;
-  logic                 any_held;
+  logic                 arrival;
+  logic                 head_match;
+  logic                 advance;
+  logic                 jump;
   logic [SEQ_W-1:0]     jump_target;
-  logic [SPAN_W:0]      span_sum;
-  logic                 span_done;
+  logic [SPAN_W-1:0]    jump_passed;
   logic [WINDOW-1:0]    base_held;
   logic                 base_head;
   logic                 base_overrun;
@@ -121,13 +139,21 @@ module fsa_reorder_window
 
   assign selected_slot = WINDOW'(1) << selected_expected[WINDOW_W-1:0];
   assign selected_next = {selected_slot[WINDOW-2:0], selected_slot[WINDOW-1]};
-  assign any_held = |selected_held;
+  assign arrival = op_valid && !op_skip;
+
+  // The source under classification takes its own step here, so that a source whose arrivals fill
+  // every cycle still steps, unless the frame is its head. A flagged frame takes the step only
+  // while the source stays restarting after it, which keeps the restart decision off the step.
+  assign head_match = op_seq == selected_expected;
+  assign own_step = arrival && selected_stepping && !head_match
+                    && (!op_restart || (selected_restarting && selected_passed != SPAN_W'(RESTART_SPAN - 1)));
+  assign advance = op_after_release || own_step;
 
   // skip with nothing held, past the newest overrun
+  assign jump = op_valid && selected_jump;
   assign jump_target = selected_newest + 1'b1;
   assign skip_span = jump_target - selected_expected;
-  assign span_sum = (SPAN_W+1)'(selected_passed) + (SPAN_W+1)'(skip_span[SPAN_W-1:0]);
-  assign span_done = span_sum[SPAN_W] || |skip_span[SEQ_W-1:SPAN_W];
+  assign jump_passed = selected_passed + skip_span[SPAN_W-1:0];
 
   always_comb begin
     base_held = selected_held;
@@ -136,32 +162,43 @@ module fsa_reorder_window
     base_restarting = selected_restarting;
     base_passed = selected_passed;
     base_expected = selected_expected;
-    if (op_after_release) begin
+    if (advance) begin
       base_held = selected_held & ~selected_slot;
       base_head = |(selected_held & selected_next);
       base_overrun = 1'b0;
       base_restarting = selected_restarting && selected_passed != SPAN_W'(RESTART_SPAN - 1);
       base_passed = selected_passed + 1'b1;
       base_expected = selected_expected + 1'b1;
+    end else if (jump) begin
+      base_overrun = 1'b0;
+      base_restarting = selected_restarting && !selected_jump_done;
+      base_passed = jump_passed;
+      base_expected = jump_target;
     end
   end
 
   assign op_expected = selected_expected;
 
-  // A flagged arrival that would restart a source with frames held keeps every grant back while it
-  // is in the intake register, so that the slot read port is free for the walk in the next cycle.
-  assign restart_hold = op_first && !op_skip && op_restart && |selected_held
+  // A flagged arrival that would restart a source with frames held keeps every grant back, so that
+  // no frame of the old numbering leaves with it and the read port is free for the arrival's own
+  // slot in the next cycle.
+  assign restart_hold = arrival && op_restart && |selected_held
                         && !(selected_restarting && selected_passed != SPAN_W'(RESTART_SPAN - 1));
 
   // arrival cases
-  logic [SEQ_W-1:0]  distance_normal;
+  logic [SEQ_W-1:0]  distance_base;
+  logic [SEQ_W-1:0]  distance_step;
+  logic [SEQ_W-1:0]  distance_jump;
+  logic [SEQ_W-1:0]  distance_raw;
   logic [SEQ_W-1:0]  distance;
   logic [SEQ_W-1:0]  newest_gap;
+  logic [SPAN_W:0]   done_sum;
+  logic              done_next;
+  logic              restart_state;
   logic              restart_case;
   logic              resync_take;
   logic              sync_case;
   logic              fresh;
-  logic              walk_case;
   logic              in_window;
   logic              occupied;
   logic              store;
@@ -171,22 +208,42 @@ module fsa_reorder_window
   logic              newer;
   logic              newest_update;
   logic              at_head;
-  logic              arrival;
+  logic              own_hit;
+  logic              walk_case;
   logic              commit;
 
-  assign distance_normal = op_seq - selected_expected - SEQ_W'(op_after_release);
+  // The three distances are formed side by side, so the skip and step cases add only a
+  // multiplexer to the classification.
+  assign distance_raw = op_seq - selected_expected;
+  assign distance_base = op_seq - selected_expected - SEQ_W'(op_after_release);
+  assign distance_step = op_seq + ~selected_expected;
+  assign distance_jump = op_seq + ~selected_newest;
   assign newest_gap = op_seq - selected_newest;
-  assign restart_case = op_restart && !base_restarting;
+
+  // the restart state as a release or a due skip of this cycle leaves it
+  always_comb begin
+    if (op_after_release)
+      restart_state = selected_restarting && selected_passed != SPAN_W'(RESTART_SPAN - 1);
+    else if (selected_jump)
+      restart_state = selected_restarting && !selected_jump_done;
+    else
+      restart_state = selected_restarting;
+  end
+
+  assign restart_case = op_restart && !restart_state;
   assign fresh = restart_case || selected_unsync;
-  assign walk_case = restart_case && |base_held;
 
   always_comb begin
     if (restart_case)
       distance = op_seq;
     else if (selected_unsync)
       distance = '0;
+    else if (selected_jump)
+      distance = distance_jump;
+    else if (own_step)
+      distance = distance_step;
     else
-      distance = distance_normal;
+      distance = distance_base;
   end
 
   assign in_window = (distance >> WINDOW_W) == '0;
@@ -197,6 +254,14 @@ module fsa_reorder_window
   assign newer = (newest_gap != '0) && !newest_gap[SEQ_W-1];
   assign newest_update = overrun && (fresh || !base_overrun || newer);
 
+  // A skip with nothing held passes the newest overrun, and it ends a restart when the numbers
+  // passed since the restart reach its span. While an overrun is kept, no release or step moves
+  // the expected number, so that is known as soon as the overrun is classified.
+  assign done_sum = (SPAN_W+1)'(restart_case ? '0 : selected_passed) + (SPAN_W+1)'(distance_raw[SPAN_W-1:0])
+                    + (SPAN_W+1)'(1);
+  assign done_next = restart_case ? (op_seq >= SEQ_W'(RESTART_SPAN - 1))
+                                  : (done_sum[SPAN_W] || |distance_raw[SEQ_W-1:SPAN_W]);
+
   // A source marked by a far overrun takes a late arrival as an unsynchronized one once its window
   // is empty, because its expected number may have fallen 8,192 or more behind the sender. An
   // arrival within 4,096 numbers behind the expected number is taken as old and dropped.
@@ -205,26 +270,36 @@ module fsa_reorder_window
   assign store = (in_window && !occupied) || resync_take;
   assign at_head = (store && distance == '0) || resync_take;
 
-  // A restart with frames held hands them to the walk, which reads them out before any later
-  // write can reach their slots. A second such restart waits in the intake register until the
-  // walk is idle. An arrival whose bank has a full drop queue also waits there, whether it would
-  // be dropped or not, which keeps the intake's own loop short.
-  assign arrival = op_valid && !op_skip;
-  assign commit = arrival && drop_space && !(walk_case && walk_busy);
+  // A restart leaves the frames that it drops in their slots, listed for the walk, which reads
+  // them out later. A new frame of the source that lands on such a slot reads it out at the edge
+  // that writes it. Only a restart with frames held that finds the walk's list full waits here.
+  assign walk_case = restart_case && |base_held;
+  assign commit = arrival && !(walk_case && walk_full);
   assign arrival_store = commit && store;
   assign arrival_drop = commit && !store;
   assign restart_taken = commit && restart_case;
+  assign own_hit = restart_case && |(selected_held & op_slot);
+  assign slot_hold = arrival && stale_hit;
+  assign slot_forced = arrival_store && (stale_hit || own_hit);
   assign walk_start = commit && walk_case;
-  assign walk_slots = base_held;
+  assign walk_slots = base_held & ~(op_slot & {WINDOW{store}});
+  assign op_take = op_skip || commit;
 
-  // skip with nothing held, taken in a cycle that no arrival needs
+  always_comb begin
+    restart_drops = '0;
+    for (int k = 0; k < WINDOW; k++)
+      restart_drops = restart_drops + 4'(base_held[k]);
+    if (!restart_taken)
+      restart_drops = '0;
+  end
+
+  // skip with nothing held, in a cycle that no arrival needs or with the source's next arrival
   logic                 skip_live;
   logic                 skip;
 
-  assign skip_live = !selected_head && !any_held && selected_overrun;
+  assign skip_live = !selected_head && selected_held == '0 && selected_overrun;
   assign skip = op_valid && op_skip && skip_live;
-  assign skip_taken = skip;
-  assign op_take = op_skip ? op_valid : commit;
+  assign skip_taken = skip || (arrival && selected_jump);
 
   // new state of the selected source
   logic [SEQ_W-1:0]     class_expected;
@@ -251,20 +326,20 @@ module fsa_reorder_window
       if (skip_live) begin
         class_expected = jump_target;
         class_overrun = 1'b0;
-        class_passed = span_sum[SPAN_W-1:0];
-        if (span_done)
+        class_passed = jump_passed;
+        if (selected_jump_done)
           class_restarting = 1'b0;
       end
     end else if (restart_case) begin
       class_expected = '0;
-      class_held = op_slot & {WINDOW{commit && store}};
+      class_held = op_slot & {WINDOW{store}};
       class_restarting = 1'b1;
       class_passed = '0;
-      class_overrun = commit && overrun;
-      class_resync = commit && far;
-      class_head = commit && at_head;
+      class_overrun = overrun;
+      class_resync = far;
+      class_head = at_head;
       class_head_load = 1'b1;
-    end else if (commit) begin
+    end else begin
       if (sync_case) begin
         class_expected = op_seq;
         class_restarting = 1'b1;
@@ -298,19 +373,19 @@ module fsa_reorder_window
       class_bank[k] = op_slot[k] ? op_bank : selected_bank[k];
   end
 
-  assign bank_load = commit && store;
+  assign bank_load = arrival_store;
   assign newest_load = commit && newest_update;
 
   // A skip or a restart starts the timer again, even when the restart waits for the walk, which
   // keeps the timers off the end of classification.
-  assign reload = op_skip || restart_case;
+  assign reload = op_skip || restart_case || selected_jump;
 
   // an arrival left in the intake register changes nothing
-  assign touched = op_source & {SOURCES{op_valid && (op_skip || commit)}};
+  assign touched = op_source & {SOURCES{op_valid && op_take}};
 
-  // Each source has four clock gates: the state follows releases and operations, the slot banks
-  // follow stores, the newest overrun follows overruns, and the timer counts ticks. The gated
-  // registers need no hold path, which saves a multiplexer on each of some 6,000 bits.
+  // Each source has four clock gates: the state follows releases, steps and operations, the slot
+  // banks follow stores, the newest overrun follows overruns, and the timer counts ticks. The gated registers need no hold path, which
+  // saves a multiplexer on each of some 6,000 bits.
   for (genvar s = 0; s < SOURCES; s++) begin : g_source
     logic                 state_clock;
     logic                 bank_clock;
@@ -332,6 +407,7 @@ module fsa_reorder_window
     logic [PLANE_W-1:0]   head_bank_q;
     logic [WINDOW-1:0][PLANE_W-1:0] slot_bank_q;
     logic [SEQ_W-1:0]     newest_q;
+    logic                 jump_done_q;
     logic [TIMER_W-1:0]   timer_q;
     logic                 expired_q;
 
@@ -346,6 +422,7 @@ module fsa_reorder_window
     assign head_bank[s] = head_bank_q;
     assign slot_bank[s] = slot_bank_q;
     assign newest[s] = newest_q;
+    assign jump_done[s] = jump_done_q;
     assign timer[s] = timer_q;
     assign expired[s] = expired_q;
 
@@ -408,7 +485,7 @@ module fsa_reorder_window
         overrun_q <= 1'b0;
         head_valid_q <= 1'b0;
         head_bank_q <= '0;
-      end else if (!(op_first && op_source[s])) begin
+      end else if (!touched[s]) begin
         expected_q <= step;
         held_q <= held[s] & ~head_slot;
         restarting_q <= restarting[s] && passed[s] != SPAN_W'(RESTART_SPAN - 1);
@@ -428,7 +505,7 @@ module fsa_reorder_window
         head_valid_q <= class_head;
         if (class_head_load)
           head_bank_q <= class_head_bank;
-        else if (op_after_release)
+        else if (advance)
           head_bank_q <= step_bank;
       end
     end
@@ -439,6 +516,7 @@ module fsa_reorder_window
 
     always_ff @(posedge newest_clock) begin
       newest_q <= op_seq;
+      jump_done_q <= done_next;
     end
 
     always_ff @(posedge timer_clock) begin
