@@ -282,6 +282,7 @@ package fsa_ref_pkg;
     bit overrun_seen [SOURCES];
     int newest_overrun [SOURCES];
     int timer [SOURCES];
+    bit due [SOURCES];
     int timeout;
     int drop_count;
     int skip_count;
@@ -304,6 +305,7 @@ package fsa_ref_pkg;
         overrun_seen[s] = 0;
         newest_overrun[s] = 0;
         timer[s] = 0;
+        due[s] = 0;
         released[s].delete();
       end
       timeout = 1024;
@@ -336,7 +338,19 @@ package fsa_ref_pkg;
       unsync[source] = 0;
       resync[source] = 0;
       overrun_seen[source] = 0;
+      due[source] = 0;
       held[source][seq % WINDOW] = 1;
+    endfunction
+
+    // one number passed by a timed-out source with frames held
+    function void step(int source);
+      skip_count++;
+      advance(source, 1);
+      overrun_seen[source] = 0;
+    endfunction
+
+    function bit stepping(int source);
+      return due[source] && !held[source][expected[source] % WINDOW] && holds_any(source);
     endfunction
 
     function arrival_e arrive(int source, int seq, bit restart);
@@ -356,10 +370,16 @@ package fsa_ref_pkg;
         resync[source] = 0;
         overrun_seen[source] = 0;
         timer[source] = 0;
+        due[source] = 0;
         restart_count++;
       end else if (unsync[source]) begin
         synchronize(source, seq);
         return ARRIVAL_UNSYNC;
+      end else if (stepping(source) && seq != expected[source]
+                   && (!restart || passed[source] != RESTART_SPAN - 1)) begin
+        // A stepping source passes a number in its own classification too. A flagged frame of a
+        // restarting source waits a cycle when the step would end the restart span.
+        step(source);
       end
 
       distance = seq_distance(seq, expected[source]);
@@ -392,9 +412,14 @@ package fsa_ref_pkg;
       return ARRIVAL_LATE;
     endfunction
 
-    // releases every frame that is at its head, in sequence
+    // each cycle every stepping source passes one number, and every frame at its head is then
+    // released in sequence
     function void release_all();
       for (int s = 0; s < SOURCES; s++) begin
+        if (stepping(s))
+          step(s);
+        else
+          due[s] = 0;
         while (held[s][expected[s] % WINDOW]) begin
           held[s][expected[s] % WINDOW] = 0;
           released[s].push_back(expected[s]);
@@ -416,24 +441,19 @@ package fsa_ref_pkg;
         if (hold)
           continue;
         timer[s]++;
-        if (timer[s] >= timeout)
-          skip(s);
+        if (timer[s] >= timeout) begin
+          if (holds_any(s))
+            due[s] = 1;
+          else
+            skip(s);
+        end
       end
     endfunction
 
+    // a timed-out source with nothing held moves past its newest overrun at once
     function void skip(int source);
       int steps;
-      steps = 0;
-      if (holds_any(source)) begin
-        for (int d = 1; d < WINDOW; d++) begin
-          if (held[source][(expected[source] + d) % WINDOW]) begin
-            steps = d;
-            break;
-          end
-        end
-      end else begin
-        steps = seq_distance(newest_overrun[source] + 1, expected[source]);
-      end
+      steps = seq_distance(newest_overrun[source] + 1, expected[source]);
       skip_count += steps;
       advance(source, steps);
       timer[source] = 0;

@@ -8,9 +8,10 @@ BENCH_RTL := rtl/common/fsa_pkg.sv \
 BENCH_MODELS := $(sort $(wildcard sim/*.v))
 BENCH_FILES := model/fsa_ref_pkg.sv tb/fsa_tb.sv
 
-BENCH_RUNS := workload latency resets ecc config bandwidth deadlock backpressure restart \
+BENCH_RUNS := workload latency resets ecc config bandwidth deadlock backpressure \
+  restart,restarts_streaming,drops_streaming,parallel_skips \
   window,intake_stall,staggered_skips,every_source,link_before_ready,sweep_free_cycle,skip_span_8192 random \
-  models,intake_full_rate,restart_streaming,resync_release workload_drops
+  models,intake_full_rate,restart_streaming,resync_release,skip_streaming,own_stream_skip,held_skip_streaming workload_drops
 BENCH_ARGS_random := +seed=1
 BENCH_ARGS_workload_drops := +drops=tests/cases/workload_drops.hex
 
@@ -48,29 +49,39 @@ bench: $(BENCH_PROGRAM)
 	done; \
 	exit $$status
 
-# an expectation without the drop of frame 28 of source 34 must fail on that frame
+# an expectation with frame 28 of source 34 dropped must fail on that frame
 .PHONY: workload-drops-bad
 workload-drops-bad: $(BENCH_PROGRAM) tests/cases/workload_drops_bad.hex
 	@if timeout 300 $(BENCH_PROGRAM) +test=workload_drops +drops=tests/cases/workload_drops_bad.hex \
 	  +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/workload_drops_bad.log 2>&1; then \
 	  echo "workload_drops passed a bad expectation"; exit 1; fi
 	@grep '^BENCH FAIL' $(BENCH_DIR)/workload_drops_bad.log > /dev/null || { echo "workload_drops: no BENCH FAIL line"; exit 1; }
-	@grep 'src 34 seq 28 dropped, which the expectation does not allow' $(BENCH_DIR)/workload_drops_bad.log \
+	@grep 'src 34 seq 28 delivered, which the expectation has dropped' $(BENCH_DIR)/workload_drops_bad.log \
 	  || { echo "workload_drops: not failed on frame 28 of source 34"; exit 1; }
 
 # each fault, planted in a copy of one RTL file, must fail the run that checks it with its own message.
 # The design's assertions are left out, as in sign-off's mutant runs, so that the bench's own checks
 # are what fails.
-BENCH_FAULTS := reset_sync_short drop_walk_no_park skip_waits timer_shared overrun_unseen
+BENCH_FAULTS := reset_sync_short drop_first_page skip_waits own_step_off skip_free_cycle stale_overwritten \
+  timer_shared overrun_unseen
 bench_fault_file_reset_sync_short := rtl/common/fsa_reset_sync.sv
 bench_fault_run_reset_sync_short := resets
 bench_fault_says_reset_sync_short := pl0_ready first sampled high at edge 6
-bench_fault_file_drop_walk_no_park := rtl/bank/fsa_bank_drop_walker.sv
-bench_fault_run_drop_walk_no_park := window,intake_stall
-bench_fault_says_drop_walk_no_park := test intake_stall: FAIL
+bench_fault_file_drop_first_page := rtl/bank/fsa_bank_drop_walker.sv
+bench_fault_run_drop_first_page := restart,restarts_streaming,drops_streaming
+bench_fault_says_drop_first_page := test drops_streaming: FAIL
 bench_fault_file_skip_waits := rtl/reorder/fsa_reorder.sv
-bench_fault_run_skip_waits := intake_full_rate
-bench_fault_says_skip_waits := test intake_full_rate: FAIL
+bench_fault_run_skip_waits := held_skip_streaming
+bench_fault_says_skip_waits := test held_skip_streaming: FAIL
+bench_fault_file_own_step_off := rtl/reorder/fsa_reorder_window.sv
+bench_fault_run_own_step_off := own_stream_skip
+bench_fault_says_own_step_off := test own_stream_skip: FAIL
+bench_fault_file_skip_free_cycle := rtl/reorder/fsa_reorder_window.sv
+bench_fault_run_skip_free_cycle := skip_streaming
+bench_fault_says_skip_free_cycle := test skip_streaming: FAIL
+bench_fault_file_stale_overwritten := rtl/reorder/fsa_reorder_window.sv
+bench_fault_run_stale_overwritten := restarts_streaming
+bench_fault_says_stale_overwritten := test restarts_streaming: FAIL
 bench_fault_file_timer_shared := rtl/reorder/fsa_reorder_window.sv
 bench_fault_run_timer_shared := staggered_skips
 bench_fault_says_timer_shared := cycles after its last link beat,

@@ -204,6 +204,10 @@ module fsa_tb;
   int     credit_pulses [PLANES];
   int     link_abandoned;
 
+  // stream sources kept queued by a process of their own
+  int     stream_per_link;
+  int     stream_next [PLANES];
+
   // frames on their way to egress
   frame_t outstanding [longint];
   int     copies [longint];
@@ -964,7 +968,9 @@ module fsa_tb;
       orphan_beats[p] = 0;
       backlog_value[p] = 0;
       dsc_plane_bytes[p] = 0;
+      stream_next[p] = 0;
     end
+    stream_per_link = 0;
     for (int s = 0; s < SOURCES; s++) begin
       generation[s] = 0;
       order_known[s] = 0;
@@ -3975,6 +3981,692 @@ module fsa_tb;
     check_pages();
   endtask
 
+  // a process of its own keeps the stream sources queued, so that a test can wait on other things
+  // while the links stream
+  task automatic start_streams(int sources_per_link);
+    stream_per_link = sources_per_link;
+    fork
+      while (stream_per_link > 0) begin
+        keep_streaming(PLANES, stream_per_link, stream_next);
+        step(1);
+      end
+    join_none
+  endtask
+
+  task automatic stop_streams();
+    stream_per_link = 0;
+    step(1);
+  endtask
+
+  function automatic bit still_queued(frame_t frame);
+    if (link_busy[frame.plane] && link_frame[frame.plane].source == frame.source
+        && link_frame[frame.plane].seq == frame.seq)
+      return 1;
+    foreach (link_queue[frame.plane][k])
+      if (link_queue[frame.plane][k].source == frame.source && link_queue[frame.plane][k].seq == frame.seq)
+        return 1;
+    return 0;
+  endfunction
+
+  // returns once the frame's last beat is on its link
+  task automatic wait_sent(frame_t frame, int limit);
+    longint deadline;
+    deadline = cycle + limit;
+    while (still_queued(frame)) begin
+      if (cycle > deadline) begin
+        fail($sformatf("src %0d seq %0d still on link %0d after %0d cycles", frame.source, frame.seq, frame.plane,
+                       limit));
+        return;
+      end
+      step(1);
+    end
+  endtask
+
+  // Pages of dropped frames can come back some cycles after the links go idle, so the free pages
+  // are read until every bank has all of them or the limit has passed.
+  task automatic wait_pages(int limit);
+    logic [31:0] value;
+    longint deadline;
+    bit all_back;
+    deadline = cycle + limit;
+    do begin
+      all_back = 1;
+      for (int b = 0; b < PLANES && all_back; b++) begin
+        cfg_read(bank_address(b, BANK_FREE_PAGES), value);
+        all_back = value == PAGES;
+      end
+    end while (!all_back && cycle < deadline);
+    check_pages();
+  endtask
+
+  // the frames of a source delivered from index from on must be first to first + count - 1
+  task automatic check_delivered(int source, int from, int first, int count, string what);
+    bit in_order;
+    in_order = delivered_log[source].size() - from == count;
+    for (int k = 0; k < count && in_order; k++)
+      in_order = delivered_log[source][from + k] == (first + k) % SEQ_SPAN;
+    if (!in_order)
+      fail($sformatf("%s: src %0d delivered %0d frames, expected seq %0d to %0d", what, source,
+                     delivered_log[source].size() - from, first % SEQ_SPAN, (first + count - 1) % SEQ_SPAN));
+  endtask
+
+  // Links 0 to 3 stream 64-byte frames of 60 sources back to back, one arrival per cycle in all,
+  // while source X, synchronized at E with nothing held, overruns with E+43. Once its timer has run
+  // out, no intake cycle is free, yet E+44, sent 100 cycles later, must be taken at the head, and
+  // E+45 to E+50 follow over every link. Run for timeouts of 8, 4 and 12 ticks.
+  task automatic run_skip_streaming();
+    localparam int STREAM_SOURCES = 60;
+    int timeouts [3];
+    eg_ready_percent = 100;
+    reorder_exact = 1;
+    timeouts = '{8, 4, 12};
+    prepare_streams(PLANES, STREAM_SOURCES);
+    foreach (timeouts[i])
+      skip_under_streams(STREAM_SOURCES + i, timeouts[i], STREAM_SOURCES / PLANES);
+    check_unbroken(STREAM_SOURCES);
+    check_reorder_reference();
+  endtask
+
+  task automatic skip_under_streams(int source, int timeout_ticks, int sources_per_link);
+    localparam int STREAM_LEAD = 1500;
+    localparam int AFTER_EXPIRY = 100;
+    localparam int OVERRUN = 43;
+    localparam int LAST = 50;
+    frame_t frame;
+    string what;
+    int first;
+    int from;
+    int drops;
+    int skips;
+    int restarts;
+    int sent_ticks;
+    int errors_before;
+    errors_before = errors;
+    what = $sformatf("skip past E+%0d under four streams, timeout %0d", OVERRUN, timeout_ticks);
+    cfg_write(ADDR_REORDER_TIMEOUT, timeout_ticks);
+
+    // synchronized at E with nothing held
+    source_spray[source].seq_counter[OUR_CARD] = 6000 + 1000 * (source % PLANES);
+    source_spray[source].first_pass[OUR_CARD] = 0;
+    directed_frame(source, 64, source % PLANES, frame);
+    wait_delivered(1000);
+    first = (frame.seq + 1) % SEQ_SPAN;
+    from = delivered_log[source].size();
+    read_counts(drops, skips, restarts);
+
+    start_streams(sources_per_link);
+    step(STREAM_LEAD);
+
+    // the overrun, then its timer runs out
+    frame = numbered_frame(source, first + OVERRUN, source % PLANES);
+    link_queue[frame.plane].push_back(frame);
+    expected_drops++;
+    wait_sent(frame, 100);
+    sent_ticks = now_ticks;
+    while (now_ticks <= sent_ticks + timeout_ticks)
+      step(1);
+    step(AFTER_EXPIRY);
+
+    // E+44 at the head, then the rest over every link
+    frame = numbered_frame(source, first + OVERRUN + 1, 0);
+    link_queue[0].push_back(frame);
+    wait_sent(frame, 100);
+    for (int k = OVERRUN + 2; k <= LAST; k++)
+      link_queue[k % PLANES].push_back(numbered_frame(source, first + k, k % PLANES));
+    step(200);
+    stop_streams();
+    wait_delivered(3000);
+
+    check_delivered(source, from, first + OVERRUN + 1, LAST - OVERRUN, what);
+    expect_counts(what, 1, OVERRUN + 1, 0, drops, skips, restarts);
+    wait_pages(500);
+    $display("%s: done at cycle %0d", what, cycle);
+    if (errors != errors_before)
+      expected_drops = undelivered;
+  endtask
+
+  // Links 0 to 3 stream the frames of 56 sources while seven other sources, past their restart
+  // spans, each hold E+1 to E+7 in bank 3 behind a missing E. Three senders reset together, their
+  // flagged frames 0 arriving on links 0 to 2 within four cycles, and later two pairs reset 600
+  // cycles apart. Each restart drops its own seven frames and no other, and the restarted sources
+  // deliver their new numbers from 0, while no arrival of the streams is lost or repeated.
+  task automatic run_restarts_streaming();
+    localparam int STREAM_SOURCES = 56;
+    localparam int HELD_LINK = 3;
+    localparam int STREAM_LEAD = 1500;
+    localparam int PAIR_SPACING = 600;
+    localparam int SETTLE = 300;
+    localparam int FOLLOWERS = 20;
+    int trio [$];
+    int first_pair [$];
+    int second_pair [$];
+    int restarted [$];
+    int from [SOURCES];
+    int drops;
+    int skips;
+    int restarts;
+    frame_t frame;
+    longint start;
+    eg_ready_percent = 100;
+    reorder_exact = 1;
+    cfg_write(ADDR_REORDER_TIMEOUT, 16'hFFFF);
+    trio = '{56, 57, 58};
+    first_pair = '{59, 60};
+    second_pair = '{61, 62};
+    restarted = {trio, first_pair, second_pair};
+    prepare_streams(PLANES, STREAM_SOURCES);
+
+    // past the restart span, each holding E+1 to E+7 behind a missing E
+    prepare_sources(restarted, 2000);
+    foreach (restarted[i]) begin
+      make_frame(restarted[i], 64, HELD_LINK, frame);
+      for (int k = 1; k < WINDOW; k++)
+        directed_frame(restarted[i], 64, HELD_LINK, frame);
+      expected_drops += WINDOW - 1;
+    end
+    wait_links_empty(1000);
+    step(20);
+    foreach (restarted[i])
+      from[restarted[i]] = delivered_log[restarted[i]].size();
+
+    start_streams(STREAM_SOURCES / PLANES);
+    step(STREAM_LEAD);
+
+    // three restarts within four cycles
+    read_counts(drops, skips, restarts);
+    restart_group(trio, 0, FOLLOWERS);
+    step(SETTLE);
+    expect_counts("three restarts under four streams", 3 * (WINDOW - 1), 0, 3, drops, skips, restarts);
+
+    // two pairs, 600 cycles apart
+    start = cycle;
+    read_counts(drops, skips, restarts);
+    restart_group(first_pair, 0, FOLLOWERS);
+    wait_until_cycle(start + SETTLE);
+    expect_counts("first pair of restarts under four streams", 2 * (WINDOW - 1), 0, 2, drops, skips, restarts);
+    read_counts(drops, skips, restarts);
+    wait_until_cycle(start + PAIR_SPACING);
+    restart_group(second_pair, 2, FOLLOWERS);
+    step(SETTLE);
+    expect_counts("second pair of restarts under four streams", 2 * (WINDOW - 1), 0, 2, drops, skips, restarts);
+    stop_streams();
+    wait_delivered(4000);
+
+    foreach (restarted[i])
+      check_delivered(restarted[i], from[restarted[i]], 0, FOLLOWERS + 1, "restart under four streams");
+    check_unbroken(STREAM_SOURCES);
+    check_reorder_reference();
+    wait_pages(500);
+  endtask
+
+  // Sender resets of a group, the flagged frame 0 of each put first on a link of its own from
+  // first_link on, and the frames after it spread over every link. The frames 0 leave their links
+  // within 4 cycles of each other, because every link is at most 3 beats into a frame.
+  task automatic restart_group(int sources [$], int first_link, int followers);
+    localparam int SPREAD = 4;
+    frame_t frame;
+    frame_t flagged [$];
+    longint earliest;
+    longint latest;
+    foreach (sources[i]) begin
+      sender_reset(sources[i]);
+      make_frame(sources[i], 64, (first_link + i) % PLANES, frame);
+      link_queue[frame.plane].push_front(frame);
+      flagged.push_back(frame);
+    end
+    for (int k = 1; k <= followers; k++)
+      foreach (sources[i])
+        directed_frame(sources[i], 64, (first_link + i + k) % PLANES, frame);
+
+    earliest = -1;
+    latest = -1;
+    foreach (flagged[i]) begin
+      longint key;
+      wait_sent(flagged[i], 20);
+      key = frame_key(flagged[i].source, flagged[i].seq, flagged[i].generation);
+      if (!outstanding.exists(key))
+        continue;
+      if (earliest < 0 || outstanding[key].done_cycle < earliest)
+        earliest = outstanding[key].done_cycle;
+      if (outstanding[key].done_cycle > latest)
+        latest = outstanding[key].done_cycle;
+    end
+    if (latest - earliest > SPREAD)
+      fail($sformatf("flagged frames of %0d restarts sent over %0d cycles, at most %0d intended", sources.size(),
+                     latest - earliest, SPREAD));
+  endtask
+
+  // Sources 0 to N-1 each hold E+7 alone behind a missing E to E+6, under a timeout that does not
+  // run out, and REORDER_TIMEOUT is then written to 1, so that every timer is past it at once. All
+  // of them step past their seven numbers in the same cycles, so the last held frame must leave
+  // within 40 cycles of the write's result, for N of 8, 10 and 16.
+  task automatic run_parallel_skips();
+    localparam int MOST_SOURCES = 16;
+    int sizes [3];
+    frame_t frame;
+    eg_ready_percent = 100;
+    reorder_exact = 1;
+    sizes = '{8, 10, 16};
+    cfg_write(ADDR_REORDER_TIMEOUT, 16'hFFFF);
+    for (int s = 0; s < MOST_SOURCES; s++) begin
+      source_spray[s].seq_counter[OUR_CARD] = 3000 + 389 * s;
+      source_spray[s].first_pass[OUR_CARD] = 0;
+      directed_frame(s, 64, s % PLANES, frame);
+    end
+    wait_delivered(2000);
+    foreach (sizes[i])
+      parallel_skip_case(sizes[i]);
+    check_reorder_reference();
+    wait_pages(500);
+  endtask
+
+  task automatic parallel_skip_case(int sources);
+    localparam int LIMIT = 40;
+    frame_t frame;
+    logic [31:0] value;
+    int held_seq [SOURCES];
+    bit out [SOURCES];
+    int drops;
+    int skips;
+    int restarts;
+    int pending;
+    int start_ticks;
+    longint written;
+    longint last_out;
+    cfg_write(ADDR_REORDER_TIMEOUT, 16'hFFFF);
+    read_counts(drops, skips, restarts);
+    for (int s = 0; s < sources; s++) begin
+      for (int k = 0; k < WINDOW - 1; k++)
+        make_frame(s, 64, s % PLANES, frame);
+      directed_frame(s, 64, s % PLANES, frame);
+      held_seq[s] = frame.seq;
+      out[s] = 0;
+    end
+    wait_links_empty(1000);
+
+    // every timer has counted a tick
+    start_ticks = now_ticks;
+    while (now_ticks < start_ticks + 2)
+      step(1);
+    step(8);
+    wait_result(queue_config(KIND_WRITE, ADDR_REORDER_TIMEOUT, 1), 1000, value);
+    written = cycle;
+    last_out = -1;
+    pending = sources;
+    while (pending > 0 && cycle < written + 1000) begin
+      step(1);
+      for (int s = 0; s < sources; s++)
+        if (!out[s] && delivered_log[s].size() > 0 && delivered_log[s][$] == held_seq[s]) begin
+          out[s] = 1;
+          pending--;
+          last_out = cycle;
+        end
+    end
+    if (pending > 0) begin
+      fail($sformatf("parallel_skips: N=%0d, %0d held frames not delivered", sources, pending));
+    end else begin
+      $display("parallel_skips: N=%0d last held frame left %0d cycles after the write", sources, last_out - written);
+      if (last_out - written > LIMIT)
+        fail($sformatf("parallel_skips: N=%0d, last held frame left %0d cycles after the write, at most %0d expected",
+                       sources, last_out - written, LIMIT));
+    end
+    expect_counts($sformatf("parallel skips of %0d sources", sources), 0, (WINDOW - 1) * sources, 0, drops, skips,
+                  restarts);
+  endtask
+
+  // Source X holds E+1 behind a missing E, and its own frames from E+2 on follow back to back on
+  // all four links, so that an arrival of X is under classification in nearly every cycle when its
+  // timer of 2 ticks runs out. X must pass E in its own classification, and E+1 must leave within
+  // the timeout and 8 cycles of its last link beat, plus the egress latency. E+1 is sent 7 cycles
+  // after a tick, which stores it a few cycles after the tick as the timer sees it, so that E+8
+  // and later frames have overrun the window well before the skip.
+  //
+  // The rules drop more frames after that. The releases of E+1 to E+7 take a cycle each, as the
+  // arrivals do, so every frame that arrives before the next skip, the one with nothing held, is
+  // an overrun, and a frame classified after that skip but numbered below the newest overrun is
+  // late. X therefore delivers E+1 to E+7 and then every number from some N on. DROP_COUNT grows
+  // by N - E - 8 and SKIP_COUNT by one more, and N must leave within the timeout and 8 cycles of
+  // E+7.
+  task automatic run_own_stream_skip();
+    localparam int SOURCE = 63;
+    localparam int TIMEOUT_TICKS = 2;
+    localparam int TICK_OFFSET = 7;
+    localparam int STREAM_FRAMES = 160;
+    localparam int STEP_WAIT = 8;
+    localparam int EGRESS_LATENCY = 24;
+    localparam int QUIET = 300;
+    frame_t frame;
+    frame_t head;
+    int first;
+    int from;
+    int last;
+    int resumed;
+    int dropped;
+    int head_wait;
+    int resume_wait;
+    int drops;
+    int skips;
+    int restarts;
+    int start_ticks;
+    int shortest;
+    int longest;
+    bit in_order;
+    real tick_cycles;
+    longint head_sent;
+    longint links_done;
+    longint out_cycle [$];
+    longint deadline;
+    eg_ready_percent = 100;
+    cfg_write(ADDR_REORDER_TIMEOUT, TIMEOUT_TICKS);
+    tick_cycles = 2.0 * ts_half_period / period_ns;
+    shortest = int'($floor((TIMEOUT_TICKS - 1) * tick_cycles));
+    longest = int'($ceil(TIMEOUT_TICKS * tick_cycles)) + STEP_WAIT;
+
+    // synchronized at E with nothing held
+    source_spray[SOURCE].seq_counter[OUR_CARD] = 11000;
+    source_spray[SOURCE].first_pass[OUR_CARD] = 0;
+    directed_frame(SOURCE, 64, 0, frame);
+    wait_delivered(1000);
+    first = (frame.seq + 1) % SEQ_SPAN;
+    last = first + STREAM_FRAMES;
+    from = delivered_log[SOURCE].size();
+    read_counts(drops, skips, restarts);
+
+    // E+1 just after a tick, its own stream a cycle later
+    start_ticks = now_ticks;
+    while (now_ticks == start_ticks)
+      step(1);
+    step(TICK_OFFSET);
+    head = numbered_frame(SOURCE, first + 1, 0);
+    link_queue[0].push_back(head);
+    step(1);
+    for (int k = 2; k <= STREAM_FRAMES; k++)
+      link_queue[(k - 1) % PLANES].push_back(numbered_frame(SOURCE, first + k, (k - 1) % PLANES));
+    wait_sent(head, 100);
+    head_sent = cycle;
+
+    // every frame out, or the egress quiet for longer than a skip takes
+    links_done = -1;
+    deadline = cycle + 4000;
+    while (cycle < deadline && (links_done < 0 || cycle - links_done < QUIET || cycle - last_delivery_cycle < QUIET))
+    begin
+      step(1);
+      while (out_cycle.size() < delivered_log[SOURCE].size() - from)
+        out_cycle.push_back(cycle);
+      if (links_done < 0 && links_pending() == 0)
+        links_done = cycle;
+      if (delivered_log[SOURCE].size() > from && delivered_log[SOURCE][$] == last % SEQ_SPAN)
+        break;
+    end
+
+    // E+1 to E+7, then every number from N on
+    in_order = out_cycle.size() >= WINDOW - 1;
+    for (int k = 0; k < WINDOW - 1 && in_order; k++)
+      in_order = delivered_log[SOURCE][from + k] == (first + 1 + k) % SEQ_SPAN;
+    if (!in_order)
+      fail($sformatf("own stream skip: src %0d delivered %0d frames, not E+1 to E+7 (seq %0d to %0d) first", SOURCE,
+                     out_cycle.size(), (first + 1) % SEQ_SPAN, (first + WINDOW - 1) % SEQ_SPAN));
+    resumed = last + 1;
+    if (out_cycle.size() >= WINDOW) begin
+      resumed = first + seq_distance(delivered_log[SOURCE][from + WINDOW - 1], first);
+      if (resumed < first + WINDOW || resumed > last)
+        resumed = first + WINDOW;
+      check_delivered(SOURCE, from + WINDOW - 1, resumed, last - resumed + 1, "own stream skip, frames after E+7");
+    end
+    dropped = resumed - first - WINDOW;
+    expected_drops += dropped;
+    expect_counts("own stream skip", dropped, 1 + dropped, 0, drops, skips, restarts);
+
+    // both skips in time
+    if (out_cycle.size() > 0) begin
+      head_wait = int'(out_cycle[0] - head_sent);
+      $display("own stream skip: E+1 left %0d cycles after its last link beat", head_wait);
+      if (head_wait < shortest || head_wait > longest + EGRESS_LATENCY)
+        fail($sformatf("own stream skip: E+1 left %0d cycles after its last link beat, %0d to %0d expected",
+                       head_wait, shortest, longest + EGRESS_LATENCY));
+    end
+    if (out_cycle.size() >= WINDOW) begin
+      resume_wait = int'(out_cycle[WINDOW - 1] - out_cycle[WINDOW - 2]);
+      $display("own stream skip: E+8 to E+%0d dropped, E+%0d left %0d cycles after E+7", resumed - first - 1,
+               resumed - first, resume_wait);
+      if (dropped > 0 && resume_wait > longest)
+        fail($sformatf("own stream skip: E+%0d left %0d cycles after E+7, at most %0d expected", resumed - first,
+                       resume_wait, longest));
+    end
+    wait_delivered(2000);
+    wait_pages(500);
+  endtask
+
+  // Links 0 to 3 stream the frames of 60 sources back to back, one arrival per cycle in all, while
+  // sources 60 to 62 each hold frames behind missing numbers and send nothing more. No intake
+  // cycle is free and no arrival of theirs is classified, yet all three must step to their
+  // oldest held frames together, beside the arrivals. Source 61 misses the numbers across the wrap.
+  task automatic run_held_skip_streaming();
+    localparam int STREAM_SOURCES = 60;
+    localparam int HOLDERS = 3;
+    localparam int TIMEOUT_TICKS = 3;
+    localparam int STREAM_LEAD = 500;
+    localparam int STREAM_AFTER = 300;
+    int missing [HOLDERS];
+    int holding [HOLDERS];
+    int firsts [HOLDERS];
+    int first [HOLDERS];
+    int from [HOLDERS];
+    int placed [PLANES];
+    frame_t held [$];
+    longint sent [$];
+    longint out [$];
+    int rank [$];
+    longint stream_sent [$];
+    int stream_wait [$];
+    frame_t frame;
+    int source;
+    int pending;
+    int skipped;
+    int waited;
+    int shortest;
+    int reach;
+    int limit;
+    int egress_latency;
+    int drops;
+    int skips;
+    int restarts;
+    real tick_cycles;
+    longint first_sent;
+    longint last_out;
+    longint streams_until;
+    longint deadline;
+    bit streaming;
+    eg_ready_percent = 100;
+    reorder_exact = 1;
+    cfg_write(ADDR_REORDER_TIMEOUT, TIMEOUT_TICKS);
+    tick_cycles = 2.0 * ts_half_period / period_ns;
+    missing = '{1, 6, 3};
+    holding = '{3, 2, 1};
+    firsts = '{4000, 16380, 9000};
+    prepare_streams(PLANES, STREAM_SOURCES);
+
+    // each holder synchronized at its own E with nothing held
+    skipped = 0;
+    for (int i = 0; i < HOLDERS; i++) begin
+      source = STREAM_SOURCES + i;
+      source_spray[source].seq_counter[OUR_CARD] = firsts[i];
+      source_spray[source].first_pass[OUR_CARD] = 0;
+      directed_frame(source, 64, i, frame);
+      skipped += missing[i];
+    end
+    wait_delivered(2000);
+    for (int i = 0; i < HOLDERS; i++)
+      from[i] = delivered_log[STREAM_SOURCES + i].size();
+    read_counts(drops, skips, restarts);
+
+    start_streams(STREAM_SOURCES / PLANES);
+    step(STREAM_LEAD);
+
+    // the held frames next on their links, the first of each holder on a link of its own
+    for (int p = 0; p < PLANES; p++)
+      placed[p] = 0;
+    for (int i = 0; i < HOLDERS; i++) begin
+      source = STREAM_SOURCES + i;
+      for (int k = 0; k < missing[i]; k++)
+        make_frame(source, 64, 0, frame);
+      first[i] = source_spray[source].seq_counter[OUR_CARD];
+      for (int k = 0; k < holding[i]; k++) begin
+        make_frame(source, 64, (i + k) % PLANES, frame);
+        link_queue[frame.plane].insert(placed[frame.plane], frame);
+        placed[frame.plane]++;
+        held.push_back(frame);
+        rank.push_back(k);
+        sent.push_back(-1);
+        out.push_back(-1);
+      end
+    end
+
+    // held frames out, and the wait of every stream frame, while the streams run on
+    pending = held.size();
+    streaming = 1;
+    streams_until = cycle + STREAM_AFTER;
+    deadline = cycle + 3000;
+    while (cycle < deadline && (streaming || pending > 0)) begin
+      if (streaming && cycle >= streams_until) begin
+        stop_streams();
+        streaming = 0;
+      end else begin
+        step(1);
+      end
+      if (eg_first_cycle == cycle && eg_frame.source < STREAM_SOURCES && eg_frame.generation >= 0) begin
+        stream_sent.push_back(eg_frame.done_cycle);
+        stream_wait.push_back(last_latency);
+      end
+      foreach (held[k]) begin
+        longint key;
+        key = frame_key(held[k].source, held[k].seq, held[k].generation);
+        if (sent[k] < 0 && outstanding.exists(key))
+          sent[k] = outstanding[key].done_cycle;
+        if (out[k] < 0 && delivered_log[held[k].source].size() > 0
+            && delivered_log[held[k].source][$] == held[k].seq) begin
+          out[k] = cycle;
+          pending--;
+        end
+      end
+    end
+
+    // The timeout runs out within ceil(TIMEOUT_TICKS x 8.5) = 26 cycles of a held frame's last
+    // link beat, and the steps reach the oldest held frame at most WINDOW - 1 = 7 cycles later. That
+    // frame is then released as an in-order arrival would be, competing with the streams for the
+    // one release and the one egress beat of each cycle, so it may wait as long as the slowest
+    // stream frame sent while the held frames wait (last link beat to egress). Each further held
+    // frame of the source reaches the head only when the one before it is released, and may wait
+    // that long again. No held frame can leave before TIMEOUT_TICKS - 1 tick periods.
+    first_sent = -1;
+    last_out = -1;
+    foreach (held[k]) begin
+      if (sent[k] >= 0 && (first_sent < 0 || sent[k] < first_sent))
+        first_sent = sent[k];
+      last_out = (out[k] > last_out) ? out[k] : last_out;
+    end
+    if (pending > 0)
+      last_out = cycle;
+    egress_latency = 0;
+    foreach (stream_sent[k])
+      if (stream_sent[k] >= first_sent && stream_sent[k] <= last_out && stream_wait[k] > egress_latency)
+        egress_latency = stream_wait[k];
+    shortest = int'($floor((TIMEOUT_TICKS - 1) * tick_cycles));
+    reach = int'($ceil(TIMEOUT_TICKS * tick_cycles)) + WINDOW - 1;
+
+    foreach (held[k]) begin
+      if (sent[k] < 0 || out[k] < 0) begin
+        fail($sformatf("held skip under streams: src %0d seq %0d not delivered", held[k].source, held[k].seq));
+        continue;
+      end
+      waited = int'(out[k] - sent[k]);
+      limit = reach + (rank[k] + 1) * egress_latency;
+      $display("held skip under streams: src %0d seq %0d left %0d cycles after its last link beat, at most %0d",
+               held[k].source, held[k].seq, waited, limit);
+      if (waited < shortest || waited > limit)
+        fail($sformatf("held skip under streams: src %0d seq %0d left %0d cycles after its last link beat, %0d to %0d expected",
+                       held[k].source, held[k].seq, waited, shortest, limit));
+    end
+    $display("held skip under streams: stream frames waited up to %0d cycles", egress_latency);
+    wait_delivered(4000);
+
+    for (int i = 0; i < HOLDERS; i++)
+      check_delivered(STREAM_SOURCES + i, from[i], first[i], holding[i], "held skip under streams");
+    expect_counts("held skip under streams", 0, skipped, 0, drops, skips, restarts);
+    check_unbroken(STREAM_SOURCES);
+    check_reorder_reference();
+    wait_pages(500);
+  endtask
+
+  // Links 0 to 3 stream as in skip_streaming. A restart drops two held frames of 4,096 bytes, 32
+  // pages each, in bank 0, and for the next 400 cycles link 0 carries a late frame of another
+  // source every 4 cycles, each dropped by the rules, while the other links stream on. Bank 0
+  // must take every drop command as it comes, so that no arrival waits behind its drops.
+  task automatic run_drops_streaming();
+    localparam int STREAM_SOURCES = 60;
+    localparam int HOLDER = 60;
+    localparam int DROPPER = 61;
+    localparam int JUMBO = 4096;
+    localparam int LATE_FRAMES = 100;
+    localparam int STREAM_LEAD = 500;
+    localparam int FOLLOWERS = 3;
+    frame_t frame;
+    frame_t late;
+    int from;
+    int drops;
+    int skips;
+    int restarts;
+    int behind;
+    int sources [$];
+    eg_ready_percent = 100;
+    reorder_exact = 1;
+    cfg_write(ADDR_REORDER_TIMEOUT, 16'hFFFF);
+    prepare_streams(PLANES, STREAM_SOURCES);
+
+    // past the restart span, E+1 and E+2 of 4,096 bytes held in bank 0 behind a missing E
+    sources = '{HOLDER};
+    prepare_sources(sources, 2500);
+    make_frame(HOLDER, 64, 0, frame);
+    for (int k = 0; k < 2; k++)
+      directed_frame(HOLDER, JUMBO, 0, frame);
+    expected_drops += 2;
+
+    // synchronized at its own E with nothing held, so that earlier numbers are late
+    source_spray[DROPPER].seq_counter[OUR_CARD] = 9000;
+    source_spray[DROPPER].first_pass[OUR_CARD] = 0;
+    directed_frame(DROPPER, 64, 1, frame);
+    behind = frame.seq - 1000;
+    wait_delivered(2000);
+    from = delivered_log[HOLDER].size();
+    read_counts(drops, skips, restarts);
+
+    start_streams(STREAM_SOURCES / PLANES);
+    step(STREAM_LEAD);
+
+    // the restart first on link 0, the late frames right behind it
+    sender_reset(HOLDER);
+    make_frame(HOLDER, 64, 0, frame);
+    link_queue[0].push_front(frame);
+    for (int k = 0; k < LATE_FRAMES; k++) begin
+      late = numbered_frame(DROPPER, behind - k, 0);
+      link_queue[0].insert(1 + k, late);
+    end
+    expected_drops += LATE_FRAMES;
+    for (int k = 1; k <= FOLLOWERS; k++)
+      directed_frame(HOLDER, 64, k, frame);
+    wait_sent(late, 4 * LATE_FRAMES + 100);
+    step(100);
+    stop_streams();
+    wait_delivered(4000);
+
+    check_delivered(HOLDER, from, 0, FOLLOWERS + 1, "restart before the late frames");
+    expect_counts("two jumbo drops and 100 late frames under four streams", 2 + LATE_FRAMES, 0, 1, drops, skips,
+                  restarts);
+    check_unbroken(STREAM_SOURCES);
+    check_reorder_reference();
+    wait_pages(500);
+  endtask
+
   // four-state check of the control outputs after reset
   task automatic run_xcheck();
     step(300);
@@ -4139,6 +4831,12 @@ module fsa_tb;
       "link_before_ready": run_link_before_ready();
       "sweep_free_cycle": run_sweep_free_cycle();
       "skip_span_8192": run_skip_span_8192();
+      "skip_streaming": run_skip_streaming();
+      "restarts_streaming": run_restarts_streaming();
+      "parallel_skips": run_parallel_skips();
+      "own_stream_skip": run_own_stream_skip();
+      "held_skip_streaming": run_held_skip_streaming();
+      "drops_streaming": run_drops_streaming();
       default: fail($sformatf("no run named %s", test_name));
     endcase
   endtask
@@ -4146,6 +4844,7 @@ module fsa_tb;
   // a later test of the run starts from a core reset and a clean bench, as the first does
   task automatic next_test(string name);
     step(10);
+    watchdog_limit = cycle + 60000;
     test_name = name;
     test_errors = errors;
     test_closed = 0;

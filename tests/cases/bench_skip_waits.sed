@@ -1,1 +1,1 @@
-s/assign step_wanted = stepping & ~(intake_select & {SOURCES{intake_valid}});/assign step_wanted = stepping \& {SOURCES{!intake_valid}};/
+s/assign step_grant = stepping \& ~(intake_select \& {SOURCES{intake_valid}});/assign step_grant = stepping \& {SOURCES{!intake_valid}};/

@@ -1,0 +1,1 @@
+s/^      if (link_next == page)$/      if (1'b1)/
