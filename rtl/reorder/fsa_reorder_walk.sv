@@ -49,33 +49,41 @@ module fsa_reorder_walk
   logic [WINDOW-1:0]        head_slots;
   logic                     head_live;
   logic                     head_done;
+  logic [WINDOW-1:0]        row_slots;
+  logic                     wanted;
 
-  always_comb begin
-    for (int e = 0; e < WALK_LIST; e++)
-      hit[e] = list_valid[e] && list_source[e] == op_source && |(list_slots[e] & op_slot);
-  end
-
-  assign stale_hit = op_valid && |hit;
   assign full = list_valid[tail];
   assign head_slots = list_slots[head];
   assign head_live = list_valid[head] && head_slots != '0;
   assign head_done = list_valid[head] && head_slots == '0;
 
-  // one row of the oldest restart at a time, never that of the source under classification
-  logic [WINDOW-1:0]        row_slots;
+  // one row of the oldest restart at a time
+  assign read_row = head_slots[ROW_SLOTS-1:0] == '0;
+  assign read_source = list_source[head];
+  assign row_slots = read_row ? {head_slots[WINDOW-1:ROW_SLOTS], {ROW_SLOTS{1'b0}}}
+                              : {{ROW_SLOTS{1'b0}}, head_slots[ROW_SLOTS-1:0]};
+  assign wanted = head_live && !capture && pending == '0;
+  assign read = wanted && read_free;
+
+  // A slot that the walk reads in this cycle is the walk's, so an arrival classified onto it
+  // writes without a read-out. The walk need not keep away from the source under classification,
+  // which a restart waiting for room in the list would otherwise hold off for good.
+  logic [WALK_LIST-1:0][WINDOW-1:0] listed;
+
+  always_comb begin
+    for (int e = 0; e < WALK_LIST; e++) begin
+      listed[e] = list_slots[e] & ~(row_slots & {WINDOW{read && LIST_W'(e) == head}});
+      hit[e] = list_valid[e] && list_source[e] == op_source && |(listed[e] & op_slot);
+    end
+  end
+
+  assign stale_hit = op_valid && |hit;
+
   logic                     capture;
   logic                     capture_row;
   logic [ROW_SLOTS-1:0]     pending;
   logic [KEPT_W-1:0]        kept [ROW_SLOTS];
   logic [ROW_SLOTS-1:0]     first;
-  logic                     wanted;
-
-  assign read_row = head_slots[ROW_SLOTS-1:0] == '0;
-  assign read_source = list_source[head];
-  assign row_slots = read_row ? {head_slots[WINDOW-1:ROW_SLOTS], {ROW_SLOTS{1'b0}}}
-                              : {{ROW_SLOTS{1'b0}}, head_slots[ROW_SLOTS-1:0]};
-  assign wanted = head_live && !capture && pending == '0 && !(op_valid && op_source == read_source);
-  assign read = wanted && read_free;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -84,12 +92,8 @@ module fsa_reorder_walk
       for (int e = 0; e < WALK_LIST; e++)
         list_valid[e] <= 1'b0;
     end else begin
-      for (int e = 0; e < WALK_LIST; e++) begin
-        if (forced && hit[e])
-          list_slots[e] <= list_slots[e] & ~op_slot;
-      end
-      if (read)
-        list_slots[head] <= head_slots & ~row_slots;
+      for (int e = 0; e < WALK_LIST; e++)
+        list_slots[e] <= listed[e] & ~(op_slot & {WINDOW{forced && hit[e]}});
       if (head_done) begin
         list_valid[head] <= 1'b0;
         head <= head + LIST_W'(1);

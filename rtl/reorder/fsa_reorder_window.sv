@@ -281,8 +281,8 @@ module fsa_reorder_window
   assign own_hit = restart_case && |(selected_held & op_slot);
   assign slot_hold = arrival && stale_hit;
   assign slot_forced = arrival_store && (stale_hit || own_hit);
-  assign walk_start = commit && walk_case;
   assign walk_slots = base_held & ~(op_slot & {WINDOW{store}});
+  assign walk_start = commit && walk_case && walk_slots != '0;
   assign op_take = op_skip || commit;
 
   always_comb begin
