@@ -959,9 +959,11 @@ is free, either outcome is correct.
        walk. A later arrival of the source that is stored in such a slot reads the old entry at
        the edge that writes the new one, and no release is granted in the cycle in which that
        arrival is classified. The walk reads the other entries, one row of every register file
-       at a time, in cycles that no release or such read uses, and never a row of the source
-       under classification. A slot leaves the list at the edge at which either read is issued,
-       so every entry is read once and gets one drop command. The flagged frame and the frames after it are classified after the restart,
+       at a time, in cycles that no release or such read uses. A slot leaves the list at the edge
+       at which either read is issued, and a slot that the walk reads in the cycle in which an
+       arrival is classified onto it is the walk's, so the arrival writes without a read-out.
+       Every entry is read once and gets one drop command. A restart whose only held frame lies
+       in its own slot lists nothing. The flagged frame and the frames after it are classified after the restart,
        without waiting.
    * - A restart of a source with frames held meets 8 listed restarts
      - The walk's list holds 8 restarts whose frames are still in their slots. A further one

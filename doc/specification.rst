@@ -202,9 +202,10 @@ The other work of the reorder engine runs beside the intake register:
   the source that is stored in a listed slot reads the old entry at the edge that writes the new
   one, which returns the old row, and no grant is made in the cycle of its classification, so
   the read port is free. The walk reads the rest, one row of every register file at a time, in
-  cycles that neither a release nor such a read uses, and never a row of the source under
-  classification. A slot leaves the list at the edge at which either read is issued, so no entry
-  is read out twice. When releases hold the port, the walk keeps the next cycle's grants back.
+  cycles that neither a release nor such a read uses. A slot leaves the list at the edge at which
+  either read is issued, and a slot that the walk reads in the cycle in which an arrival is
+  classified onto it is the walk's, so no entry is read out twice. When releases hold the port,
+  the walk keeps the next cycle's grants back.
 - Each bank has a drop queue of 4 in the reorder engine, which sends one drop command in every
   cycle in which it holds one, since a bank takes a drop without a credit. An arrival's drop and
   the read-out under a write enter it at once. The walk sends one drop in each cycle in which
