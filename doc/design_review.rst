@@ -548,3 +548,73 @@ to the banks.
        partition's drop queues never hold back an arrival.
      - ``drops_streaming``
 
+
+The change of findings 47 to 50 was reviewed in the same way, from the requirements and the
+changed specification and interface alone. The findings below are those that the review could
+show, with their outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 33 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 51
+     - A source due a step restarts. The rules did not say that a restart clears the timer, so
+       the source would step from 0 at once and drop the new pass's first frames as late.
+     - serious
+     - Wording. A restart sets the timer to 0 and takes no step in its cycle, as the design did.
+     - the pipeline model
+   * - 52
+     - Five restarts with frames held in a burst while the links stream. The fifth waits, an
+       intake queue overflows, and the overwritten arrival is neither released nor dropped, so
+       its pages are lost for good.
+     - serious
+     - An arrival that finds its queue full is dropped to its own bank in the next cycle and
+       counted, so no page is lost. The queues' round robin and their depth are derived in the
+       specification, and the list has 8 places. The burst itself stays finding 40.
+     - none: the overflow drop is not simulated
+   * - 53
+     - The walk reads a row in the cycle in which a later frame of the source is classified
+       onto a listed slot of it, and both reads drop the old entry.
+     - serious
+     - Stated: a slot leaves the list at the edge at which either read is issued, and a slot
+       that the walk reads in the classification cycle is the walk's.
+     - the pipeline model
+   * - 54
+     - A source with nothing held times out while the links stream and sends nothing more.
+       ``SKIP_COUNT`` and the skip event wait without a bound, and a timeout written higher in
+       the meantime reads two ways.
+     - moderate
+     - Stated, and open for the count and the event: the skip is applied by the source's next
+       arrival or a free cycle, and due follows the timer without being latched.
+     - ``skip_streaming``
+   * - 55
+     - A restarting source that is due a step receives flagged frames of its own pass in every
+       cycle. Any flagged arrival held back the step, and the frames overran the window.
+     - moderate
+     - A flagged arrival that is not a restart takes the step, unless the step would end the
+       restart span.
+     - the pipeline model
+   * - 56
+     - The specification's protocol models section still described the old intake.
+     - moderate
+     - The pipeline model follows the new intake. It found two faults of the walk's list, which
+       are mended (specification, *Protocol models*).
+     - ``make model``, ``models``
+   * - 57
+     - The arbiter checks a head frame's bank for credits before the grant, but the plan kept
+       the bank only in the slot entry, read after the grant.
+     - minor
+     - Wording. The state of each source holds the bank of each held frame.
+     - none
+   * - 58
+     - For a frame of 8k + 1 beats the forward link and the last page's own link could read as
+       one cycle's two writes to a table with one write port.
+     - minor
+     - Wording. A forward link is written at the beat that opens a page, never a frame's first,
+       and the own link in the cycle after the last beat.
+     - ``drops_streaming``, ``restart``
