@@ -561,8 +561,8 @@ frame can follow in any later cycle. The reorder partition takes all arrivals an
 Each frame takes at least four link beats, and the row that ends a frame is written at once, so
 two arrivals of one bank are at least 3 cycles apart and three at least 7. The four banks
 together deliver at most one arrival per cycle on average. The reorder partition queues the
-arrivals of each bank in 3 entries, which are the registers of its ``arrN_*`` inputs, and takes
-one arrival into classification in every cycle in which one is queued. An arrival waits longer
+arrivals of each bank in 3 entries behind the registers of its ``arrN_*`` inputs, and takes one
+arrival into classification in every cycle in which one is queued. An arrival waits longer
 in one case only: a restart of a source with frames held while the walk's list already holds 8
 restarts whose frames are still in their slots (*Requests that meet*).
 

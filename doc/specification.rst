@@ -164,7 +164,7 @@ k mod (WINDOW/4).
 
 The banks have no ready, and together they can deliver an arrival in every cycle, so no work of
 the reorder engine may take a cycle from the arrivals. Arrivals from the four banks wait in
-queues of 3, which are the input registers of the arrival ports, and the intake register takes
+queues of 3 behind the input registers of the arrival ports, and the intake register takes
 one in every cycle in which one is queued. Two arrivals of one bank are at least 3 cycles apart
 and three at least 7, and the round robin among the queues takes each at least once in any 4
 cycles, so 2 entries are enough while nothing makes the intake register wait, and the third
@@ -712,31 +712,31 @@ that captures the last link beat (edge 1).
    * - bank, input register to arrival at its pins, last row written with it
      - 2
      - 3
-   * - crossing to the reorder's arrival queue, which is its input register
+   * - crossing to the reorder input register
      - 1
      - 4
-   * - reorder, queue to release command and order entry at its pins
-     - 5
-     - 9
+   * - reorder, intake to release command and order entry at its pins
+     - 6
+     - 10
    * - crossing to the bank input register
      - 1
-     - 10
+     - 11
    * - bank, release command to ``rd_avail`` at its pins, first row read issued
      - 2
-     - 12
+     - 13
    * - crossing to the top and pop register
      - 2
-     - 14
+     - 15
    * - crossing to the bank and row in its ``rd_`` output register
      - 2
-     - 16
+     - 17
    * - merge, first level capturing the read bus, final level and output register
      - 3
-     - 19
+     - 20
 
-The first beat is on ``tm_eg_*`` in the cycle after edge 19, a latency of 19 cycles. The
-``latency`` run of the testbench measures 19 cycles. Each unit must meet its line, and the spare
-of 5 cycles belongs to no unit.
+The first beat is on ``tm_eg_*`` in the cycle after edge 20, a latency of 20 cycles. The
+``latency`` run of the testbench measures 20 cycles. Each unit must meet its line, and the spare
+of 4 cycles belongs to no unit.
 
 
 Bandwidth budget

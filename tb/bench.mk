@@ -49,14 +49,14 @@ bench: $(BENCH_PROGRAM)
 	done; \
 	exit $$status
 
-# an expectation with frame 28 of source 34 dropped must fail on that frame
+# an expectation without the drop of frame 28 of source 34 must fail on that frame
 .PHONY: workload-drops-bad
 workload-drops-bad: $(BENCH_PROGRAM) tests/cases/workload_drops_bad.hex
 	@if timeout 300 $(BENCH_PROGRAM) +test=workload_drops +drops=tests/cases/workload_drops_bad.hex \
 	  +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/workload_drops_bad.log 2>&1; then \
 	  echo "workload_drops passed a bad expectation"; exit 1; fi
 	@grep '^BENCH FAIL' $(BENCH_DIR)/workload_drops_bad.log > /dev/null || { echo "workload_drops: no BENCH FAIL line"; exit 1; }
-	@grep 'src 34 seq 28 delivered, which the expectation has dropped' $(BENCH_DIR)/workload_drops_bad.log \
+	@grep 'src 34 seq 28 dropped, which the expectation does not allow' $(BENCH_DIR)/workload_drops_bad.log \
 	  || { echo "workload_drops: not failed on frame 28 of source 34"; exit 1; }
 
 # each fault, planted in a copy of one RTL file, must fail the run that checks it with its own message.

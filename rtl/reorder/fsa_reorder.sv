@@ -103,12 +103,14 @@ module fsa_reorder
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      arrival_valid <= '0;
       bank_return <= '0;
       order_return <= '0;
       hold <= 1'b0;
       tick <= 1'b0;
       config_request <= 1'b0;
     end else begin
+      arrival_valid <= {arr3_valid, arr2_valid, arr1_valid, arr0_valid};
       bank_return <= {rel3_credit, rel2_credit, rel1_credit, rel0_credit};
       order_return <= ord_credit;
       hold <= ord_hold;
@@ -118,19 +120,15 @@ module fsa_reorder
   end
 
   always_ff @(posedge clk) begin
+    arrival_source <= {arr3_src, arr2_src, arr1_src, arr0_src};
+    arrival_seq <= {arr3_seq, arr2_seq, arr1_seq, arr0_seq};
+    arrival_page <= {arr3_page, arr2_page, arr1_page, arr0_page};
+    arrival_len <= {arr3_len, arr2_len, arr1_len, arr0_len};
+    arrival_restart <= {arr3_restart, arr2_restart, arr1_restart, arr0_restart};
     config_write <= cfg_write;
     config_index <= cfg_addr;
     config_data <= cfg_wdata;
   end
-
-  // arrivals
-  // The intake queues are the input registers of the arrival ports, which saves a stage.
-  assign arrival_valid = {arr3_valid, arr2_valid, arr1_valid, arr0_valid};
-  assign arrival_source = {arr3_src, arr2_src, arr1_src, arr0_src};
-  assign arrival_seq = {arr3_seq, arr2_seq, arr1_seq, arr0_seq};
-  assign arrival_page = {arr3_page, arr2_page, arr1_page, arr0_page};
-  assign arrival_len = {arr3_len, arr2_len, arr1_len, arr0_len};
-  assign arrival_restart = {arr3_restart, arr2_restart, arr1_restart, arr0_restart};
 
   // arrival intake
   logic                                 intake_valid;

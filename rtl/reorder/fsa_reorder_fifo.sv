@@ -25,8 +25,8 @@ module fsa_reorder_fifo #(
   assign overflow = push && !pop && count == COUNT_W'(DEPTH);
   assign accept = push && !overflow;
 
-  // The free entry at the write pointer takes the input in every cycle, so push, which comes late
-  // from a port, drives only the pointers and the count.
+  // The free entry at the write pointer takes the input in every cycle, so push drives only the
+  // pointers and the count.
   always_ff @(posedge clk) begin
     if (count != COUNT_W'(DEPTH))
       entries[write_pointer] <= push_data;
