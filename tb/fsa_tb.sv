@@ -2912,6 +2912,158 @@ module fsa_tb;
     expect_counts($sformatf("back-to-back restart offset %0d", offset), 1, 4, 1, drops, skips, restarts);
   endtask
 
+  // A source past its restart span holds 42 behind a missing 41 when the flagged 2 of a sender
+  // reset arrives. The restart drops 42 and stores 2 in the slot of 42, the only one held, so it
+  // lists nothing for the walk. 0 and 1 follow, and 0 to 2 must be delivered in order.
+  task automatic own_slot_restart_case(int source);
+    frame_t frame;
+    frame_t early [$];
+    int from;
+    sender_reset(source);
+    for (int k = 0; k <= 40; k++)
+      directed_frame(source, 64, k % PLANES, frame);
+    wait_delivered(2000);
+
+    // 42 held behind the missing 41
+    make_frame(source, 64, 0, frame);
+    directed_frame(source, 64, 1, frame);
+    expected_drops++;
+    wait_links_empty(500);
+    step(20);
+
+    // flagged 2 ahead of 0 and 1
+    from = delivered_log[source].size();
+    sender_reset(source);
+    for (int k = 0; k < 2; k++) begin
+      make_frame(source, 64, 0, frame);
+      early.push_back(frame);
+    end
+    directed_frame(source, 64, 2, frame);
+    wait_links_empty(500);
+    step(20);
+    foreach (early[k])
+      link_queue[0].push_back(early[k]);
+    wait_delivered(1000);
+    check_delivered(source, from, 0, 3, "restart into the slot of its only held frame");
+    check_reorder_reference();
+    check_accounts(1, 0, 2);
+  endtask
+
+  // Eight sources past their restart spans hold frames in bank 1, the first 34 to 36 and the
+  // others 34 and 35, while the order credits of bank 1 are taken by releases queued behind a
+  // jumbo frame of bank 0. Once the egress resumes, the intake is given one arrival per cycle.
+  // The first source restarts and lists slots 2, 3 and 4, overruns until its timeout of one tick
+  // has run out and then sends 5003, which is held in bank 1. The restarts of the seven others
+  // fill the walk's list, and a further restart of the first source waits for room while its own
+  // entry is the oldest. Every frame that the rules keep must still be delivered.
+  task automatic full_list_restart_case(int first_source);
+    localparam int HELD_BANK = 1;
+    // a multiple of 4, so that 5003 goes to link 1
+    localparam int OVERRUNS = 20;
+    localparam int FOLLOWERS = 4;
+    localparam int NEWEST = 5002;
+    int sources [$];
+    int from [SOURCES];
+    int helper;
+    int jumbo;
+    int held;
+    int drops;
+    int skips;
+    int restarts;
+    frame_t frame;
+    frame_t plan [$];
+    for (int i = 0; i < WALK_LIST; i++)
+      sources.push_back(first_source + i);
+    helper = first_source + WALK_LIST;
+    jumbo = helper + 1;
+    from[helper] = delivered_log[helper].size();
+    from[jumbo] = delivered_log[jumbo].size();
+
+    // restart spans ended, the frames of each source on one link
+    foreach (sources[i]) begin
+      sender_reset(sources[i]);
+      for (int k = 0; k < 34; k++)
+        directed_frame(sources[i], 64, i % PLANES, frame);
+    end
+    wait_delivered(3000);
+
+    // the jumbo first in the order queue, then every order credit of bank 1
+    eg_ready_percent = 0;
+    sender_reset(jumbo);
+    directed_frame(jumbo, MAX_FRAME, 0, frame);
+    wait_links_empty(1000);
+    step(20);
+    sender_reset(helper);
+    for (int k = 0; k < ORDER_CREDITS; k++)
+      directed_frame(helper, 64, HELD_BANK, frame);
+
+    // frames from 34 on held at the head for want of a credit
+    held = 0;
+    foreach (sources[i])
+      for (int k = 0; k < ((i == 0) ? 3 : 2); k++) begin
+        directed_frame(sources[i], 64, HELD_BANK, frame);
+        held++;
+      end
+    wait_links_empty(1000);
+    step(20);
+    cfg_write(ADDR_REORDER_TIMEOUT, 1);
+    read_counts(drops, skips, restarts);
+    foreach (sources[i])
+      from[sources[i]] = delivered_log[sources[i]].size();
+
+    // the restart carries the newest number, so every overrun after it is dropped as an overrun
+    // before the skip or as late after it, wherever the tick falls
+    generation[sources[0]]++;
+    frame = numbered_frame(sources[0], NEWEST, 0);
+    frame.restart = 1;
+    plan.push_back(frame);
+    for (int k = 1; k <= OVERRUNS; k++)
+      plan.push_back(numbered_frame(sources[0], NEWEST - k, 0));
+    plan.push_back(numbered_frame(sources[0], NEWEST + 1, 0));
+
+    // after sender resets the seven others send flagged 3 and the first source flagged 1, the
+    // earlier frames lost
+    for (int i = 1; i < WALK_LIST; i++) begin
+      sender_reset(sources[i]);
+      for (int k = 0; k <= 3; k++)
+        make_frame(sources[i], 64, 0, frame);
+      plan.push_back(frame);
+    end
+    sender_reset(sources[0]);
+    for (int k = 0; k <= 1; k++)
+      make_frame(sources[0], 64, 0, frame);
+    plan.push_back(frame);
+    expected_drops += held + OVERRUNS + 2;
+
+    // frame k of the plan on link k mod 4, each link a cycle behind the one before
+    eg_ready_percent = 100;
+    for (int p = 0; p < PLANES; p++) begin
+      foreach (plan[k])
+        if (k % PLANES == p) begin
+          plan[k].plane = p;
+          link_queue[p].push_back(plan[k]);
+        end
+      step(1);
+    end
+    wait_links_empty(500);
+    wait_delivered(3000);
+
+    // the new numbering goes on
+    for (int k = 0; k < FOLLOWERS; k++)
+      foreach (sources[i])
+        directed_frame(sources[i], 64, (i + k) % PLANES, frame);
+    wait_delivered(2000);
+
+    check_delivered(sources[0], from[sources[0]], 1, FOLLOWERS + 1, "restart that waits for the walk's list");
+    for (int i = 1; i < WALK_LIST; i++)
+      check_delivered(sources[i], from[sources[i]], 3, FOLLOWERS + 1, "restart that fills the walk's list");
+    check_delivered(helper, from[helper], 0, ORDER_CREDITS, "releases that hold the order credits of bank 1");
+    check_delivered(jumbo, from[jumbo], 0, 1, "jumbo frame ahead of them");
+    expect_counts("restart that waits for the walk's list", held + OVERRUNS + 2, NEWEST + 1 + 1 + 3 * (WALK_LIST - 1),
+                  1 + WALK_LIST, drops, skips, restarts);
+    wait_pages(500);
+  endtask
+
   task automatic run_models();
     int sources [$];
     int calibration;
@@ -2927,7 +3079,12 @@ module fsa_tb;
     cfg_write(ADDR_REORDER_TIMEOUT, 40);
     late_flag_case(2, 40);
     clear_counters();
+
+    // counterexamples of the pipeline model
+    own_slot_restart_case(3);
+    clear_counters();
     reorder_exact = 0;
+    full_list_restart_case(16);
 
     // pipeline meetings, swept over relative cycles
     timeout_ticks = 30;
