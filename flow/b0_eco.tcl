@@ -31,6 +31,52 @@ proc read_mode {mode} {
   read_sdc $::env(SDC_FILE)
   set_clock_uncertainty -hold [expr {$::hold_uncertainty + $::hold_guard}] [all_clocks]
   set_propagated_clock [all_clocks]
+  if {[dict exists $::port_offsets $mode]} {
+    set references {}
+    dict for {port item} [dict get $::port_offsets $mode] {
+      lassign $item clock offset
+      if {![dict exists $references $clock]} {
+        dict set references $clock [at_mean_arrival $clock]
+      }
+      set_output_delay {*}[dict get $references $clock] -min [expr {-$offset}] [get_ports $port]
+    }
+  }
+}
+
+# output ports as flat timing reads them
+# The port budgets count from the register nearest the mean clock arrival. With the partitions'
+# registers that mean lies about 25 ps later at FF than in this session on their views, so an
+# output's hold reads better here (run 39: tm_spr_tag[13] at +27.9 ps here and -2.0 ps flat, and
+# the ECO repaired nothing there). The A0 top's flat timing gives each output's hold without the
+# uncertainty, and an output that reads better here has its required time moved by the gap.
+set port_offsets [dict create]
+proc read_port_offsets {mode} {
+  set stream [open $::env(FLAT_PORTS_DIR)/ports_flat_$mode.tsv]
+  set lines [lrange [split [string trim [read $stream]] \n] 1 end]
+  close $stream
+  if {![llength $lines]} {
+    error "no output port in $::env(FLAT_PORTS_DIR)/ports_flat_$mode.tsv"
+  }
+  set widest 0.0
+  foreach line $lines {
+    if {[llength [set fields [split $line \t]]] != 3} {
+      error "ports_flat_$mode.tsv line not read: $line"
+    }
+    lassign $fields port clock flat
+    set path_end [lindex [find_timing_paths -to [get_ports $port] -path_delay min -scenes fast \
+                            -group_path_count 1] 0]
+    if {$path_end eq ""} {
+      error "$port has a hold path flat and none here"
+    }
+    set here [expr {[get_property $path_end slack] + $::hold_uncertainty + $::hold_guard}]
+    if {$here > $flat} {
+      dict set ::port_offsets $mode $port [list $clock [expr {$here - $flat}]]
+      set widest [expr {max($widest, $here - $flat)}]
+    }
+  }
+  puts [format "b0: %s, %d of %d outputs read more hold here than flat, by up to %.1f ps" $mode \
+    [expr {[dict exists $::port_offsets $mode] ? [dict size [dict get $::port_offsets $mode]] : 0}] \
+    [llength $lines] $widest]
 }
 
 # The constraints pick the register that each port budget counts from by the arrivals on the
@@ -114,6 +160,12 @@ foreach net [$block getNets] {
 puts "b0: [dict size $clock_nets] clock nets and [dict size $clock_cells] clock cells and sinks kept"
 
 # A0 timing on the routed wires
+if {[info exists ::env(FLAT_PORTS_DIR)]} {
+  foreach mode {func shift} {
+    time_mode $mode
+    read_port_offsets $mode
+  }
+}
 set open [report_state "A0 database"]
 
 # Each round repairs, places the new cells, and routes only the nets on new, resized or moved

@@ -4,6 +4,7 @@ file mkdir $out_dir
 if {$mode eq "func"} {
   file delete $out_dir/clock_arrival.tsv
 }
+file delete $out_dir/ports_flat_$mode.tsv
 set failures {}
 
 proc fail {reason} {
@@ -190,6 +191,7 @@ if {[catch {
       }
       lassign [dict get $entry uncertainty_ns] hold setup
       set_clock_uncertainty -hold [expr {$hold * 1000.0}] $clock
+      dict set clock_hold_ps $clock_name [expr {$hold * 1000.0}]
       set_clock_uncertainty -setup [expr {$setup * 1000.0}] $clock
       puts [format "flat: %s uncertainty %.1f ps setup, %.1f ps hold" $clock_name [expr {$setup * 1000}] [expr {$hold * 1000}]]
       set bound 1
@@ -218,6 +220,23 @@ if {[catch {
       fail [format "%s at %s %.1f ps" $kind $corner $worst]
     }
   }
+
+  # hold at each output port without the uncertainty, for the top's B0 ECO
+  # The port budgets count from the register nearest the mean clock arrival. With the partitions'
+  # registers that mean lies about 25 ps later at FF than in the top's own session on the views,
+  # so the ECO takes each output's hold from here.
+  set table [open $out_dir/ports_flat_$mode.tsv w]
+  puts $table "port\tclock\thold_fast_ps"
+  foreach port [all_outputs] {
+    set path_end [lindex [find_timing_paths -to $port -path_delay min -scenes fast -group_path_count 1] 0]
+    if {$path_end eq ""} {
+      continue
+    }
+    set clock_name [get_name [get_property $path_end endpoint_clock]]
+    puts $table [format "%s\t%s\t%.2f" [get_full_name $port] $clock_name \
+      [expr {[get_property $path_end slack] + [dict get $clock_hold_ps $clock_name]}]]
+  }
+  close $table
 
   # paths across a partition's edge, in either direction
   foreach {kind delay corner} {setup max slow hold min fast} {
