@@ -57,6 +57,14 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
   $(foreach level,$(B0_PARTITIONS),$(PNR_BUILD)/$(level)-b0/$(level).lef)
 export BLOCK_GDS_FILES = $(foreach level,$(B0_PARTITIONS),$(PNR_BUILD)/$(level)-b0/final.gds)
 START_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(foreach level,$(B0_PARTITIONS),$(PNR_BUILD)/$(level)/$(level).lef)
+
+# The ECO takes the hold at the top's outputs from the A0 chip timed flat (see b0_eco.tcl), and
+# flat timing writes these tables whether it passes or not.
+export FLAT_PORTS_DIR := build/measure
+FLAT_PORTS := $(FLAT_PORTS_DIR)/ports_flat_func.tsv $(FLAT_PORTS_DIR)/ports_flat_shift.tsv
+$(FLAT_PORTS) &: $(PNR_BUILD)/fsa_top/final.odb $(foreach level,$(B0_PARTITIONS),$(PNR_BUILD)/$(level)/final.odb)
+	-$(MAKE) --no-print-directory flat-timing
+	test -s $(FLAT_PORTS_DIR)/ports_flat_func.tsv && test -s $(FLAT_PORTS_DIR)/ports_flat_shift.tsv
 else
 START_LEFS = $(ADDITIONAL_LEFS)
 endif
@@ -77,7 +85,7 @@ views: $(B0)/$(DESIGN_NAME).lef $(foreach corner,slow typical fast,$(B0)/$(DESIG
 b0-force:
 
 # The ECO reruns only when the sum of its inputs changes, as the stages of pnr.mk do.
-B0_INPUTS := flow/b0_eco.tcl flow/open_corners.tcl $(SDC_FILE) constraints/$(B0_LEVEL).sdc $(A0)/final.odb \
+B0_INPUTS := flow/b0_eco.tcl flow/open_corners.tcl $(SDC_FILE) constraints/$(B0_LEVEL).sdc $(A0)/final.odb $(FLAT_PORTS) \
   flow/asap7.mk flow/$(B0_LEVEL).mk $(ADDITIONAL_LIBS) $(BLOCK_VIEWS)
 
 $(B0)/eco.inputs: b0-force $(B0_INPUTS)
