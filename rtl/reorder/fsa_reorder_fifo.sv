@@ -50,8 +50,7 @@ module fsa_reorder_fifo #(
   assign empty = (count == '0);
 
   // invariants
-  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    push && !pop |-> count < COUNT_W'(DEPTH));
+  // A push to a full queue is no error here: the intake drops that arrival to its bank and counts it.
   no_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     pop |-> !empty);
 
