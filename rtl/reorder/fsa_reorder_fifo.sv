@@ -26,9 +26,9 @@ module fsa_reorder_fifo #(
   assign accept = push && !overflow;
 
   // The free entry at the write pointer takes the input in every cycle, so push drives only the
-  // pointers and the count.
+  // pointers and the count. In a full queue that entry is the head, which is free once popped.
   always_ff @(posedge clk) begin
-    if (count != COUNT_W'(DEPTH))
+    if (count != COUNT_W'(DEPTH) || pop)
       entries[write_pointer] <= push_data;
   end
 
