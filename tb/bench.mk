@@ -9,7 +9,7 @@ BENCH_MODELS := $(sort $(wildcard sim/*.v))
 BENCH_FILES := model/fsa_ref_pkg.sv tb/fsa_tb.sv
 
 BENCH_RUNS := workload latency resets ecc config bandwidth deadlock backpressure \
-  restart,restarts_streaming,drops_streaming,parallel_skips \
+  restart,restarts_streaming,drops_streaming,parallel_skips,restart_burst \
   window,intake_stall,staggered_skips,every_source,link_before_ready,sweep_free_cycle,skip_span_8192 random \
   models,intake_full_rate,restart_streaming,resync_release,skip_streaming,own_stream_skip,held_skip_streaming workload_drops
 BENCH_ARGS_random := +seed=1
@@ -63,7 +63,7 @@ workload-drops-bad: $(BENCH_PROGRAM) tests/cases/workload_drops_bad.hex
 # The design's assertions are left out, as in sign-off's mutant runs, so that the bench's own checks
 # are what fails.
 BENCH_FAULTS := reset_sync_short drop_first_page skip_waits own_step_off skip_free_cycle stale_overwritten \
-  timer_shared overrun_unseen
+  timer_shared overrun_unseen overflow_lost full_pop_unwritten
 bench_fault_file_reset_sync_short := rtl/common/fsa_reset_sync.sv
 bench_fault_run_reset_sync_short := resets
 bench_fault_says_reset_sync_short := pl0_ready first sampled high at edge 6
@@ -88,6 +88,12 @@ bench_fault_says_timer_shared := cycles after its last link beat,
 bench_fault_file_overrun_unseen := rtl/reorder/fsa_reorder_window.sv
 bench_fault_run_overrun_unseen := every_source
 bench_fault_says_overrun_unseen := test every_source: FAIL
+bench_fault_file_overflow_lost := rtl/reorder/fsa_reorder_intake.sv
+bench_fault_run_overflow_lost := restart_burst
+bench_fault_says_overflow_lost := test restart_burst: FAIL
+bench_fault_file_full_pop_unwritten := rtl/reorder/fsa_reorder_fifo.sv
+bench_fault_run_full_pop_unwritten := restart_burst
+bench_fault_says_full_pop_unwritten := test restart_burst: FAIL
 
 BENCH_BAD_DIR := build/bench-bad
 

@@ -245,6 +245,7 @@ module fsa_tb;
   int     last_seq [SOURCES];
   int     last_generation [SOURCES];
   int     delivered_log [SOURCES][$];
+  longint delivered_cycle [SOURCES][$];
   longint last_delivery_cycle;
   longint expected_err [$];
   logic [ROW_W-1:0] expected_flip [longint];
@@ -902,6 +903,7 @@ module fsa_tb;
         end
         epoch_delivered++;
         delivered_log[eg_frame.source].push_back(eg_frame.seq);
+        delivered_cycle[eg_frame.source].push_back(cycle);
       end
     end
   endtask
@@ -977,6 +979,7 @@ module fsa_tb;
       last_seq[s] = 0;
       last_generation[s] = 0;
       delivered_log[s].delete();
+      delivered_cycle[s].delete();
       source_spray[s].reset();
       source_spray[s].flowlet_gap = 0;
     end
@@ -1014,6 +1017,7 @@ module fsa_tb;
     for (int s = 0; s < SOURCES; s++) begin
       order_known[s] = 0;
       delivered_log[s].delete();
+      delivered_cycle[s].delete();
     end
     epoch_sent = 0;
     epoch_delivered = 0;
@@ -4356,15 +4360,17 @@ module fsa_tb;
     wait_pages(500);
   endtask
 
-  // Sender resets of a group, the flagged frame 0 of each put first on a link of its own from
-  // first_link on, and the frames after it spread over every link. The frames 0 leave their links
-  // within 4 cycles of each other, because every link is at most 3 beats into a frame.
+  // Sender resets of a group, the flagged frame 0 of each put first on a link from first_link on,
+  // and the frames after it spread over every link. Every link is at most 3 beats into a frame, and
+  // a link that takes several frames 0 sends them back to back, so all of them leave within 4
+  // cycles for each frame 0 on the busiest link.
   task automatic restart_group(int sources [$], int first_link, int followers);
-    localparam int SPREAD = 4;
     frame_t frame;
     frame_t flagged [$];
     longint earliest;
     longint latest;
+    int spread;
+    spread = 4 * ((sources.size() + PLANES - 1) / PLANES);
     foreach (sources[i]) begin
       sender_reset(sources[i]);
       make_frame(sources[i], 64, (first_link + i) % PLANES, frame);
@@ -4388,9 +4394,9 @@ module fsa_tb;
       if (outstanding[key].done_cycle > latest)
         latest = outstanding[key].done_cycle;
     end
-    if (latest - earliest > SPREAD)
+    if (latest - earliest > spread)
       fail($sformatf("flagged frames of %0d restarts sent over %0d cycles, at most %0d intended", sources.size(),
-                     latest - earliest, SPREAD));
+                     latest - earliest, spread));
   endtask
 
   // Sources 0 to N-1 each hold E+7 alone behind a missing E to E+6, under a timeout that does not
@@ -4469,6 +4475,138 @@ module fsa_tb;
     end
     expect_counts($sformatf("parallel skips of %0d sources", sources), 0, (WINDOW - 1) * sources, 0, drops, skips,
                   restarts);
+  endtask
+
+  // Links 0 to 3 stream the frames of 52 sources back to back, one arrival per cycle in all, while
+  // 12 other sources, past their restart spans, each hold E+1 to E+7 behind a missing E, three in
+  // each bank. Their senders reset in one burst, three flagged frames 0 first on each link. The
+  // first 8 restarts fill the walk's list, and each later one waits until the oldest entry's
+  // frames have left one drop at a time, so the waits outlast the 3 places of each intake queue
+  // and arrivals overflow while the streams go on. Each restart drops its own seven frames, the
+  // restarted sources deliver their new numbers from 0, every stream frame is delivered in order
+  // or dropped and counted, and every page comes back. Once the streams stop, a timeout of one
+  // tick skips the numbers lost.
+  task automatic run_restart_burst();
+    localparam int RESTARTS = WALK_LIST + PLANES;
+    localparam int STREAM_SOURCES = SOURCES - RESTARTS;
+    localparam int STREAM_LEAD = 500;
+    localparam int STREAM_TAIL = 200;
+    localparam int FOLLOWERS = 4;
+    int holders [$];
+    int from [SOURCES];
+    int drops;
+    int skips;
+    int restarts;
+    int held;
+    int overflows;
+    string unexplained [$];
+    int skipped;
+    int stall;
+    int waited;
+    int longest_wait;
+    longint burst_start;
+    longint waits_over;
+    longint leaving [$];
+    frame_t frame;
+    eg_ready_percent = 100;
+    cfg_write(ADDR_REORDER_TIMEOUT, 16'hFFFF);
+    for (int i = 0; i < RESTARTS; i++)
+      holders.push_back(STREAM_SOURCES + i);
+    prepare_streams(PLANES, STREAM_SOURCES);
+
+    // past the restart span, E+1 to E+7 held behind a missing E
+    prepare_sources(holders, 2000);
+    foreach (holders[i]) begin
+      make_frame(holders[i], 64, i % PLANES, frame);
+      for (int k = 1; k < WINDOW; k++)
+        directed_frame(holders[i], 64, i % PLANES, frame);
+    end
+    held = RESTARTS * (WINDOW - 1);
+    wait_links_empty(1000);
+    step(20);
+    foreach (holders[i])
+      from[holders[i]] = delivered_log[holders[i]].size();
+    read_counts(drops, skips, restarts);
+
+    start_streams(STREAM_SOURCES / PLANES);
+    step(STREAM_LEAD);
+
+    // the burst, and the streams go on past the waits
+    burst_start = cycle;
+    restart_group(holders, 0, 0);
+    step(STREAM_TAIL);
+    stop_streams();
+
+    // the new numbers in order on each holder's own link, so that a timeout of one tick skips none
+    foreach (holders[i])
+      for (int k = 1; k <= FOLLOWERS; k++)
+        directed_frame(holders[i], 64, i % PLANES, frame);
+    cfg_write(ADDR_REORDER_TIMEOUT, 1);
+    wait_quiet(300, 4000);
+
+    // The last restart is taken before its frame 0 leaves, and no restart waits after it, so an
+    // arrival sent later must find room in its queue.
+    waits_over = burst_start;
+    foreach (holders[i])
+      if (delivered_cycle[holders[i]].size() > from[holders[i]])
+        waits_over = (delivered_cycle[holders[i]][from[holders[i]]] > waits_over)
+                     ? delivered_cycle[holders[i]][from[holders[i]]] : waits_over;
+
+    // frames lost from the streams, and the numbers skipped over them
+    overflows = 0;
+    skipped = 0;
+    foreach (outstanding[key]) begin
+      frame = outstanding[key];
+      if (frame.source >= STREAM_SOURCES) begin
+        if (frame.generation == generation[frame.source])
+          unexplained.push_back($sformatf("src %0d seq %0d of the new numbering lost", frame.source, frame.seq));
+        continue;
+      end
+      overflows += copies[key];
+      if (frame.done_cycle < burst_start || frame.done_cycle > waits_over)
+        unexplained.push_back($sformatf("src %0d seq %0d lost, sent at cycle %0d, outside the waits (cycles %0d to %0d)",
+                                        frame.source, frame.seq, frame.done_cycle, burst_start, waits_over));
+      foreach (delivered_log[frame.source][k])
+        if (seq_distance(delivered_log[frame.source][k], frame.seq) < SEQ_HALF
+            && delivered_log[frame.source][k] != frame.seq) begin
+          skipped++;
+          break;
+        end
+    end
+    for (int k = 0; k < unexplained.size() && k < 3; k++)
+      fail(unexplained[k]);
+    if (unexplained.size() > 3)
+      fail($sformatf("%0d frames lost in all that no overflow explains", unexplained.size()));
+
+    // No release is granted while a restart with frames held is in the intake register, and the
+    // burst's restarts are taken back to back, so the egress stalls for one cycle for each restart
+    // and for every cycle of their waits. The ports show only the waits' sum, which bounds the
+    // longest from below.
+    for (int s = 0; s < SOURCES; s++)
+      foreach (delivered_cycle[s][k])
+        if (delivered_cycle[s][k] >= burst_start && delivered_cycle[s][k] <= waits_over)
+          leaving.push_back(delivered_cycle[s][k]);
+    leaving.sort();
+    stall = 0;
+    for (int k = 1; k < leaving.size(); k++)
+      if (leaving[k] - leaving[k - 1] - 1 > stall)
+        stall = int'(leaving[k] - leaving[k - 1] - 1);
+    waited = (stall > RESTARTS) ? stall - RESTARTS : 0;
+    longest_wait = (waited + RESTARTS - WALK_LIST - 1) / (RESTARTS - WALK_LIST);
+
+    $display("restart burst: %0d restarts, %0d held frames dropped, %0d arrivals overflowed", RESTARTS, held,
+             overflows);
+    $display("restart burst: egress stalled %0d cycles, so %0d restarts waited %0d cycles in all, the longest at least %0d",
+             stall, RESTARTS - WALK_LIST, waited, longest_wait);
+    $display("FIGURE restart_burst_overflows %0d", overflows);
+    $display("FIGURE restart_burst_wait_cycles %0d", waited);
+    $display("FIGURE restart_burst_longest_wait_at_least %0d", longest_wait);
+    if (overflows == 0)
+      fail("restart burst: no arrival overflowed its intake queue, so the case was not reached");
+    foreach (holders[i])
+      check_delivered(holders[i], from[holders[i]], 0, FOLLOWERS + 1, "restart in a burst under four streams");
+    expect_counts("restart burst under four streams", held + overflows, skipped, RESTARTS, drops, skips, restarts);
+    wait_pages(500);
   endtask
 
   // Source X holds E+1 behind a missing E, and its own frames from E+2 on follow back to back on
@@ -4991,6 +5129,7 @@ module fsa_tb;
       "skip_streaming": run_skip_streaming();
       "restarts_streaming": run_restarts_streaming();
       "parallel_skips": run_parallel_skips();
+      "restart_burst": run_restart_burst();
       "own_stream_skip": run_own_stream_skip();
       "held_skip_streaming": run_held_skip_streaming();
       "drops_streaming": run_drops_streaming();

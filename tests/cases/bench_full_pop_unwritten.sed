@@ -1,0 +1,1 @@
+s/^    if (count != COUNT_W'(DEPTH) || pop)$/    if (count != COUNT_W'(DEPTH))/

@@ -1,0 +1,1 @@
+s/^      overflow <= queue_full;$/      overflow <= '0;/
