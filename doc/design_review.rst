@@ -10,8 +10,8 @@ to 9 are serious and 10 to 18 moderate. All fixes are now part of the specificat
 
 The last column names the testbench runs, protocol models and checks that cover each finding.
 The testbench runs are ``workload``, ``latency``, ``resets``, ``ecc``, ``config``, ``bandwidth``,
-``deadlock``, ``backpressure``, ``restart`` (with ``restarts_streaming``, ``drops_streaming``
-and ``parallel_skips`` after it), ``window`` (with the ``intake_stall``, ``staggered_skips`` and
+``deadlock``, ``backpressure``, ``restart`` (with ``restarts_streaming``, ``drops_streaming``,
+``parallel_skips`` and ``restart_burst`` after it), ``window`` (with the ``intake_stall``, ``staggered_skips`` and
 ``every_source`` tests after it), ``random``, ``models``, which holds the protocol models'
 counterexamples at design size, and ``intake_full_rate``, ``restart_streaming``,
 ``resync_release``, ``skip_streaming``, ``own_stream_skip``, ``link_before_ready``,
@@ -576,7 +576,7 @@ show, with their outcome.
      - An arrival that finds its queue full is dropped to its own bank in the next cycle and
        counted, so no page is lost. The queues' round robin and their depth are derived in the
        specification, and the list has 8 places. The burst itself stays finding 40.
-     - none: the overflow drop is not simulated
+     - ``restart_burst`` (finding 59)
    * - 53
      - The walk reads a row in the cycle in which a later frame of the source is classified
        onto a listed slot of it, and both reads drop the old entry.
@@ -618,3 +618,26 @@ show, with their outcome.
      - Wording. A forward link is written at the beat that opens a page, never a frame's first,
        and the own link in the cycle after the last beat.
      - ``drops_streaming``, ``restart``
+
+A simulation of finding 40's burst then found a defect of the intake queues.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 33 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 59
+     - Twelve sources with 7 frames held each restart in one burst while the links stream, so the
+       9th to 12th wait for the walk's list and intake queues fill. An arrival that met a full
+       queue in a cycle in which its head left was taken in, but the queue wrote no entry, so the
+       arrival was lost without a drop and the head was classified a second time. Frames were
+       lost and dropped twice, and a bank ended with 127 free pages.
+     - serious
+     - The entry at the write pointer of a full queue, which is its head, takes the input when
+       the head leaves. The interface states that an arrival to a full queue is dropped only when
+       no entry leaves in that cycle.
+     - ``restart_burst`` (12 restarts, 31 arrivals dropped as overflows, every page back)

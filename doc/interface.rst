@@ -970,8 +970,9 @@ is free, either outcome is correct.
        waits in the intake register until the oldest listed restart's frames have all left for
        the drop queues, at most WINDOW + 4 cycles when the read port and the drop queues are
        free. While arrivals come in every cycle, each cycle of that wait leaves one more arrival
-       queued. An arrival that finds its bank's queue of 3 full is dropped to that bank in the
-       next cycle and counted in ``DROP_COUNT``, so its pages come back, but the frame is lost.
+       queued. An arrival that finds its bank's queue of 3 full, with no entry leaving it in
+       that cycle, is dropped to that bank in the next cycle and counted in ``DROP_COUNT``, so
+       its pages come back, but the frame is lost.
    * - Drops for one bank in one cycle (an arrival's drop and the read-out of a slot under a
        write)
      - Both enter that bank's drop queue of 4 in the reorder partition, which sends one drop
