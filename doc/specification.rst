@@ -213,13 +213,13 @@ The other work of the reorder engine runs beside the intake register:
 
 One case still holds an arrival in the intake register: a restart of a source with frames held
 while the list already holds 8 restarts whose frames are still in their slots. It waits until the
-oldest listed restart's frames have all left for the drop queues, at most WINDOW + 4 cycles when
-the read port and the drop queues are free. Each cycle of such a wait leaves one more entry
+cycle after the walk issues its last read of the oldest listed restart's frames, at most
+WINDOW + 4 cycles when the read port and the drop queues are free. Each cycle of such a wait leaves one more entry
 queued while arrivals come at the full rate, so a burst of more than 8 such restarts is a limit
-of the design. An arrival that finds its queue of 3 full is dropped to its own bank in the next
-cycle and counted, so its pages come back, but the frame is lost. A list that covers every
-source would need a stale bit for each slot, about 3,000 cells, which the frozen outline of the
-partition at 56% does not hold.
+of the design. An arrival that finds its queue of 3 full, with no entry leaving it in that
+cycle, is dropped to its own bank in the next cycle and counted, so its pages come back, but the
+frame is lost. A list that covers every source would need a stale bit for each slot, about
+3,000 cells, which the frozen outline of the partition at 56% does not hold.
 
 Egress merge
 ------------
@@ -849,8 +849,8 @@ Protocol models
 
 The sequence and window rules are model-checked in Murphi, at WINDOW 2 with 3-bit sequence
 numbers, the smallest size at which arrivals, releases, overruns and skips of one source
-collide. The late distance scales to 4, a far overrun to 2, the restart span to 4, a bank to 3
-pages and a frame to 1 or 2 pages.
+collide. The late distance scales to 4, a far overrun to 2, the restart span to 4, the walk's
+list to 2 restarts, a bank to 3 pages and a frame to 1 or 2 pages.
 
 The message model holds one numbered source whose sender numbers frames with restart flags, four
 planes that deliver in order on each plane but interleave freely, page credits, the receiver's
@@ -863,26 +863,36 @@ reached.
 
 The pipeline model holds the reorder partition as built, cycle by cycle, for one source. It has
 the intake register with arrivals and skips with nothing held, the release arbiter's grants, the
-steps beside them, the release's address stage and slot read, the slot write a cycle after
-classification, and the restart walk. After every cycle its state must equal the rules applied
-one event at a time. Each arrival must be stored or dropped as the rules classify it, each
-release must read the entry of the frame that the rules release, the walk must read every frame
-that its restart dropped, and every held slot must hold its frame. The RTL keeps the following
-protections, and each is a constant of the model:
+steps beside them and inside the classification, skips with nothing held taken by the source's
+next arrival or by a free cycle, the release's address stage and slot read, the slot write a
+cycle after classification, and restarts that leave their frames in their slots: the read-out
+under a write, the walk's list of 2 restarts with its reads, claim and drops, and the restart
+that waits for room in the list. After every cycle its state must equal the rules applied one
+event at a time, with a skip that the rules have taken at the timeout counted as taken. Each
+arrival must be stored or dropped as the rules classify it, each release must read the entry of
+the frame that the rules release, each entry that a restart drops must be read exactly once and
+never written over before, a read-out must never meet a release on the read port, the walk must
+find the port taken at most 3 cycles in a row, and every held slot must hold its frame. From
+every state a state with no dropped entry left to read must be reachable. The RTL keeps the
+following protections, and each is a constant of the model:
 
 - an arrival that meets a release of its own source is classified against the window that the
   release leaves,
-- the source of the op in the intake register does not step in that cycle, so an arrival of the
-  number that the step would pass over is stored at the head,
-- a skip with nothing held counts every number that it passes toward the restart span,
 - a release granted to the source under classification takes its number from the
   classification, and only other grants read the expected number back a cycle later,
 - a step gives no slot read and no command,
+- the source under classification takes no step over the arrival's own number, and a flagged
+  arrival takes the step only while the source stays restarting after it,
+- a due skip with nothing held is taken in the classification of the source's next arrival,
+  counts every number that it passes toward the restart span, and the restart decision of that
+  arrival sees the restart state that the skip leaves,
 - no grant is made in the cycle of a flagged arrival that would restart a source with frames
-  held, nor in the walk's first read cycle,
-- the walk reads the row of the flagged frame's own slot first, so every held entry is read
-  before a later write can land on its slot,
-- a second restart with frames held waits in the intake register while the walk is busy.
+  held, nor in the cycle of an arrival classified onto a listed slot of its source,
+- a frame stored in a listed slot, or in the slot of a frame that its own restart drops, reads
+  the old entry at the edge of its write, except in a slot that the walk reads in that cycle,
+- a restart is listed only when slots are left for the walk, and a restart with frames held
+  waits in the intake register while the list is full,
+- a walk that finds the read port taken claims it, and no grant is made in the next cycle.
 
 Results
 -------
@@ -899,26 +909,40 @@ Results
    * - message model
      - 2,466,326
      - 14,780,126
-     - 152
+     - 141
      - no error
    * - pipeline model
-     - 95,011
-     - 3,756,537
-     - 15
+     - 321,221
+     - 9,105,790
+     - 70
      - no error
 
-The times are with two threads for each model, on a machine that other work shared. Twelve
-variants each clear one protection or rule fix and each ends in an error trace: the nine
-protections of the pipeline model, and in the message model the restart span started by
-synchronization, the exclusion of a flagged frame that arrives after its span (the stated limit)
-and the distance bound on resynchronization. Without the own-number protection, an arrival
-that resynchronizes its source in the cycle of that source's release moves the expected number,
-and the number read back a cycle later is the new one less 1, with its slot. Without the step
-wait, an arrival of the number that a step passes over in the same cycle is dropped as late.
+The times are from ``make model`` with two threads for each model, on this machine while a
+layout run shared it. Eighteen variants each clear one protection or rule fix and each ends in
+an error trace, within 28 s: the fifteen protections of the pipeline model, and in the message
+model the restart span started by synchronization, the exclusion of a flagged frame that
+arrives after its span (the stated limit) and the distance bound on resynchronization. Without
+the own-number protection, an arrival that resynchronizes its source in the cycle of that
+source's release moves the expected number, and the number read back a cycle later is the new
+one less 1, with its slot. Without the step's exception for the head, an arrival of the number
+that its own step passes over is dropped as late. Without the skip in classification, an
+arrival after the timeout is stored at the old head although the rules have passed it. Without
+the wait for the list, a restart writes over the oldest listed restart, and a later frame is
+written over an entry that was never read.
+
 The pipeline model was also run once by hand at WINDOW 4 with 4-bit numbers, where a skip with
-frames held takes up to three steps and a frame can be stored between them. It found no error in
-2,968,239 states (542 s with four threads). That is past the limit of five minutes, so the run
-was a one-off and is not part of ``make model``.
+frames held takes up to three steps, a frame can be stored between them and a row holds two
+slots. It explored about 39.9 million states in 4,212 s with four threads and found no error of
+any assertion or invariant, but its liveness pass would have taken hours and was stopped, so
+the liveness check was not made at that size. The run is not part of ``make model``. A form with
+releases of other sources taking the read port found no error in 647,278 states (213 s with two
+threads), and the walk's wait for the read port then reached 4 cycles instead of 3.
+
+The pipeline model found two faults of the walk's list in the RTL before they were mended: a
+restart whose only held frame lay in its own slot, read out under the write, listed an empty
+restart, and a restart waiting for room in a full list stopped the intake for good when the
+oldest listed restart was of its own source, because the walk kept away from the source under
+classification. Both are cases of the testbench's ``models`` run.
 
 The message model found the two restart cases described under `Restart after a sender reset`_,
 which are findings of the design review. It also found that a resynchronization may not take
@@ -946,13 +970,15 @@ The models decide the following where the rules or the RTL leave it open:
   number that frames in flight can reach, stand for the design's bound of 4,096. The pipeline
   model takes distances 4 and 5, the values of the bits that the RTL compares.
 - In the pipeline model the timer is one bit that may be set in any cycle in which the source
-  waits, a release may wait for credits any number of cycles, a due step may wait any number of
-  cycles for lower sources, an arrival that a full drop queue holds back is the same arrival
-  offered again, and the walk's drops take one cycle or more.
-- In the pipeline model a due skip with nothing held is loaded in place of an arrival, in any
-  cycle in which the intake register holds no op of the source.
-- The pipeline model forgets a slot entry that no held frame, pending release or walk read
-  needs, so that a read of a stale entry is an error.
+  waits, a release may wait for credits any number of cycles, a due step never waits, and the
+  walk's drops take one cycle or more once its row is captured.
+- In the pipeline model a due skip with nothing held is loaded as an op of its own in any cycle
+  in which the intake register holds no op of the source, which stands for a free cycle.
+- In the pipeline model an op offered while a restart waits in the intake register is lost,
+  which stands for an arrival that finds its queue full and is dropped and counted. An arrival
+  that waits in its queue is the same arrival offered again later.
+- The pipeline model forgets a slot entry that no held frame, pending release or owed read
+  needs, and a dropped entry keeps no number, so that a read of a stale entry is an error.
 
 The message model leaves out the release queue, the read path and the order credits: a release
 returns its pages and credits at once. It leaves out back-pressure from the traffic manager and
@@ -964,12 +990,17 @@ leaves out the long hold of the egress that makes a far overrun of in-order fram
 that resynchronization keeps order, pages and liveness, but not that it ends the starvation of
 finding 25 of the design review. The ``backpressure`` run of the testbench covers that.
 
-The pipeline model has one source, so a restart that waits for another source's walk, the slot
-reads of other sources' releases and the order in which sources step are not modelled. It leaves
-out the arrival queues, so a skip with nothing held may take any cycle that the source's own
-arrivals leave free. It also leaves out the banks, the credits, the drop commands, the timer
-count, the event counters and the configuration registers. At WINDOW 2 every skip with frames
-held is a single step, so runs of steps are covered only by the run at WINDOW 4.
+The pipeline model has one source, so its list holds only that source's restarts, and a restart
+that waits behind other sources' entries, the read port taken by other sources' releases and
+read-outs, the steps of several sources in one cycle and the arbiter's order are not modelled.
+Its bound of 3 cycles on the walk's wait for the read port holds for one source only. It leaves
+out the input registers and the arrival queues, so a skip with nothing held may take any cycle
+that the source's own arrivals leave free, and an overflow is only an arrival that never comes.
+It also leaves out the banks, the credits, the drop commands and queues, the timer count, a
+``REORDER_TIMEOUT`` written above the timer's count while a skip is due, the event counters and
+the configuration registers. At WINDOW 2 every skip with frames held is a single step and a row
+holds one slot, so runs of steps and rows of several slots are covered only by the run at
+WINDOW 4, which made no liveness check.
 
 
 References

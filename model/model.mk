@@ -9,14 +9,20 @@ MODELS := fsa_messages fsa_reorder_pipeline
 # model:constant pairs, each cleared to plant one fault that the checker must find
 MODEL_FAULTS := \
   fsa_reorder_pipeline:GRANT_FIRST \
-  fsa_reorder_pipeline:STEP_WAITS \
-  fsa_reorder_pipeline:SKIP_SPAN \
   fsa_reorder_pipeline:OWN_NUMBER \
   fsa_reorder_pipeline:STEP_SILENT \
+  fsa_reorder_pipeline:STEP_HEAD \
+  fsa_reorder_pipeline:STEP_FLAG \
+  fsa_reorder_pipeline:SKIP_ARRIVAL \
+  fsa_reorder_pipeline:SKIP_SPAN \
+  fsa_reorder_pipeline:SKIP_RESTART \
   fsa_reorder_pipeline:RESTART_HOLD \
+  fsa_reorder_pipeline:SLOT_HOLD \
+  fsa_reorder_pipeline:FORCED_READ \
+  fsa_reorder_pipeline:ROW_TAKEN \
+  fsa_reorder_pipeline:LIST_SLOTS \
+  fsa_reorder_pipeline:LIST_WAIT \
   fsa_reorder_pipeline:WALK_CLAIM \
-  fsa_reorder_pipeline:WALK_ORDER \
-  fsa_reorder_pipeline:WALK_WAIT \
   fsa_messages:SYNC_RESTARTS \
   fsa_messages:LATE_FLAGS_LOST \
   fsa_messages:RESYNC_GUARD

@@ -5,30 +5,43 @@ const
   FAR: 2;
   RESYNC_LIMIT: 6;
   RESTART_SPAN: 4;
+  LIST: 2;
+
+  -- most cycles in a row that the walk, with one source, finds the read port taken
+  WALK_WAIT_LIMIT: 3;
 
   -- rule parameter values past the numbers
   NOTHING: SEQS;
   SKIP_DUE: SEQS + 1;
 
-  -- protections and the skip count, cleared one at a time by model-fault
+  -- protections, cleared one at a time by model-fault
   GRANT_FIRST: true;
-  STEP_WAITS: true;
-  SKIP_SPAN: true;
   OWN_NUMBER: true;
   STEP_SILENT: true;
+  STEP_HEAD: true;
+  STEP_FLAG: true;
+  SKIP_ARRIVAL: true;
+  SKIP_SPAN: true;
+  SKIP_RESTART: true;
   RESTART_HOLD: true;
+  SLOT_HOLD: true;
+  FORCED_READ: true;
+  ROW_TAKEN: true;
+  LIST_SLOTS: true;
+  LIST_WAIT: true;
   WALK_CLAIM: true;
-  WALK_ORDER: true;
-  WALK_WAIT: true;
 
 type
   seq_t: 0..SEQS-1;
   slot_t: 0..WINDOW-1;
   row_t: 0..1;
   span_t: 0..RESTART_SPAN-1;
+  list_t: 0..LIST-1;
+  count_t: 0..LIST;
+  walk_wait_t: 0..WALK_WAIT_LIMIT;
   case_t: enum { STORE, SYNC, DUPLICATE, OVERRUN, LATE };
   op_t: enum { NO_OP, ARRIVAL, SKIP };
-  phase_t: enum { IDLE, FIRST, SECOND, CAPTURE, DRAIN };
+  phase_t: enum { IDLE, CAPTURE, DRAIN };
 
   state_t: record
     unsync: boolean;
@@ -41,7 +54,8 @@ type
     newest_overrun: seq_t;
   end;
 
-  -- ghost bit, set on the entries of frames that a restart drops
+  -- The ghost bit marks an entry that a restart dropped, until it is read. A dropped entry keeps
+  -- no number, which no check needs and which would multiply the states.
   entry_t: record
     seq: seq_t;
     dropped: boolean;
@@ -63,31 +77,39 @@ type
 
   write_t: record
     valid: boolean;
+    forced: boolean;
     slot: slot_t;
-    entry: entry_t;
+    seq: seq_t;
   end;
 
-  -- ghost seq, the frames that the restart dropped
-  walk_t: record
-    phase: phase_t;
-    row: row_t;
-    pending: array [slot_t] of boolean;
-    seq: array [slot_t] of seq_t;
-  end;
+  -- the slots of a listed restart that the walk has still to read
+  listed_t: array [slot_t] of boolean;
 
 var
   -- architectural state, one event at a time
   reference: state_t;
   reference_slot: array [slot_t] of seq_t;
 
-  -- pipeline
+  -- the rules have skipped a source with nothing held at its timeout, and the pipeline has still
+  -- to take that skip
+  skip_owed: boolean;
+
+  -- pipeline, with the bit kept beside the newest overrun that tells whether a skip past it ends
+  -- the restart span
   state: state_t;
+  skip_done: boolean;
   expired: boolean;
   intake: intake_t;
   address: address_t;
   write_stage: write_t;
   slot_macro: array [slot_t] of entry_t;
-  walk: walk_t;
+  list: array [list_t] of listed_t;
+  count: count_t;
+  phase: phase_t;
+  claim: boolean;
+
+  -- ghost count of the cycles in a row that the walk wants the read port and finds it taken
+  walk_waited: walk_wait_t;
 
 function distance(origin: seq_t; target: seq_t): seq_t;
 begin
@@ -156,14 +178,34 @@ begin
 end;
 
 -- skip with nothing held, past the newest overrun
-procedure jump(var s: state_t; count_all: boolean);
+procedure jump(var s: state_t);
 var target: seq_t;
 begin
   target := (s.newest_overrun + 1) % SEQS;
-  if count_all then
-    advance(s, target, distance(s.expected, target));
-  else
+  advance(s, target, distance(s.expected, target));
+  clear_overrun(s);
+end;
+
+-- The pipeline's skip ends a restart by the bit kept with the newest overrun, and its count of
+-- passed numbers wraps as the register does.
+procedure pipeline_jump(var s: state_t);
+var target: seq_t;
+begin
+  target := (s.newest_overrun + 1) % SEQS;
+  assert distance(s.expected, target) != 0 & distance(s.expected, target) <= HALF
+    "skip passes no number or more than half the numbers";
+  if !SKIP_SPAN then
     advance(s, target, 1);
+  else
+    if s.restarting then
+      if skip_done then
+        s.restarting := false;
+        undefine s.passed;
+      else
+        s.passed := (s.passed + distance(s.expected, target)) % RESTART_SPAN;
+      end;
+    end;
+    s.expected := target;
   end;
   clear_overrun(s);
 end;
@@ -253,6 +295,16 @@ begin
   return forall k: slot_t do a.valid[k] = b.valid[k] end;
 end;
 
+-- the rules step past the empty head
+procedure step_rules();
+begin
+  if !STEP_SILENT then
+    assert head(reference) "release without a held head frame";
+  end;
+  assert !head(reference) & any_valid(reference) "step while the rules do not wait";
+  release(reference);
+end;
+
 -- decisions from registered state
 
 function stepping(): boolean;
@@ -265,39 +317,83 @@ begin
   return expired & jump_ready(state);
 end;
 
+function listed(k: slot_t): boolean;
+begin
+  return exists e: list_t do e < count & list[e][k] end;
+end;
+
+function head_live(): boolean;
+begin
+  return count > 0 & exists k: slot_t do list[0][k] end;
+end;
+
+function walk_wanted(): boolean;
+begin
+  return phase = IDLE & head_live();
+end;
+
+function read_free(): boolean;
+begin
+  return !address.valid & !(write_stage.valid & write_stage.forced);
+end;
+
+function walk_row(): row_t;
+begin
+  if exists k: slot_t do list[0][k] & row_of(k) = 0 end then
+    return 0;
+  end;
+  return 1;
+end;
+
+-- the slots of the row that the walk reads in this cycle are the walk's
+function stale(k: slot_t): boolean;
+begin
+  return listed(k)
+         & !(ROW_TAKEN & walk_wanted() & read_free() & list[0][k] & row_of(k) = walk_row());
+end;
+
 function restart_hold(): boolean;
 begin
   return RESTART_HOLD & intake.op = ARRIVAL & intake.restart & any_valid(state)
          & !(state.restarting & state.passed != RESTART_SPAN - 1);
 end;
 
+function slot_hold(): boolean;
+begin
+  return SLOT_HOLD & intake.op = ARRIVAL & stale(intake.seq % WINDOW);
+end;
+
 function grant_open(): boolean;
 begin
-  return head(state) & !(WALK_CLAIM & walk.phase = FIRST) & !restart_hold() & intake.op != SKIP;
+  return head(state) & !claim & !restart_hold() & !slot_hold();
 end;
 
--- lower sources step first, so a due step may wait any number of cycles
-function step_open(): boolean;
+-- The restart state that the arrival in the intake register is classified against leaves out
+-- the source's own step, which a flagged arrival takes only while the source stays restarting.
+function restart_seen(grant: boolean): boolean;
+var base: state_t;
 begin
-  return stepping() & (!STEP_WAITS | intake.op = NO_OP);
+  base := state;
+  if grant & GRANT_FIRST then
+    release(base);
+  elsif SKIP_ARRIVAL & SKIP_RESTART & jump_due() then
+    pipeline_jump(base);
+  end;
+  return base.restarting;
 end;
 
--- a second restart with frames held stays in the intake register while the walk is busy
-function intake_stays(grant: boolean; step: boolean): boolean;
-var base: state_t; view: state_t;
+-- a restart with frames held stays in the intake register while the list is full
+function waits(grant: boolean): boolean;
+var base: state_t;
 begin
-  if !WALK_WAIT | walk.phase = IDLE | intake.op != ARRIVAL | !intake.restart then
+  if !LIST_WAIT | intake.op != ARRIVAL | !intake.restart | count < LIST | restart_seen(grant) then
     return false;
   end;
   base := state;
-  if grant | step then
+  if grant then
     release(base);
   end;
-  view := base;
-  if grant & !GRANT_FIRST then
-    view := state;
-  end;
-  return !view.restarting & any_valid(base);
+  return any_valid(base);
 end;
 
 startstate
@@ -312,8 +408,10 @@ begin
   end;
   clear_overrun(reference);
   undefine reference_slot;
+  skip_owed := false;
 
   state := reference;
+  undefine skip_done;
   expired := false;
   intake.op := NO_OP;
   undefine intake.seq;
@@ -323,103 +421,140 @@ begin
   undefine address.own_seq;
   undefine address.seq;
   write_stage.valid := false;
+  undefine write_stage.forced;
   undefine write_stage.slot;
-  undefine write_stage.entry;
+  undefine write_stage.seq;
   undefine slot_macro;
-  walk.phase := IDLE;
-  undefine walk.row;
-  for k: slot_t do
-    walk.pending[k] := false;
-  end;
-  undefine walk.seq;
+  undefine list;
+  count := 0;
+  phase := IDLE;
+  claim := false;
+  walk_waited := 0;
 end;
 
--- one clock cycle, with the op loaded into the intake register (an arrival, a due skip or nothing),
--- a release or a step of the source, its timer running out and the end of the walk's drops
-ruleset op: 0..SKIP_DUE; restart: boolean; grant: boolean; step: boolean; expire: boolean;
-        drained: boolean do
+-- One clock cycle. The op loaded into the intake register is an arrival, a due skip or nothing,
+-- beside a release of the source, the timer running out and the end of the walk's drops. Only
+-- numbers below the restart span carry the flag, as from the sender.
+ruleset op: 0..SKIP_DUE; flag: boolean; grant: boolean; expire: boolean; drained: boolean do
   rule "cycle"
-    (op < SEQS | !restart)
-    & (op != SKIP_DUE | (intake.op = NO_OP & jump_due()))
-    & (op = NOTHING | !intake_stays(grant, step))
-    & (!grant | grant_open())
-    & (!step | step_open())
+    (op < RESTART_SPAN | !flag)
+    & (!drained | phase = DRAIN)
     & (!expire | (waiting(state) & !expired))
-    & (!drained | walk.phase = DRAIN)
+    & (!grant | grant_open())
+    & (op != SKIP_DUE | (intake.op = NO_OP & jump_due()))
+    & (op = NOTHING | !waits(grant))
   ==>
   var
     next: state_t;
     base: state_t;
     view: state_t;
-    own: boolean;
-    walk_busy: boolean;
+    held: array [slot_t] of boolean;
+    forced: boolean;
+    free: boolean;
+    wanted: boolean;
+    walk_read: boolean;
+    head_done: boolean;
+    step: boolean;
+    own_step: boolean;
+    jump_now: boolean;
+    head_first: boolean;
     restart_case: boolean;
     walk_case: boolean;
     stays: boolean;
+    stored: boolean;
+    stale_hit: boolean;
+    own_hit: boolean;
     restart_timer: boolean;
+    pushed: boolean;
     c: case_t;
     reference_case: case_t;
     number: seq_t;
+    slot: slot_t;
     row: row_t;
     address_next: address_t;
     written: write_t;
+    entry: listed_t;
   begin
-    own := grant & intake.op = ARRIVAL;
-    walk_busy := walk.phase != IDLE;
+    -- read port at the edge that ends this cycle
+    forced := write_stage.valid & write_stage.forced;
+    free := read_free();
+    wanted := walk_wanted();
+    walk_read := wanted & free;
+    head_done := count > 0 & !head_live();
+    stale_hit := intake.op = ARRIVAL & stale(intake.seq % WINDOW);
+    if forced & address.valid then
+      error "read-out under a write meets a release on the read port";
+    end;
 
     -- slot read for last cycle's grant
     if address.valid then
-      assert walk.phase != FIRST & walk.phase != SECOND
-        "release and walk read the slots in one cycle";
       if OWN_NUMBER & address.own then
         number := address.own_seq;
       else
         number := (state.expected + SEQS - 1) % SEQS;
       end;
       assert number = address.seq "release of the wrong number";
-      if isundefined(slot_macro[number % WINDOW].seq) then
+      slot := number % WINDOW;
+      if isundefined(slot_macro[slot].dropped) then
         error "release reads a slot with no frame";
       end;
-      assert slot_macro[number % WINDOW].seq = number & !slot_macro[number % WINDOW].dropped
-        "release reads another frame";
+      assert !slot_macro[slot].dropped & !isundefined(slot_macro[slot].seq)
+             & slot_macro[slot].seq = number "release reads another frame";
     end;
 
-    -- walk reads, one row a cycle
-    if walk.phase = FIRST | walk.phase = SECOND then
-      row := walk.row;
-      if walk.phase = SECOND then
-        row := 1 - walk.row;
+    -- read-out of a dropped entry, which the regfile returns at the edge of the new write
+    if forced then
+      slot := write_stage.slot;
+      if isundefined(slot_macro[slot].dropped) then
+        error "read-out of a slot with no entry";
       end;
+      assert slot_macro[slot].dropped "read-out of an entry that is not owed a read";
+      slot_macro[slot].dropped := false;
+    end;
+
+    -- walk reads one row of the oldest restart
+    if walk_read then
+      row := walk_row();
       for k: slot_t do
-        if walk.pending[k] & row_of(k) = row then
-          if isundefined(slot_macro[k].seq) then
-            error "walk reads a slot with no frame";
+        if list[0][k] & row_of(k) = row then
+          if isundefined(slot_macro[k].dropped) then
+            error "walk reads a slot with no entry";
           end;
-          assert slot_macro[k].seq = walk.seq[k] & slot_macro[k].dropped
-            "walk reads another frame";
-          walk.pending[k] := false;
-          undefine walk.seq[k];
+          assert slot_macro[k].dropped "walk reads an entry that is not owed a read";
+          slot_macro[k].dropped := false;
+          list[0][k] := false;
         end;
       end;
     end;
-    switch walk.phase
-    case FIRST:
-      walk.phase := SECOND;
-    case SECOND:
-      walk.phase := CAPTURE;
-      undefine walk.row;
+    switch phase
     case CAPTURE:
-      walk.phase := DRAIN;
+      phase := DRAIN;
     case DRAIN:
       if drained then
-        walk.phase := IDLE;
+        phase := IDLE;
       end;
     else
+    end;
+    if walk_read then
+      phase := CAPTURE;
+    end;
+    -- a walk that finds the port taken claims it, and no grant is made in the next cycle
+    claim := WALK_CLAIM & wanted & !free;
+    if wanted & !free then
+      assert walk_waited < WALK_WAIT_LIMIT "walk kept off the read port";
+      walk_waited := walk_waited + 1;
+    else
+      walk_waited := 0;
     end;
 
     -- slot write, a cycle after classification
     if write_stage.valid then
-      slot_macro[write_stage.slot] := write_stage.entry;
+      slot := write_stage.slot;
+      if !isundefined(slot_macro[slot].dropped) & slot_macro[slot].dropped then
+        error "dropped entry overwritten before its read";
+      end;
+      slot_macro[slot].seq := write_stage.seq;
+      slot_macro[slot].dropped := false;
     end;
 
     -- release
@@ -431,8 +566,8 @@ ruleset op: 0..SKIP_DUE; restart: boolean; grant: boolean; step: boolean; expire
     if grant then
       assert head(reference) "release without a held head frame";
       address_next.valid := true;
-      address_next.own := own;
-      if own then
+      address_next.own := intake.op = ARRIVAL;
+      if intake.op = ARRIVAL then
         address_next.own_seq := state.expected;
       end;
       address_next.seq := reference.expected;
@@ -441,63 +576,62 @@ ruleset op: 0..SKIP_DUE; restart: boolean; grant: boolean; step: boolean; expire
       release(next);
     end;
 
-    -- step past the empty head
+    -- step beside the op
+    step := stepping() & intake.op != ARRIVAL;
     if step then
-      if !STEP_SILENT then
-        assert head(reference) "release without a held head frame";
-      end;
+      step_rules();
       release(next);
     end;
 
     -- op in the intake register
     written.valid := false;
+    undefine written.forced;
     undefine written.slot;
-    undefine written.entry;
+    undefine written.seq;
     restart_timer := false;
     stays := false;
+    pushed := false;
     switch intake.op
     case SKIP:
       restart_timer := true;
       if jump_ready(state) then
-        assert jump_ready(reference) "skip while the reference does not wait";
-        jump(reference, true);
-        jump(next, SKIP_SPAN);
+        assert skip_owed "skip without a timeout";
+        skip_owed := false;
+        pipeline_jump(next);
       end;
 
     case ARRIVAL:
+      slot := intake.seq % WINDOW;
+      jump_now := SKIP_ARRIVAL & jump_due();
+      own_step := stepping() & (!STEP_HEAD | intake.seq != state.expected)
+                  & (!STEP_FLAG | !intake.restart
+                     | (state.restarting & state.passed != RESTART_SPAN - 1));
       base := next;
-      view := base;
-      if own & !GRANT_FIRST then
-        view := state;
+      if own_step then
+        release(base);
       end;
-      restart_case := intake.restart & !view.restarting;
+      if jump_now then
+        pipeline_jump(base);
+      end;
+      restart_case := intake.restart & !restart_seen(grant);
       walk_case := restart_case & any_valid(base);
-      stays := WALK_WAIT & walk_case & walk_busy;
-      if restart_case then
+      stays := LIST_WAIT & walk_case & count = LIST;
+      held := base.valid;
+      if restart_case | jump_now then
         restart_timer := true;
       end;
 
       if !stays then
-        -- the walk takes the held entries before any later write can reach them
-        if walk_case then
-          if walk_busy then
-            error "restart walk started while busy";
-          end;
-          walk.phase := FIRST;
-          walk.row := row_of(intake.seq % WINDOW);
-          if !WALK_ORDER then
-            walk.row := 1 - walk.row;
-          end;
-          for k: slot_t do
-            walk.pending[k] := base.valid[k];
-            if base.valid[k] then
-              assert reference.valid[k] "walk drops a slot the rules do not hold";
-              walk.seq[k] := reference_slot[k];
-              slot_macro[k].dropped := true;
-            end;
-          end;
+        -- the rules took the skip at the timeout, and step before the arrival unless it is the
+        -- number that the step would pass over
+        if jump_now then
+          assert skip_owed "skip without a timeout";
+          skip_owed := false;
         end;
-
+        head_first := own_step & !reference.unsync & intake.seq = reference.expected;
+        if own_step & !head_first then
+          step_rules();
+        end;
         if intake.restart & !reference.restarting then
           restart_state(reference);
           undefine reference_slot;
@@ -505,9 +639,16 @@ ruleset op: 0..SKIP_DUE; restart: boolean; grant: boolean; step: boolean; expire
         reference_case := classify(reference, intake.seq);
         apply_case(reference, intake.seq, reference_case);
         if reference_case = STORE | reference_case = SYNC then
-          reference_slot[intake.seq % WINDOW] := intake.seq;
+          reference_slot[slot] := intake.seq;
+        end;
+        if head_first then
+          step_rules();
         end;
 
+        view := base;
+        if grant & !GRANT_FIRST then
+          view := state;
+        end;
         if restart_case then
           restart_state(base);
           view := base;
@@ -516,22 +657,76 @@ ruleset op: 0..SKIP_DUE; restart: boolean; grant: boolean; step: boolean; expire
         assert same_case(c, reference_case) "arrival classified against the wrong state";
         apply_case(base, intake.seq, c);
         next := base;
-        if c = STORE | c = SYNC then
+        stored := c = STORE | c = SYNC;
+
+        -- whether a later skip past this overrun ends the restart span
+        if c = OVERRUN & base.newest_overrun = intake.seq then
+          if restart_case then
+            skip_done := intake.seq >= RESTART_SPAN - 1;
+          elsif state.restarting then
+            skip_done := state.passed + distance(state.expected, intake.seq) + 1 >= RESTART_SPAN;
+          else
+            undefine skip_done;
+          end;
+        end;
+
+        -- Held entries stay in their slots. The one under the flagged frame's own write is read
+        -- out by it, and the rest are listed for the walk.
+        own_hit := restart_case & state.valid[slot];
+        if walk_case then
+          for k: slot_t do
+            entry[k] := held[k] & !(stored & k = slot);
+            if held[k] then
+              if isundefined(slot_macro[k].seq) then
+                error "restart drops a slot with no entry";
+              end;
+              slot_macro[k].dropped := true;
+              undefine slot_macro[k].seq;
+            end;
+          end;
+          pushed := !LIST_SLOTS | exists k: slot_t do entry[k] end;
+          if pushed then
+            assert exists k: slot_t do entry[k] end "restart listed with no slot to read";
+          end;
+        end;
+
+        if stored then
           written.valid := true;
-          written.slot := intake.seq % WINDOW;
-          written.entry.seq := intake.seq;
-          written.entry.dropped := false;
+          written.forced := FORCED_READ & (stale_hit | own_hit);
+          written.slot := slot;
+          written.seq := intake.seq;
+          if written.forced then
+            for e: list_t do
+              if e < count then
+                list[e][slot] := false;
+              end;
+            end;
+          end;
         end;
       end;
 
     else
     end;
 
-    -- the rules step after the op of the cycle, so an arrival of the number that the step would
-    -- pass over is stored at the head first
-    if step then
-      assert !head(reference) & any_valid(reference) "step while the reference does not wait";
-      release(reference);
+    -- list, oldest first
+    if pushed & count = LIST & !head_done then
+      -- Without the wait, a restart into a full list writes over the oldest entry, where the
+      -- tail has met the head.
+      list[0] := entry;
+    else
+      if head_done then
+        for e: list_t do
+          if e + 1 < count then
+            list[e] := list[e + 1];
+          end;
+        end;
+        count := count - 1;
+        undefine list[count];
+      end;
+      if pushed then
+        list[count] := entry;
+        count := count + 1;
+      end;
     end;
 
     -- timer, from registered state
@@ -540,6 +735,9 @@ ruleset op: 0..SKIP_DUE; restart: boolean; grant: boolean; step: boolean; expire
     state := next;
     address := address_next;
     write_stage := written;
+    if !state.overrun_seen then
+      undefine skip_done;
+    end;
 
     -- intake register
     if !stays then
@@ -554,28 +752,54 @@ ruleset op: 0..SKIP_DUE; restart: boolean; grant: boolean; step: boolean; expire
       else
         intake.op := ARRIVAL;
         intake.seq := op;
-        intake.restart := restart;
+        intake.restart := flag;
       end;
     end;
 
-    -- Forget the entries that no held frame, release or walk still needs, so that a read of a
-    -- stale entry fails.
+    -- the rules skip a source with nothing held at its timeout
+    if expired & jump_ready(state) & !skip_owed then
+      assert jump_ready(reference) "skip while the rules do not wait";
+      jump(reference);
+      skip_owed := true;
+    end;
+
+    -- Forget the entries that no held frame, release or owed read still needs, so that a read of
+    -- a stale entry fails.
     for k: slot_t do
-      if !reference.valid[k] & !walk.pending[k]
+      if !reference.valid[k] & !(!isundefined(slot_macro[k].dropped) & slot_macro[k].dropped)
          & !(address.valid & address.seq % WINDOW = k) then
         undefine slot_macro[k];
       end;
     end;
 
-    assert same(state, reference) "pipeline state differs from the rules";
+    view := state;
+    if skip_owed then
+      assert jump_ready(state) "due skip lost";
+      pipeline_jump(view);
+    end;
+    assert same(view, reference) "pipeline state differs from the rules";
   end;
 end;
 
 invariant "held slots hold their frame"
   forall k: slot_t do
     !reference.valid[k]
-    | (write_stage.valid & write_stage.slot = k
-       & write_stage.entry.seq = reference_slot[k] & !write_stage.entry.dropped)
+    | (write_stage.valid & write_stage.slot = k & write_stage.seq = reference_slot[k])
     | (!(write_stage.valid & write_stage.slot = k) & !isundefined(slot_macro[k].seq)
-       & slot_macro[k].seq = reference_slot[k] & !slot_macro[k].dropped)
+       & !slot_macro[k].dropped & slot_macro[k].seq = reference_slot[k])
+  end;
+
+invariant "listed slots hold a dropped entry, once"
+  forall e: list_t do
+    e >= count
+    | forall k: slot_t do
+        !list[e][k]
+        | (!reference.valid[k] & !isundefined(slot_macro[k].dropped) & slot_macro[k].dropped
+           & forall f: list_t do f = e | f >= count | !list[f][k] end)
+      end
+  end;
+
+liveness "every dropped entry is read"
+  forall k: slot_t do
+    isundefined(slot_macro[k].dropped) | !slot_macro[k].dropped
   end;
