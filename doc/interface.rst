@@ -963,13 +963,13 @@ is free, either outcome is correct.
        at which either read is issued, and a slot that the walk reads in the cycle in which an
        arrival is classified onto it is the walk's, so the arrival writes without a read-out.
        Every entry is read once and gets one drop command. A restart whose only held frame lies
-       in its own slot lists nothing. The flagged frame and the frames after it are classified after the restart,
-       without waiting.
+       in its own slot lists nothing. The flagged frame and the frames after it are classified
+       after the restart, without waiting.
    * - A restart of a source with frames held meets 8 listed restarts
      - The walk's list holds 8 restarts whose frames are still in their slots. A further one
-       waits in the intake register until the oldest listed restart's frames have all left for
-       the drop queues, at most WINDOW + 4 cycles when the read port and the drop queues are
-       free. While arrivals come in every cycle, each cycle of that wait leaves one more arrival
+       waits in the intake register until the cycle after the walk issues its last read of the
+       oldest listed restart's frames, at most WINDOW + 4 cycles when the read port and the drop
+       queues are free. While arrivals come in every cycle, each cycle of that wait leaves one more arrival
        queued. An arrival that finds its bank's queue of 3 full, with no entry leaving it in
        that cycle, is dropped to that bank in the next cycle and counted in ``DROP_COUNT``, so
        its pages come back, but the frame is lost.
