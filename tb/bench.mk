@@ -9,7 +9,7 @@ BENCH_MODELS := $(sort $(wildcard sim/*.v))
 BENCH_FILES := model/fsa_ref_pkg.sv tb/fsa_tb.sv
 
 BENCH_RUNS := workload latency resets ecc config bandwidth deadlock backpressure \
-  restart,restarts_streaming,drops_streaming,parallel_skips,restart_burst \
+  restart,restarts_streaming,drops_streaming,parallel_skips,restart_burst,restart_queue_depth,drops_every_page \
   window,intake_stall,staggered_skips,every_source,link_before_ready,sweep_free_cycle,skip_span_8192 random \
   models,intake_full_rate,restart_streaming,resync_release,skip_streaming,own_stream_skip,held_skip_streaming workload_drops
 BENCH_ARGS_random := +seed=1
@@ -63,7 +63,8 @@ workload-drops-bad: $(BENCH_PROGRAM) tests/cases/workload_drops_bad.hex
 # The design's assertions are left out, as in sign-off's mutant runs, so that the bench's own checks
 # are what fails.
 BENCH_FAULTS := reset_sync_short drop_first_page skip_waits own_step_off skip_free_cycle stale_overwritten \
-  timer_shared overrun_unseen overflow_lost full_pop_unwritten
+  timer_shared overrun_unseen overflow_lost full_pop_unwritten queue_two_short skip_wrong_source drop_wrong_page \
+  link_wrong_entry
 bench_fault_file_reset_sync_short := rtl/common/fsa_reset_sync.sv
 bench_fault_run_reset_sync_short := resets
 bench_fault_says_reset_sync_short := pl0_ready first sampled high at edge 6
@@ -94,6 +95,18 @@ bench_fault_says_overflow_lost := test restart_burst: FAIL
 bench_fault_file_full_pop_unwritten := rtl/reorder/fsa_reorder_fifo.sv
 bench_fault_run_full_pop_unwritten := restart_burst
 bench_fault_says_full_pop_unwritten := test restart_burst: FAIL
+bench_fault_file_queue_two_short := rtl/reorder/fsa_reorder_fifo.sv
+bench_fault_run_queue_two_short := restart_queue_depth
+bench_fault_says_queue_two_short := dropped with at most 2 frames queued in bank 2
+bench_fault_file_skip_wrong_source := rtl/reorder/fsa_reorder_intake.sv
+bench_fault_run_skip_wrong_source := every_source
+bench_fault_says_skip_wrong_source := src 29 seq 15 not delivered after its timeout
+bench_fault_file_drop_wrong_page := rtl/bank/fsa_bank_drop_walker.sv
+bench_fault_run_drop_wrong_page := drops_every_page
+bench_fault_says_drop_wrong_page := test drops_every_page: FAIL
+bench_fault_file_link_wrong_entry := rtl/bank/fsa_bank_link_table.sv
+bench_fault_run_link_wrong_entry := drops_every_page
+bench_fault_says_link_wrong_entry := test drops_every_page: FAIL
 
 BENCH_BAD_DIR := build/bench-bad
 

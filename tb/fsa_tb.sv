@@ -28,6 +28,7 @@ module fsa_tb;
 
   localparam int OUR_CARD = 0;
   localparam int MAX_FRAME = 9216;
+  localparam int PAGE_BYTES = 128;
   localparam int ERROR_LIMIT = 10;
   localparam int FALLBACK_SILENCE = 16;
   localparam int ADDR_FREE_PAGES_BANK0 = ADDR_BANK_BASE + BANK_FREE_PAGES;
@@ -222,6 +223,13 @@ module fsa_tb;
   int     skip_kept;
   int     restart_kept;
   int     credit_kept;
+
+  // one frame held by each watched source, with the cycles of its last link beat and its egress
+  int     watch_seq [SOURCES];
+  longint watch_key [SOURCES];
+  longint watch_sent [SOURCES];
+  longint watch_out [SOURCES];
+  int     watch_pending;
 
   // frames that may arrive as overruns, with the number behind them
   bit     overrun_watch;
@@ -3366,77 +3374,109 @@ module fsa_tb;
   task automatic run_staggered_skips();
     localparam int TIMEOUT_TICKS = 8;
     localparam int STAGGER_TICKS = 2;
-    localparam int STEP_WAIT = 16;
-    localparam int EGRESS_LATENCY = 24;
-    frame_t frame;
     int drops;
     int skips;
     int restarts;
-    int held_seq [SOURCES];
-    longint held_key [SOURCES];
-    longint sent [SOURCES];
-    longint out [SOURCES];
     real tick_cycles;
-    int shortest;
-    int longest;
-    int fastest;
-    int slowest;
-    int waited;
-    int pending;
     longint deadline;
     eg_ready_percent = 100;
     cfg_write(ADDR_REORDER_TIMEOUT, TIMEOUT_TICKS);
     tick_cycles = 2.0 * ts_half_period / period_ns;
-    shortest = int'($floor((TIMEOUT_TICKS - 1) * tick_cycles));
-    longest = int'($ceil(TIMEOUT_TICKS * tick_cycles)) + STEP_WAIT + EGRESS_LATENCY;
 
     for (int s = 0; s < SOURCES; s++)
       synchronize_source(s, 3000, 3001);
     read_counts(drops, skips, restarts);
 
-    pending = SOURCES;
+    watch_none();
     for (int s = 0; s < SOURCES; s++) begin
-      make_frame(s, 64, s % PLANES, frame);
-      directed_frame(s, 64, s % PLANES, frame);
-      held_seq[s] = frame.seq;
-      held_key[s] = frame_key(s, frame.seq, frame.generation);
-      sent[s] = -1;
-      out[s] = -1;
+      hold_watched(s);
       deadline = cycle + longint'(STAGGER_TICKS * tick_cycles) + s % 8;
       while (cycle < deadline) begin
         @(posedge clk);
-        note_skipped_frames(held_seq, held_key, sent, out, pending);
+        note_skipped_frames();
       end
     end
+    check_held_waits("staggered skips", TIMEOUT_TICKS);
+    wait_delivered(1000);
+    expect_counts("staggered skips", 0, SOURCES, 0, drops, skips, restarts);
+  endtask
+
+  task automatic watch_none();
+    for (int s = 0; s < SOURCES; s++) begin
+      watch_seq[s] = -1;
+      watch_key[s] = -1;
+      watch_sent[s] = -1;
+      watch_out[s] = -1;
+    end
+    watch_pending = 0;
+  endtask
+
+  // E+1 held behind a missing E on the source's own link
+  task automatic hold_watched(int source);
+    frame_t frame;
+    make_frame(source, 64, source % PLANES, frame);
+    directed_frame(source, 64, source % PLANES, frame);
+    watch_seq[source] = frame.seq;
+    watch_key[source] = frame_key(source, frame.seq, frame.generation);
+    watch_pending++;
+  endtask
+
+  task automatic note_skipped_frames();
+    for (int s = 0; s < SOURCES; s++) begin
+      if (watch_sent[s] < 0 && outstanding.exists(watch_key[s]))
+        watch_sent[s] = outstanding[watch_key[s]].done_cycle;
+      if (watch_out[s] < 0 && watch_seq[s] >= 0 && delivered_log[s].size() > 0 && delivered_log[s][$] == watch_seq[s]) begin
+        watch_out[s] = cycle;
+        watch_pending--;
+      end
+    end
+  endtask
+
+  // Each held frame must leave within its timeout, the tick's phase, the wait of its step behind
+  // other sources' steps and the egress latency of its last link beat.
+  task automatic check_held_waits(string what, int timeout_ticks);
+    localparam int STEP_WAIT = 16;
+    localparam int EGRESS_LATENCY = 24;
+    real tick_cycles;
+    int shortest;
+    int longest;
+    longint deadline;
+    int fastest;
+    int slowest;
+    int waited;
+    tick_cycles = 2.0 * ts_half_period / period_ns;
+    shortest = int'($floor((timeout_ticks - 1) * tick_cycles));
+    longest = int'($ceil(timeout_ticks * tick_cycles)) + STEP_WAIT + EGRESS_LATENCY;
     deadline = cycle + 2 * longest;
-    while (pending > 0 && cycle < deadline) begin
+    while (watch_pending > 0 && cycle < deadline) begin
       @(posedge clk);
-      note_skipped_frames(held_seq, held_key, sent, out, pending);
+      note_skipped_frames();
     end
 
     fastest = longest;
     slowest = 0;
     for (int s = 0; s < SOURCES; s++) begin
-      if (out[s] < 0 || sent[s] < 0) begin
-        fail($sformatf("staggered skips: src %0d seq %0d not delivered after its timeout", s, held_seq[s]));
+      if (watch_seq[s] < 0)
+        continue;
+      if (watch_out[s] < 0 || watch_sent[s] < 0) begin
+        fail($sformatf("%s: src %0d seq %0d not delivered after its timeout", what, s, watch_seq[s]));
         continue;
       end
-      waited = int'(out[s] - sent[s]);
+      waited = int'(watch_out[s] - watch_sent[s]);
       fastest = (waited < fastest) ? waited : fastest;
       slowest = (waited > slowest) ? waited : slowest;
       if (waited < shortest || waited > longest)
-        fail($sformatf("staggered skips: src %0d seq %0d left %0d cycles after its last link beat, %0d to %0d expected",
-                       s, held_seq[s], waited, shortest, longest));
+        fail($sformatf("%s: src %0d seq %0d left %0d cycles after its last link beat, %0d to %0d expected",
+                       what, s, watch_seq[s], waited, shortest, longest));
     end
-    $display("staggered skips: held frames left %0d to %0d cycles after their last link beats", fastest, slowest);
-    wait_delivered(1000);
-    expect_counts("staggered skips", 0, SOURCES, 0, drops, skips, restarts);
+    $display("%s: held frames left %0d to %0d cycles after their last link beats", what, fastest, slowest);
   endtask
 
   // Each source in turn, since every source keeps its own state: a sender reset, taken as a
   // restart, and a second one once the restart span has ended; a frame 5,000 numbers behind,
   // dropped as late; and a frame WINDOW numbers ahead with none held, dropped as an overrun,
-  // after which the timeout skips to the number after it.
+  // after which the timeout skips to the number after it. The links are idle by then, so each
+  // skip must be taken in a free cycle, before the source's next frame.
   task automatic run_every_source();
     localparam int TIMEOUT_TICKS = 4;
     localparam int BEHIND = 5000;
@@ -3485,30 +3525,57 @@ module fsa_tb;
 
     // overruns with no frame held
     read_counts(drops, skips, restarts);
-    for (int s = 0; s < SOURCES; s++) begin
-      for (int k = 0; k < WINDOW; k++)
-        make_frame(s, 64, s % PLANES, frame);
-      directed_frame(s, 64, s % PLANES, frame);
-      expected_drops++;
-    end
+    for (int s = 0; s < SOURCES; s++)
+      send_overrun(s);
     wait_links_empty(2000);
     step(int'(2 * TIMEOUT_TICKS * tick_cycles) + 200);
+    expect_counts("an overrun of every source, before its next frame", SOURCES, SOURCES * (WINDOW + 1), 0, drops,
+                  skips, restarts);
     for (int s = 0; s < SOURCES; s++)
       directed_frame(s, 64, s % PLANES, frame);
     wait_delivered(3000);
     expect_counts("an overrun of every source", SOURCES, SOURCES * (WINDOW + 1), 0, drops, skips, restarts);
+
+    overruns_beside_held(TIMEOUT_TICKS);
   endtask
 
-  task automatic note_skipped_frames(int held_seq [SOURCES], longint held_key [SOURCES], ref longint sent [SOURCES],
-                                     ref longint out [SOURCES], ref int pending);
-    for (int s = 0; s < SOURCES; s++) begin
-      if (sent[s] < 0 && outstanding.exists(held_key[s]))
-        sent[s] = outstanding[held_key[s]].done_cycle;
-      if (out[s] < 0 && delivered_log[s].size() > 0 && delivered_log[s][$] == held_seq[s]) begin
-        out[s] = cycle;
-        pending--;
-      end
-    end
+  // The even sources overrun with nothing held, and once their timeouts have run out each odd
+  // source stores E+1 behind a missing E. Every skip must be taken without a further frame, and
+  // each held frame must leave within its own timeout, whatever the due skips of other sources do.
+  task automatic overruns_beside_held(int timeout_ticks);
+    frame_t frame;
+    int drops;
+    int skips;
+    int restarts;
+    real tick_cycles;
+    tick_cycles = 2.0 * ts_half_period / period_ns;
+    read_counts(drops, skips, restarts);
+
+    for (int s = 0; s < SOURCES; s += 2)
+      send_overrun(s);
+    wait_links_empty(2000);
+    step(int'((timeout_ticks + 1) * tick_cycles) + 20);
+
+    watch_none();
+    for (int s = 1; s < SOURCES; s += 2)
+      hold_watched(s);
+    check_held_waits("held frames beside due skips", timeout_ticks);
+    expect_counts("overruns beside held frames, before any further frame", SOURCES / 2,
+                  SOURCES / 2 * (WINDOW + 2), 0, drops, skips, restarts);
+
+    for (int s = 0; s < SOURCES; s++)
+      directed_frame(s, 64, s % PLANES, frame);
+    wait_delivered(3000);
+    expect_counts("overruns beside held frames", SOURCES / 2, SOURCES / 2 * (WINDOW + 2), 0, drops, skips, restarts);
+  endtask
+
+  // a frame WINDOW numbers ahead of the expected one, dropped as an overrun
+  task automatic send_overrun(int source);
+    frame_t frame;
+    for (int k = 0; k < WINDOW; k++)
+      make_frame(source, 64, source % PLANES, frame);
+    directed_frame(source, 64, source % PLANES, frame);
+    expected_drops++;
   endtask
 
   task automatic run_random();
@@ -4609,6 +4676,222 @@ module fsa_tb;
     wait_pages(500);
   endtask
 
+  // Twelve sources past their restart spans each hold E+1 to E+7 behind a missing E, four of them
+  // on each of three links, and their senders reset in one burst, so that the last restarts wait
+  // for the walk's list. The fourth link is otherwise idle, and four frames of one more source
+  // follow on it back to back, at an offset from the burst that is swept over the waits. The bank's
+  // queue holds at most two other frames when each of the first three arrives, so none of them may
+  // be dropped. The fourth may find all three still queued and be dropped, and for each link at
+  // least one offset must show that.
+  task automatic run_restart_queue_depth();
+    localparam int FIRST_OFFSET = 4;
+    localparam int LAST_OFFSET = 40;
+    localparam int OFFSET_STEP = 6;
+    int full_offsets;
+    int total;
+    bit fourth_dropped;
+    eg_ready_percent = 100;
+    total = 0;
+    for (int link = 0; link < PLANES; link++) begin
+      full_offsets = 0;
+      for (int offset = FIRST_OFFSET; offset <= LAST_OFFSET; offset += OFFSET_STEP) begin
+        queue_depth_case(link, offset, fourth_dropped);
+        full_offsets += fourth_dropped;
+      end
+      $display("restart queue depth: link %0d dropped the fourth frame at %0d offsets", link, full_offsets);
+      if (full_offsets == 0)
+        fail($sformatf("restart queue depth: no offset dropped the fourth frame on link %0d, so bank %0d's queue never held three",
+                       link, link));
+      total += full_offsets;
+    end
+    $display("FIGURE restart_queue_full_offsets %0d", total);
+  endtask
+
+  task automatic queue_depth_case(int probe_link, int offset, output bit fourth_dropped);
+    localparam int HOLDERS = WALK_LIST + 4;
+    localparam int PROBE = 0;
+    localparam int PROBES = 4;
+    localparam int FOLLOWERS = 2;
+    localparam int SETTLE = 100;
+    int held_link [SOURCES];
+    int prepared [$];
+    int holders [$];
+    int from [SOURCES];
+    int drops;
+    int skips;
+    int restarts;
+    frame_t frame;
+    frame_t probes [$];
+    core_reset(8);
+    wait_ready(1000);
+    cfg_write(ADDR_REORDER_TIMEOUT, 16'hFFFF);
+    for (int i = 0; i < HOLDERS; i++) begin
+      holders.push_back(SOURCES - HOLDERS + i);
+      held_link[holders[i]] = (probe_link + 1 + i % (PLANES - 1)) % PLANES;
+    end
+    prepared = {holders, PROBE};
+    prepare_sources(prepared, 2000);
+
+    foreach (holders[i]) begin
+      make_frame(holders[i], 64, held_link[holders[i]], frame);
+      for (int k = 1; k < WINDOW; k++)
+        directed_frame(holders[i], 64, held_link[holders[i]], frame);
+    end
+    expected_drops += HOLDERS * (WINDOW - 1);
+    wait_links_empty(1000);
+    step(20);
+    foreach (prepared[i])
+      from[prepared[i]] = delivered_log[prepared[i]].size();
+    read_counts(drops, skips, restarts);
+
+    // the burst, then the probe frames
+    foreach (holders[i]) begin
+      sender_reset(holders[i]);
+      directed_frame(holders[i], 64, held_link[holders[i]], frame);
+    end
+    step(offset);
+    for (int k = 0; k < PROBES; k++) begin
+      directed_frame(PROBE, 64, probe_link, frame);
+      probes.push_back(frame);
+    end
+    wait_sent(probes[PROBES - 1], 100);
+    step(SETTLE);
+
+    foreach (holders[i])
+      for (int k = 1; k <= FOLLOWERS; k++)
+        directed_frame(holders[i], 64, held_link[holders[i]], frame);
+    wait_quiet(SETTLE, 4000);
+
+    fourth_dropped = !was_delivered(PROBE, probes[PROBES - 1].seq, from[PROBE]);
+    for (int k = 0; k < PROBES - 1; k++)
+      if (!was_delivered(PROBE, probes[k].seq, from[PROBE]))
+        fail($sformatf("restart queue depth, link %0d offset %0d: src %0d seq %0d dropped with at most %0d frames queued in bank %0d",
+                       probe_link, offset, PROBE, probes[k].seq, k, probe_link));
+    check_delivered(PROBE, from[PROBE], probes[0].seq, PROBES - fourth_dropped, "frames behind a restart burst");
+    foreach (holders[i])
+      check_delivered(holders[i], from[holders[i]], 0, FOLLOWERS + 1, "restart in a burst beside an idle link");
+    $display("restart queue depth, link %0d offset %0d: fourth frame %s", probe_link, offset,
+             fourth_dropped ? "dropped" : "delivered");
+    if (fourth_dropped)
+      expected_drops++;
+    expect_counts($sformatf("restart burst, link %0d offset %0d", probe_link, offset),
+                  HOLDERS * (WINDOW - 1) + fourth_dropped, 0, HOLDERS, drops, skips, restarts);
+    wait_pages(500);
+  endtask
+
+  // Two banks at a time are filled to their last page with one-page frames, 128 in each held
+  // behind missing numbers by sources past their restart spans, and restarts on the other two links
+  // then drop them all. The 64 sources hold at most 448 frames, too few to fill four banks at once. Every page of every bank is thus the first and the last page of a dropped
+  // frame, which the walker must return once. Then every bank holds frames of 72 and 56 pages, and
+  // in a second pass frames of 1, 72 and 55 pages, which a timeout releases, so that nearly every
+  // page is followed along its link to another. A full bank must read no free page.
+  task automatic run_drops_every_page();
+    int sources [$];
+    int lengths [$];
+    eg_ready_percent = 100;
+    drop_full_banks(0);
+    core_reset(8);
+    wait_ready(1000);
+    drop_full_banks(2);
+
+    core_reset(8);
+    wait_ready(1000);
+    sources = '{0, 1, 2, 3};
+    prepare_sources(sources, 4000);
+    lengths = '{MAX_FRAME, PAGES * PAGE_BYTES - MAX_FRAME};
+    release_full_banks(lengths);
+    lengths = '{PAGE_BYTES, MAX_FRAME, PAGES * PAGE_BYTES - MAX_FRAME - PAGE_BYTES};
+    release_full_banks(lengths);
+  endtask
+
+  task automatic drop_full_banks(int first_bank);
+    localparam int HELD_EACH = WINDOW - 1;
+    localparam int HOLDERS_PER_BANK = (PAGES + HELD_EACH - 1) / HELD_EACH;
+    localparam int RESTART_SPACING = 24;
+    int holders [$];
+    int from [SOURCES];
+    int left;
+    int drops;
+    int skips;
+    int restarts;
+    frame_t frame;
+    cfg_write(ADDR_REORDER_TIMEOUT, 16'hFFFF);
+    for (int i = 0; i < 2 * HOLDERS_PER_BANK; i++)
+      holders.push_back(i);
+    prepare_sources(holders, 3000);
+    read_counts(drops, skips, restarts);
+
+    for (int b = 0; b < 2; b++) begin
+      left = PAGES;
+      for (int i = 0; i < HOLDERS_PER_BANK; i++) begin
+        int source;
+        source = holders[b * HOLDERS_PER_BANK + i];
+        make_frame(source, 64, first_bank + b, frame);
+        for (int k = 0; k < HELD_EACH && left > 0; k++, left--)
+          directed_frame(source, 64, first_bank + b, frame);
+      end
+    end
+    expected_drops += 2 * PAGES;
+    wait_links_empty(2000);
+    step(20);
+    expect_full(first_bank, 2);
+    foreach (holders[i])
+      from[holders[i]] = delivered_log[holders[i]].size();
+
+    // one restart on each of the other links at a time, so that none waits for the walk's list
+    for (int i = 0; i < HOLDERS_PER_BANK; i++) begin
+      for (int b = 0; b < 2; b++) begin
+        sender_reset(holders[b * HOLDERS_PER_BANK + i]);
+        directed_frame(holders[b * HOLDERS_PER_BANK + i], 64, (first_bank + 2 + b) % PLANES, frame);
+      end
+      step(RESTART_SPACING);
+    end
+    wait_delivered(3000);
+
+    foreach (holders[i])
+      check_delivered(holders[i], from[holders[i]], 0, 1, "restart of a source held in a full bank");
+    expect_counts($sformatf("drops of every page of banks %0d and %0d", first_bank, first_bank + 1), 2 * PAGES, 0,
+                  2 * HOLDERS_PER_BANK, drops, skips, restarts);
+    wait_pages(500);
+  endtask
+
+  // source b holds frames of the given lengths, 128 pages in all, in bank b behind a missing number,
+  // and a timeout of one tick releases them
+  task automatic release_full_banks(int lengths [$]);
+    int from [PLANES];
+    int first [PLANES];
+    int drops;
+    int skips;
+    int restarts;
+    frame_t frame;
+    cfg_write(ADDR_REORDER_TIMEOUT, 16'hFFFF);
+    read_counts(drops, skips, restarts);
+
+    for (int b = 0; b < PLANES; b++) begin
+      from[b] = delivered_log[b].size();
+      make_frame(b, 64, b, frame);
+      first[b] = frame.seq + 1;
+      foreach (lengths[k])
+        directed_frame(b, lengths[k], b, frame);
+    end
+    wait_links_empty(3000);
+    step(20);
+    expect_full(0, PLANES);
+    cfg_write(ADDR_REORDER_TIMEOUT, 1);
+    wait_delivered(4000);
+
+    for (int b = 0; b < PLANES; b++)
+      check_delivered(b, from[b], first[b], lengths.size(), "frames of a full bank");
+    expect_counts("frames of full banks released by a timeout", 0, PLANES, 0, drops, skips, restarts);
+    wait_pages(500);
+  endtask
+
+  // every page of the banks taken
+  task automatic expect_full(int first_bank, int banks);
+    for (int b = first_bank; b < first_bank + banks; b++)
+      expect_register(bank_address(b, BANK_FREE_PAGES), 0, $sformatf("bank %0d FREE_PAGES with every page held", b));
+  endtask
+
   // Source X holds E+1 behind a missing E, and its own frames from E+2 on follow back to back on
   // all four links, so that an arrival of X is under classification in nearly every cycle when its
   // timer of 2 ticks runs out. X must pass E in its own classification, and E+1 must leave within
@@ -5130,6 +5413,8 @@ module fsa_tb;
       "restarts_streaming": run_restarts_streaming();
       "parallel_skips": run_parallel_skips();
       "restart_burst": run_restart_burst();
+      "restart_queue_depth": run_restart_queue_depth();
+      "drops_every_page": run_drops_every_page();
       "own_stream_skip": run_own_stream_skip();
       "held_skip_streaming": run_held_skip_streaming();
       "drops_streaming": run_drops_streaming();
