@@ -52,13 +52,21 @@ routing's over the real capacity. A record in this folder gives the cause and th
    "31", "fsa_top", "be7746c", "8", "routed with ECO: three layouts, the link inputs' hold buffers in the port strip", "-57.9, -22.2, +47.3 (flow on sign-off's extraction)", "see record", "+14.4, +5.5, +6.5 (FF)", "0", "636, 0, 0 (ECO)", "see record", "`intake and port defects`_"
    "32", "all, A0 and B0", "be7746c", "8", "make signoff SIGNOFF_RECORD=1 from a clean checkout; B0 reorder hold -1.1 ps at sign-off", "A0: bank +11.8, reorder +9.5, top +47.2", "0", "A0: +10.9, +3.9, +6.6; B0 reorder -1.1 (FF)", "0", "0", "bank 5,632, reorder 5,546", "`intake and port defects`_"
    "33", "all, A0 and B0", "f57bf01", "8", "make signoff SIGNOFF_RECORD=1 from a clean checkout, B0 hold guard of 2 ps; every step passes, SIGNOFF PASS at every level and revision", "A0: bank +11.8, reorder +9.5, top +47.2; B0: bank +11.8, reorder +9.3, top +47.2", "0", "A0: +10.9, +3.9, +6.6; B0: +5.9, +5.8, +6.4 (FF)", "0", "0", "bank 5,632, reorder 5,546", "`intake and port defects`_"
+   "34", "fsa_reorder", "a92cb0f", "8", "trial synthesis of the intake's variants against the frozen outline", "not run", "not run", "not run", "not run", "not run", "see record", "`intake at the full rate`_"
+   "35", "all (the bench)", "c09117a, af6f57b", "8", "bench: six runs at the full arrival rate on the RTL before and after the mend", "not run", "not run", "not run", "not run", "not run", "not run", "`intake at the full rate`_"
+   "36", "all", "a92cb0f to 9fbcadf", "8", "layouts of the mended RTL on the frozen outlines: the intake queues as the ports' input registers, then input registers again", "reorder +1.1, then +5.3; bank +12.0; top +19.3 (flow)", "0", "bank +8.7, reorder +9.7 then +11.3, top +6.7 (FF, flow)", "0", "0", "see record", "`intake at the full rate`_"
+   "37", "fsa_reorder (models)", "9245819", "8", "the pipeline model on the new intake: two faults of the walk's list", "not run", "not run", "not run", "not run", "not run", "not run", "`intake at the full rate`_"
+   "38", "all, A0 and B0", "not kept", "8", "make signoff from a clean checkout; flat timing of B0 failed", "see record", "flat B0 hold TNS -10.5", "flat B0 -2.0 (FF)", "0", "not run", "see record", "`intake at the full rate`_"
+   "39", "all, A0 and B0", "39a8701", "8", "make signoff from a clean checkout; flat timing of B0 failed at the top's outputs, cut short", "see record", "flat B0 hold TNS -10.5", "flat A0 +3.0, B0 -2.0 (FF)", "0", "not run", "see record", "`intake at the full rate`_"
+   "40", "all, A0 and B0", "59fcbd8", "8", "make signoff from a clean checkout, the top's B0 outputs timed as flat; the reorder engine's sign-off failed on three router violations; stopped", "see record", "0", "flat B0 +6.6 (FF)", "0", "reorder 3", "see record", "`intake at the full rate`_"
+   "41", "all, A0 and B0", "090fb4d", "8", "make signoff SIGNOFF_RECORD=1 from a clean checkout; SIGNOFF PASS at every level and revision; targets miss the reorder engine's utilization (57.2%) and the top's hold buffers (10.8%); bench-bad run again after a compiler was killed for memory", "A0: bank +12.3, reorder +5.2, top +50.8; B0: as A0", "0", "A0: +8.9, +11.7, +5.9; B0: +3.9, +6.7, +6.8 (FF)", "0", "0", "bank 5,692, reorder 5,787", "`intake at the full rate`_"
 
 The top's area counts the partitions' outlines as placed blocks until run 9, and its own cells
 from run 9 on.
 
 ``signoff.csv`` is written by the sign-off command (``signoff run ... --record``, which
-``make signoff SIGNOFF_RECORD=1`` passes): one row for each figure of the last recorded run of each level. It holds run 25, the release run of release 1.1, for every level and revision. Run 26, under
-the release bars, compared its figures with those rows and wrote none.
+``make signoff SIGNOFF_RECORD=1`` passes): one row for each figure of the last recorded run of
+each level. It holds run 41 for every level and revision.
 
 .. _trial synthesis: 01_trial_synthesis.rst
 .. _trial placement: 02_trial_placement.rst
@@ -82,3 +90,4 @@ the release bars, compared its figures with those rows and wrote none.
 .. _release run 26: 20_release_run_26.rst
 .. _tests of every source: 21_per_source_tests.rst
 .. _intake and port defects: 22_intake_and_port_defects.rst
+.. _intake at the full rate: 23_intake_at_full_rate.rst
