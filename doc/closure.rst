@@ -4,15 +4,18 @@ Closure note
 
 Southport-FSA is delivered in two revisions. A0 has the specification's base figures. B0 has
 10 ps of hold uncertainty and a maximum transition of 120 ps, and it is reached by a timing ECO
-on the routed A0 databases. Every figure here is of run 33 unless another run is named: ``make
-signoff SIGNOFF_RECORD=1`` from a clean checkout of commit f57bf01, as one command, which
-recorded the figures in ``runs/signoff.csv``. The run record *Intake and port defects* gives
-the reports' lines.
+on the routed A0 databases. Every figure here is of run 41 unless another run is named: ``make
+signoff SIGNOFF_RECORD=1`` from a clean checkout of commit 090fb4d, as one command, which
+recorded the figures in ``runs/signoff.csv``. The run record *Intake at the full rate* gives the
+reports' lines.
 
-Both revisions are signed off by run 33: SIGNOFF PASS at every level, and every script of the
-project passes. The RTL is that of the mends of findings 34 to 38 of the design review, and
-every level was laid out again on its frozen outline and pins. Release 1.2 (run 26) signed off
-both revisions of the RTL before those mends.
+Both revisions give SIGNOFF PASS at every level in run 41, and flat timing, the scan shifts,
+the four-state simulation, the bench and the hand-off checks pass. The design is not signed
+off, because the target script finds two targets of the specification missed: the reorder
+engine's utilization at the floorplan and the share of hold buffers at the top. The RTL is that
+of the mends of findings 47 to 59 of the design review, and every level was laid out again on
+its frozen outline and pins. Release 1.2 (run 26) signed off both revisions of the RTL before
+the mends of findings 34 to 59.
 
 Verdicts
 ========
@@ -33,6 +36,9 @@ Verdicts
    * - ``fsa_top``
      - SIGNOFF PASS (29 checks pass)
      - SIGNOFF PASS (30 checks pass, ``levels`` on the partitions' B0 verdicts)
+   * - project scripts
+     - targets fail: reorder engine's utilization 57.2%, top's hold buffers 10.8%
+     - targets fail: as A0, top's hold buffers 11.0%
 
 The ``frozen`` check is not applicable to A0, which has no start, and the ``record`` check is not
 applicable to a run that records.
@@ -41,8 +47,8 @@ Timing
 ======
 
 Sign-off's worst slack on extracted wires, with 5% derates, in ps. Hold uncertainty is 5 ps in
-A0 and 10 ps in B0, setup uncertainty 28 ps in both. The B0 bank equals its A0 layout, and the
-B0 ECO adds hold buffers to the reorder engine and the top.
+A0 and 10 ps in B0, setup uncertainty 28 ps in both. The B0 bank and reorder engine equal their
+A0 layouts, and the B0 ECO adds hold buffers to the top.
 
 .. list-table::
    :header-rows: 1
@@ -56,71 +62,71 @@ B0 ECO adds hold buffers to the reorder engine and the top.
      - shift setup SS
      - shift hold FF
    * - ``fsa_bank`` A0
-     - +11.8
-     - +10.9
-     - +93.5
-     - +23.9
-     - +2,276.6
-     - +10.9
+     - +12.3
+     - +8.9
+     - +94.8
+     - +27.7
+     - +2,277.1
+     - +8.9
    * - ``fsa_bank`` B0
-     - +11.8
-     - +5.9
-     - +93.5
-     - +18.9
-     - +2,276.6
-     - +5.9
+     - +12.3
+     - +3.9
+     - +94.8
+     - +22.7
+     - +2,277.1
+     - +3.9
    * - ``fsa_reorder`` A0
-     - +9.5
-     - +3.9
-     - +102.9
-     - +25.4
-     - +2,274.3
-     - +3.9
+     - +5.2
+     - +11.7
+     - +97.8
+     - +27.4
+     - +2,270.0
+     - +11.7
    * - ``fsa_reorder`` B0
-     - +9.3
-     - +5.8
-     - +102.5
-     - +20.4
-     - +2,274.0
-     - +5.8
+     - +5.2
+     - +6.7
+     - +97.8
+     - +22.4
+     - +2,270.0
+     - +6.7
    * - ``fsa_top`` A0
-     - +47.2
-     - +6.6
-     - +275.9
-     - +39.7
-     - +726.7
-     - +6.6
+     - +50.8
+     - +5.9
+     - +261.7
+     - +33.2
+     - +745.5
+     - +5.9
    * - ``fsa_top`` B0
-     - +47.2
-     - +6.4
-     - +275.9
-     - +34.7
-     - +726.7
-     - +6.4
+     - +50.8
+     - +6.8
+     - +261.7
+     - +28.2
+     - +745.5
+     - +6.8
    * - flat, A0
-     - +30.0
-     - +11.4
+     - +41.1
+     - +11.6
      - not timed
-     - +24.7
-     - +720.5
-     - +11.4
+     - +27.4
+     - +744.8
+     - +11.6
    * - flat, B0
-     - +30.7
-     - +6.4
+     - +41.1
+     - +6.6
      - not timed
-     - +19.7
-     - +720.5
-     - +6.4
+     - +22.4
+     - +744.8
+     - +6.6
 
-Flat timing is the project's script, on every level's netlist and parasitics at once. Its worst
-setup path in A0 lies inside the reorder engine, from its skip event register to the 32-bit
-``SKIP_COUNT``, and its worst hold path is on the bank's scan chain. The worst setup path of
-each partition's own sign-off is a port path timed against the partition's budget, which flat
-timing replaces with the top's real wiring.
+Flat timing is the project's script, on every level's netlist and parasitics at once. The worst
+setup path of each partition's own sign-off is a port path timed against the partition's
+budget, which flat timing replaces with the top's real wiring. The top's B0 ECO takes the hold
+at the top's outputs from the A0 flat timing, whose reference register for the port budgets
+lies about 25 ps later at FF than in the ECO's own session on the partitions' views.
 
 The flow's final report (``reports/final_timing.txt``) is timed on the same extraction as
-sign-off. It read the bank at +11.9 ps and +10.9 ps, the reorder engine at +9.3 ps and +2.9 ps
-and the top at +47.3 ps and +6.5 ps.
+sign-off. It read the bank at +12.0 ps and +8.7 ps, the reorder engine at +2.0 ps and +11.3 ps
+and the top at +50.8 ps and +6.0 ps.
 
 Mission figures
 ===============
@@ -134,28 +140,28 @@ Mission figures
      - A0 (B0 where it differs)
    * - SLVT share of cells
      - at most 25%
-     - bank 6.6%, reorder engine 10.9%, top 13.6%, chip 8.8%
+     - bank 5.2%, reorder engine 11.5%, top 9.4%, chip 7.2%
    * - hold buffers
      - under 10% of cell area
-     - bank 7.0%, reorder engine 1.6%, top 6.4% (B0: reorder engine 1.7%, top 6.6%)
+     - bank 7.5%, reorder engine 1.5%, top 10.8%, missed (B0: top 11.0%)
    * - static IR drop, partition
      - 1.0%
-     - bank 0.71% (VDD), reorder engine 0.47% (VSS)
+     - bank 0.28% (VDD), reorder engine 0.47% (VSS)
    * - static IR drop, top
      - 1.9%
      - 1.28% on VDD, 1.32% on VSS
    * - static IR drop, partition and top together
      - 3%
-     - bank and top 1.99% (VDD), reorder engine and top 1.79% (VSS)
+     - bank and top 1.56% (VSS), reorder engine and top 1.78% (VSS)
    * - utilization at the floorplan
      - 56%
-     - bank 55.99%, reorder engine 55.99% (routed, not judged: 60.9% and 62.0%)
+     - bank 56.14%, reorder engine 57.16%, missed (routed, not judged: 61.2% and 64.5%)
    * - channels between banks
      - at most 10 um
      - 8.53 um
    * - cells, synthesized
      - about 117,000 planned
-     - bank 21,962 (four placed), reorder engine 29,661, top 24,584
+     - bank 22,463 (four placed), reorder engine 31,270, top 24,407
    * - macros
      - 25 planned
      - 23 at WINDOW 8: 16 fakeram_256x128, 4 fakeram_256x64, 3 fakeregfile_128x64
@@ -167,13 +173,13 @@ Mission figures
      - 20
    * - register pairs across a partition's edge
      - within 30 ps (the specification's bound)
-     - 0 of 2,627 over, at SS (worst 18.8 ps) and at FF (worst 27.3 ps)
+     - 0 of 2,651 over, at SS (worst 25.8 ps) and at FF (worst 27.9 ps)
    * - mutants caught, all / control
      - 26 of 30 / 14 of 20
-     - bank 28 / 17, reorder engine 30 / 16, top 28 / 19
+     - bank 28 / 17, reorder engine 28 / 16, top 28 / 19
    * - coverage, lines / branches
      - 90% / 90%
-     - bank 100% / 100%, reorder engine 100% / 98.7%, top 99.7% / 98.9%
+     - bank 100% / 100%, reorder engine 99.6% / 97.9%, top 99.7% / 99.2%
 
 B0 bounds
 =========
@@ -191,20 +197,20 @@ each B0 layout with its A0 start.
      - ``fsa_top``
    * - A0 instances, fill cells aside
      - no round ran
-     - 37,245
-     - 54,365
+     - no round ran
+     - 59,279
    * - hold ends failing at 12 ps (10 ps and the ECO's guard), before and after
      - 0, 0
-     - 6, 0
-     - 2, 0
+     - 0, 0
+     - 38, 0
    * - setup at SS, A0 and B0 (flow)
-     - +10.8, +10.8
-     - +9.8, +5.7
-     - +47.9, +47.9
+     - +12.2, +12.2
+     - +1.0, +1.0
+     - +50.3, +50.3
    * - cells added and moved, sign-off (bounds 3% and 5%)
-     - 0 (1,077), 0 (1,795)
-     - 23 (1,141), 21 (1,902)
-     - 153 (1,665), 37 (2,775)
+     - 0, 0
+     - 0, 0
+     - 241 (1,778), 14 (2,963)
    * - nets over 120 ps at SS and FF, before and after
      - 0, 0
      - 0, 0
@@ -213,7 +219,9 @@ each B0 layout with its A0 start.
 The A0 ECO repairs slew on the routed wires to 112 ps and leaves 5 ps of hold margin, so B0
 needs no slew repair. The B0 ECO repairs only hold ends that fail against 2 ps more than B0's
 uncertainty: sign-off read the reorder engine's worst input path 1.6 ps worse than the flow, and
-in run 32, without that guard, the ECO left it at -1.1 ps. The frozen check's start is the A0
+in run 32, without that guard, the ECO left it at -1.1 ps. At the top's outputs the ECO also
+moves each required time by the gap between its own reading and the A0 flat timing's (up to
+17.4 ps in run 41). The frozen check's start is the A0
 layout, written by OpenROAD as a database from the A0 DEF (``flow/start_db.tcl``).
 
 Violation classes closed
@@ -322,28 +330,49 @@ Violation classes closed
        repairs only misses.
      - The B0 ECO times hold against 2 ps more uncertainty.
      - 33
+   * - B0 hold at the top's outputs, flat (runs 38 and 39: -2.0 ps at ``tm_spr_tag[13]``)
+     - The ECO, on the partitions' views, counted the port budgets from a register clocked 25 ps
+       earlier at FF than the one that flat timing picks over every register of the chip.
+     - The ECO takes each output's hold from the A0 flat timing: +6.6 ps flat.
+     - 40, 41
 
 What remains
 ============
 
-``signoff/pending`` is empty.
+``signoff/pending`` lists two targets that run 41 missed:
+
+- The reorder engine's utilization at the floorplan is 57.16% against 56% within half a point.
+  The mend of finding 59 put the pop into the write enable of the intake queues, and synthesis
+  spent 103 um2 more (5,103.2 against 5,000.4 um2). A form that drops an arrival meeting a full
+  queue even when its head leaves synthesized at 5,031.3 um2 and was not laid out.
+- Hold buffers take 10.8% of the top's cell area (11.0% in B0) against 10%. Of the 10,154
+  buffers, 2,167 end on the merge's first-level registers of the banks' read data, against 150
+  in run 40's top, so the top's tree clocks those registers later against the banks. The cause
+  in the tree was not found.
 
 Known weaknesses:
 
-- Two waits remain at the reorder intake, and the specification states them as limits: an
-  arrival whose bank's drop queues are full, and a restart with frames held within WINDOW + 3
-  cycles of another. At the full arrival rate each cycle of such a wait leaves one more arrival
-  queued, and the banks have no ready at their frozen pins (finding 40 of the design review).
-- A skip with nothing held waits while arrivals are queued in every cycle.
-- Survivors 6 and 7 of the top's full mutant draw, a drop sent without a credit and the cycles
-  of the plane-cost renormalization that clear a disabled plane's count, for which no port
-  sequence is known (records *Bench: the intake stall, reset edges, drops* and *Tests of every
-  source*), and finding 33, found by reading the plane cost and not simulated.
-- Findings 28, 29 and 32 (the one-bit restart flag, one source's window under a long hold) and
-  46 (the edges of the first link beat and credit) are open.
-- Within the bars: control survivor 91 of the top; control survivors 93, 102, 103 and 109 of the
-  reorder engine; the bank's survivors 19 and 21 and control survivors 97, 98 and 101, of the
-  kinds that the record *Error injection in every lane* explains.
+- A burst of more than 8 restarts of sources with frames held, while arrivals come at the full
+  rate, makes the further restarts wait, and arrivals that then find their intake queue full are
+  dropped and counted (finding 40; ``restart_burst`` loses 31 frames in a burst of 12).
+- A skip with nothing held is taken by the source's next arrival or a free cycle, so while the
+  links stream and the source sends nothing, ``SKIP_COUNT`` and the skip event wait
+  (finding 54).
+- Findings 28, 29 and 32 (the one-bit restart flag, one source's window under a long hold), 33
+  (found by reading the plane cost and not simulated) and 46 (the edges of the first link beat
+  and credit) are open.
+- Sign-off's mutant draw in run 41 left survivors 6 and 9 of the reorder engine, 17 and 20 of
+  the bank and 6 and 20 of the top. The partitions' run list then lacked ``restart_burst`` and
+  the tests added at ef079b1. Run again on run 41's build at 0a0b1aa, with the top's run list,
+  the partitions' mutant checks catch 29 of 30: survivor 9 of the reorder engine (a free
+  cycle's skip given to source 29) stays, although hand-made copies of it fail
+  ``every_source``, and survivor 20 of the bank is a clear of the link table in reset, which no
+  port sequence can show. Control survivors 93, 100, 106 and 108 of the reorder engine and 98,
+  99 and 102 of the bank stand within the bars. The top's survivor 6, the plane cost's
+  renormalization, has no known port sequence.
+- Run 40's reorder layout left three router violations beside a register file's pin, and
+  routing the net again alone did not clear them. Run 41's layout has none, but the flow does
+  not stop on such violations; sign-off's routing check finds them.
 
 Not run or not finished
 =======================
@@ -353,4 +382,6 @@ Not run or not finished
 - The four-state simulation is of the RTL, which B0 does not change, so it ran once.
 - Sign-off's DRC ran on a sample of the top's windows, as the command draws them.
 - The pipeline model ran once at WINDOW 4, outside ``make model``, because it takes longer than
-  five minutes there.
+  five minutes there, and its liveness pass at that size was stopped before it ended.
+- ``make bench-bad`` failed in run 41 when a compiler was killed for want of memory, and passed
+  when run again alone in the same checkout.

@@ -9,9 +9,11 @@ instance of the reorder partition ``fsa_reorder`` (``u_reorder``) and the top's 
 ports, protocols and registers are given in *Southport-FSA interface*, and the design and its
 budgets in *Southport-FSA specification*.
 
-Both revisions are routed and signed off at every level (run 33, commit f57bf01), and the
-figures below that depend on the clock tree or on routing are those of run 33. The run record
-*Intake and port defects* and the closure note give the verdicts.
+Both revisions are routed and pass sign-off at every level (run 41, commit 090fb4d), and the
+figures below that depend on the clock tree or on routing are those of run 41. Two targets of
+the specification are missed there (the reorder partition's utilization and the top's share of
+hold buffers), so the block is not signed off. The run record *Intake at the full rate* and the
+closure note give the verdicts.
 
 
 Deliverables
@@ -217,11 +219,11 @@ the core domain through a two-flop synchronizer, so ``ts_clk`` needs no phase re
 
 Each level has a separate clock tree, and the top balances its tree to the partitions'
 insertion delay as their timing views give it. Every tree is built and routed, and the A0 ECO
-sizes each partition's leaf buffer at the top to the routed wires. In run 33, the top's
-registers are clocked 441.7 ps after ``clk`` at its pin on average at SS (256.6 ps at FF), and
-the mean of each partition's port registers lies within 15.0 ps of that at SS (24.8 ps at FF).
-None of the 2,627 pairs of registers across a partition's edge is clocked more than 30 ps apart
-(worst 18.8 ps at SS and 27.3 ps at FF). The B0 ECO leaves the trees as they are.
+sizes each partition's leaf buffer at the top to the routed wires. In run 41, the top's
+registers are clocked 429.6 ps after ``clk`` at its pin on average at SS (252.9 ps at FF), and
+the mean of each partition's port registers lies within 18.7 ps of that at SS (30.9 ps at FF).
+None of the 2,651 pairs of registers across a partition's edge is clocked more than 30 ps apart
+(worst 25.8 ps at SS and 27.9 ps at FF). The B0 ECO leaves the trees as they are.
 
 
 Resets
@@ -285,10 +287,10 @@ outside is 0 for both directions.
 Every input is constrained with a BUFx2_ASAP7_75t_R driver and every output with a load of 5 fF.
 The maximum transition is 160 ps.
 
-In run 33 sign-off's worst slack on the routed, extracted A0 layouts was +47.2 ps of setup at
-SS and +6.6 ps of hold at FF at the top, +11.8 ps and +10.9 ps in the bank and +9.5 ps and
-+3.9 ps in the reorder partition, with no slew, capacitance or fanout miss (worst transition
-110.5 ps). Flat timing across the hierarchy gave +30.0 ps and +11.4 ps.
+In run 41 sign-off's worst slack on the routed, extracted A0 layouts was +50.8 ps of setup at
+SS and +5.9 ps of hold at FF at the top, +12.3 ps and +8.9 ps in the bank and +5.2 ps and
++11.7 ps in the reorder partition, with no slew, capacitance or fanout miss. Flat timing across
+the hierarchy gave +41.1 ps and +11.6 ps.
 
 
 Power
@@ -323,11 +325,11 @@ from the top's straps to a cell in a partition, so the limit is shared out as be
 
 The macro power is taken as 4 mW for each fakeram_256x128 and 2 mW for each other macro, which
 is 78 mW for the 23 macros of the block. Sign-off analyses the static IR drop of each level on
-its routed grid. In run 33 it found 0.71% in the bank (on VDD), 0.47% in the reorder
+its routed grid. In run 41 it found 0.28% in the bank (on VDD), 0.47% in the reorder
 partition and 1.32% at the top (on VSS), so the partitions and the top together drop at most
-1.99%, the bank's VDD and the top's. Sign-off's power of each level's final netlist, on the
-activity of a simulated workload, was 41.6 mW for the bank, 22.4 mW for the reorder partition
-and 212.3 mW for the top in the same run.
+1.78%, the reorder partition's VSS and the top's. Sign-off's power of each level's final
+netlist, on the activity of a simulated workload, was 41.5 mW for the bank, 22.3 mW for the
+reorder partition and 212.6 mW for the top in the same run.
 
 
 Scan
@@ -416,10 +418,11 @@ every figure above stays as in A0.
 B0 is reached by a timing ECO on the routed A0 databases. The clock tree topology, the macros,
 the outline and the pins stay frozen, so the integration of B0 is that of A0. New cells stay
 under 3% and moved cells under 5% of the instances at each level. The A0 flow repairs slew to
-112 ps and keeps 5 ps of hold margin, so in run 33 the B0 ECO found no net over 120 ps. It
-repairs hold against 2 ps more than B0's uncertainty, and it added 23 cells to the reorder
-partition and 153 to the top, and moved 21 and 37, with the clock tree, macros, outline
-and pins unchanged. The bank's B0 database, GDS and netlist are the same as its A0 ones. Views
+112 ps and keeps 5 ps of hold margin, so in run 41 the B0 ECO found no net over 120 ps. It
+repairs hold against 2 ps more than B0's uncertainty, and at the top's outputs against the
+hold that flat timing reads. It added 241 cells to the top and moved 14, with the clock tree,
+macros, outline and pins unchanged. The partitions' B0 databases, GDS and netlists are the same
+as their A0 ones. Views
 that carry constraints (the SDC, and the Liberty views written under them) come from B0's
 constraints at every level.
 
