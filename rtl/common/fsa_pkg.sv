@@ -21,9 +21,6 @@ package fsa_pkg;
   localparam int TIME_W = 13;
   localparam int COUNT_W = 24;
 
-  // restarts whose dropped frames may wait in their slots at once
-  localparam int WALK_LIST = 8;
-
   // restart flag span after a sender reset, the largest window
   localparam int RESTART_SPAN = 32;
 

@@ -132,7 +132,6 @@ module fsa_reorder
 
   // arrival intake
   logic                                 intake_valid;
-  logic                                 intake_skip;
   logic [PLANE_W-1:0]                   intake_bank;
   logic [SRC_W-1:0]                     intake_source;
   logic [SOURCES-1:0]                   intake_select;
@@ -141,11 +140,7 @@ module fsa_reorder
   logic [PAGE_W-1:0]                    intake_page;
   logic [LEN_W-1:0]                     intake_len;
   logic                                 intake_restart;
-  logic                                 intake_take;
-  logic [PLANES-1:0]                    overflow;
-  logic [PLANES-1:0][PAGE_W-1:0]        overflow_page;
   logic [SOURCES-1:0]                   stepping;
-  logic [SOURCES-1:0]                   jump_due;
 
   fsa_reorder_intake u_intake (
     .clk             (clk),
@@ -156,10 +151,7 @@ module fsa_reorder
     .arrival_page    (arrival_page),
     .arrival_len     (arrival_len),
     .arrival_restart (arrival_restart),
-    .due             (jump_due),
-    .take            (intake_take),
     .valid           (intake_valid),
-    .skip            (intake_skip),
     .bank            (intake_bank),
     .source          (intake_source),
     .source_select   (intake_select),
@@ -167,9 +159,7 @@ module fsa_reorder
     .slot_select     (intake_slot),
     .page            (intake_page),
     .len             (intake_len),
-    .restart         (intake_restart),
-    .overflow        (overflow),
-    .overflow_page   (overflow_page)
+    .restart         (intake_restart)
   );
 
   // per-source window
@@ -178,7 +168,6 @@ module fsa_reorder
   logic                                 walk_claim;
   logic                                 walk_start;
   logic [WINDOW-1:0]                    walk_slots;
-  logic                                 walk_full;
   logic                                 stale_hit;
   logic                                 yield;
   logic                                 arrival_store;
@@ -188,6 +177,8 @@ module fsa_reorder
   logic [3:0]                           restart_drops;
   logic                                 skip_taken;
   logic [SEQ_W-1:0]                     skip_span;
+  logic                                 count_valid;
+  logic [SEQ_W-1:0]                     count_span;
   logic                                 own_step;
   logic [SOURCES-1:0]                   grant;
   logic [SOURCES-1:0]                   step_grant;
@@ -205,7 +196,6 @@ module fsa_reorder
     .scan_en          (scan_en),
     .op_valid         (intake_valid),
     .op_after_release (yield),
-    .op_skip          (intake_skip),
     .op_bank          (intake_bank),
     .op_source        (intake_select),
     .op_seq           (intake_seq),
@@ -221,7 +211,6 @@ module fsa_reorder
     .restart_drops    (restart_drops),
     .walk_start       (walk_start),
     .walk_slots       (walk_slots),
-    .op_take          (intake_take),
     .skip_taken       (skip_taken),
     .skip_span        (skip_span),
     .own_step         (own_step),
@@ -233,11 +222,11 @@ module fsa_reorder
     .address_select   (address_select),
     .address_expected (address_expected),
     .stale_hit        (stale_hit),
-    .walk_full        (walk_full),
     .tick             (tick && !hold),
     .timeout          (timeout),
     .stepping         (stepping),
-    .jump_due         (jump_due)
+    .count_valid      (count_valid),
+    .count_span       (count_span)
   );
 
   // release arbiter
@@ -259,7 +248,7 @@ module fsa_reorder
   end
 
   assign read_hold = restart_hold || slot_hold;
-  assign yield = intake_valid && !intake_skip && !read_hold && |(ready & intake_select);
+  assign yield = intake_valid && !read_hold && |(ready & intake_select);
   assign grant = read_hold ? '0 : yield ? intake_select : chosen;
 
   // skip steps
@@ -335,11 +324,9 @@ module fsa_reorder
     .rst_n         (reset_n),
     .scan_en       (scan_en),
     .start         (walk_start),
-    .start_source  (intake_source),
     .start_slots   (walk_slots),
-    .full          (walk_full),
-    .op_valid      (intake_valid && !intake_skip),
-    .op_source     (intake_source),
+    .op_valid      (intake_valid),
+    .op_source     (intake_select),
     .op_slot       (intake_slot),
     .stale_hit     (stale_hit),
     .forced        (slot_forced),
@@ -372,8 +359,6 @@ module fsa_reorder
     .readout_valid  (readout_valid || walk_valid),
     .readout_bank   (readout_valid ? readout_bank : walk_bank),
     .readout_page   (readout_valid ? readout_page : walk_page),
-    .overflow       (overflow),
-    .overflow_page  (overflow_page),
     .grant_valid    (|grant),
     .grant_bank     (winner_bank),
     .release_valid  (release_valid),
@@ -405,11 +390,11 @@ module fsa_reorder
   assign {rel3_drop_page, rel2_drop_page, rel1_drop_page, rel0_drop_page} = drop_page;
 
   // events, registered ahead of the counters
-  // A restart counts the frames that it drops, and the skip count takes the numbers passed by a
-  // skip with nothing held and by every step of the cycle.
+  // A restart counts the frames that it drops, and the skip count takes the numbers passed by the
+  // skips with nothing held and by every step of the cycle.
   logic [3:0]                           event_drops;
   logic                                 event_skip;
-  logic [SEQ_W-1:0]                     event_span;
+  logic [SEQ_W:0]                       event_span;
   logic [SRC_W:0]                       event_steps;
   logic                                 event_restart;
   logic [SRC_W:0]                       steps;
@@ -427,15 +412,15 @@ module fsa_reorder
       event_steps <= '0;
       event_restart <= 1'b0;
     end else begin
-      event_drops <= 4'(arrival_drop) + restart_drops + 4'($countones(overflow));
-      event_skip <= skip_taken || |step_grant || own_step;
+      event_drops <= 4'(arrival_drop) + restart_drops;
+      event_skip <= skip_taken || count_valid || |step_grant || own_step;
       event_steps <= steps;
       event_restart <= restart_taken;
     end
   end
 
   always_ff @(posedge clk) begin
-    event_span <= skip_taken ? skip_span : '0;
+    event_span <= (SEQ_W+1)'(skip_taken ? skip_span : '0) + (SEQ_W+1)'(count_valid ? count_span : '0);
   end
 
   // configuration registers
@@ -448,7 +433,7 @@ module fsa_reorder
     .data      (config_data),
     .drops     (event_drops),
     .skip      (event_skip),
-    .skips     (event_span + SEQ_W'(event_steps)),
+    .skips     (event_span + (SEQ_W+1)'(event_steps)),
     .restart   (event_restart),
     .timeout   (timeout),
     .ack       (cfg_ack),

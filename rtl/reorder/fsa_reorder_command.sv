@@ -14,10 +14,6 @@ module fsa_reorder_command
   input  logic [PLANE_W-1:0]                readout_bank,
   input  logic [PAGE_W-1:0]                 readout_page,
 
-  // drops of arrivals that found their intake queue full
-  input  logic [PLANES-1:0]                 overflow,
-  input  logic [PLANES-1:0][PAGE_W-1:0]     overflow_page,
-
   // release granted this cycle
   input  logic                              grant_valid,
   input  logic [PLANE_W-1:0]                grant_bank,
@@ -66,8 +62,8 @@ module fsa_reorder_command
 
   // drop queues
   // A bank takes a drop in every cycle, so each queue pops whenever it holds one. An arrival's
-  // drop, a read-out and an overflow can come in one cycle, and the walk's drops wait for every
-  // queue to hold one entry or none.
+  // drop and a read-out can come in one cycle, and the walk's drops wait for every queue to hold
+  // one entry or none.
   for (genvar b = 0; b < PLANES; b++) begin : g_drop
     logic [PAGE_W-1:0]         entry [DROP_DEPTH];
     logic [POINTER_W-1:0]      read_pointer;
@@ -75,14 +71,12 @@ module fsa_reorder_command
     logic [DROP_COUNT_W-1:0]   count;
     logic                      first;
     logic                      second;
-    logic                      third;
     logic                      pop;
     logic [DROP_COUNT_W-1:0]   pushed;
 
     assign first = arrival_drop && arrival_bank == PLANE_W'(b);
     assign second = readout_valid && readout_bank == PLANE_W'(b);
-    assign third = overflow[b];
-    assign pushed = DROP_COUNT_W'(first) + DROP_COUNT_W'(second) + DROP_COUNT_W'(third);
+    assign pushed = DROP_COUNT_W'(first) + DROP_COUNT_W'(second);
     assign pop = count != '0;
     assign low[b] = count <= DROP_COUNT_W'(1);
 
@@ -91,8 +85,6 @@ module fsa_reorder_command
         entry[write_pointer] <= arrival_page;
       if (second)
         entry[write_pointer + POINTER_W'(first)] <= readout_page;
-      if (third)
-        entry[write_pointer + POINTER_W'(first) + POINTER_W'(second)] <= overflow_page[b];
     end
 
     always_ff @(posedge clk) begin

@@ -12,7 +12,7 @@ module fsa_reorder_config
   // events of this cycle
   input  logic [3:0]                    drops,
   input  logic                          skip,
-  input  logic [SEQ_W-1:0]              skips,
+  input  logic [SEQ_W:0]                skips,
   input  logic                          restart,
 
   output logic [15:0]                   timeout,

@@ -9,8 +9,7 @@ module fsa_reorder_fifo #(
   input  logic                       pop,
   output logic [WIDTH-1:0]           head,
   output logic                       empty,
-  output logic [$clog2(DEPTH+1)-1:0] count,
-  output logic                       overflow
+  output logic [$clog2(DEPTH+1)-1:0] count
 );
 
   localparam int POINTER_W = (DEPTH > 1) ? $clog2(DEPTH) : 1;
@@ -19,16 +18,12 @@ module fsa_reorder_fifo #(
   logic [DEPTH-1:0][WIDTH-1:0] entries;
   logic [POINTER_W-1:0]        read_pointer;
   logic [POINTER_W-1:0]        write_pointer;
-  logic                        accept;
-
-  // an entry pushed to a full queue is not stored, and overflow tells the owner
-  assign overflow = push && !pop && count == COUNT_W'(DEPTH);
-  assign accept = push && !overflow;
 
   // The free entry at the write pointer takes the input in every cycle, so push drives only the
-  // pointers and the count. In a full queue that entry is the head, which is free once popped.
+  // pointers and the count. A push to a full queue would be lost even with a pop in that cycle,
+  // and the assertion below rules it out.
   always_ff @(posedge clk) begin
-    if (count != COUNT_W'(DEPTH) || pop)
+    if (count != COUNT_W'(DEPTH))
       entries[write_pointer] <= push_data;
   end
 
@@ -38,11 +33,11 @@ module fsa_reorder_fifo #(
       write_pointer <= '0;
       count <= '0;
     end else begin
-      if (accept)
+      if (push)
         write_pointer <= (write_pointer == POINTER_W'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
       if (pop)
         read_pointer <= (read_pointer == POINTER_W'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
-      count <= count + COUNT_W'(accept) - COUNT_W'(pop);
+      count <= count + COUNT_W'(push) - COUNT_W'(pop);
     end
   end
 
@@ -50,7 +45,8 @@ module fsa_reorder_fifo #(
   assign empty = (count == '0);
 
   // invariants
-  // A push to a full queue is no error here: the intake drops that arrival to its bank and counts it.
+  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    push |-> count < COUNT_W'(DEPTH));
   no_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     pop |-> !empty);
 

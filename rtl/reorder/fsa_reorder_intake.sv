@@ -12,14 +12,7 @@ module fsa_reorder_intake
   input  logic [PLANES-1:0][LEN_W-1:0]       arrival_len,
   input  logic [PLANES-1:0]                  arrival_restart,
 
-  // sources due a skip with nothing held
-  input  logic [SOURCES-1:0]                 due,
-
-  // the held operation is taken this cycle
-  input  logic                               take,
-
   output logic                               valid,
-  output logic                               skip,
   output logic [PLANE_W-1:0]                 bank,
   output logic [SRC_W-1:0]                   source,
   output logic [SOURCES-1:0]                 source_select,
@@ -27,38 +20,25 @@ module fsa_reorder_intake
   output logic [WINDOW-1:0]                  slot_select,
   output logic [PAGE_W-1:0]                  page,
   output logic [LEN_W-1:0]                   len,
-  output logic                               restart,
-
-  // arrivals that found their queue full, a cycle later
-  output logic [PLANES-1:0]                  overflow,
-  output logic [PLANES-1:0][PAGE_W-1:0]      overflow_page
+  output logic                               restart
 );
 
   localparam int ENTRY_W = 1 + LEN_W + PAGE_W + SEQ_W + SRC_W;
 
   logic [PLANES-1:0][ENTRY_W-1:0] queue_head;
   logic [PLANES-1:0]              queue_empty;
-  logic [PLANES-1:0]              queue_full;
   logic [PLANES-1:0]              pick;
-  logic [PLANES-1:0]              ready;
-  logic                           load;
-  logic                           skip_wanted;
-  logic                           skip_first;
-  logic [SOURCES-1:0]             due_other;
-  logic [SOURCES-1:0]             due_first;
-  logic [SRC_W-1:0]               due_source;
   logic [ENTRY_W-1:0]             picked;
   logic [PLANE_W-1:0]             picked_bank;
 
   // one queue per bank
   // A bank's two assembly buffers let at most two of its arrivals come within 4 cycles, and the
-  // round robin takes each queue at least once in any 4 cycles, so 2 entries hold a bank's
-  // arrivals while nothing makes the intake register wait. The third is for a restart that
-  // waits for the walk's list.
+  // round robin takes each queue at least once in any 4 cycles. Nothing holds the intake register,
+  // so 2 entries hold a bank's arrivals.
   for (genvar b = 0; b < PLANES; b++) begin : g_queue
     fsa_reorder_fifo #(
       .WIDTH (ENTRY_W),
-      .DEPTH (3)
+      .DEPTH (2)
     ) u_queue (
       .clk       (clk),
       .rst_n     (rst_n),
@@ -67,44 +47,9 @@ module fsa_reorder_intake
       .pop       (pick[b]),
       .head      (queue_head[b]),
       .empty     (queue_empty[b]),
-      .count     (),
-      .overflow  (queue_full[b])
+      .count     ()
     );
   end
-
-  // An arrival that finds its queue full, which only a wait for the walk's list can bring about,
-  // is dropped at once to its own bank, so that it is counted and its pages come back.
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      overflow <= '0;
-    else
-      overflow <= queue_full;
-  end
-
-  always_ff @(posedge clk) begin
-    overflow_page <= arrival_page;
-  end
-
-  // due sources, lowest first, except the one already held here
-  assign due_other = due & ~(source_select & {SOURCES{valid}});
-
-  always_comb begin
-    due_first = '0;
-    due_source = '0;
-    for (int s = SOURCES - 1; s >= 0; s--) begin
-      if (due_other[s]) begin
-        due_first = SOURCES'(1) << s;
-        due_source = SRC_W'(s);
-      end
-    end
-  end
-
-  // a skip takes only a cycle that no arrival needs, and only a restart that finds the walk's
-  // list full keeps the register
-  assign load = !valid || take;
-  assign skip_wanted = |due_other;
-  assign skip_first = skip_wanted && &queue_empty;
-  assign ready = ~queue_empty & {PLANES{load}};
 
   // round robin among banks
   fsa_reorder_arbiter #(
@@ -112,7 +57,7 @@ module fsa_reorder_intake
   ) u_pick (
     .clk     (clk),
     .rst_n   (rst_n),
-    .request (ready),
+    .request (~queue_empty),
     .grant   (pick)
   );
 
@@ -127,23 +72,16 @@ module fsa_reorder_intake
     end
   end
 
-  // intake register
+  // intake register, loaded in every cycle
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       valid <= 1'b0;
-      skip <= 1'b0;
-    end else if (load) begin
-      valid <= skip_first || |pick;
-      skip <= skip_first;
-    end
+    else
+      valid <= |pick;
   end
 
   always_ff @(posedge clk) begin
-    if (load && skip_first) begin
-      source <= due_source;
-      source_select <= due_first;
-      restart <= 1'b0;
-    end else if (load && |pick) begin
+    if (|pick) begin
       bank <= picked_bank;
       {restart, len, page, seq, source} <= picked;
       source_select <= SOURCES'(1) << picked[SRC_W-1:0];

@@ -5,15 +5,13 @@ module fsa_reorder_walk
   input  logic                            rst_n,
   input  logic                            scan_en,
 
-  // restart with frames held
+  // restart with frames held, of the source under classification
   input  logic                            start,
-  input  logic [SRC_W-1:0]                start_source,
   input  logic [WINDOW-1:0]               start_slots,
-  output logic                            full,
 
   // the operation under classification, and a stale slot that its write reads out
   input  logic                            op_valid,
-  input  logic [SRC_W-1:0]                op_source,
+  input  logic [SOURCES-1:0]              op_source,
   input  logic [WINDOW-1:0]               op_slot,
   output logic                            stale_hit,
   input  logic                            forced,
@@ -37,73 +35,83 @@ module fsa_reorder_walk
   localparam int ENTRY_W = 32;
   localparam int KEPT_W = PLANE_W + PAGE_W;
   localparam int ROW_SLOTS = WINDOW / 2;
-  localparam int LIST_W = $clog2(WALK_LIST);
 
-  // list of restarts whose frames still lie in their slots, oldest first
-  logic                     list_valid [WALK_LIST];
-  logic [SRC_W-1:0]         list_source [WALK_LIST];
-  logic [WINDOW-1:0]        list_slots [WALK_LIST];
-  logic [LIST_W-1:0]        head;
-  logic [LIST_W-1:0]        tail;
-  logic [WALK_LIST-1:0]     hit;
-  logic [WINDOW-1:0]        head_slots;
-  logic                     head_live;
-  logic                     head_done;
+  // slots whose frames a restart dropped and that no read has taken yet
+  logic [WINDOW-1:0]        stale [SOURCES];
+  logic [SOURCES-1:0]       waiting;
+  logic [SOURCES-1:0]       chosen;
+  logic [WINDOW-1:0]        chosen_slots;
   logic [WINDOW-1:0]        row_slots;
+  logic [WINDOW-1:0]        op_stale;
   logic                     wanted;
+  logic                     capture;
+  logic [ROW_SLOTS-1:0]     pending;
 
-  assign full = list_valid[tail];
-  assign head_slots = list_slots[head];
-  assign head_live = list_valid[head] && head_slots != '0;
-  assign head_done = list_valid[head] && head_slots == '0;
-
-  // one row of the oldest restart at a time
-  assign read_row = head_slots[ROW_SLOTS-1:0] == '0;
-  assign read_source = list_source[head];
-  assign row_slots = read_row ? {head_slots[WINDOW-1:ROW_SLOTS], {ROW_SLOTS{1'b0}}}
-                              : {{ROW_SLOTS{1'b0}}, head_slots[ROW_SLOTS-1:0]};
-  assign wanted = head_live && !capture && pending == '0;
-  assign read = wanted && read_free;
-
-  // A slot that the walk reads in this cycle is the walk's, so an arrival classified onto it
-  // writes without a read-out. The walk need not keep away from the source under classification,
-  // which a restart waiting for room in the list would otherwise hold off for good.
-  logic [WALK_LIST-1:0][WINDOW-1:0] listed;
-
+  // lowest source with a stale slot
   always_comb begin
-    for (int e = 0; e < WALK_LIST; e++) begin
-      listed[e] = list_slots[e] & ~(row_slots & {WINDOW{read && LIST_W'(e) == head}});
-      hit[e] = list_valid[e] && list_source[e] == op_source && |(listed[e] & op_slot);
+    chosen = '0;
+    read_source = '0;
+    for (int s = SOURCES - 1; s >= 0; s--) begin
+      waiting[s] = stale[s] != '0;
+      if (waiting[s]) begin
+        chosen = SOURCES'(1) << s;
+        read_source = SRC_W'(s);
+      end
     end
   end
 
-  assign stale_hit = op_valid && |hit;
+  always_comb begin
+    chosen_slots = '0;
+    op_stale = '0;
+    for (int s = 0; s < SOURCES; s++) begin
+      if (chosen[s])
+        chosen_slots = chosen_slots | stale[s];
+      if (op_source[s])
+        op_stale = op_stale | stale[s];
+    end
+  end
 
-  logic                     capture;
-  logic                     capture_row;
-  logic [ROW_SLOTS-1:0]     pending;
-  logic [KEPT_W-1:0]        kept [ROW_SLOTS];
-  logic [ROW_SLOTS-1:0]     first;
+  // one row of that source at a time
+  assign read_row = chosen_slots[ROW_SLOTS-1:0] == '0;
+  assign row_slots = read_row ? {chosen_slots[WINDOW-1:ROW_SLOTS], {ROW_SLOTS{1'b0}}}
+                              : {{ROW_SLOTS{1'b0}}, chosen_slots[ROW_SLOTS-1:0]};
+  assign wanted = |waiting && !capture && pending == '0;
+  assign read = wanted && read_free;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      head <= '0;
-      tail <= '0;
-      for (int e = 0; e < WALK_LIST; e++)
-        list_valid[e] <= 1'b0;
-    end else begin
-      for (int e = 0; e < WALK_LIST; e++)
-        list_slots[e] <= listed[e] & ~(op_slot & {WINDOW{forced && hit[e]}});
-      if (head_done) begin
-        list_valid[head] <= 1'b0;
-        head <= head + LIST_W'(1);
-      end
-      if (start) begin
-        list_valid[tail] <= 1'b1;
-        list_source[tail] <= start_source;
-        list_slots[tail] <= start_slots;
-        tail <= tail + LIST_W'(1);
-      end
+  // A slot that the walk reads in this cycle is the walk's, so an arrival classified onto it
+  // writes without a read-out.
+  logic [WINDOW-1:0] op_listed;
+
+  assign op_listed = op_stale & ~(row_slots & {WINDOW{read && |(chosen & op_source)}});
+  assign stale_hit = op_valid && |(op_listed & op_slot);
+
+  // stale bits, each source behind its own clock gate
+  for (genvar s = 0; s < SOURCES; s++) begin : g_stale
+    logic              stale_clock;
+    logic              own_op;
+    logic              own_read;
+    logic [WINDOW-1:0] cleared;
+    logic [WINDOW-1:0] stale_q;
+
+    assign stale[s] = stale_q;
+
+    assign own_op = op_source[s] && (start || forced);
+    assign own_read = read && chosen[s];
+    assign cleared = stale[s] & ~(row_slots & {WINDOW{own_read}})
+                     & ~(op_slot & {WINDOW{op_source[s] && forced}});
+
+    fsa_clock_gate u_stale_gate (
+      .clk       (clk),
+      .enable    (!rst_n || own_op || own_read),
+      .scan_en   (scan_en),
+      .gated_clk (stale_clock)
+    );
+
+    always_ff @(posedge stale_clock) begin
+      if (!rst_n)
+        stale_q <= '0;
+      else
+        stale_q <= cleared | (start_slots & {WINDOW{op_source[s] && start}});
     end
   end
 
@@ -116,16 +124,15 @@ module fsa_reorder_walk
 
   // Slot k lies in macro k mod (WINDOW/4), row bit k[top], half k[top-1]. A drop needs only the
   // frame's bank and first page, so the rest of the entry is left behind.
+  logic [KEPT_W-1:0]        kept [ROW_SLOTS];
+  logic [ROW_SLOTS-1:0]     first;
+  logic [ROW_SLOTS-1:0]     read_pending;
+
   always_ff @(posedge clk) begin
     if (!rst_n)
       capture <= 1'b0;
     else
       capture <= read;
-  end
-
-  always_ff @(posedge clk) begin
-    if (read)
-      capture_row <= read_row;
   end
 
   for (genvar j = 0; j < ROW_SLOTS; j++) begin : g_kept
@@ -157,8 +164,6 @@ module fsa_reorder_walk
 
   assign drop_valid = pending != '0 && room && !readout_valid;
 
-  logic [ROW_SLOTS-1:0] read_pending;
-
   always_ff @(posedge clk) begin
     if (read)
       read_pending <= read_row ? row_slots[WINDOW-1:ROW_SLOTS] : row_slots[ROW_SLOTS-1:0];
@@ -173,9 +178,7 @@ module fsa_reorder_walk
       pending <= pending & ~first;
   end
 
-  walk_start_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    start |-> !full && start_slots != '0);
-  one_list_hit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    $onehot0(hit));
+  walk_start_slots: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    start |-> start_slots != '0 && (op_stale & start_slots) == '0);
 
 endmodule

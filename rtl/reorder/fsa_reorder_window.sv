@@ -5,10 +5,9 @@ module fsa_reorder_window
   input  logic                                  rst_n,
   input  logic                                  scan_en,
 
-  // operation under classification: an arrival, or a skip of an expired source
+  // arrival under classification
   input  logic                                  op_valid,
   input  logic                                  op_after_release,
-  input  logic                                  op_skip,
   input  logic [PLANE_W-1:0]                    op_bank,
   input  logic [SOURCES-1:0]                    op_source,
   input  logic [SEQ_W-1:0]                      op_seq,
@@ -24,7 +23,6 @@ module fsa_reorder_window
   output logic [3:0]                            restart_drops,
   output logic                                  walk_start,
   output logic [WINDOW-1:0]                     walk_slots,
-  output logic                                  op_take,
   output logic                                  skip_taken,
   output logic [SEQ_W-1:0]                      skip_span,
   output logic                                  own_step,
@@ -40,13 +38,13 @@ module fsa_reorder_window
 
   // slots left behind by restarts and not yet read out
   input  logic                                  stale_hit,
-  input  logic                                  walk_full,
 
   // timeout
   input  logic                                  tick,
   input  logic [15:0]                           timeout,
   output logic [SOURCES-1:0]                    stepping,
-  output logic [SOURCES-1:0]                    jump_due
+  output logic                                  count_valid,
+  output logic [SEQ_W-1:0]                      count_span
 );
 
   localparam int TIMER_W = 16;
@@ -65,6 +63,8 @@ module fsa_reorder_window
   logic                                         jump_done [SOURCES];
   logic [TIMER_W-1:0]                           timer [SOURCES];
   logic [SOURCES-1:0]                           expired;
+  logic [SOURCES-1:0]                           jump_due;
+  logic [SOURCES-1:0]                           counted;
 
   logic [SOURCES-1:0]                           waiting;
   logic [SOURCES-1:0]                           touched;
@@ -85,6 +85,7 @@ module fsa_reorder_window
   logic                                         selected_head;
   logic                                         selected_stepping;
   logic                                         selected_jump;
+  logic                                         selected_counted;
 
   always_comb begin
     selected_expected = '0;
@@ -100,6 +101,7 @@ module fsa_reorder_window
     selected_head = 1'b0;
     selected_stepping = 1'b0;
     selected_jump = 1'b0;
+    selected_counted = 1'b0;
     for (int s = 0; s < SOURCES; s++) begin
       if (op_source[s]) begin
         selected_expected = selected_expected | expected[s];
@@ -115,13 +117,14 @@ module fsa_reorder_window
         selected_head = selected_head | head_valid[s];
         selected_stepping = selected_stepping | stepping[s];
         selected_jump = selected_jump | jump_due[s];
+        selected_counted = selected_counted | counted[s];
       end
     end
   end
 
   // An arrival may meet a release or a step of its own source in the same cycle, and is then
   // classified against the state as that release or step leaves it. A due skip with nothing held
-  // is taken by the source's next operation, which is classified against the state after it.
+  // moves the state in the source's next classification, which is classified after it.
   logic [WINDOW-1:0]    selected_slot;
   logic [WINDOW-1:0]    selected_next;
   logic                 arrival;
@@ -139,7 +142,7 @@ module fsa_reorder_window
 
   assign selected_slot = WINDOW'(1) << selected_expected[WINDOW_W-1:0];
   assign selected_next = {selected_slot[WINDOW-2:0], selected_slot[WINDOW-1]};
-  assign arrival = op_valid && !op_skip;
+  assign arrival = op_valid;
 
   // The source under classification takes its own step here, so that a source whose arrivals fill
   // every cycle still steps, unless the frame is its head. A flagged frame takes the step only
@@ -270,11 +273,11 @@ module fsa_reorder_window
   assign store = (in_window && !occupied) || resync_take;
   assign at_head = (store && distance == '0) || resync_take;
 
-  // A restart leaves the frames that it drops in their slots, listed for the walk, which reads
-  // them out later. A new frame of the source that lands on such a slot reads it out at the edge
-  // that writes it. Only a restart with frames held that finds the walk's list full waits here.
+  // A restart leaves the frames that it drops in their slots, marked stale for the walk, which
+  // reads them out later. A new frame of the source that lands on such a slot reads it out at the
+  // edge that writes it.
   assign walk_case = restart_case && |base_held;
-  assign commit = arrival && !(walk_case && walk_full);
+  assign commit = arrival;
   assign arrival_store = commit && store;
   assign arrival_drop = commit && !store;
   assign restart_taken = commit && restart_case;
@@ -283,7 +286,6 @@ module fsa_reorder_window
   assign slot_forced = arrival_store && (stale_hit || own_hit);
   assign walk_slots = base_held & ~(op_slot & {WINDOW{store}});
   assign walk_start = commit && walk_case && walk_slots != '0;
-  assign op_take = op_skip || commit;
 
   always_comb begin
     restart_drops = '0;
@@ -293,13 +295,8 @@ module fsa_reorder_window
       restart_drops = '0;
   end
 
-  // skip with nothing held, in a cycle that no arrival needs or with the source's next arrival
-  logic                 skip_live;
-  logic                 skip;
-
-  assign skip_live = !selected_head && selected_held == '0 && selected_overrun;
-  assign skip = op_valid && op_skip && skip_live;
-  assign skip_taken = skip || (arrival && selected_jump);
+  // a skip with nothing held that the count below has not yet taken
+  assign skip_taken = arrival && selected_jump && !selected_counted;
 
   // new state of the selected source
   logic [SEQ_W-1:0]     class_expected;
@@ -322,15 +319,7 @@ module fsa_reorder_window
     class_head = base_head;
     class_head_load = 1'b0;
     class_head_bank = op_bank;
-    if (op_skip) begin
-      if (skip_live) begin
-        class_expected = jump_target;
-        class_overrun = 1'b0;
-        class_passed = jump_passed;
-        if (selected_jump_done)
-          class_restarting = 1'b0;
-      end
-    end else if (restart_case) begin
+    if (restart_case) begin
       class_expected = '0;
       class_held = op_slot & {WINDOW{store}};
       class_restarting = 1'b1;
@@ -376,12 +365,11 @@ module fsa_reorder_window
   assign bank_load = arrival_store;
   assign newest_load = commit && newest_update;
 
-  // A skip or a restart starts the timer again, even when the restart waits for the walk, which
-  // keeps the timers off the end of classification.
-  assign reload = op_skip || restart_case || selected_jump;
+  // A skip or a restart starts the timer again, which keeps the timers off the end of
+  // classification.
+  assign reload = restart_case || selected_jump;
 
-  // an arrival left in the intake register changes nothing
-  assign touched = op_source & {SOURCES{op_valid && op_take}};
+  assign touched = op_source & {SOURCES{op_valid}};
 
   // Each source has four clock gates: the state follows releases, steps and operations, the slot
   // banks follow stores, the newest overrun follows overruns, and the timer counts ticks. The gated registers need no hold path, which
@@ -391,6 +379,7 @@ module fsa_reorder_window
     logic                 bank_clock;
     logic                 newest_clock;
     logic                 timer_clock;
+    logic                 counted_q;
     logic [WINDOW-1:0]    head_slot;
     logic [WINDOW-1:0]    next_slot;
     logic [SEQ_W-1:0]     step;
@@ -425,6 +414,7 @@ module fsa_reorder_window
     assign jump_done[s] = jump_done_q;
     assign timer[s] = timer_q;
     assign expired[s] = expired_q;
+    assign counted[s] = counted_q;
 
     assign head_slot = WINDOW'(1) << expected[s][WINDOW_W-1:0];
     assign next_slot = {head_slot[WINDOW-2:0], head_slot[WINDOW-1]};
@@ -499,7 +489,7 @@ module fsa_reorder_window
         held_q <= class_held;
         restarting_q <= class_restarting;
         passed_q <= class_passed;
-        unsync_q <= unsync[s] && op_skip;
+        unsync_q <= 1'b0;
         resync_q <= class_resync;
         overrun_q <= class_overrun;
         head_valid_q <= class_head;
@@ -526,16 +516,59 @@ module fsa_reorder_window
         timer_q <= timer[s] + TIMER_W'(timer[s] != '1);
     end
 
+    // Due is latched until the source leaves the wait, so a larger timeout written later does not
+    // take back a skip that is due.
     always_ff @(posedge clk) begin
       if (!rst_n)
         expired_q <= 1'b0;
       else
-        expired_q <= waiting[s] && timer[s] >= timeout && !restart_timer;
+        expired_q <= waiting[s] && (expired_q || timer[s] >= timeout) && !restart_timer;
+    end
+
+    // skip with nothing held counted ahead of the state move
+    always_ff @(posedge clk) begin
+      if (!rst_n || touched[s])
+        counted_q <= 1'b0;
+      else if (count_first[s])
+        counted_q <= 1'b1;
     end
 
     assign head_check[s] = |(held[s] & head_slot);
     assign unsync_check[s] = !unsync[s] || (held[s] == '0);
   end
+
+  // count of skips with nothing held
+  // One due source in each cycle, lowest first, has its skip counted while its state waits for its
+  // next classification, so SKIP_COUNT grows within SOURCES cycles however busy the intake is.
+  // The source under classification is left to that classification.
+  logic [SOURCES-1:0]   count_wanted;
+  logic [SOURCES-1:0]   count_first;
+  logic [SEQ_W-1:0]     count_newest;
+  logic [SEQ_W-1:0]     count_expected;
+
+  assign count_wanted = jump_due & ~counted & ~(op_source & {SOURCES{op_valid}});
+
+  always_comb begin
+    count_first = '0;
+    for (int s = SOURCES - 1; s >= 0; s--) begin
+      if (count_wanted[s])
+        count_first = SOURCES'(1) << s;
+    end
+  end
+
+  always_comb begin
+    count_newest = '0;
+    count_expected = '0;
+    for (int s = 0; s < SOURCES; s++) begin
+      if (count_first[s]) begin
+        count_newest = count_newest | newest[s];
+        count_expected = count_expected | expected[s];
+      end
+    end
+  end
+
+  assign count_valid = |count_wanted;
+  assign count_span = count_newest + 1'b1 - count_expected;
 
   // winner of the release arbiter, and its expected number a cycle later
   always_comb begin
@@ -555,7 +588,7 @@ module fsa_reorder_window
   unsync_empty: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     &unsync_check);
   one_event: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    (grant & touched) == '0 || (op_after_release && grant == op_source && !op_skip && !restart_case));
+    (grant & touched) == '0 || (op_after_release && grant == op_source && !restart_case));
   slot_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     arrival_store && !restart_case |-> (base_held & op_slot) == '0);
   // a skip with nothing held passes 1 to 8,192 numbers
@@ -563,8 +596,16 @@ module fsa_reorder_window
 
   assign span_less = skip_span - 1'b1;
 
+  logic [SEQ_W-1:0] count_less;
+
+  assign count_less = count_span - 1'b1;
+
   skip_forward: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     skip_taken |-> !span_less[SEQ_W-1]);
+  count_forward: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    count_valid |-> !count_less[SEQ_W-1]);
+  counted_due: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (counted & ~jump_due) == '0);
   step_empty_head: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (stepping & head_valid) == '0);
   step_alone: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
