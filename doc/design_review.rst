@@ -449,12 +449,9 @@ their outcome.
        arrivals come at the full rate. Each waits for the previous read-out to reach the drop
        queues, and the queues of 4 can overflow. The outcome was not stated.
      - serious
-     - Narrowed by the change of findings 47 to 50, and open beyond it. A restart leaves the
-       frames that it drops in their slots, listed for a walk that reads them later, and waits
-       only when 8 earlier restarts are still listed. It needs 9 sender resets of sources
-       with held frames in a burst shorter than the walk takes to read out 8 restarts, at the
-       full arrival rate. The outcome of an overflow is stated.
-     - ``restarts_streaming``
+     - A restart leaves the frames that it drops in their slots, marked in a stale vector of
+       every source, for a walk that reads them later, so it never waits (finding 60).
+     - ``restarts_streaming``, ``restart_burst``, ``restart_bursts_apart``
    * - 41
      - A source is due a skip and an arrival of its missing head is under classification. A
        step taken first would pass the number and drop the arrival as late.
@@ -573,10 +570,10 @@ show, with their outcome.
        intake queue overflows, and the overwritten arrival is neither released nor dropped, so
        its pages are lost for good.
      - serious
-     - An arrival that finds its queue full is dropped to its own bank in the next cycle and
-       counted, so no page is lost. The queues' round robin and their depth are derived in the
-       specification, and the list has 8 places. The burst itself stays finding 40.
-     - ``restart_burst`` (finding 59)
+     - Nothing holds the intake register since finding 60's change, so no arrival meets a full
+       queue. The queues' round robin and their depth of 2 are derived in the specification, and
+       each queue asserts against a push while it is full.
+     - ``restart_burst``, ``restart_queue_depth``
    * - 53
      - The walk reads a row in the cycle in which a later frame of the source is classified
        onto a listed slot of it, and both reads drop the old entry.
@@ -589,9 +586,9 @@ show, with their outcome.
        ``SKIP_COUNT`` and the skip event wait without a bound, and a timeout written higher in
        the meantime reads two ways.
      - moderate
-     - Stated, and open for the count and the event: the skip is applied by the source's next
-       arrival or a free cycle, and due follows the timer without being latched.
-     - ``skip_streaming``
+     - Due is latched, and the skip is counted within 64 cycles beside the intake, while the
+       state moves in the source's next classification (finding 61).
+     - ``skip_streaming``, ``skip_idle_count``, ``skip_kept``
    * - 55
      - A restarting source that is due a step receives flagged frames of its own pass in every
        cycle. Any flagged arrival held back the step, and the frames overran the window.
@@ -619,7 +616,8 @@ show, with their outcome.
        and the own link in the cycle after the last beat.
      - ``drops_streaming``, ``restart``
 
-A simulation of finding 40's burst then found a defect of the intake queues.
+Simulations of bursts and timeouts at the full arrival rate then found the defects below. The
+change of findings 60 and 61 was reviewed in the same way as the plan.
 
 .. list-table::
    :header-rows: 1
@@ -637,7 +635,27 @@ A simulation of finding 40's burst then found a defect of the intake queues.
        arrival was lost without a drop and the head was classified a second time. Frames were
        lost and dropped twice, and a bank ended with 127 free pages.
      - serious
-     - The entry at the write pointer of a full queue, which is its head, takes the input when
-       the head leaves. The interface states that an arrival to a full queue is dropped only when
-       no entry leaves in that cycle.
-     - ``restart_burst`` (12 restarts, 31 arrivals dropped as overflows, every page back)
+     - Gone with the wait for the walk's list (finding 60). No arrival meets a full queue, and
+       the queue asserts against it.
+     - ``restart_burst``
+   * - 60
+     - Ten to sixteen sources with 7 frames held each restart within as many cycles while the
+       other sources stream on all four links at one arrival per cycle. The restarts after the
+       8th waited for the walk's list, the banks went on delivering, arrivals met full intake
+       queues and were dropped, and frames of the streaming sources were lost (``DROP_COUNT``
+       grew by 74 to 79 against 70 for ten restarts). Two bursts of 9 restarts 600 cycles apart
+       lost frames the same way.
+     - serious
+     - A stale bit for every slot replaces the list of 8, so a restart never waits. The intake
+       queues go back to 2 entries, and the drop of an arrival meeting a full queue goes.
+     - ``restart_burst`` (16 restarts), ``restart_bursts_apart``, the pipeline model
+   * - 61
+     - A source with nothing held overruns while the other sources stream at one arrival per
+       cycle, and times out. ``SKIP_COUNT`` and the skip event waited for a cycle with no
+       arrival queued, which never came, and a larger timeout written meanwhile cleared the due
+       state, so the source's next frame was dropped as an overrun.
+     - serious
+     - Due is latched until the source's next classification, and one due source in each cycle
+       has its skip counted from its newest overrun and expected numbers, so the count comes
+       within 64 cycles. The classification moves the state and does not count it again.
+     - ``skip_idle_count``, ``skip_kept``, the pipeline model

@@ -561,10 +561,9 @@ frame can follow in any later cycle. The reorder partition takes all arrivals an
 Each frame takes at least four link beats, and the row that ends a frame is written at once, so
 two arrivals of one bank are at least 3 cycles apart and three at least 7. The four banks
 together deliver at most one arrival per cycle on average. The reorder partition queues the
-arrivals of each bank in 3 entries behind the registers of its ``arrN_*`` inputs, and takes one
-arrival into classification in every cycle in which one is queued. An arrival waits longer
-in one case only: a restart of a source with frames held while the walk's list already holds 8
-restarts whose frames are still in their slots (*Requests that meet*).
+arrivals of each bank in 2 entries behind the registers of its ``arrN_*`` inputs, and takes one
+arrival into classification in every cycle in which one is queued. No work of the partition
+holds an arrival back, so no arrival is lost at any arrival rate.
 
 Between arrivals, ``arr_src``, ``arr_seq``, ``arr_page``, ``arr_len`` and ``arr_restart`` hold
 the fields of the bank's last arrival. They change only in a cycle of ``arr_valid``, and they are
@@ -909,15 +908,19 @@ Skip timing. A source is due from the cycle after its timer reaches ``REORDER_TI
   the skip. An arrival that restarts the source takes no step, and the restart starts the timer
   again, so the source is not due in the next cycle. A flagged arrival whose step would end
   the restart span (``passed`` at 31) delays the step by that cycle.
-- A due source that holds nothing is skipped in the classification of its next arrival, which is
-  classified against the newest overrun number plus 1, with ``restarting`` and ``passed`` as that
-  skip leaves them. Each arrival of the source is therefore classified exactly as if its
-  expected number had moved at the timeout. If a cycle with no arrival queued comes first, the
-  skip is taken then instead, one source in each such cycle, lowest due source first. SKIP grows,
-  the skip event is raised and the timer restarts when the skip is taken, so while arrivals are
-  queued in every cycle and the source sends nothing, ``SKIP_COUNT`` and ``IRQ_STATUS`` wait
-  without a bound. Due follows the timer and is not latched: a ``REORDER_TIMEOUT`` written above
-  the timer's count before the skip is taken ends it, and the source keeps its expected number.
+- A due source that holds nothing is counted first. In each cycle the lowest due source that
+  holds nothing, whose skip is not yet counted and that is not the source of the arrival under
+  classification, has its skip counted: SKIP grows by the newest overrun number plus 1 minus the
+  expected number, and the skip event is raised, both in that cycle's events. Each such skip is
+  therefore counted within 64 cycles of the source becoming due, whatever the arrival rate. The
+  state moves in the classification of the source's next arrival, which is classified against
+  the newest overrun number plus 1, with ``restarting`` and ``passed`` as that skip leaves them,
+  and the timer restarts then. Each arrival of the source is therefore classified exactly as if
+  its expected number had moved at the timeout. A skip that this classification takes before
+  it is counted is counted there, and a counted skip is not counted again.
+- Due is latched. A source stays due until its next arrival is classified or, with frames held,
+  until its head slot holds a frame, so a ``REORDER_TIMEOUT`` written above the timer's count
+  after the source became due does not undo the skip.
 
 Requests that meet
 ==================
@@ -944,9 +947,12 @@ is free, either outcome is correct.
        arrival that restarts a source that holds frames at the start of the cycle meets no
        release, because no release is granted in its cycle, and every held frame is dropped.
    * - A source with nothing held is due a skip while arrivals are queued
-     - The skip is taken in the classification of the source's next arrival, or in the first
-       cycle in which no arrival is queued if that comes first. Every frame of the source is
-       classified as if the skip had been taken at the timeout.
+     - The skip is counted within 64 cycles, as *Skip timing* states, and the state moves in the
+       classification of the source's next arrival. Every frame of the source is classified as
+       if the skip had been taken at the timeout.
+   * - The skip of a due source is counted in the cycle in which its arrival is classified
+     - It is not: the count passes over the source of the arrival under classification, and that
+       classification takes and counts the skip. A skip is counted once.
    * - Two arrivals of one source in one cycle, from two banks
      - The intake takes them one per cycle. Their order is free, and each is classified against
        the state that the first left. Of two arrivals of one number, one is stored and the other
@@ -955,24 +961,17 @@ is free, either outcome is correct.
      - Dropped as a duplicate and counted. The held frame is kept, and the arriving frame's pages
        return to its bank.
    * - A restart meets later arrivals of the same source
-     - Each frame held before the restart stays in its slot, and the restart is listed for the
-       walk. A later arrival of the source that is stored in such a slot reads the old entry at
-       the edge that writes the new one, and no release is granted in the cycle in which that
-       arrival is classified. The walk reads the other entries, one row of every register file
-       at a time, in cycles that no release or such read uses. A slot leaves the list at the edge
-       at which either read is issued, and a slot that the walk reads in the cycle in which an
-       arrival is classified onto it is the walk's, so the arrival writes without a read-out.
-       Every entry is read once and gets one drop command. A restart whose only held frame lies
-       in its own slot lists nothing. The flagged frame and the frames after it are classified
-       after the restart, without waiting.
-   * - A restart of a source with frames held meets 8 listed restarts
-     - The walk's list holds 8 restarts whose frames are still in their slots. A further one
-       waits in the intake register until the cycle after the walk issues its last read of the
-       oldest listed restart's frames, at most WINDOW + 4 cycles when the read port and the drop
-       queues are free. While arrivals come in every cycle, each cycle of that wait leaves one more arrival
-       queued. An arrival that finds its bank's queue of 3 full, with no entry leaving it in
-       that cycle, is dropped to that bank in the next cycle and counted in ``DROP_COUNT``, so
-       its pages come back, but the frame is lost.
+     - Each frame held before the restart stays in its slot, which is marked stale. A later
+       arrival of the source that is stored in a stale slot reads the old entry at the edge that
+       writes the new one, and no release is granted in the cycle in which that arrival is
+       classified. The walk reads the other stale slots, one row of every register file at a
+       time, of the lowest source with a stale slot, in cycles that no release or such read uses.
+       A slot stops being stale at the edge at which either read is issued, and a slot that the
+       walk reads in the cycle in which an arrival is classified onto it is the walk's, so the
+       arrival writes without a read-out. Every entry is read once and gets one drop command. A
+       restart whose only held frame lies in its own slot marks nothing. The flagged frame and
+       the frames after it are classified after the restart, without waiting, however many
+       restarts come together or one after another.
    * - Drops for one bank in one cycle (an arrival's drop and the read-out of a slot under a
        write)
      - Both enter that bank's drop queue of 4 in the reorder partition, which sends one drop

@@ -156,19 +156,19 @@ Reorder engine
 --------------
 
 The reorder engine holds, for each source, the next expected sequence number, a valid vector of
-WINDOW bits with the bank of each held frame, a restart state, an overrun state with the newest
-overrun number, a resynchronization bit and a timer. The bank bits let the arbiter check a head
+WINDOW bits with the bank of each held frame, a stale vector of WINDOW bits, a restart state, an
+overrun state with the newest overrun number, a resynchronization bit and a timer. The bank bits let the arbiter check a head
 frame's credits before it grants. Slot entries of 32 bits (bank, first page and length) are
 stored two to a row in WINDOW/4 register files, with slot k of a source in register file
 k mod (WINDOW/4).
 
 The banks have no ready, and together they can deliver an arrival in every cycle, so no work of
 the reorder engine may take a cycle from the arrivals. Arrivals from the four banks wait in
-queues of 3 behind the input registers of the arrival ports, and the intake register takes
+queues of 2 behind the input registers of the arrival ports, and the intake register takes
 one in every cycle in which one is queued. Two arrivals of one bank are at least 3 cycles apart
 and three at least 7, and the round robin among the queues takes each at least once in any 4
-cycles, so 2 entries are enough while nothing makes the intake register wait, and the third
-is for a wait for the walk's list. Each arrival is classified in that cycle by its
+cycles, so 2 entries are enough because nothing makes the intake register wait. Each queue
+asserts against a push while it is full. Each arrival is classified in that cycle by its
 distance from the expected number of its source. A frame inside the window is stored and its
 valid bit set. Duplicates, overruns and late frames are dropped. Each cycle the release arbiter
 picks one source, round robin, among those whose head slot is valid and whose frame's bank has a
@@ -195,31 +195,27 @@ The other work of the reorder engine runs beside the intake register:
   which is classified against the newest overrun number plus 1. A third distance, to that
   number, is formed beside the other two. Whether that skip ends a restart span is known as soon
   as the newest overrun is recorded, since nothing moves the expected number while an overrun is
-  kept, so it is stored with that number. A cycle with no arrival queued takes such a skip
-  earlier, so that ``SKIP_COUNT`` grows without a further frame of the source.
+  kept, so it is stored with that number. The skip is counted before that, beside the intake:
+  in each cycle the lowest such source that is not yet counted and not under classification is
+  selected, its newest overrun and expected numbers give the count, and a counted bit keeps
+  the classification from counting it again.
 - A restart is classified in one cycle. The frames that it drops are counted then, but their
-  entries stay in their slots, and the restart joins a list of 8 for the walk. A later frame of
-  the source that is stored in a listed slot reads the old entry at the edge that writes the new
+  entries stay in their slots, which are marked in the source's stale vector. A later frame of
+  the source that is stored in a stale slot reads the old entry at the edge that writes the new
   one, which returns the old row, and no grant is made in the cycle of its classification, so
-  the read port is free. The walk reads the rest, one row of every register file at a time, in
-  cycles that neither a release nor such a read uses. A slot leaves the list at the edge at which
-  either read is issued, and a slot that the walk reads in the cycle in which an arrival is
-  classified onto it is the walk's, so no entry is read out twice. When releases hold the port,
-  the walk keeps the next cycle's grants back.
+  the read port is free. The walk reads the rest, one row of every register file at a time, of
+  the lowest source with a stale slot, in cycles that neither a release nor such a read uses. A
+  slot stops being stale at the edge at which either read is issued, and a slot that the walk
+  reads in the cycle in which an arrival is classified onto it is the walk's, so no entry is
+  read out twice. When releases hold the port, the walk keeps the next cycle's grants back.
 - Each bank has a drop queue of 4 in the reorder engine, which sends one drop command in every
   cycle in which it holds one, since a bank takes a drop without a credit. An arrival's drop and
   the read-out under a write enter it at once. The walk sends one drop in each cycle in which
   every drop queue holds at most one, so those drops never wait.
 
-One case still holds an arrival in the intake register: a restart of a source with frames held
-while the list already holds 8 restarts whose frames are still in their slots. It waits until the
-cycle after the walk issues its last read of the oldest listed restart's frames, at most
-WINDOW + 4 cycles when the read port and the drop queues are free. Each cycle of such a wait leaves one more entry
-queued while arrivals come at the full rate, so a burst of more than 8 such restarts is a limit
-of the design. An arrival that finds its queue of 3 full, with no entry leaving it in that
-cycle, is dropped to its own bank in the next cycle and counted, so its pages come back, but the
-frame is lost. A list that covers every source would need a stale bit for each slot, about
-3,000 cells, which the frozen outline of the partition at 56% does not hold.
+Every slot can be stale at once, so restarts never wait for the walk, whether they come together
+or one after another, and nothing else holds an arrival in the intake register. A stale slot
+keeps its frame's pages until the walk or a later write of the source reads it.
 
 Egress merge
 ------------
@@ -295,11 +291,12 @@ arrival rate. A run of missing numbers therefore costs one timeout, not one time
 of a number not yet passed over when it arrives is stored and ends the skip. With no frame held,
 the expected number moves past the newest overrun number (to that number plus 1) in one step,
 and every number passed over is counted. The frames that overran are lost already, so the first
-frame that the sender sends after them is the next in order. That skip is applied by the
-classification of the source's next frame, or earlier in a cycle with no arrival queued, so
-every frame of the source is judged as if it had been taken at the timeout. Only
-``SKIP_COUNT`` and the skip event wait for one of those two cycles, which need not come while
-arrivals are queued in every cycle and the source sends nothing.
+frame that the sender sends after them is the next in order. That skip is counted, and the skip
+event raised, within 64 cycles of the timeout, one source in each cycle, whatever the arrival
+rate. The expected number moves in the classification of the source's next frame, so every
+frame of the source is judged as if the skip had been taken at the timeout. A source stays due
+until then, so a larger timeout written after the timer reached the old one does not undo a
+skip that is due.
 
 The timeout must be longer than the largest spread in delivery time between planes for one
 source, or frames still in flight are skipped and then dropped as late. A 9,216-byte frame takes
