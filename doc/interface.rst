@@ -902,17 +902,19 @@ Skip timing. A source is due from the cycle after its timer reaches ``REORDER_TI
   in the same cycle, beside the releases. A step advances the expected number by one, grows SKIP
   by one and clears ``overrun_seen``, with no command and no order entry. The steps go on until
   the head slot holds a frame, which is then released as usual, so each source reaches its
-  oldest held frame within WINDOW - 1 = 7 cycles. In a cycle in which an arrival of the source
+  oldest held frame within WINDOW - 1 = 7 cycles, and one cycle later for each flagged arrival
+  that delays a step as below. In a cycle in which an arrival of the source
   is classified, the step is taken in that classification and the arrival is classified after
   it, with three exceptions. An arrival of the expected number is stored at the head and ends
   the skip. An arrival that restarts the source takes no step, and the restart starts the timer
   again, so the source is not due in the next cycle. A flagged arrival whose step would end
   the restart span (``passed`` at 31) delays the step by that cycle.
-- A due source that holds nothing is counted first. In each cycle the lowest due source that
-  holds nothing, whose skip is not yet counted and that is not the source of the arrival under
-  classification, has its skip counted: SKIP grows by the newest overrun number plus 1 minus the
-  expected number, and the skip event is raised, both in that cycle's events. Each such skip is
-  therefore counted within 64 cycles of the source becoming due, whatever the arrival rate. The
+- A due source that holds nothing is counted first. The sources take turns, source n in every
+  cycle whose count since reset is n mod 64. At its turn a due source that holds nothing, whose
+  skip is not yet counted and whose arrival is not under classification has its skip counted:
+  SKIP grows by the newest overrun number plus 1 minus the expected number, and the skip event
+  is raised, both in that cycle's events. Each such skip is therefore counted within 64 cycles
+  of the source becoming due, whatever the arrival rate. The
   state moves in the classification of the source's next arrival, which is classified against
   the newest overrun number plus 1, with ``restarting`` and ``passed`` as that skip leaves them,
   and the timer restarts then. Each arrival of the source is therefore classified exactly as if
@@ -920,7 +922,7 @@ Skip timing. A source is due from the cycle after its timer reaches ``REORDER_TI
   it is counted is counted there, and a counted skip is not counted again.
 - Due is latched. A source stays due until its next arrival is classified or, with frames held,
   until its head slot holds a frame, so a ``REORDER_TIMEOUT`` written above the timer's count
-  after the source became due does not undo the skip.
+  after the source became due does not undo the skip. A restart ends it, as above.
 
 Requests that meet
 ==================
@@ -966,12 +968,14 @@ is free, either outcome is correct.
        writes the new one, and no release is granted in the cycle in which that arrival is
        classified. The walk reads the other stale slots, one row of every register file at a
        time, of the lowest source with a stale slot, in cycles that no release or such read uses.
-       A slot stops being stale at the edge at which either read is issued, and a slot that the
-       walk reads in the cycle in which an arrival is classified onto it is the walk's, so the
-       arrival writes without a read-out. Every entry is read once and gets one drop command. A
-       restart whose only held frame lies in its own slot marks nothing. The flagged frame and
-       the frames after it are classified after the restart, without waiting, however many
-       restarts come together or one after another.
+       A slot stops being stale at the end of the cycle in which a frame is classified into it,
+       so a valid slot is never stale, or at the edge at which the walk's read is issued. A slot
+       that the walk reads in the cycle in which an arrival is classified onto it is the walk's,
+       so the arrival writes without a read-out. Every entry is read once and gets one drop
+       command. Every held frame is marked except one in the slot in which the flagged frame
+       itself is stored, which is read out under that write. The flagged frame and the frames
+       after it are classified after the restart, without waiting, however many restarts come
+       together or one after another.
    * - Drops for one bank in one cycle (an arrival's drop and the read-out of a slot under a
        write)
      - Both enter that bank's drop queue of 4 in the reorder partition, which sends one drop

@@ -165,9 +165,10 @@ k mod (WINDOW/4).
 The banks have no ready, and together they can deliver an arrival in every cycle, so no work of
 the reorder engine may take a cycle from the arrivals. Arrivals from the four banks wait in
 queues of 2 behind the input registers of the arrival ports, and the intake register takes
-one in every cycle in which one is queued. Two arrivals of one bank are at least 3 cycles apart
-and three at least 7, and the round robin among the queues takes each at least once in any 4
-cycles, so 2 entries are enough because nothing makes the intake register wait. Each queue
+one in every cycle in which one is queued. Two arrivals of one bank are at least 3 cycles apart,
+and a frame takes at least four link beats, so any m + 1 arrivals of a bank span at least
+4m - 4 cycles. The round robin among the queues takes each at least once in any 4 cycles, so
+with nothing to make the intake register wait, 2 entries are enough. Each queue
 asserts against a push while it is full. Each arrival is classified in that cycle by its
 distance from the expected number of its source. A frame inside the window is stored and its
 valid bit set. Duplicates, overruns and late frames are dropped. Each cycle the release arbiter
@@ -196,18 +197,24 @@ The other work of the reorder engine runs beside the intake register:
   number, is formed beside the other two. Whether that skip ends a restart span is known as soon
   as the newest overrun is recorded, since nothing moves the expected number while an overrun is
   kept, so it is stored with that number. The skip is counted before that, beside the intake:
-  in each cycle the lowest such source that is not yet counted and not under classification is
-  selected, its newest overrun and expected numbers give the count, and a counted bit keeps
-  the classification from counting it again.
+  the sources take turns, one in each cycle, and at its turn a due source that is not yet
+  counted and not under classification has its newest overrun and expected numbers selected
+  for the count. A counted bit keeps the classification from counting it again. Turns rather
+  than the lowest source first give the bound of 64 cycles, since a source that falls due again
+  soon after its count would otherwise go ahead of higher ones.
 - A restart is classified in one cycle. The frames that it drops are counted then, but their
   entries stay in their slots, which are marked in the source's stale vector. A later frame of
   the source that is stored in a stale slot reads the old entry at the edge that writes the new
   one, which returns the old row, and no grant is made in the cycle of its classification, so
-  the read port is free. The walk reads the rest, one row of every register file at a time, of
-  the lowest source with a stale slot, in cycles that neither a release nor such a read uses. A
-  slot stops being stale at the edge at which either read is issued, and a slot that the walk
-  reads in the cycle in which an arrival is classified onto it is the walk's, so no entry is
-  read out twice. When releases hold the port, the walk keeps the next cycle's grants back.
+  the read port is free. The slot stops being stale at the end of that classification, so a valid
+  slot is never stale. The walk reads the rest, one row of every register file at a time, of the
+  lowest source with a stale slot, in cycles that neither a release nor such a read uses, and
+  the row's slots stop being stale at the edge of that read. A slot that the walk reads in the
+  cycle in which an arrival is classified onto it is the walk's, so no entry is read out twice.
+  When releases hold the port, the walk keeps the next cycle's grants back. A restart marks
+  every held frame except one in the slot in which the flagged frame is stored, which that
+  write reads out. A source restarts at most once in 32 of its numbers, so restarts come at most
+  once in 32 arrivals, while the walk clears a restart's slots in two reads and its drops.
 - Each bank has a drop queue of 4 in the reorder engine, which sends one drop command in every
   cycle in which it holds one, since a bank takes a drop without a credit. An arrival's drop and
   the read-out under a write enter it at once. The walk sends one drop in each cycle in which
@@ -215,7 +222,10 @@ The other work of the reorder engine runs beside the intake register:
 
 Every slot can be stale at once, so restarts never wait for the walk, whether they come together
 or one after another, and nothing else holds an arrival in the intake register. A stale slot
-keeps its frame's pages until the walk or a later write of the source reads it.
+keeps its frame's pages until the walk or a later write of the source reads it. The stale
+vectors, the counted bits and the two selections beside them take about 320 um2 of cells, and
+they raise the partition's utilization at the floorplan to about 60.6%, above the 56% that sized
+its frozen outline.
 
 Egress merge
 ------------
@@ -287,13 +297,14 @@ timer reaches the programmed timeout (``REORDER_TIMEOUT``), the expected number 
 oldest held frame, one number per cycle, each number passed over is counted as skipped, and the
 timer restarts once the head slot holds a frame. All timed-out sources step in the same cycles,
 so each reaches its oldest held frame within WINDOW - 1 cycles of its timeout, whatever the
-arrival rate. A run of missing numbers therefore costs one timeout, not one timeout each. A frame
+arrival rate, and a cycle later for each flagged arrival of its own that holds a step back at the
+end of a restart span. A run of missing numbers therefore costs one timeout, not one timeout each. A frame
 of a number not yet passed over when it arrives is stored and ends the skip. With no frame held,
 the expected number moves past the newest overrun number (to that number plus 1) in one step,
 and every number passed over is counted. The frames that overran are lost already, so the first
 frame that the sender sends after them is the next in order. That skip is counted, and the skip
-event raised, within 64 cycles of the timeout, one source in each cycle, whatever the arrival
-rate. The expected number moves in the classification of the source's next frame, so every
+event raised, within 64 cycles of the timeout, because the sources take turns at the count, one
+in each cycle, whatever the arrival rate. The expected number moves in the classification of the source's next frame, so every
 frame of the source is judged as if the skip had been taken at the timeout. A source stays due
 until then, so a larger timeout written after the timer reached the old one does not undo a
 skip that is due.

@@ -538,23 +538,25 @@ module fsa_reorder_window
   end
 
   // count of skips with nothing held
-  // One due source in each cycle, lowest first, has its skip counted while its state waits for its
-  // next classification, so SKIP_COUNT grows within SOURCES cycles however busy the intake is.
-  // The source under classification is left to that classification.
+  // The sources take turns, one in each cycle, and a due one has its skip counted at its turn while
+  // its state waits for its next classification, so SKIP_COUNT grows within SOURCES cycles however
+  // busy the intake is. A lowest-first choice would let sources that fall due again and again
+  // hold off a higher one. The source under classification is left to that classification.
+  logic [SRC_W-1:0]     count_turn;
   logic [SOURCES-1:0]   count_wanted;
   logic [SOURCES-1:0]   count_first;
   logic [SEQ_W-1:0]     count_newest;
   logic [SEQ_W-1:0]     count_expected;
 
-  assign count_wanted = jump_due & ~counted & ~(op_source & {SOURCES{op_valid}});
-
-  always_comb begin
-    count_first = '0;
-    for (int s = SOURCES - 1; s >= 0; s--) begin
-      if (count_wanted[s])
-        count_first = SOURCES'(1) << s;
-    end
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      count_turn <= '0;
+    else
+      count_turn <= count_turn + 1'b1;
   end
+
+  assign count_wanted = jump_due & ~counted & ~(op_source & {SOURCES{op_valid}});
+  assign count_first = count_wanted & (SOURCES'(1) << count_turn);
 
   always_comb begin
     count_newest = '0;
@@ -567,7 +569,7 @@ module fsa_reorder_window
     end
   end
 
-  assign count_valid = |count_wanted;
+  assign count_valid = |count_first;
   assign count_span = count_newest + 1'b1 - count_expected;
 
   // winner of the release arbiter, and its expected number a cycle later
