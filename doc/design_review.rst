@@ -659,3 +659,41 @@ change of findings 60 and 61 was reviewed in the same way as the plan.
        has its skip counted from its newest overrun and expected numbers, so the count comes
        within 64 cycles. The classification moves the state and does not count it again.
      - ``skip_idle_count``, ``skip_kept``, the pipeline model
+   * - 62
+     - A frame is classified into a stale slot in cycle c, and its read-out is issued at edge
+       c + 1. Had the stale bit lasted until that edge, a release of the frame in c + 1, or a
+       restart of its source in c + 1, would have met a slot both valid and stale: the frame
+       released and dropped, or its entry never read.
+     - serious
+     - Wording. The stale bit is cleared at the end of the classification, as the design does,
+       so a valid slot is never stale.
+     - the pipeline model
+   * - 63
+     - A restart's flagged frame is an overrun and is not stored, and the source's only held
+       frame lies in the slot of the flagged frame's number. The rule that a restart whose only
+       held frame lies in its own slot marks nothing would leave that frame's pages for good.
+     - serious
+     - Wording. A restart marks every held frame except one in the slot where the flagged frame
+       is stored, as the design does.
+     - the pipeline model
+   * - 64
+     - A timeout written at 1 tick makes every source with nothing held due at once, and low
+       sources that keep sending overruns fall due again about every 9 cycles. Counting the
+       lowest due source first, source 63 is never counted.
+     - moderate
+     - The sources take turns at the count, one in each cycle, which bounds the count at 64
+       cycles.
+     - ``skip_idle_count`` (one source); the turns were not simulated with many sources
+   * - 65
+     - The protocol models section still described the walk's list and the skip in a free
+       cycle.
+     - moderate
+     - The pipeline model follows the stale vector, the read-out, the walk and the count.
+     - ``make model``
+   * - 66
+     - Flagged arrivals that are not restarts hold back the steps of a due source at the end of
+       a restart span, one cycle each, so the bound of WINDOW - 1 cycles to the oldest held frame
+       does not hold.
+     - minor
+     - Wording. The bound grows by a cycle for each such arrival.
+     - none
