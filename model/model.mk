@@ -20,9 +20,13 @@ MODEL_FAULTS := \
   fsa_reorder_pipeline:SLOT_HOLD \
   fsa_reorder_pipeline:FORCED_READ \
   fsa_reorder_pipeline:ROW_TAKEN \
-  fsa_reorder_pipeline:LIST_SLOTS \
-  fsa_reorder_pipeline:LIST_WAIT \
   fsa_reorder_pipeline:WALK_CLAIM \
+  fsa_reorder_pipeline:STALE_MARK \
+  fsa_reorder_pipeline:STALE_READ \
+  fsa_reorder_pipeline:STALE_FORCED \
+  fsa_reorder_pipeline:DUE_LATCH \
+  fsa_reorder_pipeline:COUNT_ONCE \
+  fsa_reorder_pipeline:COUNT_OTHER \
   fsa_messages:SYNC_RESTARTS \
   fsa_messages:LATE_FLAGS_LOST \
   fsa_messages:RESYNC_GUARD

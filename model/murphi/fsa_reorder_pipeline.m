@@ -5,14 +5,12 @@ const
   FAR: 2;
   RESYNC_LIMIT: 6;
   RESTART_SPAN: 4;
-  LIST: 2;
 
   -- most cycles in a row that the walk, with one source, finds the read port taken
   WALK_WAIT_LIMIT: 3;
 
-  -- rule parameter values past the numbers
+  -- rule parameter value past the numbers
   NOTHING: SEQS;
-  SKIP_DUE: SEQS + 1;
 
   -- protections, cleared one at a time by model-fault
   GRANT_FIRST: true;
@@ -27,20 +25,22 @@ const
   SLOT_HOLD: true;
   FORCED_READ: true;
   ROW_TAKEN: true;
-  LIST_SLOTS: true;
-  LIST_WAIT: true;
   WALK_CLAIM: true;
+  STALE_MARK: true;
+  STALE_READ: true;
+  STALE_FORCED: true;
+  DUE_LATCH: true;
+  COUNT_ONCE: true;
+  COUNT_OTHER: true;
 
 type
   seq_t: 0..SEQS-1;
   slot_t: 0..WINDOW-1;
   row_t: 0..1;
   span_t: 0..RESTART_SPAN-1;
-  list_t: 0..LIST-1;
-  count_t: 0..LIST;
+  skip_span_t: 0..HALF;
   walk_wait_t: 0..WALK_WAIT_LIMIT;
   case_t: enum { STORE, SYNC, DUPLICATE, OVERRUN, LATE };
-  op_t: enum { NO_OP, ARRIVAL, SKIP };
   phase_t: enum { IDLE, CAPTURE, DRAIN };
 
   state_t: record
@@ -62,7 +62,7 @@ type
   end;
 
   intake_t: record
-    op: op_t;
+    valid: boolean;
     seq: seq_t;
     restart: boolean;
   end;
@@ -82,8 +82,7 @@ type
     seq: seq_t;
   end;
 
-  -- the slots of a listed restart that the walk has still to read
-  listed_t: array [slot_t] of boolean;
+  slot_set_t: array [slot_t] of boolean;
 
 var
   -- architectural state, one event at a time
@@ -91,20 +90,23 @@ var
   reference_slot: array [slot_t] of seq_t;
 
   -- the rules have skipped a source with nothing held at its timeout, and the pipeline has still
-  -- to take that skip
+  -- to take that skip, or to count the numbers that it passed
   skip_owed: boolean;
+  count_owed: skip_span_t;
 
   -- pipeline, with the bit kept beside the newest overrun that tells whether a skip past it ends
   -- the restart span
   state: state_t;
   skip_done: boolean;
   expired: boolean;
+  counted: boolean;
   intake: intake_t;
   address: address_t;
   write_stage: write_t;
   slot_macro: array [slot_t] of entry_t;
-  list: array [list_t] of listed_t;
-  count: count_t;
+
+  -- slots that a restart dropped and no read has taken yet
+  stale: slot_set_t;
   phase: phase_t;
   claim: boolean;
 
@@ -317,19 +319,15 @@ begin
   return expired & jump_ready(state);
 end;
 
-function listed(k: slot_t): boolean;
+-- the count leaves the source under classification to its classification
+function count_wanted(): boolean;
 begin
-  return exists e: list_t do e < count & list[e][k] end;
-end;
-
-function head_live(): boolean;
-begin
-  return count > 0 & exists k: slot_t do list[0][k] end;
+  return jump_due() & !counted & !(COUNT_OTHER & intake.valid);
 end;
 
 function walk_wanted(): boolean;
 begin
-  return phase = IDLE & head_live();
+  return phase = IDLE & exists k: slot_t do stale[k] end;
 end;
 
 function read_free(): boolean;
@@ -339,28 +337,28 @@ end;
 
 function walk_row(): row_t;
 begin
-  if exists k: slot_t do list[0][k] & row_of(k) = 0 end then
+  if exists k: slot_t do stale[k] & row_of(k) = 0 end then
     return 0;
   end;
   return 1;
 end;
 
 -- the slots of the row that the walk reads in this cycle are the walk's
-function stale(k: slot_t): boolean;
+function stale_hit(k: slot_t): boolean;
 begin
-  return listed(k)
-         & !(ROW_TAKEN & walk_wanted() & read_free() & list[0][k] & row_of(k) = walk_row());
+  return stale[k]
+         & !(ROW_TAKEN & walk_wanted() & read_free() & row_of(k) = walk_row());
 end;
 
 function restart_hold(): boolean;
 begin
-  return RESTART_HOLD & intake.op = ARRIVAL & intake.restart & any_valid(state)
+  return RESTART_HOLD & intake.valid & intake.restart & any_valid(state)
          & !(state.restarting & state.passed != RESTART_SPAN - 1);
 end;
 
 function slot_hold(): boolean;
 begin
-  return SLOT_HOLD & intake.op = ARRIVAL & stale(intake.seq % WINDOW);
+  return SLOT_HOLD & intake.valid & stale_hit(intake.seq % WINDOW);
 end;
 
 function grant_open(): boolean;
@@ -382,18 +380,25 @@ begin
   return base.restarting;
 end;
 
--- a restart with frames held stays in the intake register while the list is full
-function waits(grant: boolean): boolean;
-var base: state_t;
+-- numbers that a skip with nothing held passed, as SKIP_COUNT takes them
+procedure count_skip(s: state_t);
+var span: seq_t;
 begin
-  if !LIST_WAIT | intake.op != ARRIVAL | !intake.restart | count < LIST | restart_seen(grant) then
-    return false;
-  end;
-  base := state;
-  if grant then
-    release(base);
-  end;
-  return any_valid(base);
+  span := distance(s.expected, (s.newest_overrun + 1) % SEQS);
+  assert span != 0 & span <= HALF "count passes no number or more than half the numbers";
+  assert count_owed != 0 "skip counted twice";
+  assert count_owed = span "skip counted with the wrong span";
+  count_owed := 0;
+end;
+
+function owed(k: slot_t): boolean;
+begin
+  return !isundefined(slot_macro[k].dropped) & slot_macro[k].dropped;
+end;
+
+function read_out(k: slot_t): boolean;
+begin
+  return write_stage.valid & write_stage.forced & write_stage.slot = k;
 end;
 
 startstate
@@ -409,11 +414,13 @@ begin
   clear_overrun(reference);
   undefine reference_slot;
   skip_owed := false;
+  count_owed := 0;
 
   state := reference;
   undefine skip_done;
   expired := false;
-  intake.op := NO_OP;
+  counted := false;
+  intake.valid := false;
   undefine intake.seq;
   undefine intake.restart;
   address.valid := false;
@@ -425,63 +432,70 @@ begin
   undefine write_stage.slot;
   undefine write_stage.seq;
   undefine slot_macro;
-  undefine list;
-  count := 0;
+  for k: slot_t do
+    stale[k] := false;
+  end;
   phase := IDLE;
   claim := false;
   walk_waited := 0;
 end;
 
--- One clock cycle. The op loaded into the intake register is an arrival, a due skip or nothing,
--- beside a release of the source, the timer running out and the end of the walk's drops. Only
--- numbers below the restart span carry the flag, as from the sender.
-ruleset op: 0..SKIP_DUE; flag: boolean; grant: boolean; expire: boolean; drained: boolean do
+-- One clock cycle. The intake register is loaded with an arrival or nothing, beside a release of
+-- the source, the timer running out, the end of the walk's drops and a lower source that takes
+-- the count of skips in this cycle. Only numbers below the restart span carry the flag, as from
+-- the sender. A timeout written above the timer's count can take due back only where due is not
+-- latched.
+ruleset op: 0..NOTHING; flag: boolean; grant: boolean; expire: boolean; drained: boolean;
+        lower: boolean; rewrite: boolean do
   rule "cycle"
     (op < RESTART_SPAN | !flag)
     & (!drained | phase = DRAIN)
     & (!expire | (waiting(state) & !expired))
     & (!grant | grant_open())
-    & (op != SKIP_DUE | (intake.op = NO_OP & jump_due()))
-    & (op = NOTHING | !waits(grant))
+    & (!lower | count_wanted())
+    & (!rewrite | (!DUE_LATCH & expired))
   ==>
   var
     next: state_t;
     base: state_t;
     view: state_t;
-    held: array [slot_t] of boolean;
+    held: slot_set_t;
+    marked: slot_set_t;
+    cleared: slot_set_t;
     forced: boolean;
     free: boolean;
     wanted: boolean;
     walk_read: boolean;
-    head_done: boolean;
+    hit: boolean;
     step: boolean;
     own_step: boolean;
     jump_now: boolean;
+    count_now: boolean;
     head_first: boolean;
     restart_case: boolean;
     walk_case: boolean;
-    stays: boolean;
     stored: boolean;
-    stale_hit: boolean;
     own_hit: boolean;
     restart_timer: boolean;
-    pushed: boolean;
     c: case_t;
     reference_case: case_t;
     number: seq_t;
+    span: seq_t;
     slot: slot_t;
     row: row_t;
     address_next: address_t;
     written: write_t;
-    entry: listed_t;
   begin
     -- read port at the edge that ends this cycle
     forced := write_stage.valid & write_stage.forced;
     free := read_free();
     wanted := walk_wanted();
     walk_read := wanted & free;
-    head_done := count > 0 & !head_live();
-    stale_hit := intake.op = ARRIVAL & stale(intake.seq % WINDOW);
+    hit := intake.valid & stale_hit(intake.seq % WINDOW);
+    for k: slot_t do
+      marked[k] := false;
+      cleared[k] := false;
+    end;
     if forced & address.valid then
       error "read-out under a write meets a release on the read port";
     end;
@@ -512,17 +526,17 @@ ruleset op: 0..SKIP_DUE; flag: boolean; grant: boolean; expire: boolean; drained
       slot_macro[slot].dropped := false;
     end;
 
-    -- walk reads one row of the oldest restart
+    -- walk reads one row of stale slots
     if walk_read then
       row := walk_row();
       for k: slot_t do
-        if list[0][k] & row_of(k) = row then
+        if stale[k] & row_of(k) = row then
           if isundefined(slot_macro[k].dropped) then
             error "walk reads a slot with no entry";
           end;
           assert slot_macro[k].dropped "walk reads an entry that is not owed a read";
           slot_macro[k].dropped := false;
-          list[0][k] := false;
+          cleared[k] := STALE_READ;
         end;
       end;
     end;
@@ -566,8 +580,8 @@ ruleset op: 0..SKIP_DUE; flag: boolean; grant: boolean; expire: boolean; drained
     if grant then
       assert head(reference) "release without a held head frame";
       address_next.valid := true;
-      address_next.own := intake.op = ARRIVAL;
-      if intake.op = ARRIVAL then
+      address_next.own := intake.valid;
+      if intake.valid then
         address_next.own_seq := state.expected;
       end;
       address_next.seq := reference.expected;
@@ -576,31 +590,26 @@ ruleset op: 0..SKIP_DUE; flag: boolean; grant: boolean; expire: boolean; drained
       release(next);
     end;
 
-    -- step beside the op
-    step := stepping() & intake.op != ARRIVAL;
+    -- step beside the arrival
+    step := stepping() & !intake.valid;
     if step then
       step_rules();
       release(next);
     end;
 
-    -- op in the intake register
+    -- count of a due skip with nothing held, lowest source first
+    count_now := count_wanted() & !lower;
+    if count_now then
+      count_skip(state);
+    end;
+
+    -- arrival in the intake register
     written.valid := false;
     undefine written.forced;
     undefine written.slot;
     undefine written.seq;
     restart_timer := false;
-    stays := false;
-    pushed := false;
-    switch intake.op
-    case SKIP:
-      restart_timer := true;
-      if jump_ready(state) then
-        assert skip_owed "skip without a timeout";
-        skip_owed := false;
-        pipeline_jump(next);
-      end;
-
-    case ARRIVAL:
+    if intake.valid then
       slot := intake.seq % WINDOW;
       jump_now := SKIP_ARRIVAL & jump_due();
       own_step := stepping() & (!STEP_HEAD | intake.seq != state.expected)
@@ -611,126 +620,109 @@ ruleset op: 0..SKIP_DUE; flag: boolean; grant: boolean; expire: boolean; drained
         release(base);
       end;
       if jump_now then
+        if !(COUNT_ONCE & counted) then
+          count_skip(state);
+        end;
+        assert count_owed = 0 "skip taken without its count";
         pipeline_jump(base);
       end;
       restart_case := intake.restart & !restart_seen(grant);
       walk_case := restart_case & any_valid(base);
-      stays := LIST_WAIT & walk_case & count = LIST;
       held := base.valid;
       if restart_case | jump_now then
         restart_timer := true;
       end;
 
-      if !stays then
-        -- the rules took the skip at the timeout, and step before the arrival unless it is the
-        -- number that the step would pass over
-        if jump_now then
-          assert skip_owed "skip without a timeout";
-          skip_owed := false;
-        end;
-        head_first := own_step & !reference.unsync & intake.seq = reference.expected;
-        if own_step & !head_first then
-          step_rules();
-        end;
-        if intake.restart & !reference.restarting then
-          restart_state(reference);
-          undefine reference_slot;
-        end;
-        reference_case := classify(reference, intake.seq);
-        apply_case(reference, intake.seq, reference_case);
-        if reference_case = STORE | reference_case = SYNC then
-          reference_slot[slot] := intake.seq;
-        end;
-        if head_first then
-          step_rules();
-        end;
+      -- the rules took the skip at the timeout, and step before the arrival unless it is the
+      -- number that the step would pass over
+      if jump_now then
+        assert skip_owed "skip without a timeout";
+        skip_owed := false;
+      end;
+      head_first := own_step & !reference.unsync & intake.seq = reference.expected;
+      if own_step & !head_first then
+        step_rules();
+      end;
+      if intake.restart & !reference.restarting then
+        restart_state(reference);
+        undefine reference_slot;
+      end;
+      reference_case := classify(reference, intake.seq);
+      apply_case(reference, intake.seq, reference_case);
+      if reference_case = STORE | reference_case = SYNC then
+        reference_slot[slot] := intake.seq;
+      end;
+      if head_first then
+        step_rules();
+      end;
 
+      view := base;
+      if grant & !GRANT_FIRST then
+        view := state;
+      end;
+      if restart_case then
+        restart_state(base);
         view := base;
-        if grant & !GRANT_FIRST then
-          view := state;
-        end;
+      end;
+      c := classify(view, intake.seq);
+      assert same_case(c, reference_case) "arrival classified against the wrong state";
+      apply_case(base, intake.seq, c);
+      next := base;
+      stored := c = STORE | c = SYNC;
+
+      -- whether a later skip past this overrun ends the restart span
+      if c = OVERRUN & base.newest_overrun = intake.seq then
         if restart_case then
-          restart_state(base);
-          view := base;
+          skip_done := intake.seq >= RESTART_SPAN - 1;
+        elsif state.restarting then
+          skip_done := state.passed + distance(state.expected, intake.seq) + 1 >= RESTART_SPAN;
+        else
+          undefine skip_done;
         end;
-        c := classify(view, intake.seq);
-        assert same_case(c, reference_case) "arrival classified against the wrong state";
-        apply_case(base, intake.seq, c);
-        next := base;
-        stored := c = STORE | c = SYNC;
+      end;
 
-        -- whether a later skip past this overrun ends the restart span
-        if c = OVERRUN & base.newest_overrun = intake.seq then
-          if restart_case then
-            skip_done := intake.seq >= RESTART_SPAN - 1;
-          elsif state.restarting then
-            skip_done := state.passed + distance(state.expected, intake.seq) + 1 >= RESTART_SPAN;
-          else
-            undefine skip_done;
-          end;
-        end;
-
-        -- Held entries stay in their slots. The one under the flagged frame's own write is read
-        -- out by it, and the rest are listed for the walk.
-        own_hit := restart_case & state.valid[slot];
-        if walk_case then
-          for k: slot_t do
-            entry[k] := held[k] & !(stored & k = slot);
-            if held[k] then
-              if isundefined(slot_macro[k].seq) then
-                error "restart drops a slot with no entry";
-              end;
-              slot_macro[k].dropped := true;
-              undefine slot_macro[k].seq;
+      -- Held entries stay in their slots. The one under the flagged frame's own write is read
+      -- out by it, and the rest are marked stale for the walk.
+      own_hit := restart_case & state.valid[slot];
+      if walk_case then
+        for k: slot_t do
+          if held[k] then
+            if isundefined(slot_macro[k].seq) then
+              error "restart drops a slot with no entry";
             end;
-          end;
-          pushed := !LIST_SLOTS | exists k: slot_t do entry[k] end;
-          if pushed then
-            assert exists k: slot_t do entry[k] end "restart listed with no slot to read";
-          end;
-        end;
-
-        if stored then
-          written.valid := true;
-          written.forced := FORCED_READ & (stale_hit | own_hit);
-          written.slot := slot;
-          written.seq := intake.seq;
-          if written.forced then
-            for e: list_t do
-              if e < count then
-                list[e][slot] := false;
-              end;
+            slot_macro[k].dropped := true;
+            undefine slot_macro[k].seq;
+            if !(stored & k = slot) then
+              assert !stale[k] "restart marks a slot that is already stale";
+              marked[k] := STALE_MARK;
             end;
           end;
         end;
       end;
 
-    else
-    end;
-
-    -- list, oldest first
-    if pushed & count = LIST & !head_done then
-      -- Without the wait, a restart into a full list writes over the oldest entry, where the
-      -- tail has met the head.
-      list[0] := entry;
-    else
-      if head_done then
-        for e: list_t do
-          if e + 1 < count then
-            list[e] := list[e + 1];
-          end;
+      if stored then
+        written.valid := true;
+        written.forced := FORCED_READ & (hit | own_hit);
+        written.slot := slot;
+        written.seq := intake.seq;
+        if written.forced & STALE_FORCED then
+          cleared[slot] := true;
         end;
-        count := count - 1;
-        undefine list[count];
-      end;
-      if pushed then
-        list[count] := entry;
-        count := count + 1;
       end;
     end;
 
-    -- timer, from registered state
-    expired := waiting(state) & !restart_timer & (expired | expire);
+    -- stale bits at the edge
+    for k: slot_t do
+      stale[k] := (stale[k] & !cleared[k]) | marked[k];
+    end;
+
+    -- due, latched until the source leaves the wait
+    expired := waiting(state) & !restart_timer & (expire | (expired & !rewrite));
+    if intake.valid then
+      counted := false;
+    elsif count_now then
+      counted := true;
+    end;
 
     state := next;
     address := address_next;
@@ -740,41 +732,38 @@ ruleset op: 0..SKIP_DUE; flag: boolean; grant: boolean; expire: boolean; drained
     end;
 
     -- intake register
-    if !stays then
-      if op = NOTHING then
-        intake.op := NO_OP;
-        undefine intake.seq;
-        undefine intake.restart;
-      elsif op = SKIP_DUE then
-        intake.op := SKIP;
-        undefine intake.seq;
-        undefine intake.restart;
-      else
-        intake.op := ARRIVAL;
-        intake.seq := op;
-        intake.restart := flag;
-      end;
+    if op = NOTHING then
+      intake.valid := false;
+      undefine intake.seq;
+      undefine intake.restart;
+    else
+      intake.valid := true;
+      intake.seq := op;
+      intake.restart := flag;
     end;
 
     -- the rules skip a source with nothing held at its timeout
     if expired & jump_ready(state) & !skip_owed then
       assert jump_ready(reference) "skip while the rules do not wait";
+      assert count_owed = 0 "skip left uncounted";
+      span := distance(reference.expected, (reference.newest_overrun + 1) % SEQS);
+      assert span <= HALF "skip passes more than half the numbers";
       jump(reference);
       skip_owed := true;
+      count_owed := span;
     end;
 
     -- Forget the entries that no held frame, release or owed read still needs, so that a read of
     -- a stale entry fails.
     for k: slot_t do
-      if !reference.valid[k] & !(!isundefined(slot_macro[k].dropped) & slot_macro[k].dropped)
-         & !(address.valid & address.seq % WINDOW = k) then
+      if !reference.valid[k] & !owed(k) & !(address.valid & address.seq % WINDOW = k) then
         undefine slot_macro[k];
       end;
     end;
 
     view := state;
     if skip_owed then
-      assert jump_ready(state) "due skip lost";
+      assert jump_due() "due skip lost";
       pipeline_jump(view);
     end;
     assert same(view, reference) "pipeline state differs from the rules";
@@ -789,17 +778,16 @@ invariant "held slots hold their frame"
        & !slot_macro[k].dropped & slot_macro[k].seq = reference_slot[k])
   end;
 
-invariant "listed slots hold a dropped entry, once"
-  forall e: list_t do
-    e >= count
-    | forall k: slot_t do
-        !list[e][k]
-        | (!reference.valid[k] & !isundefined(slot_macro[k].dropped) & slot_macro[k].dropped
-           & forall f: list_t do f = e | f >= count | !list[f][k] end)
-      end
+-- a stale bit or a read-out under a write, never both
+invariant "every dropped entry is owed one read"
+  forall k: slot_t do
+    (owed(k) = (stale[k] | read_out(k))) & !(stale[k] & read_out(k))
   end;
+
+invariant "counted only while due"
+  !counted | jump_due();
 
 liveness "every dropped entry is read"
   forall k: slot_t do
-    isundefined(slot_macro[k].dropped) | !slot_macro[k].dropped
+    !owed(k)
   end;
