@@ -857,8 +857,8 @@ Protocol models
 
 The sequence and window rules are model-checked in Murphi, at WINDOW 2 with 3-bit sequence
 numbers, the smallest size at which arrivals, releases, overruns and skips of one source
-collide. The late distance scales to 4, a far overrun to 2, the restart span to 4, the walk's
-list to 2 restarts, a bank to 3 pages and a frame to 1 or 2 pages.
+collide. The late distance scales to 4, a far overrun to 2, the restart span to 4, the stale
+bits to 2, a bank to 3 pages and a frame to 1 or 2 pages.
 
 The message model holds one numbered source whose sender numbers frames with restart flags, four
 planes that deliver in order on each plane but interleave freely, page credits, the receiver's
@@ -870,19 +870,21 @@ bank is full, and that from every state a state with every plane, bank and windo
 reached.
 
 The pipeline model holds the reorder partition as built, cycle by cycle, for one source. It has
-the intake register with arrivals and skips with nothing held, the release arbiter's grants, the
-steps beside them and inside the classification, skips with nothing held taken by the source's
-next arrival or by a free cycle, the release's address stage and slot read, the slot write a
-cycle after classification, and restarts that leave their frames in their slots: the read-out
-under a write, the walk's list of 2 restarts with its reads, claim and drops, and the restart
-that waits for room in the list. After every cycle its state must equal the rules applied one
-event at a time, with a skip that the rules have taken at the timeout counted as taken. Each
+the intake register with its arrivals, the release arbiter's grants, the steps beside them and
+inside the classification, due latched until the next arrival, skips with nothing held taken by
+the source's next arrival and counted once, by that arrival or earlier by the separate count of
+due skips, the release's address stage and slot read, the slot write a cycle after classification, and
+restarts that leave their frames in their slots: the read-out under a write, and the stale bits
+with the walk's reads, claim and drops. After every cycle its state must equal the rules applied
+one event at a time, with a skip that the rules have taken at the timeout counted as taken. Each
 arrival must be stored or dropped as the rules classify it, each release must read the entry of
-the frame that the rules release, each entry that a restart drops must be read exactly once and
-never written over before, a read-out must never meet a release on the read port, the walk must
-find the port taken at most 3 cycles in a row, and every held slot must hold its frame. From
-every state a state with no dropped entry left to read must be reachable. The RTL keeps the
-following protections, and each is a constant of the model:
+the frame that the rules release, each skip with nothing held must add the numbers that the
+rules passed to the skip count exactly once, each entry that a restart drops must be owed
+exactly one read (a stale bit or a read-out under a write) and never be written over before it,
+a read-out must never meet a release on the read port, the walk must find the port taken at most
+3 cycles in a row, and every held slot must hold its frame. From every state a state with no
+dropped entry left to read must be reachable. The RTL keeps the following protections, and each
+is a constant of the model:
 
 - an arrival that meets a release of its own source is classified against the window that the
   release leaves,
@@ -895,12 +897,15 @@ following protections, and each is a constant of the model:
   counts every number that it passes toward the restart span, and the restart decision of that
   arrival sees the restart state that the skip leaves,
 - no grant is made in the cycle of a flagged arrival that would restart a source with frames
-  held, nor in the cycle of an arrival classified onto a listed slot of its source,
-- a frame stored in a listed slot, or in the slot of a frame that its own restart drops, reads
+  held, nor in the cycle of an arrival classified onto a stale slot of its source,
+- a frame stored in a stale slot, or in the slot of a frame that its own restart drops, reads
   the old entry at the edge of its write, except in a slot that the walk reads in that cycle,
-- a restart is listed only when slots are left for the walk, and a restart with frames held
-  waits in the intake register while the list is full,
-- a walk that finds the read port taken claims it, and no grant is made in the next cycle.
+- a restart with frames held marks the slots that it leaves to the walk, and the walk's read and
+  a read-out under a write each clear the bit of the slot they read,
+- a walk that finds the read port taken claims it, and no grant is made in the next cycle,
+- a source stays due until its next arrival is classified, even if a larger timeout is written,
+- a classification counts a skip only when the count has not taken it, and the count leaves the
+  source in the intake register to its classification.
 
 Results
 -------
@@ -917,40 +922,42 @@ Results
    * - message model
      - 2,466,326
      - 14,780,126
-     - 141
+     - 138
      - no error
    * - pipeline model
-     - 321,221
-     - 9,105,790
-     - 70
+     - 178,126
+     - 5,101,759
+     - 53
      - no error
 
-The times are from ``make model`` with two threads for each model, on this machine while a
-layout run shared it. Eighteen variants each clear one protection or rule fix and each ends in
-an error trace, within 28 s: the fifteen protections of the pipeline model, and in the message
-model the restart span started by synchronization, the exclusion of a flagged frame that
-arrives after its span (the stated limit) and the distance bound on resynchronization. Without
-the own-number protection, an arrival that resynchronizes its source in the cycle of that
-source's release moves the expected number, and the number read back a cycle later is the new
-one less 1, with its slot. Without the step's exception for the head, an arrival of the number
-that its own step passes over is dropped as late. Without the skip in classification, an
-arrival after the timeout is stored at the old head although the rules have passed it. Without
-the wait for the list, a restart writes over the oldest listed restart, and a later frame is
-written over an entry that was never read.
+The times are from ``make model`` with two threads for each model, on three cores that other
+jobs shared. Twenty-two variants each clear one protection or rule fix and each ends in an error
+trace, within 29 s: the nineteen protections of the pipeline model, and in the message model the
+restart span started by synchronization, the exclusion of a flagged frame that arrives after its
+span (the stated limit) and the distance bound on resynchronization. Without the own-number
+protection, an arrival that resynchronizes its source in the cycle of that source's release
+moves the expected number, and the number read back a cycle later is the new one less 1, with
+its slot. Without the step's exception for the head, an arrival of the number that its own step
+passes over is dropped as late. Without the skip in classification, an arrival after the
+timeout is stored at the old head although the rules have passed it. Without the latch, a larger
+timeout written after the timer has run out takes the due skip back, and the skip is lost.
 
-The pipeline model was also run once by hand at WINDOW 4 with 4-bit numbers, where a skip with
+The pipeline model finds no fault in the RTL with stale bits and latched due. A form with
+releases of other sources taking the read port found no error in 360,243 states (214 s with two
+threads), and the walk's wait for the read port then reached 4 cycles instead of 3. The
+pipeline model was also run once by hand at WINDOW 4 with 4-bit numbers, where a skip with
 frames held takes up to three steps, a frame can be stored between them and a row holds two
-slots. It explored about 39.9 million states in 4,212 s with four threads and found no error of
-any assertion or invariant, but its liveness pass would have taken hours and was stopped, so
-the liveness check was not made at that size. The run is not part of ``make model``. A form with
-releases of other sources taking the read port found no error in 647,278 states (213 s with two
-threads), and the walk's wait for the read port then reached 4 cycles instead of 3.
+slots, on the RTL with the walk's list. It explored about 39.9 million states in 4,212 s with
+four threads and found no error of any assertion or invariant, but its liveness pass would have
+taken hours and was stopped. On the RTL with stale bits, a run at that size bounded to the states
+within 12 cycles of reset found no error of any assertion or invariant in 2,374,008 states
+(733 s with two threads).
 
-The pipeline model found two faults of the walk's list in the RTL before they were mended: a
-restart whose only held frame lay in its own slot, read out under the write, listed an empty
-restart, and a restart waiting for room in a full list stopped the intake for good when the
-oldest listed restart was of its own source, because the walk kept away from the source under
-classification. Both are cases of the testbench's ``models`` run.
+With the walk's list, the pipeline model found two faults of the list in the RTL before they
+were mended: a restart whose only held frame lay in its own slot, read out under the write,
+listed an empty restart, and a restart waiting for room in a full list stopped the intake for
+good when the oldest listed restart was of its own source, because the walk kept away from the
+source under classification. Both are cases of the testbench's ``models`` run.
 
 The message model found the two restart cases described under `Restart after a sender reset`_,
 which are findings of the design review. It also found that a resynchronization may not take
@@ -978,13 +985,12 @@ The models decide the following where the rules or the RTL leave it open:
   number that frames in flight can reach, stand for the design's bound of 4,096. The pipeline
   model takes distances 4 and 5, the values of the bits that the RTL compares.
 - In the pipeline model the timer is one bit that may be set in any cycle in which the source
-  waits, a release may wait for credits any number of cycles, a due step never waits, and the
-  walk's drops take one cycle or more once its row is captured.
-- In the pipeline model a due skip with nothing held is loaded as an op of its own in any cycle
-  in which the intake register holds no op of the source, which stands for a free cycle.
-- In the pipeline model an op offered while a restart waits in the intake register is lost,
-  which stands for an arrival that finds its queue full and is dropped and counted. An arrival
-  that waits in its queue is the same arrival offered again later.
+  waits and stays set until the source leaves the wait, a release may wait for credits any
+  number of cycles, a due step never waits, and the walk's drops take one cycle or more once its
+  row is captured.
+- In the pipeline model a cycle in which another source holds the intake register or wins the
+  arbiter is a cycle with no arrival or no release, and a lower source may take the count in any
+  cycle in which the source's skip is due and not yet counted.
 - The pipeline model forgets a slot entry that no held frame, pending release or owed read
   needs, and a dropped entry keeps no number, so that a read of a stale entry is an error.
 
@@ -998,17 +1004,14 @@ leaves out the long hold of the egress that makes a far overrun of in-order fram
 that resynchronization keeps order, pages and liveness, but not that it ends the starvation of
 finding 25 of the design review. The ``backpressure`` run of the testbench covers that.
 
-The pipeline model has one source, so its list holds only that source's restarts, and a restart
-that waits behind other sources' entries, the read port taken by other sources' releases and
-read-outs, the steps of several sources in one cycle and the arbiter's order are not modelled.
-Its bound of 3 cycles on the walk's wait for the read port holds for one source only. It leaves
-out the input registers and the arrival queues, so a skip with nothing held may take any cycle
-that the source's own arrivals leave free, and an overflow is only an arrival that never comes.
-It also leaves out the banks, the credits, the drop commands and queues, the timer count, a
-``REORDER_TIMEOUT`` written above the timer's count while a skip is due, the event counters and
-the configuration registers. At WINDOW 2 every skip with frames held is a single step and a row
-holds one slot, so runs of steps and rows of several slots are covered only by the run at
-WINDOW 4, which made no liveness check.
+The pipeline model has one source, so its stale bits are that source's own, and a walk held on a
+lower source's stale slots, the read port taken by other sources' releases and read-outs, the
+steps of several sources in one cycle and the arbiter's order are not modelled. Its bound of 3
+cycles on the walk's wait for the read port holds for one source only. It leaves out the input
+registers and the arrival queues, the banks, the credits, the drop commands and queues, the
+timer count, the event counters and the configuration registers. At WINDOW 2 every skip with
+frames held is a single step and a row holds one slot, so runs of steps and rows of several
+slots are covered only by the runs at WINDOW 4, which made no liveness check.
 
 
 References
