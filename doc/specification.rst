@@ -989,8 +989,8 @@ The models decide the following where the rules or the RTL leave it open:
   number of cycles, a due step never waits, and the walk's drops take one cycle or more once its
   row is captured.
 - In the pipeline model a cycle in which another source holds the intake register or wins the
-  arbiter is a cycle with no arrival or no release, and a lower source may take the count in any
-  cycle in which the source's skip is due and not yet counted.
+  arbiter is a cycle with no arrival or no release, and any cycle in which the source's skip is
+  due and not yet counted may be another source's turn at the count.
 - The pipeline model forgets a slot entry that no held frame, pending release or owed read
   needs, and a dropped entry keeps no number, so that a read of a stale entry is an error.
 

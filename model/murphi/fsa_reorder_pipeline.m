@@ -441,18 +441,18 @@ begin
 end;
 
 -- One clock cycle. The intake register is loaded with an arrival or nothing, beside a release of
--- the source, the timer running out, the end of the walk's drops and a lower source that takes
--- the count of skips in this cycle. Only numbers below the restart span carry the flag, as from
+-- the source, the timer running out, the end of the walk's drops and a cycle that is not the
+-- source's turn at the count of skips. Only numbers below the restart span carry the flag, as from
 -- the sender. A timeout written above the timer's count can take due back only where due is not
 -- latched.
 ruleset op: 0..NOTHING; flag: boolean; grant: boolean; expire: boolean; drained: boolean;
-        lower: boolean; rewrite: boolean do
+        off_turn: boolean; rewrite: boolean do
   rule "cycle"
     (op < RESTART_SPAN | !flag)
     & (!drained | phase = DRAIN)
     & (!expire | (waiting(state) & !expired))
     & (!grant | grant_open())
-    & (!lower | count_wanted())
+    & (!off_turn | count_wanted())
     & (!rewrite | (!DUE_LATCH & expired))
   ==>
   var
@@ -597,8 +597,8 @@ ruleset op: 0..NOTHING; flag: boolean; grant: boolean; expire: boolean; drained:
       release(next);
     end;
 
-    -- count of a due skip with nothing held, lowest source first
-    count_now := count_wanted() & !lower;
+    -- count of a due skip with nothing held, at the source's turn
+    count_now := count_wanted() & !off_turn;
     if count_now then
       count_skip(state);
     end;
