@@ -53,6 +53,7 @@ export SIGNOFF_MODE ?= func
 
 # repair settings of the router's own
 export PRE_RESIZE_TCL := tools/pnr/resize.tcl
+export HOLD_OPTIONS_TCL := tools/pnr/hold.tcl
 
 RESULTS := $(RESULTS_DIR)
 SETTINGS := flow/asap7.mk flow/$(PNR_LEVEL).mk flow/open.tcl $(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS) $(BLOCK_VIEWS)
@@ -79,7 +80,8 @@ stage_input_db_7_detail := $(RESULTS)/6_resize.odb
 export SLOW_LIB_FILES FAST_LIB_FILES
 ROUTE_STAGES := 8_cts 9_groute 10_droute 11_final 12_eco
 stage_inputs_8_cts := flow/cts.tcl flow/open_corners.tcl flow/budgets.tcl $(CTS_TRIM_TCL) $(PRE_RESIZE_TCL)
-stage_inputs_9_groute := flow/groute.tcl flow/open_corners.tcl flow/budgets.tcl flow/eco_cells.tcl $(PRE_RESIZE_TCL) $(HOLD_REPAIR_TCL)
+stage_inputs_9_groute := flow/groute.tcl flow/open_corners.tcl flow/budgets.tcl flow/eco_cells.tcl $(PRE_RESIZE_TCL) $(HOLD_REPAIR_TCL) \
+  $(if $(HOLD_MISSED_ONLY),$(HOLD_OPTIONS_TCL))
 stage_inputs_10_droute := flow/droute.tcl flow/open_corners.tcl
 stage_inputs_11_final := flow/final.tcl flow/open_corners.tcl flow/budgets.tcl
 stage_inputs_12_eco := flow/eco.tcl flow/eco_cells.tcl flow/open_corners.tcl flow/budgets.tcl $(CTS_TRIM_TCL) flow/align.tcl
