@@ -11,7 +11,9 @@ set before [cell_places $block]
 # the repair, and the constraints are read again after it.
 set link_inputs [get_ports -filter "direction == input" pl*]
 set_input_delay {*}[at_mean_arrival clk] -min [expr {$::env(HOLD_SLACK_MARGIN) - $::env(LINK_HOLD_MARGIN)}] $link_inputs
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
+source $::env(HOLD_OPTIONS_TCL)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT) \
+  {*}$hold_repair_options
 read_budgets
 
 # The new buffers go to their nets, and those of the link inputs join the port strip. Left where

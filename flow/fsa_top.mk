@@ -69,6 +69,12 @@ export LINK_HOLD_MARGIN = 12
 # from the partitions' outputs and 172 others.
 export HOLD_REPAIR_TCL = $(FLOW_DIR)/fsa_top.hold.tcl
 export HOLD_MAX_BUFFER_PERCENT = 40
+# Only the ends that miss the margin are repaired. The global routes read the banks' port registers
+# up to 19 ps away from their extracted arrival (early in run 41, late in run 40), and the ECO
+# aligns them again. Ends that met the margin on that reading were padded up to about 22 ps past
+# it, which took 2,167 buffers on the read data into the merge's first level in run 41. Repaired
+# to the margin alone, that level takes 134 and keeps 30 ps of hold once routed.
+export HOLD_MISSED_ONLY = 1
 # Slew is repaired to 112 ps against the limit of 160, so that the B0 stepping's 120 ps is
 # reached by the ECO without a wave of new buffers.
 export SLEW_MARGIN = 30
