@@ -59,3 +59,19 @@ foreach inst $slot_macros {
     create_blockage -region [list [expr {$x1 - $halo_x - $pin_strip}] $y1 [expr {$x1 - $halo_x}] $y2] -soft
   }
 }
+
+# m5 kept off the pin edge
+# Each m4 pin is 24 nm square at the memory's edge, and every sixteenth lies in line with an m4
+# supply stripe of the memory that starts 24 nm further in. A via from m5 dropped onto the track
+# 36 nm inside the edge left its m4 landing on that stripe (runs 40 and 42), so m5 is blocked on
+# the first 96 nm inside the pin edge, and the pins are reached on m4 from outside.
+set m5 [[ord::get_db_tech] findLayer M5]
+set edge_strip [expr {round(0.096 * $dbu)}]
+foreach inst $slot_macros {
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MY"} {
+    odb::dbObstruction_create $block $m5 [expr {[$box xMax] - $edge_strip}] [$box yMin] [$box xMax] [$box yMax]
+  } else {
+    odb::dbObstruction_create $block $m5 [$box xMin] [$box yMin] [expr {[$box xMin] + $edge_strip}] [$box yMax]
+  }
+}
