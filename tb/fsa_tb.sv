@@ -206,7 +206,7 @@ module fsa_tb;
   int     link_abandoned;
 
   // stream sources kept queued by a process of their own
-  int     stream_per_link;
+  int     stream_sources;
   int     stream_next [PLANES];
 
   // frames on their way to egress
@@ -980,7 +980,7 @@ module fsa_tb;
       dsc_plane_bytes[p] = 0;
       stream_next[p] = 0;
     end
-    stream_per_link = 0;
+    stream_sources = 0;
     for (int s = 0; s < SOURCES; s++) begin
       generation[s] = 0;
       order_known[s] = 0;
@@ -2964,11 +2964,13 @@ module fsa_tb;
   // Eight sources past their restart spans hold frames in bank 1, the first 34 to 36 and the
   // others 34 and 35, while the order credits of bank 1 are taken by releases queued behind a
   // jumbo frame of bank 0. Once the egress resumes, the intake is given one arrival per cycle.
-  // The first source restarts and lists slots 2, 3 and 4, overruns until its timeout of one tick
-  // has run out and then sends 5003, which is held in bank 1. The restarts of the seven others
-  // fill the walk's list, and a further restart of the first source waits for room while its own
-  // entry is the oldest. Every frame that the rules keep must still be delivered.
-  task automatic full_list_restart_case(int first_source);
+  // The first source restarts, leaving slots 2, 3 and 4 stale, overruns until its timeout of one
+  // tick has run out and then sends 5003, which is written over the stale slot 3 and held in
+  // bank 1. The restarts of the seven others leave their slots stale too, and a further restart of
+  // the first source drops 5003 while the walk may still owe reads of its first restart. Every
+  // frame that the rules keep must still be delivered, and every stale entry dropped once.
+  task automatic stale_restart_case(int first_source);
+    localparam int RESTARTS = 8;
     localparam int HELD_BANK = 1;
     // a multiple of 4, so that 5003 goes to link 1
     localparam int OVERRUNS = 20;
@@ -2984,9 +2986,9 @@ module fsa_tb;
     int restarts;
     frame_t frame;
     frame_t plan [$];
-    for (int i = 0; i < WALK_LIST; i++)
+    for (int i = 0; i < RESTARTS; i++)
       sources.push_back(first_source + i);
-    helper = first_source + WALK_LIST;
+    helper = first_source + RESTARTS;
     jumbo = helper + 1;
     from[helper] = delivered_log[helper].size();
     from[jumbo] = delivered_log[jumbo].size();
@@ -3035,7 +3037,7 @@ module fsa_tb;
 
     // after sender resets the seven others send flagged 3 and the first source flagged 1, the
     // earlier frames lost
-    for (int i = 1; i < WALK_LIST; i++) begin
+    for (int i = 1; i < RESTARTS; i++) begin
       sender_reset(sources[i]);
       for (int k = 0; k <= 3; k++)
         make_frame(sources[i], 64, 0, frame);
@@ -3066,13 +3068,13 @@ module fsa_tb;
         directed_frame(sources[i], 64, (i + k) % PLANES, frame);
     wait_delivered(2000);
 
-    check_delivered(sources[0], from[sources[0]], 1, FOLLOWERS + 1, "restart that waits for the walk's list");
-    for (int i = 1; i < WALK_LIST; i++)
-      check_delivered(sources[i], from[sources[i]], 3, FOLLOWERS + 1, "restart that fills the walk's list");
+    check_delivered(sources[0], from[sources[0]], 1, FOLLOWERS + 1, "second restart over stale slots");
+    for (int i = 1; i < RESTARTS; i++)
+      check_delivered(sources[i], from[sources[i]], 3, FOLLOWERS + 1, "restart beside others with stale slots");
     check_delivered(helper, from[helper], 0, ORDER_CREDITS, "releases that hold the order credits of bank 1");
     check_delivered(jumbo, from[jumbo], 0, 1, "jumbo frame ahead of them");
-    expect_counts("restart that waits for the walk's list", held + OVERRUNS + 2, NEWEST + 1 + 1 + 3 * (WALK_LIST - 1),
-                  1 + WALK_LIST, drops, skips, restarts);
+    expect_counts("second restart over stale slots", held + OVERRUNS + 2, NEWEST + 1 + 1 + 3 * (RESTARTS - 1),
+                  1 + RESTARTS, drops, skips, restarts);
     wait_pages(500);
   endtask
 
@@ -3096,7 +3098,7 @@ module fsa_tb;
     own_slot_restart_case(3);
     clear_counters();
     reorder_exact = 0;
-    full_list_restart_case(16);
+    stale_restart_case(16);
 
     // pipeline meetings, swept over relative cycles
     timeout_ticks = 30;
@@ -4212,17 +4214,34 @@ module fsa_tb;
   // a process of its own keeps the stream sources queued, so that a test can wait on other things
   // while the links stream
   task automatic start_streams(int sources_per_link);
-    stream_per_link = sources_per_link;
+    start_stream_sources(PLANES * sources_per_link);
+  endtask
+
+  // stream sources 0 to sources - 1, source s on link s mod 4
+  task automatic start_stream_sources(int sources);
+    stream_sources = sources;
     fork
-      while (stream_per_link > 0) begin
-        keep_streaming(PLANES, stream_per_link, stream_next);
+      while (stream_sources > 0) begin
+        keep_stream_sources(stream_sources, stream_next);
         step(1);
       end
     join_none
   endtask
 
+  task automatic keep_stream_sources(int sources, ref int next_stream [PLANES]);
+    frame_t frame;
+    int on_link;
+    for (int p = 0; p < PLANES; p++) begin
+      on_link = (sources - p + PLANES - 1) / PLANES;
+      while (on_link > 0 && link_queue[p].size() < 2) begin
+        directed_frame(PLANES * next_stream[p] + p, 64, p, frame);
+        next_stream[p] = (next_stream[p] + 1) % on_link;
+      end
+    end
+  endtask
+
   task automatic stop_streams();
-    stream_per_link = 0;
+    stream_sources = 0;
     step(1);
   endtask
 
@@ -4544,42 +4563,62 @@ module fsa_tb;
                   restarts);
   endtask
 
-  // Links 0 to 3 stream the frames of 52 sources back to back, one arrival per cycle in all, while
-  // 12 other sources, past their restart spans, each hold E+1 to E+7 behind a missing E, three in
-  // each bank. Their senders reset in one burst, three flagged frames 0 first on each link. The
-  // first 8 restarts fill the walk's list, and each later one waits until the oldest entry's
-  // frames have left one drop at a time, so the waits outlast the 3 places of each intake queue
-  // and arrivals overflow while the streams go on. Each restart drops its own seven frames, the
-  // restarted sources deliver their new numbers from 0, every stream frame is delivered in order
-  // or dropped and counted, and every page comes back. Once the streams stop, a timeout of one
-  // tick skips the numbers lost.
+  // Links 0 to 3 stream the 64-byte frames of 48 sources back to back, one arrival per cycle in
+  // all, while 16 other sources, past their restart spans, each hold E+1 to E+7 on a link of their
+  // own behind a missing E. 1,500 cycles in, their senders reset in one burst, four flagged frames
+  // 0 first on each link, so that all 16 arrive within 16 cycles. No restart makes the intake
+  // wait, so DROP_COUNT grows by exactly the 112 held frames, every stream frame is delivered once
+  // and in order, the restarted sources deliver their new numbers from 0, and every page comes
+  // back.
   task automatic run_restart_burst();
-    localparam int RESTARTS = WALK_LIST + PLANES;
-    localparam int STREAM_SOURCES = SOURCES - RESTARTS;
-    localparam int STREAM_LEAD = 500;
+    int sizes [$];
+    sizes = '{16};
+    restart_bursts("restart_burst", sizes, 0);
+  endtask
+
+  // the same with two bursts of 9 restarts, 600 cycles apart, beside 46 stream sources
+  task automatic run_restart_burst_pair();
+    int sizes [$];
+    sizes = '{9, 9};
+    restart_bursts("restart_burst_pair", sizes, 600);
+  endtask
+
+  task automatic restart_bursts(string what, int sizes [$], int spacing);
+    localparam int STREAM_LEAD = 1500;
     localparam int STREAM_TAIL = 200;
     localparam int FOLLOWERS = 4;
+    int stream_count;
     int holders [$];
+    int burst [$];
+    int first_holder;
     int from [SOURCES];
     int drops;
     int skips;
     int restarts;
+    int drops_now;
+    int skips_now;
+    int restarts_now;
     int held;
-    int overflows;
-    string unexplained [$];
-    int skipped;
-    int stall;
-    int waited;
-    int longest_wait;
-    longint burst_start;
-    longint waits_over;
+    int held_left;
+    int arrivals;
+    int gap;
+    int errors_before;
+    string losses [$];
+    longint start;
+    longint finish;
     longint leaving [$];
     frame_t frame;
+    errors_before = errors;
     eg_ready_percent = 100;
+    reorder_exact = 1;
     cfg_write(ADDR_REORDER_TIMEOUT, 16'hFFFF);
-    for (int i = 0; i < RESTARTS; i++)
-      holders.push_back(STREAM_SOURCES + i);
-    prepare_streams(PLANES, STREAM_SOURCES);
+    foreach (sizes[b])
+      for (int i = 0; i < sizes[b]; i++)
+        holders.push_back(holders.size());
+    stream_count = SOURCES - holders.size();
+    foreach (holders[i])
+      holders[i] += stream_count;
+    prepare_streams(PLANES, stream_count);
 
     // past the restart span, E+1 to E+7 held behind a missing E
     prepare_sources(holders, 2000);
@@ -4588,127 +4627,114 @@ module fsa_tb;
       for (int k = 1; k < WINDOW; k++)
         directed_frame(holders[i], 64, i % PLANES, frame);
     end
-    held = RESTARTS * (WINDOW - 1);
+    held = holders.size() * (WINDOW - 1);
+    expected_drops += held;
     wait_links_empty(1000);
     step(20);
     foreach (holders[i])
       from[holders[i]] = delivered_log[holders[i]].size();
     read_counts(drops, skips, restarts);
 
-    start_streams(STREAM_SOURCES / PLANES);
+    start_stream_sources(stream_count);
     step(STREAM_LEAD);
 
-    // the burst, and the streams go on past the waits
-    burst_start = cycle;
-    restart_group(holders, 0, 0);
+    // the bursts, the streams going on past the last
+    start = cycle;
+    arrivals = epoch_sent;
+    first_holder = 0;
+    foreach (sizes[b]) begin
+      wait_until_cycle(start + b * spacing);
+      burst.delete();
+      for (int i = 0; i < sizes[b]; i++)
+        burst.push_back(holders[first_holder + i]);
+      restart_group(burst, first_holder % PLANES, 0);
+      first_holder += sizes[b];
+    end
     step(STREAM_TAIL);
+    finish = cycle;
+    arrivals = epoch_sent - arrivals;
     stop_streams();
 
-    // the new numbers in order on each holder's own link, so that a timeout of one tick skips none
+    // The new numbers follow in order on each holder's own link. A timeout of one tick then skips
+    // any number lost, so that every later frame of the streams comes out and the losses can be
+    // named.
     foreach (holders[i])
       for (int k = 1; k <= FOLLOWERS; k++)
         directed_frame(holders[i], 64, i % PLANES, frame);
     cfg_write(ADDR_REORDER_TIMEOUT, 1);
     wait_quiet(300, 4000);
 
-    // The last restart is taken before its frame 0 leaves, and no restart waits after it, so an
-    // arrival sent later must find room in its queue.
-    waits_over = burst_start;
-    foreach (holders[i])
-      if (delivered_cycle[holders[i]].size() > from[holders[i]])
-        waits_over = (delivered_cycle[holders[i]][from[holders[i]]] > waits_over)
-                     ? delivered_cycle[holders[i]][from[holders[i]]] : waits_over;
-
-    // frames lost from the streams, and the numbers skipped over them
-    overflows = 0;
-    skipped = 0;
+    held_left = 0;
     foreach (outstanding[key]) begin
       frame = outstanding[key];
-      if (frame.source >= STREAM_SOURCES) begin
-        if (frame.generation == generation[frame.source])
-          unexplained.push_back($sformatf("src %0d seq %0d of the new numbering lost", frame.source, frame.seq));
-        continue;
-      end
-      overflows += copies[key];
-      if (frame.done_cycle < burst_start || frame.done_cycle > waits_over)
-        unexplained.push_back($sformatf("src %0d seq %0d lost, sent at cycle %0d, outside the waits (cycles %0d to %0d)",
-                                        frame.source, frame.seq, frame.done_cycle, burst_start, waits_over));
-      foreach (delivered_log[frame.source][k])
-        if (seq_distance(delivered_log[frame.source][k], frame.seq) < SEQ_HALF
-            && delivered_log[frame.source][k] != frame.seq) begin
-          skipped++;
-          break;
-        end
+      if (frame.source >= stream_count && frame.generation < generation[frame.source])
+        held_left += copies[key];
+      else
+        losses.push_back($sformatf("%s: src %0d seq %0d, sent at cycle %0d, lost", what, frame.source, frame.seq,
+                                   frame.done_cycle));
     end
-    for (int k = 0; k < unexplained.size() && k < 3; k++)
-      fail(unexplained[k]);
-    if (unexplained.size() > 3)
-      fail($sformatf("%0d frames lost in all that no overflow explains", unexplained.size()));
 
-    // No release is granted while a restart with frames held is in the intake register, and the
-    // burst's restarts are taken back to back, so the egress stalls for one cycle for each restart
-    // and for every cycle of their waits. The ports show only the waits' sum, which bounds the
-    // longest from below.
+    // no release is granted in a restart's own cycle, so the egress may pause at the burst
     for (int s = 0; s < SOURCES; s++)
       foreach (delivered_cycle[s][k])
-        if (delivered_cycle[s][k] >= burst_start && delivered_cycle[s][k] <= waits_over)
+        if (delivered_cycle[s][k] >= start && delivered_cycle[s][k] <= finish)
           leaving.push_back(delivered_cycle[s][k]);
     leaving.sort();
-    stall = 0;
+    gap = 0;
     for (int k = 1; k < leaving.size(); k++)
-      if (leaving[k] - leaving[k - 1] - 1 > stall)
-        stall = int'(leaving[k] - leaving[k - 1] - 1);
-    waited = (stall > RESTARTS) ? stall - RESTARTS : 0;
-    longest_wait = (waited + RESTARTS - WALK_LIST - 1) / (RESTARTS - WALK_LIST);
+      if (leaving[k] - leaving[k - 1] - 1 > gap)
+        gap = int'(leaving[k] - leaving[k - 1] - 1);
 
-    $display("restart burst: %0d restarts, %0d held frames dropped, %0d arrivals overflowed", RESTARTS, held,
-             overflows);
-    $display("restart burst: egress stalled %0d cycles, so %0d restarts waited %0d cycles in all, the longest at least %0d",
-             stall, RESTARTS - WALK_LIST, waited, longest_wait);
-    $display("FIGURE restart_burst_overflows %0d", overflows);
-    $display("FIGURE restart_burst_wait_cycles %0d", waited);
-    $display("FIGURE restart_burst_longest_wait_at_least %0d", longest_wait);
-    if (overflows == 0)
-      fail("restart burst: no arrival overflowed its intake queue, so the case was not reached");
+    read_counts(drops_now, skips_now, restarts_now);
+    $display("%s: %0d restarts, %0d held frames, DROP_COUNT grew by %0d, %0d other frames lost", what, holders.size(),
+             held, drops_now - drops, losses.size());
+    $display("%s: %0d arrivals in the %0d cycles from the first burst, longest egress pause %0d cycles", what,
+             arrivals, finish - start, gap);
+    $display("FIGURE %s_drops %0d", what, drops_now - drops);
+    $display("FIGURE %s_frames_lost %0d", what, losses.size());
+    $display("FIGURE %s_egress_pause %0d", what, gap);
+    if (arrivals < (finish - start) * 9 / 10)
+      fail($sformatf("%s: only %0d arrivals in %0d cycles, so the intake was not offered the full rate", what,
+                     arrivals, finish - start));
+    for (int k = 0; k < losses.size() && k < 3; k++)
+      fail(losses[k]);
+    if (losses.size() > 3)
+      fail($sformatf("%s: %0d frames lost in all, none of them held by a restart", what, losses.size()));
+    if (held_left != held)
+      fail($sformatf("%s: %0d of the %0d held frames left undelivered", what, held_left, held));
+    expect_counts(what, held, 0, holders.size(), drops, skips, restarts);
     foreach (holders[i])
-      check_delivered(holders[i], from[holders[i]], 0, FOLLOWERS + 1, "restart in a burst under four streams");
-    expect_counts("restart burst under four streams", held + overflows, skipped, RESTARTS, drops, skips, restarts);
+      check_delivered(holders[i], from[holders[i]], 0, FOLLOWERS + 1, what);
+    check_unbroken(stream_count);
+    if (errors == errors_before)
+      check_reorder_reference();
+    expected_drops = undelivered;
     wait_pages(500);
   endtask
 
   // Twelve sources past their restart spans each hold E+1 to E+7 behind a missing E, four of them
-  // on each of three links, and their senders reset in one burst, so that the last restarts wait
-  // for the walk's list. The fourth link is otherwise idle, and four frames of one more source
-  // follow on it back to back, at an offset from the burst that is swept over the waits. The bank's
-  // queue holds at most two other frames when each of the first three arrives, so none of them may
-  // be dropped. The fourth may find all three still queued and be dropped, and for each link at
-  // least one offset must show that.
+  // on each of three links, and their senders reset in one burst. The fourth link is otherwise
+  // idle, and four frames of one more source follow on it back to back, at an offset from the
+  // burst that is swept over the restarts. No restart makes the intake wait, so each bank's queue
+  // of 2 holds its arrivals, and every probe frame must be delivered.
   task automatic run_restart_queue_depth();
     localparam int FIRST_OFFSET = 4;
     localparam int LAST_OFFSET = 40;
     localparam int OFFSET_STEP = 6;
-    int full_offsets;
+    int dropped;
     int total;
-    bit fourth_dropped;
     eg_ready_percent = 100;
     total = 0;
-    for (int link = 0; link < PLANES; link++) begin
-      full_offsets = 0;
+    for (int link = 0; link < PLANES; link++)
       for (int offset = FIRST_OFFSET; offset <= LAST_OFFSET; offset += OFFSET_STEP) begin
-        queue_depth_case(link, offset, fourth_dropped);
-        full_offsets += fourth_dropped;
+        queue_depth_case(link, offset, dropped);
+        total += dropped;
       end
-      $display("restart queue depth: link %0d dropped the fourth frame at %0d offsets", link, full_offsets);
-      if (full_offsets == 0)
-        fail($sformatf("restart queue depth: no offset dropped the fourth frame on link %0d, so bank %0d's queue never held three",
-                       link, link));
-      total += full_offsets;
-    end
-    $display("FIGURE restart_queue_full_offsets %0d", total);
+    $display("FIGURE restart_queue_probes_dropped %0d", total);
   endtask
 
-  task automatic queue_depth_case(int probe_link, int offset, output bit fourth_dropped);
-    localparam int HOLDERS = WALK_LIST + 4;
+  task automatic queue_depth_case(int probe_link, int offset, output int dropped);
+    localparam int HOLDERS = 12;
     localparam int PROBE = 0;
     localparam int PROBES = 4;
     localparam int FOLLOWERS = 2;
@@ -4762,20 +4788,20 @@ module fsa_tb;
         directed_frame(holders[i], 64, held_link[holders[i]], frame);
     wait_quiet(SETTLE, 4000);
 
-    fourth_dropped = !was_delivered(PROBE, probes[PROBES - 1].seq, from[PROBE]);
-    for (int k = 0; k < PROBES - 1; k++)
-      if (!was_delivered(PROBE, probes[k].seq, from[PROBE]))
+    dropped = 0;
+    for (int k = 0; k < PROBES; k++)
+      if (!was_delivered(PROBE, probes[k].seq, from[PROBE])) begin
+        dropped++;
         fail($sformatf("restart queue depth, link %0d offset %0d: src %0d seq %0d dropped with at most %0d frames queued in bank %0d",
                        probe_link, offset, PROBE, probes[k].seq, k, probe_link));
-    check_delivered(PROBE, from[PROBE], probes[0].seq, PROBES - fourth_dropped, "frames behind a restart burst");
+      end
+    if (dropped == 0)
+      check_delivered(PROBE, from[PROBE], probes[0].seq, PROBES, "frames behind a restart burst");
     foreach (holders[i])
       check_delivered(holders[i], from[holders[i]], 0, FOLLOWERS + 1, "restart in a burst beside an idle link");
-    $display("restart queue depth, link %0d offset %0d: fourth frame %s", probe_link, offset,
-             fourth_dropped ? "dropped" : "delivered");
-    if (fourth_dropped)
-      expected_drops++;
-    expect_counts($sformatf("restart burst, link %0d offset %0d", probe_link, offset),
-                  HOLDERS * (WINDOW - 1) + fourth_dropped, 0, HOLDERS, drops, skips, restarts);
+    expected_drops += dropped;
+    expect_counts($sformatf("restart burst, link %0d offset %0d", probe_link, offset), HOLDERS * (WINDOW - 1), 0,
+                  HOLDERS, drops, skips, restarts);
     wait_pages(500);
   endtask
 
@@ -4838,7 +4864,7 @@ module fsa_tb;
     foreach (holders[i])
       from[holders[i]] = delivered_log[holders[i]].size();
 
-    // one restart on each of the other links at a time, so that none waits for the walk's list
+    // one restart on each of the other links at a time
     for (int i = 0; i < HOLDERS_PER_BANK; i++) begin
       for (int b = 0; b < 2; b++) begin
         sender_reset(holders[b * HOLDERS_PER_BANK + i]);
@@ -5413,6 +5439,7 @@ module fsa_tb;
       "restarts_streaming": run_restarts_streaming();
       "parallel_skips": run_parallel_skips();
       "restart_burst": run_restart_burst();
+      "restart_burst_pair": run_restart_burst_pair();
       "restart_queue_depth": run_restart_queue_depth();
       "drops_every_page": run_drops_every_page();
       "own_stream_skip": run_own_stream_skip();
