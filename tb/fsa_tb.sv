@@ -3477,8 +3477,8 @@ module fsa_tb;
   // Each source in turn, since every source keeps its own state: a sender reset, taken as a
   // restart, and a second one once the restart span has ended; a frame 5,000 numbers behind,
   // dropped as late; and a frame WINDOW numbers ahead with none held, dropped as an overrun,
-  // after which the timeout skips to the number after it. The links are idle by then, so each
-  // skip must be taken in a free cycle, before the source's next frame.
+  // after which the timeout skips to the number after it. Each skip must be counted before the
+  // source's next frame.
   task automatic run_every_source();
     localparam int TIMEOUT_TICKS = 4;
     localparam int BEHIND = 5000;
@@ -3750,9 +3750,9 @@ module fsa_tb;
 
   // Every link streams 64-byte frames back to back, one arrival per cycle in all, while one more
   // source leaves out every third number. With a timeout of one tick a skip is due about every
-  // 100 cycles, and each skip takes an intake cycle that the arrivals also need. Every frame must
-  // still leave once and in order, and every page must come back (+gap_every=N leaves out every
-  // Nth number instead, and 0 none).
+  // 100 cycles, and its steps are taken beside the arrivals. Every frame must still leave once and
+  // in order, and every page must come back (+gap_every=N leaves out every Nth number instead, and
+  // 0 none).
   task automatic run_intake_full_rate();
     localparam int STREAM_SOURCES = 60;
     localparam int GAP_SOURCE = 60;
@@ -4160,8 +4160,9 @@ module fsa_tb;
   endtask
 
   // A frame 8,191 numbers ahead of the expected number E, with nothing held, is dropped as an
-  // overrun, and the timeout then moves the expected number past it, a skip of 8,192 numbers.
-  // E+8192 and the frames after it must be delivered. One E is placed so that the skip wraps.
+  // overrun, and the timeout then moves the expected number past it, a skip of 8,192 numbers,
+  // which SKIP_COUNT must show before the next frame. E+8192 and the frames after it must be
+  // delivered. One E is placed so that the skip wraps.
   task automatic run_skip_span_8192();
     localparam int TIMEOUT_TICKS = 4;
     localparam int SPAN = 8192;
@@ -4192,6 +4193,8 @@ module fsa_tb;
       expected_drops++;
       wait_links_empty(500);
       step(int'(2 * TIMEOUT_TICKS * tick_cycles) + 200);
+      expect_counts($sformatf("skip of %0d numbers from %0d, before the next frame", SPAN, firsts[i]), 1, SPAN, 0,
+                    drops, skips, restarts);
 
       // the order check reads a step of half the number space as a step back
       order_known[source] = 0;
@@ -4299,8 +4302,9 @@ module fsa_tb;
 
   // Links 0 to 3 stream 64-byte frames of 60 sources back to back, one arrival per cycle in all,
   // while source X, synchronized at E with nothing held, overruns with E+43. Once its timer has run
-  // out, no intake cycle is free, yet E+44, sent 100 cycles later, must be taken at the head, and
-  // E+45 to E+50 follow over every link. Run for timeouts of 8, 4 and 12 ticks.
+  // out, no intake cycle is free, yet SKIP_COUNT must have grown by 44 when read 100 cycles later,
+  // E+44, sent then, must be taken at the head, and E+45 to E+50 follow over every link. Run for
+  // timeouts of 8, 4 and 12 ticks.
   task automatic run_skip_streaming();
     localparam int STREAM_SOURCES = 60;
     int timeouts [3];
@@ -4353,6 +4357,7 @@ module fsa_tb;
     while (now_ticks <= sent_ticks + timeout_ticks)
       step(1);
     step(AFTER_EXPIRY);
+    expect_counts({what, ", before E+44"}, 1, OVERRUN + 1, 0, drops, skips, restarts);
 
     // E+44 at the head, then the rest over every link
     frame = numbered_frame(source, first + OVERRUN + 1, 0);
@@ -4370,6 +4375,205 @@ module fsa_tb;
     $display("%s: done at cycle %0d", what, cycle);
     if (errors != errors_before)
       expected_drops = undelivered;
+  endtask
+
+  // Links 0 to 3 stream the frames of 60 sources back to back, one arrival per cycle in all, while
+  // source X, synchronized at E with nothing held, overruns with E+d and then sends nothing. No
+  // intake cycle is free, yet SKIP_COUNT, read every 20 cycles, must grow by d + 1 and the skip
+  // event must reach tm_irq within 70 cycles of the tick at which X's timer reaches the timeout.
+  // E+d+1 then follows at the head, and its classification must not count the skip again. Run for
+  // a timeout of 4 ticks with d = 8, 8 ticks with d = 43 and 12 ticks with d = 100.
+  task automatic run_empty_skip_streaming();
+    int timeouts [3];
+    int spans [3];
+    timeouts = '{4, 8, 12};
+    spans = '{8, 43, 100};
+    foreach (timeouts[i])
+      empty_skip_count(60 + i, spans[i], timeouts[i]);
+  endtask
+
+  task automatic empty_skip_count(int source, int span, int timeout_ticks);
+    localparam int BOUND = 70;
+    localparam int READ_INTERVAL = 20;
+    localparam int WATCH = 3000;
+    frame_t frame;
+    string what;
+    logic [31:0] value;
+    int first;
+    int from;
+    int drops;
+    int skips;
+    int restarts;
+    int grown;
+    int read_id;
+    int errors_before;
+    longint sent;
+    longint reached;
+    longint issued;
+    longint next_read;
+    longint counted;
+    longint missed;
+    longint raised;
+    errors_before = errors;
+    what = $sformatf("skip with nothing held past E+%0d under four streams, timeout %0d", span, timeout_ticks);
+    empty_overrun(source, span, timeout_ticks, first, from, drops, skips, restarts, sent, reached);
+
+    // SKIP_COUNT read every 20 cycles, tm_irq watched in every cycle
+    read_id = -1;
+    next_read = cycle;
+    counted = -1;
+    missed = -1;
+    raised = -1;
+    grown = 0;
+    while (cycle < reached + WATCH && (counted < 0 || raised < 0)) begin
+      if (read_id < 0 && cycle >= next_read) begin
+        read_id = queue_config(KIND_READ, ADDR_SKIP_COUNT, 0);
+        issued = cycle;
+        next_read = cycle + READ_INTERVAL;
+      end
+      step(1);
+      if (raised < 0 && irq_sample)
+        raised = cycle;
+      if (read_id >= 0 && result_tag.exists(read_id)) begin
+        grown = int'(result_tag[read_id]) - skips;
+        result_tag.delete(read_id);
+        read_id = -1;
+        if (grown == 0)
+          missed = issued;
+        else if (counted < 0)
+          counted = issued;
+      end
+    end
+    if (read_id >= 0) begin
+      while (!result_tag.exists(read_id))
+        step(1);
+      result_tag.delete(read_id);
+    end
+
+    $display("%s: last link beat of E+%0d at cycle %0d, timeout reached by cycle %0d", what, span, sent, reached);
+    if (counted < 0) begin
+      fail($sformatf("%s: SKIP_COUNT has not grown %0d cycles after the timeout", what, cycle - reached));
+    end else begin
+      $display("%s: SKIP_COUNT grown by %0d in the read of cycle %0d, not in that of cycle %0d", what, grown, counted,
+               missed);
+      $display("FIGURE empty_skip_count_cycles_%0d %0d", timeout_ticks, counted - sent);
+      if (missed >= reached + BOUND)
+        fail($sformatf("%s: SKIP_COUNT had not grown at cycle %0d, %0d cycles after the timeout", what, missed,
+                       missed - reached));
+      if (grown != span + 1)
+        fail($sformatf("%s: SKIP_COUNT grew by %0d, expected %0d", what, grown, span + 1));
+    end
+    if (raised < 0) begin
+      fail($sformatf("%s: skip event not raised %0d cycles after the timeout", what, cycle - reached));
+    end else begin
+      $display("%s: tm_irq raised at cycle %0d", what, raised);
+      $display("FIGURE empty_skip_event_cycles_%0d %0d", timeout_ticks, raised - sent);
+      if (raised > reached + BOUND)
+        fail($sformatf("%s: skip event raised %0d cycles after the timeout, at most %0d expected", what,
+                       raised - reached, BOUND));
+    end
+    cfg_read(ADDR_IRQ_STATUS, value);
+    if (value[1] !== 1'b1)
+      fail($sformatf("%s: IRQ_STATUS 0x%08h without the skip bit", what, value));
+
+    // E+d+1 at the head, counted once
+    stop_streams();
+    frame = numbered_frame(source, first + span + 1, source % PLANES);
+    link_queue[frame.plane].push_back(frame);
+    wait_delivered(3000);
+    check_delivered(source, from, first + span + 1, 1, what);
+    expect_counts(what, 1, span + 1, 0, drops, skips, restarts);
+    if (errors == errors_before)
+      check_reorder_reference();
+    expected_drops = undelivered;
+    wait_pages(500);
+  endtask
+
+  // As empty_skip_streaming, but 100 cycles after X's timer reaches the timeout REORDER_TIMEOUT is
+  // raised, and E+d+1 is sent after the write. X stays due, so E+d+1 is taken at the head, with one
+  // drop for the overrun and d + 1 skips in all. Run for a timeout of 6 ticks raised to 56 with
+  // d = 20, and 10 ticks raised to 0xFFFF with d = 77.
+  task automatic run_empty_skip_timeout_write();
+    empty_skip_raised(60, 20, 6, 56);
+    empty_skip_raised(61, 77, 10, 16'hFFFF);
+  endtask
+
+  task automatic empty_skip_raised(int source, int span, int timeout_ticks, int raised_ticks);
+    localparam int AFTER_TIMEOUT = 100;
+    frame_t frame;
+    string what;
+    int first;
+    int from;
+    int drops;
+    int skips;
+    int restarts;
+    int errors_before;
+    longint sent;
+    longint reached;
+    errors_before = errors;
+    what = $sformatf("skip with nothing held past E+%0d under four streams, timeout %0d raised to %0d", span,
+                     timeout_ticks, raised_ticks);
+    empty_overrun(source, span, timeout_ticks, first, from, drops, skips, restarts, sent, reached);
+    wait_until_cycle(reached + AFTER_TIMEOUT);
+    cfg_write(ADDR_REORDER_TIMEOUT, raised_ticks);
+
+    frame = numbered_frame(source, first + span + 1, source % PLANES);
+    link_queue[frame.plane].push_back(frame);
+    wait_sent(frame, 100);
+    step(100);
+    stop_streams();
+    wait_delivered(3000);
+    check_delivered(source, from, first + span + 1, 1, what);
+    expect_counts(what, 1, span + 1, 0, drops, skips, restarts);
+    if (errors == errors_before)
+      check_reorder_reference();
+    expected_drops = undelivered;
+    wait_pages(500);
+  endtask
+
+  // Source X, synchronized at E with nothing held after a core reset, overruns with E+span while
+  // links 0 to 3 stream the 64-byte frames of sources 0 to 59. The overrun is classified within a
+  // tick period of its last link beat, so X's timer has reached the timeout by the tick
+  // timeout_ticks + 1 after that beat, which the bench sees in cycle reached.
+  task automatic empty_overrun(int source, int span, int timeout_ticks, output int first, output int from,
+                               output int drops, output int skips, output int restarts, output longint sent,
+                               output longint reached);
+    localparam int STREAM_SOURCES = 60;
+    localparam int STREAM_LEAD = 1500;
+    localparam logic [31:0] SKIP_EVENT = 32'h2;
+    frame_t frame;
+    int sent_ticks;
+    core_reset(8);
+    wait_ready(1000);
+    eg_ready_percent = 100;
+    reorder_exact = 1;
+    cfg_write(ADDR_REORDER_TIMEOUT, timeout_ticks);
+    cfg_write(ADDR_IRQ_MASK, SKIP_EVENT);
+    prepare_streams(PLANES, STREAM_SOURCES);
+
+    // synchronized at E with nothing held
+    source_spray[source].seq_counter[OUR_CARD] = 6000 + 1000 * (source % PLANES);
+    source_spray[source].first_pass[OUR_CARD] = 0;
+    directed_frame(source, 64, source % PLANES, frame);
+    wait_delivered(1000);
+    first = (frame.seq + 1) % SEQ_SPAN;
+    from = delivered_log[source].size();
+    cfg_write(ADDR_IRQ_STATUS, 32'h1F);
+    read_counts(drops, skips, restarts);
+
+    start_streams(STREAM_SOURCES / PLANES);
+    step(STREAM_LEAD);
+
+    // the overrun, then its timer runs out
+    frame = numbered_frame(source, first + span, source % PLANES);
+    link_queue[frame.plane].push_back(frame);
+    expected_drops++;
+    wait_sent(frame, 100);
+    sent = outstanding[frame_key(source, frame.seq, frame.generation)].done_cycle;
+    sent_ticks = now_ticks;
+    while (now_ticks <= sent_ticks + timeout_ticks)
+      step(1);
+    reached = cycle;
   endtask
 
   // Links 0 to 3 stream the frames of 56 sources while seven other sources, past their restart
@@ -5436,6 +5640,8 @@ module fsa_tb;
       "sweep_free_cycle": run_sweep_free_cycle();
       "skip_span_8192": run_skip_span_8192();
       "skip_streaming": run_skip_streaming();
+      "empty_skip_streaming": run_empty_skip_streaming();
+      "empty_skip_timeout_write": run_empty_skip_timeout_write();
       "restarts_streaming": run_restarts_streaming();
       "parallel_skips": run_parallel_skips();
       "restart_burst": run_restart_burst();
