@@ -4407,6 +4407,7 @@ module fsa_tb;
     int grown;
     int read_id;
     int errors_before;
+    int due_tick;
     longint sent;
     longint reached;
     longint issued;
@@ -4416,22 +4417,25 @@ module fsa_tb;
     longint raised;
     errors_before = errors;
     what = $sformatf("skip with nothing held past E+%0d under four streams, timeout %0d", span, timeout_ticks);
-    empty_overrun(source, span, timeout_ticks, first, from, drops, skips, restarts, sent, reached);
+    empty_overrun(source, span, timeout_ticks, first, from, drops, skips, restarts, sent, due_tick);
 
-    // SKIP_COUNT read every 20 cycles, tm_irq watched in every cycle
+    // SKIP_COUNT read every 20 cycles from the overrun on, tm_irq watched in every cycle
     read_id = -1;
     next_read = cycle;
+    reached = -1;
     counted = -1;
     missed = -1;
     raised = -1;
     grown = 0;
-    while (cycle < reached + WATCH && (counted < 0 || raised < 0)) begin
+    while (reached < 0 || (cycle < reached + WATCH && (counted < 0 || raised < 0))) begin
       if (read_id < 0 && cycle >= next_read) begin
         read_id = queue_config(KIND_READ, ADDR_SKIP_COUNT, 0);
         issued = cycle;
         next_read = cycle + READ_INTERVAL;
       end
       step(1);
+      if (reached < 0 && now_ticks >= due_tick)
+        reached = cycle;
       if (raised < 0 && irq_sample)
         raised = cycle;
       if (read_id >= 0 && result_tag.exists(read_id)) begin
@@ -4454,8 +4458,8 @@ module fsa_tb;
     if (counted < 0) begin
       fail($sformatf("%s: SKIP_COUNT has not grown %0d cycles after the timeout", what, cycle - reached));
     end else begin
-      $display("%s: SKIP_COUNT grown by %0d in the read of cycle %0d, not in that of cycle %0d", what, grown, counted,
-               missed);
+      $display("%s: SKIP_COUNT grown by %0d in the read issued at cycle %0d, the read before it at cycle %0d", what,
+               grown, counted, missed);
       $display("FIGURE empty_skip_count_cycles_%0d %0d", timeout_ticks, counted - sent);
       if (missed >= reached + BOUND)
         fail($sformatf("%s: SKIP_COUNT had not grown at cycle %0d, %0d cycles after the timeout", what, missed,
@@ -4508,13 +4512,15 @@ module fsa_tb;
     int skips;
     int restarts;
     int errors_before;
+    int due_tick;
     longint sent;
-    longint reached;
     errors_before = errors;
     what = $sformatf("skip with nothing held past E+%0d under four streams, timeout %0d raised to %0d", span,
                      timeout_ticks, raised_ticks);
-    empty_overrun(source, span, timeout_ticks, first, from, drops, skips, restarts, sent, reached);
-    wait_until_cycle(reached + AFTER_TIMEOUT);
+    empty_overrun(source, span, timeout_ticks, first, from, drops, skips, restarts, sent, due_tick);
+    while (now_ticks < due_tick)
+      step(1);
+    step(AFTER_TIMEOUT);
     cfg_write(ADDR_REORDER_TIMEOUT, raised_ticks);
 
     frame = numbered_frame(source, first + span + 1, source % PLANES);
@@ -4533,16 +4539,15 @@ module fsa_tb;
 
   // Source X, synchronized at E with nothing held after a core reset, overruns with E+span while
   // links 0 to 3 stream the 64-byte frames of sources 0 to 59. The overrun is classified within a
-  // tick period of its last link beat, so X's timer has reached the timeout by the tick
-  // timeout_ticks + 1 after that beat, which the bench sees in cycle reached.
+  // tick period of its last link beat, so X's timer has reached the timeout by due_tick, the tick
+  // timeout_ticks + 1 after that beat as the bench counts them.
   task automatic empty_overrun(int source, int span, int timeout_ticks, output int first, output int from,
                                output int drops, output int skips, output int restarts, output longint sent,
-                               output longint reached);
+                               output int due_tick);
     localparam int STREAM_SOURCES = 60;
     localparam int STREAM_LEAD = 1500;
     localparam logic [31:0] SKIP_EVENT = 32'h2;
     frame_t frame;
-    int sent_ticks;
     core_reset(8);
     wait_ready(1000);
     eg_ready_percent = 100;
@@ -4570,10 +4575,7 @@ module fsa_tb;
     expected_drops++;
     wait_sent(frame, 100);
     sent = outstanding[frame_key(source, frame.seq, frame.generation)].done_cycle;
-    sent_ticks = now_ticks;
-    while (now_ticks <= sent_ticks + timeout_ticks)
-      step(1);
-    reached = cycle;
+    due_tick = now_ticks + timeout_ticks + 1;
   endtask
 
   // Links 0 to 3 stream the frames of 56 sources while seven other sources, past their restart
