@@ -62,9 +62,9 @@ workload-drops-bad: $(BENCH_PROGRAM) tests/cases/workload_drops_bad.hex
 # each fault, planted in a copy of one RTL file, must fail the run that checks it with its own message.
 # The design's assertions are left out, as in sign-off's mutant runs, so that the bench's own checks
 # are what fails.
-BENCH_FAULTS := reset_sync_short drop_first_page skip_waits own_step_off skip_free_cycle stale_overwritten \
-  timer_shared overrun_unseen overflow_lost full_pop_unwritten queue_two_short skip_wrong_source drop_wrong_page \
-  link_wrong_entry
+BENCH_FAULTS := reset_sync_short drop_first_page skip_waits own_step_off stale_overwritten timer_shared \
+  overrun_unseen drop_wrong_page link_wrong_entry stale_kept_after_walk stale_never_set due_unlatched \
+  skip_counted_twice queue_one_entry count_wrong_source jump_not_applied
 bench_fault_file_reset_sync_short := rtl/common/fsa_reset_sync.sv
 bench_fault_run_reset_sync_short := resets
 bench_fault_says_reset_sync_short := pl0_ready first sampled high at edge 6
@@ -77,9 +77,6 @@ bench_fault_says_skip_waits := test held_skip_streaming: FAIL
 bench_fault_file_own_step_off := rtl/reorder/fsa_reorder_window.sv
 bench_fault_run_own_step_off := own_stream_skip
 bench_fault_says_own_step_off := test own_stream_skip: FAIL
-bench_fault_file_skip_free_cycle := rtl/reorder/fsa_reorder_window.sv
-bench_fault_run_skip_free_cycle := skip_streaming
-bench_fault_says_skip_free_cycle := test skip_streaming: FAIL
 bench_fault_file_stale_overwritten := rtl/reorder/fsa_reorder_window.sv
 bench_fault_run_stale_overwritten := restarts_streaming
 bench_fault_says_stale_overwritten := test restarts_streaming: FAIL
@@ -89,24 +86,33 @@ bench_fault_says_timer_shared := cycles after its last link beat,
 bench_fault_file_overrun_unseen := rtl/reorder/fsa_reorder_window.sv
 bench_fault_run_overrun_unseen := every_source
 bench_fault_says_overrun_unseen := test every_source: FAIL
-bench_fault_file_overflow_lost := rtl/reorder/fsa_reorder_intake.sv
-bench_fault_run_overflow_lost := restart_burst
-bench_fault_says_overflow_lost := test restart_burst: FAIL
-bench_fault_file_full_pop_unwritten := rtl/reorder/fsa_reorder_fifo.sv
-bench_fault_run_full_pop_unwritten := restart_burst
-bench_fault_says_full_pop_unwritten := test restart_burst: FAIL
-bench_fault_file_queue_two_short := rtl/reorder/fsa_reorder_fifo.sv
-bench_fault_run_queue_two_short := restart_queue_depth
-bench_fault_says_queue_two_short := dropped with at most 2 frames queued in bank 2
-bench_fault_file_skip_wrong_source := rtl/reorder/fsa_reorder_intake.sv
-bench_fault_run_skip_wrong_source := every_source
-bench_fault_says_skip_wrong_source := src 29 seq 15 not delivered after its timeout
 bench_fault_file_drop_wrong_page := rtl/bank/fsa_bank_drop_walker.sv
 bench_fault_run_drop_wrong_page := drops_every_page
 bench_fault_says_drop_wrong_page := test drops_every_page: FAIL
 bench_fault_file_link_wrong_entry := rtl/bank/fsa_bank_link_table.sv
 bench_fault_run_link_wrong_entry := drops_every_page
 bench_fault_says_link_wrong_entry := test drops_every_page: FAIL
+bench_fault_file_stale_kept_after_walk := rtl/reorder/fsa_reorder_walk.sv
+bench_fault_run_stale_kept_after_walk := restart_burst
+bench_fault_says_stale_kept_after_walk := matches no frame sent and not yet delivered
+bench_fault_file_stale_never_set := rtl/reorder/fsa_reorder_walk.sv
+bench_fault_run_stale_never_set := restart_burst
+bench_fault_says_stale_never_set := bank 0 FREE_PAGES 104 at rest
+bench_fault_file_due_unlatched := rtl/reorder/fsa_reorder_window.sv
+bench_fault_run_due_unlatched := empty_skip_timeout_write
+bench_fault_says_due_unlatched := src 60 delivered 0 frames, expected seq 6022 to 6022
+bench_fault_file_skip_counted_twice := rtl/reorder/fsa_reorder_window.sv
+bench_fault_run_skip_counted_twice := empty_skip_streaming
+bench_fault_says_skip_counted_twice := 1 drops, 18 skips, 0 restarts, expected 1 9 0
+bench_fault_file_queue_one_entry := rtl/reorder/fsa_reorder_intake.sv
+bench_fault_run_queue_one_entry := restart_queue_depth
+bench_fault_says_queue_one_entry := src 0 seq 2035 dropped with at most 0 frames queued in bank 0
+bench_fault_file_count_wrong_source := rtl/reorder/fsa_reorder_window.sv
+bench_fault_run_count_wrong_source := empty_skip_streaming
+bench_fault_says_count_wrong_source := under four streams, timeout 4: SKIP_COUNT grew by
+bench_fault_file_jump_not_applied := rtl/reorder/fsa_reorder_window.sv
+bench_fault_run_jump_not_applied := empty_skip_streaming
+bench_fault_says_jump_not_applied := src 60 delivered 0 frames, expected seq 6010 to 6010
 
 BENCH_BAD_DIR := build/bench-bad
 

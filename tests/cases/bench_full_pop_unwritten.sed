@@ -1,1 +1,0 @@
-s/^    if (count != COUNT_W'(DEPTH) || pop)$/    if (count != COUNT_W'(DEPTH))/

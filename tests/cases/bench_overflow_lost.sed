@@ -1,1 +1,0 @@
-s/^      overflow <= queue_full;$/      overflow <= '0;/
