@@ -4417,11 +4417,12 @@ module fsa_tb;
     longint raised;
     errors_before = errors;
     what = $sformatf("skip with nothing held past E+%0d under four streams, timeout %0d", span, timeout_ticks);
-    empty_overrun(source, span, timeout_ticks, first, from, drops, skips, restarts, sent, due_tick);
+    empty_overrun(source, span, timeout_ticks, first, from, drops, skips, restarts, sent);
 
     // SKIP_COUNT read every 20 cycles from the overrun on, tm_irq watched in every cycle
     read_id = -1;
     next_read = cycle;
+    due_tick = -1;
     reached = -1;
     counted = -1;
     missed = -1;
@@ -4434,8 +4435,7 @@ module fsa_tb;
         next_read = cycle + READ_INTERVAL;
       end
       step(1);
-      if (reached < 0 && now_ticks >= due_tick)
-        reached = cycle;
+      timeout_reached(sent, timeout_ticks, due_tick, reached);
       if (raised < 0 && irq_sample)
         raised = cycle;
       if (read_id >= 0 && result_tag.exists(read_id)) begin
@@ -4460,7 +4460,7 @@ module fsa_tb;
     end else begin
       $display("%s: SKIP_COUNT grown by %0d in the read issued at cycle %0d, the read before it at cycle %0d", what,
                grown, counted, missed);
-      $display("FIGURE empty_skip_count_cycles_%0d %0d", timeout_ticks, counted - sent);
+      $display("FIGURE empty_skip_count_read_after_timeout_%0d %0d", timeout_ticks, counted - reached);
       if (missed >= reached + BOUND)
         fail($sformatf("%s: SKIP_COUNT had not grown at cycle %0d, %0d cycles after the timeout", what, missed,
                        missed - reached));
@@ -4471,7 +4471,7 @@ module fsa_tb;
       fail($sformatf("%s: skip event not raised %0d cycles after the timeout", what, cycle - reached));
     end else begin
       $display("%s: tm_irq raised at cycle %0d", what, raised);
-      $display("FIGURE empty_skip_event_cycles_%0d %0d", timeout_ticks, raised - sent);
+      $display("FIGURE empty_skip_event_after_timeout_%0d %0d", timeout_ticks, raised - reached);
       if (raised > reached + BOUND)
         fail($sformatf("%s: skip event raised %0d cycles after the timeout, at most %0d expected", what,
                        raised - reached, BOUND));
@@ -4514,13 +4514,18 @@ module fsa_tb;
     int errors_before;
     int due_tick;
     longint sent;
+    longint reached;
     errors_before = errors;
     what = $sformatf("skip with nothing held past E+%0d under four streams, timeout %0d raised to %0d", span,
                      timeout_ticks, raised_ticks);
-    empty_overrun(source, span, timeout_ticks, first, from, drops, skips, restarts, sent, due_tick);
-    while (now_ticks < due_tick)
+    empty_overrun(source, span, timeout_ticks, first, from, drops, skips, restarts, sent);
+    due_tick = -1;
+    reached = -1;
+    while (reached < 0) begin
       step(1);
-    step(AFTER_TIMEOUT);
+      timeout_reached(sent, timeout_ticks, due_tick, reached);
+    end
+    wait_until_cycle(reached + AFTER_TIMEOUT);
     cfg_write(ADDR_REORDER_TIMEOUT, raised_ticks);
 
     frame = numbered_frame(source, first + span + 1, source % PLANES);
@@ -4538,12 +4543,10 @@ module fsa_tb;
   endtask
 
   // Source X, synchronized at E with nothing held after a core reset, overruns with E+span while
-  // links 0 to 3 stream the 64-byte frames of sources 0 to 59. The overrun is classified within a
-  // tick period of its last link beat, so X's timer has reached the timeout by due_tick, the tick
-  // timeout_ticks + 1 after that beat as the bench counts them.
+  // links 0 to 3 stream the 64-byte frames of sources 0 to 59, and sent is the cycle of the
+  // overrun's last link beat.
   task automatic empty_overrun(int source, int span, int timeout_ticks, output int first, output int from,
-                               output int drops, output int skips, output int restarts, output longint sent,
-                               output int due_tick);
+                               output int drops, output int skips, output int restarts, output longint sent);
     localparam int STREAM_SOURCES = 60;
     localparam int STREAM_LEAD = 1500;
     localparam logic [31:0] SKIP_EVENT = 32'h2;
@@ -4575,7 +4578,23 @@ module fsa_tb;
     expected_drops++;
     wait_sent(frame, 100);
     sent = outstanding[frame_key(source, frame.seq, frame.generation)].done_cycle;
-    due_tick = now_ticks + timeout_ticks + 1;
+  endtask
+
+  // Called in every cycle after an overrun's last link beat in cycle sent, this sets reached to the
+  // latest cycle in which the timer of its source can first show the timeout. The classification
+  // writes the source's state at most 10 edges after that beat (the reorder input register at edge
+  // 4, the queue at 5, the intake register at 6 and up to 3 more for the queue's turn), and a
+  // timebase edge reaches the timers 4 or 5 cycles after the bench counts it (two synchronizer
+  // stages, the tick register, the top's register and the partition's input register). Every tick
+  // that the bench counts 6 or more cycles after the beat is therefore one of the timer's, and the
+  // timer shows the last of them a cycle after it arrives.
+  task automatic timeout_reached(longint sent, int timeout_ticks, inout int due_tick, inout longint reached);
+    localparam int FIRST_COUNTED = 6;
+    localparam int TICK_DELAY = 6;
+    if (due_tick < 0 && cycle >= sent + FIRST_COUNTED - 1)
+      due_tick = now_ticks + timeout_ticks;
+    if (reached < 0 && due_tick >= 0 && now_ticks >= due_tick)
+      reached = cycle + TICK_DELAY;
   endtask
 
   // Links 0 to 3 stream the frames of 56 sources while seven other sources, past their restart
