@@ -64,7 +64,7 @@ workload-drops-bad: $(BENCH_PROGRAM) tests/cases/workload_drops_bad.hex
 # are what fails.
 BENCH_FAULTS := reset_sync_short drop_first_page skip_waits own_step_off stale_overwritten timer_shared \
   overrun_unseen drop_wrong_page link_wrong_entry stale_kept_after_walk stale_never_set due_unlatched \
-  skip_counted_twice queue_one_entry count_wrong_source jump_not_applied
+  skip_counted_twice queue_one_entry count_wrong_source count_turn_stuck jump_not_applied
 bench_fault_file_reset_sync_short := rtl/common/fsa_reset_sync.sv
 bench_fault_run_reset_sync_short := resets
 bench_fault_says_reset_sync_short := pl0_ready first sampled high at edge 6
@@ -110,6 +110,9 @@ bench_fault_says_queue_one_entry := src 0 seq 2035 dropped with at most 0 frames
 bench_fault_file_count_wrong_source := rtl/reorder/fsa_reorder_window.sv
 bench_fault_run_count_wrong_source := empty_skip_streaming
 bench_fault_says_count_wrong_source := under four streams, timeout 4: SKIP_COUNT grew by
+bench_fault_file_count_turn_stuck := rtl/reorder/fsa_reorder_window.sv
+bench_fault_run_count_turn_stuck := empty_skip_streaming
+bench_fault_says_count_turn_stuck := SKIP_COUNT has not grown
 bench_fault_file_jump_not_applied := rtl/reorder/fsa_reorder_window.sv
 bench_fault_run_jump_not_applied := empty_skip_streaming
 bench_fault_says_jump_not_applied := src 60 delivered 0 frames, expected seq 6010 to 6010

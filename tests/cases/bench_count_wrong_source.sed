@@ -1,1 +1,1 @@
-s/^      if (count_wanted\[s\])$/      if (count_wanted[s] || (s == 29 \&\& count_wanted != '0))/
+s/^      if (count_first\[s\]) begin$/      if (count_first[s ^ 1]) begin/

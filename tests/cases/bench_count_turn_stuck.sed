@@ -1,0 +1,1 @@
+s/^      count_turn <= count_turn + 1'b1;$/      count_turn <= count_turn;/
