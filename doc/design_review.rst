@@ -451,7 +451,7 @@ their outcome.
      - serious
      - A restart leaves the frames that it drops in their slots, marked in a stale vector of
        every source, for a walk that reads them later, so it never waits (finding 60).
-     - ``restarts_streaming``, ``restart_burst``, ``restart_bursts_apart``
+     - ``restarts_streaming``, ``restart_burst``, ``restart_burst_pair``
    * - 41
      - A source is due a skip and an arrival of its missing head is under classification. A
        step taken first would pass the number and drop the arrival as late.
@@ -588,7 +588,7 @@ show, with their outcome.
      - moderate
      - Due is latched, and the skip is counted within 64 cycles beside the intake, while the
        state moves in the source's next classification (finding 61).
-     - ``skip_streaming``, ``skip_idle_count``, ``skip_kept``
+     - ``skip_streaming``, ``empty_skip_streaming``, ``empty_skip_timeout_write``
    * - 55
      - A restarting source that is due a step receives flagged frames of its own pass in every
        cycle. Any flagged arrival held back the step, and the frames overran the window.
@@ -648,7 +648,7 @@ change of findings 60 and 61 was reviewed in the same way as the plan.
      - serious
      - A stale bit for every slot replaces the list of 8, so a restart never waits. The intake
        queues go back to 2 entries, and the drop of an arrival meeting a full queue goes.
-     - ``restart_burst`` (16 restarts), ``restart_bursts_apart``, the pipeline model
+     - ``restart_burst`` (16 restarts), ``restart_burst_pair``, the pipeline model
    * - 61
      - A source with nothing held overruns while the other sources stream at one arrival per
        cycle, and times out. ``SKIP_COUNT`` and the skip event waited for a cycle with no
@@ -658,7 +658,7 @@ change of findings 60 and 61 was reviewed in the same way as the plan.
      - Due is latched until the source's next classification, and one due source in each cycle
        has its skip counted from its newest overrun and expected numbers, so the count comes
        within 64 cycles. The classification moves the state and does not count it again.
-     - ``skip_idle_count``, ``skip_kept``, the pipeline model
+     - ``empty_skip_streaming``, ``empty_skip_timeout_write``, the pipeline model
    * - 62
      - A frame is classified into a stale slot in cycle c, and its read-out is issued at edge
        c + 1. Had the stale bit lasted until that edge, a release of the frame in c + 1, or a
@@ -683,7 +683,7 @@ change of findings 60 and 61 was reviewed in the same way as the plan.
      - moderate
      - The sources take turns at the count, one in each cycle, which bounds the count at 64
        cycles.
-     - ``skip_idle_count`` (one source); the turns were not simulated with many sources
+     - ``empty_skip_streaming`` (one source); the turns were not simulated with many sources
    * - 65
      - The protocol models section still described the walk's list and the skip in a free
        cycle.
