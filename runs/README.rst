@@ -60,6 +60,11 @@ routing's over the real capacity. A record in this folder gives the cause and th
    "39", "all, A0 and B0", "39a8701", "8", "make signoff from a clean checkout; flat timing of B0 failed at the top's outputs, cut short", "see record", "flat B0 hold TNS -10.5", "flat A0 +3.0, B0 -2.0 (FF)", "0", "not run", "see record", "`intake at the full rate`_"
    "40", "all, A0 and B0", "59fcbd8", "8", "make signoff from a clean checkout, the top's B0 outputs timed as flat; the reorder engine's sign-off failed on three router violations; stopped", "see record", "0", "flat B0 +6.6 (FF)", "0", "reorder 3", "see record", "`intake at the full rate`_"
    "41", "all, A0 and B0", "090fb4d", "8", "make signoff SIGNOFF_RECORD=1 from a clean checkout; SIGNOFF PASS at every level and revision; targets miss the reorder engine's utilization (57.2%) and the top's hold buffers (10.8%); bench-bad run again after a compiler was killed for memory", "A0: bank +12.3, reorder +5.2, top +50.8; B0: as A0", "0", "A0: +8.9, +11.7, +5.9; B0: +3.9, +6.7, +6.8 (FF)", "0", "0", "bank 5,692, reorder 5,787", "`intake at the full rate`_"
+   "42", "fsa_reorder", "14e21a7", "8", "routed with ECO, sign-off of slack and electrical: stale bit for every slot, latched due and skip count, lowest source first", "+7.9", "0", "+10.6 (FF)", "0", "0", "5,420 (synthesis)", "`restarts and skips at the full rate`_"
+   "43", "fsa_top", "090fb4d, bf939cc", "8", "routed with ECO, the top's hold repair on missed ends only; sign-off of slack and electrical on 090fb4d", "+63.6 (flow, 090fb4d)", "0", "+5.4 (FF, flow)", "0", "0", "hold buffers 7,366 (7.99%) against 10,154", "`restarts and skips at the full rate`_"
+   "44", "fsa_reorder", "bf939cc, 2d0f1f9", "8", "routed with ECO; sign-off's routing and LVS checks failed on a short at a register file pin, then passed with m5 blocked at the pin edge", "+10.1 (flow)", "0", "+10.8 (FF, flow)", "0", "3, then 0", "5,365 (synthesis)", "`restarts and skips at the full rate`_"
+   "45", "all, A0 and B0", "c3301d5", "8", "make signoff SIGNOFF_RECORD=1 from a clean checkout; A0 SIGNOFF PASS at every level, B0 SIGNOFF PASS at the bank; stopped at six hours in the reorder engine's B0 sign-off, before the top's; targets miss the reorder engine's utilization (60.0%) and SLVT share (36.2%)", "A0: bank +12.3, reorder +10.1, top +47.1; B0: bank +12.3, reorder +10.1", "0", "A0: +8.9, +11.0, +5.1; B0: +3.9, +6.0 (FF)", "0", "0", "bank 5,692, reorder 6,424", "`restarts and skips at the full rate`_"
+   "46", "fsa_reorder", "c3301d5", "8", "routed with ECO, trial: every cell's threshold kept in the placement repair", "-41.0 (flow)", "not read", "+1.2 (FF, flow)", "0", "0", "SLVT 13.5%", "`restarts and skips at the full rate`_"
 
 The top's area counts the partitions' outlines as placed blocks until run 9, and its own cells
 from run 9 on.
@@ -91,3 +96,4 @@ each level. It holds run 41 for every level and revision.
 .. _tests of every source: 21_per_source_tests.rst
 .. _intake and port defects: 22_intake_and_port_defects.rst
 .. _intake at the full rate: 23_intake_at_full_rate.rst
+.. _restarts and skips at the full rate: 24_restarts_and_skips.rst
