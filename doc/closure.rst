@@ -4,18 +4,14 @@ Closure note
 
 Southport-FSA is delivered in two revisions. A0 has the specification's base figures. B0 has
 10 ps of hold uncertainty and a maximum transition of 120 ps, and it is reached by a timing ECO
-on the routed A0 databases. Every figure here is of run 41 unless another run is named: ``make
-signoff SIGNOFF_RECORD=1`` from a clean checkout of commit 090fb4d, as one command, which
-recorded the figures in ``runs/signoff.csv``. The run record *Intake at the full rate* gives the
-reports' lines.
+on the routed A0 databases. Every figure here is of run 45 unless another run is named: ``make
+signoff SIGNOFF_RECORD=1`` from a clean checkout of commit c3301d5, as one command, which
+recorded the figures in ``runs/signoff.csv``. The run record *Restarts and skips at the full
+rate* gives the reports' lines.
 
-Both revisions give SIGNOFF PASS at every level in run 41, and flat timing, the scan shifts,
-the four-state simulation, the bench and the hand-off checks pass. The design is not signed
-off, because the target script finds two targets of the specification missed: the reorder
-engine's utilization at the floorplan and the share of hold buffers at the top. The RTL is that
-of the mends of findings 47 to 59 of the design review, and every level was laid out again on
-its frozen outline and pins. Release 1.2 (run 26) signed off both revisions of the RTL before
-the mends of findings 34 to 59.
+A0 gives SIGNOFF PASS at every level in run 45, and flat timing, the scan shifts, the four-state simulation and the bench pass. In B0 the bank gives SIGNOFF PASS. The reorder engine's B0 sign-off had passed 25 checks, its timing among them, and the top's had not started when the run was stopped at six hours so that the work could land. The design is not signed off: the target script finds the reorder engine's utilization and SLVT share missed, and B0 is not signed off at the reorder engine and the top. Run 41 (090fb4d), on the RTL before the mends of findings 60 to 66, is the last run whose B0 sign-off finished at every level. The RTL is that of the mends of findings 47 to 66 of the design review,
+and every level was laid out again on its frozen outline and pins. Release 1.2 (run 26) signed
+off both revisions of the RTL before the mends of findings 34 to 66.
 
 Verdicts
 ========
@@ -32,13 +28,13 @@ Verdicts
      - SIGNOFF PASS (29 checks pass, ``frozen`` among them)
    * - ``fsa_reorder``
      - SIGNOFF PASS (28 checks pass)
-     - SIGNOFF PASS (29 checks pass)
+     - not finished: 25 checks pass (``frozen``, ``slack`` and ``electrical`` among them), the timing audit at SS was still running
    * - ``fsa_top``
      - SIGNOFF PASS (29 checks pass)
-     - SIGNOFF PASS (30 checks pass, ``levels`` on the partitions' B0 verdicts)
+     - not run: the run was stopped before it started
    * - project scripts
-     - targets fail: reorder engine's utilization 57.2%, top's hold buffers 10.8%
-     - targets fail: as A0, top's hold buffers 11.0%
+     - targets fail: reorder engine's utilization 60.0% and SLVT share 36.2%
+     - not run (the run was stopped before the top's B0 sign-off)
 
 The ``frozen`` check is not applicable to A0, which has no start, and the ``record`` check is not
 applicable to a run that records.
@@ -76,47 +72,47 @@ A0 layouts, and the B0 ECO adds hold buffers to the top.
      - +2,277.1
      - +3.9
    * - ``fsa_reorder`` A0
-     - +5.2
-     - +11.7
-     - +97.8
-     - +27.4
-     - +2,270.0
-     - +11.7
+     - +10.1
+     - +11.0
+     - +105.3
+     - +22.4
+     - +2,274.8
+     - +11.0
    * - ``fsa_reorder`` B0
-     - +5.2
-     - +6.7
-     - +97.8
-     - +22.4
-     - +2,270.0
-     - +6.7
+     - +10.1
+     - +6.0
+     - +105.3
+     - +17.4
+     - +2,274.8
+     - +6.0
    * - ``fsa_top`` A0
-     - +50.8
-     - +5.9
-     - +261.7
-     - +33.2
-     - +745.5
-     - +5.9
+     - +47.1
+     - +5.1
+     - +270.9
+     - +39.3
+     - +777.1
+     - +5.1
    * - ``fsa_top`` B0
-     - +50.8
-     - +6.8
-     - +261.7
-     - +28.2
-     - +745.5
-     - +6.8
+     - +45.0 (flow)
+     - +5.0 (flow)
+     - +272.7 (flow)
+     - +30.4 (flow)
+     - +773.8 (flow)
+     - +5.0 (flow)
    * - flat, A0
-     - +41.1
-     - +11.6
+     - +25.3
+     - +10.8
      - not timed
-     - +27.4
-     - +744.8
-     - +11.6
+     - +23.0
+     - +773.8
+     - +10.8
    * - flat, B0
-     - +41.1
-     - +6.6
+     - +25.3
+     - +5.8
      - not timed
-     - +22.4
-     - +744.8
-     - +6.6
+     - +18.0
+     - +773.8
+     - +5.8
 
 Flat timing is the project's script, on every level's netlist and parasitics at once. The worst
 setup path of each partition's own sign-off is a port path timed against the partition's
@@ -125,8 +121,8 @@ at the top's outputs from the A0 flat timing, whose reference register for the p
 lies about 25 ps later at FF than in the ECO's own session on the partitions' views.
 
 The flow's final report (``reports/final_timing.txt``) is timed on the same extraction as
-sign-off. It read the bank at +12.0 ps and +8.7 ps, the reorder engine at +2.0 ps and +11.3 ps
-and the top at +50.8 ps and +6.0 ps.
+sign-off. It read the bank at +12.0 ps and +8.7 ps, the reorder engine at +10.1 ps and +10.8 ps
+and the top at +46.5 ps and +4.8 ps.
 
 Mission figures
 ===============
@@ -140,28 +136,28 @@ Mission figures
      - A0 (B0 where it differs)
    * - SLVT share of cells
      - at most 25%
-     - bank 5.2%, reorder engine 11.5%, top 9.4%, chip 7.2%
+     - bank 5.2%, reorder engine 36.2%, missed, top 12.0%, chip 12.5% (B0: top 12.0%, from the ECO report)
    * - hold buffers
      - under 10% of cell area
-     - bank 7.5%, reorder engine 1.5%, top 10.8%, missed (B0: top 11.0%)
+     - bank 7.5%, reorder engine 2.1%, top 8.4% (B0 not measured)
    * - static IR drop, partition
      - 1.0%
      - bank 0.28% (VDD), reorder engine 0.47% (VSS)
    * - static IR drop, top
      - 1.9%
-     - 1.28% on VDD, 1.32% on VSS
+     - 1.29% on VDD, 1.33% on VSS
    * - static IR drop, partition and top together
      - 3%
-     - bank and top 1.56% (VSS), reorder engine and top 1.78% (VSS)
+     - bank and top 1.57% (VSS), reorder engine and top 1.79% (VSS)
    * - utilization at the floorplan
      - 56%
-     - bank 56.14%, reorder engine 57.16%, missed (routed, not judged: 61.2% and 64.5%)
+     - bank 56.14%, reorder engine 60.00%, missed (routed, not judged: 61.2% and 70.9%)
    * - channels between banks
      - at most 10 um
      - 8.53 um
    * - cells, synthesized
      - about 117,000 planned
-     - bank 22,463 (four placed), reorder engine 31,270, top 24,407
+     - bank 22,463 (four placed), reorder engine 32,583, top 24,521
    * - macros
      - 25 planned
      - 23 at WINDOW 8: 16 fakeram_256x128, 4 fakeram_256x64, 3 fakeregfile_128x64
@@ -173,13 +169,13 @@ Mission figures
      - 20
    * - register pairs across a partition's edge
      - within 30 ps (the specification's bound)
-     - 0 of 2,651 over, at SS (worst 25.8 ps) and at FF (worst 27.9 ps)
+     - 0 of 2,651 over, at SS (worst 24.4 ps) and at FF (worst 22.7 ps)
    * - mutants caught, all / control
      - 26 of 30 / 14 of 20
-     - bank 28 / 17, reorder engine 28 / 16, top 28 / 19
+     - bank 29 / 17, reorder engine 28 / 17, top 27 / 20
    * - coverage, lines / branches
      - 90% / 90%
-     - bank 100% / 100%, reorder engine 99.6% / 97.9%, top 99.7% / 99.2%
+     - bank 100% / 100%, reorder engine 100% / 99.5%, top 99.7% / 99.2%
 
 B0 bounds
 =========
@@ -198,19 +194,19 @@ each B0 layout with its A0 start.
    * - A0 instances, fill cells aside
      - no round ran
      - no round ran
-     - 59,279
+     - 55,112
    * - hold ends failing at 12 ps (10 ps and the ECO's guard), before and after
      - 0, 0
      - 0, 0
-     - 38, 0
+     - 49, 0
    * - setup at SS, A0 and B0 (flow)
      - +12.2, +12.2
-     - +1.0, +1.0
-     - +50.3, +50.3
+     - +11.5, +11.5
+     - +45.0, +45.0
    * - cells added and moved, sign-off (bounds 3% and 5%)
      - 0, 0
      - 0, 0
-     - 241 (1,778), 14 (2,963)
+     - 145 added, 7 moved (ECO report; sign-off not run)
    * - nets over 120 ps at SS and FF, before and after
      - 0, 0
      - 0, 0
@@ -220,8 +216,8 @@ The A0 ECO repairs slew on the routed wires to 112 ps and leaves 5 ps of hold ma
 needs no slew repair. The B0 ECO repairs only hold ends that fail against 2 ps more than B0's
 uncertainty: sign-off read the reorder engine's worst input path 1.6 ps worse than the flow, and
 in run 32, without that guard, the ECO left it at -1.1 ps. At the top's outputs the ECO also
-moves each required time by the gap between its own reading and the A0 flat timing's (up to
-17.4 ps in run 41). The frozen check's start is the A0
+moves each required time by the gap between its own reading and the A0 flat timing's (615 of
+619 outputs, up to 24.8 ps in run 45). The frozen check's start is the A0
 layout, written by OpenROAD as a database from the A0 DEF (``flow/start_db.tcl``).
 
 Violation classes closed
@@ -339,40 +335,32 @@ Violation classes closed
 What remains
 ============
 
-``signoff/pending`` lists two targets that run 41 missed:
+``signoff/pending`` lists two targets of the reorder engine that run 45 missed:
 
-- The reorder engine's utilization at the floorplan is 57.16% against 56% within half a point.
-  The mend of finding 59 put the pop into the write enable of the intake queues, and synthesis
-  spent 103 um2 more (5,103.2 against 5,000.4 um2). A form that drops an arrival meeting a full
-  queue even when its head leaves synthesized at 5,031.3 um2 and was not laid out.
-- Hold buffers take 10.8% of the top's cell area (11.0% in B0) against 10%. Of the 10,154
-  buffers, 2,167 end on the merge's first-level registers of the banks' read data, against 150
-  in run 40's top, so the top's tree clocks those registers later against the banks. The cause
-  in the tree was not found.
+- Its utilization at the floorplan is 60.00% against 56% within half a point. The stale bit for
+  every slot of every source, the latched due and counted bits and the skip count's selection
+  take 5,365.3 um2 in synthesis against 5,103.2 um2 on the RTL of run 41, which the outline,
+  frozen at 56%, cannot hold. No data loss is traded for area.
+- 36.2% of its cells are SLVT against 25%. The placement repair, which prices area at 20, took
+  the denser netlist's setup by swapping the threshold of 16,901 cells. A trial that kept every
+  threshold (run 46) missed setup by 41.0 ps at SS, so the repair needs threshold swaps up to a
+  cap, which was not laid out.
 
 Known weaknesses:
 
-- A burst of more than 8 restarts of sources with frames held, while arrivals come at the full
-  rate, makes the further restarts wait, and arrivals that then find their intake queue full are
-  dropped and counted (finding 40; ``restart_burst`` loses 31 frames in a burst of 12).
-- A skip with nothing held is taken by the source's next arrival or a free cycle, so while the
-  links stream and the source sends nothing, ``SKIP_COUNT`` and the skip event wait
-  (finding 54).
 - Findings 28, 29 and 32 (the one-bit restart flag, one source's window under a long hold), 33
   (found by reading the plane cost and not simulated) and 46 (the edges of the first link beat
   and credit) are open.
-- Sign-off's mutant draw in run 41 left survivors 6 and 9 of the reorder engine, 17 and 20 of
-  the bank and 6 and 20 of the top. The partitions' run list then lacked ``restart_burst`` and
-  the tests added at ef079b1. Run again on run 41's build at 0a0b1aa, with the top's run list,
-  the partitions' mutant checks catch 29 of 30: survivor 9 of the reorder engine (a free
-  cycle's skip given to source 29) stays, although hand-made copies of it fail
-  ``every_source``, and survivor 20 of the bank is a clear of the link table in reset, which no
-  port sequence can show. Control survivors 93, 100, 106 and 108 of the reorder engine and 98,
-  99 and 102 of the bank stand within the bars. The top's survivor 6, the plane cost's
-  renormalization, has no known port sequence.
-- Run 40's reorder layout left three router violations beside a register file's pin, and
-  routing the net again alone did not clear them. Run 41's layout has none, but the flow does
-  not stop on such violations; sign-off's routing check finds them.
+- The walk takes the lowest source with a stale slot first, so the return of a stale frame's
+  pages has no stated bound. Restarts come at most once in 32 arrivals and the walk clears one
+  in two reads and its drops, so it keeps up, but no bench run measures the longest wait.
+- The skip count's turns were simulated with one due source at a time, not with many sources
+  falling due again and again (finding 64).
+- Sign-off's mutant draw in run 45 left survivors 14 and 27 of the reorder engine, both in the
+  stale-slot logic: a frame that lands on a stale slot 3, or on source 30's stale slot 6, before
+  the walk reads it. The bench's runs let the walk read a restart's slots before the source's
+  new frames reach them. Survivor 20 of the bank is a clear of the link table in reset, which
+  no port sequence can show. The top's survivors 11 (an intake queue's entry written while the queue is full, which harms only a full queue that waits a cycle for the round robin), 6 (the walk's capture bit kept through a reset) and 5 (the plane cost's reset) stand within its bars. Control survivors stand within the bars.
 
 Not run or not finished
 =======================
@@ -383,5 +371,5 @@ Not run or not finished
 - Sign-off's DRC ran on a sample of the top's windows, as the command draws them.
 - The pipeline model ran once at WINDOW 4, outside ``make model``, because it takes longer than
   five minutes there, and its liveness pass at that size was stopped before it ended.
-- ``make bench-bad`` failed in run 41 when a compiler was killed for want of memory, and passed
-  when run again alone in the same checkout.
+- The pipeline model has one source, so it cannot show the walk held on a lower source's stale
+  slots or the skip count's turns among sources.
