@@ -68,7 +68,7 @@
       "+test=bandwidth",
       "+test=deadlock",
       "+test=backpressure",
-      "+test=restart,restarts_streaming,drops_streaming,parallel_skips,restart_burst,restart_burst_pair,restart_queue_depth,drops_every_page",
+      "+test=restart,restarts_streaming,drops_streaming,parallel_skips,restart_burst,restart_burst_pair,restart_queue_depth,drops_every_page,stale_slot_arrivals",
       "+test=window,intake_stall,staggered_skips,every_source,link_before_ready,sweep_free_cycle,skip_span_8192",
       "+test=random +seed=1",
       "+test=models,intake_full_rate,restart_streaming,resync_release,skip_streaming,empty_skip_streaming,empty_skip_timeout_write,own_stream_skip,held_skip_streaming"

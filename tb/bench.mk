@@ -9,7 +9,7 @@ BENCH_MODELS := $(sort $(wildcard sim/*.v))
 BENCH_FILES := model/fsa_ref_pkg.sv tb/fsa_tb.sv
 
 BENCH_RUNS := workload latency resets ecc config bandwidth deadlock backpressure \
-  restart,restarts_streaming,drops_streaming,parallel_skips,restart_burst,restart_burst_pair,restart_queue_depth,drops_every_page \
+  restart,restarts_streaming,drops_streaming,parallel_skips,restart_burst,restart_burst_pair,restart_queue_depth,drops_every_page,stale_slot_arrivals \
   window,intake_stall,staggered_skips,every_source,link_before_ready,sweep_free_cycle,skip_span_8192 random \
   models,intake_full_rate,restart_streaming,resync_release,skip_streaming,empty_skip_streaming,empty_skip_timeout_write,own_stream_skip,held_skip_streaming workload_drops
 BENCH_ARGS_random := +seed=1

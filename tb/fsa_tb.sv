@@ -5143,6 +5143,85 @@ module fsa_tb;
       expect_register(bank_address(b, BANK_FREE_PAGES), 0, $sformatf("bank %0d FREE_PAGES with every page held", b));
   endtask
 
+  // Every source, past its restart span, holds E+1 to E+7 of two pages each behind a missing E,
+  // sixteen sources in each round. E lies in slot 7 in even rounds, so that flagged 0 is written
+  // over a held frame in slot 0, and in slot 0 in odd rounds. The senders then reset one after
+  // another, and each sends flagged 0 and then 1 to 7 of one page each in eight consecutive
+  // arrivals. The writes over stale slots take the read port in nearly every cycle, so most new
+  // frames land on slots that the walk has not read. Every held frame must be dropped once, 0 to 7
+  // delivered once and in order, and every page must come back. Held and new frames differ in
+  // pages, so an entry read out twice or never shows in FREE_PAGES.
+  task automatic run_stale_slot_arrivals();
+    localparam int ROUND_SOURCES = 16;
+    int even [$];
+    int odd [$];
+    eg_ready_percent = 100;
+    reorder_exact = 1;
+    cfg_write(ADDR_REORDER_TIMEOUT, 16'hFFFF);
+
+    // E is the first number plus RESTART_SPAN + 3, so it lies in slot 7 from 2004 and in slot 0 from 2005
+    for (int s = 0; s < SOURCES; s++)
+      if ((s / ROUND_SOURCES) % 2 == 0)
+        even.push_back(s);
+      else
+        odd.push_back(s);
+    prepare_sources(even, 2004);
+    prepare_sources(odd, 2005);
+
+    for (int first = 0; first < SOURCES; first += ROUND_SOURCES)
+      stale_slot_round(first, ROUND_SOURCES);
+    check_reorder_reference();
+  endtask
+
+  task automatic stale_slot_round(int first_source, int count);
+    localparam int HELD_LENGTH = PAGE_BYTES + 1;
+    int from [SOURCES];
+    int missing_slot;
+    int drops;
+    int skips;
+    int restarts;
+    string what;
+    frame_t frame;
+    frame_t plan [$];
+
+    // E+1 to E+7 held, spread over the banks
+    for (int i = 0; i < count; i++) begin
+      make_frame(first_source + i, 64, 0, frame);
+      missing_slot = frame.seq % WINDOW;
+      for (int k = 1; k < WINDOW; k++)
+        directed_frame(first_source + i, HELD_LENGTH, (i + k) % PLANES, frame);
+    end
+    expected_drops += count * (WINDOW - 1);
+    wait_links_empty(1000);
+    step(20);
+    what = $sformatf("restarts of sources %0d to %0d over held frames, slot %0d empty", first_source,
+                     first_source + count - 1, missing_slot);
+    for (int i = 0; i < count; i++)
+      from[first_source + i] = delivered_log[first_source + i].size();
+    read_counts(drops, skips, restarts);
+
+    // frame k of the plan on link k mod 4, each link a cycle behind the one before
+    for (int i = 0; i < count; i++) begin
+      sender_reset(first_source + i);
+      for (int k = 0; k < WINDOW; k++) begin
+        make_frame(first_source + i, 64, k % PLANES, frame);
+        plan.push_back(frame);
+      end
+    end
+    for (int p = 0; p < PLANES; p++) begin
+      foreach (plan[k])
+        if (k % PLANES == p)
+          link_queue[p].push_back(plan[k]);
+      step(1);
+    end
+    wait_delivered(3000);
+
+    for (int i = 0; i < count; i++)
+      check_delivered(first_source + i, from[first_source + i], 0, WINDOW, what);
+    expect_counts(what, count * (WINDOW - 1), 0, count, drops, skips, restarts);
+    wait_pages(500);
+  endtask
+
   // Source X holds E+1 behind a missing E, and its own frames from E+2 on follow back to back on
   // all four links, so that an arrival of X is under classification in nearly every cycle when its
   // timer of 2 ticks runs out. X must pass E in its own classification, and E+1 must leave within
@@ -5669,6 +5748,7 @@ module fsa_tb;
       "restart_burst_pair": run_restart_burst_pair();
       "restart_queue_depth": run_restart_queue_depth();
       "drops_every_page": run_drops_every_page();
+      "stale_slot_arrivals": run_stale_slot_arrivals();
       "own_stream_skip": run_own_stream_skip();
       "held_skip_streaming": run_held_skip_streaming();
       "drops_streaming": run_drops_streaming();
