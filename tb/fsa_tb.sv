@@ -5147,14 +5147,19 @@ module fsa_tb;
   // sixteen sources in each round. E lies in slot 7 in even rounds, so that flagged 0 is written
   // over a held frame in slot 0, and in slot 0 in odd rounds. The senders then reset one after
   // another, and each sends flagged 0 and then 1 to 7 of one page each in eight consecutive
-  // arrivals. The writes over stale slots take the read port in nearly every cycle, so most new
-  // frames land on slots that the walk has not read. Every held frame must be dropped once, 0 to 7
-  // delivered once and in order, and every page must come back. Held and new frames differ in
-  // pages, so an entry read out twice or never shows in FREE_PAGES.
+  // arrivals. The writes over stale slots take the read port in nearly every cycle, so new frames
+  // land on slots that the walk has not read. From the second round on, four lower sources restart
+  // just before with nothing after their flagged frames, which keeps the walk on their slots
+  // throughout. Every held frame must be dropped once, 0 to 7 delivered once and in order, and
+  // every page must come back. Held and new frames differ in pages, so an entry read out twice or
+  // never shows in FREE_PAGES.
   task automatic run_stale_slot_arrivals();
     localparam int ROUND_SOURCES = 16;
+    localparam int WALKERS = 4;
     int even [$];
     int odd [$];
+    int walkers [$];
+    frame_t frame;
     eg_ready_percent = 100;
     reorder_exact = 1;
     cfg_write(ADDR_REORDER_TIMEOUT, 16'hFFFF);
@@ -5167,58 +5172,88 @@ module fsa_tb;
         odd.push_back(s);
     prepare_sources(even, 2004);
     prepare_sources(odd, 2005);
+    stale_slot_round(0, ROUND_SOURCES, walkers);
 
-    for (int first = 0; first < SOURCES; first += ROUND_SOURCES)
-      stale_slot_round(first, ROUND_SOURCES);
+    // the first round's sources past their restart spans again, to load the walk later
+    for (int k = 0; k <= RESTART_SPAN; k++)
+      for (int s = 0; s < ROUND_SOURCES; s++)
+        directed_frame(s, 64, (k + s) % PLANES, frame);
+    wait_delivered(3000);
+
+    for (int first = ROUND_SOURCES; first < SOURCES; first += ROUND_SOURCES) begin
+      walkers.delete();
+      for (int i = 0; i < WALKERS; i++)
+        walkers.push_back(first / ROUND_SOURCES * WALKERS - WALKERS + i);
+      stale_slot_round(first, ROUND_SOURCES, walkers);
+    end
     check_reorder_reference();
   endtask
 
-  task automatic stale_slot_round(int first_source, int count);
+  task automatic stale_slot_round(int first_source, int count, int walkers [$]);
     localparam int HELD_LENGTH = PAGE_BYTES + 1;
     int from [SOURCES];
     int missing_slot;
     int drops;
     int skips;
     int restarts;
+    int restarted;
     string what;
     frame_t frame;
     frame_t plan [$];
 
     // E+1 to E+7 held, spread over the banks
+    foreach (walkers[i]) begin
+      make_frame(walkers[i], 64, 0, frame);
+      for (int k = 1; k < WINDOW; k++)
+        directed_frame(walkers[i], 64, (i + k) % PLANES, frame);
+    end
     for (int i = 0; i < count; i++) begin
       make_frame(first_source + i, 64, 0, frame);
       missing_slot = frame.seq % WINDOW;
       for (int k = 1; k < WINDOW; k++)
         directed_frame(first_source + i, HELD_LENGTH, (i + k) % PLANES, frame);
     end
-    expected_drops += count * (WINDOW - 1);
+    restarted = count + walkers.size();
+    expected_drops += restarted * (WINDOW - 1);
     wait_links_empty(1000);
     step(20);
     what = $sformatf("restarts of sources %0d to %0d over held frames, slot %0d empty", first_source,
                      first_source + count - 1, missing_slot);
+    foreach (walkers[i])
+      from[walkers[i]] = delivered_log[walkers[i]].size();
     for (int i = 0; i < count; i++)
       from[first_source + i] = delivered_log[first_source + i].size();
     read_counts(drops, skips, restarts);
 
-    // frame k of the plan on link k mod 4, each link a cycle behind the one before
+    // the walkers' flagged frames first, then frame k of the plan on link k mod 4, each link a cycle
+    // behind the one before
+    foreach (walkers[i]) begin
+      sender_reset(walkers[i]);
+      make_frame(walkers[i], 64, 0, frame);
+      plan.push_back(frame);
+    end
     for (int i = 0; i < count; i++) begin
       sender_reset(first_source + i);
       for (int k = 0; k < WINDOW; k++) begin
-        make_frame(first_source + i, 64, k % PLANES, frame);
+        make_frame(first_source + i, 64, 0, frame);
         plan.push_back(frame);
       end
     end
     for (int p = 0; p < PLANES; p++) begin
       foreach (plan[k])
-        if (k % PLANES == p)
+        if (k % PLANES == p) begin
+          plan[k].plane = p;
           link_queue[p].push_back(plan[k]);
+        end
       step(1);
     end
     wait_delivered(3000);
 
+    foreach (walkers[i])
+      check_delivered(walkers[i], from[walkers[i]], 0, 1, what);
     for (int i = 0; i < count; i++)
       check_delivered(first_source + i, from[first_source + i], 0, WINDOW, what);
-    expect_counts(what, count * (WINDOW - 1), 0, count, drops, skips, restarts);
+    expect_counts(what, restarted * (WINDOW - 1), 0, restarted, drops, skips, restarts);
     wait_pages(500);
   endtask
 
