@@ -64,7 +64,8 @@ workload-drops-bad: $(BENCH_PROGRAM) tests/cases/workload_drops_bad.hex
 # are what fails.
 BENCH_FAULTS := reset_sync_short drop_first_page skip_waits own_step_off stale_overwritten timer_shared \
   overrun_unseen drop_wrong_page link_wrong_entry stale_kept_after_walk stale_never_set due_unlatched \
-  skip_counted_twice queue_one_entry count_wrong_source count_turn_stuck jump_not_applied
+  skip_counted_twice queue_one_entry count_wrong_source count_turn_stuck jump_not_applied \
+  stale_write_unseen stale_kept_after_write
 bench_fault_file_reset_sync_short := rtl/common/fsa_reset_sync.sv
 bench_fault_run_reset_sync_short := resets
 bench_fault_says_reset_sync_short := pl0_ready first sampled high at edge 6
@@ -116,6 +117,12 @@ bench_fault_says_count_turn_stuck := SKIP_COUNT has not grown
 bench_fault_file_jump_not_applied := rtl/reorder/fsa_reorder_window.sv
 bench_fault_run_jump_not_applied := empty_skip_streaming
 bench_fault_says_jump_not_applied := src 60 delivered 0 frames, expected seq 6010 to 6010
+bench_fault_file_stale_write_unseen := rtl/reorder/fsa_reorder_walk.sv
+bench_fault_run_stale_write_unseen := stale_slot_arrivals
+bench_fault_says_stale_write_unseen := bank 0 FREE_PAGES 120 at rest
+bench_fault_file_stale_kept_after_write := rtl/reorder/fsa_reorder_walk.sv
+bench_fault_run_stale_kept_after_write := stale_slot_arrivals
+bench_fault_says_stale_kept_after_write := bank 2 FREE_PAGES 129 at rest
 
 BENCH_BAD_DIR := build/bench-bad
 

@@ -1,0 +1,1 @@
+s/^        op_stale = op_stale | stale\[s\];$/        op_stale = (op_stale | stale[s]) \& ~(WINDOW'(1) << 3);/
