@@ -9,7 +9,7 @@ signoff SIGNOFF_RECORD=1`` from a clean checkout of commit c3301d5, as one comma
 recorded the figures in ``runs/signoff.csv``. The run record *Restarts and skips at the full
 rate* gives the reports' lines.
 
-A0 gives SIGNOFF PASS at every level in run 45, and flat timing, the scan shifts, the four-state simulation and the bench pass. In B0 the bank gives SIGNOFF PASS. The reorder engine's B0 sign-off had passed 25 checks, its timing among them, and the top's had not started when the run was stopped at six hours so that the work could land. The design is not signed off: the target script finds the reorder engine's utilization and SLVT share missed, and B0 is not signed off at the reorder engine and the top. Run 41 (090fb4d), on the RTL before the mends of findings 60 to 66, is the last run whose B0 sign-off finished at every level. The RTL is that of the mends of findings 47 to 66 of the design review,
+A0 gives SIGNOFF PASS at every level in run 45, and flat timing, the scan shifts, the four-state simulation and the bench pass. In B0 the bank and the reorder engine give SIGNOFF PASS, and the top's sign-off was running when the run was stopped at six hours so that the work could land. The design is not signed off: the target script finds the reorder engine's utilization and SLVT share missed, and B0 is not signed off at the top. Run 41 (090fb4d), on the RTL before the mends of findings 60 to 66, is the last run whose B0 sign-off finished at every level. The RTL is that of the mends of findings 47 to 66 of the design review,
 and every level was laid out again on its frozen outline and pins. Release 1.2 (run 26) signed
 off both revisions of the RTL before the mends of findings 34 to 66.
 
@@ -28,13 +28,13 @@ Verdicts
      - SIGNOFF PASS (29 checks pass, ``frozen`` among them)
    * - ``fsa_reorder``
      - SIGNOFF PASS (28 checks pass)
-     - not finished: 25 checks pass (``frozen``, ``slack`` and ``electrical`` among them), the timing audit at SS was still running
+     - SIGNOFF PASS (29 checks pass)
    * - ``fsa_top``
      - SIGNOFF PASS (29 checks pass)
-     - not run: the run was stopped before it started
+     - not finished: the run was stopped while it ran
    * - project scripts
      - targets fail: reorder engine's utilization 60.0% and SLVT share 36.2%
-     - not run (the run was stopped before the top's B0 sign-off)
+     - not run: it waits for the top's B0 sign-off, which the stop cut short
 
 The ``frozen`` check is not applicable to A0, which has no start, and the ``record`` check is not
 applicable to a run that records.
@@ -206,7 +206,7 @@ each B0 layout with its A0 start.
    * - cells added and moved, sign-off (bounds 3% and 5%)
      - 0, 0
      - 0, 0
-     - 145 added, 7 moved (ECO report; sign-off not run)
+     - 145 added, 7 moved (ECO report; sign-off not finished)
    * - nets over 120 ps at SS and FF, before and after
      - 0, 0
      - 0, 0
@@ -359,7 +359,10 @@ Known weaknesses:
 - Sign-off's mutant draw in run 45 left survivors 14 and 27 of the reorder engine, both in the
   stale-slot logic: a frame that lands on a stale slot 3, or on source 30's stale slot 6, before
   the walk reads it. The bench's runs let the walk read a restart's slots before the source's
-  new frames reach them. Survivor 20 of the bank is a clear of the link table in reset, which
+  new frames reach them. The run ``stale_slot_arrivals``, added after run 45, writes new frames
+  of every restarted source over its stale slots while the walk is busy with lower sources, and
+  fails with either survivor planted (``make bench-bad``); sign-off's mutant check has not run
+  again with it. Survivor 20 of the bank is a clear of the link table in reset, which
   no port sequence can show. The top's survivors 11 (an intake queue's entry written while the queue is full, which harms only a full queue that waits a cycle for the round robin), 6 (the walk's capture bit kept through a reset) and 5 (the plane cost's reset) stand within its bars. Control survivors stand within the bars.
 
 Not run or not finished

@@ -63,7 +63,7 @@ routing's over the real capacity. A record in this folder gives the cause and th
    "42", "fsa_reorder", "14e21a7", "8", "routed with ECO, sign-off of slack and electrical: stale bit for every slot, latched due and skip count, lowest source first", "+7.9", "0", "+10.6 (FF)", "0", "0", "5,420 (synthesis)", "`restarts and skips at the full rate`_"
    "43", "fsa_top", "090fb4d, bf939cc", "8", "routed with ECO, the top's hold repair on missed ends only; sign-off of slack and electrical on 090fb4d", "+63.6 (flow, 090fb4d)", "0", "+5.4 (FF, flow)", "0", "0", "hold buffers 7,366 (7.99%) against 10,154", "`restarts and skips at the full rate`_"
    "44", "fsa_reorder", "bf939cc, 2d0f1f9", "8", "routed with ECO; sign-off's routing and LVS checks failed on a short at a register file pin, then passed with m5 blocked at the pin edge", "+10.1 (flow)", "0", "+10.8 (FF, flow)", "0", "3, then 0", "5,365 (synthesis)", "`restarts and skips at the full rate`_"
-   "45", "all, A0 and B0", "c3301d5", "8", "make signoff SIGNOFF_RECORD=1 from a clean checkout; A0 SIGNOFF PASS at every level, B0 SIGNOFF PASS at the bank; stopped at six hours in the reorder engine's B0 sign-off, before the top's; targets miss the reorder engine's utilization (60.0%) and SLVT share (36.2%)", "A0: bank +12.3, reorder +10.1, top +47.1; B0: bank +12.3, reorder +10.1", "0", "A0: +8.9, +11.0, +5.1; B0: +3.9, +6.0 (FF)", "0", "0", "bank 5,692, reorder 6,424", "`restarts and skips at the full rate`_"
+   "45", "all, A0 and B0", "c3301d5", "8", "make signoff SIGNOFF_RECORD=1 from a clean checkout; A0 SIGNOFF PASS at every level, B0 SIGNOFF PASS at the bank and the reorder engine; stopped at six hours in the top's B0 sign-off; targets miss the reorder engine's utilization (60.0%) and SLVT share (36.2%)", "A0: bank +12.3, reorder +10.1, top +47.1; B0: bank +12.3, reorder +10.1", "0", "A0: +8.9, +11.0, +5.1; B0: +3.9, +6.0 (FF)", "0", "0", "bank 5,692, reorder 6,424", "`restarts and skips at the full rate`_"
    "46", "fsa_reorder", "c3301d5", "8", "routed with ECO, trial: every cell's threshold kept in the placement repair", "-41.0 (flow)", "not read", "+1.2 (FF, flow)", "0", "0", "SLVT 13.5%", "`restarts and skips at the full rate`_"
 
 The top's area counts the partitions' outlines as placed blocks until run 9, and its own cells

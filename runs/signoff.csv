@@ -86,6 +86,35 @@ fsa_reorder,setup_slack_ns,0.010054
 fsa_reorder,synth_cells,32583
 fsa_reorder,timed_endpoints,30836
 fsa_reorder,wire_length_um,315967
+fsa_reorder-b0,bench_eg_latency_cycles,20
+fsa_reorder-b0,bench_egress_beats_per_kcycle,957
+fsa_reorder-b0,bench_egress_frames_per_kcycle,169
+fsa_reorder-b0,bench_empty_skip_count_read_after_timeout_12,11
+fsa_reorder-b0,bench_empty_skip_count_read_after_timeout_4,23
+fsa_reorder-b0,bench_empty_skip_count_read_after_timeout_8,42
+fsa_reorder-b0,bench_empty_skip_event_after_timeout_12,10
+fsa_reorder-b0,bench_empty_skip_event_after_timeout_4,16
+fsa_reorder-b0,bench_empty_skip_event_after_timeout_8,40
+fsa_reorder-b0,bench_intake_stall_frames_lost,0
+fsa_reorder-b0,bench_restart_burst_drops,112
+fsa_reorder-b0,bench_restart_burst_egress_pause,17
+fsa_reorder-b0,bench_restart_burst_frames_lost,0
+fsa_reorder-b0,bench_restart_burst_pair_drops,126
+fsa_reorder-b0,bench_restart_burst_pair_egress_pause,11
+fsa_reorder-b0,bench_restart_burst_pair_frames_lost,0
+fsa_reorder-b0,bench_restart_queue_probes_dropped,0
+fsa_reorder-b0,cell_area_um2,6424.01
+fsa_reorder-b0,core_area_um2,9848.27
+fsa_reorder-b0,die_area_um2,10937.9
+fsa_reorder-b0,excepted_endpoints,0
+fsa_reorder-b0,exceptions,1
+fsa_reorder-b0,hold_slack_ns,0.006044
+fsa_reorder-b0,period_ns,0.941
+fsa_reorder-b0,power_mw,22.5366
+fsa_reorder-b0,setup_slack_ns,0.010054
+fsa_reorder-b0,synth_cells,32583
+fsa_reorder-b0,timed_endpoints,30836
+fsa_reorder-b0,wire_length_um,315967
 fsa_top,bench_eg_latency_cycles,20
 fsa_top,bench_egress_beats_per_kcycle,957
 fsa_top,bench_egress_frames_per_kcycle,169

@@ -33,17 +33,18 @@ transition, reached by a timing ECO on the routed A0 databases (`make b0`).
 
 **Run 45 is `make signoff SIGNOFF_RECORD=1` from a clean checkout of c3301d5, as one command,
 and it recorded the figures of the finished sign-off runs in `runs/signoff.csv`. A0 passes
-sign-off at every level, B0 passes in the bank and had not finished elsewhere when the run was
-stopped, and two targets of the reorder engine are missed, so the design is not signed off.**
+sign-off at every level, B0 passes in both partitions, the top's B0 sign-off had not finished
+when the run was stopped, and two targets of the reorder engine are missed, so the design is not
+signed off.**
 
-- A0 gives **SIGNOFF PASS** at every level, and B0 gives SIGNOFF PASS in the bank. Flat timing
+- A0 gives **SIGNOFF PASS** at every level, and B0 gives SIGNOFF PASS in the bank and the
+  reorder engine. Flat timing
   of both revisions, the register pairs across the partitions' edges, the scan shifts of both
   revisions, the four-state simulation, the bench and its faults pass.
-- The run was stopped at six hours so that the work could land. The reorder engine's B0
-  sign-off had then passed 25 of its checks, `slack`, `electrical` and `frozen` among them, and
-  was running its timing audit at SS. The top's B0 sign-off, the B0 target script and the
-  hand-off checks wait for it and had not started. Run 41 (090fb4d) is the last run whose B0
-  sign-off finished at every level, on the RTL before findings 60 to 66.
+- The run was stopped at six hours so that the work could land, while the top's B0 sign-off
+  was running. The B0 target script and the hand-off checks wait for it and had not started.
+  Run 41 (090fb4d) is the last run whose B0 sign-off finished at every level, on the RTL before
+  findings 60 to 66.
 - The target script fails on two targets of the reorder engine, listed in `signoff/pending`:
   its utilization at the floorplan is 60.0% against 56% (within half a point), because the
   stale bit for every slot and the skip count do not fit the outline frozen at 56%, and 36.2% of
@@ -68,11 +69,11 @@ from its tag. No release has been cut from the mended RTL.
 
 | target (specification) | limit | A0 | B0 | run, commit |
 |---|---|---|---|---|
-| setup at SS, 941 ps, 5% OCV, 28 ps uncertainty | met | bank +12.3 ps, reorder +10.1 ps, top +47.1 ps | bank +12.3 ps, reorder +10.1 ps, top +45.0 ps (flow, sign-off not run) | run 45, c3301d5 |
-| hold at FF (uncertainty 5 ps in A0, 10 ps in B0) | met | bank +8.9 ps, reorder +11.0 ps, top +5.1 ps | bank +3.9 ps, reorder +6.0 ps, top +5.0 ps (flow, sign-off not run) | run 45, c3301d5 |
+| setup at SS, 941 ps, 5% OCV, 28 ps uncertainty | met | bank +12.3 ps, reorder +10.1 ps, top +47.1 ps | bank +12.3 ps, reorder +10.1 ps, top +45.0 ps (flow, sign-off not finished) | run 45, c3301d5 |
+| hold at FF (uncertainty 5 ps in A0, 10 ps in B0) | met | bank +8.9 ps, reorder +11.0 ps, top +5.1 ps | bank +3.9 ps, reorder +6.0 ps, top +5.0 ps (flow, sign-off not finished) | run 45, c3301d5 |
 | flat timing, SS setup / FF hold, both modes | met | +25.3 ps / +10.8 ps | +25.3 ps / +5.8 ps | run 45, c3301d5 |
 | max transition | 160 ps (A0), 120 ps (B0) | met at every level (sign-off) | met at the bank and the reorder engine (sign-off), 0 nets over 120 ps at the top (flow) | run 45, c3301d5 |
-| B0 new cells / moved cells | under 3% / under 5% of instances | | bank 0 / 0, reorder 0 / 0 (sign-off), top 145 / 7 of 55,112 (ECO report; sign-off not run) | run 45, c3301d5 |
+| B0 new cells / moved cells | under 3% / under 5% of instances | | bank 0 / 0, reorder 0 / 0 (sign-off), top 145 / 7 of 55,112 (ECO report; sign-off not finished) | run 45, c3301d5 |
 | egress throughput, workload run | at least 950 beats per 1,000 cycles | 957 | 957 | run 45, c3301d5 |
 | latency, last link beat to first egress beat | at most 24 cycles | 20 | 20 | run 45, c3301d5 |
 | coverage of lines and branches | at least 90% | bank 100% / 100%, reorder 100% / 99.5%, top 99.7% / 99.2% | as A0 | run 45, c3301d5 |
@@ -110,7 +111,9 @@ walk keeps up, but no bench run measures the longest wait. The turns of the skip
 simulated with one due source at a time, not with many sources falling due again and again
 (finding 64). Sign-off's mutant check leaves survivors 14 and 27 of the reorder engine, both in
 the stale-slot logic (a frame that lands on a stale slot of slot 3, or of source 30's slot 6,
-before the walk reads it), survivor 20 of the bank (a clear of the link table in reset, which
+before the walk reads it), which the bench run `stale_slot_arrivals`, added after run 45, fails
+with either planted (`make bench-bad`), though sign-off's mutant check has not run again with
+it, survivor 20 of the bank (a clear of the link table in reset, which
 no port sequence can show) and 5, 6 and 11 of the top's draw, all within the bars. The top's survivor 11 writes an intake queue's entry while the queue is full, which harms only a full queue that waits a cycle for the round robin, survivor 6 keeps the walk's capture bit through a reset, and survivor 5 lies in the plane cost's reset.
 
 ## Documents
@@ -131,7 +134,7 @@ The flow is driven by make, one script per stage, with a database saved after ea
 | `make synth` | synthesizes each level into `build/LEVEL/synth/` |
 | `make synth-top-views` | synthesizes the top again, timed by the partitions' slow views once `make pnr` has written them |
 | `make pnr` | floorplan, power grid, taps, scan, placement, clock tree, routing, timing ECO and GDS of every level, and the partitions' views, into `build/pnr/` |
-| `make bench` | builds the testbench and runs its thirteen runs: the twelve that sign-off runs, in which the run `restart,...,drops_every_page` holds eight tests, `window,...,skip_span_8192` seven and `models,...,held_skip_streaming` nine, with a core reset between each two, and `workload_drops`, which runs here only |
+| `make bench` | builds the testbench and runs its thirteen runs: the twelve that sign-off runs, in which the run `restart,...,stale_slot_arrivals` holds nine tests, `window,...,skip_span_8192` seven and `models,...,held_skip_streaming` nine, with a core reset between each two, and `workload_drops`, which runs here only |
 | `make flat-timing` | times the routed chip flat across the hierarchy, both modes, SS setup and FF hold |
 | `make targets` | measures the targets that the sign-off command does not (utilization, channels, SLVT share, hold buffers, port clocks, IR drop per level) |
 | `make scan-shift` | shifts a pattern through every scan chain of each routed netlist |
