@@ -579,6 +579,16 @@ margin at SS in the partitions and 20 ps at the top, and for 5 ps of hold margin
 B0's extra 5 ps of hold uncertainty takes. The partitions go first, and their B0 views time the
 top's ECO.
 
+The A0 flow holds threshold swaps under the SLVT cap at every level. Each setup repair before
+routing (after placement, after the clock tree and on the global routes) first mends what sizes
+and buffers can with every threshold kept, and swaps thresholds only on the paths that still
+miss, and only while SLVT cells are under 20% of the level's cells. On the routed database a
+swap keeps the cell's footprint and every wire, so the A0 ECO swaps thresholds first while SLVT
+cells are under 23%, and only sizes and buffers above that. Each stage reports its share. The
+B0 ECO counts the share of its final database, whether or not it repaired anything, and stops
+above 25%. Left free, the repair swapped thresholds ahead of any other move: it took the reorder
+partition to 36.2% SLVT in run 45.
+
 
 Floorplan
 =========

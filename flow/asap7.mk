@@ -33,5 +33,13 @@ export PLACE_SITE = asap7sc7p5t
 export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
 export MIN_ROUTING_LAYER = M2
 
+# Vt mix: the requirements' cap on SLVT cells, the share up to which a setup repair before routing
+# may still swap thresholds where sizes and buffers fall short, and the share up to which the ECO
+# on the routed database swaps thresholds first (vt_cap.tcl). Both leave room under the cap, the
+# first for the stages that follow and the second for the B0 ECO.
+export SLVT_CAP_PCT = 25
+export SLVT_BUDGET_PCT = 20
+export SLVT_ECO_BUDGET_PCT = 23
+
 # cells the repair steps must not pick: the weakest sizes, and flops without a scan twin
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICGx*DC*

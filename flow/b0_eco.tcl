@@ -1,6 +1,7 @@
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/open_corners.tcl
 source $::env(FLOW_DIR)/eco_cells.tcl
+source $::env(FLOW_DIR)/vt_cap.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set reports $::env(RESULTS_DIR)/reports
@@ -22,7 +23,8 @@ set max_rounds 3
 # bounds of the stepping, in percent of the A0 instances
 set added_max_pct 3.0
 set moved_max_pct 5.0
-set slvt_max_pct 25.0
+# the requirements' cap on SLVT cells, as in the A0 flow (SLVT_CAP_PCT)
+set slvt_max_pct $::env(SLVT_CAP_PCT)
 
 # Each mode is timed from the constraints as sign-off reads them: scan_en at 0 and the core
 # period in func, scan_en at 1 and 10 ns in shift.
@@ -240,17 +242,7 @@ while {$open > 0 && $round < $max_rounds} {
       }
     }
   }
-  set slvt 0
-  set cells 0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] in {CORE CORE_TIEHIGH CORE_TIELOW}} {
-      incr cells
-      if {[string match *_ASAP7_75t_SL [$master getName]]} {
-        incr slvt
-      }
-    }
-  }
+  lassign [slvt_count] slvt cells
 
   set touched [touched_nets $before $after]
   set clock_touched [llength [lmap net $touched {
@@ -303,6 +295,15 @@ while {$open > 0 && $round < $max_rounds} {
   close $report
 
   set open [report_state "round $round"]
+}
+
+# The cap on SLVT cells holds for the B0 database whether or not a round ran: a database that
+# needed no repair carries the A0 share, which the rounds above never count.
+lassign [slvt_count] slvt cells
+puts [format "b0: SLVT %d of %d cells (%.1f%%) in the B0 database" $slvt $cells [expr {100.0 * $slvt / $cells}]]
+if {100.0 * $slvt > $slvt_max_pct * $cells} {
+  puts "b0: FAIL SLVT share over $slvt_max_pct%"
+  exit 1
 }
 
 filler_placement $::env(FILL_CELLS)

@@ -141,7 +141,8 @@ set_case_analysis 0 [get_ports scan_en]
 # Setup alone here: hold buffers placed on these estimates were found too many once the wires
 # were routed, and they stood in the way of setup on the port paths. Hold is repaired on the
 # global routes.
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+source $::env(FLOW_DIR)/vt_cap.tcl
+repair_setup_capped cts $::env(SETUP_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

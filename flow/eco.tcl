@@ -1,6 +1,7 @@
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/open_corners.tcl
 source $::env(FLOW_DIR)/eco_cells.tcl
+source $::env(FLOW_DIR)/vt_cap.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -32,6 +33,13 @@ if {[info exists ::env(ECO_SETUP_MARGIN)]} {
   set setup_margin $::env(ECO_SETUP_MARGIN)
 }
 set hold_margin 5
+# Where HOLD_MISSED_ONLY is set, the ECO repairs only the ends that miss the hold margin, as the
+# repair on global routes does. Without it the top's ECO padded 3,661 ends that met the margin
+# narrowly with 3,654 buffers, which took the top's hold buffers to 10.7% of the cell area.
+set hold_repair_options {}
+if {[info exists ::env(HOLD_OPTIONS_TCL)]} {
+  source $::env(HOLD_OPTIONS_TCL)
+}
 set max_rounds 2
 remove_fillers
 
@@ -54,8 +62,8 @@ while {$open && $round < $max_rounds} {
   unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin $::env(SLEW_MARGIN)
   set_case_analysis 0 [get_ports scan_en]
-  repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin
+  repair_setup_routed "eco: round $round" $setup_margin
+  repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 
   set after [cell_places $block]
   set added_cells [added_cells $block $before $after]
@@ -95,6 +103,7 @@ if {[info exists ::env(CTS_TRIM_TCL)]} {
   align_report $aligned "after the repair"
 }
 
+report_slvt eco
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

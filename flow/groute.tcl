@@ -22,7 +22,8 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $::env(SLEW_MARGIN)
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+source $::env(FLOW_DIR)/vt_cap.tcl
+repair_setup_capped groute $::env(SETUP_SLACK_MARGIN)
 unset_case_analysis [get_ports scan_en]
 if {[info exists ::env(HOLD_REPAIR_TCL)] && $::env(HOLD_REPAIR_TCL) ne ""} {
   source $::env(HOLD_REPAIR_TCL)

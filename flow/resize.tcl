@@ -32,8 +32,9 @@ repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_R/L
 detailed_placement
 estimate_parasitics -placement
 
-# setup at the slow corner, the only one loaded
-repair_timing -setup -setup_margin 0
+# setup at the slow corner, the only one loaded, thresholds held to the cap (vt_cap.tcl)
+source $::env(FLOW_DIR)/vt_cap.tcl
+repair_setup_capped resize 0
 report_worst_slack -max
 
 write_db $::env(RESULTS_DIR)/6_resize.odb

@@ -85,7 +85,7 @@ views: $(B0)/$(DESIGN_NAME).lef $(foreach corner,slow typical fast,$(B0)/$(DESIG
 b0-force:
 
 # The ECO reruns only when the sum of its inputs changes, as the stages of pnr.mk do.
-B0_INPUTS := flow/b0_eco.tcl flow/open_corners.tcl $(SDC_FILE) constraints/$(B0_LEVEL).sdc $(A0)/final.odb $(FLAT_PORTS) \
+B0_INPUTS := flow/b0_eco.tcl flow/vt_cap.tcl flow/open_corners.tcl $(SDC_FILE) constraints/$(B0_LEVEL).sdc $(A0)/final.odb $(FLAT_PORTS) \
   flow/asap7.mk flow/$(B0_LEVEL).mk $(ADDITIONAL_LIBS) $(BLOCK_VIEWS)
 
 $(B0)/eco.inputs: b0-force $(B0_INPUTS)

@@ -67,7 +67,7 @@ stage_inputs_2_grid := flow/grid.tcl $(PDN_TCL)
 stage_inputs_3_tap := flow/tap.tcl
 stage_inputs_4_scan := flow/scan.tcl
 stage_inputs_5_global := flow/global.tcl
-stage_inputs_6_resize := flow/resize.tcl $(PRE_RESIZE_TCL)
+stage_inputs_6_resize := flow/resize.tcl flow/vt_cap.tcl $(PRE_RESIZE_TCL)
 stage_inputs_7_detail := flow/detail.tcl
 stage_input_db_2_grid := $(RESULTS)/1_floorplan.odb
 stage_input_db_3_tap := $(RESULTS)/2_grid.odb
@@ -79,12 +79,13 @@ stage_input_db_7_detail := $(RESULTS)/6_resize.odb
 # clock tree, routing and the final database at the slow and fast corners
 export SLOW_LIB_FILES FAST_LIB_FILES
 ROUTE_STAGES := 8_cts 9_groute 10_droute 11_final 12_eco
-stage_inputs_8_cts := flow/cts.tcl flow/open_corners.tcl flow/budgets.tcl $(CTS_TRIM_TCL) $(PRE_RESIZE_TCL)
-stage_inputs_9_groute := flow/groute.tcl flow/open_corners.tcl flow/budgets.tcl flow/eco_cells.tcl $(PRE_RESIZE_TCL) $(HOLD_REPAIR_TCL) \
+stage_inputs_8_cts := flow/cts.tcl flow/vt_cap.tcl flow/open_corners.tcl flow/budgets.tcl $(CTS_TRIM_TCL) $(PRE_RESIZE_TCL)
+stage_inputs_9_groute := flow/groute.tcl flow/vt_cap.tcl flow/open_corners.tcl flow/budgets.tcl flow/eco_cells.tcl $(PRE_RESIZE_TCL) $(HOLD_REPAIR_TCL) \
   $(if $(HOLD_MISSED_ONLY),$(HOLD_OPTIONS_TCL))
 stage_inputs_10_droute := flow/droute.tcl flow/open_corners.tcl
 stage_inputs_11_final := flow/final.tcl flow/open_corners.tcl flow/budgets.tcl
-stage_inputs_12_eco := flow/eco.tcl flow/eco_cells.tcl flow/open_corners.tcl flow/budgets.tcl $(CTS_TRIM_TCL) flow/align.tcl
+stage_inputs_12_eco := flow/eco.tcl flow/vt_cap.tcl flow/eco_cells.tcl flow/open_corners.tcl flow/budgets.tcl $(CTS_TRIM_TCL) flow/align.tcl \
+  $(if $(HOLD_MISSED_ONLY),$(HOLD_OPTIONS_TCL))
 stage_input_db_8_cts := $(RESULTS)/7_detail.odb
 stage_input_db_9_groute := $(RESULTS)/8_cts.odb
 stage_input_db_10_droute := $(RESULTS)/9_groute.odb
