@@ -1,5 +1,7 @@
 LEVELS := fsa_bank fsa_reorder fsa_top
-SIGNOFF_TIMEOUT ?= 10800
+# The reorder engine's timing audit starts about an hour into its sign-off run and may take two
+# (patience = 6 in its configurations), so a run gets four hours.
+SIGNOFF_TIMEOUT ?= 14400
 
 .PHONY: all
 all: synth

@@ -1,5 +1,9 @@
 include = "signoff/fsa_reorder.limits.toml"
 design = "designs/fsa_reorder.json"
+# The timing audit times every input port on its own, twice, and at SS it had not finished after
+# 60 minutes in run 54, at a patience of 3 (its first pass took 53 minutes), while three
+# partitions' runs shared the machine. A patience of 6 gives it 120 minutes.
+patience = 6
 
 [vars]
 layout = "build/pnr/fsa_reorder-b0"
