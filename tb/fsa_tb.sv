@@ -3269,8 +3269,9 @@ module fsa_tb;
   endtask
 
   // Four sources each miss one number, and their next frames are stored in four consecutive
-  // cycles, so their timeouts run out within one tick of each other. Each source then steps past
-  // its missing number in the cycles after it is due, one source per cycle, lowest first.
+  // cycles, so their timeouts run out within one tick of each other. Every due source then steps
+  // past its missing number, all of them in the same cycles, and their next frames leave within
+  // SKIP_SPREAD cycles of each other.
   task automatic four_skips(int delay, int timeout_ticks);
     frame_t frame;
     int drops;
