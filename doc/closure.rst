@@ -4,14 +4,24 @@ Closure note
 
 Southport-FSA is delivered in two revisions. A0 has the specification's base figures. B0 has
 10 ps of hold uncertainty and a maximum transition of 120 ps, and it is reached by a timing ECO
-on the routed A0 databases. Every figure here is of run 45 unless another run is named: ``make
-signoff SIGNOFF_RECORD=1`` from a clean checkout of commit c3301d5, as one command, which
-recorded the figures in ``runs/signoff.csv``. The run record *Restarts and skips at the full
-rate* gives the reports' lines.
+on the routed A0 databases. Every figure here is of run 54 unless another run is named: ``make
+signoff SIGNOFF_RECORD=1`` from a clean checkout of commit 877f442, as one command, which
+recorded the figures of its sign-off runs in ``runs/signoff.csv``. The run records *Threshold
+swaps under the cap* and *Restarts and skips at the full rate* give the reports' lines.
 
-A0 gives SIGNOFF PASS at every level in run 45, and flat timing, the scan shifts, the four-state simulation and the bench pass. In B0 the bank and the reorder engine give SIGNOFF PASS, and the top's sign-off was running when the run was stopped at six hours so that the work could land. The design is not signed off: the target script finds the reorder engine's utilization and SLVT share missed, and B0 is not signed off at the top. Run 41 (090fb4d), on the RTL before the mends of findings 60 to 66, is the last run whose B0 sign-off finished at every level. The RTL is that of the mends of findings 47 to 66 of the design review,
-and every level was laid out again on its frozen outline and pins. Release 1.2 (run 26) signed
-off both revisions of the RTL before the mends of findings 34 to 66.
+The design is not signed off. In run 54 the bank gives A0 SIGNOFF PASS. The reorder engine's A0
+run failed four checks whose timing audit at SS had not finished after 60 minutes, with every
+other check passed, slack among them. The top's A0 run was killed when the machine ran out of
+memory. In B0 the bank gives SIGNOFF PASS in a second run of its sign-off, after the first
+lost its bench compiler to a lack of memory; the reorder engine fails the same four audit checks;
+and the top passes 29 checks and fails only ``levels``, because the reorder engine's B0 run
+failed. The target script finds the reorder engine's utilization missed. Run 45
+(c3301d5), on the same RTL before the flow held threshold swaps under the cap, is the last run
+that gave A0 SIGNOFF PASS at every level, and run 41 (090fb4d), on the RTL before the mends of
+findings 60 to 66, the last that gave B0 SIGNOFF PASS at every level. The RTL is that of the
+mends of findings 47 to 66 of the design review, and every level was laid out again on its
+frozen outline and pins. Release 1.2 (run 26) signed off both revisions of the RTL before the
+mends of findings 34 to 66.
 
 Verdicts
 ========
@@ -25,26 +35,34 @@ Verdicts
      - B0
    * - ``fsa_bank``
      - SIGNOFF PASS (28 checks pass)
-     - SIGNOFF PASS (29 checks pass, ``frozen`` among them)
+     - SIGNOFF PASS (29 checks pass, ``frozen`` among them), in its second run: the first failed
+       its bench when the compiler was killed for memory
    * - ``fsa_reorder``
-     - SIGNOFF PASS (28 checks pass)
-     - SIGNOFF PASS (29 checks pass)
+     - SIGNOFF FAIL: 24 checks pass; ``sdc``, ``exceptions``, ``clocks`` and ``constrained``
+       fail, their audit at SS not finished after 60 minutes
+     - SIGNOFF FAIL: 25 checks pass, ``frozen`` among them; the same four fail on the same cause
    * - ``fsa_top``
-     - SIGNOFF PASS (29 checks pass)
-     - not finished: the run was stopped while it ran
+     - not judged: the run was killed for memory after 12 minutes, with 6 checks passed
+     - SIGNOFF FAIL: 29 checks pass; ``levels`` fails, because the reorder engine's B0 run
+       failed
    * - project scripts
-     - targets fail: reorder engine's utilization 60.0% and SLVT share 36.2%
-     - not run: it waits for the top's B0 sign-off, which the stop cut short
+     - targets fail: the reorder engine's utilization 60.0%, and the top's figures not read
+     - targets fail on the reorder engine's utilization alone; the hand-off checks pass
 
 The ``frozen`` check is not applicable to A0, which has no start, and the ``record`` check is not
-applicable to a run that records.
+applicable to a run that records. The bank's B0 run first failed its bench when the compiler was
+killed for memory (``Killed signal terminated program cc1plus``), and was started again by hand in
+the same build while the run went on. That second run added to the load under which the top's A0
+run was killed.
 
 Timing
 ======
 
 Sign-off's worst slack on extracted wires, with 5% derates, in ps. Hold uncertainty is 5 ps in
 A0 and 10 ps in B0, setup uncertainty 28 ps in both. The B0 bank and reorder engine equal their
-A0 layouts, and the B0 ECO adds hold buffers to the top.
+A0 layouts, and the B0 ECO adds hold buffers to the top. The reorder engine's slack check
+passed in both revisions' runs, which failed other checks. The top's A0 figures are the flow's,
+on the extraction that sign-off makes, since its A0 sign-off was killed.
 
 .. list-table::
    :header-rows: 1
@@ -58,71 +76,68 @@ A0 layouts, and the B0 ECO adds hold buffers to the top.
      - shift setup SS
      - shift hold FF
    * - ``fsa_bank`` A0
-     - +12.3
-     - +8.9
-     - +94.8
-     - +27.7
-     - +2,277.1
-     - +8.9
+     - +8.2
+     - +11.0
+     - +92.4
+     - +26.9
+     - +2,273.0
+     - +11.0
    * - ``fsa_bank`` B0
-     - +12.3
-     - +3.9
-     - +94.8
-     - +22.7
-     - +2,277.1
-     - +3.9
+     - +8.2
+     - +6.0
+     - +92.4
+     - +21.9
+     - +2,273.0
+     - +6.0
    * - ``fsa_reorder`` A0
-     - +10.1
-     - +11.0
-     - +105.3
-     - +22.4
-     - +2,274.8
-     - +11.0
+     - +4.6
+     - +11.3
+     - +99.6
+     - +24.8
+     - +2,269.4
+     - +11.3
    * - ``fsa_reorder`` B0
-     - +10.1
-     - +6.0
-     - +105.3
-     - +17.4
-     - +2,274.8
-     - +6.0
+     - +4.6
+     - +6.3
+     - +99.6
+     - +19.8
+     - +2,269.4
+     - +6.3
    * - ``fsa_top`` A0
-     - +47.1
-     - +5.1
-     - +270.9
-     - +39.3
-     - +777.1
-     - +5.1
+     - +21.8 (flow)
+     - +5.3 (flow)
+     - +248.9 (flow)
+     - +29.4 (flow)
+     - not read
+     - not read
    * - ``fsa_top`` B0
-     - +45.0 (flow)
-     - +5.0 (flow)
-     - +272.7 (flow)
-     - +30.4 (flow)
-     - +773.8 (flow)
-     - +5.0 (flow)
+     - +26.3
+     - +6.4
+     - +252.2
+     - +27.8
+     - +770.8
+     - +6.4
    * - flat, A0
-     - +25.3
-     - +10.8
+     - +20.4
+     - +6.1
      - not timed
-     - +23.0
-     - +773.8
-     - +10.8
+     - +26.8
+     - +768.0
+     - +6.1
    * - flat, B0
-     - +25.3
-     - +5.8
+     - +20.4
+     - +6.1
      - not timed
-     - +18.0
-     - +773.8
-     - +5.8
+     - +21.8
+     - +768.0
+     - +6.1
 
 Flat timing is the project's script, on every level's netlist and parasitics at once. The worst
 setup path of each partition's own sign-off is a port path timed against the partition's
-budget, which flat timing replaces with the top's real wiring. The top's B0 ECO takes the hold
-at the top's outputs from the A0 flat timing, whose reference register for the port budgets
-lies about 25 ps later at FF than in the ECO's own session on the partitions' views.
-
-The flow's final report (``reports/final_timing.txt``) is timed on the same extraction as
-sign-off. It read the bank at +12.0 ps and +8.7 ps, the reorder engine at +10.1 ps and +10.8 ps
-and the top at +46.5 ps and +4.8 ps.
+budget, which flat timing replaces with the top's real wiring. In the reorder engine these are
+the input paths that carry the hold buffers of its input margin; its worst path between
+registers has 28.1 ps in the flow (36.7 ps in run 45's layout). The top's B0 ECO takes the hold
+at the top's outputs from the A0 flat timing.
 
 Mission figures
 ===============
@@ -136,22 +151,19 @@ Mission figures
      - A0 (B0 where it differs)
    * - SLVT share of cells
      - at most 25%
-     - bank 5.2%, reorder engine 36.2%, missed, top 12.0%, chip 12.5% (B0: top 12.0%, from the ECO report)
+     - bank 4.2%, reorder engine 15.1%, top 7.9%, chip 7.1% (B0: top 7.7%, from the ECO report)
    * - hold buffers
      - under 10% of cell area
-     - bank 7.5%, reorder engine 2.1%, top 8.4% (B0 not measured)
+     - bank 7.4%, reorder engine 1.6%, top 7.1% (B0: top 7.2%)
    * - static IR drop, partition
      - 1.0%
-     - bank 0.28% (VDD), reorder engine 0.47% (VSS)
+     - bank 0.38% (VSS), reorder engine 0.47% (VSS)
    * - static IR drop, top
      - 1.9%
-     - 1.29% on VDD, 1.33% on VSS
-   * - static IR drop, partition and top together
-     - 3%
-     - bank and top 1.57% (VSS), reorder engine and top 1.79% (VSS)
+     - 1.32% on VSS, 1.28% on VDD (B0; the A0 run, on the same grid, was killed)
    * - utilization at the floorplan
      - 56%
-     - bank 56.14%, reorder engine 60.00%, missed (routed, not judged: 61.2% and 70.9%)
+     - bank 56.14%, reorder engine 60.00%, missed (routed, not judged: 61.4% and 73.2%)
    * - channels between banks
      - at most 10 um
      - 8.53 um
@@ -169,45 +181,48 @@ Mission figures
      - 20
    * - register pairs across a partition's edge
      - within 30 ps (the specification's bound)
-     - 0 of 2,651 over, at SS (worst 24.4 ps) and at FF (worst 22.7 ps)
+     - 0 of 2,651 over, at SS (worst 29.7 ps) and at FF (worst 21.9 ps)
    * - mutants caught, all / control
      - 26 of 30 / 14 of 20
-     - bank 29 / 17, reorder engine 28 / 17, top 27 / 20
+     - bank 29 / 17, reorder engine 30 / 17, top 27 / 20 (its B0 run)
    * - coverage, lines / branches
      - 90% / 90%
-     - bank 100% / 100%, reorder engine 100% / 99.5%, top 99.7% / 99.2%
+     - bank 100% / 100%, reorder engine 100% / 99.5%, top 99.7% / 99.2% (its B0 run)
 
 B0 bounds
 =========
 
-The first rows are the B0 ECO's own report, the last two sign-off's frozen check, which compares
-each B0 layout with its A0 start.
+The rows are the B0 ECO's own report.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - B0 ECO and frozen check
+   * - B0 ECO
      - ``fsa_bank``
      - ``fsa_reorder``
      - ``fsa_top``
    * - A0 instances, fill cells aside
      - no round ran
      - no round ran
-     - 55,112
-   * - hold ends failing at 12 ps (10 ps and the ECO's guard), before and after
-     - 0, 0
-     - 0, 0
-     - 49, 0
+     - 56,511
+   * - hold ends failing at 12 ps (10 ps and the ECO's guard), after
+     - 0
+     - 0
+     - 0
    * - setup at SS, A0 and B0 (flow)
-     - +12.2, +12.2
-     - +11.5, +11.5
-     - +45.0, +45.0
-   * - cells added and moved, sign-off (bounds 3% and 5%)
+     - +8.0, +8.0
+     - +3.7, +3.7
+     - +21.8, +21.8
+   * - cells added and moved (bounds 3% and 5%)
      - 0, 0
      - 0, 0
-     - 145 added, 7 moved (ECO report; sign-off not finished)
-   * - nets over 120 ps at SS and FF, before and after
+     - 133 added (0.24%), 47 moved (0.08%)
+   * - SLVT share of the B0 database (cap 25%)
+     - 4.2%
+     - 15.1%
+     - 7.7%
+   * - nets over 120 ps at SS and FF
      - 0, 0
      - 0, 0
      - 0, 0
@@ -335,16 +350,26 @@ Violation classes closed
 What remains
 ============
 
-``signoff/pending`` lists two targets of the reorder engine that run 45 missed:
+``signoff/pending`` lists one target of the reorder engine:
 
 - Its utilization at the floorplan is 60.00% against 56% within half a point. The stale bit for
   every slot of every source, the latched due and counted bits and the skip count's selection
   take 5,365.3 um2 in synthesis against 5,103.2 um2 on the RTL of run 41, which the outline,
-  frozen at 56%, cannot hold. No data loss is traded for area.
-- 36.2% of its cells are SLVT against 25%. The placement repair, which prices area at 20, took
-  the denser netlist's setup by swapping the threshold of 16,901 cells. A trial that kept every
-  threshold (run 46) missed setup by 41.0 ps at SS, so the repair needs threshold swaps up to a
-  cap, which was not laid out.
+  frozen at 56% before them, cannot hold. 56.5% needs some 330 um2 less. Synthesis at high
+  effort gave 39 um2 and a netlist that missed setup by 42 ps after the clock tree (run 47); the
+  64 tick timers, which the interface states, take about six points alone. No data loss is
+  traded for area.
+
+The SLVT share, which run 45 missed in the reorder engine (36.2%), is met at every level (15.1%
+there): the flow now holds threshold swaps under the cap.
+
+Open sign-off work:
+
+- The reorder engine's A0 timing audit needs more than its 60 minutes beside three partitions'
+  runs. Its configurations now take a patience of 6 (120 minutes) and a sign-off step four
+  hours (ce5ec74), which no full run has tried.
+- The top's A0 sign-off was killed for memory, so the top is not judged in A0, and the target
+  script could not read its IR drop in A0. In B0 the top passed every check but ``levels``.
 
 Known weaknesses:
 
@@ -356,14 +381,20 @@ Known weaknesses:
   in two reads and its drops, so it keeps up, but no bench run measures the longest wait.
 - The skip count's turns were simulated with one due source at a time, not with many sources
   falling due again and again (finding 64).
-- Sign-off's mutant draw in run 45 left survivors 14 and 27 of the reorder engine, both in the
-  stale-slot logic: a frame that lands on a stale slot 3, or on source 30's stale slot 6, before
-  the walk reads it. The bench's runs let the walk read a restart's slots before the source's
-  new frames reach them. The run ``stale_slot_arrivals``, added after run 45, writes new frames
-  of every restarted source over its stale slots while the walk is busy with lower sources, and
-  fails with either survivor planted (``make bench-bad``); sign-off's mutant check has not run
-  again with it. Survivor 20 of the bank is a clear of the link table in reset, which
-  no port sequence can show. The top's survivors 11 (an intake queue's entry written while the queue is full, which harms only a full queue that waits a cycle for the round robin), 6 (the walk's capture bit kept through a reset) and 5 (the plane cost's reset) stand within its bars. Control survivors stand within the bars.
+- The bench bounds the count of a skip with nothing held at 70 cycles from its timeout, one or
+  two cycles over the worst case that the turns allow (64 cycles and the pipeline's delay); run
+  54's runs read it 11 to 42 cycles after the timeout. Its reads of ``SKIP_COUNT`` are coarse: a
+  count that grew by the right sum in the wrong order would pass.
+- The intake queues' depth of 2 is guarded by the RTL's assertion against a push to a full
+  queue, not by a bench run that fills a queue on purpose.
+- The reorder engine keeps its worst setup on input paths that carry the hold buffers of
+  its input margin: +4.6 ps in A0, the smallest margin of any level.
+- Sign-off's mutant draw in run 54 caught all 30 of the reorder engine's mutants, survivors 14
+  and 27 of run 45 among them, which the bench run ``stale_slot_arrivals`` now catches. Survivor
+  20 of the bank is a clear of the link table in reset, which no port sequence can show. The
+  top's draw (in its B0 run) left survivors 11 (an intake queue's entry written while the queue
+  is full, which harms only a full queue that waits a cycle for the round robin), 6 (the walk's
+  capture bit kept through a reset) and 5 (the plane cost's reset), within its bars. Control survivors stand within the bars.
 
 Not run or not finished
 =======================

@@ -65,6 +65,14 @@ routing's over the real capacity. A record in this folder gives the cause and th
    "44", "fsa_reorder", "bf939cc, 2d0f1f9", "8", "routed with ECO; sign-off's routing and LVS checks failed on a short at a register file pin, then passed with m5 blocked at the pin edge", "+10.1 (flow)", "0", "+10.8 (FF, flow)", "0", "3, then 0", "5,365 (synthesis)", "`restarts and skips at the full rate`_"
    "45", "all, A0 and B0", "c3301d5", "8", "make signoff SIGNOFF_RECORD=1 from a clean checkout; A0 SIGNOFF PASS at every level, B0 SIGNOFF PASS at the bank and the reorder engine; stopped at six hours in the top's B0 sign-off; targets miss the reorder engine's utilization (60.0%) and SLVT share (36.2%)", "A0: bank +12.3, reorder +10.1, top +47.1; B0: bank +12.3, reorder +10.1", "0", "A0: +8.9, +11.0, +5.1; B0: +3.9, +6.0 (FF)", "0", "0", "bank 5,692, reorder 6,424", "`restarts and skips at the full rate`_"
    "46", "fsa_reorder", "c3301d5", "8", "routed with ECO, trial: every cell's threshold kept in the placement repair", "-41.0 (flow)", "not read", "+1.2 (FF, flow)", "0", "0", "SLVT 13.5%", "`restarts and skips at the full rate`_"
+   "47", "fsa_reorder", "107ea27 with the change", "8", "trial: synthesis at high effort, -few_cells in the repairs after placement; stopped on the global routes", "-42.0 after the tree, -19.0 on global routes (flow)", "not read", "not run", "not read", "not run", "5,327 (synthesis)", "`threshold swaps under the cap`_"
+   "48", "fsa_reorder", "107ea27 with the change", "8", "routed with ECO, trial: -few_cells in the repairs on the tree and the global routes; sign-off of slack and electrical", "+1.2", "0", "+10.6 (FF)", "0", "0", "SLVT 24.6%", "`threshold swaps under the cap`_"
+   "49", "fsa_reorder", "107ea27 with the change", "8", "routed with ECO, trial: run 48 and set_opt_config -area_per_power 0.5", "+0.5 (flow)", "0", "+10.5 (FF, flow)", "0", "0", "SLVT 20.2%", "`threshold swaps under the cap`_"
+   "50", "fsa_reorder", "107ea27 with the change", "8", "global routes from run 49's tree, trial: full repair, and threshold swaps barred", "+16.4 and +14.4 (flow)", "0", "not read", "not read", "not run", "SLVT 35.8% and 22.1%", "`threshold swaps under the cap`_"
+   "51", "fsa_reorder", "107ea27 with the change", "8", "routed with ECO, trial: thresholds kept first, a full second pass under a budget of 20%, sizes and buffers alone in the ECO at the budget", "-11.3 (flow)", "not read", "+12.1 (FF, flow)", "0", "0", "SLVT 20.1%", "`threshold swaps under the cap`_"
+   "52", "all, A0", "107ea27 with the change", "8", "routed with ECO: the cap of 877f442 without the ECO's hold change; the top's hold buffers missed (10.7%); sign-off of slack and electrical at the reorder engine", "bank +8.6 (flow), reorder +4.6, top +21.7 (flow)", "0", "bank +11.1 (flow), reorder +11.3, top +5.3 (flow)", "0", "0", "SLVT 4.2%, 15.1%, 6.9%", "`threshold swaps under the cap`_"
+   "53", "fsa_top", "877f442", "8", "routed with ECO: the ECO's hold repair on missed ends only", "+21.8 (flow)", "0", "+5.3 (FF, flow)", "0", "0", "hold buffers 6,701 (7.1%), SLVT 7.9%", "`threshold swaps under the cap`_"
+   "54", "all, A0 and B0", "877f442", "8", "make signoff SIGNOFF_RECORD=1 from a clean checkout; A0 SIGNOFF PASS at the bank; the reorder engine's A0 and B0 runs failed four checks whose timing audit did not finish in 60 minutes; the top's A0 run killed for memory, its B0 run failed only levels; the bank's B0 run passed when run again after its compiler was killed for memory; targets miss the reorder engine's utilization (60.0%), SLVT met (15.1%)", "A0: bank +8.2, reorder +4.6, top +21.8 (flow); B0: bank +8.2, reorder +4.6, top +26.3", "0", "A0: +11.0, +11.3, +5.3 (flow); B0: +6.0, +6.3, +6.4 (FF)", "0", "0", "SLVT 4.2%, 15.1%, 7.9%", "`threshold swaps under the cap`_"
 
 The top's area counts the partitions' outlines as placed blocks until run 9, and its own cells
 from run 9 on.
@@ -97,3 +105,4 @@ each level. It holds run 41 for every level and revision.
 .. _intake and port defects: 22_intake_and_port_defects.rst
 .. _intake at the full rate: 23_intake_at_full_rate.rst
 .. _restarts and skips at the full rate: 24_restarts_and_skips.rst
+.. _threshold swaps under the cap: 25_threshold_cap.rst
